@@ -1,0 +1,55 @@
+{
+  "top": "deint_top",
+  "files": [
+    "rtl/deint_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clk_switch.sv",
+    "rtl/apb_regs.sv",
+    "rtl/reg_sync.sv",
+    "rtl/stamp_unit.sv",
+    "rtl/lane_frame_ctrl.sv",
+    "rtl/lane_ingress.sv",
+    "rtl/lane_descrambler.sv",
+    "rtl/lane_pilot_drop.sv",
+    "rtl/lane_demapper.sv",
+    "rtl/lane_deinterleaver.sv",
+    "rtl/lane_write_queue.sv",
+    "rtl/deint_lane.sv",
+    "rtl/page_alloc.sv",
+    "rtl/store_write_port.sv",
+    "rtl/bank_arbiter.sv",
+    "rtl/sram_1024x64.sv",
+    "rtl/bank_if.sv",
+    "rtl/read_merge.sv",
+    "rtl/reorderer.sv",
+    "rtl/store_reader.sv",
+    "rtl/dec_port.sv",
+    "rtl/deint_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_w", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "clk_n", "period_ns": 18.518, "target_ns": 18.518},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "deint_top_tb",
+    "files": ["tb/deint_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/deint_model.py",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "deint_lane"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/deint_top/config.mk", "sdc": ["flow/deint_top/wideband.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# deint_lane.toml
+# Sign-off configuration of the lane partition
+# ------------------------------------------------------------------
+
+include = "signoff/deint_lane.limits.toml"
+design  = "designs/deint_lane.json"
+patience = 2
+
+[files]
+synth = "build/flow/deint_lane/results/1_synth.v"
+odb   = "build/flow/deint_lane/results/6_final.odb"
+gds   = "build/flow/deint_lane/results/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "wideband"
+sdc  = ["flow/deint_lane/wideband.sdc"]
+
+[[mode]]
+name = "narrowband"
+sdc  = ["flow/deint_lane/narrowband.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/deint_lane/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after synthesis; functional modes hold scan_en and test_mode low"
+
+[power]
+workload = "test=workload"
+mode     = "wideband"

@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------
+# deint_top.toml
+# Sign-off configuration of the top level
+# ------------------------------------------------------------------
+
+include = "signoff/deint_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/deint_top/results/1_synth.v"
+odb   = "build/flow/deint_top/results/6_final.odb"
+gds   = "build/flow/deint_top/results/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "wideband"
+sdc  = ["flow/deint_top/wideband.sdc"]
+
+[[mode]]
+name = "narrowband"
+sdc  = ["flow/deint_top/narrowband.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/deint_top/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "deint_lane"
+lef  = "build/flow/deint_lane/results/deint_lane.lef"
+gds  = "build/flow/deint_lane/results/6_final.gds"
+lib  = { slow = "build/flow/deint_lane/views/deint_lane_slow.lib", typical = "build/flow/deint_lane/views/deint_lane_typ.lib", fast = "build/flow/deint_lane/views/deint_lane_fast.lib" }
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after synthesis; functional modes hold scan_en and test_mode low"
+
+[power]
+workload = "test=workload"
+mode     = "wideband"
