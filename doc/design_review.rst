@@ -1,0 +1,145 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ------------------------------------------------------------------
+
+=============================
+bluegrass-deint design review
+=============================
+
+1 Findings
+==========
+
+The plan was read against the requirements alone, and each fault below was shown with a concrete
+failing case. R1 to R9 come from the first reading, S1 to S6 from a second reading of the fixed plan.
+The specification carries every fix. The findings are listed in the following table with the test
+or run that covers each. Test names are runs of the testbench, and results are kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - In narrowband with four lanes mid-frame, presetn alone reset MODE, so clk_dp went back to
+       clk_w while the front ends ran at the narrowband rate, and it also reset SKEW, SEED, SCALE and
+       GROUP in mid-frame.
+     - high
+     - MODE and every configuration register are reset by rst_n only. presetn clears only the APB
+       transfer logic and its read-data register.
+     - resets (presetn alone in mid-traffic in each mode, MODE read in the first cycle after it)
+   * - R2
+     - A whole quad per frame dropped frames in ordinary traffic. With four lanes of 16APSK normal
+       frames at 90 Msym/s, a lane's next frame found no free quad while its previous quad was still
+       being read.
+     - high
+     - The store is paged (160 pages of 128 words). An open frame holds only the pages it has
+       written, and the reader frees each page as it leaves it.
+     - workload (frame ends 500 to 1,000 cycles apart), capacity (four lanes ending 16APSK normal
+       frames in one cycle), drop count 0
+   * - R3
+     - The 24-bit stamp wrap inverted the release order. A frame stamped 16,777,000 waited behind a
+       newer frame of its group stamped 100 after the wrap, and a long dec_ready stall made stored
+       frames look newer than the counter.
+     - high
+     - A stamp is compared only until its frame passes, against representatives and frontiers that
+       lie within 2^23 cycles for carriers of 1 Msym/s and more. Passing is kept. STAMP presets the
+       counter.
+     - wrap, model reorder_pipeline (stamp of a few bits)
+   * - R4
+     - clk_w has phases of exactly 5.0 ns. Rise and fall delays of the gate, OR and mux cells differ
+       at the slow corner, so the switch output had a low phase under 5.0 ns in every wideband cycle.
+     - high
+     - The OR is built from inverting stages matched for rise and fall. The phases are measured at the
+       switch output and the farthest sink at each corner, and a residual under 5.0 ns stays listed
+       with its figure, since the limit has no margin.
+     - switch, routed-netlist switch simulation with SDF at three corners (not yet run)
+   * - R5
+     - The latency budget left out write parity and arbitration. The tail words of a 16APSK normal
+       frame (1,012, 2,024, 3,037, 4,049) all lie in banks 0 and 1, writable only in odd cycles, and
+       short frames of three lanes in one quad with a round-robin pointer past the oldest lane went
+       over 24 cycles.
+     - high
+     - Each write port queues four words, a frame is finished once its last word is queued, and the
+       arbiter favours the oldest frame. Every queued word is written within 32 cycles, before the
+       reader reaches the first column tail at beat 126. The budget has a read-parity row and totals
+       22 of 24 cycles.
+     - release (both parities, every arbiter state), assertion that no read meets a queued word
+   * - R6
+     - Lanes 0 and 1 bonded with SKEW 0 took sym_sof in one cycle. Lane 1's shorter frame finished
+       first and left first, against the rule that equal stamps go to the lower lane.
+     - high
+     - The order key (stamp, lane) is applied against open and finished frames and against
+       frontiers alike.
+     - order (two-lane equal-stamp case), model reorder_pipeline
+   * - R7
+     - The bank grant was described both as registered and as combinational. A grant registered in
+       the spine takes two cycles from the lane request to the macro pins.
+     - medium
+     - The queue heads are the only registers, and the grant is combinational from them to the 4:1
+       select at the bank's pins.
+     - timing report, queue head to A_MEN of the farthest bank (not yet run)
+   * - R8
+     - The grant budget held 0.8 ns for uncertainty and skew, less than 0.3 ns plus 0.7 ns, had no
+       derate, and started at the arbiter instead of the farthest write port.
+     - medium
+     - The budget is recomputed from the farthest write port with uncertainty, skew and a 5% derate,
+       6.75 ns against 10.0 ns.
+     - timing report of the grant path (not yet run)
+   * - R9
+     - The FIFO sizing rule could take a lane just under 16,000 cells at depth 32 to depth 64, adding
+       entries that no stall needs, and four taller lanes would no longer fit the die height.
+     - medium
+     - None to the sizing rule, which the requirements fix. The depth is never below what the worst
+       write-port stall needs (30 entries), and the lane outline and die height follow the
+       synthesized area.
+     - CI floorplan check of lane utilization and outline, workload at worst contention with
+       overflow count 0
+   * - S1
+     - The store overflows for bonded groups while dec_ready is high. Three bonded 16APSK normal
+       carriers with one lane late by 60,000 cycles need 192 pages or more, and a long QPSK frame
+       at 1 Msym/s holds back the frames of two bonded 16APSK lanes for 3.3 million cycles.
+     - high
+     - The limits are derived from 160 pages and specified (specification, section 10), with the rule
+       for the frame that is dropped beyond them.
+     - capacity
+   * - S2
+     - Frames of one group passing in one cycle could leave out of order. With A (stamp 100) open on
+       lane 1 and B (120) on lane 0 and C (110) on lane 2 finished, B and C passed together once A
+       was out of the way, and B, on the lower lane, left first.
+     - high
+     - A frame is compared with each other lane's representative (its oldest not-yet-passed frame,
+       or its frontier), so at most one frame of a group passes in a cycle.
+     - order, model reorder_pipeline
+   * - S3
+     - A lane looked idle just after its start of frame. A frame whose sym_sof had been sampled was
+       not yet seen by the reorderer, the lane's frontier moved past its stamp, and a younger frame of
+       another lane passed first.
+     - high
+     - frm_start has a fixed latency of two cycles beside the FIFO, and the frontier keeps a margin M
+       that covers it and the reorderer's own register.
+     - order (SKEW 50,000 case)
+   * - S4
+     - The front ends and decoders had no clock with the phase of clk_dp, so the port budgets had no
+       reference once clk_dp has passed the switch and its tree.
+     - high
+     - clk_dp is forwarded on clk_dp_out, balanced to the mean arrival at the port registers, and the
+       port budgets count from that arrival.
+     - timing reports after the clock tree (not yet run)
+   * - S5
+     - A dropped frame's queued word could overwrite another frame's data. Its pages were returned
+       while the word still waited in the queue, a page was given to a new frame, and the word was
+       written afterwards.
+     - high
+     - The frame's queued words are invalidated in the cycle of the drop or abort, and its pages are
+       returned only afterwards.
+     - capacity, assertion in the store, model store_messages
+   * - S6
+     - The plan stated both that rst_n resets MODE and that rst_n alone leaves the mode unchanged.
+     - medium
+     - MODE resets to 0 (wideband), and rst_n returns clk_dp to clk_w.
+     - resets
