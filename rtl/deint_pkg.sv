@@ -35,6 +35,7 @@ package deint_pkg;
   localparam int STAMP_BITS      = 24;
   localparam int SKEW_BITS       = 16;
   localparam int START_LATENCY   = 2;
+  localparam int FRONTIER_MARGIN = 4;
 
   // ------------------------------------------------------------------
   // Register map
