@@ -454,7 +454,6 @@ class Release:
     lane: int
     stamp: int
     passed: int
-    releasable: int
 
 
 def release_order(frames, lanes, counter_start=0, margin=4, visible_delay=3):
@@ -465,7 +464,7 @@ def release_order(frames, lanes, counter_start=0, margin=4, visible_delay=3):
     dropped, with aborted=True). lanes maps every enabled lane to (group, skew). The counter
     reads counter_start in cycle 0. A frame is seen by the reorderer from cycle
     start + visible_delay, and margin is M of the lane frontier C - M - SKEW.
-    Returns Release records in queue order.
+    Returns Release records in queue order. A frame enters the queue in the cycle it passes.
     """
     if margin < visible_delay - 1:
         raise ValueError("margin must cover the cycles before the reorderer sees a frame")
@@ -497,13 +496,20 @@ def release_order(frames, lanes, counter_start=0, margin=4, visible_delay=3):
     def frontier(lane, cycle):
         return (counter(cycle) - margin - lanes[lane][1]) % STAMP_MODULUS
 
-    def visible(index, cycle):
+    def finished(index, cycle):
         frame = frames[index]
-        removed = frame.aborted and cycle >= frame.end
-        return frame.start + visible_delay <= cycle and not removed
+        return not frame.aborted and frame.end <= cycle
 
-    passed = {}
-    pass_queue = {group: [] for group in groups}
+    def representative(lane, cycle):
+        """Oldest frame of the lane not yet passed or removed, None while unseen (frontier)."""
+        for index in per_lane[lane]:
+            frame = frames[index]
+            if index in passed or (frame.aborted and frame.end <= cycle):
+                continue
+            return index if frame.start + visible_delay <= cycle else None
+        return None
+
+    passed = set()
     releases = []
     waiting = {index for index, frame in enumerate(frames) if not frame.aborted}
     cycle = min((frame.start + visible_delay for frame in frames), default=0)
@@ -514,30 +520,15 @@ def release_order(frames, lanes, counter_start=0, margin=4, visible_delay=3):
 
     while waiting:
         entered = []
-        busy = False
         thresholds = []
 
-        for group, members in groups.items():
-
-            # Representatives of the group's lanes
-            representatives = {}
-            for lane in members:
-                representative = None
-                for index in per_lane[lane]:
-                    frame = frames[index]
-                    if frame.aborted and cycle >= frame.end:
-                        continue
-                    if index in passed:
-                        continue
-                    if visible(index, cycle):
-                        representative = index
-                    break
-                representatives[lane] = representative
+        for members in groups.values():
+            representatives = {lane: representative(lane, cycle) for lane in members}
 
             # At most one frame of the group passes
             for lane in members:
                 candidate = representatives[lane]
-                if candidate is None:
+                if candidate is None or not finished(candidate, cycle):
                     continue
                 candidate_stamp = stamp(candidate)
                 passes = True
@@ -546,8 +537,7 @@ def release_order(frames, lanes, counter_start=0, margin=4, visible_delay=3):
                         continue
                     rival = representatives[other]
                     if rival is not None:
-                        if not key_before(candidate_stamp, lane, stamp(rival), other):
-                            passes = False
+                        passes &= key_before(candidate_stamp, lane, stamp(rival), other)
                         continue
                     edge = frontier(other, cycle)
                     if not key_before(candidate_stamp, lane, edge, other):
@@ -555,25 +545,16 @@ def release_order(frames, lanes, counter_start=0, margin=4, visible_delay=3):
                         wait = stamp_difference(candidate_stamp, edge) + (0 if lane < other else 1)
                         thresholds.append(cycle + wait)
                 if passes:
-                    passed[candidate] = cycle
-                    pass_queue[group].append(candidate)
-                    busy = True
+                    entered.append(candidate)
                     break
 
-            # Group head enters the release queue, one a cycle, in pass order
-            queue = pass_queue[group]
-            while queue and frames[queue[0]].aborted and cycle >= frames[queue[0]].end:
-                queue.pop(0)
-            if queue and frames[queue[0]].end <= cycle:
-                head = queue.pop(0)
-                entered.append(head)
-                busy = True
-
+        # Groups passing in one cycle enter the release queue in lane order
         for index in sorted(entered, key=lambda index: frames[index].lane):
-            releases.append(Release(index, frames[index].lane, stamp(index), passed[index], cycle))
+            passed.add(index)
+            releases.append(Release(index, frames[index].lane, stamp(index), cycle))
             waiting.discard(index)
 
-        if busy:
+        if entered:
             cycle += 1
             continue
 

@@ -359,15 +359,13 @@ def per_cycle_release(frames, lanes, counter_start, margin, visible_delay, horiz
         return older or (stamp_a == stamp_b and lane_a < lane_b)
 
     stamps = [(counter_start + f.start - lanes[f.lane][1]) % modulus for f in frames]
-    passed = {}
-    queues = {}
+    passed = set()
     released = []
     for cycle in range(horizon):
         counter = (counter_start + cycle) % modulus
         entered = []
         for group in sorted({g for g, _ in lanes.values()}):
             members = sorted(lane for lane in lanes if lanes[lane][0] == group)
-            queue = queues.setdefault(group, [])
             representative = {}
             for lane in members:
                 alive = [n for n, f in enumerate(frames)
@@ -379,25 +377,19 @@ def per_cycle_release(frames, lanes, counter_start, margin, visible_delay, horiz
                     representative[lane] = ((counter - margin - lanes[lane][1]) % modulus, None)
             for lane in members:
                 stamp, index = representative[lane]
-                if index is None:
+                if index is None or frames[index].aborted or frames[index].end > cycle:
                     continue
                 if all(before(stamp, lane, representative[other][0], other)
                        for other in members if other != lane):
-                    passed[index] = cycle
-                    queue.append(index)
+                    entered.append(index)
                     break
-            queue[:] = [n for n in queue if not (frames[n].aborted and cycle >= frames[n].end)]
-            if queue and frames[queue[0]].end <= cycle:
-                entered.append(queue.pop(0))
         for index in sorted(entered, key=lambda n: frames[n].lane):
-            released.append((index, frames[index].lane, stamps[index], passed[index], cycle))
+            passed.add(index)
+            released.append((index, frames[index].lane, stamps[index], cycle))
     return released
 
 
 class ReleaseOrderTest(unittest.TestCase):
-
-    def order(self, frames, lanes, **options):
-        return [(release.lane, release.index) for release in dm.release_order(frames, lanes, **options)]
 
     def test_stamp_compare(self):
         self.assertTrue(dm.stamp_older(0xFFFFF0, 0x000010))
@@ -409,28 +401,53 @@ class ReleaseOrderTest(unittest.TestCase):
     def test_open_older_frame_holds_group(self):
         frames = [dm.StoredFrame(0, 100, 5000), dm.StoredFrame(1, 200, 1000)]
         bonded = dm.release_order(frames, {0: (0, 0), 1: (0, 0)})
-        self.assertEqual([(r.lane, r.passed, r.releasable) for r in bonded], [(0, 104, 5000), (1, 205, 5001)])
-        self.assertEqual(self.order(frames, {0: (0, 0), 1: (1, 0)}), [(1, 1), (0, 0)])
+        self.assertEqual([(r.lane, r.passed) for r in bonded], [(0, 5000), (1, 5001)])
+        alone = dm.release_order(frames, {0: (0, 0), 1: (1, 0)})
+        self.assertEqual([(r.lane, r.index, r.passed) for r in alone], [(1, 1, 1000), (0, 0, 5000)])
+
+    def test_younger_finished_frame_leaves_after_older_open_one(self):
+        older = dm.StoredFrame(1, 100, 3000)
+        younger = dm.StoredFrame(0, 120, 1000)
+        releases = dm.release_order([older, younger], {0: (0, 0), 1: (0, 0)})
+        self.assertEqual([(r.index, r.lane, r.stamp, r.passed) for r in releases],
+                         [(0, 1, 100, 3000), (1, 0, 120, 3001)])
 
     def test_equal_stamps_go_to_lower_lane(self):
         frames = [dm.StoredFrame(1, 100, 500), dm.StoredFrame(0, 100, 900)]
-        self.assertEqual(self.order(frames, {0: (2, 0), 1: (2, 0)}), [(0, 1), (1, 0)])
+        releases = dm.release_order(frames, {0: (2, 0), 1: (2, 0)})
+        self.assertEqual([(r.lane, r.index, r.passed) for r in releases], [(0, 1, 900), (1, 0, 901)])
+
+    def test_groups_passing_together_enter_in_lane_order(self):
+        frames = [dm.StoredFrame(3, 100, 500), dm.StoredFrame(1, 200, 500)]
+        releases = dm.release_order(frames, {1: (0, 0), 3: (1, 0)})
+        self.assertEqual([(r.lane, r.passed) for r in releases], [(1, 500), (3, 500)])
 
     def test_skew(self):
         frames = [dm.StoredFrame(0, 1000, 2000), dm.StoredFrame(1, 1200, 2100)]
         lanes = {0: (0, 0), 1: (0, 300)}
         releases = dm.release_order(frames, lanes)
-        self.assertEqual([(r.lane, r.stamp, r.passed, r.releasable) for r in releases],
-                         [(1, 900, 1203, 2100), (0, 1000, 1304, 2101)])
+
+        # SKEW makes lane 1's frame the older, so lane 0's finished frame waits for it
+        self.assertEqual([(r.lane, r.stamp, r.passed) for r in releases],
+                         [(1, 900, 2100), (0, 1000, 2101)])
         wrapped = dm.release_order(frames, lanes, counter_start=dm.STAMP_MODULUS - 1500)
-        self.assertEqual([(r.lane, r.passed, r.releasable) for r in wrapped],
-                         [(r.lane, r.passed, r.releasable) for r in releases])
+        self.assertEqual([(r.lane, r.passed) for r in wrapped], [(r.lane, r.passed) for r in releases])
         self.assertEqual(wrapped[0].stamp, dm.STAMP_MODULUS - 600)
+
+        # Idle lane 1 holds stamp 1000 until its frontier C - 4 - 300 reaches it
+        idle = dm.release_order([dm.StoredFrame(0, 1000, 1100)], lanes)
+        self.assertEqual([(r.lane, r.passed) for r in idle], [(0, 1304)])
 
     def test_aborted_frame_removed(self):
         frames = [dm.StoredFrame(1, 50, 5000), dm.StoredFrame(0, 100, 600, aborted=True),
                   dm.StoredFrame(0, 700, 800)]
-        self.assertEqual(self.order(frames, {0: (0, 0), 1: (0, 0)}), [(1, 0), (0, 2)])
+        releases = dm.release_order(frames, {0: (0, 0), 1: (0, 0)})
+        self.assertEqual([(r.lane, r.index, r.passed) for r in releases], [(1, 0, 5000), (0, 2, 5001)])
+
+        # The open aborted frame holds lane 1 back until it is removed in cycle 600
+        frames = [dm.StoredFrame(0, 20, 600, aborted=True), dm.StoredFrame(1, 50, 300)]
+        releases = dm.release_order(frames, {0: (0, 0), 1: (0, 0)})
+        self.assertEqual([(r.lane, r.index, r.passed) for r in releases], [(1, 1, 600)])
 
     def test_disabled_lane_rejected(self):
         with self.assertRaises(ValueError):
@@ -457,15 +474,15 @@ class ReleaseOrderTest(unittest.TestCase):
             expected = per_cycle_release(frames, lanes, counter_start, 4, 3, horizon)
             releases = dm.release_order(frames, lanes, counter_start=counter_start)
             with self.subTest(trial=trial):
-                self.assertEqual([(r.index, r.lane, r.stamp, r.passed, r.releasable) for r in releases],
-                                 expected)
+                self.assertEqual([(r.index, r.lane, r.stamp, r.passed) for r in releases], expected)
                 self.assertEqual(sorted(r.index for r in releases),
                                  [n for n, frame in enumerate(frames) if not frame.aborted])
                 for group in {g for g, _ in lanes.values()}:
                     keys = [(frames[r.index].start - lanes[r.lane][1], r.lane)
                             for r in releases if lanes[r.lane][0] == group]
                     self.assertEqual(keys, sorted(keys))
-                cycles = [(r.releasable, r.lane) for r in releases]
+                self.assertTrue(all(r.passed >= frames[r.index].end for r in releases))
+                cycles = [(r.passed, r.lane) for r in releases]
                 self.assertEqual(cycles, sorted(cycles))
 
 
