@@ -18,8 +18,14 @@ all: test
 # ------------------------------------------------------------------
 # RTL checks
 # ------------------------------------------------------------------
+KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+              -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module deint_top $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ns/1ps -DFUNCTIONAL \
+	  --top-module deint_top $(RTL_FILES) $(KIT_MODELS)
 
 # ------------------------------------------------------------------
 # Reference model and generated test cases

@@ -1,0 +1,222 @@
+// ------------------------------------------------------------------
+// store_reader.sv
+// Released frame read sequencer with page walk
+// ------------------------------------------------------------------
+
+module store_reader
+  import deint_pkg::*;
+#(
+  parameter int CREDITS = 5
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      odd_cycle,
+
+  // released frame
+  input  logic                      release_valid,
+  input  logic [PAGE_BITS-1:0]      release_page,
+  input  logic [7:0]                release_pls,
+  input  logic [1:0]                release_lane,
+  output logic                      release_take,
+  output logic [LANES-1:0]          frame_event,
+
+  // page links and frees
+  output logic [PAGE_BITS-1:0]      link_read_page,
+  input  logic [PAGE_BITS-1:0]      link_read_next,
+  output logic                      free_valid,
+  output logic [PAGE_BITS-1:0]      free_page,
+
+  // bank read, registered
+  output logic                      read_valid,
+  output logic [2:0]                read_quad,
+  output logic                      read_pair,
+  output logic [BANK_ADDR_BITS-1:0] read_addr,
+
+  // merge select, aligned with the captured words
+  output logic                      merge_valid,
+  output logic [QUADS-1:0]          merge_quad,
+  output logic                      merge_pair,
+  output logic                      merge_mask,
+  output logic                      merge_sof,
+  output logic                      merge_eof,
+  output logic [1:0]                merge_lane,
+  output logic [7:0]                merge_pls,
+
+  input  logic                      beat_taken
+);
+
+  localparam int BEAT_BITS = 11;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+  // ------------------------------------------------------------------
+  // Frame state
+  // ------------------------------------------------------------------
+  logic                 active;
+  logic [1:0]           lane;
+  logic [7:0]           pls;
+  logic                 short_frame;
+  logic [PAGE_BITS-1:0] page;
+  logic [PAGE_BITS-1:0] next_page;
+  logic [BEAT_BITS-1:0] beat;
+  logic [CREDIT_BITS-1:0] occupancy;
+
+  logic                 issue;
+  logic                 last_beat;
+  logic                 page_end;
+
+  assign release_take   = !active && release_valid;
+  assign link_read_page = page;
+
+  // Beat b is read in a cycle of parity b[0], so it is issued one cycle
+  // earlier, in the other parity.
+  assign issue     = active && (odd_cycle != beat[0]) && occupancy < CREDIT_BITS'(CREDITS);
+  assign last_beat = beat == (short_frame ? BEAT_BITS'(SHORT_BEATS - 1) : BEAT_BITS'(NORMAL_BEATS - 1));
+  assign page_end  = beat[5:0] == '1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      lane        <= '0;
+      pls         <= '0;
+      short_frame <= 1'b0;
+      page        <= '0;
+      next_page   <= '0;
+      beat        <= '0;
+      frame_event <= '0;
+    end else begin
+      next_page   <= link_read_next;
+      frame_event <= '0;
+      if (release_take) begin
+        active                    <= 1'b1;
+        lane                      <= release_lane;
+        pls                       <= release_pls;
+        short_frame               <= release_pls[1];
+        page                      <= release_page;
+        beat                      <= '0;
+        frame_event[release_lane] <= 1'b1;
+      end else if (issue) begin
+        beat <= beat + 1'b1;
+        if (last_beat) begin
+          active <= 1'b0;
+        end else if (page_end) begin
+          page <= next_page;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output credits
+  // ------------------------------------------------------------------
+  // Counts beats issued and not yet taken at the decoder port. CREDITS
+  // covers the four cycles from issue to the output register, so the
+  // stream does not pause while dec_ready stays high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy + CREDIT_BITS'(issue) - CREDIT_BITS'(beat_taken);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Issue register and page free
+  // ------------------------------------------------------------------
+  logic       issue_sof;
+  logic       issue_eof;
+  logic       issue_mask;
+  logic [1:0] issue_lane;
+  logic [7:0] issue_pls;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_quad  <= '0;
+      read_pair  <= 1'b0;
+      read_addr  <= '0;
+      issue_sof  <= 1'b0;
+      issue_eof  <= 1'b0;
+      issue_mask <= 1'b0;
+      issue_lane <= '0;
+      issue_pls  <= '0;
+      free_valid <= 1'b0;
+      free_page  <= '0;
+    end else begin
+      read_valid <= issue;
+      free_valid <= issue && (last_beat || page_end);
+      if (issue) begin
+        read_quad  <= page[PAGE_BITS-1:5];
+        read_pair  <= beat[0];
+        read_addr  <= {page[4:0], beat[5:1]};
+        issue_sof  <= beat == '0;
+        issue_eof  <= last_beat;
+        issue_mask <= last_beat && short_frame;
+        issue_lane <= lane;
+        issue_pls  <= pls;
+        free_page  <= page;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Select pipeline
+  // ------------------------------------------------------------------
+  // Stage one covers the macro access and capture, stage two drives
+  // read_merge in the cycle after capture.
+  logic             capture_valid;
+  logic [QUADS-1:0] capture_quad;
+  logic             capture_pair;
+  logic             capture_mask;
+  logic             capture_sof;
+  logic             capture_eof;
+  logic [1:0]       capture_lane;
+  logic [7:0]       capture_pls;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_quad  <= '0;
+      capture_pair  <= 1'b0;
+      capture_mask  <= 1'b0;
+      capture_sof   <= 1'b0;
+      capture_eof   <= 1'b0;
+      capture_lane  <= '0;
+      capture_pls   <= '0;
+      merge_valid   <= 1'b0;
+      merge_quad    <= '0;
+      merge_pair    <= 1'b0;
+      merge_mask    <= 1'b0;
+      merge_sof     <= 1'b0;
+      merge_eof     <= 1'b0;
+      merge_lane    <= '0;
+      merge_pls     <= '0;
+    end else begin
+      capture_valid <= read_valid;
+      capture_quad  <= read_valid ? QUADS'(1) << read_quad : '0;
+      capture_pair  <= read_pair;
+      capture_mask  <= read_valid && issue_mask;
+      capture_sof   <= issue_sof;
+      capture_eof   <= issue_eof;
+      capture_lane  <= issue_lane;
+      capture_pls   <= issue_pls;
+      merge_valid   <= capture_valid;
+      merge_quad    <= capture_quad;
+      merge_pair    <= capture_pair;
+      merge_mask    <= capture_mask;
+      merge_sof     <= capture_sof;
+      merge_eof     <= capture_eof;
+      merge_lane    <= capture_lane;
+      merge_pls     <= capture_pls;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+  assert property (@(posedge clk) !rst_n || occupancy <= CREDIT_BITS'(CREDITS))
+    else $error("decoder port credits exceeded");
+
+  assert property (@(posedge clk) !rst_n || !read_valid || read_quad < 3'(QUADS))
+    else $error("read outside the store");
+
+endmodule
