@@ -18,14 +18,23 @@ all: test
 # ------------------------------------------------------------------
 # RTL checks
 # ------------------------------------------------------------------
-KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_MODELS := -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-              -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-              -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LINT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LINT_LIB   := $(LINT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LINT_SRAM  := $(LINT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+              $(LINT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-lint:
+$(BUILD)/lint/kit_stubs.v: scripts/kit_stubs.py $(RTL_FILES)
+	mkdir -p $(@D)
+	python3 scripts/kit_stubs.py $(LINT_LIB) $@ $(RTL_FILES)
+
+# warnings inside the kit's SRAM model are not the project's
+$(BUILD)/lint/kit.vlt:
+	mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -file "$(LINT_REF)/*"\n' >$@
+
+lint: $(BUILD)/lint/kit_stubs.v $(BUILD)/lint/kit.vlt
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ns/1ps -DFUNCTIONAL \
-	  --top-module deint_top $(RTL_FILES) $(KIT_MODELS)
+	  --top-module deint_top $(BUILD)/lint/kit.vlt $(RTL_FILES) $(BUILD)/lint/kit_stubs.v $(LINT_SRAM)
 
 # ------------------------------------------------------------------
 # Reference model and generated test cases

@@ -19,13 +19,11 @@ package deint_pkg;
   localparam int BANKS           = QUADS * BANKS_PER_QUAD;
   localparam int BANK_ADDR_BITS  = 10;
   localparam int WORD_BITS       = 64;
-  localparam int PAGE_WORDS      = 128;
   localparam int PAGES           = 160;
   localparam int PAGE_BITS       = 8;
   localparam int FRAME_PAGES     = 32;
   localparam int WORD_INDEX_BITS = 12;
   localparam int NORMAL_WORDS    = 4050;
-  localparam int SHORT_WORDS     = 1013;
   localparam int NORMAL_BEATS    = 2025;
   localparam int SHORT_BEATS     = 507;
 
@@ -47,7 +45,6 @@ package deint_pkg;
   localparam logic [11:0] ADDR_IRQ_STATUS     = 12'h010;
   localparam logic [11:0] ADDR_IRQ_ENABLE     = 12'h014;
   localparam logic [11:0] ADDR_LANE_BASE      = 12'h100;
-  localparam logic [11:0] LANE_STRIDE         = 12'h040;
 
   localparam logic [5:0]  OFFSET_LANE_CTRL    = 6'h00;
   localparam logic [5:0]  OFFSET_SEED         = 6'h04;
