@@ -21,6 +21,7 @@
     "rtl/store_write_port.sv",
     "rtl/bank_arbiter.sv",
     "rtl/sram_1024x64.sv",
+    "rtl/bank_write_select.sv",
     "rtl/bank_if.sv",
     "rtl/read_merge.sv",
     "rtl/reorderer.sv",
@@ -30,26 +31,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_w", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_n", "period_ns": 18.518, "target_ns": 18.518},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_w",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_n",
+      "period_ns": 18.518,
+      "target_ns": 18.518
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "deint_top_tb",
-    "files": ["tb/deint_top_tb.sv"],
+    "files": [
+      "tb/deint_ref_pkg.sv",
+      "tb/deint_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=release",
+      "+test=order",
+      "+test=wrap",
+      "+test=capacity",
+      "+test=errors",
+      "+test=switch",
+      "+test=resets",
+      "+test=apb",
+      "+test=kat"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/deint_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "deint_lane"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "deint_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/deint_top/config.mk", "sdc": ["flow/deint_top/wideband.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/deint_top/config.mk",
+    "sdc": [
+      "flow/deint_top/wideband.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

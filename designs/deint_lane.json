@@ -45,6 +45,7 @@
       "rtl/store_reader.sv",
       "rtl/dec_port.sv",
       "rtl/deint_top.sv",
+      "tb/deint_ref_pkg.sv",
       "tb/deint_top_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,2523 @@
+// ------------------------------------------------------------------
+// deint_top_tb.sv
+// Self-checking testbench of deint_top
+// ------------------------------------------------------------------
+
+module deint_top_tb;
+
+  import deint_ref_pkg::*;
+
+  // ------------------------------------------------------------------
+  // Register map
+  // ------------------------------------------------------------------
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_MODE        = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_STAMP       = 12'h00C;
+  localparam logic [11:0] REG_IRQ_STATUS  = 12'h010;
+  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h014;
+  localparam logic [11:0] REG_LANE        = 12'h100;
+  localparam logic [11:0] LANE_STRIDE     = 12'h040;
+  localparam logic [11:0] OFF_CTRL        = 12'h00;
+  localparam logic [11:0] OFF_SEED        = 12'h04;
+  localparam logic [11:0] OFF_SCALE       = 12'h08;
+  localparam logic [11:0] OFF_SKEW        = 12'h0C;
+  localparam logic [11:0] OFF_TIMEOUT     = 12'h10;
+  localparam logic [11:0] OFF_OVERFLOW    = 12'h14;
+  localparam logic [11:0] OFF_ABORT       = 12'h18;
+  localparam logic [11:0] OFF_SKIP        = 12'h1C;
+  localparam logic [11:0] OFF_DROP        = 12'h20;
+  localparam logic [11:0] OFF_FRAME       = 12'h24;
+
+  localparam logic [31:0] ID_VALUE        = 32'h4449_4E54;
+  localparam int          STAMP_WRAP      = 1 << 24;
+  localparam int          LATENCY_LIMIT   = 24;
+  localparam int          NORMAL_BEATS    = 2025;
+  localparam real         SWITCH_LIMIT_NS = 200.0;
+
+  // ------------------------------------------------------------------
+  // Device under test
+  // ------------------------------------------------------------------
+  logic         clk_w = 0;
+  logic         clk_n = 0;
+  logic         pclk = 0;
+  logic         scan_clk = 0;
+  logic         rst_n = 0;
+  logic         presetn = 0;
+
+  logic [7:0]   sym_i     [4];
+  logic [7:0]   sym_q     [4];
+  logic [7:0]   sym_pls   [4];
+  logic         sym_valid [4];
+  logic         sym_sof   [4];
+
+  logic [127:0] dec_data;
+  logic         dec_valid;
+  logic         dec_sof;
+  logic         dec_eof;
+  logic [1:0]   dec_lane;
+  logic [7:0]   dec_pls;
+  logic         dec_ready = 0;
+
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+
+  logic         clk_dp_out;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  deint_top dut (
+    .clk_w        (clk_w),
+    .clk_n        (clk_n),
+    .pclk         (pclk),
+    .scan_clk     (scan_clk),
+    .rst_n        (rst_n),
+    .presetn      (presetn),
+    .sym0_i       (sym_i[0]),
+    .sym0_q       (sym_q[0]),
+    .sym0_valid   (sym_valid[0]),
+    .sym0_sof     (sym_sof[0]),
+    .sym0_pls     (sym_pls[0]),
+    .sym1_i       (sym_i[1]),
+    .sym1_q       (sym_q[1]),
+    .sym1_valid   (sym_valid[1]),
+    .sym1_sof     (sym_sof[1]),
+    .sym1_pls     (sym_pls[1]),
+    .sym2_i       (sym_i[2]),
+    .sym2_q       (sym_q[2]),
+    .sym2_valid   (sym_valid[2]),
+    .sym2_sof     (sym_sof[2]),
+    .sym2_pls     (sym_pls[2]),
+    .sym3_i       (sym_i[3]),
+    .sym3_q       (sym_q[3]),
+    .sym3_valid   (sym_valid[3]),
+    .sym3_sof     (sym_sof[3]),
+    .sym3_pls     (sym_pls[3]),
+    .dec_data     (dec_data),
+    .dec_valid    (dec_valid),
+    .dec_sof      (dec_sof),
+    .dec_eof      (dec_eof),
+    .dec_lane     (dec_lane),
+    .dec_pls      (dec_pls),
+    .dec_ready    (dec_ready),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .apb_irq      (apb_irq),
+    .clk_dp_out   (clk_dp_out),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Run state
+  // ------------------------------------------------------------------
+  string        test_name = "workload";
+  int unsigned  run_seed = 1;
+  random_source random;
+  int           errors = 0;
+  int           cycle = 0;
+  int           next_id = 0;
+  bit           bench_active = 0;
+  real          clk_w_period = 10.0;
+  real          clk_n_period = 18.518;
+  real          pclk_period = 20.0;
+
+  // configuration as written
+  bit           cfg_enable  [4];
+  int           cfg_group   [4];
+  logic [17:0]  cfg_seed    [4];
+  logic [7:0]   cfg_scale   [4];
+  int           cfg_skew    [4];
+  int           cfg_timeout [4];
+  logic [11:0]  cfg_irq_enable;
+  bit           cfg_mode;
+  longint       stamp_offset = 0;
+
+  // expected events since the last clear
+  int           expect_abort [4];
+  int           expect_skip  [4];
+  int           expect_frame [4];
+  int           expect_vanish[4];
+  logic [11:0]  expect_irq;
+  int           dropped_log  [4][$];
+
+  // stimulus and scoreboard
+  lane_step     schedule    [4][$];
+  frame_item    lane_frames [4][$];
+  frame_item    group_last  [4];
+
+  // decoder port
+  int           ready_per_mille = 1000;
+  bit           held_valid = 0;
+  logic [139:0] held_beat;
+  bit           in_frame = 0;
+  frame_item    out_frame;
+  int           out_beat = 0;
+  int           out_mismatches = 0;
+  bit           out_header_bad = 0;
+  bit           verbose = 0;
+  int           sof_presented_cycle = -1;
+  int           eof_taken_cycle = -10;
+  int           frame_cycles_worst = 0;
+  int           frames_timed = 0;
+  int           release_worst = -1;
+  int           releases_timed = 0;
+
+  // clock monitor
+  realtime      clk_w_rise_time = 0;
+  realtime      clk_n_rise_time = 0;
+  realtime      dp_last_edge = -1;
+  realtime      dp_rise_time = -1;
+  bit           phase_window = 0;
+  realtime      min_phase = 1.0e9;
+  bit           switch_waiting = 0;
+  bit           switch_target = 0;
+  realtime      switch_start = 0;
+  realtime      switch_ns = -1;
+  realtime      switch_worst = -1;
+  int           dp_odd_phases = 0;
+  bit           phase_guard = 0;
+  realtime      phase_guard_half = 5.0;
+
+  // APB master
+  bit           apb_lock = 0;
+  bit           apb_cut = 0;
+  realtime      apb_done_time = 0;
+  realtime      apb_setup_time = 0;
+  realtime      switch_setup_worst = -1;
+  int           apb_wait_limit = 20000;
+
+  // ------------------------------------------------------------------
+  // Failures
+  // ------------------------------------------------------------------
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL [%s] %s (cycle %0d, %0t)", test_name, message, cycle, $time);
+    if (errors >= 40) begin
+      print_figures();
+      $display("BENCH FAIL [%s] too many errors, stopping", test_name);
+      $finish;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+  real phase_w;
+  real phase_n;
+  real phase_p;
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", run_seed))
+      ;
+    if ($value$plusargs("period_ns=%f", clk_w_period))
+      ;
+    verbose = $test$plusargs("verbose");
+    random = new(run_seed * 7919 + test_name.len() * 104729 + int'(test_name.getc(0)) * 31 + int'(test_name.getc(1)));
+    phase_w = real'(random.below(10000)) / 1000.0;
+    phase_n = real'(random.below(18000)) / 1000.0;
+    phase_p = real'(random.below(20000)) / 1000.0;
+  end
+
+  initial begin
+    #0.001;
+    #(phase_w);
+    forever begin
+      clk_w = 1;
+      #(clk_w_period / 2.0);
+      clk_w = 0;
+      #(clk_w_period / 2.0);
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(phase_n);
+    forever begin
+      clk_n = 1;
+      #(clk_n_period / 2.0);
+      clk_n = 0;
+      #(clk_n_period / 2.0);
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(phase_p);
+    forever begin
+      pclk = 1;
+      #(pclk_period / 2.0);
+      pclk = 0;
+      #(pclk_period / 2.0);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Watchdog
+  // ------------------------------------------------------------------
+  real watchdog_us = 3000.0;
+
+  initial begin
+    #3;
+    #(watchdog_us * 1000.0);
+    report_state();
+    fail($sformatf("watchdog: no verdict after %0.0f us", watchdog_us));
+    print_figures();
+    $finish;
+  end
+
+  bit figures_printed = 0;
+
+  function automatic void print_figures();
+    if (figures_printed)
+      return;
+    figures_printed = 1;
+    if (frames_timed != 0)
+      $display("FIGURE frame_cycles %0d", frame_cycles_worst);
+    if (releases_timed != 0)
+      $display("FIGURE release_cycles %0d", release_worst);
+    if (switch_worst >= 0) begin
+      $display("FIGURE switch_ns %0.3f", switch_worst);
+      $display("FIGURE min_phase_ns %0.3f", min_phase);
+    end
+  endfunction
+
+  function automatic void report_state();
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("state: lane %0d, %0d steps left, %0d frames kept", lane, schedule[lane].size(), lane_frames[lane].size());
+      foreach (lane_frames[lane][k])
+        if (pending(lane_frames[lane][k]))
+          $display("state:   frame %0d %s stamp %0d sent %0d of %0d, started %0d, ended %0d", lane_frames[lane][k].id,
+                   deint_ref::pls_name(lane_frames[lane][k].pls), lane_frames[lane][k].stamp,
+                   lane_frames[lane][k].sent, lane_frames[lane][k].send_count, lane_frames[lane][k].sof_cycle,
+                   lane_frames[lane][k].last_cycle);
+    end
+    $display("state: in_frame %0d, dec_valid %0b, dec_ready %0b, APB busy %0d, service busy %0d", in_frame, dec_valid,
+             dec_ready, apb_lock, service_busy);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clk_dp cycle count and forwarded clock monitor
+  // ------------------------------------------------------------------
+  always @(posedge clk_dp_out)
+    cycle <= cycle + 1;
+
+  always @(posedge clk_w)
+    clk_w_rise_time = $realtime;
+
+  always @(posedge clk_n)
+    clk_n_rise_time = $realtime;
+
+  function automatic void note_phase(realtime length, bit high);
+    if (phase_window && length < min_phase)
+      min_phase = length;
+    if (phase_guard && (length < phase_guard_half - 0.01 || length > phase_guard_half + 0.01)) begin
+      dp_odd_phases++;
+      if (dp_odd_phases <= 3)
+        fail($sformatf("clk_dp_out %s phase of %0.3f ns where the clock must not change", high ? "high" : "low", length));
+    end
+  endfunction
+
+  always @(posedge clk_dp_out) begin
+    if (verbose && phase_window)
+      $display("note: %0.3f ns clk_dp_out rises, last clk_w rise %0.3f, last clk_n rise %0.3f", $realtime,
+               clk_w_rise_time, clk_n_rise_time);
+    if (dp_last_edge >= 0)
+      note_phase($realtime - dp_last_edge, 0);
+    dp_last_edge = $realtime;
+    dp_rise_time = $realtime;
+  end
+
+  always @(negedge clk_dp_out) begin
+    realtime high;
+    realtime half;
+    realtime source_rise;
+    high = $realtime - dp_rise_time;
+    if (dp_last_edge >= 0)
+      note_phase(high, 1);
+    dp_last_edge = $realtime;
+    if (switch_waiting && dp_rise_time >= switch_start) begin
+      half = switch_target ? clk_n_period / 2.0 : clk_w_period / 2.0;
+      source_rise = switch_target ? clk_n_rise_time : clk_w_rise_time;
+      if (high > half - 0.2 && high < half + 0.2 && dp_rise_time - source_rise < 0.5 && dp_rise_time >= source_rise) begin
+        switch_ns = dp_rise_time - switch_start;
+        switch_waiting = 0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Symbol drivers
+  // ------------------------------------------------------------------
+  // Every port input is driven at the falling edge of clk_dp_out, half a cycle ahead of the edge that samples it.
+  function automatic void register_frame(int lane, frame_item frame);
+    frame.lane = lane;
+    frame.sof_cycle = cycle;
+    frame.skew = cfg_skew[lane];
+    frame.group = cfg_group[lane];
+    frame.stamp = longint'(cycle) + stamp_offset - longint'(cfg_skew[lane]);
+    if (!frame.computed) begin
+      frame.seed = cfg_seed[lane];
+      frame.scale = cfg_scale[lane];
+      deint_ref::expect_words(frame);
+    end
+    if (!cfg_enable[lane])
+      return;
+    frame.registered = 1;
+    frame.expect_release = frame.send_count == frame.shape.symbols;
+    if (verbose)
+      $display("note: cycle %0d lane %0d starts frame %0d (%s), stamp %0d, group %0d%s", cycle, lane, frame.id,
+               deint_ref::pls_name(frame.pls), frame.stamp, frame.group, frame.expect_release ? "" : ", cut short");
+    if (!frame.expect_release) begin
+      expect_abort[lane]++;
+      expect_irq[4 + lane] = 1;
+    end
+    lane_frames[lane].push_back(frame);
+  endfunction
+
+  function automatic void drive_symbol(int lane, byte value_i, byte value_q, logic [7:0] pls, bit sof);
+    sym_valid[lane] = 1;
+    sym_sof[lane] = sof;
+    sym_i[lane] = value_i;
+    sym_q[lane] = value_q;
+    sym_pls[lane] = sof ? pls : 8'(random.next());
+  endfunction
+
+  function automatic void drive_lane(int lane);
+    lane_step  step;
+    frame_item frame;
+    logic [31:0] word;
+
+    sym_valid[lane] = 0;
+    sym_sof[lane] = 0;
+    sym_i[lane] = 8'(random.next());
+    sym_q[lane] = 8'(random.next());
+    sym_pls[lane] = 8'(random.next());
+
+    while (schedule[lane].size() != 0) begin
+      step = schedule[lane][0];
+      case (step.kind)
+        STEP_UNTIL: begin
+          if (cycle < step.target)
+            return;
+          void'(schedule[lane].pop_front());
+        end
+
+        STEP_IDLE, STEP_JUNK: begin
+          if (step.done >= step.cycles) begin
+            void'(schedule[lane].pop_front());
+            continue;
+          end
+          step.done++;
+          if (step.kind == STEP_JUNK && random.chance(step.rate))
+            drive_symbol(lane, byte'(random.next()), byte'(random.next()), 8'h00, 0);
+          return;
+        end
+
+        STEP_HEADER: begin
+          drive_symbol(lane, byte'(random.next()), byte'(random.next()), step.pls, 1);
+          if (cfg_enable[lane])
+            expect_skip[lane]++;
+          step.kind = STEP_JUNK;
+          step.done = 0;
+          return;
+        end
+
+        STEP_FRAME: begin
+          frame = step.frame;
+          if (frame.sent == 0) begin
+            register_frame(lane, frame);
+            drive_symbol(lane, frame.sym_i[0], frame.sym_q[0], frame.pls, 1);
+          end else if (frame.sent == frame.pause_at && frame.paused < frame.pause_cycles) begin
+            frame.paused++;
+            return;
+          end else begin
+            frame.accumulator += frame.rate;
+            if (frame.accumulator < 1000)
+              return;
+            frame.accumulator -= 1000;
+            drive_symbol(lane, frame.sym_i[frame.sent], frame.sym_q[frame.sent], frame.pls, 0);
+          end
+          frame.sent++;
+          if (frame.sent >= frame.send_count) begin
+            frame.last_cycle = cycle;
+            if (frame.measure)
+              check_oldest(frame);
+            void'(schedule[lane].pop_front());
+          end
+          return;
+        end
+
+        STEP_STREAM: begin
+          if (step.done >= step.stream.size()) begin
+            void'(schedule[lane].pop_front());
+            continue;
+          end
+          if (step.done != 0) begin
+            step.accumulator += step.rate;
+            if (step.accumulator < 1000)
+              return;
+            step.accumulator -= 1000;
+          end
+          word = step.stream[step.done];
+          if (step.stream_frames.exists(step.done))
+            register_frame(lane, step.stream_frames[step.done]);
+          drive_symbol(lane, byte'(word[7:0]), byte'(word[15:8]), word[23:16], word[24]);
+          step.done++;
+          return;
+        end
+
+        default: begin
+          void'(schedule[lane].pop_front());
+        end
+      endcase
+    end
+  endfunction
+
+  // A measured frame must have nothing ahead of it at the decoder port
+  function automatic void check_oldest(frame_item frame);
+    if (in_frame)
+      fail($sformatf("latency set-up: frame %0d ended while another frame was leaving", frame.id));
+    for (int lane = 0; lane < 4; lane++)
+      foreach (lane_frames[lane][k]) begin
+        frame_item other;
+        other = lane_frames[lane][k];
+        if (other != frame && other.expect_release && !other.delivered && !other.dropped && other.last_cycle >= 0
+            && other.last_cycle < frame.last_cycle)
+          fail($sformatf("latency set-up: frame %0d ended while frame %0d waited", frame.id, other.id));
+      end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Decoder port
+  // ------------------------------------------------------------------
+  function automatic bit ahead(frame_item first, frame_item second);
+    return first.stamp < second.stamp || (first.stamp == second.stamp && first.lane < second.lane);
+  endfunction
+
+  function automatic bit pending(frame_item frame);
+    return frame.registered && frame.expect_release && !frame.delivered && !frame.dropped && !frame.lost;
+  endfunction
+
+  // A frame that may be missing and did not come: dropped for a full store or lost to an overflow
+  function automatic void give_up(frame_item frame);
+    if (frame.overflow_ok) begin
+      frame.vanished = 1;
+      frame.dropped = 1;
+      frame.lost = 1;
+      expect_vanish[frame.lane]++;
+      expect_irq[frame.lane] = 1;
+      expect_irq[4 + frame.lane] = 1;
+      $display("note: frame %0d of lane %0d taken as lost to an overflow", frame.id, frame.lane);
+    end else begin
+      frame.dropped = 1;
+      expect_irq[8 + frame.lane] = 1;
+      $display("note: frame %0d of lane %0d taken as dropped", frame.id, frame.lane);
+    end
+  endfunction
+
+  function automatic bit may_miss(frame_item frame);
+    return frame.droppable || frame.overflow_ok;
+  endfunction
+
+  function automatic bit same_frame(frame_item frame, logic [7:0] pls, logic [127:0] data);
+    return frame.pls == pls && frame.words[0] == data[63:0] && frame.words[1] == data[127:64];
+  endfunction
+
+  // The lane's next frame, by order and PLS; content only decides whether a frame that may be missing was skipped
+  function automatic frame_item identify(int lane, logic [7:0] pls, logic [127:0] data);
+    frame_item frame;
+    frame_item later;
+    frame_item head;
+    head = null;
+    foreach (lane_frames[lane][k]) begin
+      frame = lane_frames[lane][k];
+      if (!pending(frame))
+        continue;
+      if (head == null)
+        head = frame;
+      if (frame.pls == pls && (!may_miss(frame) || same_frame(frame, pls, data)))
+        return frame;
+      if (!may_miss(frame))
+        break;
+      if (frame.pls == pls) begin
+        later = null;
+        for (int n = k + 1; n < lane_frames[lane].size(); n++)
+          if (pending(lane_frames[lane][n]) && same_frame(lane_frames[lane][n], pls, data))
+            later = lane_frames[lane][n];
+        if (later == null)
+          return frame;
+      end
+      give_up(frame);
+      head = null;
+    end
+
+    // not the next frame: find which one it is
+    foreach (lane_frames[lane][k]) begin
+      frame = lane_frames[lane][k];
+      if (pending(frame) && frame != head && frame.pls == pls) begin
+        fail($sformatf("lane %0d released frame %0d (%s, stamp %0d) ahead of its frame %0d (%s, stamp %0d)", lane,
+                       frame.id, deint_ref::pls_name(pls), frame.stamp, head.id, deint_ref::pls_name(head.pls),
+                       head.stamp));
+        return frame;
+      end
+    end
+    if (head != null)
+      fail($sformatf("lane %0d released an unknown %s frame, expected frame %0d (%s) next", lane,
+                     deint_ref::pls_name(pls), head.id, deint_ref::pls_name(head.pls)));
+    else
+      fail($sformatf("lane %0d released %s with no frame expected", lane, deint_ref::pls_name(pls)));
+    return null;
+  endfunction
+
+  // Release order within a bonded group
+  function automatic void check_order(frame_item frame);
+    frame_item other;
+    for (int lane = 0; lane < 4; lane++)
+      foreach (lane_frames[lane][k]) begin
+        other = lane_frames[lane][k];
+        if (other == frame || !pending(other) || other.group != frame.group || !ahead(other, frame))
+          continue;
+        if (may_miss(other)) begin
+          give_up(other);
+        end else begin
+          fail($sformatf("order: frame %0d (lane %0d stamp %0d) left before frame %0d (lane %0d stamp %0d) of group %0d",
+                         frame.id, frame.lane, frame.stamp, other.id, other.lane, other.stamp, frame.group));
+        end
+      end
+    other = group_last[frame.group];
+    if (other != null && !ahead(other, frame))
+      fail($sformatf("order: frame %0d (lane %0d stamp %0d) left after the newer frame %0d (lane %0d stamp %0d)",
+                     frame.id, frame.lane, frame.stamp, other.id, other.lane, other.stamp));
+    group_last[frame.group] = frame;
+  endfunction
+
+  function automatic void start_output_frame();
+    frame_item frame;
+    int        latency;
+    frame = identify(int'(dec_lane), dec_pls, dec_data);
+    out_frame = frame;
+    out_beat = 0;
+    out_mismatches = 0;
+    out_header_bad = 0;
+    in_frame = 1;
+    if (frame == null)
+      return;
+    check_order(frame);
+    if (verbose)
+      $display("note: cycle %0d lane %0d releases frame %0d (%s), stamp %0d, ended at %0d", cycle, frame.lane,
+               frame.id, deint_ref::pls_name(frame.pls), frame.stamp, frame.last_cycle);
+    frame.first_beat_cycle = cycle;
+    frame.first_valid_cycle = sof_presented_cycle;
+    if (frame.measure) begin
+      latency = frame.first_valid_cycle - frame.last_cycle;
+      releases_timed++;
+      if (latency > release_worst)
+        release_worst = latency;
+      $display("note: frame %0d lane %0d %s release latency %0d cycles", frame.id, frame.lane,
+               deint_ref::pls_name(frame.pls), latency);
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("release latency of frame %0d is %0d cycles, over %0d", frame.id, latency, LATENCY_LIMIT));
+    end
+  endfunction
+
+  function automatic void end_output_frame();
+    frame_item frame;
+    int        length;
+    frame = out_frame;
+    in_frame = 0;
+    out_frame = null;
+    if (frame == null)
+      return;
+    frame.delivered = 1;
+    frame.last_beat_cycle = cycle;
+    eof_taken_cycle = cycle;
+    expect_frame[frame.lane]++;
+    if (out_mismatches != 0)
+      fail($sformatf("frame %0d lane %0d %s: %0d beats differ from the reference", frame.id, frame.lane,
+                     deint_ref::pls_name(frame.pls), out_mismatches));
+    if (!frame.shape.short_frame && !frame.stalled) begin
+      length = frame.last_beat_cycle - frame.first_beat_cycle + 1;
+      frames_timed++;
+      if (length > frame_cycles_worst)
+        frame_cycles_worst = length;
+      if (length != NORMAL_BEATS)
+        fail($sformatf("frame %0d took %0d cycles with dec_ready high, not %0d", frame.id, length, NORMAL_BEATS));
+    end
+  endfunction
+
+  function automatic void take_beat();
+    logic [63:0] expect_low;
+    logic [63:0] expect_high;
+    bit          last;
+    if (!in_frame) begin
+      if (!dec_sof) begin
+        fail("protocol: beat without dec_sof outside a frame");
+        return;
+      end
+      start_output_frame();
+    end else if (dec_sof) begin
+      fail("protocol: dec_sof inside a frame");
+    end
+    if (out_frame == null) begin
+      if (dec_eof)
+        in_frame = 0;
+      return;
+    end
+    if ((int'(dec_lane) != out_frame.lane || dec_pls != out_frame.pls) && !out_header_bad) begin
+      out_header_bad = 1;
+      fail($sformatf("protocol: dec_lane or dec_pls changed inside frame %0d", out_frame.id));
+    end
+    expect_low = out_frame.words[2 * out_beat];
+    expect_high = 2 * out_beat + 1 < out_frame.words.size() ? out_frame.words[2 * out_beat + 1] : '0;
+    if (dec_data !== {expect_high, expect_low}) begin
+      out_mismatches++;
+      if (out_mismatches <= 3)
+        $display("mismatch: frame %0d lane %0d beat %0d: %032h, expected %032h", out_frame.id, out_frame.lane,
+                 out_beat, dec_data, {expect_high, expect_low});
+    end
+    last = out_beat == out_frame.shape.beats - 1;
+    if (dec_eof !== last)
+      fail($sformatf("protocol: dec_eof %0d on beat %0d of %0d in frame %0d", dec_eof, out_beat,
+                     out_frame.shape.beats, out_frame.id));
+    out_beat++;
+    if (last || dec_eof)
+      end_output_frame();
+  endfunction
+
+  function automatic void watch_output();
+    bit ready;
+    logic [139:0] beat;
+    beat = {dec_data, dec_sof, dec_eof, dec_lane, dec_pls};
+    if (held_valid) begin
+      if (dec_valid !== 1'b1)
+        fail("protocol: dec_valid fell before dec_ready");
+      else if (beat !== held_beat)
+        fail("protocol: beat changed while dec_valid waited for dec_ready");
+    end
+    if (dec_valid === 1'bx)
+      fail("protocol: dec_valid unknown after reset");
+    if (dec_valid === 1'b1 && dec_sof === 1'b1 && !held_valid) begin
+      sof_presented_cycle = cycle;
+      if (cycle == eof_taken_cycle + 1 && ready_per_mille >= 1000)
+        fail("protocol: a frame started in the cycle after the previous frame's last beat");
+    end
+    ready = ready_per_mille >= 1000 ? 1'b1 : ready_per_mille <= 0 ? 1'b0 : random.chance(ready_per_mille);
+    dec_ready = ready;
+    if (in_frame && !ready && out_frame != null)
+      out_frame.stalled = 1;
+    if (dec_valid === 1'b1 && ready)
+      take_beat();
+    held_valid = dec_valid === 1'b1 && !ready;
+    held_beat = beat;
+  endfunction
+
+  always @(negedge clk_dp_out) begin
+    if (bench_active && rst_n) begin
+      for (int lane = 0; lane < 4; lane++)
+        drive_lane(lane);
+      watch_output();
+    end
+  end
+
+  // dec_valid is 0 while rst_n is asserted
+  always @(negedge rst_n) begin
+    #1;
+    if (bench_active && dec_valid !== 1'b0)
+      fail("dec_valid not 0 in reset");
+  end
+
+  // ------------------------------------------------------------------
+  // APB master
+  // ------------------------------------------------------------------
+  // One process drives the bus, so that each access inlines only its request
+  bit          apb_request = 0;
+  bit          apb_answered = 0;
+  bit          apb_request_write;
+  logic [11:0] apb_request_addr;
+  logic [31:0] apb_request_wdata;
+  logic [31:0] apb_answer_rdata;
+  bit          apb_answer_error;
+  bit          apb_answer_done;
+
+  initial begin : apb_master
+    int waited;
+    forever begin
+      wait (apb_request);
+      apb_answer_done = 0;
+      apb_answer_error = 0;
+      apb_answer_rdata = '0;
+      @(negedge pclk);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_addr;
+      apb_pwdata = apb_request_wdata;
+      @(posedge pclk);
+      apb_setup_time = $realtime;
+      @(negedge pclk);
+      if (!apb_cut)
+        apb_penable = 1;
+      waited = 0;
+      while (!apb_cut) begin
+        if (apb_pready === 1'b1) begin
+          apb_answer_done = 1;
+          apb_answer_rdata = apb_prdata;
+          apb_answer_error = apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited > apb_wait_limit) begin
+          fail($sformatf("APB %s of 0x%03h: no pready after %0d cycles", apb_request_write ? "write" : "read",
+                         apb_request_addr, waited));
+          break;
+        end
+        @(negedge pclk);
+      end
+      if (apb_answer_done) begin
+        @(posedge pclk);
+        apb_done_time = $realtime;
+        @(negedge pclk);
+      end
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_request = 0;
+      apb_answered = 1;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit done);
+    while (apb_lock)
+      @(negedge pclk);
+    apb_lock = 1;
+    apb_request_write = write;
+    apb_request_addr = addr;
+    apb_request_wdata = wdata;
+    apb_answered = 0;
+    apb_request = 1;
+    wait (apb_answered);
+    rdata = apb_answer_rdata;
+    error = apb_answer_error;
+    done = apb_answer_done;
+    apb_lock = 0;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    apb_transfer(1, addr, data, rdata, error, done);
+    if (!done)
+      fail($sformatf("APB write of 0x%03h did not complete", addr));
+    else if (error)
+      fail($sformatf("APB write of 0x%03h answered pslverr", addr));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    bit done;
+    apb_transfer(0, addr, '0, data, error, done);
+    if (!done)
+      fail($sformatf("APB read of 0x%03h did not complete", addr));
+    else if (error)
+      fail($sformatf("APB read of 0x%03h answered pslverr", addr));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  function automatic logic [11:0] lane_reg(int lane, logic [11:0] offset);
+    return REG_LANE + LANE_STRIDE * 12'(lane) + offset;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Configuration
+  // ------------------------------------------------------------------
+  function automatic void reset_shadow();
+    for (int lane = 0; lane < 4; lane++) begin
+      cfg_enable[lane] = 0;
+      cfg_group[lane] = 0;
+      cfg_seed[lane] = 18'h1;
+      cfg_scale[lane] = 8'h10;
+      cfg_skew[lane] = 0;
+      cfg_timeout[lane] = 16'h1000;
+      expect_abort[lane] = 0;
+      expect_skip[lane] = 0;
+      expect_frame[lane] = 0;
+      expect_vanish[lane] = 0;
+      group_last[lane] = null;
+    end
+    cfg_irq_enable = '0;
+    cfg_mode = 0;
+    expect_irq = '0;
+  endfunction
+
+  task automatic lane_ctrl(int lane, bit enable, int group);
+    reg_write(lane_reg(lane, OFF_CTRL), {26'd0, 2'(group), 3'd0, enable});
+    cfg_enable[lane] = enable;
+    cfg_group[lane] = group;
+  endtask
+
+  task automatic setup_body(int lane, bit enable, int group, logic [17:0] seed, logic [7:0] scale, int skew,
+                            int timeout);
+    reg_write(lane_reg(lane, OFF_SEED), {14'd0, seed});
+    cfg_seed[lane] = seed;
+    reg_write(lane_reg(lane, OFF_SCALE), {24'd0, scale});
+    cfg_scale[lane] = scale;
+    reg_write(lane_reg(lane, OFF_SKEW), {16'd0, 16'(skew)});
+    cfg_skew[lane] = skew;
+    reg_write(lane_reg(lane, OFF_TIMEOUT), {16'd0, 16'(timeout)});
+    cfg_timeout[lane] = timeout;
+    lane_ctrl(lane, enable, group);
+  endtask
+
+  function automatic logic [17:0] random_seed();
+    logic [17:0] seed;
+    seed = 18'(random.next());
+    if (seed == 0)
+      seed = 18'h1;
+    return seed;
+  endfunction
+
+  function automatic logic [7:0] random_scale();
+    int choice;
+    choice = random.below(4);
+    case (choice)
+      0:       return 8'(random.range(1, 8));
+      1:       return 8'(random.range(9, 40));
+      2:       return 8'(random.range(41, 120));
+      default: return 8'(random.range(121, 255));
+    endcase
+  endfunction
+
+  task automatic lane_setup_random(int lane, int group, int skew = 0);
+    lane_setup(lane, 1, group, random_seed(), random_scale(), skew);
+  endtask
+
+  // Track C so that bench stamps stay monotonic and equal to the counter modulo 2^24
+  task automatic stamp_preset(int value);
+    longint now;
+    longint forward;
+    reg_write(REG_STAMP, 32'(value));
+    now = longint'(cycle) + stamp_offset;
+    forward = (longint'(value) - now) % STAMP_WRAP;
+    if (forward < 0)
+      forward += STAMP_WRAP;
+    stamp_offset += forward;
+  endtask
+
+  task automatic stamp_check_body(string what);
+    logic [31:0] data;
+    longint      expected;
+    int          difference;
+    reg_read(REG_STAMP, data);
+    expected = (longint'(cycle) + stamp_offset) % STAMP_WRAP;
+    difference = int'((longint'(data[23:0]) - expected) % STAMP_WRAP);
+    if (difference > STAMP_WRAP / 2)
+      difference -= STAMP_WRAP;
+    if (difference < -STAMP_WRAP / 2)
+      difference += STAMP_WRAP;
+    if (data[31:24] != 0 || difference > 8 || difference < -64)
+      fail($sformatf("%s: STAMP reads 0x%06h, counter near 0x%06h", what, data, expected));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lane programs
+  // ------------------------------------------------------------------
+  function automatic logic [7:0] pls_of(int modcod, bit short_frame, bit pilots);
+    return {1'b0, 5'(modcod), short_frame, pilots};
+  endfunction
+
+  function automatic int random_modcod(int bits, bit short_frame);
+    int modcod;
+    case (bits)
+      2:       modcod = random.range(1, short_frame ? 10 : 11);
+      3:       modcod = random.range(12, short_frame ? 16 : 17);
+      default: modcod = random.range(18, short_frame ? 22 : 23);
+    endcase
+    return modcod;
+  endfunction
+
+  function automatic frame_item new_frame(logic [7:0] pls, int rate);
+    frame_item frame;
+    frame = new;
+    frame.id = next_id++;
+    frame.pls = pls;
+    frame.rate = rate;
+    deint_ref::make_symbols(frame, random);
+    frame.send_count = frame.shape.symbols;
+    return frame;
+  endfunction
+
+  function automatic frame_item queue_frame(int lane, logic [7:0] pls, int rate = 900, int count = -1);
+    lane_step  step;
+    frame_item frame;
+    frame = new_frame(pls, rate);
+    if (count >= 0)
+      frame.send_count = count;
+    step = new;
+    step.kind = STEP_FRAME;
+    step.frame = frame;
+    schedule[lane].push_back(step);
+    return frame;
+  endfunction
+
+  function automatic frame_item queue_random(int lane, int bits, bit short_frame, int rate = 900);
+    return queue_frame(lane, pls_of(random_modcod(bits, short_frame), short_frame, random.chance(500)), rate);
+  endfunction
+
+  function automatic void queue_idle(int lane, int cycles, bit junk = 0, int rate = 900);
+    lane_step step;
+    step = new;
+    step.kind = junk ? STEP_JUNK : STEP_IDLE;
+    step.cycles = cycles;
+    step.rate = rate;
+    schedule[lane].push_back(step);
+  endfunction
+
+  function automatic void queue_until(int lane, int target);
+    lane_step step;
+    step = new;
+    step.kind = STEP_UNTIL;
+    step.target = target;
+    schedule[lane].push_back(step);
+  endfunction
+
+  function automatic void queue_header(int lane, logic [7:0] pls, int junk_cycles);
+    lane_step step;
+    step = new;
+    step.kind = STEP_HEADER;
+    step.pls = pls;
+    step.cycles = junk_cycles;
+    step.rate = 900;
+    schedule[lane].push_back(step);
+  endfunction
+
+  function automatic bit programs_busy();
+    for (int lane = 0; lane < 4; lane++)
+      if (schedule[lane].size() != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk_dp_out);
+  endtask
+
+  task automatic wait_until_cycle(int target);
+    while (cycle < target)
+      @(negedge clk_dp_out);
+  endtask
+
+  task automatic wait_programs(int limit = 400000);
+    int waited;
+    waited = 0;
+    while (programs_busy()) begin
+      @(negedge clk_dp_out);
+      waited++;
+      if (waited > limit) begin
+        fail("stimulus did not finish");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lane(int lane, int limit = 400000);
+    int waited;
+    waited = 0;
+    while (schedule[lane].size() != 0) begin
+      @(negedge clk_dp_out);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("stimulus of lane %0d did not finish", lane));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int frames_outstanding(bit with_droppable);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < 4; lane++)
+      foreach (lane_frames[lane][k])
+        if (pending(lane_frames[lane][k]) && (with_droppable || !may_miss(lane_frames[lane][k])))
+          count++;
+    return count;
+  endfunction
+
+  function automatic void log_drops();
+    for (int lane = 0; lane < 4; lane++)
+      foreach (lane_frames[lane][k])
+        if (lane_frames[lane][k].dropped && !lane_frames[lane][k].lost && !lane_frames[lane][k].vanished) begin
+          lane_frames[lane][k].lost = 1;
+          dropped_log[lane].push_back(lane_frames[lane][k].id);
+        end
+  endfunction
+
+  function automatic void tidy_frames();
+    log_drops();
+    for (int lane = 0; lane < 4; lane++)
+      while (lane_frames[lane].size() != 0 && !pending(lane_frames[lane][0]))
+        void'(lane_frames[lane].pop_front());
+  endfunction
+
+  // Every expected frame out, then droppable frames that never came are dropped
+  task automatic quiet_body(int limit);
+    int waited;
+    wait_programs();
+    waited = 0;
+    while (frames_outstanding(0) != 0 || in_frame) begin
+      @(negedge clk_dp_out);
+      waited++;
+      if (waited > limit) begin
+        for (int lane = 0; lane < 4; lane++)
+          foreach (lane_frames[lane][k])
+            if (pending(lane_frames[lane][k]) && !may_miss(lane_frames[lane][k]))
+              fail($sformatf("frame %0d of lane %0d (%s, stamp %0d) never left", lane_frames[lane][k].id, lane,
+                             deint_ref::pls_name(lane_frames[lane][k].pls), lane_frames[lane][k].stamp));
+        report_state();
+        print_figures();
+        $display("BENCH FAIL [%s] %0d errors, stopped", test_name, errors);
+        $finish;
+      end
+    end
+    // frames that may be missing: wait until the port has been idle for 3000 cycles
+    waited = 0;
+    while (frames_outstanding(1) != 0 && waited < 3000) begin
+      @(negedge clk_dp_out);
+      waited = dec_valid === 1'b1 || in_frame ? 0 : waited + 1;
+    end
+    for (int lane = 0; lane < 4; lane++)
+      foreach (lane_frames[lane][k])
+        if (pending(lane_frames[lane][k]))
+          give_up(lane_frames[lane][k]);
+    wait_cycles(40);
+    if (dec_valid === 1'b1)
+      fail("dec_valid high with no frame expected");
+    tidy_frames();
+  endtask
+
+  function automatic int dropped_frames(int lane);
+    return dropped_log[lane].size();
+  endfunction
+
+
+  // ------------------------------------------------------------------
+  // Counters and interrupts
+  // ------------------------------------------------------------------
+  task automatic counters_body(string where, bit clear);
+    logic [31:0] data;
+    logic [11:0] irq;
+    log_drops();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (expect_vanish[lane] == 0) begin
+        reg_expect(lane_reg(lane, OFF_OVERFLOW), 0, $sformatf("%s: lane %0d OVERFLOW_COUNT", where, lane));
+      end else begin
+        reg_read(lane_reg(lane, OFF_OVERFLOW), data);
+        $display("note: lane %0d lost %0d frames and %0d symbols to overflow", lane, expect_vanish[lane], data);
+        if (data < expect_vanish[lane])
+          fail($sformatf("%s: lane %0d OVERFLOW_COUNT %0d with %0d frames lost", where, lane, data,
+                         expect_vanish[lane]));
+      end
+      reg_expect(lane_reg(lane, OFF_ABORT), 32'(expect_abort[lane] + expect_vanish[lane]),
+                 $sformatf("%s: lane %0d ABORT_COUNT", where, lane));
+      reg_expect(lane_reg(lane, OFF_SKIP), 32'(expect_skip[lane]), $sformatf("%s: lane %0d SKIP_COUNT", where, lane));
+      reg_expect(lane_reg(lane, OFF_DROP), 32'(dropped_frames(lane)), $sformatf("%s: lane %0d DROP_COUNT", where, lane));
+      reg_expect(lane_reg(lane, OFF_FRAME), 32'(expect_frame[lane]), $sformatf("%s: lane %0d FRAME_COUNT", where, lane));
+    end
+    irq = expect_irq;
+    reg_expect(REG_IRQ_STATUS, {20'd0, irq}, $sformatf("%s: IRQ_STATUS", where));
+    repeat (4)
+      @(negedge pclk);
+    if (apb_irq !== |(irq & cfg_irq_enable))
+      fail($sformatf("%s: apb_irq %0b with IRQ_STATUS 0x%03h and IRQ_ENABLE 0x%03h", where, apb_irq, irq, cfg_irq_enable));
+    if (clear)
+      clear_body(where);
+  endtask
+
+  task automatic clear_body(string where);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(lane_reg(lane, OFF_OVERFLOW), 32'h0);
+      reg_write(lane_reg(lane, OFF_ABORT), 32'h0);
+      reg_write(lane_reg(lane, OFF_SKIP), 32'hFFFF_FFFF);
+      reg_write(lane_reg(lane, OFF_DROP), 32'h1);
+      reg_write(lane_reg(lane, OFF_FRAME), 32'h0);
+      expect_abort[lane] = 0;
+      expect_skip[lane] = 0;
+      expect_frame[lane] = 0;
+      expect_vanish[lane] = 0;
+      dropped_log[lane].delete();
+    end
+    reg_write(REG_IRQ_STATUS, 32'h0000_0FFF);
+    expect_irq = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(lane_reg(lane, OFF_ABORT), 0, $sformatf("%s: lane %0d ABORT_COUNT after clear", where, lane));
+      reg_expect(lane_reg(lane, OFF_FRAME), 0, $sformatf("%s: lane %0d FRAME_COUNT after clear", where, lane));
+    end
+    reg_expect(REG_IRQ_STATUS, 0, $sformatf("%s: IRQ_STATUS after clear", where));
+  endtask
+
+  function automatic void forget_order();
+    for (int group = 0; group < 4; group++)
+      group_last[group] = null;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+  // Everything behind rst_n is lost: stimulus, frames in flight and counters
+  function automatic void flush_bench();
+    for (int lane = 0; lane < 4; lane++) begin
+      schedule[lane].delete();
+      foreach (lane_frames[lane][k])
+        lane_frames[lane][k].lost = 1;
+      lane_frames[lane].delete();
+      dropped_log[lane].delete();
+      sym_valid[lane] = 0;
+      sym_sof[lane] = 0;
+    end
+    in_frame = 0;
+    out_frame = null;
+    held_valid = 0;
+    reset_shadow();
+  endfunction
+
+  task automatic pulse_rst_n(real length_ns);
+    rst_n = 0;
+    flush_bench();
+    #(length_ns);
+    rst_n = 1;
+    stamp_offset = stamp_offset + STAMP_WRAP - ((longint'(cycle) + stamp_offset) % STAMP_WRAP);
+  endtask
+
+  task automatic pulse_presetn(real length_ns);
+    presetn = 0;
+    apb_cut = 1;
+    apb_psel = 0;
+    apb_penable = 0;
+    #1;
+    if (apb_pready !== 1'b0 || apb_prdata !== 32'h0 || apb_pslverr !== 1'b0)
+      fail("APB outputs not 0 while presetn is asserted");
+    #(length_ns - 2.0);
+    if (apb_pready !== 1'b0 || apb_prdata !== 32'h0 || apb_pslverr !== 1'b0)
+      fail("APB outputs not 0 at the end of presetn");
+    #1;
+    presetn = 1;
+    apb_cut = 0;
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    presetn = 0;
+    flush_bench();
+    #(200.0 + real'(random.below(50)));
+    presetn = 1;
+    #(real'(random.below(30)));
+    rst_n = 1;
+    stamp_offset = 0;
+    bench_active = 1;
+    wait_clk_dp(2000.0);
+    wait_cycles(4);
+    stamp_offset = -longint'(cycle);
+  endtask
+
+  task automatic wait_clk_dp(real limit_ns);
+    int start;
+    realtime began;
+    start = cycle;
+    began = $realtime;
+    while (cycle < start + 3) begin
+      #1;
+      if ($realtime - began > limit_ns) begin
+        fail("clk_dp_out does not run");
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Clock switch
+  // ------------------------------------------------------------------
+  task automatic switch_body(bit mode);
+    logic [31:0] status;
+    int          waited;
+    switch_target = mode;
+    phase_window = 1;
+    reg_write(REG_MODE, {31'd0, mode});
+    switch_start = apb_done_time;
+    if (switch_start - apb_setup_time > 100.0)
+      fail($sformatf("MODE write took %0.1f ns, it must complete at once", switch_start - apb_setup_time));
+    if (verbose)
+      $display("note: %0.3f ns MODE write of %0d completed", switch_start, mode);
+    switch_ns = -1;
+    switch_waiting = 1;
+    cfg_mode = mode;
+    #(SWITCH_LIMIT_NS * 2.0);
+    if (switch_waiting) begin
+      fail($sformatf("no full pulse of clk_%s on clk_dp_out within %0.0f ns of the MODE write", mode ? "n" : "w",
+                     SWITCH_LIMIT_NS * 2.0));
+      switch_waiting = 0;
+    end else begin
+      // the figure counts from pready; the limit is also held from the setup phase of the write
+      $display("note: switch to %s took %0.3f ns from pready, %0.3f ns from the setup phase",
+               mode ? "narrowband" : "wideband", switch_ns, switch_ns + switch_start - apb_setup_time);
+      if (switch_ns > switch_worst)
+        switch_worst = switch_ns;
+      if (switch_ns + switch_start - apb_setup_time > switch_setup_worst)
+        switch_setup_worst = switch_ns + switch_start - apb_setup_time;
+      if (switch_ns + switch_start - apb_setup_time > SWITCH_LIMIT_NS)
+        fail($sformatf("switch took %0.3f ns from the MODE write, over %0.0f ns",
+                       switch_ns + switch_start - apb_setup_time, SWITCH_LIMIT_NS));
+    end
+    #100;
+    phase_window = 0;
+    waited = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      waited++;
+    end while (status[1] && waited < 20);
+    if (status !== {30'd0, 1'b0, mode})
+      fail($sformatf("STATUS 0x%08h after switching to mode %0d", status, mode));
+    reg_expect(REG_MODE, {31'd0, mode}, "MODE after switch");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Known-answer cases
+  // ------------------------------------------------------------------
+  typedef struct {
+    string       name;
+    logic [17:0] seed;
+    logic [7:0]  scale;
+    logic [31:0] stim[$];
+    logic [31:0] frames[$];
+    logic [63:0] words[$];
+  } case_t;
+
+  task automatic read_hex(string path, int digits, output logic [63:0] values[$], output bit found);
+    int    handle;
+    string line;
+    logic [63:0] value;
+    values.delete();
+    handle = $fopen(path, "r");
+    found = handle != 0;
+    if (!found) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while (!$feof(handle)) begin
+      line = "";
+      if ($fgets(line, handle) == 0)
+        break;
+      if (line.len() < 1 || line.substr(0, 1) == "//" || line.getc(0) == "\n")
+        continue;
+      if ($sscanf(line, "%h", value) == 1)
+        values.push_back(value);
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(string name, output case_t known, output bit found);
+    logic [63:0] values[$];
+    bit          ok;
+    known.name = name;
+    known.stim.delete();
+    known.frames.delete();
+    known.words.delete();
+    found = 1;
+    read_hex({"tests/cases/", name, ".cfg.hex"}, 8, values, ok);
+    found &= ok && values.size() >= 2;
+    if (values.size() >= 2) begin
+      known.seed = values[0][17:0];
+      known.scale = values[1][7:0];
+    end
+    read_hex({"tests/cases/", name, ".stim.hex"}, 8, values, ok);
+    found &= ok;
+    foreach (values[k])
+      known.stim.push_back(values[k][31:0]);
+    read_hex({"tests/cases/", name, ".frames.hex"}, 8, values, ok);
+    found &= ok;
+    foreach (values[k])
+      known.frames.push_back(values[k][31:0]);
+    read_hex({"tests/cases/", name, ".words.hex"}, 16, values, ok);
+    found &= ok;
+    foreach (values[k])
+      known.words.push_back(values[k]);
+  endtask
+
+  // The bench's own reading of a symbol stream: frames that complete, aborts and skips
+  function automatic void parse_stream(ref case_t known, lane_step step, output int aborts, output int skips,
+                                       output int completed);
+    frame_item frame;
+    shape_t    shape;
+    int        start;
+    int        got;
+    logic [31:0] word;
+    aborts = 0;
+    skips = 0;
+    completed = 0;
+    frame = null;
+    for (int index = 0; index < known.stim.size(); index++) begin
+      word = known.stim[index];
+      if (word[24]) begin
+        if (frame != null)
+          aborts++;
+        frame = null;
+        shape = deint_ref::shape_of(word[23:16]);
+        if (!shape.supported) begin
+          skips++;
+          continue;
+        end
+        frame = new;
+        frame.id = next_id++;
+        frame.pls = word[23:16];
+        frame.shape = shape;
+        frame.seed = known.seed;
+        frame.scale = known.scale;
+        frame.sym_i = new[shape.symbols];
+        frame.sym_q = new[shape.symbols];
+        frame.send_count = shape.symbols;
+        start = index;
+        got = 0;
+      end
+      if (frame == null)
+        continue;
+      frame.sym_i[got] = byte'(word[7:0]);
+      frame.sym_q[got] = byte'(word[15:8]);
+      got++;
+      if (got == frame.shape.symbols) begin
+        deint_ref::expect_words(frame);
+        step.stream_frames[start] = frame;
+        completed++;
+        frame = null;
+      end
+    end
+    if (frame != null)
+      aborts++;
+  endfunction
+
+  // Check the bench's reference against the file, then let the file's words stand for the frames
+  function automatic bit compare_case(ref case_t known, lane_step step);
+    int        offset;
+    int        number;
+    int        differ;
+    frame_item frame;
+    offset = 0;
+    number = 0;
+    if (step.stream_frames.size() != known.frames.size()) begin
+      fail($sformatf("%s: the bench's reference finds %0d frames, the file lists %0d", known.name,
+                     step.stream_frames.size(), known.frames.size()));
+      return 0;
+    end
+    foreach (step.stream_frames[start]) begin
+      frame = step.stream_frames[start];
+      differ = 0;
+      if (frame.pls != known.frames[number][7:0] || frame.shape.words != int'(known.frames[number][19:8])) begin
+        fail($sformatf("%s frame %0d: reference pls 0x%02h %0d words, file 0x%02h %0d words", known.name, number,
+                       frame.pls, frame.shape.words, known.frames[number][7:0], known.frames[number][19:8]));
+        return 0;
+      end
+      if (offset + frame.shape.words > known.words.size()) begin
+        fail($sformatf("%s: words file too short", known.name));
+        return 0;
+      end
+      for (int w = 0; w < frame.shape.words; w++)
+        if (frame.words[w] !== known.words[offset + w]) begin
+          differ++;
+          if (differ <= 3)
+            $display("reference mismatch: %s frame %0d word %0d: bench %016h, file %016h", known.name, number, w,
+                     frame.words[w], known.words[offset + w]);
+        end
+      if (differ != 0)
+        fail($sformatf("%s frame %0d: %0d words of the bench's reference differ from the file", known.name, number,
+                       differ));
+      for (int w = 0; w < frame.shape.words; w++)
+        frame.words[w] = known.words[offset + w];
+      offset += frame.shape.words;
+      number++;
+    end
+    if (offset != known.words.size())
+      fail($sformatf("%s: words file holds %0d words, frames need %0d", known.name, known.words.size(), offset));
+    return 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Services
+  // ------------------------------------------------------------------
+  // Long tasks run in one process each, so that a call inlines only its request
+  typedef enum int {
+    SERVE_QUIET,
+    SERVE_COUNTERS,
+    SERVE_CLEAR,
+    SERVE_SETUP,
+    SERVE_CONFIGURATION,
+    SERVE_RESET_VALUES,
+    SERVE_SWITCH,
+    SERVE_STAMP
+  } service_t;
+
+  bit       service_busy = 0;
+  bit       service_request = 0;
+  bit       service_done = 0;
+  service_t service_code;
+  string    service_where;
+  int       service_args[7];
+
+  initial begin : service_process
+    forever begin
+      wait (service_request);
+      case (service_code)
+        SERVE_QUIET:         quiet_body(service_args[0]);
+        SERVE_COUNTERS:      counters_body(service_where, service_args[0] != 0);
+        SERVE_CLEAR:         clear_body(service_where);
+        SERVE_SETUP:         setup_body(service_args[0], service_args[1] != 0, service_args[2], 18'(service_args[3]),
+                                        8'(service_args[4]), service_args[5], service_args[6]);
+        SERVE_CONFIGURATION: configuration_body(service_where);
+        SERVE_RESET_VALUES:  reset_values_body(service_where);
+        SERVE_SWITCH:        switch_body(service_args[0] != 0);
+        default:             stamp_check_body(service_where);
+      endcase
+      service_request = 0;
+      service_done = 1;
+    end
+  end
+
+  task automatic serve(service_t code, string where, int arg0 = 0, int arg1 = 0, int arg2 = 0, int arg3 = 0,
+                       int arg4 = 0, int arg5 = 0, int arg6 = 0);
+    while (service_busy)
+      @(negedge pclk);
+    service_busy = 1;
+    service_code = code;
+    service_where = where;
+    service_args = '{arg0, arg1, arg2, arg3, arg4, arg5, arg6};
+    service_done = 0;
+    service_request = 1;
+    wait (service_done);
+    service_busy = 0;
+  endtask
+
+  task automatic wait_quiet(int limit = 40000);
+    serve(SERVE_QUIET, "", limit);
+  endtask
+
+  task automatic check_counters(string where, bit clear = 1);
+    serve(SERVE_COUNTERS, where, clear);
+  endtask
+
+  task automatic clear_counters(string where);
+    serve(SERVE_CLEAR, where);
+  endtask
+
+  task automatic lane_setup(int lane, bit enable, int group, logic [17:0] seed, logic [7:0] scale, int skew,
+                            int timeout = 16'h1000);
+    serve(SERVE_SETUP, "", lane, enable, group, int'(seed), int'(scale), skew, timeout);
+  endtask
+
+  task automatic check_configuration(string where);
+    serve(SERVE_CONFIGURATION, where);
+  endtask
+
+  task automatic check_reset_values(string where);
+    serve(SERVE_RESET_VALUES, where);
+  endtask
+
+  task automatic switch_mode(bit mode);
+    serve(SERVE_SWITCH, "", mode);
+  endtask
+
+  task automatic stamp_check(string what);
+    serve(SERVE_STAMP, what);
+  endtask
+
+  // ==================================================================
+  // Tests
+  // ==================================================================
+
+  function automatic int duration(frame_item frame);
+    return deint_ref::symbol_offset(frame.send_count - 1, frame.rate) + 1;
+  endfunction
+
+  function automatic int traffic_rate(int rate);
+    return cfg_mode && rate > 833 ? 833 : rate;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // workload: four lanes at 0.9 symbols a cycle, bonded group of three
+  // ------------------------------------------------------------------
+  task automatic test_workload();
+    int start;
+    lane_setup_random(0, 0, 0);
+    lane_setup_random(1, 0, 37);
+    lane_setup_random(2, 0, 500);
+    lane_setup_random(3, 1, 0);
+    clear_counters("workload start");
+    ready_per_mille = 1000;
+    start = cycle + 20;
+
+    // QPSK in the group, first frame ends 500 to 1000 cycles apart
+    queue_until(0, start);
+    void'(queue_random(0, 2, 0));
+    queue_idle(0, 90, 1);
+    void'(queue_random(0, 2, 0));
+
+    queue_until(1, start);
+    void'(queue_random(1, 4, 0));
+    queue_idle(1, 90, 1);
+    void'(queue_random(1, 4, 0));
+    queue_idle(1, 90, 1);
+    void'(queue_random(1, 3, 0));
+    queue_idle(1, 90, 1);
+    void'(queue_random(1, 4, 0));
+
+    queue_until(2, start + 650);
+    void'(queue_random(2, 4, 0));
+    queue_idle(2, 90, 1);
+    void'(queue_frame(2, pls_of(12, 0, random.chance(500))));
+    queue_idle(2, 90, 1);
+    void'(queue_random(2, 4, 0));
+    queue_idle(2, 90, 1);
+    void'(queue_random(2, 4, 0));
+
+    queue_until(3, start + 1450);
+    void'(queue_random(3, 4, 0));
+    queue_idle(3, 90, 1);
+    void'(queue_random(3, 4, 0));
+    queue_idle(3, 90, 1);
+    void'(queue_random(3, 4, 0));
+    queue_idle(3, 90, 1);
+    void'(queue_random(3, 3, 0));
+
+    wait_quiet();
+    check_counters("workload");
+    if (frames_timed == 0)
+      fail("no normal frame was timed");
+  endtask
+
+  // ------------------------------------------------------------------
+  // release: latency of the oldest frame over parities and arbiter states
+  // ------------------------------------------------------------------
+  task automatic test_release();
+    int        start;
+    int        offsets[3];
+    int        oldest;
+    int        bits;
+    frame_item frame;
+
+    // normal 16APSK frames, tails in banks 0 and 1, ends in both parities
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane, 0);
+    clear_counters("release start");
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start + lane * 2150 + lane % 2);
+      frame = queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0));
+      frame.measure = 1;
+    end
+    wait_quiet();
+
+    // short frames of three bonded lanes ending within two cycles, each lane the oldest in turn
+    for (int lane = 0; lane < 3; lane++)
+      lane_setup_random(lane, 0, 0);
+    lane_ctrl(3, 0, 3);
+    forget_order();
+    start = cycle + 20;
+    for (int trial = 0; trial < 8; trial++) begin
+      oldest = trial % 3;
+      bits = trial < 6 ? 4 : 3;
+      offsets[oldest] = 0;
+      offsets[(oldest + 1) % 3] = trial % 2 == 0 ? 1 : 2;
+      offsets[(oldest + 2) % 3] = trial % 2 == 0 ? 2 : 1;
+      for (int lane = 0; lane < 3; lane++) begin
+        queue_until(lane, start + offsets[lane] + (trial / 2) % 2);
+        frame = queue_frame(lane, pls_of(random_modcod(bits, 1), 1, 0));
+        frame.measure = lane == oldest;
+      end
+      start += duration(frame) + 8;
+    end
+    wait_quiet();
+    check_counters("release");
+    if (releases_timed == 0)
+      fail("no release was timed");
+  endtask
+
+  // ------------------------------------------------------------------
+  // order: equal stamps, open older frame, skew of 50,000 cycles
+  // ------------------------------------------------------------------
+  task automatic test_order();
+    int        start;
+    frame_item frame;
+
+    // equal stamps, the higher lane's frame completes first
+    lane_setup_random(0, 0, 0);
+    lane_setup_random(1, 0, 0);
+    lane_setup_random(2, 1, 0);
+    lane_setup_random(3, 1, 0);
+    clear_counters("order start");
+    start = cycle + 20;
+    queue_until(0, start);
+    void'(queue_frame(0, pls_of(random_modcod(2, 1), 1, 1)));
+    queue_until(1, start);
+    void'(queue_frame(1, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(2, start + 3);
+    void'(queue_frame(2, pls_of(random_modcod(3, 1), 1, 0)));
+    queue_until(3, start + 3);
+    void'(queue_frame(3, pls_of(random_modcod(4, 1), 1, 0)));
+    wait_quiet();
+
+    // lane 1 open frame A stamp 100, lane 2 frames from stamp 110, lane 0 frame B stamp 120
+    lane_setup_random(0, 0, 0);
+    lane_setup_random(1, 0, 0);
+    lane_setup_random(2, 0, 0);
+    lane_ctrl(3, 0, 2);
+    forget_order();
+    start = cycle + 20;
+    queue_until(1, start + 100);
+    void'(queue_frame(1, pls_of(random_modcod(2, 1), 1, 1), 500));
+    queue_until(2, start + 110);
+    for (int k = 0; k < 3; k++)
+      void'(queue_frame(2, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(0, start + 120);
+    void'(queue_frame(0, pls_of(random_modcod(4, 1), 1, 0)));
+    wait_quiet();
+
+    // lane 0 SKEW 50,000: its frame with the equal stamp starts 50,000 cycles later and leaves first
+    lane_setup_random(0, 0, 50000);
+    lane_setup_random(1, 0, 0);
+    lane_ctrl(2, 0, 2);
+    forget_order();
+    wait_cycles(100);
+    start = cycle + 20;
+    queue_until(1, start);
+    frame = queue_frame(1, pls_of(random_modcod(4, 1), 1, 0));
+    queue_until(1, start + 4700);
+    void'(queue_frame(1, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(0, start + 50000);
+    void'(queue_frame(0, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(0, start + 54700);
+    void'(queue_frame(0, pls_of(random_modcod(4, 1), 1, 0)));
+    wait_until_cycle(start + 49000);
+    if (frame.first_beat_cycle >= 0 || in_frame)
+      fail("lane 1's frame left before lane 0's frame with the equal stamp had started");
+    wait_quiet();
+    check_counters("order");
+  endtask
+
+  // ------------------------------------------------------------------
+  // wrap: stamps across 2^24 and a long dec_ready stall
+  // ------------------------------------------------------------------
+  task automatic test_wrap();
+    int          start;
+    logic [31:0] data;
+    longint      counter;
+    lane_setup_random(0, 0, 0);
+    lane_setup_random(1, 0, 0);
+    lane_setup_random(2, 0, 0);
+    lane_setup_random(3, 1, 0);
+    clear_counters("wrap start");
+    wait_cycles(20);
+    stamp_preset(STAMP_WRAP - 8000);
+    stamp_check("after preset");
+    ready_per_mille = 0;
+    start = cycle + 20;
+
+    // A before the wrap, open while B and C after the wrap complete
+    queue_until(0, start + 1000);
+    void'(queue_frame(0, pls_of(random_modcod(2, 1), 1, 1), 500));
+    queue_until(3, start + 2000);
+    void'(queue_frame(3, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(1, start + 9000);
+    void'(queue_frame(1, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(2, start + 9500);
+    void'(queue_frame(2, pls_of(random_modcod(3, 1), 1, 0)));
+    queue_until(3, start + 9000);
+    void'(queue_frame(3, pls_of(random_modcod(4, 1), 1, 1)));
+    wait_until_cycle(start + 10000);
+    reg_read(REG_STAMP, data);
+    if (data[23:0] > 24'd4000)
+      fail($sformatf("STAMP 0x%06h after the wrap point", data));
+    wait_programs();
+
+    // a stall longer than half the stamp range: the counter jumps 3/4 of it ahead while every frame waits
+    wait_until_cycle(start + 20000);
+    counter = (longint'(cycle) + stamp_offset) % STAMP_WRAP;
+    stamp_preset(int'((counter + (STAMP_WRAP / 2) + (STAMP_WRAP / 4)) % STAMP_WRAP));
+    stamp_check("after the jump");
+    start = cycle + 100;
+    queue_until(1, start);
+    void'(queue_frame(1, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(2, start + 5);
+    void'(queue_frame(2, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(0, start + 10);
+    void'(queue_frame(0, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(3, start + 10);
+    void'(queue_frame(3, pls_of(random_modcod(4, 1), 1, 0)));
+    wait_programs();
+    wait_cycles(4000);
+    if (frames_outstanding(0) != 9)
+      fail($sformatf("%0d frames left during the stall, none may", 9 - frames_outstanding(0)));
+    ready_per_mille = 1000;
+    wait_quiet();
+    check_counters("wrap");
+  endtask
+
+  // ------------------------------------------------------------------
+  // capacity: worst store load, skewed group at and beyond the limit
+  // ------------------------------------------------------------------
+  task automatic test_capacity();
+    int          start;
+    int          ysof;
+    int          ycross;
+    logic [31:0] data;
+    frame_item   frame;
+
+    // four lanes ending 16APSK normal frames in one cycle, then new frames at once
+    lane_setup_random(0, 0, 0);
+    lane_setup_random(1, 0, 0);
+    lane_setup_random(2, 0, 0);
+    lane_setup_random(3, 1, 0);
+    clear_counters("capacity start");
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      void'(queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0)));
+      void'(queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0)));
+    end
+    wait_quiet();
+    check_counters("capacity, four lanes ending together");
+
+    // lane 0 SKEW 60,000 holds lanes 1 and 2 back: 160 pages fill, then frames are dropped
+    lane_setup_random(0, 0, 60000);
+    lane_setup_random(1, 0, 0);
+    lane_setup_random(2, 0, 0);
+    lane_ctrl(3, 0, 3);
+    forget_order();
+    wait_cycles(100);
+    start = cycle + 20;
+    queue_until(1, start);
+    for (int k = 0; k < 10; k++)
+      void'(queue_frame(1, pls_of(random_modcod(4, 1), 1, 0)));
+    queue_until(2, start);
+    for (int k = 0; k < 9; k++)
+      frame = queue_frame(2, pls_of(random_modcod(4, 1), 1, 0));
+
+    // Y takes its eighth page (word 896, symbol 7175) about 70 cycles after X finds one page left
+    ysof = start + 9 * duration(frame);
+    frame = queue_frame(2, pls_of(random_modcod(2, 1), 1, 0));
+    ycross = ysof + deint_ref::symbol_offset(7175, frame.rate);
+    queue_until(1, ycross - 70);
+    frame = queue_frame(1, pls_of(random_modcod(3, 1), 1, 0));
+    frame.droppable = 1;
+    frame = queue_frame(2, pls_of(random_modcod(4, 1), 1, 0));
+    frame.droppable = 1;
+    wait_programs();
+    wait_cycles(100);
+    if (cycle > start + 60000)
+      fail("capacity set-up: the held frames were released before the drops were read");
+    reg_read(lane_reg(1, OFF_DROP), data);
+    if (data != 1)
+      fail($sformatf("lane 1 DROP_COUNT %0d with X dropped at the limit, expected 1", data));
+    reg_read(lane_reg(2, OFF_DROP), data);
+    if (data != 1)
+      fail($sformatf("lane 2 DROP_COUNT %0d with the store full, expected 1", data));
+    wait_quiet(120000);
+    check_counters("capacity, skewed group");
+  endtask
+
+  // ------------------------------------------------------------------
+  // errors: skipped frames, aborts, full store with dec_ready low, overflow
+  // ------------------------------------------------------------------
+  task automatic test_errors();
+    int          start;
+    int          ysof;
+    int          ycross;
+    frame_item   frame;
+
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane, 0);
+    reg_write(lane_reg(2, OFF_TIMEOUT), 32'd300);
+    cfg_timeout[2] = 300;
+    clear_counters("errors start");
+    ready_per_mille = 700;
+    start = cycle + 20;
+
+    // dummy and unsupported frames, symbols outside frames
+    queue_until(0, start);
+    queue_header(0, pls_of(0, 0, 0), 200);
+    void'(queue_random(0, 4, 1));
+    queue_header(0, 8'h80 | 8'(random.next()), 150);
+    void'(queue_random(0, 3, 1));
+    queue_header(0, pls_of(random.range(24, 31), random.below(2), random.below(2)), 100);
+    void'(queue_random(0, 4, 1));
+    queue_header(0, pls_of(11, 1, random.below(2)), 20);
+    queue_header(0, pls_of(17, 1, random.below(2)), 20);
+    queue_header(0, pls_of(23, 1, random.below(2)), 20);
+    void'(queue_random(0, 2, 1));
+    queue_header(0, pls_of(0, 1, 1), 0);
+
+    // early sym_sof: right after the start, mid-frame, one symbol short, by an unsupported frame
+    queue_until(1, start);
+    void'(queue_frame(1, pls_of(random_modcod(4, 1), 1, 0), 900, 1));
+    void'(queue_frame(1, pls_of(random_modcod(3, 1), 1, 1), 900, random.range(100, 3000)));
+    frame = queue_random(1, 4, 1);
+    frame.send_count = frame.shape.symbols - 1;
+    void'(queue_random(1, 4, 1));
+    void'(queue_frame(1, pls_of(random_modcod(2, 1), 1, 0), 900, 777));
+    queue_header(1, pls_of(0, 0, 0), 50);
+    void'(queue_random(1, 3, 1));
+
+    // TIMEOUT 300: a gap of 280 cycles passes, a stop of 400 aborts
+    queue_until(2, start);
+    frame = queue_random(2, 4, 1);
+    frame.pause_at = 1000;
+    frame.pause_cycles = 280;
+    void'(queue_frame(2, pls_of(random_modcod(4, 1), 1, 0), 900, 700));
+    queue_idle(2, 400);
+    void'(queue_random(2, 3, 1));
+
+    // disable with a frame open at the port
+    queue_until(3, start);
+    void'(queue_frame(3, pls_of(random_modcod(4, 1), 1, 0), 900, 1500));
+    wait_lane(3);
+    wait_cycles(50);
+    lane_ctrl(3, 0, 3);
+    void'(queue_random(3, 4, 1));
+    wait_lane(3);
+    lane_ctrl(3, 1, 3);
+    void'(queue_random(3, 4, 1));
+
+    // TIMEOUT 0 never aborts
+    wait_lane(2);
+    reg_write(lane_reg(2, OFF_TIMEOUT), 32'd0);
+    cfg_timeout[2] = 0;
+    frame = queue_random(2, 4, 1);
+    frame.pause_at = 2000;
+    frame.pause_cycles = 5000;
+    wait_quiet();
+    check_counters("errors, aborts and skips");
+
+    // full store with dec_ready low; X on lane 2 is dropped holding one word, Y takes the page it returns
+    ready_per_mille = 0;
+    forget_order();
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      for (int k = 0; k < (lane == 1 ? 4 : 5); k++)
+        frame = queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0));
+    end
+    ysof = start + 4 * duration(frame);
+    frame = queue_frame(1, pls_of(random_modcod(2, 1), 1, 0));
+    ycross = ysof + deint_ref::symbol_offset(7175, frame.rate);
+    queue_until(2, ycross - 69);
+    frame = queue_frame(2, pls_of(random_modcod(3, 1), 1, 0));
+    frame.droppable = 1;
+    queue_until(3, ycross + 400);
+    frame = queue_frame(3, pls_of(random_modcod(4, 1), 1, 0));
+    frame.droppable = 1;
+    wait_programs();
+    wait_cycles(200);
+    reg_expect(lane_reg(2, OFF_DROP), 1, "lane 2 DROP_COUNT with the store full");
+    reg_expect(lane_reg(3, OFF_DROP), 1, "lane 3 DROP_COUNT with the store full");
+    ready_per_mille = 1000;
+    wait_quiet();
+    check_counters("errors, full store");
+
+    // above 0.9 symbols a cycle the FIFO may overflow: every frame is whole or counted as aborted
+    forget_order();
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      for (int k = 0; k < 2; k++) begin
+        frame = queue_frame(lane, pls_of(18 + k, 0, 0), 1000);
+        frame.overflow_ok = 1;
+      end
+    end
+    wait_quiet();
+    check_counters("errors, four lanes at one symbol a cycle");
+  endtask
+
+  // ------------------------------------------------------------------
+  // switch: wideband to narrowband and back with lanes drained
+  // ------------------------------------------------------------------
+  task automatic send_short_frames(string where);
+    for (int lane = 0; lane < 4; lane++)
+      void'(queue_random(lane, 2 + lane % 3, 1, traffic_rate(900)));
+    wait_quiet();
+    check_counters(where);
+  endtask
+
+  task automatic test_switch();
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane % 2, 0);
+    clear_counters("switch start");
+    send_short_frames("switch, wideband");
+    for (int round = 0; round < 3; round++) begin
+      #(real'(random.below(40000)) / 1000.0);
+      switch_mode(1);
+      if (round == 0)
+        send_short_frames("switch, narrowband");
+      #(real'(random.below(40000)) / 1000.0);
+      switch_mode(0);
+    end
+    send_short_frames("switch, wideband again");
+    $display("note: slowest switch from the setup phase of the MODE write %0.3f ns", switch_setup_worst);
+    if (min_phase < 5.0 - 0.001)
+      fail($sformatf("clk_dp_out phase of %0.3f ns during a switch", min_phase));
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+  // ------------------------------------------------------------------
+  task automatic configure_all(int skew = 0);
+    lane_setup_random(0, 0, 0);
+    lane_setup_random(1, 0, skew);
+    lane_setup_random(2, 2, 0);
+    lane_setup_random(3, 2, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0F0F);
+    cfg_irq_enable = 12'hF0F;
+  endtask
+
+  task automatic configuration_body(string where);
+    reg_expect(REG_MODE, {31'd0, cfg_mode}, {where, ": MODE"});
+    reg_expect(REG_IRQ_ENABLE, {20'd0, cfg_irq_enable}, {where, ": IRQ_ENABLE"});
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(lane_reg(lane, OFF_CTRL), {26'd0, 2'(cfg_group[lane]), 3'd0, cfg_enable[lane]},
+                 $sformatf("%s: lane %0d LANE_CTRL", where, lane));
+      reg_expect(lane_reg(lane, OFF_SEED), {14'd0, cfg_seed[lane]}, $sformatf("%s: lane %0d SEED", where, lane));
+      reg_expect(lane_reg(lane, OFF_SCALE), {24'd0, cfg_scale[lane]}, $sformatf("%s: lane %0d SCALE", where, lane));
+      reg_expect(lane_reg(lane, OFF_SKEW), {16'd0, 16'(cfg_skew[lane])}, $sformatf("%s: lane %0d SKEW", where, lane));
+      reg_expect(lane_reg(lane, OFF_TIMEOUT), {16'd0, 16'(cfg_timeout[lane])},
+                 $sformatf("%s: lane %0d TIMEOUT", where, lane));
+    end
+  endtask
+
+  task automatic reset_values_body(string where);
+    reg_expect(REG_ID, ID_VALUE, {where, ": ID"});
+    reg_expect(REG_STATUS, 0, {where, ": STATUS"});
+    reg_expect(REG_IRQ_STATUS, 0, {where, ": IRQ_STATUS"});
+    configuration_body(where);
+    for (int lane = 0; lane < 4; lane++)
+      for (int offset = 'h14; offset <= 'h24; offset += 4)
+        reg_expect(lane_reg(lane, 12'(offset)), 0, $sformatf("%s: lane %0d counter 0x%02h", where, lane, offset));
+  endtask
+
+  task automatic start_traffic(int rate = 900);
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_idle(lane, random.below(300));
+      for (int k = 0; k < 3; k++)
+        void'(queue_random(lane, 2 + (lane + k) % 3, 1, traffic_rate(rate)));
+    end
+  endtask
+
+  // presetn alone: the mode, the configuration and every frame stay as they were
+  task automatic presetn_in_traffic(string where);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    configure_all();
+    clear_counters({where, " start"});
+    start_traffic();
+    wait_cycles(random.range(2000, 6000));
+    phase_guard_half = cfg_mode ? clk_n_period / 2.0 : clk_w_period / 2.0;
+    dp_odd_phases = 0;
+    phase_guard = 1;
+    fork
+      begin
+        logic [31:0] ignored;
+        bit          cut_error;
+        bit          cut_done;
+        apb_transfer(0, lane_reg(random.below(4), OFF_FRAME), 0, ignored, cut_error, cut_done);
+      end
+      begin
+        #(real'(random.below(60)) + 1.0);
+        pulse_presetn(40.0);
+      end
+    join
+    apb_transfer(0, REG_MODE, 0, data, error, done);
+    if (!done || error || data !== {31'd0, cfg_mode})
+      fail($sformatf("%s: MODE read in the first cycle after presetn gave 0x%08h", where, data));
+    check_configuration(where);
+    wait_quiet();
+    phase_guard = 0;
+    check_counters(where);
+  endtask
+
+  // Transfers between pclk and clk_dp cut by a reset in each pclk cycle
+  task automatic cut_transfers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit          error;
+    bit          done;
+    bit          write_done;
+    realtime     reset_time;
+
+    for (int delay = 0; delay < 16; delay++) begin
+      // presetn cutting a write
+      previous = {14'd0, cfg_seed[1]};
+      value = {14'd0, random_seed()};
+      fork
+        begin
+          logic [31:0] ignored;
+          bit          cut_error;
+          apb_transfer(1, lane_reg(1, OFF_SEED), value, ignored, cut_error, write_done);
+        end
+        begin
+          @(negedge pclk);
+          repeat (delay)
+            @(posedge pclk);
+          #(real'(random.below(19)) + 0.5);
+          pulse_presetn(40.0);
+        end
+      join
+      apb_transfer(0, lane_reg(1, OFF_SEED), 0, data, error, done);
+      if (!done || error || (data !== value && (write_done || data !== previous)))
+        fail($sformatf("presetn %0d cycles into a SEED write: reads 0x%05h, wrote 0x%05h over 0x%05h", delay, data,
+                       value, previous));
+      reg_write(lane_reg(1, OFF_SEED), value ^ 32'h155);
+      cfg_seed[1] = 18'(value ^ 32'h155);
+      reg_expect(lane_reg(1, OFF_SEED), {14'd0, cfg_seed[1]}, "SEED after a cut write");
+
+      // presetn cutting a read through the crossing
+      fork
+        begin
+          logic [31:0] ignored;
+          bit          cut_error;
+          bit          cut_done;
+          apb_transfer(0, REG_STAMP, 0, ignored, cut_error, cut_done);
+        end
+        begin
+          @(negedge pclk);
+          repeat (delay)
+            @(posedge pclk);
+          #(real'(random.below(19)) + 0.5);
+          pulse_presetn(40.0);
+        end
+      join
+      stamp_check($sformatf("STAMP read after presetn cut a read at cycle %0d", delay));
+      reg_write(lane_reg(2, OFF_SKEW), {16'd0, 16'(delay * 3)});
+      cfg_skew[2] = delay * 3;
+      reg_expect(lane_reg(2, OFF_SKEW), {16'd0, 16'(cfg_skew[2])}, "SKEW written after a cut read");
+    end
+
+    for (int delay = 0; delay < 16; delay += 1 + delay / 6) begin
+      // rst_n alone during a write: the access waits, and whether the write takes effect is free
+      value = {14'd0, random_seed()};
+      fork
+        begin
+          logic [31:0] ignored;
+          bit          cut_error;
+          apb_transfer(1, lane_reg(0, OFF_SEED), value, ignored, cut_error, write_done);
+        end
+        begin
+          @(negedge pclk);
+          repeat (delay)
+            @(posedge pclk);
+          #(real'(random.below(19)) + 0.5);
+          reset_time = $realtime;
+          pulse_rst_n(100.0);
+        end
+      join
+      if (!write_done)
+        fail($sformatf("write waiting through rst_n at cycle %0d did not complete", delay));
+      reg_read(lane_reg(0, OFF_SEED), data);
+      if (data !== 32'h1 && (apb_done_time < reset_time || data !== value))
+        fail($sformatf("SEED 0x%05h after rst_n %0d cycles into a write of 0x%05h", data, delay, value));
+      cfg_seed[0] = data[17:0];
+      reg_expect(lane_reg(1, OFF_SEED), 32'h1, "lane 1 SEED after rst_n");
+      reg_expect(REG_MODE, 0, "MODE after rst_n");
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] scale;
+    bit          error;
+    bit          done;
+
+    // rst_n alone in mid-traffic, an access waiting through it
+    configure_all(250);
+    clear_counters("resets start");
+    start_traffic();
+    wait_cycles(random.range(3000, 7000));
+    scale = {24'd0, cfg_scale[3]};
+    fork
+      pulse_rst_n(100.0);
+      begin
+        #30;
+        apb_transfer(0, lane_reg(3, OFF_SCALE), 0, data, error, done);
+      end
+    join
+    wait (!apb_lock);
+    if (!done || error || (data !== 32'h10 && data !== scale))
+      fail($sformatf("read waiting through rst_n gave 0x%08h (done %0d)", data, done));
+    wait_clk_dp(2000.0);
+    check_reset_values("after rst_n");
+
+    // access in the first cycle after rst_n ends
+    pulse_rst_n(100.0);
+    apb_transfer(0, lane_reg(2, OFF_SEED), 0, data, error, done);
+    if (!done || error || data !== 32'h1)
+      fail($sformatf("SEED read in the first cycle after rst_n gave 0x%08h", data));
+    wait_clk_dp(2000.0);
+    configure_all();
+    clear_counters("after rst_n");
+    start_traffic();
+    wait_quiet();
+    check_counters("traffic after rst_n");
+
+    // presetn alone in mid-traffic, wideband
+    presetn_in_traffic("presetn in wideband");
+
+    // transfers between the clocks cut in every cycle
+    configure_all();
+    cut_transfers();
+    wait_clk_dp(2000.0);
+
+    // both resets together from a random state
+    configure_all(random.range(0, 3000));
+    clear_counters("random state");
+    stamp_preset(random.below(STAMP_WRAP));
+    start_traffic(random.range(500, 900));
+    ready_per_mille = random.range(300, 1000);
+    wait_cycles(random.range(1000, 9000));
+    fork
+      pulse_rst_n(100.0);
+      begin
+        #(real'(random.below(50)));
+        pulse_presetn(40.0);
+      end
+    join
+    ready_per_mille = 1000;
+    apb_transfer(0, REG_STAMP, 0, data, error, done);
+    if (!done || error)
+      fail("STAMP read in the first cycle after both resets did not complete");
+    wait_clk_dp(2000.0);
+    check_reset_values("after both resets");
+
+    // presetn alone in narrowband
+    configure_all();
+    switch_mode(1);
+    presetn_in_traffic("presetn in narrowband");
+
+    // rst_n alone from narrowband returns clk_dp to clk_w
+    pulse_rst_n(100.0);
+    wait_clk_dp(2000.0);
+    wait_cycles(20);
+    phase_guard_half = clk_w_period / 2.0;
+    dp_odd_phases = 0;
+    phase_guard = 1;
+    wait_cycles(50);
+    phase_guard = 0;
+    reg_expect(REG_MODE, 0, "MODE after rst_n from narrowband");
+    reg_expect(REG_STATUS, 0, "STATUS after rst_n from narrowband");
+    configure_all();
+    clear_counters("after rst_n from narrowband");
+    start_traffic();
+    wait_quiet();
+    check_counters("traffic after rst_n from narrowband");
+  endtask
+
+  // ------------------------------------------------------------------
+  // apb: registers, reset values, errors, counters and interrupts
+  // ------------------------------------------------------------------
+  task automatic unmapped(logic [11:0] addr);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    apb_transfer(0, addr, 0, data, error, done);
+    if (!done || !error || data !== 32'h0)
+      fail($sformatf("read of unmapped 0x%03h: pslverr %0d data 0x%08h", addr, error, data));
+    apb_transfer(1, addr, 32'hFFFF_FFFF, data, error, done);
+    if (!done || !error)
+      fail($sformatf("write of unmapped 0x%03h: pslverr %0d", addr, error));
+  endtask
+
+  task automatic check_field(logic [11:0] addr, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_write(addr, 32'hFFFF_FFFF);
+    reg_expect(addr, mask, {what, " all ones"});
+    value = random.next();
+    reg_write(addr, value);
+    reg_expect(addr, value & mask, {what, " random"});
+    reg_write(addr, 32'h0);
+    reg_expect(addr, 32'h0, {what, " zero"});
+  endtask
+
+  task automatic test_apb();
+    logic [11:0] addresses[$];
+
+    check_reset_values("after power-on");
+    stamp_check("STAMP after power-on");
+
+    // read-write fields
+    check_field(REG_IRQ_ENABLE, 32'h0000_0FFF, "IRQ_ENABLE");
+    for (int lane = 0; lane < 4; lane++) begin
+      check_field(lane_reg(lane, OFF_CTRL), 32'h0000_0031, $sformatf("lane %0d LANE_CTRL", lane));
+      check_field(lane_reg(lane, OFF_SEED), 32'h0003_FFFF, $sformatf("lane %0d SEED", lane));
+      check_field(lane_reg(lane, OFF_SCALE), 32'h0000_00FF, $sformatf("lane %0d SCALE", lane));
+      check_field(lane_reg(lane, OFF_SKEW), 32'h0000_FFFF, $sformatf("lane %0d SKEW", lane));
+      check_field(lane_reg(lane, OFF_TIMEOUT), 32'h0000_FFFF, $sformatf("lane %0d TIMEOUT", lane));
+    end
+    reg_write(REG_MODE, 32'hFFFF_FFFE);
+    reg_expect(REG_MODE, 32'h0, "MODE written with bit 0 clear");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    for (int k = 0; k < 3; k++) begin
+      stamp_preset(random.below(STAMP_WRAP));
+      stamp_check("STAMP after a preset");
+      wait_cycles(random.range(10, 3000));
+      stamp_check("STAMP running");
+    end
+
+    // the lanes' registers are separate
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup(lane, 1, 3 - lane, 18'h2_0000 >> lane | 18'(lane), 8'(16 + lane), 100 * lane, 16'h1000 + lane);
+    check_configuration("per-lane registers");
+
+    // unmapped and misaligned addresses answer pslverr, read 0 and change nothing
+    addresses = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h080, 12'h0FC, 12'h128, 12'h12C, 12'h13C, 12'h168,
+                  12'h1BC, 12'h1E8, 12'h1FC, 12'h200, 12'h204, 12'h208, 12'h224, 12'h300, 12'h400, 12'h800,
+                  12'h904, 12'hFFC, 12'h001, 12'h006, 12'h00F, 12'h105, 12'h14A, 12'h1C7};
+    foreach (addresses[k])
+      unmapped(addresses[k]);
+    check_configuration("after unmapped writes");
+    reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after unmapped writes");
+
+    // counters count, clear on any write, and raise interrupts
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_setup(lane, 1, lane, random_seed(), random_scale(), 0);
+      queue_header(lane, pls_of(0, 0, 0), 30 * lane);
+      void'(queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0), 900, 500 + lane));
+      void'(queue_random(lane, 4, 1));
+      queue_header(lane, 8'hFF, 10);
+      void'(queue_random(lane, 3, 1));
+    end
+    wait_quiet();
+    check_counters("counters", 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(lane_reg(lane, OFF_SKIP), 2, $sformatf("lane %0d SKIP_COUNT", lane));
+      reg_write(lane_reg(lane, OFF_SKIP), 32'h0);
+      reg_expect(lane_reg(lane, OFF_SKIP), 0, $sformatf("lane %0d SKIP_COUNT after write", lane));
+      reg_expect(lane_reg(lane, OFF_FRAME), 2, $sformatf("lane %0d FRAME_COUNT", lane));
+      reg_expect(lane_reg(lane, OFF_ABORT), 1, $sformatf("lane %0d ABORT_COUNT", lane));
+      reg_write(lane_reg(lane, OFF_ABORT), 32'hFFFF_FFFF);
+      reg_expect(lane_reg(lane, OFF_ABORT), 0, $sformatf("lane %0d ABORT_COUNT after write", lane));
+      expect_skip[lane] = 0;
+      expect_abort[lane] = 0;
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h0F0, "IRQ_STATUS after one abort a lane");
+    if (apb_irq !== 1'b0)
+      fail("apb_irq high with IRQ_ENABLE 0");
+    reg_write(REG_IRQ_ENABLE, 32'h020);
+    cfg_irq_enable = 12'h020;
+    repeat (6)
+      @(negedge pclk);
+    if (apb_irq !== 1'b1)
+      fail("apb_irq low with lane 1 abort pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h010);
+    reg_expect(REG_IRQ_STATUS, 32'h0E0, "IRQ_STATUS after clearing bit 4");
+    repeat (6)
+      @(negedge pclk);
+    if (apb_irq !== 1'b1)
+      fail("apb_irq fell when another bit was cleared");
+    reg_write(REG_IRQ_STATUS, 32'h020);
+    reg_expect(REG_IRQ_STATUS, 32'h0C0, "IRQ_STATUS after clearing bit 5");
+    repeat (6)
+      @(negedge pclk);
+    if (apb_irq !== 1'b0)
+      fail("apb_irq high after its bit was cleared");
+    reg_write(REG_IRQ_ENABLE, 32'hFFF);
+    cfg_irq_enable = 12'hFFF;
+    repeat (6)
+      @(negedge pclk);
+    if (apb_irq !== 1'b1)
+      fail("apb_irq low with bits 6 and 7 pending and enabled");
+    expect_irq = 12'h0C0;
+    void'(queue_frame(0, pls_of(random_modcod(2, 1), 1, 0), 900, 20));
+    void'(queue_random(0, 4, 1));
+    wait_quiet();
+    check_counters("interrupts");
+    repeat (6)
+      @(negedge pclk);
+    if (apb_irq !== 1'b0)
+      fail("apb_irq high after IRQ_STATUS was cleared");
+  endtask
+
+  // ------------------------------------------------------------------
+  // kat: known-answer cases of the reference model
+  // ------------------------------------------------------------------
+  string case_names[$] = '{"kat_8psk35_normal", "kat_16apsk_normal", "kat_qpsk_short", "kat_8psk_short",
+                           "kat_16apsk_short"};
+
+  task automatic parse_case_list();
+    string list;
+    int    comma;
+    if (!$value$plusargs("cases=%s", list))
+      return;
+    case_names.delete();
+    while (list.len() > 0) begin
+      comma = -1;
+      for (int k = 0; k < list.len(); k++)
+        if (list.getc(k) == ",") begin
+          comma = k;
+          break;
+        end
+      if (comma < 0) begin
+        case_names.push_back(list);
+        list = "";
+      end else begin
+        case_names.push_back(list.substr(0, comma - 1));
+        list = list.substr(comma + 1, list.len() - 1);
+      end
+    end
+  endtask
+
+  task automatic test_kat();
+    int       load[4];
+    int       lane;
+    int       completed;
+    int       lanes_done;
+    int       aborts;
+    int       skips;
+    lane_step step;
+    lane_step steps[4][$];
+
+    parse_case_list();
+
+    // each case on the least loaded lane
+    load = '{0, 0, 0, 0};
+    foreach (case_names[k]) begin
+      case_t known;
+      bit    found;
+      load_case(case_names[k], known, found);
+      if (!found || known.stim.size() == 0) begin
+        fail($sformatf("known-answer case %s is missing or empty", case_names[k]));
+        continue;
+      end
+      step = new;
+      step.kind = STEP_STREAM;
+      step.rate = 900;
+      step.seed = known.seed;
+      step.scale = known.scale;
+      step.stream = new[known.stim.size()];
+      foreach (known.stim[n])
+        step.stream[n] = known.stim[n];
+      parse_stream(known, step, aborts, skips, completed);
+      step.aborts = aborts;
+      step.skips = skips;
+      if (!compare_case(known, step))
+        continue;
+      $display("note: %s: %0d symbols, %0d frames, %0d aborts, %0d skips", known.name, known.stim.size(), completed,
+               step.aborts, step.skips);
+      lane = 0;
+      for (int other = 1; other < 4; other++)
+        if (load[other] < load[lane])
+          lane = other;
+      load[lane] += known.stim.size();
+      foreach (step.stream_frames[start])
+        step.stream_frames[start].computed = 1;
+      steps[lane].push_back(step);
+    end
+
+    for (int k = 0; k < 4; k++)
+      lane_setup(k, 1, k, 18'h1, 8'h10, 0);
+    clear_counters("kat start");
+    ready_per_mille = 900;
+    lanes_done = 0;
+    for (int k = 0; k < 4; k++) begin
+      automatic int index = k;
+      fork
+        begin
+          foreach (steps[index][n]) begin
+            reg_write(lane_reg(index, OFF_SEED), {14'd0, steps[index][n].seed});
+            cfg_seed[index] = steps[index][n].seed;
+            reg_write(lane_reg(index, OFF_SCALE), {24'd0, steps[index][n].scale});
+            cfg_scale[index] = steps[index][n].scale;
+            expect_abort[index] += steps[index][n].aborts;
+            expect_skip[index] += steps[index][n].skips;
+            if (steps[index][n].aborts != 0)
+              expect_irq[4 + index] = 1;
+            schedule[index].push_back(steps[index][n]);
+            wait_lane(index);
+            queue_idle(index, 200);
+            wait_lane(index);
+          end
+          lanes_done++;
+        end
+      join_none
+    end
+    while (lanes_done < 4)
+      wait_cycles(100);
+    wait_quiet();
+    check_counters("kat");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run
+  // ------------------------------------------------------------------
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      sym_valid[lane] = 0;
+      sym_sof[lane] = 0;
+      sym_i[lane] = 0;
+      sym_q[lane] = 0;
+      sym_pls[lane] = 0;
+    end
+    #2;
+    case (test_name)
+      "workload": watchdog_us = 2500.0;
+      "capacity": watchdog_us = 3000.0;
+      "order":    watchdog_us = 2500.0;
+      default:    watchdog_us = 1500.0;
+    endcase
+    $display("note: test %s, seed %0d, clk_w %0.3f ns", test_name, run_seed, clk_w_period);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "release":  test_release();
+      "order":    test_order();
+      "wrap":     test_wrap();
+      "capacity": test_capacity();
+      "errors":   test_errors();
+      "switch":   test_switch();
+      "resets":   test_resets();
+      "apb":      test_apb();
+      "kat":      test_kat();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench_active = 0;
+    print_figures();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL [%s] %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
