@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // bank_arbiter.sv
-// Bank write grants by cycle parity and lane rank
+// Bank pair write grants by cycle parity and lane rank
 // ------------------------------------------------------------------
 
 module bank_arbiter
@@ -11,11 +11,13 @@ module bank_arbiter
 
   input  logic [LANES*BANKS-1:0]      head_target,
   input  logic [LANES*STAMP_BITS-1:0] frame_stamp,
-  output logic [BANKS*LANES-1:0]      bank_grant,
+  output logic [BANKS/2*LANES-1:0]    pair_grant,
   output logic [LANES-1:0]            head_accept,
 
   output logic                        odd_cycle
 );
+
+  localparam int PAIRS = BANKS / 2;
 
   // ------------------------------------------------------------------
   // Cycle parity
@@ -46,14 +48,12 @@ module bank_arbiter
   always_comb begin
     for (int low = 0; low < LANES; low++) begin
       above_next[low][low] = 1'b0;
-      for (int high = 0; high < LANES; high++) begin
-        if (high > low) begin
-          logic [STAMP_BITS-1:0] difference;
-          difference            = frame_stamp[high*STAMP_BITS +: STAMP_BITS]
-                                - frame_stamp[low*STAMP_BITS +: STAMP_BITS];
-          above_next[low][high] = !difference[STAMP_BITS-1];
-          above_next[high][low] = difference[STAMP_BITS-1];
-        end
+      for (int high = low + 1; high < LANES; high++) begin
+        logic [STAMP_BITS-1:0] difference;
+        difference            = frame_stamp[high*STAMP_BITS +: STAMP_BITS]
+                              - frame_stamp[low*STAMP_BITS +: STAMP_BITS];
+        above_next[low][high] = !difference[STAMP_BITS-1];
+        above_next[high][low] = difference[STAMP_BITS-1];
       end
     end
   end
@@ -73,26 +73,26 @@ module bank_arbiter
   // ------------------------------------------------------------------
   // Grants
   // ------------------------------------------------------------------
-  logic [BANKS-1:0] writable;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      writable[bank] = (bank % BANKS_PER_QUAD < 2) ? parity : !parity;
-    end
-  end
-
+  // Pair p of quad q holds banks 4q+p (written in odd cycles) and
+  // 4q+p+2 (even cycles), so one grant a cycle serves both.
   always_comb begin
     head_accept = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      logic [LANES-1:0] request;
+      int               odd_bank;
+      odd_bank = BANKS_PER_QUAD * (pair / 2) + pair % 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        request[lane] = parity ? head_target[lane*BANKS + odd_bank] : head_target[lane*BANKS + odd_bank + 2];
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         logic win;
-        win = writable[bank] && head_target[lane*BANKS + bank];
+        win = request[lane];
         for (int other = 0; other < LANES; other++) begin
-          if (other != lane && head_target[other*BANKS + bank] && above[other][lane]) begin
+          if (other != lane && request[other] && above[other][lane]) begin
             win = 1'b0;
           end
         end
-        bank_grant[bank*LANES + lane] = win;
+        pair_grant[pair*LANES + lane] = win;
         head_accept[lane] = head_accept[lane] | win;
       end
     end
@@ -101,13 +101,13 @@ module bank_arbiter
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_check
     logic [LANES-1:0] granted;
 
-    assign granted = bank_grant[bank*LANES +: LANES];
+    assign granted = pair_grant[pair*LANES +: LANES];
 
     assert property (@(posedge clk) !rst_n || (granted & (granted - 1'b1)) == '0)
-      else $error("bank %0d granted to more than one lane", bank);
+      else $error("bank pair %0d granted to more than one lane", pair);
   end
 
 endmodule

@@ -6,7 +6,7 @@
 module dec_port
   import deint_pkg::*;
 #(
-  parameter int SKID_DEPTH = 4
+  parameter int SKID_DEPTH = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -28,19 +28,16 @@ module dec_port
   input  logic                   dec_ready
 );
 
-  localparam int ENTRY_BITS   = 2*WORD_BITS + 12;
-  localparam int POINTER_BITS = $clog2(SKID_DEPTH);
-  localparam int COUNT_BITS   = $clog2(SKID_DEPTH + 1);
+  localparam int ENTRY_BITS = 2*WORD_BITS + 12;
+  localparam int COUNT_BITS = $clog2(SKID_DEPTH + 1);
 
-  logic [ENTRY_BITS-1:0]   beat_entry;
-  logic [ENTRY_BITS-1:0]   skid_entry [SKID_DEPTH];
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [COUNT_BITS-1:0]   count;
-  logic                    load_output;
-  logic                    from_skid;
-  logic                    skid_push;
-  logic                    skid_pop;
+  logic [ENTRY_BITS-1:0] beat_entry;
+  logic [ENTRY_BITS-1:0] skid_entry [SKID_DEPTH];
+  logic [COUNT_BITS-1:0] count;
+  logic                  load_output;
+  logic                  from_skid;
+  logic                  skid_push;
+  logic                  skid_pop;
 
   assign beat_entry  = {beat_sof, beat_eof, beat_lane, beat_pls, beat_data};
   assign beat_taken  = dec_valid && dec_ready;
@@ -55,43 +52,43 @@ module dec_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
-      dec_sof   <= 1'b0;
-      dec_eof   <= 1'b0;
-      dec_lane  <= '0;
-      dec_pls   <= '0;
-      dec_data  <= '0;
     end else if (load_output) begin
       dec_valid <= from_skid || beat_valid;
-      if (from_skid) begin
-        {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= skid_entry[read_pointer];
-      end else if (beat_valid) begin
-        {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= beat_entry;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= '0;
+    end else if (load_output && (from_skid || beat_valid)) begin
+      {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= from_skid ? skid_entry[0] : beat_entry;
     end
   end
 
   // ------------------------------------------------------------------
   // Skid FIFO
   // ------------------------------------------------------------------
+  // Entry 0 is the oldest. Entries move down when the output register
+  // takes entry 0.
+  logic [COUNT_BITS-1:0] kept;
+
+  assign kept = count - COUNT_BITS'(skid_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      count         <= '0;
+      count <= '0;
     end else begin
-      if (skid_pop) begin
-        read_pointer <= POINTER_BITS'(read_pointer + 1'b1);
-      end
-      if (skid_push) begin
-        write_pointer <= POINTER_BITS'(write_pointer + 1'b1);
-      end
-      count <= count + COUNT_BITS'(skid_push) - COUNT_BITS'(skid_pop);
+      count <= kept + COUNT_BITS'(skid_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_entry[write_pointer] <= beat_entry;
+    for (int slot = 0; slot < SKID_DEPTH; slot++) begin
+      if (skid_push && kept == COUNT_BITS'(slot)) begin
+        skid_entry[slot] <= beat_entry;
+      end else if (skid_pop && slot < SKID_DEPTH - 1) begin
+        skid_entry[slot] <= skid_entry[(slot + 1) % SKID_DEPTH];
+      end
     end
   end
 

@@ -418,13 +418,11 @@ module deint_top
   // ------------------------------------------------------------------
   // Write ports
   // ------------------------------------------------------------------
-  logic [LANES-1:0]                frame_refused;
   logic [LANES*STAMP_BITS-1:0]     frame_stamp;
   logic [LANES-1:0]                finish_valid;
   logic [LANES*PAGE_BITS-1:0]      finish_page;
+  logic [LANES-1:0]                finish_taken;
   logic [LANES-1:0]                remove_valid;
-  logic [LANES-1:0]                port_drop;
-  logic [LANES-1:0]                refuse_event;
 
   logic [LANES-1:0]                alloc_request;
   logic [LANES-1:0]                alloc_grant;
@@ -442,7 +440,7 @@ module deint_top
   logic [LANES*BANK_ADDR_BITS-1:0] head_addr;
   logic [LANES*WORD_BITS-1:0]      head_data;
   logic [LANES-1:0]                head_accept;
-  logic [BANKS*LANES-1:0]          bank_grant;
+  logic [BANKS/2*LANES-1:0]        pair_grant;
   logic                            odd_cycle;
 
   logic                            read_valid;
@@ -460,11 +458,11 @@ module deint_top
       .wr_data        (wr_data[lane*WORD_BITS +: WORD_BITS]),
       .wr_last        (wr_last[lane]),
       .wr_abort       (wr_abort[lane]),
-      .frame_refused  (frame_refused[lane]),
       .finish_valid   (finish_valid[lane]),
       .finish_page    (finish_page[lane*PAGE_BITS +: PAGE_BITS]),
+      .finish_taken   (finish_taken[lane]),
       .remove_valid   (remove_valid[lane]),
-      .drop_event     (port_drop[lane]),
+      .drop_event     (ev_drop[lane]),
       .alloc_request  (alloc_request[lane]),
       .alloc_grant    (alloc_grant[lane]),
       .alloc_page     (alloc_page),
@@ -486,8 +484,6 @@ module deint_top
       .read_addr      (read_addr)
     );
   end
-
-  assign ev_drop = port_drop | refuse_event;
 
   // ------------------------------------------------------------------
   // Page allocator
@@ -525,7 +521,7 @@ module deint_top
     .rst_n       (rst_n_dp),
     .head_target (head_target),
     .frame_stamp (frame_stamp),
-    .bank_grant  (bank_grant),
+    .pair_grant  (pair_grant),
     .head_accept (head_accept),
     .odd_cycle   (odd_cycle)
   );
@@ -533,266 +529,382 @@ module deint_top
   // ------------------------------------------------------------------
   // Banks, bank b = 4q + k in u_bank_q<q>_k<k>
   // ------------------------------------------------------------------
-  logic [BANKS*WORD_BITS-1:0] bank_data;
+  // Banks k and k + 2 of a quad are written in opposite parities, so
+  // they share one write select, u_write_select_q<q>_p<k> for k = 0, 1,
+  // placed between them.
+  logic [BANKS*WORD_BITS-1:0]        bank_data;
+  logic [BANKS/2-1:0]                pair_write;
+  logic [BANKS/2*BANK_ADDR_BITS-1:0] pair_addr;
+  logic [BANKS/2*WORD_BITS-1:0]      pair_data;
 
-  bank_if #(.QUAD(0), .K(0)) u_bank_q0_k0 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[0*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[0*WORD_BITS +: WORD_BITS])
+  bank_write_select u_write_select_q0_p0 (
+    .grant       (pair_grant[0*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[0]),
+    .write_addr  (pair_addr[0*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[0*WORD_BITS +: WORD_BITS])
   );
 
-  bank_if #(.QUAD(0), .K(1)) u_bank_q0_k1 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[1*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[1*WORD_BITS +: WORD_BITS])
+  bank_if #(.QUAD(0), .K(0)) u_bank_q0_k0 (
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[0]),
+    .write_addr  (pair_addr[0*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[0*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[0*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(0), .K(2)) u_bank_q0_k2 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[2*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[2*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[0]),
+    .write_addr  (pair_addr[0*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[0*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[2*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q0_p1 (
+    .grant       (pair_grant[1*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[1]),
+    .write_addr  (pair_addr[1*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[1*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_if #(.QUAD(0), .K(1)) u_bank_q0_k1 (
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[1]),
+    .write_addr  (pair_addr[1*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[1*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[1*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(0), .K(3)) u_bank_q0_k3 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[3*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[3*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[1]),
+    .write_addr  (pair_addr[1*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[1*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[3*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q1_p0 (
+    .grant       (pair_grant[2*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[2]),
+    .write_addr  (pair_addr[2*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[2*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(1), .K(0)) u_bank_q1_k0 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[4*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[4*WORD_BITS +: WORD_BITS])
-  );
-
-  bank_if #(.QUAD(1), .K(1)) u_bank_q1_k1 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[5*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[5*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[2]),
+    .write_addr  (pair_addr[2*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[2*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[4*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(1), .K(2)) u_bank_q1_k2 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[6*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[6*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[2]),
+    .write_addr  (pair_addr[2*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[2*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[6*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q1_p1 (
+    .grant       (pair_grant[3*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[3]),
+    .write_addr  (pair_addr[3*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[3*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_if #(.QUAD(1), .K(1)) u_bank_q1_k1 (
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[3]),
+    .write_addr  (pair_addr[3*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[3*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[5*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(1), .K(3)) u_bank_q1_k3 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[7*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[7*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[3]),
+    .write_addr  (pair_addr[3*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[3*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[7*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q2_p0 (
+    .grant       (pair_grant[4*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[4]),
+    .write_addr  (pair_addr[4*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[4*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(2), .K(0)) u_bank_q2_k0 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[8*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[8*WORD_BITS +: WORD_BITS])
-  );
-
-  bank_if #(.QUAD(2), .K(1)) u_bank_q2_k1 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[9*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[9*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[4]),
+    .write_addr  (pair_addr[4*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[4*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[8*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(2), .K(2)) u_bank_q2_k2 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[10*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[10*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[4]),
+    .write_addr  (pair_addr[4*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[4*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[10*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q2_p1 (
+    .grant       (pair_grant[5*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[5]),
+    .write_addr  (pair_addr[5*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[5*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_if #(.QUAD(2), .K(1)) u_bank_q2_k1 (
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[5]),
+    .write_addr  (pair_addr[5*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[5*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[9*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(2), .K(3)) u_bank_q2_k3 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[11*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[11*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[5]),
+    .write_addr  (pair_addr[5*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[5*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[11*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q3_p0 (
+    .grant       (pair_grant[6*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[6]),
+    .write_addr  (pair_addr[6*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[6*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(3), .K(0)) u_bank_q3_k0 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[12*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[12*WORD_BITS +: WORD_BITS])
-  );
-
-  bank_if #(.QUAD(3), .K(1)) u_bank_q3_k1 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[13*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[13*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[6]),
+    .write_addr  (pair_addr[6*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[6*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[12*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(3), .K(2)) u_bank_q3_k2 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[14*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[14*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[6]),
+    .write_addr  (pair_addr[6*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[6*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[14*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q3_p1 (
+    .grant       (pair_grant[7*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[7]),
+    .write_addr  (pair_addr[7*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[7*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_if #(.QUAD(3), .K(1)) u_bank_q3_k1 (
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[7]),
+    .write_addr  (pair_addr[7*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[7*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[13*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(3), .K(3)) u_bank_q3_k3 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[15*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[15*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[7]),
+    .write_addr  (pair_addr[7*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[7*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[15*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q4_p0 (
+    .grant       (pair_grant[8*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[8]),
+    .write_addr  (pair_addr[8*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[8*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(4), .K(0)) u_bank_q4_k0 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[16*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[16*WORD_BITS +: WORD_BITS])
-  );
-
-  bank_if #(.QUAD(4), .K(1)) u_bank_q4_k1 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[17*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[17*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[8]),
+    .write_addr  (pair_addr[8*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[8*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[16*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(4), .K(2)) u_bank_q4_k2 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[18*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[18*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[8]),
+    .write_addr  (pair_addr[8*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[8*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[18*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_write_select u_write_select_q4_p1 (
+    .grant       (pair_grant[9*LANES +: LANES]),
+    .head_addr   (head_addr),
+    .head_data   (head_data),
+    .write_valid (pair_write[9]),
+    .write_addr  (pair_addr[9*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[9*WORD_BITS +: WORD_BITS])
+  );
+
+  bank_if #(.QUAD(4), .K(1)) u_bank_q4_k1 (
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[9]),
+    .write_addr  (pair_addr[9*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[9*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[17*WORD_BITS +: WORD_BITS])
   );
 
   bank_if #(.QUAD(4), .K(3)) u_bank_q4_k3 (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .grant      (bank_grant[19*LANES +: LANES]),
-    .head_addr  (head_addr),
-    .head_data  (head_data),
-    .read_valid (read_valid),
-    .read_quad  (read_quad),
-    .read_pair  (read_pair),
-    .read_addr  (read_addr),
-    .read_data  (bank_data[19*WORD_BITS +: WORD_BITS])
+    .clk         (clk_dp),
+    .rst_n       (rst_n_dp),
+    .odd_cycle   (odd_cycle),
+    .write_valid (pair_write[9]),
+    .write_addr  (pair_addr[9*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
+    .write_data  (pair_data[9*WORD_BITS +: WORD_BITS]),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .read_pair   (read_pair),
+    .read_addr   (read_addr),
+    .read_data   (bank_data[19*WORD_BITS +: WORD_BITS])
   );
 
   // ------------------------------------------------------------------
@@ -815,10 +927,9 @@ module deint_top
     .frm_pls       (frm_pls),
     .finish_valid  (finish_valid),
     .finish_page   (finish_page),
+    .finish_taken  (finish_taken),
     .remove_valid  (remove_valid),
-    .frame_refused (frame_refused),
     .frame_stamp   (frame_stamp),
-    .refuse_event  (refuse_event),
     .release_valid (release_valid),
     .release_page  (release_page),
     .release_pls   (release_pls),

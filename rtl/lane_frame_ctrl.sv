@@ -17,6 +17,7 @@ module lane_frame_ctrl (
   input  logic [15:0] timeout,
 
   input  logic        fifo_full,
+  input  logic        terminal_taken,
   output logic        fifo_write,
   output logic [7:0]  fifo_i,
   output logic [7:0]  fifo_q,
@@ -109,6 +110,19 @@ module lane_frame_ctrl (
   end
 
   // ------------------------------------------------------------------
+  // Frames awaiting their terminal
+  // ------------------------------------------------------------------
+  // A frame counts from its start until the write port takes its
+  // wr_last or wr_abort. A supported sym_sof that finds two such frames
+  // is skipped, so the store never sees a third.
+  logic [1:0] started_frames;
+  logic [1:0] started_left;
+  logic       start_allowed;
+
+  assign started_left  = started_frames - 2'(terminal_taken);
+  assign start_allowed = supported && started_left < 2'd2;
+
+  // ------------------------------------------------------------------
   // Frame state
   // ------------------------------------------------------------------
   logic        open;
@@ -137,15 +151,23 @@ module lane_frame_ctrl (
   assign sof_seen    = port_valid & port_sof;
   assign symbol_seen = port_valid & !port_sof & open;
 
-  assign start       = sof_seen & supported & !fifo_full;
-  assign sof_lost    = sof_seen & supported & fifo_full;
-  assign skip        = sof_seen & !supported;
+  assign start       = sof_seen & start_allowed & !fifo_full;
+  assign sof_lost    = sof_seen & start_allowed & fifo_full;
+  assign skip        = sof_seen & !start_allowed;
   assign symbol_kept = symbol_seen & !fifo_full;
   assign symbol_lost = symbol_seen & fifo_full;
 
   assign quiet_next  = quiet_cycles + 16'd1;
   assign timed_out   = open & !port_valid & (timeout != 16'd0) & (quiet_next == timeout);
   assign disabled    = open & !enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_frames <= '0;
+    end else begin
+      started_frames <= started_left + 2'(start);
+    end
+  end
 
   // Early sym_sof, timeout, disable and a lost symbol all end the open frame
   assign abort_now    = open & (sof_seen | timed_out | disabled | symbol_lost);
@@ -238,5 +260,8 @@ module lane_frame_ctrl (
 
   assert property (@(posedge clk) !(open && pending_abort))
     else $error("abort pending while a frame is open");
+
+  assert property (@(posedge clk) !terminal_taken || started_frames != '0)
+    else $error("terminal taken for a frame that was never started");
 
 endmodule

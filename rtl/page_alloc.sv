@@ -30,29 +30,50 @@ module page_alloc
   output logic [PAGE_BITS-1:0]       link_read_next
 );
 
+  localparam int GROUP_PAGES = 8;
+  localparam int GROUPS      = PAGES / GROUP_PAGES;
+  localparam int GROUP_BITS  = $clog2(GROUPS);
+  localparam int OFFSET_BITS = $clog2(GROUP_PAGES);
+
   // ------------------------------------------------------------------
-  // Offered page
+  // Next free page
   // ------------------------------------------------------------------
   // A page is marked used from the cycle it is offered, so the next
   // candidate is found from registers alone and never equals the offer.
-  logic [PAGES-1:0]     used;
-  logic                 offer_valid;
-  logic [PAGE_BITS-1:0] offer_page;
-  logic                 candidate_valid;
-  logic [PAGES-1:0]     candidate;
-  logic [PAGE_BITS-1:0] candidate_page;
-  logic                 offer_taken;
-  logic                 offer_load;
-
-  assign candidate_valid = !(&used);
-  assign candidate       = ~used & (used + 1'b1);
+  // The search takes the first group of eight with a free page, then
+  // the first free page in it.
+  logic [PAGES-1:0]       used;
+  logic [GROUPS-1:0]      group_free;
+  logic [GROUPS-1:0]      group_first;
+  logic [GROUP_BITS-1:0]  candidate_group;
+  logic [GROUP_PAGES-1:0] candidate_used;
+  logic [GROUP_PAGES-1:0] candidate_first;
+  logic [OFFSET_BITS-1:0] candidate_offset;
+  logic                   candidate_valid;
 
   always_comb begin
-    candidate_page = '0;
-    for (int page = 0; page < PAGES; page++) begin
-      candidate_page = candidate_page | ({PAGE_BITS{candidate[page]}} & PAGE_BITS'(page));
+    for (int group = 0; group < GROUPS; group++) begin
+      group_free[group] = !(&used[group*GROUP_PAGES +: GROUP_PAGES]);
+    end
+    group_first     = group_free & ~(group_free - 1'b1);
+    candidate_valid = group_free != '0;
+    candidate_group = '0;
+    candidate_used  = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      candidate_group = candidate_group | ({GROUP_BITS{group_first[group]}} & GROUP_BITS'(group));
+      candidate_used  = candidate_used | ({GROUP_PAGES{group_first[group]}} & used[group*GROUP_PAGES +: GROUP_PAGES]);
+    end
+    candidate_first  = ~candidate_used & (candidate_used + 1'b1);
+    candidate_offset = '0;
+    for (int offset = 0; offset < GROUP_PAGES; offset++) begin
+      candidate_offset = candidate_offset | ({OFFSET_BITS{candidate_first[offset]}} & OFFSET_BITS'(offset));
     end
   end
+
+  logic                 offer_valid;
+  logic [PAGE_BITS-1:0] offer_page;
+  logic                 offer_taken;
+  logic                 offer_load;
 
   assign offer_load  = candidate_valid && (!offer_valid || offer_taken);
   assign alloc_page  = offer_page;
@@ -64,7 +85,7 @@ module page_alloc
       offer_page  <= '0;
     end else if (offer_load) begin
       offer_valid <= 1'b1;
-      offer_page  <= candidate_page;
+      offer_page  <= PAGE_BITS'({candidate_group, candidate_offset});
     end else if (offer_taken) begin
       offer_valid <= 1'b0;
     end
@@ -100,42 +121,46 @@ module page_alloc
   end
 
   // ------------------------------------------------------------------
-  // Returns and frees
+  // Frees and returns, one a cycle
   // ------------------------------------------------------------------
-  logic                 return_valid;
-  logic [PAGE_BITS-1:0] return_selected;
+  // The reader's free has no handshake and goes first. A write port
+  // return waits while the reader frees.
+  logic                 clear_valid;
+  logic [PAGE_BITS-1:0] clear_page;
 
   always_comb begin
-    return_grant    = '0;
-    return_valid    = 1'b0;
-    return_selected = '0;
+    return_grant = '0;
+    clear_valid  = free_valid;
+    clear_page   = free_page;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (return_request[lane]) begin
-        return_grant         = '0;
-        return_grant[lane]   = 1'b1;
-        return_valid         = 1'b1;
-        return_selected      = return_page[lane*PAGE_BITS +: PAGE_BITS];
+      if (return_request[lane] && !free_valid) begin
+        return_grant       = '0;
+        return_grant[lane] = 1'b1;
+        clear_valid        = 1'b1;
+        clear_page         = return_page[lane*PAGE_BITS +: PAGE_BITS];
       end
     end
   end
-
-  logic [PAGES-1:0] free_mask;
-  logic [PAGES-1:0] return_mask;
-
-  assign free_mask   = free_valid   ? PAGES'(1) << free_page       : '0;
-  assign return_mask = return_valid ? PAGES'(1) << return_selected : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       used <= '0;
     end else begin
-      used <= (used | (offer_load ? candidate : '0)) & ~free_mask & ~return_mask;
+      for (int page = 0; page < PAGES; page++) begin
+        if (clear_valid && clear_page == PAGE_BITS'(page)) begin
+          used[page] <= 1'b0;
+        end else if (offer_load && group_first[page / GROUP_PAGES] && candidate_first[page % GROUP_PAGES]) begin
+          used[page] <= 1'b1;
+        end
+      end
     end
   end
 
   // ------------------------------------------------------------------
-  // Link table
+  // Link table, one write a cycle
   // ------------------------------------------------------------------
+  // A store_write_port sends the second link of an allocation after the
+  // first, so one table write a cycle serves the four lanes.
   logic [PAGE_BITS-1:0] link_table [PAGES];
   logic                 link_valid;
   logic [PAGE_BITS-1:0] link_source;
@@ -157,13 +182,9 @@ module page_alloc
     end
   end
 
-  logic [PAGES-1:0] link_mask;
-
-  assign link_mask = link_valid ? PAGES'(1) << link_source : '0;
-
   always_ff @(posedge clk) begin
     for (int page = 0; page < PAGES; page++) begin
-      if (link_mask[page]) begin
+      if (link_valid && link_source == PAGE_BITS'(page)) begin
         link_table[page] <= link_target;
       end
     end
@@ -174,21 +195,13 @@ module page_alloc
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  // A page that is freed must be held: never free, never the offer,
-  // never freed twice in one cycle. With the free map built only from
-  // such frees, no page is allocated twice.
-  assert property (@(posedge clk) !rst_n || !free_valid
-                   || (free_page < PAGE_BITS'(PAGES) && used[free_page]
-                       && !(offer_valid && offer_page == free_page)))
-    else $error("page %0d freed by the reader while not allocated", free_page);
-
-  assert property (@(posedge clk) !rst_n || !return_valid
-                   || (return_selected < PAGE_BITS'(PAGES) && used[return_selected]
-                       && !(offer_valid && offer_page == return_selected)))
-    else $error("page %0d returned while not allocated", return_selected);
-
-  assert property (@(posedge clk) !rst_n || !(free_valid && return_valid) || free_page != return_selected)
-    else $error("page %0d freed and returned in one cycle", free_page);
+  // A page that is freed must be held: never free and never the offer.
+  // With the free map built only from such frees, no page is allocated
+  // twice.
+  assert property (@(posedge clk) !rst_n || !clear_valid
+                   || (clear_page < PAGE_BITS'(PAGES) && used[clear_page]
+                       && !(offer_valid && offer_page == clear_page)))
+    else $error("page %0d freed while not allocated", clear_page);
 
   assert property (@(posedge clk) !rst_n || !offer_valid || used[offer_page])
     else $error("offered page %0d is in the free map", offer_page);

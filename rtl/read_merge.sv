@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // read_merge.sv
-// Two-stage AND-OR merge of captured bank words
+// AND-OR merge of captured bank words
 // ------------------------------------------------------------------
 
 module read_merge
@@ -14,32 +14,32 @@ module read_merge
 );
 
   // ------------------------------------------------------------------
-  // Row stage, one per quad
-  // ------------------------------------------------------------------
-  logic [WORD_BITS-1:0] row_lower [QUADS];
-  logic [WORD_BITS-1:0] row_upper [QUADS];
-
-  always_comb begin
-    for (int quad = 0; quad < QUADS; quad++) begin
-      row_lower[quad] = ({WORD_BITS{!select_pair}} & bank_data[(4*quad + 0)*WORD_BITS +: WORD_BITS])
-                      | ({WORD_BITS{select_pair}}  & bank_data[(4*quad + 2)*WORD_BITS +: WORD_BITS]);
-      row_upper[quad] = ({WORD_BITS{!select_pair}} & bank_data[(4*quad + 1)*WORD_BITS +: WORD_BITS])
-                      | ({WORD_BITS{select_pair}}  & bank_data[(4*quad + 3)*WORD_BITS +: WORD_BITS]);
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Column stage
+  // Bank selects
   // ------------------------------------------------------------------
   // The upper word of a short frame's last beat lies past the frame and
   // is forced to zero here.
+  logic [QUADS-1:0] lower_even;
+  logic [QUADS-1:0] lower_odd;
+  logic [QUADS-1:0] upper_even;
+  logic [QUADS-1:0] upper_odd;
+
+  assign lower_even = select_quad & {QUADS{!select_pair}};
+  assign lower_odd  = select_quad & {QUADS{select_pair}};
+  assign upper_even = lower_even & {QUADS{!mask_upper}};
+  assign upper_odd  = lower_odd & {QUADS{!mask_upper}};
+
+  // ------------------------------------------------------------------
+  // Merge
+  // ------------------------------------------------------------------
   always_comb begin
     merged_data = '0;
     for (int quad = 0; quad < QUADS; quad++) begin
-      merged_data[WORD_BITS-1:0]           = merged_data[WORD_BITS-1:0]
-                                           | ({WORD_BITS{select_quad[quad]}} & row_lower[quad]);
+      merged_data[WORD_BITS-1:0] = merged_data[WORD_BITS-1:0]
+        | ({WORD_BITS{lower_even[quad]}} & bank_data[(4*quad + 0)*WORD_BITS +: WORD_BITS])
+        | ({WORD_BITS{lower_odd[quad]}}  & bank_data[(4*quad + 2)*WORD_BITS +: WORD_BITS]);
       merged_data[2*WORD_BITS-1:WORD_BITS] = merged_data[2*WORD_BITS-1:WORD_BITS]
-                                           | ({WORD_BITS{select_quad[quad] && !mask_upper}} & row_upper[quad]);
+        | ({WORD_BITS{upper_even[quad]}} & bank_data[(4*quad + 1)*WORD_BITS +: WORD_BITS])
+        | ({WORD_BITS{upper_odd[quad]}}  & bank_data[(4*quad + 3)*WORD_BITS +: WORD_BITS]);
     end
   end
 

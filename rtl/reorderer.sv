@@ -1,13 +1,17 @@
 // ------------------------------------------------------------------
 // reorderer.sv
-// Frame descriptors, group pass order and release list
+// Frame records, group pass order and release queue
 // ------------------------------------------------------------------
 
 module reorderer
   import deint_pkg::*;
 (
   input  logic                        clk,
+  // Also the assertions' disable, which Verilator counts as a
+  // synchronous use of the asynchronous reset
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // configuration and stamps
   input  logic [LANES-1:0]            lane_enable,
@@ -22,10 +26,9 @@ module reorderer
   // write ports
   input  logic [LANES-1:0]            finish_valid,
   input  logic [LANES*PAGE_BITS-1:0]  finish_page,
+  output logic [LANES-1:0]            finish_taken,
   input  logic [LANES-1:0]            remove_valid,
-  output logic [LANES-1:0]            frame_refused,
   output logic [LANES*STAMP_BITS-1:0] frame_stamp,
-  output logic [LANES-1:0]            refuse_event,
 
   // reader
   output logic                        release_valid,
@@ -35,101 +38,76 @@ module reorderer
   input  logic                        release_take
 );
 
-  localparam int ENTRIES     = 20;
-  localparam int ENTRY_BITS  = $clog2(ENTRIES);
-  localparam int REFUSE_BITS = 6;
-  localparam int GROUPS      = 4;
-
-  typedef enum logic [1:0] {
-    REP_FRONTIER,
-    REP_BLOCK,
-    REP_PASSABLE,
-    REP_PENDING
-  } rep_kind_t;
+  localparam int RECORDS    = 3;
+  localparam int ENTRIES    = 20;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int GROUPS     = 4;
 
   // ------------------------------------------------------------------
-  // Open frame records, per lane in start order
+  // Start capture
   // ------------------------------------------------------------------
-  // A record lives from frm_start until the write port reports the
-  // frame's end. Its head is the frame the write port works on. The lane
-  // keeps at most two frames open until the write port has taken their
-  // terminals, and the write port reports at most two taken terminals
-  // late, so four records never overflow. A start that still finds them
-  // full, or follows a refused frame, is refused, so that the write port
-  // meets refused frames in start order.
-  localparam int RECORDS = 4;
-
-  logic [STAMP_BITS-1:0]  record_stamp  [LANES][RECORDS];
-  logic [7:0]             record_pls    [LANES][RECORDS];
-  logic [1:0]             record_read   [LANES];
-  logic [2:0]             record_count  [LANES];
-  logic [REFUSE_BITS-1:0] refused_count [LANES];
-
-  logic [LANES-1:0]       start_seen;
-  logic [LANES*8-1:0]     start_pls;
-
-  logic [LANES-1:0]       has_open;
-  logic [LANES-1:0]       record_leave;
-  logic [LANES-1:0]       start_accept;
-  logic [STAMP_BITS-1:0]  head_stamp  [LANES];
-  logic [7:0]             head_pls    [LANES];
-  logic [STAMP_BITS-1:0]  second_stamp [LANES];
-
   // frm_start leaves the lane late in its cycle, so it is registered
   // before use. The stamp unit allows for this cycle.
+  logic [LANES-1:0]   start_seen;
+  logic [LANES*8-1:0] start_pls;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_seen <= '0;
-      start_pls  <= '0;
     end else begin
       start_seen <= frm_start;
-      start_pls  <= frm_pls;
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0] remaining;
-      has_open[lane]      = record_count[lane] != '0;
-      head_stamp[lane]    = record_stamp[lane][record_read[lane]];
-      head_pls[lane]      = record_pls[lane][record_read[lane]];
-      second_stamp[lane]  = record_stamp[lane][record_read[lane] + 1'b1];
-      record_leave[lane]  = has_open[lane] && (finish_valid[lane] || remove_valid[lane]);
-      remaining           = record_count[lane] - 3'(record_leave[lane]);
-      start_accept[lane]  = start_seen[lane] && refused_count[lane] == '0 && remaining != 3'(RECORDS);
-      refuse_event[lane]  = start_seen[lane] && !start_accept[lane];
-      frame_refused[lane] = !has_open[lane] && refused_count[lane] != '0;
-      frame_stamp[lane*STAMP_BITS +: STAMP_BITS] = head_stamp[lane];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        record_read[lane]   <= '0;
-        record_count[lane]  <= '0;
-        refused_count[lane] <= '0;
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (record_leave[lane]) begin
-          record_read[lane] <= record_read[lane] + 1'b1;
-        end
-        record_count[lane] <= record_count[lane] - 3'(record_leave[lane]) + 3'(start_accept[lane]);
-        if (refuse_event[lane]) begin
-          refused_count[lane] <= refused_count[lane] + 1'b1;
-        end else if (remove_valid[lane] && !has_open[lane]) begin
-          refused_count[lane] <= refused_count[lane] - 1'b1;
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
+    start_pls <= frm_pls;
+  end
+
+  // ------------------------------------------------------------------
+  // Open frame records, per lane in start order
+  // ------------------------------------------------------------------
+  // Slot 0 is the frame the write port works on. A lane starts a frame
+  // only while fewer than two of its frames wait for their terminal at
+  // the write port, and the write port takes no further word until a
+  // taken terminal has been reported, so three records never overflow.
+  logic [STAMP_BITS-1:0] record_stamp [LANES][RECORDS];
+  logic [7:0]            record_pls   [LANES][RECORDS];
+  logic [1:0]            record_count [LANES];
+  logic [LANES-1:0]      record_leave;
+  logic [1:0]            record_kept  [LANES];
+
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (start_accept[lane]) begin
-        record_stamp[lane][record_read[lane] + 2'(record_count[lane])] <= start_stamp[lane*STAMP_BITS +: STAMP_BITS];
-        record_pls[lane][record_read[lane] + 2'(record_count[lane])]   <= start_pls[lane*8 +: 8];
+      record_leave[lane] = finish_taken[lane] || remove_valid[lane];
+      record_kept[lane]  = record_count[lane] - 2'(record_leave[lane]);
+      frame_stamp[lane*STAMP_BITS +: STAMP_BITS] = record_stamp[lane][0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        record_count[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        record_count[lane] <= record_kept[lane] + 2'(start_seen[lane]);
+      end
+    end
+  end
+
+  // A slot shifts only when the slot above holds a record, so slot 0
+  // keeps the last stamp for the arbiter once the records are empty.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < RECORDS; slot++) begin
+        if (start_seen[lane] && record_kept[lane] == 2'(slot)) begin
+          record_stamp[lane][slot] <= start_stamp[lane*STAMP_BITS +: STAMP_BITS];
+          record_pls[lane][slot]   <= start_pls[lane*8 +: 8];
+        end else if (slot < RECORDS - 1 && record_leave[lane] && record_count[lane] > 2'(slot + 1)) begin
+          record_stamp[lane][slot] <= record_stamp[lane][(slot + 1) % RECORDS];
+          record_pls[lane][slot]   <= record_pls[lane][(slot + 1) % RECORDS];
+        end
       end
     end
   end
@@ -137,16 +115,23 @@ module reorderer
   // ------------------------------------------------------------------
   // Finished frame table
   // ------------------------------------------------------------------
-  // Every frame in the table holds at least eight pages, so the 160
-  // pages never need more than 20 entries. entry_next links an entry
-  // into its lane's list of unpassed frames, and after it has passed,
-  // into the release list.
+  // A finished frame holds at least eight pages until the reader takes
+  // it, so 160 pages never need more than 20 entries. An entry is
+  // written once, when its frame finishes. entry_next links it into its
+  // lane's list of frames that have not passed, and after its pass into
+  // the release list.
   logic [ENTRIES-1:0]    entry_used;
   logic [STAMP_BITS-1:0] entry_stamp [ENTRIES];
   logic [7:0]            entry_pls   [ENTRIES];
   logic [PAGE_BITS-1:0]  entry_page  [ENTRIES];
   logic [1:0]            entry_lane  [ENTRIES];
   logic [ENTRY_BITS-1:0] entry_next  [ENTRIES];
+
+  logic                  release_nonempty;
+  logic [ENTRY_BITS-1:0] release_head;
+  logic [ENTRY_BITS-1:0] release_tail;
+  logic                  release_pop;
+  logic                  release_last;
 
   logic                  table_free;
   logic [ENTRY_BITS-1:0] free_entry;
@@ -163,87 +148,36 @@ module reorderer
   end
 
   // ------------------------------------------------------------------
-  // Table insertion, one finished frame per cycle
+  // Insertion, one finished frame per cycle
   // ------------------------------------------------------------------
-  // A finish is inserted in its own cycle unless a lower lane takes the
-  // insertion port. It then waits in the lane's pending register, which
-  // is older than every record of the lane.
-  logic [LANES-1:0]      pending_valid;
-  logic [STAMP_BITS-1:0] pending_stamp [LANES];
-  logic [7:0]            pending_pls   [LANES];
-  logic [PAGE_BITS-1:0]  pending_page  [LANES];
-
-  logic [LANES-1:0]      insert_ready;
-  logic [LANES-1:0]      insert;
+  // The write port holds finish_valid until the frame is taken, lowest
+  // lane first.
   logic                  insert_any;
   logic [1:0]            insert_lane;
   logic [STAMP_BITS-1:0] insert_stamp;
-  logic [7:0]            insert_pls;
-  logic [PAGE_BITS-1:0]  insert_page;
-
-  assign insert_ready = pending_valid | (finish_valid & has_open);
 
   always_comb begin
-    insert      = '0;
-    insert_any  = 1'b0;
-    insert_lane = '0;
+    finish_taken = '0;
+    insert_any   = 1'b0;
+    insert_lane  = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (insert_ready[lane] && table_free) begin
-        insert       = '0;
-        insert[lane] = 1'b1;
-        insert_any   = 1'b1;
-        insert_lane  = 2'(lane);
+      if (finish_valid[lane] && table_free) begin
+        finish_taken       = '0;
+        finish_taken[lane] = 1'b1;
+        insert_any         = 1'b1;
+        insert_lane        = 2'(lane);
       end
     end
-    if (pending_valid[insert_lane]) begin
-      insert_stamp = pending_stamp[insert_lane];
-      insert_pls   = pending_pls[insert_lane];
-      insert_page  = pending_page[insert_lane];
-    end else begin
-      insert_stamp = head_stamp[insert_lane];
-      insert_pls   = head_pls[insert_lane];
-      insert_page  = finish_page[insert_lane*PAGE_BITS +: PAGE_BITS];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_valid <= '0;
-    end else begin
-      pending_valid <= (pending_valid | (finish_valid & has_open)) & ~insert;
-    end
+    insert_stamp = record_stamp[insert_lane][0];
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (finish_valid[lane] && !insert[lane]) begin
-        pending_stamp[lane] <= head_stamp[lane];
-        pending_pls[lane]   <= head_pls[lane];
-        pending_page[lane]  <= finish_page[lane*PAGE_BITS +: PAGE_BITS];
-      end
-    end
-  end
-
-  // Representative candidates after this cycle's record updates
-  logic [LANES-1:0]      next_open_valid;
-  logic [STAMP_BITS-1:0] next_open_stamp [LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (finish_valid[lane] && has_open[lane] && !insert[lane]) begin
-        next_open_valid[lane] = 1'b1;
-        next_open_stamp[lane] = head_stamp[lane];
-      end else if (pending_valid[lane] && !insert[lane]) begin
-        next_open_valid[lane] = 1'b1;
-        next_open_stamp[lane] = pending_stamp[lane];
-      end else if (record_leave[lane]) begin
-        next_open_valid[lane] = record_count[lane] > 3'd1 || start_accept[lane];
-        next_open_stamp[lane] = record_count[lane] > 3'd1 ? second_stamp[lane]
-                                                         : start_stamp[lane*STAMP_BITS +: STAMP_BITS];
-      end else begin
-        next_open_valid[lane] = has_open[lane] || start_accept[lane];
-        next_open_stamp[lane] = has_open[lane] ? head_stamp[lane]
-                                               : start_stamp[lane*STAMP_BITS +: STAMP_BITS];
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (insert_any && free_entry == ENTRY_BITS'(entry)) begin
+        entry_stamp[entry] <= insert_stamp;
+        entry_pls[entry]   <= record_pls[insert_lane][0];
+        entry_page[entry]  <= finish_page[insert_lane*PAGE_BITS +: PAGE_BITS];
+        entry_lane[entry]  <= insert_lane;
       end
     end
   end
@@ -251,17 +185,32 @@ module reorderer
   // ------------------------------------------------------------------
   // Representatives
   // ------------------------------------------------------------------
-  // A lane's representative is the head of its unpassed table list
-  // (PASSABLE), else its oldest open record (BLOCK), else the lane
-  // frontier. PENDING follows a pass while the new head's stamp is read
-  // from the table, and holds back the lane's group meanwhile.
-  rep_kind_t             rep_kind  [LANES];
+  // A lane's representative is the head of its list of finished frames
+  // that have not passed, else its oldest record, else its frontier.
+  // rep_stamp holds the list head's stamp. After a pass the next head's
+  // stamp is read from the table in the following cycle, and the lane
+  // holds back its group meanwhile (resolve).
+  logic [LANES-1:0]      list_valid;
+  logic [ENTRY_BITS-1:0] list_head [LANES];
+  logic [ENTRY_BITS-1:0] list_tail [LANES];
   logic [STAMP_BITS-1:0] rep_stamp [LANES];
   logic [STAMP_BITS-1:0] key       [LANES];
 
+  logic                  resolve_valid;
+  logic [1:0]            resolve_lane;
+  logic [ENTRY_BITS-1:0] resolve_entry;
+  logic [LANES-1:0]      resolving;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      key[lane] = rep_kind[lane] == REP_FRONTIER ? frontier[lane*STAMP_BITS +: STAMP_BITS] : rep_stamp[lane];
+      resolving[lane] = resolve_valid && resolve_lane == 2'(lane);
+      if (list_valid[lane]) begin
+        key[lane] = rep_stamp[lane];
+      end else if (record_count[lane] != '0) begin
+        key[lane] = record_stamp[lane][0];
+      end else begin
+        key[lane] = frontier[lane*STAMP_BITS +: STAMP_BITS];
+      end
     end
   end
 
@@ -277,13 +226,11 @@ module reorderer
   always_comb begin
     for (int low = 0; low < LANES; low++) begin
       precedes[low][low] = 1'b1;
-      for (int high = 0; high < LANES; high++) begin
-        if (high > low) begin
-          logic [STAMP_BITS-1:0] difference;
-          difference          = key[high] - key[low];
-          precedes[low][high] = !difference[STAMP_BITS-1];
-          precedes[high][low] = difference[STAMP_BITS-1];
-        end
+      for (int high = low + 1; high < LANES; high++) begin
+        logic [STAMP_BITS-1:0] difference;
+        difference          = key[high] - key[low];
+        precedes[low][high] = !difference[STAMP_BITS-1];
+        precedes[high][low] = difference[STAMP_BITS-1];
       end
     end
   end
@@ -299,9 +246,9 @@ module reorderer
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      passable[lane] = rep_kind[lane] == REP_PASSABLE;
+      passable[lane] = list_valid[lane] && !resolving[lane];
       for (int other = 0; other < LANES; other++) begin
-        if (member[lane][other] && (rep_kind[other] == REP_PENDING || !precedes[lane][other])) begin
+        if (member[lane][other] && (resolving[other] || !precedes[lane][other])) begin
           passable[lane] = 1'b0;
         end
       end
@@ -311,10 +258,9 @@ module reorderer
   // ------------------------------------------------------------------
   // Pass selection, one per cycle
   // ------------------------------------------------------------------
-  // Frames of different groups pass one per cycle in the order in which
-  // their condition first held, ties to the lower lane. order[a][b]
-  // means lane a has been passable longer than lane b. waiting and
-  // waited keep that order for the lanes still passable.
+  // Lanes of different groups pass in the order in which their
+  // condition first held, ties to the lower lane. order[a][b] means
+  // lane a has waited longer than lane b.
   logic [LANES-1:0] waiting;
   logic [LANES-1:0] waited [LANES];
   logic [LANES-1:0] order  [LANES];
@@ -371,40 +317,80 @@ module reorderer
   end
 
   // ------------------------------------------------------------------
-  // Unpassed table lists, per lane
+  // Lane lists of finished frames
   // ------------------------------------------------------------------
-  logic [LANES-1:0]      list_valid;
-  logic [ENTRY_BITS-1:0] list_head [LANES];
-  logic [ENTRY_BITS-1:0] list_tail [LANES];
-  logic [LANES-1:0]      popped_valid;
-  logic [ENTRY_BITS-1:0] popped_head [LANES];
   logic [ENTRY_BITS-1:0] pass_entry;
+  logic [ENTRY_BITS-1:0] pass_next;
+  logic                  pass_more;
+  logic [LANES-1:0]      list_empties;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      popped_valid[lane] = list_valid[lane] && !(pass[lane] && list_head[lane] == list_tail[lane]);
-      popped_head[lane]  = pass[lane] ? entry_next[list_head[lane]] : list_head[lane];
-    end
     pass_entry = list_head[pass_lane];
+    pass_next  = entry_next[pass_entry];
+    pass_more  = pass_any && pass_entry != list_tail[pass_lane];
+    for (int lane = 0; lane < LANES; lane++) begin
+      list_empties[lane] = !list_valid[lane] || (pass[lane] && list_head[lane] == list_tail[lane]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_valid <= '0;
+      list_valid    <= '0;
+      resolve_valid <= 1'b0;
+      resolve_lane  <= '0;
+      resolve_entry <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         list_head[lane] <= '0;
         list_tail[lane] <= '0;
       end
     end else begin
+      resolve_valid <= pass_more;
+      if (pass_any) begin
+        resolve_lane  <= pass_lane;
+        resolve_entry <= pass_next;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (insert[lane]) begin
+        if (finish_taken[lane]) begin
           list_valid[lane] <= 1'b1;
-          list_head[lane]  <= popped_valid[lane] ? popped_head[lane] : free_entry;
           list_tail[lane]  <= free_entry;
-        end else begin
-          list_valid[lane] <= popped_valid[lane];
-          list_head[lane]  <= popped_head[lane];
+          if (list_empties[lane]) begin
+            list_head[lane] <= free_entry;
+          end else if (pass[lane]) begin
+            list_head[lane] <= pass_next;
+          end
+        end else if (pass[lane]) begin
+          list_valid[lane] <= !list_empties[lane];
+          list_head[lane]  <= pass_next;
         end
+      end
+    end
+  end
+
+  // entry_next takes at most two writes a cycle, on different entries:
+  // an insertion behind its lane's list tail, which has not passed, and
+  // a pass behind the release list tail.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (insert_any && !list_empties[insert_lane] && list_tail[insert_lane] == ENTRY_BITS'(entry)) begin
+        entry_next[entry] <= free_entry;
+      end else if (pass_any && release_nonempty && release_tail == ENTRY_BITS'(entry)) begin
+        entry_next[entry] <= pass_entry;
+      end
+    end
+  end
+
+  // rep_stamp takes the inserted stamp when its list was empty, or the
+  // resolved head's stamp. The two never meet on one lane.
+  logic [STAMP_BITS-1:0] resolve_stamp;
+
+  assign resolve_stamp = entry_stamp[resolve_entry];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (resolving[lane]) begin
+        rep_stamp[lane] <= resolve_stamp;
+      end else if (finish_taken[lane] && list_empties[lane]) begin
+        rep_stamp[lane] <= insert_stamp;
       end
     end
   end
@@ -412,12 +398,6 @@ module reorderer
   // ------------------------------------------------------------------
   // Release list
   // ------------------------------------------------------------------
-  logic                  release_nonempty;
-  logic [ENTRY_BITS-1:0] release_head;
-  logic [ENTRY_BITS-1:0] release_tail;
-  logic                  release_pop;
-  logic                  release_last;
-
   assign release_valid = release_nonempty;
   assign release_pop   = release_take && release_nonempty;
   assign release_last  = release_head == release_tail;
@@ -446,12 +426,6 @@ module reorderer
     end
   end
 
-  // ------------------------------------------------------------------
-  // Table write
-  // ------------------------------------------------------------------
-  // entry_next takes at most two writes a cycle, on different entries:
-  // an insertion behind its lane's list tail, and a pass behind the
-  // release list tail.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_used <= '0;
@@ -461,71 +435,6 @@ module reorderer
           entry_used[entry] <= 1'b1;
         end else if (release_pop && release_head == ENTRY_BITS'(entry)) begin
           entry_used[entry] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (insert_any && free_entry == ENTRY_BITS'(entry)) begin
-        entry_stamp[entry] <= insert_stamp;
-        entry_pls[entry]   <= insert_pls;
-        entry_page[entry]  <= insert_page;
-        entry_lane[entry]  <= insert_lane;
-      end
-      if (insert_any && popped_valid[insert_lane] && list_tail[insert_lane] == ENTRY_BITS'(entry)) begin
-        entry_next[entry] <= free_entry;
-      end else if (pass_any && release_nonempty && release_tail == ENTRY_BITS'(entry)) begin
-        entry_next[entry] <= pass_entry;
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Representative update
-  // ------------------------------------------------------------------
-  // The table's stamp read port serves one PENDING lane per cycle.
-  logic [LANES-1:0]      resolve;
-  logic [1:0]            resolve_lane;
-  logic [STAMP_BITS-1:0] resolve_stamp;
-
-  always_comb begin
-    resolve      = '0;
-    resolve_lane = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (rep_kind[lane] == REP_PENDING) begin
-        resolve       = '0;
-        resolve[lane] = 1'b1;
-        resolve_lane  = 2'(lane);
-      end
-    end
-    resolve_stamp = entry_stamp[list_head[resolve_lane]];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        rep_kind[lane]  <= REP_FRONTIER;
-        rep_stamp[lane] <= '0;
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (pass[lane] && popped_valid[lane]) begin
-          rep_kind[lane] <= REP_PENDING;
-        end else if (list_valid[lane] && !pass[lane]) begin
-          if (resolve[lane]) begin
-            rep_kind[lane]  <= REP_PASSABLE;
-            rep_stamp[lane] <= resolve_stamp;
-          end
-        end else if (insert[lane]) begin
-          rep_kind[lane]  <= REP_PASSABLE;
-          rep_stamp[lane] <= insert_stamp;
-        end else if (next_open_valid[lane]) begin
-          rep_kind[lane]  <= REP_BLOCK;
-          rep_stamp[lane] <= next_open_stamp[lane];
-        end else begin
-          rep_kind[lane]  <= REP_FRONTIER;
         end
       end
     end
@@ -576,18 +485,19 @@ module reorderer
   assert property (@(posedge clk) !rst_n || ((pass & (pass - 1'b1)) == '0 && (passable == '0 || pass != '0)))
     else $error("pass selection is not one of the passable lanes");
 
+
+  assert property (@(posedge clk) !rst_n || finish_valid == '0 || table_free)
+    else $error("frame table full");
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) !rst_n || !finish_valid[lane] || (has_open[lane] && !pending_valid[lane]))
-      else $error("lane %0d finishes a frame that has no open record", lane);
+    assert property (@(posedge clk) !rst_n || !record_leave[lane] || record_count[lane] != '0)
+      else $error("lane %0d ends a frame that has no record", lane);
 
-    assert property (@(posedge clk) !rst_n || !remove_valid[lane] || has_open[lane] || refused_count[lane] != '0)
-      else $error("lane %0d removes a frame that was never started", lane);
+    assert property (@(posedge clk) !rst_n || !(finish_valid[lane] && remove_valid[lane]))
+      else $error("lane %0d finishes and removes a frame in one cycle", lane);
 
-    assert property (@(posedge clk) !rst_n || !refuse_event[lane] || refused_count[lane] != '1)
-      else $error("lane %0d refused frame count overflow", lane);
-
-    assert property (@(posedge clk) !rst_n || !insert_ready[lane] || table_free)
-      else $error("frame table full");
+    assert property (@(posedge clk) !rst_n || !start_seen[lane] || record_kept[lane] != 2'(RECORDS))
+      else $error("lane %0d starts a frame with every record in use", lane);
   end
 
 endmodule

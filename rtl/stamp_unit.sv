@@ -18,51 +18,51 @@ module stamp_unit
   output logic [LANES*STAMP_BITS-1:0] frontier
 );
 
-  localparam int                    START_DELAY   = START_LATENCY + 1;
-  localparam logic [STAMP_BITS-1:0] START_OFFSET  = STAMP_BITS'(START_DELAY);
-  localparam logic [STAMP_BITS-1:0] MARGIN_OFFSET = STAMP_BITS'(FRONTIER_MARGIN - START_DELAY);
+  // The reorderer registers frm_start and takes the stamp one cycle
+  // later, START_LATENCY + 1 cycles after sym_sof was sampled.
+  localparam int                    START_DELAY  = START_LATENCY + 1;
+  localparam logic [STAMP_BITS-1:0] START_OFFSET = STAMP_BITS'(FRONTIER_MARGIN - START_DELAY - 1);
 
   // ------------------------------------------------------------------
   // Counter
   // ------------------------------------------------------------------
   logic [STAMP_BITS-1:0] count;
+  logic [STAMP_BITS-1:0] count_next;
+
+  assign count_next  = stamp_load ? stamp_value : count + 1'b1;
+  assign stamp_count = count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (stamp_load) begin
-      count <= stamp_value;
     end else begin
-      count <= count + 1'b1;
+      count <= count_next;
     end
   end
 
-  assign stamp_count = count;
-
   // ------------------------------------------------------------------
-  // Per-lane stamp and frontier
+  // Per-lane frontier and stamp
   // ------------------------------------------------------------------
-  // The reorderer registers frm_start and takes the stamp one cycle
-  // later, START_LATENCY + 1 cycles after sym_sof was sampled.
-  // The frontier is count - FRONTIER_MARGIN - SKEW, registered, so one
-  // cycle older than that, which only adds to the margin.
+  // Stamps and frontiers both leave out the subtraction of
+  // FRONTIER_MARGIN, which no comparison sees. The frontier is then
+  // C - SKEW of the current cycle, and a stamp taken now, START_DELAY
+  // cycles after its sym_sof, is the frontier's next value.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [STAMP_BITS-1:0] skew;
+    logic [STAMP_BITS-1:0] frontier_next;
     logic [STAMP_BITS-1:0] lane_frontier;
 
-    assign skew = STAMP_BITS'(lane_skew[lane*SKEW_BITS +: SKEW_BITS]);
-
-    assign start_stamp[lane*STAMP_BITS +: STAMP_BITS] = count - START_OFFSET - skew;
+    assign frontier_next = count_next - STAMP_BITS'(lane_skew[lane*SKEW_BITS +: SKEW_BITS]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_frontier <= '0;
       end else begin
-        lane_frontier <= start_stamp[lane*STAMP_BITS +: STAMP_BITS] - MARGIN_OFFSET;
+        lane_frontier <= frontier_next;
       end
     end
 
-    assign frontier[lane*STAMP_BITS +: STAMP_BITS] = lane_frontier;
+    assign frontier[lane*STAMP_BITS +: STAMP_BITS]    = lane_frontier;
+    assign start_stamp[lane*STAMP_BITS +: STAMP_BITS] = frontier_next + START_OFFSET;
   end
 
 endmodule

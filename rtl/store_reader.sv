@@ -6,7 +6,7 @@
 module store_reader
   import deint_pkg::*;
 #(
-  parameter int CREDITS = 5
+  parameter int CREDITS = 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -69,7 +69,10 @@ module store_reader
 
   // Beat b is read in a cycle of parity b[0], so it is issued one cycle
   // earlier, in the other parity.
-  assign issue     = active && (odd_cycle != beat[0]) && occupancy < CREDIT_BITS'(CREDITS);
+  logic [CREDIT_BITS-1:0] outstanding;
+
+  assign outstanding = occupancy - CREDIT_BITS'(beat_taken);
+  assign issue       = active && (odd_cycle != beat[0]) && outstanding < CREDIT_BITS'(CREDITS);
   assign last_beat = beat == (short_frame ? BEAT_BITS'(SHORT_BEATS - 1) : BEAT_BITS'(NORMAL_BEATS - 1));
   assign page_end  = beat[5:0] == '1;
 
@@ -108,9 +111,11 @@ module store_reader
   // ------------------------------------------------------------------
   // Output credits
   // ------------------------------------------------------------------
-  // Counts beats issued and not yet taken at the decoder port. CREDITS
-  // covers the four cycles from issue to the output register, so the
-  // stream does not pause while dec_ready stays high.
+  // Counts beats issued and not yet taken at the decoder port. A beat
+  // taken frees its credit in the same cycle, so CREDITS covers the four
+  // cycles from issue to the output register and the stream does not
+  // pause while dec_ready stays high. dec_port holds CREDITS - 1 beats
+  // besides its output register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;

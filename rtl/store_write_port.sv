@@ -22,9 +22,9 @@ module store_write_port
   input  logic                       wr_abort,
 
   // reorderer
-  input  logic                       frame_refused,
   output logic                       finish_valid,
   output logic [PAGE_BITS-1:0]       finish_page,
+  input  logic                       finish_taken,
   output logic                       remove_valid,
   output logic                       drop_event,
 
@@ -55,84 +55,57 @@ module store_write_port
 );
 
   localparam int QUEUE_DEPTH     = 4;
+  localparam int SLOT_BITS       = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS      = $clog2(QUEUE_DEPTH + 1);
   localparam int FRAME_PAGE_BITS = $clog2(FRAME_PAGES);
   localparam int BANK_BITS       = $clog2(BANKS);
 
-  typedef enum logic [1:0] {
-    MODE_BETWEEN,
-    MODE_ACTIVE,
-    MODE_DISCARD
-  } mode_t;
-
   // ------------------------------------------------------------------
-  // Skid register
+  // Word intake
   // ------------------------------------------------------------------
-  // wr_ready is a flop, so a word accepted in a cycle in which it
-  // cannot be queued waits in the skid register while wr_ready is low.
-  // wr_* arrive late from the lane, so a word that needs a new page
-  // always goes through the skid and asks for the page from there.
+  // wr_ready is a flop and is high only while a queue slot is free, so
+  // every taken word has a slot. Its data goes into that slot at once.
+  // A word that cannot be handled in the cycle it is taken is held,
+  // and wr_ready stays low meanwhile. wr_* arrive late from the lane,
+  // so a word that needs a new page always asks for it from the hold.
+  // wr_ready also stays low from a taken terminal until the reorderer
+  // has the frame's finish or removal, and while pages are returned, so
+  // at most one taken terminal is unknown to the reorderer.
   logic                       ready;
   logic                       take;
   logic                       consume;
-  logic                       skid_valid;
-  logic [WORD_INDEX_BITS-1:0] skid_index;
-  logic [WORD_BITS-1:0]       skid_data;
-  logic                       skid_last;
-  logic                       skid_abort;
+  logic                       held_valid;
+  logic [WORD_INDEX_BITS-1:0] held_index;
+  logic                       held_last;
+  logic                       held_abort;
 
   logic                       in_valid;
   logic [WORD_INDEX_BITS-1:0] in_index;
-  logic [WORD_BITS-1:0]       in_data;
   logic                       in_last;
   logic                       in_abort;
 
   assign wr_ready = ready;
   assign take     = wr_valid && ready;
-  assign in_valid = skid_valid || take;
-  assign in_index = skid_valid ? skid_index : wr_index;
-  assign in_data  = skid_valid ? skid_data  : wr_data;
-  assign in_last  = skid_valid ? skid_last  : wr_last;
-  assign in_abort = skid_valid ? skid_abort : wr_abort;
+  assign in_valid = held_valid || take;
+  assign in_index = held_valid ? held_index : wr_index;
+  assign in_last  = held_valid ? held_last  : wr_last;
+  assign in_abort = held_valid ? held_abort : wr_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready      <= 1'b0;
-      skid_valid <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
-      ready      <= !(in_valid && !consume);
-      skid_valid <= in_valid && !consume;
+      held_valid <= in_valid && !consume;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take && !consume) begin
-      skid_index <= wr_index;
-      skid_data  <= wr_data;
-      skid_last  <= wr_last;
-      skid_abort <= wr_abort;
+    if (take) begin
+      held_index <= wr_index;
+      held_last  <= wr_last;
+      held_abort <= wr_abort;
     end
   end
-
-  // ------------------------------------------------------------------
-  // Frame state
-  // ------------------------------------------------------------------
-  mode_t                     mode;
-  logic                      refused;
-  logic                      returning;
-  logic                      tag;
-  logic [PAGE_BITS-1:0]      first_page;
-
-  logic                      link_prev_pending;
-  logic                      link_next_pending;
-  logic [FRAME_PAGE_BITS-1:0] link_index;
-  logic [PAGE_BITS-1:0]      link_page;
-  logic                      link_busy;
-
-  logic                      finish_wait;
-  logic                      event_pending;
-
-  assign link_busy     = link_prev_pending || link_next_pending;
-  assign event_pending = finish_valid || remove_valid || finish_wait;
 
   // ------------------------------------------------------------------
   // Page table
@@ -146,8 +119,16 @@ module store_write_port
   logic [PAGE_BITS-1:0]       read_page;
   logic                       mapped;
 
+  logic                       returning;
+  logic                       link_prev_pending;
+  logic                       link_next_pending;
+  logic [FRAME_PAGE_BITS-1:0] link_index;
+  logic [PAGE_BITS-1:0]       link_page;
+  logic                       link_busy;
+
   assign frame_page = in_index[WORD_INDEX_BITS-1:7];
   assign mapped     = table_valid[frame_page];
+  assign link_busy  = link_prev_pending || link_next_pending;
 
   always_comb begin
     return_index = '0;
@@ -159,12 +140,12 @@ module store_write_port
   end
 
   always_comb begin
-    if (returning) begin
-      read_index = return_index;
-    end else if (link_prev_pending) begin
+    if (link_prev_pending) begin
       read_index = link_index - 1'b1;
     end else if (link_next_pending) begin
       read_index = link_index + 1'b1;
+    end else if (returning) begin
+      read_index = return_index;
     end else begin
       read_index = frame_page;
     end
@@ -175,33 +156,34 @@ module store_write_port
   // ------------------------------------------------------------------
   // Word handling
   // ------------------------------------------------------------------
-  logic                      queue_room;
-  logic                      begin_frame;
-  logic                      handle;
-  logic                      push;
-  logic                      drop;
-  logic                      abort_now;
   logic                      discard;
-  logic                      discard_end;
-  logic                      invalidate;
-  logic                      frame_end;
+  logic [PAGE_BITS-1:0]      first_page;
+  logic                      handle;
+  logic                      data_word;
+  logic                      discard_word;
+  logic                      abort_now;
   logic                      allocated;
+  logic                      drop;
+  logic                      push;
+  logic                      invalidate;
+  logic                      terminal;
   logic [PAGE_BITS-1:0]      word_page;
   logic [BANK_BITS-1:0]      new_bank;
   logic [BANK_ADDR_BITS-1:0] new_addr;
 
-  assign begin_frame   = mode == MODE_BETWEEN && in_valid && !returning && !link_busy && !event_pending;
-  assign handle       = mode == MODE_ACTIVE && in_valid && !link_busy;
-  assign alloc_request = handle && !in_abort && !mapped && queue_room && skid_valid;
+  // The page table's read port serves pending links and page returns
+  // before words.
+  assign handle        = in_valid && !link_busy && !returning;
+  assign discard_word  = handle && discard;
+  assign abort_now     = handle && !discard && in_abort;
+  assign data_word     = handle && !discard && !in_abort;
+  assign alloc_request = data_word && held_valid && !mapped;
   assign allocated     = alloc_request && alloc_grant;
-  assign push          = handle && !in_abort && queue_room && (mapped || alloc_grant);
   assign drop          = alloc_request && alloc_empty;
-  assign abort_now     = handle && in_abort;
-  assign discard       = mode == MODE_DISCARD && in_valid;
-  assign discard_end   = discard && (in_last || in_abort);
-  assign consume       = push || drop || abort_now || discard;
+  assign push          = data_word && (mapped || allocated);
+  assign consume       = push || drop || abort_now || discard_word;
   assign invalidate    = drop || abort_now;
-  assign frame_end     = (push && in_last) || abort_now || (drop && in_last) || discard_end;
+  assign terminal      = ((push || drop) && in_last) || abort_now || (discard_word && (in_last || in_abort));
 
   assign word_page = mapped ? read_page : alloc_page;
   assign new_bank  = BANK_BITS'({word_page[PAGE_BITS-1:5], in_index[1:0]});
@@ -209,26 +191,14 @@ module store_write_port
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode           <= MODE_BETWEEN;
-      refused        <= 1'b0;
-      tag            <= 1'b0;
-      first_page     <= '0;
+      discard    <= 1'b0;
+      first_page <= '0;
     end else begin
-      if (begin_frame) begin
-        if (frame_refused) begin
-          mode <= MODE_DISCARD;
-        end else begin
-          mode <= MODE_ACTIVE;
-        end
-        refused <= frame_refused;
-      end else if (frame_end) begin
-        mode <= MODE_BETWEEN;
-        tag  <= !tag;
+      if (terminal) begin
+        discard <= 1'b0;
       end else if (drop) begin
-        mode    <= MODE_DISCARD;
-        refused <= 1'b0;
+        discard <= 1'b1;
       end
-
       if (allocated && frame_page == '0) begin
         first_page <= alloc_page;
       end
@@ -238,12 +208,15 @@ module store_write_port
   // ------------------------------------------------------------------
   // Page table update and page return
   // ------------------------------------------------------------------
-  assign return_request = returning && |table_valid;
+  // A finished frame's pages pass to the reorderer with its finish, so
+  // the table is cleared then. Pages of an aborted or dropped frame are
+  // returned one a cycle once its links are written.
+  assign return_request = returning && !link_busy && |table_valid;
   assign return_page    = read_page;
 
   always_comb begin
     table_valid_next = table_valid;
-    if (begin_frame) begin
+    if (finish_valid && finish_taken) begin
       table_valid_next = '0;
     end else if (allocated) begin
       table_valid_next[frame_page] = 1'b1;
@@ -263,8 +236,10 @@ module store_write_port
   end
 
   always_ff @(posedge clk) begin
-    if (allocated) begin
-      table_page[frame_page] <= alloc_page;
+    for (int entry = 0; entry < FRAME_PAGES; entry++) begin
+      if (allocated && frame_page == FRAME_PAGE_BITS'(entry)) begin
+        table_page[entry] <= alloc_page;
+      end
     end
   end
 
@@ -272,13 +247,13 @@ module store_write_port
   // Links to the neighbouring frame pages
   // ------------------------------------------------------------------
   // The page table has one read port, so the two links of a new page
-  // are written in the following cycles while words wait.
-  assign link_request = link_busy && !returning;
-  assign link_from    = link_prev_pending ? read_page : link_page;
-  assign link_to      = link_prev_pending ? link_page : read_page;
-
+  // are sent one after the other in the following cycles.
   logic link_prev_needed;
   logic link_next_needed;
+
+  assign link_request = link_busy;
+  assign link_from    = link_prev_pending ? read_page : link_page;
+  assign link_to      = link_prev_pending ? link_page : read_page;
 
   assign link_prev_needed = allocated && frame_page != '0 && table_valid[frame_page - 1'b1];
   assign link_next_needed = allocated && frame_page != '1 && table_valid[frame_page + 1'b1];
@@ -294,7 +269,7 @@ module store_write_port
       link_next_pending <= link_next_needed;
       link_index        <= frame_page;
       link_page         <= alloc_page;
-    end else if (link_request && link_grant) begin
+    end else if (link_grant) begin
       if (link_prev_pending) begin
         link_prev_pending <= 1'b0;
       end else begin
@@ -307,25 +282,29 @@ module store_write_port
   // Events to the reorderer
   // ------------------------------------------------------------------
   // A finish is reported only once the frame's links are in the link
-  // table, so the reader never follows a link that is still pending.
+  // table, so the reader never follows a link that is still pending. It
+  // is held until the reorderer takes it.
   logic finish_now;
+  logic finish_wait;
+  logic finish_wait_next;
+  logic finish_valid_next;
 
-  assign finish_now = push && in_last && !link_prev_needed && !link_next_needed;
+  assign finish_now        = push && in_last;
+  assign finish_wait_next  = (finish_now && (link_prev_needed || link_next_needed)) || (finish_wait && link_busy);
+  assign finish_valid_next = (finish_now && !link_prev_needed && !link_next_needed)
+                             || (finish_wait && !link_busy) || (finish_valid && !finish_taken);
+  assign finish_page       = first_page;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_wait  <= 1'b0;
       finish_valid <= 1'b0;
-      finish_page  <= '0;
       remove_valid <= 1'b0;
       drop_event   <= 1'b0;
     end else begin
-      finish_wait  <= (push && in_last && !finish_now) || (finish_wait && link_busy);
-      finish_valid <= finish_now || (finish_wait && !link_busy);
-      if (push && in_last) begin
-        finish_page <= (allocated && frame_page == '0) ? alloc_page : first_page;
-      end
-      remove_valid <= abort_now || drop || (discard_end && refused);
+      finish_wait  <= finish_wait_next;
+      finish_valid <= finish_valid_next;
+      remove_valid <= invalidate;
       drop_event   <= drop;
     end
   end
@@ -333,111 +312,99 @@ module store_write_port
   // ------------------------------------------------------------------
   // Request queue
   // ------------------------------------------------------------------
-  // Slot 0 is the head. Its one-hot bank target is a register so that
-  // the arbiter sees flops only. Words of the frame being written are
-  // always the youngest entries, so invalidation leaves the valid
-  // entries packed at the head.
-  logic [QUEUE_DEPTH-1:0]    queue_valid;
-  logic                      queue_tag  [QUEUE_DEPTH];
-  logic [BANK_BITS-1:0]      queue_bank [QUEUE_DEPTH];
-  logic [BANK_ADDR_BITS-1:0] queue_addr [QUEUE_DEPTH];
-  logic [WORD_BITS-1:0]      queue_data [QUEUE_DEPTH];
+  // A ring of four slots. The head's one-hot bank target is a register
+  // so that the arbiter sees flops only. Words of the frame being
+  // written are always the youngest entries, current_count of them, so
+  // an invalidation only shortens the ring. A taken word's data lands in
+  // the slot after the last entry, which no queue update moves.
+  logic [WORD_BITS-1:0]      slot_data [QUEUE_DEPTH];
+  logic [BANK_ADDR_BITS-1:0] slot_addr [QUEUE_DEPTH];
+  logic [BANK_BITS-1:0]      slot_bank [QUEUE_DEPTH];
 
-  logic [QUEUE_DEPTH-1:0]    shift_valid;
-  logic                      shift_tag  [QUEUE_DEPTH];
-  logic [BANK_BITS-1:0]      shift_bank [QUEUE_DEPTH];
-  logic [BANK_ADDR_BITS-1:0] shift_addr [QUEUE_DEPTH];
-  logic [WORD_BITS-1:0]      shift_data [QUEUE_DEPTH];
-
-  logic [QUEUE_DEPTH-1:0]    next_valid;
-  logic                      next_tag  [QUEUE_DEPTH];
-  logic [BANK_BITS-1:0]      next_bank [QUEUE_DEPTH];
-  logic [BANK_ADDR_BITS-1:0] next_addr [QUEUE_DEPTH];
-  logic [WORD_BITS-1:0]      next_data [QUEUE_DEPTH];
-  logic [BANKS-1:0]          next_target;
+  logic [SLOT_BITS-1:0]      queue_read;
+  logic [COUNT_BITS-1:0]     queue_count;
+  logic [SLOT_BITS-1:0]      queue_write;
+  logic [SLOT_BITS-1:0]      read_next;
+  logic [COUNT_BITS-1:0]     count_next;
+  logic [COUNT_BITS-1:0]     current_count;
+  logic                      accept_current;
+  logic [BANK_BITS-1:0]      head_bank_next;
   logic [BANKS-1:0]          target;
 
-  assign queue_room = !queue_valid[QUEUE_DEPTH-1];
+  assign queue_write = queue_read + SLOT_BITS'(queue_count);
+  assign read_next   = queue_read + SLOT_BITS'(head_accept);
+
+  // The head is a word of the current frame only when no earlier
+  // frame's word is left.
+  assign accept_current = head_accept && queue_count == current_count;
 
   always_comb begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (head_accept && slot < QUEUE_DEPTH - 1) begin
-        shift_valid[slot] = queue_valid[slot + 1];
-        shift_tag[slot]   = queue_tag[slot + 1];
-        shift_bank[slot]  = queue_bank[slot + 1];
-        shift_addr[slot]  = queue_addr[slot + 1];
-        shift_data[slot]  = queue_data[slot + 1];
-      end else begin
-        shift_valid[slot] = queue_valid[slot] && !head_accept;
-        shift_tag[slot]   = queue_tag[slot];
-        shift_bank[slot]  = queue_bank[slot];
-        shift_addr[slot]  = queue_addr[slot];
-        shift_data[slot]  = queue_data[slot];
-      end
+    if (invalidate) begin
+      count_next = queue_count - current_count - COUNT_BITS'(head_accept && !accept_current);
+    end else begin
+      count_next = queue_count - COUNT_BITS'(head_accept) + COUNT_BITS'(push);
     end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      next_valid[slot] = shift_valid[slot];
-      next_tag[slot]   = shift_tag[slot];
-      next_bank[slot]  = shift_bank[slot];
-      next_addr[slot]  = shift_addr[slot];
-      next_data[slot]  = shift_data[slot];
-      if (push && !shift_valid[slot] && (slot == 0 || shift_valid[slot - 1])) begin
-        next_valid[slot] = 1'b1;
-        next_tag[slot]   = tag;
-        next_bank[slot]  = new_bank;
-        next_addr[slot]  = new_addr;
-        next_data[slot]  = in_data;
-      end
-      if (invalidate && next_tag[slot] == tag) begin
-        next_valid[slot] = 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    next_target = '0;
-    if (next_valid[0]) begin
-      next_target[next_bank[0]] = 1'b1;
+    if (push && queue_write == read_next) begin
+      head_bank_next = new_bank;
+    end else begin
+      head_bank_next = slot_bank[read_next];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      target      <= '0;
+      ready         <= 1'b0;
+      queue_read    <= '0;
+      queue_count   <= '0;
+      target        <= '0;
+      current_count <= '0;
     end else begin
-      queue_valid <= next_valid;
-      target      <= next_target;
+      ready       <= !(in_valid && !consume) && count_next < COUNT_BITS'(QUEUE_DEPTH)
+                     && !finish_wait_next && !finish_valid_next && !invalidate
+                     && !(returning && |table_valid_next);
+      queue_read  <= read_next;
+      queue_count <= count_next;
+      target      <= '0;
+      if (terminal || invalidate) begin
+        current_count <= '0;
+      end else begin
+        current_count <= current_count + COUNT_BITS'(push) - COUNT_BITS'(accept_current);
+      end
+      if (count_next != '0) begin
+        target[head_bank_next] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      queue_tag[slot]  <= next_tag[slot];
-      queue_bank[slot] <= next_bank[slot];
-      queue_addr[slot] <= next_addr[slot];
-      queue_data[slot] <= next_data[slot];
+      if (take && queue_write == SLOT_BITS'(slot)) begin
+        slot_data[slot] <= wr_data;
+      end
+      if (push && queue_write == SLOT_BITS'(slot)) begin
+        slot_addr[slot] <= new_addr;
+        slot_bank[slot] <= new_bank;
+      end
     end
   end
 
   assign head_target = target;
-  assign head_addr   = queue_addr[0];
-  assign head_data   = queue_data[0];
+  assign head_addr   = slot_addr[queue_read];
+  assign head_data   = slot_data[queue_read];
 
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
+  logic [QUEUE_DEPTH-1:0] slot_valid;
   logic [QUEUE_DEPTH-1:0] collision;
 
   always_comb begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      collision[slot] = read_valid && queue_valid[slot]
-                        && queue_bank[slot][BANK_BITS-1:2] == read_quad
-                        && queue_bank[slot][1] == read_pair
-                        && queue_addr[slot] == read_addr;
+      slot_valid[slot] = COUNT_BITS'(SLOT_BITS'(SLOT_BITS'(slot) - queue_read)) < queue_count;
+      collision[slot]  = read_valid && slot_valid[slot]
+                         && slot_bank[slot][BANK_BITS-1:2] == read_quad
+                         && slot_bank[slot][1] == read_pair
+                         && slot_addr[slot] == read_addr;
     end
   end
 
@@ -446,49 +413,43 @@ module store_write_port
                 read_quad, read_pair, read_addr);
 
   // Age of each queued word, for the write bound of 32 cycles. It
-  // follows the entries through the shift and feeds nothing else.
-  logic [5:0] queue_age      [QUEUE_DEPTH];
-  logic [5:0] queue_age_next [QUEUE_DEPTH];
-
-  always_comb begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (!shift_valid[slot]) begin
-        queue_age_next[slot] = '0;
-      end else if (head_accept && slot < QUEUE_DEPTH - 1) begin
-        queue_age_next[slot] = queue_age[slot + 1] + 1'b1;
-      end else begin
-        queue_age_next[slot] = queue_age[slot] + 1'b1;
-      end
-    end
-  end
+  // feeds nothing else.
+  logic [5:0] slot_age [QUEUE_DEPTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        queue_age[slot] <= '0;
+        slot_age[slot] <= '0;
       end
     end else begin
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        queue_age[slot] <= queue_age_next[slot];
+        if (push && queue_write == SLOT_BITS'(slot)) begin
+          slot_age[slot] <= '0;
+        end else if (slot_valid[slot] && slot_age[slot] != '1) begin
+          slot_age[slot] <= slot_age[slot] + 1'b1;
+        end
       end
     end
   end
 
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_age
-    assert property (@(posedge clk) !rst_n || !queue_valid[slot] || queue_age[slot] < 6'd32)
+    assert property (@(posedge clk) !rst_n || !slot_valid[slot] || slot_age[slot] < 6'd32)
       else $error("queued word not written within 32 cycles");
   end
 
-  assert property (@(posedge clk) !rst_n || !head_accept || queue_valid[0])
+  assert property (@(posedge clk) !rst_n || current_count <= queue_count)
+    else $error("more words of the current frame than queued words");
+
+  assert property (@(posedge clk) !rst_n || !head_accept || queue_count != '0)
     else $error("write grant without a queued word");
 
-  assert property (@(posedge clk) !rst_n || ((queue_valid + 1'b1) & queue_valid) == '0)
-    else $error("request queue not packed at the head");
+  assert property (@(posedge clk) !rst_n || !take || queue_count < COUNT_BITS'(QUEUE_DEPTH))
+    else $error("word taken without a free queue slot");
 
-  assert property (@(posedge clk) !rst_n || !handle || in_abort || in_index < WORD_INDEX_BITS'(NORMAL_WORDS))
+  assert property (@(posedge clk) !rst_n || !data_word || in_index < WORD_INDEX_BITS'(NORMAL_WORDS))
     else $error("word index %0d outside the frame", in_index);
 
-  assert property (@(posedge clk) !rst_n || !(returning && link_busy))
-    else $error("page return while links are pending");
+  assert property (@(posedge clk) !rst_n || !(finish_valid && (held_valid || take)))
+    else $error("word taken while a finish waits for the reorderer");
 
 endmodule
