@@ -143,3 +143,27 @@ or run that covers each. Test names are runs of the testbench, and results are k
      - medium
      - MODE resets to 0 (wideband), and rst_n returns clk_dp to clk_w.
      - resets
+   * - S7
+     - The plan's estimate of 13,000 cells for the top's own logic did not hold. The first synthesis
+       of the top (ORFS, lanes as black boxes) gave about 59,000 logic cells against the 39,000 that
+       the size check allows, mostly in the reorderer, the link table and twenty 64-bit write selects.
+     - high
+     - Banks k and k + 2 of a quad, which are never written in the same cycle, share one write select
+       placed between them (row order k = 0, 2, 1, 3), the reorderer keeps three records a lane and a
+       once-written table, the link table takes one write a cycle, and data registers load under
+       clean enables so that synthesis gates their clocks.
+     - size check of the top's synthesized netlist (runs table)
+   * - S8
+     - A frame tag of one bit in the write queue matched the frame two back. A complete frame whose
+       last words were still queued, followed by two frames aborted before their first word, lost
+       words to the second abort.
+     - high
+     - Queued words of the frame being written are tracked by count.
+     - capacity (two quick aborts after a complete frame)
+   * - S9
+     - A lane could start a third frame while the reorderer still held two of its frames awaiting
+       their terminal, overflowing its records (protocol model store_messages).
+     - medium
+     - A supported sym_sof that finds two frames awaiting their terminal aborts the frame open at the
+       port and is skipped.
+     - errors (four sym_sof three cycles apart), model store_messages

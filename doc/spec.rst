@@ -37,26 +37,27 @@ package deint_pkg. Ports and registers are specified in the interface document.
 The lane's units are given in section 5. The units of the top are listed in the following table with
 their place in the floorplan.
 
-================  =====  ====================================================  ==========================
-Module            Count  Function                                              Place
-================  =====  ====================================================  ==========================
-apb_regs          1      APB slave, MODE, STATUS, IRQ_ENABLE, configuration     north end of the spine
-reg_sync          1      access crossing into clk_dp, counters, IRQ_STATUS      spine
-clk_switch        1      glitch-free mux of clk_w and clk_n, scan test mux      middle of the spine
-reset_sync        4      release of rst_n in each clock                         spine
-sync_2ff          many   two-flop synchronizers of single bits                  at their receivers
-clock_gate        4      lane clock gates                                       spine, beside each lane
-stamp_unit        1      24-bit stamp counter                                   spine
-store_write_port  4      word intake, page table, links, queue, drop, abort     spine, beside each lane
-bank_arbiter      1      write grant of every bank by frame age                 spine
-page_alloc        1      free map, page allocation, link table                  spine
-bank_if           20     4:1 write select, read capture                         channel below its bank
-sram_1024x64      20     wrapper of the SRAM macro                              SRAM field
-reorderer         1      frame stamps, passing, release queue                   east strip
-store_reader      1      beat reads, link following, page frees                 east strip
-read_merge        1      AND-OR merge of the captured words                     channels and east strip
-dec_port          1      output register and beat hold                          east edge
-================  =====  ====================================================  ==========================
+=================  =====  ====================================================  ==========================
+Module             Count  Function                                              Place
+=================  =====  ====================================================  ==========================
+apb_regs           1      APB slave, MODE, STATUS, IRQ_ENABLE, configuration     north end of the spine
+reg_sync           1      access crossing into clk_dp, counters, IRQ_STATUS      spine
+clk_switch         1      glitch-free mux of clk_w and clk_n, scan test mux      middle of the spine
+reset_sync         4      release of rst_n in each clock                         spine
+sync_2ff           many   two-flop synchronizers of single bits                  at their receivers
+clock_gate         4      lane clock gates                                       spine, beside each lane
+stamp_unit         1      24-bit stamp counter                                   spine
+store_write_port   4      word intake, page table, links, queue, drop, abort     spine, beside each lane
+bank_arbiter       1      write grant of every bank by frame age                 spine
+page_alloc         1      free map, page allocation, link table                  spine
+bank_write_select  10     4:1 write select shared by banks k and k + 2          between its two banks
+bank_if            20     address steering, read capture                         channel below its bank
+sram_1024x64       20     wrapper of the SRAM macro                              SRAM field
+reorderer          1      frame stamps, passing, release queue                   east strip
+store_reader       1      beat reads, link following, page frees                 east strip
+read_merge         1      AND-OR merge of the captured words                     channels and east strip
+dec_port           1      output register and beat hold                          east edge
+=================  =====  ====================================================  ==========================
 
 2 Clocks and modes
 ==================
@@ -410,8 +411,10 @@ pulse frm_abort:
 When the abort reaches the back end, the lane flushes the partial frame (deinterleaver state and its
 queued words) and sends one wr_abort transfer. Every frm_start is matched, in order, by exactly one
 terminal at the write port, a transfer with wr_last or with wr_abort. A frame can have no words at
-all. Because the previous frame's last words can still be in the pipeline when the next frame
-starts, a lane has at most two frames between frm_start and terminal.
+all. Frame control counts the frames between frm_start and the write port's acceptance of their
+terminal. A supported sym_sof that finds two such frames aborts the frame open at the port, as an
+early sym_sof does, and is itself skipped (frm_skip). A lane therefore never has more than two frames
+between frm_start and terminal, which bounds the reorderer's records at three a lane.
 
 6 Frame store
 =============
@@ -440,7 +443,8 @@ lane (16APSK at 0.9 symbols a cycle).
 
 A store_write_port per lane takes the lane's words, keeps the page table of the frame being written
 (32 entries) and queues up to four words with their bank, address, data and frame tag. The queue
-heads are registered and are the lane's bank requests. The first time a frame writes into one of its
+heads are registered and are the lane's bank requests. Queued words of the frame being written are
+tracked by count, so an abort invalidates exactly that frame's words whatever frames came before. The first time a frame writes into one of its
 frame pages, the port takes a page from the allocator. It asks as soon as it takes the word, so that
 a wait for a page overlaps a wait for queue room. As soon as pages n and n + 1 of a frame are both
 mapped, the link from the first to the second is written. A frame becomes finished when its last word
@@ -459,9 +463,11 @@ to another frame.
 
 In each bank's write cycles the bank_arbiter grants the bank to one requesting lane, the one whose
 head word belongs to the oldest frame in (stamp, lane) order (section 7.1), as ranked in the
-previous cycle. The grant is combinational from the queue-head registers to a 4:1 select at the
-bank's pins (bank_if), and the address and data leave the queue heads directly, so a word reaches
-the macro in the cycle of its grant.
+previous cycle. Banks k and k + 2 of a quad are never written in the same cycle, so they share one
+4:1 write select (bank_write_select), placed between the two banks, which are side by side in the
+row (order k = 0, 2, 1, 3). The grant is combinational from the queue-head registers to that select,
+and the address and data leave the queue through a 4:1 mux on its registers, so a word reaches the
+macro in the cycle of its grant. Ten selects serve the twenty banks.
 
 6.5 Page allocator
 ------------------
@@ -497,9 +503,9 @@ word not yet queued) and finished.
 
 The frontier of lane L is F_L = C - M - SKEW[L]. It is a lower bound on the stamp of every frame of
 lane L that the reorderer has not seen yet. A frame whose sym_sof was sampled in cycle n has
-frm_start in cycle n + 2 and is seen by the pass logic from cycle n + 3 once the reorderer has
-registered it. M must be at least one less than that delay, and M = 4 leaves two cycles for further
-registers in the reorderer. Without the fixed frm_start latency a lane would look idle just after its start of
+frm_start in cycle n + 2, is registered in cycle n + 3 and is in its lane's records, where the pass
+logic sees it, from cycle n + 4. M must be at least one less than that delay, so M = 4 leaves one
+cycle of margin. Without the fixed frm_start latency a lane would look idle just after its start of
 frame, and a younger frame of another lane could pass first.
 
 The representative rep_L of lane L is its oldest unreleased frame that has not yet passed, open or
@@ -652,8 +658,12 @@ then merged east by two AND-OR stages to the output register.
 ----------------------
 
 The FIFO must hold the symbols that arrive during the worst write-port stall at 0.9 symbols a cycle.
-wr_ready is low only while the write port's four-word queue is full or a word waits for its page,
-and the page request overlaps the queue wait. Because every queued word is written within 32 cycles,
+wr_ready is low while the write port's four-word queue is full, while a word waits for its page
+(the page request overlaps the queue wait), from an accepted terminal until the reorderer has taken
+it, and while the port returns the pages of an aborted or dropped frame. The last case is not bounded
+by the queue rule below: it lasts one cycle a page, and longer when several lanes return pages at
+once, so an abort can overflow the FIFO of the next frame at 0.9 symbols a cycle. That frame is then
+aborted and counted as section 5.1 states. Because every queued word is written within 32 cycles,
 the queue frees a place within 32 cycles of filling, so a stall lasts at most 32 cycles. In that time
 at most 29 symbols arrive (0.9 a cycle, the input limit of the interface document), and one entry can
 hold an ABORT marker, so the depth must be at least 30. The stages after the FIFO hold their contents
@@ -795,8 +805,9 @@ ring, and the north edge also carries the APB, clock, reset and scan pins.
 
 The field has five rows, one quad each with quad 0 north, of four macros 40 um apart. Each macro is
 784.48 um by 336.46 um and is placed R0, so its pin edge (the south edge, Metal2 pins) faces the
-channel below its row. Each channel holds the bank interfaces (4:1 select and read capture) of its
-four banks. Over the macros only Metal5 is free for signals, and it carries the east-west buses. A
+channel below its row. The banks of a row are in the order k = 0, 2, 1, 3, so that each shared
+write select lies in the channel between the two banks it serves. Each channel holds the bank
+interfaces (address steering and read capture) of its four banks and the row's two write selects. Over the macros only Metal5 is free for signals, and it carries the east-west buses. A
 row has 336.46 / 0.42 = 801 Metal5 tracks, about 720 of them after at most a tenth for the supply
 straps, against about 460 signals (four write buses of 74, the 128-bit read path, the read address
 and the bank controls). A channel has 208 Metal3 tracks.
