@@ -672,8 +672,9 @@ during a stall and add no room.
 After a stall the FIFO drains at only 0.1 entries a cycle (one read against 0.9 written), so a second
 stall within about 290 cycles adds to the first. The worst-contention run (four 16APSK lanes at 0.9
 symbols a cycle with their pages in one quad) reports the highest fill and must show no overflow.
-LANE_FIFO_DEPTH is 32 at first synthesis and is then set, between 30 and 64, to bring the lane
-nearest 16,000 cells.
+LANE_FIFO_DEPTH was 32 at first synthesis, where the lane came to 20,185 logic cells (ORFS
+synthesis, buffers and ties excluded), about 90 cells an entry. No depth between 30 and 64 brings the
+lane down to 16,000 cells, so the depth is set to the least that covers the stall, 30 entries.
 
 10 Store capacity
 =================
