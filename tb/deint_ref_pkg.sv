@@ -94,6 +94,7 @@ package deint_ref_pkg;
     bit expect_release;
     bit droppable    = 0;
     bit overflow_ok  = 0;
+    bit skippable    = 0;
     bit dropped      = 0;
     bit vanished     = 0;
     bit delivered    = 0;

@@ -155,6 +155,7 @@ module deint_top_tb;
   int           expect_skip  [4];
   int           expect_frame [4];
   int           expect_vanish[4];
+  int           expect_either[4];
   logic [11:0]  expect_irq;
   int           dropped_log  [4][$];
 
@@ -389,7 +390,10 @@ module deint_top_tb;
                deint_ref::pls_name(frame.pls), frame.stamp, frame.group, frame.expect_release ? "" : ", cut short");
     if (!frame.expect_release) begin
       expect_abort[lane]++;
-      expect_irq[4 + lane] = 1;
+      if (frame.skippable)
+        expect_either[lane]++;
+      else
+        expect_irq[4 + lane] = 1;
     end
     lane_frames[lane].push_back(frame);
   endfunction
@@ -869,6 +873,7 @@ module deint_top_tb;
       expect_skip[lane] = 0;
       expect_frame[lane] = 0;
       expect_vanish[lane] = 0;
+      expect_either[lane] = 0;
       group_last[lane] = null;
     end
     cfg_irq_enable = '0;
@@ -1144,9 +1149,29 @@ module deint_top_tb;
           fail($sformatf("%s: lane %0d OVERFLOW_COUNT %0d with %0d frames lost", where, lane, data,
                          expect_vanish[lane]));
       end
-      reg_expect(lane_reg(lane, OFF_ABORT), 32'(expect_abort[lane] + expect_vanish[lane]),
-                 $sformatf("%s: lane %0d ABORT_COUNT", where, lane));
-      reg_expect(lane_reg(lane, OFF_SKIP), 32'(expect_skip[lane]), $sformatf("%s: lane %0d SKIP_COUNT", where, lane));
+      if (expect_either[lane] == 0) begin
+        reg_expect(lane_reg(lane, OFF_ABORT), 32'(expect_abort[lane] + expect_vanish[lane]),
+                   $sformatf("%s: lane %0d ABORT_COUNT", where, lane));
+        reg_expect(lane_reg(lane, OFF_SKIP), 32'(expect_skip[lane]), $sformatf("%s: lane %0d SKIP_COUNT", where, lane));
+      end else begin
+        // a start that found two frames awaiting their terminal is skipped, so each such start is one or the other
+        int aborts;
+        int skips;
+        int definite;
+        reg_read(lane_reg(lane, OFF_ABORT), data);
+        aborts = int'(data);
+        reg_read(lane_reg(lane, OFF_SKIP), data);
+        skips = int'(data);
+        definite = expect_abort[lane] + expect_vanish[lane] - expect_either[lane];
+        $display("note: lane %0d, %0d starts abort or skip: ABORT_COUNT %0d, SKIP_COUNT %0d", lane,
+                 expect_either[lane], aborts, skips);
+        if (aborts + skips != definite + expect_either[lane] + expect_skip[lane] || aborts < definite
+            || aborts > definite + expect_either[lane])
+          fail($sformatf("%s: lane %0d ABORT_COUNT %0d and SKIP_COUNT %0d, expected %0d aborts, %0d skips and %0d of either",
+                         where, lane, aborts, skips, definite, expect_skip[lane], expect_either[lane]));
+        if (aborts > 0)
+          expect_irq[4 + lane] = 1;
+      end
       reg_expect(lane_reg(lane, OFF_DROP), 32'(dropped_frames(lane)), $sformatf("%s: lane %0d DROP_COUNT", where, lane));
       reg_expect(lane_reg(lane, OFF_FRAME), 32'(expect_frame[lane]), $sformatf("%s: lane %0d FRAME_COUNT", where, lane));
     end
@@ -1171,6 +1196,7 @@ module deint_top_tb;
       expect_skip[lane] = 0;
       expect_frame[lane] = 0;
       expect_vanish[lane] = 0;
+      expect_either[lane] = 0;
       dropped_log[lane].delete();
     end
     reg_write(REG_IRQ_STATUS, 32'h0000_0FFF);
@@ -1568,46 +1594,45 @@ module deint_top_tb;
   // ------------------------------------------------------------------
   // workload: four lanes at 0.9 symbols a cycle, bonded group of three
   // ------------------------------------------------------------------
+  // The group carries 16APSK normal frames of every code rate with and without pilots, so its frame
+  // durations lie between 18,000 and 18,440 cycles. Lane 3 is alone and mixes QPSK and 8PSK normal
+  // frames. Store condition of the specification, section 10.2, at r = 0.9:
+  //
+  //   lane  frames                 SKEW   P + A    W_L    eta r W_L / 2025
+  //   0     16APSK normal          0      32 + 7   740    1.32
+  //   1     16APSK normal          37     32 + 7   703    1.25
+  //   2     16APSK normal          300    32 + 7   440    0.78
+  //   3     QPSK and 8PSK normal   0      32 + 4   0      0
+  //   sum                                 153             3.35     156.4 pages, at most 160
+  //
+  // W_L = (300 + 18,440) - (SKEW_L + 18,000). An 8PSK or QPSK normal frame in the group at this rate
+  // would make W_L of the 16APSK lanes about 6,560 or 18,880 cycles and the sum over 170 pages.
   task automatic test_workload();
     int start;
     lane_setup_random(0, 0, 0);
     lane_setup_random(1, 0, 37);
-    lane_setup_random(2, 0, 500);
+    lane_setup_random(2, 0, 300);
     lane_setup_random(3, 1, 0);
     clear_counters("workload start");
     ready_per_mille = 1000;
     start = cycle + 20;
 
-    // QPSK in the group, first frame ends 500 to 1000 cycles apart
+    // group, first frames ending 500 to 1000 cycles apart
     queue_until(0, start);
-    void'(queue_random(0, 2, 0));
-    queue_idle(0, 90, 1);
-    void'(queue_random(0, 2, 0));
+    queue_until(1, start + 500);
+    queue_until(2, start + 1000);
+    for (int lane = 0; lane < 3; lane++)
+      for (int k = 0; k < 4; k++) begin
+        if (k != 0)
+          queue_idle(lane, 90, 1);
+        void'(queue_random(lane, 4, 0));
+      end
 
-    queue_until(1, start);
-    void'(queue_random(1, 4, 0));
-    queue_idle(1, 90, 1);
-    void'(queue_random(1, 4, 0));
-    queue_idle(1, 90, 1);
-    void'(queue_random(1, 3, 0));
-    queue_idle(1, 90, 1);
-    void'(queue_random(1, 4, 0));
-
-    queue_until(2, start + 650);
-    void'(queue_random(2, 4, 0));
-    queue_idle(2, 90, 1);
-    void'(queue_frame(2, pls_of(12, 0, random.chance(500))));
-    queue_idle(2, 90, 1);
-    void'(queue_random(2, 4, 0));
-    queue_idle(2, 90, 1);
-    void'(queue_random(2, 4, 0));
-
+    // lane 3 alone
     queue_until(3, start + 1450);
-    void'(queue_random(3, 4, 0));
+    void'(queue_random(3, 2, 0));
     queue_idle(3, 90, 1);
-    void'(queue_random(3, 4, 0));
-    queue_idle(3, 90, 1);
-    void'(queue_random(3, 4, 0));
+    void'(queue_frame(3, pls_of(12, 0, random.chance(500))));
     queue_idle(3, 90, 1);
     void'(queue_random(3, 3, 0));
 
@@ -1791,6 +1816,7 @@ module deint_top_tb;
     int          start;
     int          ysof;
     int          ycross;
+    int          drops;
     logic [31:0] data;
     frame_item   frame;
 
@@ -1845,6 +1871,35 @@ module deint_top_tb;
       fail($sformatf("lane 2 DROP_COUNT %0d with the store full, expected 1", data));
     wait_quiet(120000);
     check_counters("capacity, skewed group");
+
+    // QPSK normal bonded with two 16APSK normal lanes at equal rates, lane 3 alone. W_L is
+    // 36,880 - 18,000 cycles for lanes 1 and 2 and 880 for lane 0, so the sum of section 10.2 is
+    // (32 + 1 + 0.8) + 2 (32 + 7 + 33.6) + (32 + 7) = 218 pages. Any open frame may be dropped.
+    lane_setup_random(0, 0, 0);
+    lane_setup_random(1, 0, 0);
+    lane_setup_random(2, 0, 0);
+    lane_setup_random(3, 1, 0);
+    forget_order();
+    wait_cycles(100);
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      for (int k = 0; k < (lane == 0 ? 1 : 2); k++) begin
+        if (lane == 0)
+          frame = queue_frame(0, pls_of(random_modcod(2, 0), 0, 1));
+        else
+          frame = queue_random(lane, 4, 0);
+        frame.droppable = 1;
+      end
+    end
+    wait_quiet();
+    drops = 0;
+    for (int lane = 0; lane < 4; lane++)
+      drops += dropped_frames(lane);
+    $display("note: %0d frames dropped beyond the store limit", drops);
+    if (drops == 0)
+      fail("no frame was dropped with the group beyond the store limit");
+    check_counters("capacity, beyond the limit at equal rates");
   endtask
 
   // ------------------------------------------------------------------
@@ -1854,6 +1909,8 @@ module deint_top_tb;
     int          start;
     int          ysof;
     int          ycross;
+    int          overflows;
+    logic [31:0] data;
     frame_item   frame;
 
     for (int lane = 0; lane < 4; lane++)
@@ -1919,6 +1976,38 @@ module deint_top_tb;
     wait_quiet();
     check_counters("errors, aborts and skips");
 
+    // Four supported starts 3 cycles apart, then a whole QPSK short frame. The first two frames are
+    // aborted, and each later start is aborted or, if it finds two frames awaiting their terminal,
+    // skipped. The whole frame follows 100 cycles later so that it never finds two.
+    ready_per_mille = 1000;
+    forget_order();
+    start = cycle + 20;
+    queue_until(0, start);
+    for (int k = 0; k < 4; k++) begin
+      frame = queue_frame(0, pls_of(random_modcod(2 + k % 3, 1), 1, random.below(2)), 900, 1);
+      frame.skippable = k >= 2;
+      queue_idle(0, 2);
+    end
+    queue_idle(0, 100);
+    void'(queue_frame(0, pls_of(random_modcod(2, 1), 1, random.below(2))));
+    wait_quiet();
+    check_counters("errors, starts 3 cycles apart");
+
+    // Whole frames end together with their last words queued, then come two starts cut before their
+    // first word and, after 200 cycles, whole frames again
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      void'(queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0)));
+      void'(queue_frame(lane, pls_of(random_modcod(2 + lane % 3, 0), 0, 0), 900, 3));
+      frame = queue_frame(lane, pls_of(random_modcod(3, 1), 1, 0), 900, 3);
+      frame.skippable = 1;
+      queue_idle(lane, 200);
+      void'(queue_random(lane, lane < 2 ? 4 : 3, 0));
+    end
+    wait_quiet();
+    check_counters("errors, cut starts behind a whole frame");
+
     // full store with dec_ready low; X on lane 2 is dropped holding one word, Y takes the page it returns
     ready_per_mille = 0;
     forget_order();
@@ -1944,6 +2033,30 @@ module deint_top_tb;
     ready_per_mille = 1000;
     wait_quiet();
     check_counters("errors, full store");
+
+
+    // Four normal frames aborted together return 32 pages each, and the returns stall the next
+    // frames at 0.9 symbols a cycle for longer than the FIFO covers. An overflowed frame is aborted,
+    // and the frames after it must be whole.
+    forget_order();
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      void'(queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), 900, 16000));
+      frame = queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0));
+      frame.overflow_ok = 1;
+      void'(queue_random(lane, 2 + lane % 3, 1));
+    end
+    wait_quiet();
+    overflows = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(lane_reg(lane, OFF_OVERFLOW), data);
+      overflows += int'(data);
+    end
+    $display("note: %0d symbols lost to overflow after the aborts", overflows);
+    if (overflows == 0)
+      fail("no overflow after four lanes aborted normal frames together");
+    check_counters("errors, overflow after aborts");
 
     // above 0.9 symbols a cycle the FIFO may overflow: every frame is whole or counted as aborted
     forget_order();
@@ -2493,6 +2606,7 @@ module deint_top_tb;
     case (test_name)
       "workload": watchdog_us = 2500.0;
       "capacity": watchdog_us = 3000.0;
+      "errors":   watchdog_us = 3000.0;
       "order":    watchdog_us = 2500.0;
       default:    watchdog_us = 1500.0;
     endcase
