@@ -882,3 +882,35 @@ expect as an error. reorder_pipeline follows the pass and release pipeline cycle
 its tables and a stamp of a few bits so that the wrap is reached, and checks order and deadlock. The
 specification's limits for figures are 2,025 cycles (frame_cycles), 24 cycles (release_cycles),
 200 ns (switch_ns) and 5.0 ns (min_phase_ns, minimum).
+
+12.1 Protocol model results
+---------------------------
+
+The models run with make model, outside continuous integration, in about five minutes on two
+threads. The rules that they forced are stated in sections 5 to 8 and are listed in the following
+table with the case that showed each one.
+
+===  ======================================================  ==============================================
+No.  Case found                                              Rule
+===  ======================================================  ==============================================
+F1   the reader followed a link still on its way to the      a frame is reported finished, and an aborted
+     link table                                              frame's pages returned, only after its link
+                                                             writes are in the table
+F2   a passed but open frame let a younger frame of its      a frame passes only once finished (section 7.3)
+     group leave first
+F3   a lane started a third frame while the reorderer        a start that finds two frames awaiting their
+     held two of its frames awaiting their terminal          terminal is skipped (section 5.1)
+F4   a one-bit frame tag let an abort invalidate a           queued words of the frame being written are
+     finished frame's queued word                            marked, and only those are invalidated
+P1   the pass stage named its frame by table slot after      the pass stage holds (lane, stamp) and
+     the table had shifted                                   matches it
+P2   with a margin of 2 a lane whose frame was sampled       M covers frm_start and every reorderer stage
+     but not yet recorded looked idle                        before the records (section 7.2)
+===  ======================================================  ==============================================
+
+store_messages uses two bonded lanes with SKEW 0, three pages, frames of two one-word pages and a
+write queue of one, keeps stamps as ages, and applies frees in the cycle they are sent.
+reorder_pipeline uses three lanes, frames of three to six cycles, SKEW 0 or 1, a 5-bit stamp and no
+pages or STAMP writes, and does not model two groups releasing in one cycle. Their state counts are
+about 1.4 and 2.1 million. Order across a STAMP write is not defined, so STAMP is written only while
+the lanes are disabled or idle.
