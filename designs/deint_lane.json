@@ -55,7 +55,16 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=release",
+      "+test=order",
+      "+test=wrap",
+      "+test=capacity",
+      "+test=errors",
+      "+test=switch",
+      "+test=resets",
+      "+test=apb",
+      "+test=kat"
     ]
   },
   "spec": "doc/spec.rst",

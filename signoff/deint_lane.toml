@@ -28,6 +28,14 @@ name = "shift"
 sdc  = ["flow/deint_lane/shift.sdc"]
 
 # ------------------------------------------------------------------
+# Macros of the bench's surrounding RTL
+# ------------------------------------------------------------------
+# The lane is tested where it stands, in the top's bench, whose RTL holds
+# the store banks.
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 [[inserted]]
