@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
     "rtl/clk_switch.sv",
     "rtl/apb_regs.sv",
     "rtl/reg_sync.sv",

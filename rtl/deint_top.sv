@@ -80,14 +80,41 @@ module deint_top
   logic active_w;
   logic active_n;
 
+  // Test muxes at the roots that clk_switch does not serve, so that
+  // scan_clk reaches every flop in shift mode
+  logic pclk_root;
+  logic clk_w_root;
+  logic clk_n_root;
+
+  clock_mux u_test_mux_pclk (
+    .functional_clk (pclk),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .root_clk       (pclk_root)
+  );
+
+  clock_mux u_test_mux_w (
+    .functional_clk (clk_w),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .root_clk       (clk_w_root)
+  );
+
+  clock_mux u_test_mux_n (
+    .functional_clk (clk_n),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .root_clk       (clk_n_root)
+  );
+
   reset_sync u_reset_sync_w (
-    .clk         (clk_w),
+    .clk         (clk_w_root),
     .rst_n_async (rst_n),
     .rst_n_sync  (rst_n_w)
   );
 
   reset_sync u_reset_sync_n (
-    .clk         (clk_n),
+    .clk         (clk_n_root),
     .rst_n_async (rst_n),
     .rst_n_sync  (rst_n_n)
   );
@@ -99,13 +126,13 @@ module deint_top
   );
 
   reset_sync u_reset_sync_p (
-    .clk         (pclk),
+    .clk         (pclk_root),
     .rst_n_async (rst_n),
     .rst_n_sync  (rst_n_p)
   );
 
   reset_sync u_preset_sync_p (
-    .clk         (pclk),
+    .clk         (pclk_root),
     .rst_n_async (presetn),
     .rst_n_sync  (presetn_p)
   );
@@ -172,7 +199,7 @@ module deint_top
   logic [LANES-1:0]         ev_frame;
 
   apb_regs u_apb_regs (
-    .pclk        (pclk),
+    .pclk        (pclk_root),
     .rst_n_p     (rst_n_p),
     .presetn_p   (presetn_p),
     .apb_psel    (apb_psel),
@@ -198,7 +225,7 @@ module deint_top
   );
 
   reg_sync u_reg_sync (
-    .pclk         (pclk),
+    .pclk         (pclk_root),
     .rst_n_p      (rst_n_p),
     .xfer_req     (xfer_req),
     .xfer_write   (xfer_write),

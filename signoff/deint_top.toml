@@ -28,6 +28,34 @@ name = "shift"
 sdc  = ["flow/deint_top/shift.sdc"]
 
 # ------------------------------------------------------------------
+# Ports without a budget in the specification
+# ------------------------------------------------------------------
+# Scan ports are static in the functional modes; the SDC gives them a
+# fifth of the period so that they are timed all the same.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["wideband"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["narrowband"]
+input_ns  = [0.0, 3.704]
+output_ns = [0.0, 3.704]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# clocks, resets and test controls
+[[timing.port]]
+name      = "*"
+modes     = ["wideband", "narrowband"]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 [[macro]]
