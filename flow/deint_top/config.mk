@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------
+# config.mk
+# ORFS settings for the top level
+# ------------------------------------------------------------------
+
+FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RTL_DIR    := $(abspath $(FLOW_DIR)/../rtl)
+LANE_BUILD ?= $(abspath $(FLOW_DIR)/../build/flow/deint_lane)
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = deint_top
+export DESIGN_NICKNAME = deint_top
+export NUM_CORES      ?= 4
+
+# ------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------
+export VERILOG_FILES = $(RTL_DIR)/deint_pkg.sv \
+                       $(filter-out $(RTL_DIR)/deint_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE      = $(FLOW_DIR)/deint_top/wideband.sdc
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+# The lane comes in as its abstract from the lane's own run. The bank's
+# Liberty views are run-time copies from flow.mk, whose A_DOUT limit of
+# 6.4e-14 pF is read as the 64 fF it means.
+SRAM      = RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_LIBS = $(abspath $(FLOW_DIR)/../build/flow/kit)
+LANE_LEF ?= $(LANE_BUILD)/results/deint_lane.lef
+
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(LANE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib \
+                              $(LANE_BUILD)/views/deint_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib \
+                              $(LANE_BUILD)/views/deint_lane_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib \
+                              $(LANE_BUILD)/views/deint_lane_typ.lib
+export ADDITIONAL_LIBS      = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES            = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+# The lane is a black box here, so the top synthesizes before the lane's
+# views exist.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_BLACKBOXES       = deint_lane
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS        = $(FLOW_DIR)/scripts/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export SCAN_CHAINS        = 8
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export DETAIL_PLACEMENT_ARGS ?= -max_displacement {1000 200}

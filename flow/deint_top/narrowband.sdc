@@ -1,0 +1,163 @@
+# ------------------------------------------------------------------
+# narrowband.sdc
+# Top constraints, clk_dp from clk_n
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Source clocks
+# ------------------------------------------------------------------
+create_clock -name clk_w -period 10.000 [get_ports clk_w]
+create_clock -name clk_n -period 18.518 [get_ports clk_n]
+create_clock -name pclk  -period 20.000 [get_ports pclk]
+
+# ------------------------------------------------------------------
+# Clock switch
+# ------------------------------------------------------------------
+# In narrowband the clk_w gate is closed, so clk_w reaches no register
+# behind the switch.
+set_case_analysis 0 [get_pins u_clk_switch/u_gate_w/GCLK]
+
+# clk_dp is clk_n at the switch output. It is combinational so that its
+# latency follows the gate and the OR, and never the path through the
+# gate's enable synchronizer.
+create_generated_clock -name clk_dp -combinational -divide_by 1 \
+  -source [get_ports clk_n] [get_pins u_clk_switch/u_test_mux/Y]
+
+# scan_clk is held low outside scan shift, so that the test muxes pass
+# the functional clocks alone while test_mode stays free.
+set_case_analysis 0 [get_ports scan_clk]
+
+# clk_dp_out forwards clk_dp to the front ends and the decoder.
+create_generated_clock -name clk_dp_out -divide_by 1 \
+  -source [get_pins u_clk_switch/u_test_mux/Y] [get_ports clk_dp_out]
+
+# ------------------------------------------------------------------
+# Uncertainty
+# ------------------------------------------------------------------
+set_clock_uncertainty -setup 0.300 [get_clocks clk_w]
+set_clock_uncertainty -setup 0.556 [get_clocks {clk_n clk_dp}]
+set_clock_uncertainty -setup 0.600 [get_clocks pclk]
+set_clock_uncertainty -hold  0.050 [get_clocks {clk_w clk_n pclk clk_dp}]
+
+# ------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set datapath [at_mean_arrival clk_dp]
+set apb      [at_mean_arrival pclk]
+
+# symbol inputs, west
+set_input_delay {*}$datapath -max 7.400 [get_ports sym*]
+set_input_delay {*}$datapath -min 0.000 [get_ports sym*]
+
+# decoder port, east
+set_input_delay  {*}$datapath -max 8.300 [get_ports dec_ready]
+set_input_delay  {*}$datapath -min 0.000 [get_ports dec_ready]
+set_output_delay {*}$datapath -max 8.300 [get_ports {dec_data[*] dec_valid dec_sof dec_eof dec_lane[*] dec_pls[*]}]
+set_output_delay {*}$datapath -min 0.000 [get_ports {dec_data[*] dec_valid dec_sof dec_eof dec_lane[*] dec_pls[*]}]
+
+# APB, north
+set_input_delay  {*}$apb -max 10.000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay  {*}$apb -min 0.000  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb -max 10.000 [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set_output_delay {*}$apb -min 0.000  [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+
+# Scan ports, free in this mode so that the flow repairs hold on shift
+# paths. The outside takes a fifth of the period, since the chains that
+# pass through a lane already spend half of it inside.
+set_input_delay  {*}$datapath -max 3.704 [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay  {*}$datapath -min 0.000 [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay {*}$datapath -max 3.704 [get_ports {scan_out[*]}]
+set_output_delay {*}$datapath -min 0.000 [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------------
+# scan_en and test_mode change only between scan operations, and shift.sdc
+# times scan_en against scan_clk. Here they stay free, so that the shift
+# paths behind scan_en get their hold repair, and their own paths carry a
+# bound of half a scan_clk period instead of a clk_dp check.
+
+# scan_en to every scan enable, the lanes' included
+set_max_delay 20.000 -ignore_clock_latency -from [get_ports scan_en]
+# scan_en is static in functional operation
+set_false_path -hold -from [get_ports scan_en]
+# test_mode to the test muxes and the clock gates' test enables
+set_max_delay 20.000 -ignore_clock_latency -from [get_ports test_mode]
+# test_mode is static in functional operation
+set_false_path -hold -from [get_ports test_mode]
+
+# ------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------
+# rst_n and presetn are asserted asynchronously and released through the
+# reset synchronizers, so only a bound of one clk_w period is kept on their
+# paths, and no hold check.
+
+# rst_n to its four reset synchronizers
+set_max_delay 10.000 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous to every clock
+set_false_path -hold -from [get_ports rst_n]
+# presetn to its pclk reset synchronizer
+set_max_delay 10.000 -ignore_clock_latency -from [get_ports presetn]
+# presetn is asynchronous to pclk
+set_false_path -hold -from [get_ports presetn]
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+# The clocks are asynchronous. Every crossing is bounded to one period of
+# the faster clock of the pair, with the clock latency left out, and has
+# no hold check.
+
+# APB writes: xfer_* and cfg_bus are held in pclk and taken by clk_dp once
+# the request has passed reg_sync's synchronizer
+set_max_delay 18.518 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_dp]
+# held data and the request synchronizer, pclk to clk_dp
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_dp]
+# clk_dp reads: xfer_rdata is held in clk_dp until the acknowledge has
+# passed its synchronizer, and irq_dp is synchronized in apb_regs
+set_max_delay 18.518 -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks pclk]
+# held data and the acknowledge synchronizer, clk_dp to pclk
+set_false_path -hold -from [get_clocks clk_dp] -to [get_clocks pclk]
+
+# MODE into the clk_w side's select synchronizer of the switch
+set_max_delay 10.000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_w]
+# MODE is held long before and after a switch
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_w]
+# MODE into the clk_n side's select synchronizer of the switch
+set_max_delay 18.518 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_n]
+# MODE is held long before and after a switch
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_n]
+# active_w into apb_regs' STATUS synchronizer
+set_max_delay 10.000 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks pclk]
+# active_w is a level taken by a synchronizer
+set_false_path -hold -from [get_clocks clk_w] -to [get_clocks pclk]
+# active_n into apb_regs' STATUS synchronizer
+set_max_delay 18.518 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clocks pclk]
+# active_n is a level taken by a synchronizer
+set_false_path -hold -from [get_clocks clk_n] -to [get_clocks pclk]
+
+# active_w into the clk_n side's select synchronizer, which keeps the clk_n
+# gate shut until the clk_w gate is seen closed
+set_max_delay 10.000 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_n]
+# active_w is a level taken by a synchronizer
+set_false_path -hold -from [get_clocks clk_w] -to [get_clocks clk_n]
+# active_n into the clk_w side's select synchronizer, likewise
+set_max_delay 10.000 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clocks clk_w]
+# active_n is a level taken by a synchronizer
+set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_w]

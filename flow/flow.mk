@@ -1,0 +1,135 @@
+# ------------------------------------------------------------------
+# flow.mk
+# Lane and top through global placement
+# ------------------------------------------------------------------
+
+# Included by the root Makefile. Each stage starts again only when the
+# checksum of its inputs changes, not on a newer time stamp alone.
+
+NUM_CORES  ?= 4
+FLOW_BUILD := $(CURDIR)/build/flow
+LANE_BUILD := $(FLOW_BUILD)/deint_lane
+TOP_BUILD  := $(FLOW_BUILD)/deint_top
+
+# ORFS with its outputs in build/flow/LEVEL
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+         WORK_HOME=$(FLOW_BUILD)/$(1) \
+         RESULTS_DIR=$(FLOW_BUILD)/$(1)/results \
+         LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+         REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+         OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+         NUM_CORES=$(NUM_CORES)
+
+# One of the project's own stages in the ORFS environment
+stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3)
+
+# A stamp is rewritten only when the checksums of its files change
+define checksum
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+KIT_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM      := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_LIBS := $(addprefix $(FLOW_BUILD)/kit/$(SRAM)_,slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
+LANE_RTL  := rtl/deint_pkg.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/deint_lane.sv
+TOP_RTL   := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract
+.PHONY: top-synth top-floorplan top-place
+.PHONY: check-floorplan flow-force
+
+flow-force:
+
+# ------------------------------------------------------------------
+# Lane
+# ------------------------------------------------------------------
+lane-synth:     $(LANE_BUILD)/results/1_synth.odb
+lane-floorplan: $(LANE_BUILD)/results/2_floorplan.odb
+lane-place:     $(LANE_BUILD)/results/3_place.odb $(LANE_BUILD)/reports/3_place.png
+lane-abstract:  $(LANE_BUILD)/results/deint_lane.lef
+
+$(LANE_BUILD)/stamps/synth.sha: flow-force
+	$(call checksum,$@,$(LANE_RTL) flow/deint_lane/config.mk flow/deint_lane/wideband.sdc)
+
+$(LANE_BUILD)/results/1_synth.odb: $(LANE_BUILD)/stamps/synth.sha
+	$(call orfs,deint_lane) clean_synth
+	$(call orfs,deint_lane) synth
+	cp $(LANE_BUILD)/results/1_2_yosys.v $(LANE_BUILD)/results/1_synth.v
+
+$(LANE_BUILD)/stamps/floorplan.sha: $(LANE_BUILD)/results/1_synth.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/1_synth.v flow/deint_lane/config.mk \
+	  flow/scripts/floorplan_lane.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl)
+
+$(LANE_BUILD)/results/2_floorplan.odb: $(LANE_BUILD)/stamps/floorplan.sha
+	$(call stage,deint_lane,floorplan_lane.tcl,2_floorplan)
+
+$(LANE_BUILD)/stamps/place.sha: $(LANE_BUILD)/results/2_floorplan.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/2_floorplan.odb flow/deint_lane/config.mk \
+	  flow/deint_lane/wideband.sdc flow/scripts/place.tcl flow/scripts/scan_stitch.tcl)
+
+$(LANE_BUILD)/results/3_place.odb: $(LANE_BUILD)/stamps/place.sha
+	$(call stage,deint_lane,place.tcl,3_place)
+
+$(LANE_BUILD)/reports/3_place.png: $(LANE_BUILD)/results/3_place.odb flow/scripts/report_place.tcl
+	$(call stage,deint_lane,report_place.tcl,3_report)
+
+# One session a corner, since with several corners loaded every view
+# gets the slow corner's clock-to-output. The slow session writes the LEF,
+# last, so that the LEF stands for a complete set of views.
+$(LANE_BUILD)/stamps/abstract.sha: $(LANE_BUILD)/results/3_place.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/3_place.odb flow/scripts/abstract.tcl)
+
+$(LANE_BUILD)/results/deint_lane.lef: $(LANE_BUILD)/stamps/abstract.sha
+	$(call stage,deint_lane,abstract.tcl,abstract_typ) CORNERS=typ
+	$(call stage,deint_lane,abstract.tcl,abstract_fast) CORNERS=fast
+	$(call stage,deint_lane,abstract.tcl,abstract_slow) CORNERS=slow
+
+# ------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------
+# The bank's views state the A_DOUT load limit in farads in a library
+# that counts in picofarads. The copies read it as 0.064 pF.
+$(FLOW_BUILD)/kit/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+top-synth:     $(TOP_BUILD)/results/1_synth.odb
+top-floorplan: $(TOP_BUILD)/results/2_floorplan.odb
+top-place:     $(TOP_BUILD)/results/3_place.odb $(TOP_BUILD)/reports/3_place.png
+
+$(TOP_BUILD)/stamps/synth.sha: $(SRAM_LIBS) flow-force
+	$(call checksum,$@,$(TOP_RTL) $(SRAM_LIBS) flow/deint_top/config.mk flow/deint_top/wideband.sdc)
+
+$(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/stamps/synth.sha
+	$(call orfs,deint_top) clean_synth
+	$(call orfs,deint_top) synth
+	cp $(TOP_BUILD)/results/1_2_yosys.v $(TOP_BUILD)/results/1_synth.v
+
+$(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/results/1_synth.odb $(LANE_BUILD)/results/deint_lane.lef flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/1_synth.v $(LANE_BUILD)/results/deint_lane.lef \
+	  flow/deint_top/config.mk flow/scripts/floorplan_top.tcl flow/scripts/make_tracks.tcl \
+	  flow/scripts/fastroute.tcl)
+
+$(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
+	$(call stage,deint_top,floorplan_top.tcl,2_floorplan)
+
+$(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/results/2_floorplan.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/2_floorplan.odb $(wildcard $(LANE_BUILD)/views/*.lib) $(SRAM_LIBS) \
+	  flow/deint_top/config.mk flow/deint_top/wideband.sdc flow/scripts/place.tcl \
+	  flow/scripts/scan_stitch.tcl)
+
+$(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/stamps/place.sha
+	$(call stage,deint_top,place.tcl,3_place)
+
+$(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/report_place.tcl
+	$(call stage,deint_top,report_place.tcl,3_report)
+
+# ------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------
+check-floorplan: $(LANE_BUILD)/results/3_place.odb $(TOP_BUILD)/results/3_place.odb
+	$(call orfs,deint_lane) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(call orfs,deint_top) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
