@@ -57,6 +57,17 @@ model:
 -include flow/flow.mk
 
 # ------------------------------------------------------------------
+# Floorplan and scan targets of one level
+# ------------------------------------------------------------------
+.PHONY: lane-check top-check
+
+lane-check: lane-place
+	$(call orfs,deint_lane) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+top-check: top-place
+	$(call orfs,deint_top) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 test:
@@ -64,3 +75,14 @@ test:
 
 clean:
 	rm -rf $(BUILD)/ci
+
+# ------------------------------------------------------------------
+# Layout pictures for runs/ (made by flow/scripts/report_place.tcl)
+# ------------------------------------------------------------------
+.PHONY: pictures
+
+pictures:
+	mkdir -p runs/pictures
+	convert $(FLOW_BUILD)/deint_lane/reports/3_place.png -resize 640x -colors 32 -strip runs/pictures/deint_lane_place.png
+	convert $(FLOW_BUILD)/deint_top/reports/3_place.png -resize 640x -colors 32 -strip runs/pictures/deint_top_place.png
+	convert $(FLOW_BUILD)/deint_top/reports/3_congestion.png -resize 640x -colors 32 -strip runs/pictures/deint_top_congestion.png
