@@ -871,9 +871,11 @@ capacity    the store limits of section 10, the dropped frame, invalidation of q
 switch      MODE to narrowband and back with lanes drained, FIGURE switch_ns, FIGURE min_phase_ns
 resets      each reset alone and together, at its minimum length, in mid-traffic, in each cycle of a
             crossing, an access in the first cycle after each reset
-errors      early sym_sof, timeout, overflow, disable, dummy and unsupported frames
+errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a frame, TIMEOUT abort
+            it), overflow, disable after a frame's last symbol, dummy and unsupported frames
 apb         register map, reset values, pslverr, W1C and counter clears, accesses that meet
-kat         known-answer vectors of descrambler, demapper and deinterleaver from the model
+kat         known-answer vectors of descrambler, demapper and deinterleaver from the model, and
+            frames that sweep the whole I/Q plane for every modulation and 16APSK rate
 ==========  =====================================================================================
 
 The page and release protocol is model-checked in Murphi by two models. store_messages checks page

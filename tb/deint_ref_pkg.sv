@@ -95,6 +95,7 @@ package deint_ref_pkg;
     bit droppable    = 0;
     bit overflow_ok  = 0;
     bit skippable    = 0;
+    bit times_out    = 0;
     bit dropped      = 0;
     bit vanished     = 0;
     bit delivered    = 0;
@@ -324,6 +325,19 @@ package deint_ref_pkg;
           frame.sym_i[index] = -8'sd128;
         if (random.chance(3))
           frame.sym_q[index] = -8'sd128;
+      end
+    endfunction
+
+    // Symbols on a grid over the whole I/Q plane, row by row. Unequal steps reach every diagonal I - Q.
+    static function void make_grid(frame_item frame, int step_i, int step_q, int offset_i, int offset_q);
+      int across;
+      frame.shape = shape_of(frame.pls);
+      frame.sym_i = new[frame.shape.symbols];
+      frame.sym_q = new[frame.shape.symbols];
+      across = (255 + step_i) / step_i;
+      for (int index = 0; index < frame.shape.symbols; index++) begin
+        frame.sym_i[index] = byte'(clip(-128 + step_i * (index % across) + offset_i));
+        frame.sym_q[index] = byte'(clip(-128 + (step_q * (index / across) + offset_q) % 256));
       end
     endfunction
 

@@ -384,7 +384,7 @@ module deint_top_tb;
     if (!cfg_enable[lane])
       return;
     frame.registered = 1;
-    frame.expect_release = frame.send_count == frame.shape.symbols;
+    frame.expect_release = frame.send_count == frame.shape.symbols && !frame.times_out;
     if (verbose)
       $display("note: cycle %0d lane %0d starts frame %0d (%s), stamp %0d, group %0d%s", cycle, lane, frame.id,
                deint_ref::pls_name(frame.pls), frame.stamp, frame.group, frame.expect_release ? "" : ", cut short");
@@ -452,7 +452,10 @@ module deint_top_tb;
             register_frame(lane, frame);
             drive_symbol(lane, frame.sym_i[0], frame.sym_q[0], frame.pls, 1);
           end else if (frame.sent == frame.pause_at && frame.paused < frame.pause_cycles) begin
+            // the symbol after a pause goes out at once, so that the gap is exactly pause_cycles long
             frame.paused++;
+            if (frame.paused == frame.pause_cycles)
+              frame.accumulator = 1000 - frame.rate;
             return;
           end else begin
             frame.accumulator += frame.rate;
@@ -808,6 +811,32 @@ module deint_top_tb;
       apb_answered = 1;
     end
   end
+
+  // Idle bus: apb_psel low with the other inputs moving, which the slave must ignore
+  random_source bus_noise;
+  bit           noise_write_only = 0;
+  int           noise_cycles = 0;
+
+  function automatic logic [11:0] noise_address();
+    int choice;
+    choice = bus_noise.below(4);
+    case (choice)
+      0:       return 12'(bus_noise.next());
+      1:       return 12'(bus_noise.range(0, 5) * 4);
+      default: return REG_LANE + LANE_STRIDE * 12'(bus_noise.below(4)) + 12'(bus_noise.range(0, 9) * 4);
+    endcase
+  endfunction
+
+  initial bus_noise = new(run_seed * 104723 + 7);
+
+  always @(negedge pclk)
+    if (!apb_request && !apb_psel) begin
+      apb_penable = 0;
+      apb_pwrite = noise_write_only || bus_noise.chance(600);
+      apb_paddr = noise_address();
+      apb_pwdata = bus_noise.next();
+      noise_cycles++;
+    end
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, output bit done);
@@ -1748,6 +1777,25 @@ module deint_top_tb;
     if (frame.first_beat_cycle >= 0 || in_frame)
       fail("lane 1's frame left before lane 0's frame with the equal stamp had started");
     wait_quiet();
+
+    // Lane 0's QPSK short frame at 0.3 symbols a cycle stays open while lanes 1 to 3 of its group
+    // finish six short frames each. The 19 frames (152 pages) wait and then leave in stamp order.
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, 0, 0);
+    forget_order();
+    wait_cycles(100);
+    start = cycle + 20;
+    queue_until(0, start);
+    void'(queue_frame(0, pls_of(random_modcod(2, 1), 1, 0), 300));
+    for (int lane = 1; lane < 4; lane++) begin
+      queue_until(lane, start + 10 + 1500 * (lane - 1));
+      for (int k = 0; k < 6; k++)
+        void'(queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0)));
+    end
+    wait_until_cycle(start + 26500);
+    if (frames_outstanding(0) != 19 || in_frame)
+      fail($sformatf("%0d frames left while lane 0's older frame was open", 19 - frames_outstanding(0)));
+    wait_quiet();
     check_counters("order");
   endtask
 
@@ -1758,6 +1806,28 @@ module deint_top_tb;
     int          start;
     logic [31:0] data;
     longint      counter;
+    frame_item   frame;
+
+    // Each busy lane is bonded with an idle one while bit 19 of the counter is set. Its frames pass on
+    // the idle lane's frontier, so each leaves within the latency of an oldest frame.
+    stamp_preset(32'h000C_0000 + random.below(32'h0001_0000));
+    ready_per_mille = 1000;
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < 4; lane++)
+        lane_setup_random(lane, lane / 2, lane % 2 == round ? random.below(1000) : 0);
+      forget_order();
+      start = cycle + 20;
+      for (int group = 0; group < 2; group++) begin
+        int busy;
+        busy = 2 * group + 1 - round;
+        queue_until(busy, start + 2300 * group);
+        frame = queue_frame(busy, pls_of(random_modcod(4, 1), 1, 0));
+        frame.measure = 1;
+      end
+      wait_quiet();
+    end
+    check_counters("wrap, idle lanes bonded");
+
     lane_setup_random(0, 0, 0);
     lane_setup_random(1, 0, 0);
     lane_setup_random(2, 0, 0);
@@ -1910,6 +1980,9 @@ module deint_top_tb;
     int          ysof;
     int          ycross;
     int          overflows;
+    int          limits[4];
+    int          lags[4];
+    int          lanes_done;
     logic [31:0] data;
     frame_item   frame;
 
@@ -2070,7 +2143,119 @@ module deint_top_tb;
     end
     wait_quiet();
     check_counters("errors, four lanes at one symbol a cycle");
+
+    // A gap of TIMEOUT - 1 cycles without sym_valid keeps the frame, a gap of TIMEOUT cycles aborts it.
+    // At TIMEOUT 2 the one-cycle gaps of the 0.9 rate must pass.
+    forget_order();
+    ready_per_mille = 1000;
+    limits = '{2, 37, 64, 37};
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_setup(lane, 1, lane, random_seed(), random_scale(), 0, limits[lane]);
+      queue_gaps(lane, limits[lane]);
+    end
+    wait_lane(3);
+    reg_write(lane_reg(3, OFF_TIMEOUT), 32'd64);
+    cfg_timeout[3] = 64;
+    queue_gaps(3, 64);
+    wait_quiet();
+    check_counters("errors, TIMEOUT boundary");
+
+    // LANE_CTRL.enable cleared just after the last symbol, which follows a pause and is still at the
+    // head of the pipeline. The frame is complete at the port and must leave, and the lane must work
+    // again once it is enabled.
+    for (int lane = 0; lane < 4; lane++)
+      measure_enable_lag(lane, lags[lane]);
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane);
+    clear_counters("errors, disable lag");
+    start = cycle + 20;
+    lanes_done = 0;
+    for (int k = 0; k < 4; k++) begin
+      automatic int index = k;
+      fork
+        begin
+          disable_after_last(index, lags[index], start + 1150 * index);
+          lanes_done++;
+        end
+      join_none
+    end
+    while (lanes_done < 4)
+      wait_cycles(100);
+    wait_quiet();
+    check_counters("errors, disable after the last symbol");
   endtask
+
+  // Cycles from issuing a LANE_CTRL write in an even cycle to the first sym_sof that the lane takes
+  task automatic measure_enable_lag(int lane, output int lag);
+    int          issue;
+    logic [31:0] data;
+    frame_item   frame;
+    lane_setup(lane, 0, lane, random_seed(), random_scale(), 0, 12);
+    lag = -1;
+    for (int offset = 2; offset <= 20 && lag < 0; offset++) begin
+      wait_cycles(1);
+      if (cycle % 2 != 0)
+        wait_cycles(1);
+      issue = cycle + 2;
+      queue_until(lane, issue + offset);
+      frame = queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0), 900, 2);
+      wait_until_cycle(issue);
+      lane_ctrl(lane, 1, lane);
+      wait_cycles(60);
+      lane_ctrl(lane, 0, lane);
+      reg_read(lane_reg(lane, OFF_ABORT), data);
+      if (data != 0) begin
+        lag = offset;
+        expect_irq[4 + lane] = 1;
+      end
+    end
+    if (lag < 0)
+      fail($sformatf("lane %0d took no sym_sof within 20 cycles of enabling it", lane));
+    else
+      $display("note: lane %0d takes a sym_sof %0d cycles after its LANE_CTRL write is issued", lane, lag);
+  endtask
+
+  // Three frames, with the cleared LANE_CTRL.enable reaching the lane 2, 3 and 4 cycles after the last symbol
+  task automatic disable_after_last(int lane, int lag, int start);
+    frame_item frame;
+    int        last;
+    int        issue;
+    wait_until_cycle(start);
+    for (int round = 0; round < 3; round++) begin
+      queue_until(lane, cycle + 4);
+      last = cycle + 4;
+      frame = queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0));
+      frame.pause_at = frame.send_count - 1;
+      frame.pause_cycles = 40;
+      last += deint_ref::symbol_offset(frame.send_count - 2, frame.rate) + frame.pause_cycles + 1;
+      if ((last - lag + 2 + round) % 2 != 0) begin
+        frame.pause_cycles++;
+        last++;
+      end
+      issue = last - lag + 2 + round;
+      wait_until_cycle(issue);
+      lane_ctrl(lane, 0, lane);
+      if (frame.last_cycle != last)
+        fail($sformatf("disable set-up: lane %0d last symbol in cycle %0d, expected %0d", lane, frame.last_cycle, last));
+      while (!frame.delivered && cycle < last + 1500)
+        wait_cycles(1);
+      if (!frame.delivered)
+        fail($sformatf("frame %0d of lane %0d, complete at the port when LANE_CTRL.enable fell, was not released",
+                       frame.id, lane));
+      lane_ctrl(lane, 1, lane);
+    end
+  endtask
+
+  // One frame with a gap one cycle short of the limit, then one with a gap of exactly the limit
+  function automatic void queue_gaps(int lane, int limit);
+    frame_item frame;
+    for (int k = 0; k < 2; k++) begin
+      frame = queue_random(lane, 4, 1);
+      frame.pause_at = random.range(100, frame.send_count - 100);
+      frame.pause_cycles = limit - 1 + k;
+      frame.times_out = k == 1;
+    end
+  endfunction
 
   // ------------------------------------------------------------------
   // switch: wideband to narrowband and back with lanes drained
@@ -2480,6 +2665,23 @@ module deint_top_tb;
       @(negedge pclk);
     if (apb_irq !== 1'b0)
       fail("apb_irq high after IRQ_STATUS was cleared");
+
+    // idle cycles with apb_pwrite high and a mapped address change no register
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup(lane, lane % 2, 3 - lane, random_seed(), random_scale(), random.below(65536), random.range(1, 65535));
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0A5A);
+    cfg_irq_enable = 12'hA5A;
+    clear_counters("idle bus start");
+    noise_write_only = 1;
+    noise_cycles = 0;
+    repeat (3000)
+      @(negedge pclk);
+    noise_write_only = 0;
+    if (noise_cycles < 2990)
+      fail($sformatf("idle bus stimulus ran %0d of 3000 cycles", noise_cycles));
+    check_configuration("after idle cycles with apb_pwrite high");
+    stamp_check("STAMP after idle cycles with apb_pwrite high");
+    check_counters("after idle cycles with apb_pwrite high");
   endtask
 
   // ------------------------------------------------------------------
@@ -2589,6 +2791,56 @@ module deint_top_tb;
       wait_cycles(100);
     wait_quiet();
     check_counters("kat");
+    test_sweep();
+  endtask
+
+  // Grid frames over the whole I/Q plane for every modulation, both 8PSK column orders and every
+  // 16APSK rate. The 8PSK normal frames run at scale 21, where an LLR near a decision boundary is not
+  // saturated and still resolves a metric error of a few units.
+  task automatic test_sweep();
+    logic [7:0] plan[4][$];
+    logic [7:0] scales[4][$];
+    int         lanes_done;
+
+    plan[0] = '{pls_of(12, 0, 0), pls_of(18, 1, 0), pls_of(random_modcod(2, 1), 1, 0)};
+    scales[0] = '{8'd21, 8'd127, 8'd40};
+    plan[1] = '{pls_of(13, 0, 0), pls_of(19, 1, 0), pls_of(22, 1, 0)};
+    scales[1] = '{8'd21, 8'd255, 8'd63};
+    plan[2] = '{pls_of(random.range(14, 17), 0, 0), pls_of(12, 1, 0), pls_of(20, 1, 0), pls_of(21, 1, 0)};
+    scales[2] = '{8'd21, 8'd32, 8'd24, 8'd255};
+    plan[3] = '{pls_of(23, 0, 0), pls_of(random.range(13, 16), 1, 0), pls_of(12, 1, 0)};
+    scales[3] = '{8'd127, 8'd21, 8'd32};
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup(lane, 1, lane, random_seed(), 8'h10, 0);
+    clear_counters("sweep start");
+    ready_per_mille = 1000;
+    lanes_done = 0;
+    for (int k = 0; k < 4; k++) begin
+      automatic int index = k;
+      fork
+        begin
+          foreach (plan[index][n]) begin
+            frame_item frame;
+            int        step_i;
+            int        step_q;
+            reg_write(lane_reg(index, OFF_SCALE), {24'd0, scales[index][n]});
+            cfg_scale[index] = scales[index][n];
+            frame = queue_frame(index, plan[index][n]);
+            step_i = !frame.shape.short_frame ? 2 : frame.shape.bits == 4 ? 4 : 3;
+            step_q = !frame.shape.short_frame ? 3 : 4;
+            deint_ref::make_grid(frame, step_i, step_q, random.below(step_i), random.below(step_q));
+            wait_lane(index);
+            queue_idle(index, 30);
+            wait_lane(index);
+          end
+          lanes_done++;
+        end
+      join_none
+    end
+    while (lanes_done < 4)
+      wait_cycles(100);
+    wait_quiet();
+    check_counters("sweep");
   endtask
 
   // ------------------------------------------------------------------
@@ -2606,7 +2858,7 @@ module deint_top_tb;
     case (test_name)
       "workload": watchdog_us = 2500.0;
       "capacity": watchdog_us = 3000.0;
-      "errors":   watchdog_us = 3000.0;
+      "errors":   watchdog_us = 4000.0;
       "order":    watchdog_us = 2500.0;
       default:    watchdog_us = 1500.0;
     endcase
