@@ -16,8 +16,9 @@ routing or a GDS yet.
 Targets against results
 -----------------------
 
-Figures come from commit 1a1a1a1 (RTL of dfb63f8 plus the test muxes of the pclk, clk_w and clk_n
-roots) unless the run named says otherwise. Runs are listed in runs/runs.rst.
+The bench and mutant figures come from commit 60661ac, the flow figures from the runs named, whose
+RTL commit is given in runs/runs.rst; the RTL has changed since those runs only by the test muxes at
+the pclk, clk_w and clk_n roots (commit 0c07261 onwards).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -33,7 +34,7 @@ roots) unless the run named says otherwise. Runs are listed in runs/runs.rst.
 | top global-route overflow after placement | 0 | 128,083, open | run 5 |
 | testbench on RTL, ten runs | all pass | all pass | signoff bench, both levels |
 | mutants, lane | 26 of 30 and 14 of 20 | passed | signoff mutants, deint_lane |
-| mutants, top | 26 of 30 and 14 of 20 | 24 of 30, open | signoff mutants, deint_top |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | signoff mutants, deint_top |
 | skew, insertion, IR drop, DRC, LVS, sign-off timing | as the limits give | not run | |
 
 What is closed and what is open
@@ -51,7 +52,6 @@ Open, each listed in signoff/pending where the sign-off command judges it:
 - Top timing at placement misses at the lane pins because the lane's timing view and the top's
   budgets do not agree yet (run 5), and the top overflows in global routing because the spine was
   sized for 13,000 cells.
-- Mutants at the top: 24 of 30 caught, 26 needed.
 - Reset synchronizers have no test bypass yet, so scan shifting would toggle the resets.
 - Clock trees, routing, GDS, scan shift simulation, the four-state reset check, flat timing, and
   the clock switch on the routed netlist are not built yet.
