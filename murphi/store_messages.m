@@ -392,7 +392,7 @@ begin
 end;
 
 -- ------------------------------------------------------------------
--- Write port helpers
+-- Write port procedures
 -- ------------------------------------------------------------------
 
 function queue_space(l: lane_t): boolean;

@@ -24,8 +24,35 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(WORK_HOME)/views
 # Each corner's library has a name of its own, since a second library of
 # the same name is not read for another corner.
-write_timing_model -library_name deint_lane_$corner -cell_name deint_lane \
-  $::env(WORK_HOME)/views/deint_lane_$corner.lib
+set lib_file $::env(WORK_HOME)/views/deint_lane_$corner.lib
+write_timing_model -library_name deint_lane_$corner -cell_name deint_lane $lib_file
+
+# The placed lane has no clock tree yet, and its unbuffered clock net
+# (several ns) would stand in the view as the lane's insertion delay. The
+# clock tree arcs are dropped, so that the lane's registers are clocked
+# ideally like the top's at this stage.
+set channel [open $lib_file r]
+set lines [split [read $channel] "\n"]
+close $channel
+set kept {}
+set dropped 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[string trim $line] eq "timing() \{"
+      && [string match "*_clock_tree_path;*" [lindex $lines [expr {$index + 2}]]]} {
+    set indent [string range $line 0 [expr {[string first t $line] - 1}]]
+    while {$index < [llength $lines] && [lindex $lines $index] ne "$indent\}"} {
+      incr index
+    }
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $kept "\n"]
+close $channel
+utl::info FLW 932 "lane view $corner: $dropped clock tree arcs dropped"
 
 # ------------------------------------------------------------------
 # LEF
