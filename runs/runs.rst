@@ -24,6 +24,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 3    deint_top        1db9fed     synthesis           n/a       n/a        n/a       n/a         n/a    51,146 cells                     top_cell_count.rst
 4    deint_lane       dfb63f8     global placement    -0.16     -1.84      +0.09     0           n/a    342,277 um2, 62% of the core     lane_placement.rst
 5    deint_top        dfb63f8     global placement    -4.32     -385.39    -7.26     128,083     n/a    83% of the core with macros      top_placement.rst
+6    deint_top        0c07261     global placement    -3.87     -5671.60   +0.12     see record  n/a    83% of the core with macros      top_placement_views.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 No run has reached the clock tree, routing or DRC yet.

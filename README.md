@@ -30,7 +30,7 @@ the pclk, clk_w and clk_n roots (commit 0c07261 onwards).
 | top's own cells (synthesized, logic) | 26,000 planned, 39,000 for the size check | 51,146, open | run 3 |
 | lane utilization | 62% | 62% | run 4 |
 | lane setup slack at placement, slow corner | no worse than -0.5 ns at this stage | -0.16 ns | run 4 |
-| top setup slack at placement, slow corner | no worse than -0.5 ns at this stage | -4.32 ns at the lane pins, open | run 5 |
+| top setup slack at placement, slow corner | no worse than -0.5 ns at this stage | -3.87 ns on the page-allocation path, open | run 6 |
 | top global-route overflow after placement | 0 | 128,083, open | run 5 |
 | testbench on RTL, ten runs | all pass | all pass | signoff bench, both levels |
 | mutants, lane | 26 of 30 and 14 of 20 | passed | signoff mutants, deint_lane |
@@ -49,9 +49,10 @@ Open, each listed in signoff/pending where the sign-off command judges it:
 
 - The top's own logic is 51,146 logic cells against the 39,000 that the size check allows. Clock
   gating of the data registers in synthesis is the next step (run 3).
-- Top timing at placement misses at the lane pins because the lane's timing view and the top's
-  budgets do not agree yet (run 5), and the top overflows in global routing because the spine was
-  sized for 13,000 cells.
+- Top timing at placement misses by 3.87 ns on a combinational path from a lane's write request
+  through the page allocator's grant into another write port (run 6); the request and grant are to
+  be registered. The top overflows in global routing because the spine was sized for 13,000 cells
+  (run 5).
 - Reset synchronizers have no test bypass yet, so scan shifting would toggle the resets.
 - Clock trees, routing, GDS, scan shift simulation, the four-state reset check, flat timing, and
   the clock switch on the routed netlist are not built yet.
