@@ -20,6 +20,12 @@ the slow corner with scan flops and 5% derates in and ideal clocks.
   tns max -1.84
   Total  326891  130350  39.88%  0 / 0 / 0
 
+Three earlier placements decided how the outline is sized. Sized after ABC's buffers were
+removed, the lane came out at 68% and -0.37 ns; sized with them but before about 2,000 tie cells were
+split, at 65% and -0.78 ns; sized with both, at 62% and +0.17 ns. The outline therefore counts scan
+flops, ties and buffers. The lane's die is 1,057.92 um by 540.54 um, with four scan chains of 618 to
+619 flops.
+
 The worst setup slack is -0.16 ns, within 5% of the period, and the global router's estimate after
 placement shows no overflow on Metal2 to Metal4. The earlier placement at depth 32 read +0.37 ns.
 The layout picture is runs/pictures/deint_lane_place.png.

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # abstract.tcl
-# Lane timing view for one corner, and the lane LEF
+# Lane timing views and LEF for the top
 # ------------------------------------------------------------------
 
 # Run once for each corner, with CORNERS naming that corner alone.
