@@ -25,6 +25,7 @@
     "rtl/bank_write_select.sv",
     "rtl/bank_if.sv",
     "rtl/read_merge.sv",
+    "rtl/read_merge_row.sv",
     "rtl/reorderer.sv",
     "rtl/store_reader.sv",
     "rtl/dec_port.sv",

@@ -42,6 +42,7 @@
       "rtl/sram_1024x64.sv",
       "rtl/bank_if.sv",
       "rtl/read_merge.sv",
+      "rtl/read_merge_row.sv",
       "rtl/reorderer.sv",
       "rtl/store_reader.sv",
       "rtl/dec_port.sv",

@@ -45,7 +45,8 @@ pclk                      in               APB clock, 20.000 ns
 scan_clk                  in               scan shift clock, 40.000 ns
 rst_n                     in   async       block reset, active low
 presetn                   in   async       APB transfer reset, active low
-test_mode                 in   scan_clk    1 selects scan_clk for every flop, static in function
+test_mode                 in   scan_clk    1 selects scan_clk for every flop and passes rst_n and
+                                           presetn around their synchronizers, static in function
 scan_en                   in   scan_clk    shift enable
 scan_in[23:0]             in   scan_clk    chain inputs
 scan_out[23:0]            out  scan_clk    chain outputs
@@ -228,12 +229,15 @@ a read and a write of one bank                     They never meet. Banks 0 and 
                                                    written in odd cycles, banks 2 and 3 the reverse.
 a read of a word that is still queued              It never happens (specification, section 8). The
                                                    testbench asserts it.
-two lanes ask for a page in one cycle              One page is allocated a cycle, and the order between
-                                                   lanes is free. Every request is served within four
-                                                   cycles, and no page is given twice. A request served
-                                                   while the free map is empty drops its frame.
+two lanes ask for a page in one cycle              One page is allocated a cycle, in round robin
+                                                   between the lanes. A waiting lane is chosen within
+                                                   four cycles while pages are free and is answered in
+                                                   the next cycle, and no page is given twice. A request
+                                                   answered while no page is free drops its frame.
 a page freed and asked for in one cycle            The freed page can be allocated from the next cycle.
-frees from the reader and write ports together     All are taken in that cycle.
+frees from the reader and write ports together     One is taken a cycle. The reader's free goes first,
+                                                   and the write ports' returns follow in later cycles,
+                                                   the lower lane first.
 abort or drop against a queued write of the frame  The frame's queued words are invalidated in the cycle
                                                    of the abort or drop. A word granted in that cycle is
                                                    still written, into the frame's own page. Its pages are

@@ -43,7 +43,7 @@ Module             Count  Function                                              
 apb_regs           1      APB slave, MODE, STATUS, IRQ_ENABLE, configuration     north end of the spine
 reg_sync           1      access crossing into clk_dp, counters, IRQ_STATUS      spine
 clk_switch         1      glitch-free mux of clk_w and clk_n, scan test mux      middle of the spine
-reset_sync         4      release of rst_n in each clock                         spine
+reset_sync         5      release of rst_n and presetn, test-mode bypass         spine
 sync_2ff           many   two-flop synchronizers of single bits                  at their receivers
 clock_gate         4      lane clock gates                                       spine, beside each lane
 stamp_unit         1      24-bit stamp counter                                   spine
@@ -164,6 +164,12 @@ presetn    the APB transfer state machine and its      MODE, every configuration
 rst_n is released through a two-flop reset synchronizer (reset_sync) in each of clk_dp, clk_w, clk_n
 and pclk. The lane's rst_n port is driven from the top's clk_dp synchronizer. presetn is released
 through a two-flop synchronizer in pclk.
+
+When test_mode is 1, each of the five synchronizers passes its reset input straight to its output
+through a kit multiplexer (sg13g2_mux2_2). The tester then drives every reset directly, and the ten
+synchronizer flops can be placed in scan chains without resetting the design while they shift. The
+two flops are otherwise unchanged, the first feeding only the second. The functional modes hold
+test_mode at 0, so the bypass is never selected in operation.
 
 The rst_n minimum of 100 ns is five periods of pclk, the slowest functional clock. Every flop is
 reset asynchronously, so no clock edge is needed to enter reset. The length is set by the parts
@@ -444,12 +450,19 @@ lane (16APSK at 0.9 symbols a cycle).
 A store_write_port per lane takes the lane's words, keeps the page table of the frame being written
 (32 entries) and queues up to four words with their bank, address, data and frame tag. The queue
 heads are registered and are the lane's bank requests. Queued words of the frame being written are
-tracked by count, so an abort invalidates exactly that frame's words whatever frames came before. The first time a frame writes into one of its
-frame pages, the port takes a page from the allocator. It asks as soon as it takes the word, so that
-a wait for a page overlaps a wait for queue room. As soon as pages n and n + 1 of a frame are both
-mapped, the link from the first to the second is written. A frame becomes finished when its last word
-is queued, before that word is written. Every queued word is written within 32 cycles, which the
-store asserts.
+tracked by count, so an abort invalidates exactly that frame's words whatever frames came before.
+
+A word whose frame page is already mapped is queued in the cycle it is taken. The first time a frame
+writes into one of its frame pages, the word is held and the port asks the allocator for a page. The
+request is a register that rises in the cycle after the word is taken, and the answer comes from a
+register in the cycle after the allocator's choice, so the word is queued two cycles after it was
+taken at the earliest. wr_ready is low while the word waits. As soon as pages n and n + 1 of a frame
+are both mapped, the link from the first to the second is written. The neighbour's page is read from
+the page table in the cycle of the allocation, and each link holds the port for two cycles (its
+request and the registered grant), during which the frame's words wait. Links and returned pages
+leave the port from a register, so the lane's wr_index never reaches the allocator in the same
+cycle. A frame becomes finished when its last word is queued, before that word is written. Every
+queued word is written within 32 cycles, which the store asserts.
 
 If the allocator has no free page, the frame is dropped. All of its queued words are invalidated in
 that cycle, its pages are returned in a later cycle, the rest of its words up to its terminal are
@@ -473,10 +486,24 @@ macro in the cycle of its grant. Ten selects serve the twenty banks.
 ------------------
 
 page_alloc keeps a 160-bit free map and the 160-entry link table. It makes one allocation a cycle
-from a registered next-free page, and serves each waiting request within four cycles, in an order
-between lanes that is free. It takes frees from the reader (one page after the reader has read the
-page's last word) and from the write ports (the pages of aborted and dropped frames). A freed page can
-be allocated from the next cycle on.
+from a registered next-free page and chooses among the requesting lanes in round robin, so a waiting
+lane is chosen within four cycles while pages are free. The order between lanes is otherwise free.
+The answer is registered and reaches the port in the cycle after the choice, either a page
+(alloc_grant with alloc_page) or a refusal (alloc_empty) when the allocator holds no offered page and
+the free map is empty. The port's request is still high in the cycle of the answer, so the allocator
+leaves an answered lane out of that cycle's choice.
+
+Link writes and page returns are granted in the same way. The link is written, or the page marked
+free, in the cycle of the choice, and the grant follows from a register. A write port drives the
+allocator from its own registers and every answer is a register of the allocator, so no path runs
+from a lane or a write port through the allocator into a write port within one cycle. The link
+table takes one write a cycle, with the lower lane first, and a lane is left out of the choice in
+the cycle its link grant arrives. A port offers one returned page a cycle, and offers a page again
+only after the answer to its last offer, so returns keep the rate of one page a cycle.
+
+The allocator takes frees from the reader (one page after the reader has read the page's last word)
+and returns from the write ports (the pages of aborted and dropped frames), one a cycle with the
+reader first. A freed page can be allocated from the next cycle on.
 
 7 Reorderer
 ===========
@@ -607,12 +634,14 @@ output register                                 1
 total, against 24                               22
 ==============================================  ======
 
-The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. A frame is
-finished once its last word is queued, so the write parity of the tail words does not enter the
-budget while the queue has room. This matters for 16APSK normal frames, whose tail words (1,012,
-2,024, 3,037 and 4,049) all lie in banks 0 and 1. The arbiter favours the oldest frame, so the queue
-of the frame being timed drains first. The testbench measures
-the figure over both parities and every arbiter state (FIGURE release_cycles).
+The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. No column
+of a supported frame ends on the first word of a page, so every tail word finds its page mapped and
+is queued in the cycle it is taken. The page request of section 6.3 therefore does not enter the
+budget. A frame is finished once its last word is queued, so the write parity of the tail words does
+not enter the budget while the queue has room. This matters for 16APSK normal frames, whose tail
+words (1,012, 2,024, 3,037 and 4,049) all lie in banks 0 and 1. The arbiter favours the oldest
+frame, so the queue of the frame being timed drains first. The testbench measures the figure over
+both parities and every arbiter state (FIGURE release_cycles).
 
 9.2 Bank grant path
 -------------------
@@ -658,16 +687,16 @@ then merged east by two AND-OR stages to the output register.
 ----------------------
 
 The FIFO must hold the symbols that arrive during the worst write-port stall at 0.9 symbols a cycle.
-wr_ready is low while the write port's four-word queue is full, while a word waits for its page
-(the page request overlaps the queue wait), from an accepted terminal until the reorderer has taken
-it, and while the port returns the pages of an aborted or dropped frame. The last case is not bounded
-by the queue rule below: it lasts one cycle a page, and longer when several lanes return pages at
-once, so an abort can overflow the FIFO of the next frame at 0.9 symbols a cycle. That frame is then
-aborted and counted as section 5.1 states. Because every queued word is written within 32 cycles,
-the queue frees a place within 32 cycles of filling, so a stall lasts at most 32 cycles. In that time
-at most 29 symbols arrive (0.9 a cycle, the input limit of the interface document), and one entry can
-hold an ABORT marker, so the depth must be at least 30. The stages after the FIFO hold their contents
-during a stall and add no room.
+wr_ready is low while the write port's four-word queue is full, while a word waits for its page (two
+cycles from its take) or for the links of a new page (two cycles a link), from an accepted terminal
+until the reorderer has taken it, and while the port returns the pages of an aborted or dropped
+frame. The last case is not bounded by the queue rule below: it lasts one cycle a page, and longer
+when several lanes return pages at once, so an abort can overflow the FIFO of the next frame at 0.9
+symbols a cycle. That frame is then aborted and counted as section 5.1 states. Because every queued
+word is written within 32 cycles, the queue frees a place within 32 cycles of filling, so a stall
+lasts at most 32 cycles. In that time at most 29 symbols arrive (0.9 a cycle, the input limit of the
+interface document), and one entry can hold an ABORT marker, so the depth must be at least 30. The
+stages after the FIFO hold their contents during a stall and add no room.
 
 After a stall the FIFO drains at only 0.1 entries a cycle (one read against 0.9 written), so a second
 stall within about 290 cycles adds to the first. The worst-contention run (four 16APSK lanes at 0.9

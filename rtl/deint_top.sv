@@ -110,30 +110,35 @@ module deint_top
   reset_sync u_reset_sync_w (
     .clk         (clk_w_root),
     .rst_n_async (rst_n),
+    .test_mode   (test_mode),
     .rst_n_sync  (rst_n_w)
   );
 
   reset_sync u_reset_sync_n (
     .clk         (clk_n_root),
     .rst_n_async (rst_n),
+    .test_mode   (test_mode),
     .rst_n_sync  (rst_n_n)
   );
 
   reset_sync u_reset_sync_dp (
     .clk         (clk_dp),
     .rst_n_async (rst_n),
+    .test_mode   (test_mode),
     .rst_n_sync  (rst_n_dp)
   );
 
   reset_sync u_reset_sync_p (
     .clk         (pclk_root),
     .rst_n_async (rst_n),
+    .test_mode   (test_mode),
     .rst_n_sync  (rst_n_p)
   );
 
   reset_sync u_preset_sync_p (
     .clk         (pclk_root),
     .rst_n_async (presetn),
+    .test_mode   (test_mode),
     .rst_n_sync  (presetn_p)
   );
 
@@ -454,7 +459,7 @@ module deint_top
   logic [LANES-1:0]                alloc_request;
   logic [LANES-1:0]                alloc_grant;
   logic [PAGE_BITS-1:0]            alloc_page;
-  logic                            alloc_empty;
+  logic [LANES-1:0]                alloc_empty;
   logic [LANES-1:0]                link_request;
   logic [LANES*PAGE_BITS-1:0]      link_from;
   logic [LANES*PAGE_BITS-1:0]      link_to;
@@ -493,7 +498,7 @@ module deint_top
       .alloc_request  (alloc_request[lane]),
       .alloc_grant    (alloc_grant[lane]),
       .alloc_page     (alloc_page),
-      .alloc_empty    (alloc_empty),
+      .alloc_empty    (alloc_empty[lane]),
       .link_request   (link_request[lane]),
       .link_from      (link_from[lane*PAGE_BITS +: PAGE_BITS]),
       .link_to        (link_to[lane*PAGE_BITS +: PAGE_BITS]),
@@ -1007,11 +1012,22 @@ module deint_top
     .beat_taken     (beat_taken)
   );
 
+  // Each quad's select sits in its own row channel, so that a row sends
+  // one 128-bit word east rather than four bank words.
+  logic [QUADS*2*WORD_BITS-1:0] row_data;
+
+  for (genvar quad = 0; quad < QUADS; quad++) begin : g_row
+    read_merge_row u_read_merge_row (
+      .bank_data   (bank_data[quad*4*WORD_BITS +: 4*WORD_BITS]),
+      .select      (merge_quad[quad]),
+      .select_pair (merge_pair),
+      .mask_upper  (merge_mask),
+      .row_data    (row_data[quad*2*WORD_BITS +: 2*WORD_BITS])
+    );
+  end
+
   read_merge u_read_merge (
-    .bank_data   (bank_data),
-    .select_quad (merge_quad),
-    .select_pair (merge_pair),
-    .mask_upper  (merge_mask),
+    .row_data    (row_data),
     .merged_data (merged_data)
   );
 

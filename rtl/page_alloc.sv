@@ -12,7 +12,7 @@ module page_alloc
   input  logic [LANES-1:0]           alloc_request,
   output logic [LANES-1:0]           alloc_grant,
   output logic [PAGE_BITS-1:0]       alloc_page,
-  output logic                       alloc_empty,
+  output logic [LANES-1:0]           alloc_empty,
 
   input  logic [LANES-1:0]           link_request,
   input  logic [LANES*PAGE_BITS-1:0] link_from,
@@ -75,9 +75,7 @@ module page_alloc
   logic                 offer_taken;
   logic                 offer_load;
 
-  assign offer_load  = candidate_valid && (!offer_valid || offer_taken);
-  assign alloc_page  = offer_page;
-  assign alloc_empty = !offer_valid && !candidate_valid;
+  assign offer_load = candidate_valid && (!offer_valid || offer_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,51 +92,88 @@ module page_alloc
   // ------------------------------------------------------------------
   // Allocation, round robin over the lanes
   // ------------------------------------------------------------------
-  logic [1:0] alloc_pointer;
+  // The requests are write port flops and every answer is a flop, so
+  // no path runs from one port through here into another. A port
+  // still asks in the cycle of its answer, so an answered lane is left
+  // out of that cycle's choice.
+  logic [1:0]           alloc_pointer;
+  logic [LANES-1:0]     asking;
+  logic [LANES-1:0]     chosen;
+  logic                 no_page;
+  logic [LANES-1:0]     answer_grant;
+  logic [LANES-1:0]     answer_empty;
+  logic [PAGE_BITS-1:0] answer_page;
+
+  assign asking  = alloc_request & ~answer_grant & ~answer_empty;
+  assign no_page = !offer_valid && !candidate_valid;
 
   always_comb begin
-    alloc_grant = '0;
+    chosen = '0;
     for (int step = LANES - 1; step >= 0; step--) begin
-      if (alloc_request[2'(alloc_pointer + 2'(step))]) begin
-        alloc_grant = '0;
-        alloc_grant[2'(alloc_pointer + 2'(step))] = offer_valid;
+      if (asking[2'(alloc_pointer + 2'(step))]) begin
+        chosen = '0;
+        chosen[2'(alloc_pointer + 2'(step))] = offer_valid;
       end
     end
   end
 
-  assign offer_taken = |alloc_grant;
+  assign offer_taken = |chosen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_pointer <= '0;
+      answer_grant  <= '0;
+      answer_empty  <= '0;
+      answer_page   <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (alloc_grant[lane]) begin
+        if (chosen[lane]) begin
           alloc_pointer <= 2'(lane + 1);
         end
       end
+      answer_grant <= chosen;
+      answer_empty <= no_page ? asking : '0;
+      if (offer_taken) begin
+        answer_page <= offer_page;
+      end
     end
   end
+
+  assign alloc_grant = answer_grant;
+  assign alloc_empty = answer_empty;
+  assign alloc_page  = answer_page;
 
   // ------------------------------------------------------------------
   // Frees and returns, one a cycle
   // ------------------------------------------------------------------
   // The reader's free has no handshake and goes first. A write port
-  // return waits while the reader frees.
+  // return waits while the reader frees. The page is cleared in the
+  // cycle of the choice and the grant follows from a flop. A port
+  // offers a page again only after the answer to its last offer, so a
+  // return needs no masking here.
   logic                 clear_valid;
   logic [PAGE_BITS-1:0] clear_page;
+  logic [LANES-1:0]     return_chosen;
 
   always_comb begin
-    return_grant = '0;
-    clear_valid  = free_valid;
-    clear_page   = free_page;
+    return_chosen = '0;
+    clear_valid   = free_valid;
+    clear_page    = free_page;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (return_request[lane] && !free_valid) begin
-        return_grant       = '0;
-        return_grant[lane] = 1'b1;
-        clear_valid        = 1'b1;
-        clear_page         = return_page[lane*PAGE_BITS +: PAGE_BITS];
+        return_chosen       = '0;
+        return_chosen[lane] = 1'b1;
+        clear_valid         = 1'b1;
+        clear_page          = return_page[lane*PAGE_BITS +: PAGE_BITS];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_grant <= '0;
+    end else begin
+      return_grant <= return_chosen;
     end
   end
 
@@ -160,25 +195,36 @@ module page_alloc
   // Link table, one write a cycle
   // ------------------------------------------------------------------
   // A store_write_port sends the second link of an allocation after the
-  // first, so one table write a cycle serves the four lanes.
+  // first, so one table write a cycle serves the four lanes. The link
+  // is written in the cycle of the choice and the grant follows from a
+  // flop, during which the port still sends the same link.
   logic [PAGE_BITS-1:0] link_table [PAGES];
   logic                 link_valid;
   logic [PAGE_BITS-1:0] link_source;
   logic [PAGE_BITS-1:0] link_target;
+  logic [LANES-1:0]     link_chosen;
 
   always_comb begin
-    link_grant  = '0;
+    link_chosen = '0;
     link_valid  = 1'b0;
     link_source = '0;
     link_target = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (link_request[lane]) begin
-        link_grant       = '0;
-        link_grant[lane] = 1'b1;
-        link_valid       = 1'b1;
-        link_source      = link_from[lane*PAGE_BITS +: PAGE_BITS];
-        link_target      = link_to[lane*PAGE_BITS +: PAGE_BITS];
+      if (link_request[lane] && !link_grant[lane]) begin
+        link_chosen       = '0;
+        link_chosen[lane] = 1'b1;
+        link_valid        = 1'b1;
+        link_source       = link_from[lane*PAGE_BITS +: PAGE_BITS];
+        link_target       = link_to[lane*PAGE_BITS +: PAGE_BITS];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_grant <= '0;
+    end else begin
+      link_grant <= link_chosen;
     end
   end
 
@@ -209,5 +255,9 @@ module page_alloc
   assert property (@(posedge clk) !rst_n || !link_valid
                    || (link_source < PAGE_BITS'(PAGES) && link_target < PAGE_BITS'(PAGES)))
     else $error("link outside the store");
+
+  // A port holds its request until the answer arrives
+  assert property (@(posedge clk) !rst_n || ((answer_grant | answer_empty) & ~alloc_request) == '0)
+    else $error("page answer to a lane that no longer asks");
 
 endmodule

@@ -66,8 +66,8 @@ module store_write_port
   // wr_ready is a flop and is high only while a queue slot is free, so
   // every taken word has a slot. Its data goes into that slot at once.
   // A word that cannot be handled in the cycle it is taken is held,
-  // and wr_ready stays low meanwhile. wr_* arrive late from the lane,
-  // so a word that needs a new page always asks for it from the hold.
+  // and wr_ready stays low meanwhile. A word that needs a new page is
+  // always held, because its page request leaves from a register.
   // wr_ready also stays low from a taken terminal until the reorderer
   // has the frame's finish or removal, and while pages are returned, so
   // at most one taken terminal is unknown to the reorderer.
@@ -114,9 +114,16 @@ module store_write_port
   logic [FRAME_PAGES-1:0]     table_valid;
   logic [FRAME_PAGES-1:0]     table_valid_next;
   logic [FRAME_PAGE_BITS-1:0] frame_page;
+  logic [FRAME_PAGES-1:0]     return_candidate;
   logic [FRAME_PAGE_BITS-1:0] return_index;
+  logic                       return_shown;
+  logic [FRAME_PAGE_BITS-1:0] return_shown_index;
+  logic                       return_prior;
+  logic [FRAME_PAGE_BITS-1:0] return_prior_index;
+  logic [FRAME_PAGES-1:0]     return_held;
   logic [FRAME_PAGE_BITS-1:0] read_index;
   logic [PAGE_BITS-1:0]       read_page;
+  logic [PAGE_BITS-1:0]       service_page;
   logic                       mapped;
 
   logic                       returning;
@@ -125,22 +132,47 @@ module store_write_port
   logic [FRAME_PAGE_BITS-1:0] link_index;
   logic [PAGE_BITS-1:0]       link_page;
   logic                       link_busy;
+  logic                       link_prev_needed;
+  logic                       link_next_needed;
+  logic                       allocated;
 
   assign frame_page = in_index[WORD_INDEX_BITS-1:7];
   assign mapped     = table_valid[frame_page];
   assign link_busy  = link_prev_pending || link_next_pending;
 
+  // A returned page is offered one cycle after it is read and answered
+  // one cycle later, so the pages of those two cycles are held back.
+  always_comb begin
+    return_held = '0;
+    if (return_shown) begin
+      return_held[return_shown_index] = 1'b1;
+    end
+    if (return_prior) begin
+      return_held[return_prior_index] = 1'b1;
+    end
+  end
+
+  assign return_candidate = table_valid & ~return_held;
+
   always_comb begin
     return_index = '0;
     for (int entry = FRAME_PAGES - 1; entry >= 0; entry--) begin
-      if (table_valid[entry]) begin
+      if (return_candidate[entry]) begin
         return_index = FRAME_PAGE_BITS'(entry);
       end
     end
   end
 
+  // Links and returns leave for the allocator from service_page, one
+  // cycle after their read, so that no path runs from the lane through
+  // the table into the allocator. The neighbour of a new page is read
+  // in the cycle of its allocation, and the second neighbour in the
+  // cycle of the first link's grant, so each link is sent as soon as it
+  // is pending.
   always_comb begin
-    if (link_prev_pending) begin
+    if (allocated) begin
+      read_index = link_prev_needed ? frame_page - 1'b1 : frame_page + 1'b1;
+    end else if (link_prev_pending && !link_grant) begin
       read_index = link_index - 1'b1;
     end else if (link_next_pending) begin
       read_index = link_index + 1'b1;
@@ -153,16 +185,20 @@ module store_write_port
 
   assign read_page = table_page[read_index];
 
+  always_ff @(posedge clk) begin
+    service_page <= read_page;
+  end
+
   // ------------------------------------------------------------------
   // Word handling
   // ------------------------------------------------------------------
   logic                      discard;
+  logic                      discard_next;
   logic [PAGE_BITS-1:0]      first_page;
   logic                      handle;
   logic                      data_word;
   logic                      discard_word;
   logic                      abort_now;
-  logic                      allocated;
   logic                      drop;
   logic                      push;
   logic                      invalidate;
@@ -172,14 +208,15 @@ module store_write_port
   logic [BANK_ADDR_BITS-1:0] new_addr;
 
   // The page table's read port serves pending links and page returns
-  // before words.
+  // before words. The allocator answers a page request from a register
+  // in the cycle after it chose the lane, with a page (alloc_grant) or
+  // with none left (alloc_empty). The held word waits meanwhile.
   assign handle        = in_valid && !link_busy && !returning;
   assign discard_word  = handle && discard;
   assign abort_now     = handle && !discard && in_abort;
   assign data_word     = handle && !discard && !in_abort;
-  assign alloc_request = data_word && held_valid && !mapped;
-  assign allocated     = alloc_request && alloc_grant;
-  assign drop          = alloc_request && alloc_empty;
+  assign allocated     = alloc_grant;
+  assign drop          = alloc_empty;
   assign push          = data_word && (mapped || allocated);
   assign consume       = push || drop || abort_now || discard_word;
   assign invalidate    = drop || abort_now;
@@ -189,16 +226,21 @@ module store_write_port
   assign new_bank  = BANK_BITS'({word_page[PAGE_BITS-1:5], in_index[1:0]});
   assign new_addr  = {word_page[4:0], in_index[6:2]};
 
+  always_comb begin
+    discard_next = discard;
+    if (terminal) begin
+      discard_next = 1'b0;
+    end else if (drop) begin
+      discard_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard    <= 1'b0;
       first_page <= '0;
     end else begin
-      if (terminal) begin
-        discard <= 1'b0;
-      end else if (drop) begin
-        discard <= 1'b1;
-      end
+      discard <= discard_next;
       if (allocated && frame_page == '0) begin
         first_page <= alloc_page;
       end
@@ -210,9 +252,14 @@ module store_write_port
   // ------------------------------------------------------------------
   // A finished frame's pages pass to the reorderer with its finish, so
   // the table is cleared then. Pages of an aborted or dropped frame are
-  // returned one a cycle once its links are written.
-  assign return_request = returning && !link_busy && |table_valid;
-  assign return_page    = read_page;
+  // returned one a cycle once its links are written. return_grant is
+  // registered and answers the page offered in the previous cycle.
+  logic returning_next;
+  logic return_read;
+
+  assign return_read    = returning && !link_busy && |return_candidate;
+  assign return_request = return_shown;
+  assign return_page    = service_page;
 
   always_comb begin
     table_valid_next = table_valid;
@@ -220,18 +267,28 @@ module store_write_port
       table_valid_next = '0;
     end else if (allocated) begin
       table_valid_next[frame_page] = 1'b1;
-    end else if (return_request && return_grant) begin
-      table_valid_next[return_index] = 1'b0;
+    end else if (return_grant) begin
+      table_valid_next[return_prior_index] = 1'b0;
     end
   end
 
+  assign returning_next = invalidate || (returning && |table_valid_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_valid <= '0;
-      returning   <= 1'b0;
+      table_valid        <= '0;
+      returning          <= 1'b0;
+      return_shown       <= 1'b0;
+      return_shown_index <= '0;
+      return_prior       <= 1'b0;
+      return_prior_index <= '0;
     end else begin
-      table_valid <= table_valid_next;
-      returning   <= invalidate || (returning && |table_valid_next);
+      table_valid        <= table_valid_next;
+      returning          <= returning_next;
+      return_shown       <= return_read;
+      return_shown_index <= return_index;
+      return_prior       <= return_shown;
+      return_prior_index <= return_shown_index;
     end
   end
 
@@ -247,16 +304,33 @@ module store_write_port
   // Links to the neighbouring frame pages
   // ------------------------------------------------------------------
   // The page table has one read port, so the two links of a new page
-  // are sent one after the other in the following cycles.
-  logic link_prev_needed;
-  logic link_next_needed;
+  // are sent one after the other. link_grant is registered and answers
+  // the link sent in the previous cycle, which is still the one on
+  // link_from and link_to.
+  logic link_prev_next;
+  logic link_next_next;
 
   assign link_request = link_busy;
-  assign link_from    = link_prev_pending ? read_page : link_page;
-  assign link_to      = link_prev_pending ? link_page : read_page;
+  assign link_from    = link_prev_pending ? service_page : link_page;
+  assign link_to      = link_prev_pending ? link_page : service_page;
 
   assign link_prev_needed = allocated && frame_page != '0 && table_valid[frame_page - 1'b1];
   assign link_next_needed = allocated && frame_page != '1 && table_valid[frame_page + 1'b1];
+
+  always_comb begin
+    link_prev_next = link_prev_pending;
+    link_next_next = link_next_pending;
+    if (allocated) begin
+      link_prev_next = link_prev_needed;
+      link_next_next = link_next_needed;
+    end else if (link_grant) begin
+      if (link_prev_pending) begin
+        link_prev_next = 1'b0;
+      end else begin
+        link_next_next = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,19 +338,41 @@ module store_write_port
       link_next_pending <= 1'b0;
       link_index        <= '0;
       link_page         <= '0;
-    end else if (allocated) begin
-      link_prev_pending <= link_prev_needed;
-      link_next_pending <= link_next_needed;
-      link_index        <= frame_page;
-      link_page         <= alloc_page;
-    end else if (link_grant) begin
-      if (link_prev_pending) begin
-        link_prev_pending <= 1'b0;
-      end else begin
-        link_next_pending <= 1'b0;
+    end else begin
+      link_prev_pending <= link_prev_next;
+      link_next_pending <= link_next_next;
+      if (allocated) begin
+        link_index <= frame_page;
+        link_page  <= alloc_page;
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // Page request
+  // ------------------------------------------------------------------
+  // alloc_request is a flop, so that no path runs from the lane or
+  // from this port through the allocator into another port. Its input
+  // is the request condition of the word held in the next cycle, and
+  // it stays high in the cycle of the answer, which the allocator
+  // ignores. It therefore always equals the condition on the hold.
+  logic page_request;
+  logic request_now;
+
+  assign request_now = held_valid && !link_busy && !returning && !discard && !held_abort
+                       && !table_valid[held_index[WORD_INDEX_BITS-1:7]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_request <= 1'b0;
+    end else begin
+      page_request <= in_valid && !consume && !in_abort && !discard_next
+                      && !link_prev_next && !link_next_next && !returning_next
+                      && !table_valid_next[frame_page];
+    end
+  end
+
+  assign alloc_request = page_request;
 
   // ------------------------------------------------------------------
   // Events to the reorderer
@@ -451,5 +547,14 @@ module store_write_port
 
   assert property (@(posedge clk) !rst_n || !(finish_valid && (held_valid || take)))
     else $error("word taken while a finish waits for the reorderer");
+
+  assert property (@(posedge clk) !rst_n || page_request == request_now)
+    else $error("page request register differs from the held word's need");
+
+  assert property (@(posedge clk) !rst_n || !(alloc_grant || alloc_empty) || (page_request && data_word && !mapped))
+    else $error("page answer without a waiting word");
+
+  assert property (@(posedge clk) !rst_n || !(alloc_grant && alloc_empty))
+    else $error("page granted and refused in one cycle");
 
 endmodule
