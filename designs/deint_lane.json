@@ -39,6 +39,7 @@
       "rtl/page_alloc.sv",
       "rtl/store_write_port.sv",
       "rtl/bank_arbiter.sv",
+      "rtl/bank_write_select.sv",
       "rtl/sram_1024x64.sv",
       "rtl/bank_if.sv",
       "rtl/read_merge.sv",

@@ -51,11 +51,11 @@ store_write_port   4      word intake, page table, links, queue, drop, abort    
 bank_arbiter       1      write grant of every bank by frame age                 spine
 page_alloc         1      free map, page allocation, link table                  spine
 bank_write_select  10     4:1 write select shared by banks k and k + 2          between its two banks
-bank_if            20     address steering, read capture                         channel below its bank
+bank_if            20     address steering, read capture, beat select            channel below its bank
 sram_1024x64       20     wrapper of the SRAM macro                              SRAM field
 reorderer          1      frame stamps, passing, release queue                   east strip
 store_reader       1      beat reads, link following, page frees                 east strip
-read_merge         1      AND-OR merge of the captured words                     channels and east strip
+read_merge         1      OR merge of the selected words                         channels and east strip
 dec_port           1      output register and beat hold                          east edge
 =================  =====  ====================================================  ==========================
 
@@ -464,6 +464,13 @@ leave the port from a register, so the lane's wr_index never reaches the allocat
 cycle. A frame becomes finished when its last word is queued, before that word is written. Every
 queued word is written within 32 cycles, which the store asserts.
 
+The port reports a finished frame to the reorderer once its links are written and holds the report
+until the reorderer answers with finish_taken. The reorderer enters the frame in the cycle it chooses
+it, but sends finish_taken from a register in the following cycle, because the choice runs through
+its frame table and would otherwise cross the die into the port's wr_ready logic. In that following
+cycle the port still shows the frame, so the reorderer leaves that lane out of its choice for one
+cycle.
+
 If the allocator has no free page, the frame is dropped. All of its queued words are invalidated in
 that cycle, its pages are returned in a later cycle, the rest of its words up to its terminal are
 discarded, and the reorderer is told. A wr_abort likewise invalidates the frame's queued words in the
@@ -533,7 +540,14 @@ lane L that the reorderer has not seen yet. A frame whose sym_sof was sampled in
 frm_start in cycle n + 2, is registered in cycle n + 3 and is in its lane's records, where the pass
 logic sees it, from cycle n + 4. M must be at least one less than that delay, so M = 4 leaves one
 cycle of margin. Without the fixed frm_start latency a lane would look idle just after its start of
-frame, and a younger frame of another lane could pass first.
+frame, and a younger frame of another lane could pass first. The stamp is computed in cycle n + 2 and
+reaches the records from a register, with the same value.
+
+The frontier comes from the stamp unit in the spine and is registered again on arrival at the
+reorderer, together with LANE_CTRL, so the pass logic uses C - M - 1 - SKEW[L]. A frontier that is
+older than F_L is still a lower bound on every stamp that lane L will bring, so it can only delay a
+pass by one cycle and never lets a frame pass before an older one. The margin argument above is
+unchanged, because it concerns the records, not the frontier.
 
 The representative rep_L of lane L is its oldest unreleased frame that has not yet passed, open or
 finished, or F_L when there is none. F_L takes part in comparisons with lane number L.
@@ -561,13 +575,24 @@ If open frames were allowed to pass, a younger finished frame of the group could
 open one and leave before it. Requiring a finished frame avoids this without a wait in the release
 queue.
 
+The pairwise key comparisons are registered, so the pass logic judges the keys of the previous cycle.
+A lane's key only grows younger (a younger frame, a later frontier) except across a STAMP or SKEW
+write, where the order is free anyway, so a stale key of another lane
+can hold a pass back but never allow one that the current keys forbid. A lane's own key is stale, and
+older than its true value, only in the cycle after it passes and in the cycle after the stamp of its
+next frame is read. The lane is held back in both cycles. The registered comparisons form one
+consistent set of keys, so the arguments above hold for them as they stand. A frame that finishes
+while it is the oldest has the same key before and after it is entered, so its pass is not delayed.
+
 7.4 Release
 -----------
 
 A frame is releasable in the cycle it passes, and it enters the release queue then. Frames of one
 group therefore enter in key order. Between groups, frames enter in the cycle order of passing, and
 frames of several groups that pass in one cycle enter in lane order. The reader takes frames from
-the release queue in queue order.
+the release queue in queue order. The reader's take is registered on arrival at the reorderer, so the
+frame leaves the queue one cycle after it is taken. The reader is then busy with it for at least 507
+beats and never takes the same frame twice.
 
 7.5 Wrap
 --------
@@ -597,6 +622,14 @@ store_reader sends the released frames in queue order, two words a beat. Beat b 
 from banks 2 and 3 in an odd cycle (b odd), at address 32 (page mod 32) + (b mod 64) div 2. The
 reader follows the link table every 64 beats and frees each page after its last beat. A normal frame
 has 2,025 beats and a short frame 507, whose last beat has 0 in its upper word.
+
+The reader sends the read address, the bank pair and the quad from registers to every bank, together
+with read_mask, which marks the last beat of a short frame. Each bank_if decodes its own read, keeps
+it in two flops aligned with its capture register, and passes its captured word only in the cycle
+the capture holds that read, else zero. For read_mask the upper banks (k = 1, 3) drop the read, so
+the upper word of that beat is 0. Each row then ORs banks 0 and 2 into the lower word and banks 1
+and 3 into the upper word, and read_merge ORs the five rows. No select crosses the SRAM field. The
+beat's valid, sof, eof, lane and pls follow in the reader's own two-stage pipeline to dec_port.
 
 dec_data[63:0] carries word 2 b and dec_data[127:64] word 2 b + 1. dec_sof is set on beat 0 and
 dec_eof on the last beat, and dec_lane and dec_pls are valid on every beat. A beat transfers when
@@ -680,8 +713,9 @@ path is the same against 18.518 ns.
 
 The macro's clock to A_DOUT is about 7.35 ns at the slow corner (7.16 ns to 7.58 ns over the model's
 slews and loads). With capture setup, uncertainty, skew and derates the capture takes about 9.2 ns of
-10.0 ns, so each bank's A_DOUT is captured in flops within 100 um of its pins. The captured words are
-then merged east by two AND-OR stages to the output register.
+10.0 ns, so each bank's A_DOUT is captured in flops within 100 um of its pins. Each bank gates its
+captured word with its own registered select, and the words are then merged east by two OR stages
+(the row, then the five rows) to the output register.
 
 9.4 Ingress FIFO depth
 ----------------------
@@ -689,7 +723,7 @@ then merged east by two AND-OR stages to the output register.
 The FIFO must hold the symbols that arrive during the worst write-port stall at 0.9 symbols a cycle.
 wr_ready is low while the write port's four-word queue is full, while a word waits for its page (two
 cycles from its take) or for the links of a new page (two cycles a link), from an accepted terminal
-until the reorderer has taken it, and while the port returns the pages of an aborted or dropped
+until the cycle after the reorderer has taken it, and while the port returns the pages of an aborted or dropped
 frame. The last case is not bounded by the queue rule below: it lasts one cycle a page, and longer
 when several lanes return pages at once, so an abort can overflow the FIFO of the next frame at 0.9
 symbols a cycle. That frame is then aborted and counted as section 5.1 states. Because every queued

@@ -22,6 +22,7 @@ module bank_if
   input  logic [2:0]                read_quad,
   input  logic                      read_pair,
   input  logic [BANK_ADDR_BITS-1:0] read_addr,
+  input  logic                      read_mask,
 
   output logic [WORD_BITS-1:0]      read_data
 );
@@ -54,13 +55,34 @@ module bank_if
   );
 
   // ------------------------------------------------------------------
-  // Capture
+  // Capture and beat select
   // ------------------------------------------------------------------
   // A_DOUT holds until the next read, so it is captured in every cycle
-  // and read_merge selects the bank read two cycles earlier.
-  always_ff @(posedge clk) begin
-    read_data <= macro_data;
+  // and only a capture two cycles after this bank's own read is passed
+  // on. The select is kept here rather than in the reader so that no
+  // select crosses the field. read_mask zeroes the upper word of a
+  // short frame's last beat, which lies past the frame.
+  localparam bit UPPER = K % 2 == 1;
+
+  logic                 read_wanted;
+  logic                 selected;
+  logic [WORD_BITS-1:0] captured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wanted <= 1'b0;
+      selected    <= 1'b0;
+    end else begin
+      read_wanted <= read && !(UPPER && read_mask);
+      selected    <= read_wanted;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    captured <= macro_data;
+  end
+
+  assign read_data = captured & {WORD_BITS{selected}};
 
   // ------------------------------------------------------------------
   // Assertions

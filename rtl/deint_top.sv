@@ -479,6 +479,7 @@ module deint_top
   logic [2:0]                      read_quad;
   logic                            read_pair;
   logic [BANK_ADDR_BITS-1:0]       read_addr;
+  logic                            read_mask;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_port
     store_write_port u_write_port (
@@ -589,6 +590,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[0*WORD_BITS +: WORD_BITS])
   );
 
@@ -603,6 +605,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[2*WORD_BITS +: WORD_BITS])
   );
 
@@ -626,6 +629,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[1*WORD_BITS +: WORD_BITS])
   );
 
@@ -640,6 +644,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[3*WORD_BITS +: WORD_BITS])
   );
 
@@ -663,6 +668,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[4*WORD_BITS +: WORD_BITS])
   );
 
@@ -677,6 +683,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[6*WORD_BITS +: WORD_BITS])
   );
 
@@ -700,6 +707,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[5*WORD_BITS +: WORD_BITS])
   );
 
@@ -714,6 +722,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[7*WORD_BITS +: WORD_BITS])
   );
 
@@ -737,6 +746,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[8*WORD_BITS +: WORD_BITS])
   );
 
@@ -751,6 +761,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[10*WORD_BITS +: WORD_BITS])
   );
 
@@ -774,6 +785,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[9*WORD_BITS +: WORD_BITS])
   );
 
@@ -788,6 +800,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[11*WORD_BITS +: WORD_BITS])
   );
 
@@ -811,6 +824,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[12*WORD_BITS +: WORD_BITS])
   );
 
@@ -825,6 +839,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[14*WORD_BITS +: WORD_BITS])
   );
 
@@ -848,6 +863,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[13*WORD_BITS +: WORD_BITS])
   );
 
@@ -862,6 +878,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[15*WORD_BITS +: WORD_BITS])
   );
 
@@ -885,6 +902,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[16*WORD_BITS +: WORD_BITS])
   );
 
@@ -899,6 +917,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[18*WORD_BITS +: WORD_BITS])
   );
 
@@ -922,6 +941,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[17*WORD_BITS +: WORD_BITS])
   );
 
@@ -936,6 +956,7 @@ module deint_top
     .read_quad   (read_quad),
     .read_pair   (read_pair),
     .read_addr   (read_addr),
+    .read_mask   (read_mask),
     .read_data   (bank_data[19*WORD_BITS +: WORD_BITS])
   );
 
@@ -951,10 +972,10 @@ module deint_top
   reorderer u_reorderer (
     .clk           (clk_dp),
     .rst_n         (rst_n_dp),
-    .lane_enable   (lane_enable),
-    .lane_group    (lane_group),
+    .cfg_enable    (lane_enable),
+    .cfg_group     (lane_group),
     .start_stamp   (start_stamp),
-    .frontier      (frontier),
+    .lane_frontier (frontier),
     .frm_start     (lane_started),
     .frm_pls       (frm_pls),
     .finish_valid  (finish_valid),
@@ -966,16 +987,13 @@ module deint_top
     .release_page  (release_page),
     .release_pls   (release_pls),
     .release_lane  (release_lane),
-    .release_take  (release_take)
+    .reader_take   (release_take)
   );
 
   // ------------------------------------------------------------------
   // Reader, merge and decoder port
   // ------------------------------------------------------------------
   logic                   merge_valid;
-  logic [QUADS-1:0]       merge_quad;
-  logic                   merge_pair;
-  logic                   merge_mask;
   logic                   merge_sof;
   logic                   merge_eof;
   logic [1:0]             merge_lane;
@@ -1001,10 +1019,8 @@ module deint_top
     .read_quad      (read_quad),
     .read_pair      (read_pair),
     .read_addr      (read_addr),
+    .read_mask      (read_mask),
     .merge_valid    (merge_valid),
-    .merge_quad     (merge_quad),
-    .merge_pair     (merge_pair),
-    .merge_mask     (merge_mask),
     .merge_sof      (merge_sof),
     .merge_eof      (merge_eof),
     .merge_lane     (merge_lane),
@@ -1012,17 +1028,16 @@ module deint_top
     .beat_taken     (beat_taken)
   );
 
-  // Each quad's select sits in its own row channel, so that a row sends
-  // one 128-bit word east rather than four bank words.
+  // Each bank zeroes its word unless it was read for the current beat,
+  // and each quad's OR sits in its own row channel, so that a row sends
+  // one 128-bit word east rather than four bank words and no select
+  // crosses the field.
   logic [QUADS*2*WORD_BITS-1:0] row_data;
 
   for (genvar quad = 0; quad < QUADS; quad++) begin : g_row
     read_merge_row u_read_merge_row (
-      .bank_data   (bank_data[quad*4*WORD_BITS +: 4*WORD_BITS]),
-      .select      (merge_quad[quad]),
-      .select_pair (merge_pair),
-      .mask_upper  (merge_mask),
-      .row_data    (row_data[quad*2*WORD_BITS +: 2*WORD_BITS])
+      .bank_data (bank_data[quad*4*WORD_BITS +: 4*WORD_BITS]),
+      .row_data  (row_data[quad*2*WORD_BITS +: 2*WORD_BITS])
     );
   end
 

@@ -14,10 +14,10 @@ module reorderer
   /* verilator lint_on SYNCASYNCNET */
 
   // configuration and stamps
-  input  logic [LANES-1:0]            lane_enable,
-  input  logic [LANES*2-1:0]          lane_group,
+  input  logic [LANES-1:0]            cfg_enable,
+  input  logic [LANES*2-1:0]          cfg_group,
   input  logic [LANES*STAMP_BITS-1:0] start_stamp,
-  input  logic [LANES*STAMP_BITS-1:0] frontier,
+  input  logic [LANES*STAMP_BITS-1:0] lane_frontier,
 
   // lane frame starts
   input  logic [LANES-1:0]            frm_start,
@@ -35,13 +35,41 @@ module reorderer
   output logic [PAGE_BITS-1:0]        release_page,
   output logic [7:0]                  release_pls,
   output logic [1:0]                  release_lane,
-  input  logic                        release_take
+  input  logic                        reader_take
 );
 
   localparam int RECORDS    = 3;
   localparam int ENTRIES    = 20;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int GROUPS     = 4;
+
+  // ------------------------------------------------------------------
+  // Input registers
+  // ------------------------------------------------------------------
+  // Frontiers, configuration and the reader's take come from far across
+  // the die and feed deep logic here, so they are registered first. A
+  // frontier one cycle old is still a lower bound of every later stamp
+  // of its lane and can only delay a pass. The reader is busy with the
+  // frame it took for hundreds of cycles, so popping it one cycle late
+  // never offers it twice.
+  logic [LANES-1:0]            lane_enable;
+  logic [LANES*2-1:0]          lane_group;
+  logic [LANES*STAMP_BITS-1:0] frontier;
+  logic                        release_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_enable  <= '0;
+      lane_group   <= '0;
+      frontier     <= '0;
+      release_take <= 1'b0;
+    end else begin
+      lane_enable  <= cfg_enable;
+      lane_group   <= cfg_group;
+      frontier     <= lane_frontier;
+      release_take <= reader_take;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Start capture
@@ -75,10 +103,11 @@ module reorderer
   logic [1:0]            record_count [LANES];
   logic [LANES-1:0]      record_leave;
   logic [1:0]            record_kept  [LANES];
+  logic [LANES-1:0]      insert_take;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      record_leave[lane] = finish_taken[lane] || remove_valid[lane];
+      record_leave[lane] = insert_take[lane] || remove_valid[lane];
       record_kept[lane]  = record_count[lane] - 2'(record_leave[lane]);
       frame_stamp[lane*STAMP_BITS +: STAMP_BITS] = record_stamp[lane][0];
     end
@@ -151,24 +180,34 @@ module reorderer
   // Insertion, one finished frame per cycle
   // ------------------------------------------------------------------
   // The write port holds finish_valid until the frame is taken, lowest
-  // lane first.
+  // lane first. finish_taken leaves from a register, so the port still
+  // shows the frame in the cycle after its insertion, and that lane is
+  // masked for that cycle.
   logic                  insert_any;
   logic [1:0]            insert_lane;
   logic [STAMP_BITS-1:0] insert_stamp;
 
   always_comb begin
-    finish_taken = '0;
-    insert_any   = 1'b0;
-    insert_lane  = '0;
+    insert_take = '0;
+    insert_any  = 1'b0;
+    insert_lane = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (finish_valid[lane] && table_free) begin
-        finish_taken       = '0;
-        finish_taken[lane] = 1'b1;
-        insert_any         = 1'b1;
-        insert_lane        = 2'(lane);
+      if (finish_valid[lane] && !finish_taken[lane] && table_free) begin
+        insert_take       = '0;
+        insert_take[lane] = 1'b1;
+        insert_any        = 1'b1;
+        insert_lane       = 2'(lane);
       end
     end
     insert_stamp = record_stamp[insert_lane][0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_taken <= '0;
+    end else begin
+      finish_taken <= insert_take;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -219,18 +258,32 @@ module reorderer
   // ------------------------------------------------------------------
   // One comparator per lane pair. The condition holds for at most one
   // lane of a group, and once it holds it stays until that lane passes.
+  //
+  // The comparisons are registered, so they judge the keys of the
+  // previous cycle. Keys only grow younger, which makes a stale key of
+  // another lane hold a pass back but never allow a wrong one. A lane's
+  // own key is older than its true one only in the cycle after its pass
+  // and after its resolve, so the lane itself is held back then
+  // (settling).
   logic [LANES-1:0] precedes [LANES];
   logic [LANES-1:0] member   [LANES];
+  logic [LANES-1:0] settling;
   logic [LANES-1:0] passable;
 
-  always_comb begin
-    for (int low = 0; low < LANES; low++) begin
-      precedes[low][low] = 1'b1;
-      for (int high = low + 1; high < LANES; high++) begin
-        logic [STAMP_BITS-1:0] difference;
-        difference          = key[high] - key[low];
-        precedes[low][high] = !difference[STAMP_BITS-1];
-        precedes[high][low] = difference[STAMP_BITS-1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        precedes[lane] <= '0;
+      end
+    end else begin
+      for (int low = 0; low < LANES; low++) begin
+        precedes[low][low] <= 1'b1;
+        for (int high = low + 1; high < LANES; high++) begin
+          logic [STAMP_BITS-1:0] difference;
+          difference          = key[high] - key[low];
+          precedes[low][high] <= !difference[STAMP_BITS-1];
+          precedes[high][low] <= difference[STAMP_BITS-1];
+        end
       end
     end
   end
@@ -246,7 +299,7 @@ module reorderer
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      passable[lane] = list_valid[lane] && !resolving[lane];
+      passable[lane] = list_valid[lane] && !resolving[lane] && !settling[lane];
       for (int other = 0; other < LANES; other++) begin
         if (member[lane][other] && (resolving[other] || !precedes[lane][other])) begin
           passable[lane] = 1'b0;
@@ -304,12 +357,14 @@ module reorderer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= '0;
+      settling <= '0;
+      waiting  <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         waited[lane] <= '0;
       end
     end else begin
-      waiting <= passable & ~pass;
+      settling <= pass | resolving;
+      waiting  <= passable & ~pass;
       for (int lane = 0; lane < LANES; lane++) begin
         waited[lane] <= order[lane];
       end
@@ -350,7 +405,7 @@ module reorderer
         resolve_entry <= pass_next;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (finish_taken[lane]) begin
+        if (insert_take[lane]) begin
           list_valid[lane] <= 1'b1;
           list_tail[lane]  <= free_entry;
           if (list_empties[lane]) begin
@@ -389,7 +444,7 @@ module reorderer
     for (int lane = 0; lane < LANES; lane++) begin
       if (resolving[lane]) begin
         rep_stamp[lane] <= resolve_stamp;
-      end else if (finish_taken[lane] && list_empties[lane]) begin
+      end else if (insert_take[lane] && list_empties[lane]) begin
         rep_stamp[lane] <= insert_stamp;
       end
     end
@@ -486,8 +541,11 @@ module reorderer
     else $error("pass selection is not one of the passable lanes");
 
 
-  assert property (@(posedge clk) !rst_n || finish_valid == '0 || table_free)
+  assert property (@(posedge clk) !rst_n || (finish_valid & ~finish_taken) == '0 || table_free)
     else $error("frame table full");
+
+  assert property (@(posedge clk) !rst_n || !(reader_take && release_take))
+    else $error("reader takes a frame in the cycle its previous take is popped");
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     assert property (@(posedge clk) !rst_n || !record_leave[lane] || record_count[lane] != '0)

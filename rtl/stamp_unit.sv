@@ -18,9 +18,10 @@ module stamp_unit
   output logic [LANES*STAMP_BITS-1:0] frontier
 );
 
-  // The reorderer registers frm_start and takes the stamp one cycle
-  // later, START_LATENCY + 1 cycles after sym_sof was sampled.
-  localparam int                    START_DELAY  = START_LATENCY + 1;
+  // The stamp is computed in the cycle of frm_start, START_LATENCY
+  // cycles after sym_sof was sampled, and leaves from a register. The
+  // reorderer registers frm_start as well and takes both together.
+  localparam int                    START_DELAY  = START_LATENCY;
   localparam logic [STAMP_BITS-1:0] START_OFFSET = STAMP_BITS'(FRONTIER_MARGIN - START_DELAY - 1);
 
   // ------------------------------------------------------------------
@@ -45,24 +46,28 @@ module stamp_unit
   // ------------------------------------------------------------------
   // Stamps and frontiers both leave out the subtraction of
   // FRONTIER_MARGIN, which no comparison sees. The frontier is then
-  // C - SKEW of the current cycle, and a stamp taken now, START_DELAY
-  // cycles after its sym_sof, is the frontier's next value.
+  // C - SKEW of the current cycle, and a stamp computed now, START_DELAY
+  // cycles after its sym_sof, is the frontier's next value plus
+  // START_OFFSET.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [STAMP_BITS-1:0] frontier_next;
     logic [STAMP_BITS-1:0] lane_frontier;
+    logic [STAMP_BITS-1:0] lane_stamp;
 
     assign frontier_next = count_next - STAMP_BITS'(lane_skew[lane*SKEW_BITS +: SKEW_BITS]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_frontier <= '0;
+        lane_stamp    <= '0;
       end else begin
         lane_frontier <= frontier_next;
+        lane_stamp    <= frontier_next + START_OFFSET;
       end
     end
 
     assign frontier[lane*STAMP_BITS +: STAMP_BITS]    = lane_frontier;
-    assign start_stamp[lane*STAMP_BITS +: STAMP_BITS] = frontier_next + START_OFFSET;
+    assign start_stamp[lane*STAMP_BITS +: STAMP_BITS] = lane_stamp;
   end
 
 endmodule

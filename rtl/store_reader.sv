@@ -31,12 +31,10 @@ module store_reader
   output logic [2:0]                read_quad,
   output logic                      read_pair,
   output logic [BANK_ADDR_BITS-1:0] read_addr,
+  output logic                      read_mask,
 
-  // merge select, aligned with the captured words
+  // beat side information, aligned with the captured words
   output logic                      merge_valid,
-  output logic [QUADS-1:0]          merge_quad,
-  output logic                      merge_pair,
-  output logic                      merge_mask,
   output logic                      merge_sof,
   output logic                      merge_eof,
   output logic [1:0]                merge_lane,
@@ -129,7 +127,6 @@ module store_reader
   // ------------------------------------------------------------------
   logic       issue_sof;
   logic       issue_eof;
-  logic       issue_mask;
   logic [1:0] issue_lane;
   logic [7:0] issue_pls;
 
@@ -139,9 +136,9 @@ module store_reader
       read_quad  <= '0;
       read_pair  <= 1'b0;
       read_addr  <= '0;
+      read_mask  <= 1'b0;
       issue_sof  <= 1'b0;
       issue_eof  <= 1'b0;
-      issue_mask <= 1'b0;
       issue_lane <= '0;
       issue_pls  <= '0;
       free_valid <= 1'b0;
@@ -153,9 +150,9 @@ module store_reader
         read_quad  <= page[PAGE_BITS-1:5];
         read_pair  <= beat[0];
         read_addr  <= {page[4:0], beat[5:1]};
+        read_mask  <= last_beat && short_frame;
         issue_sof  <= beat == '0;
         issue_eof  <= last_beat;
-        issue_mask <= last_beat && short_frame;
         issue_lane <= lane;
         issue_pls  <= pls;
         free_page  <= page;
@@ -164,50 +161,35 @@ module store_reader
   end
 
   // ------------------------------------------------------------------
-  // Select pipeline
+  // Beat pipeline
   // ------------------------------------------------------------------
-  // Stage one covers the macro access and capture, stage two drives
-  // read_merge in the cycle after capture.
-  logic             capture_valid;
-  logic [QUADS-1:0] capture_quad;
-  logic             capture_pair;
-  logic             capture_mask;
-  logic             capture_sof;
-  logic             capture_eof;
-  logic [1:0]       capture_lane;
-  logic [7:0]       capture_pls;
+  // Stage one covers the macro access and capture, stage two is the
+  // cycle in which the banks drive their captured words to read_merge.
+  logic       capture_valid;
+  logic       capture_sof;
+  logic       capture_eof;
+  logic [1:0] capture_lane;
+  logic [7:0] capture_pls;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      capture_quad  <= '0;
-      capture_pair  <= 1'b0;
-      capture_mask  <= 1'b0;
       capture_sof   <= 1'b0;
       capture_eof   <= 1'b0;
       capture_lane  <= '0;
       capture_pls   <= '0;
       merge_valid   <= 1'b0;
-      merge_quad    <= '0;
-      merge_pair    <= 1'b0;
-      merge_mask    <= 1'b0;
       merge_sof     <= 1'b0;
       merge_eof     <= 1'b0;
       merge_lane    <= '0;
       merge_pls     <= '0;
     end else begin
       capture_valid <= read_valid;
-      capture_quad  <= read_valid ? QUADS'(1) << read_quad : '0;
-      capture_pair  <= read_pair;
-      capture_mask  <= read_valid && issue_mask;
       capture_sof   <= issue_sof;
       capture_eof   <= issue_eof;
       capture_lane  <= issue_lane;
       capture_pls   <= issue_pls;
       merge_valid   <= capture_valid;
-      merge_quad    <= capture_quad;
-      merge_pair    <= capture_pair;
-      merge_mask    <= capture_mask;
       merge_sof     <= capture_sof;
       merge_eof     <= capture_eof;
       merge_lane    <= capture_lane;

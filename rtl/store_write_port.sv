@@ -379,7 +379,8 @@ module store_write_port
   // ------------------------------------------------------------------
   // A finish is reported only once the frame's links are in the link
   // table, so the reader never follows a link that is still pending. It
-  // is held until the reorderer takes it.
+  // is held until finish_taken, which comes from a register in the
+  // cycle after the reorderer took the frame.
   logic finish_now;
   logic finish_wait;
   logic finish_wait_next;
