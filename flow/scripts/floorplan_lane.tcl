@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # The kit's scan flops are swapped in before the grid exists, since
 # scan_replace fails on a database with a power grid.
 scan_replace
+source [file join [file dirname [info script]] gate_test_enable.tcl]
 
 # ------------------------------------------------------------------
 # Tie cells

@@ -11,7 +11,6 @@ set block     [ord::get_db_block]
 set db        [ord::get_db]
 set latch     [$db findMaster sg13g2_dllrq_1]
 set tie_high  [$db findMaster sg13g2_tiehi]
-set tie_low   [$db findMaster sg13g2_tielo]
 
 proc ::scan_net {iterm} {
   set net [$iterm getNet]
@@ -25,7 +24,7 @@ proc ::scan_net {iterm} {
 
 proc ::scan_tie {master port name near} {
   set tie [odb::dbInst_create [ord::get_db_block] $master $name]
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   [$tie findITerm $port] connect $net
   $tie setLocation {*}[$near getLocation]
   $tie setPlacementStatus PLACED
@@ -33,12 +32,13 @@ proc ::scan_tie {master port name near} {
 }
 
 # Every chain port gets a buffer of its own, as every port that switches
-# needs one, placed at the core edge beside the pin.
+# needs one, placed at the core edge beside the pin. Nets never share a
+# name with an instance, which the SPEF reader and simulators reject.
 proc ::port_buffer {bterm net} {
   set block  [ord::get_db_block]
   set name   [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_port_$name"]
-  set inner  [odb::dbNet_create $block "scan_port_$name"]
+  set inner  [odb::dbNet_create $block "scan_port_${name}_net"]
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
@@ -101,9 +101,10 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # ------------------------------------------------------------------
 # Scan flops and their clock domains
 # ------------------------------------------------------------------
-# A domain is the net that the clock pin's buffers and inverters start
-# from (a port, a clock mux or a clock gate) and the parity of those
-# inverters, so a falling-edge flop is in a domain of its own.
+# A domain is the net that the clock pin's buffers, inverters and clock
+# gates start from (a port or a clock mux) and the parity of those
+# inverters, so a falling-edge flop is in a domain of its own. Gated
+# branches belong to their root, since the tree balances them with it.
 proc ::clock_domain {iterm} {
   set parity 0
   set net [$iterm getNet]
@@ -115,6 +116,9 @@ proc ::clock_domain {iterm} {
     set master [[$driver getInst] getMaster]
     if {[string match sg13g2_inv_* [$master getName]]} {
       set parity [expr {1 - $parity}]
+    } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
     } elseif {![string match sg13g2_buf_* [$master getName]]} {
       break
     }
@@ -132,31 +136,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ------------------------------------------------------------------
-# Flops left out
-# ------------------------------------------------------------------
-# A reset synchronizer (a flop whose D is tied high and the flop behind
-# it) keeps taking its D input during shift, so that shifting never
-# asserts a reset. Its scan enable and scan input are tied low.
-array unset excluded
-foreach inst $flops {
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tiehi"} {
-    continue
-  }
-  set excluded($inst) 1
-  foreach sink [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[$sink getMTerm] getName] eq "D" && [[$sink getInst] findITerm SCE] ne "NULL"} {
-      set excluded([$sink getInst]) 1
-    }
-  }
-}
-foreach inst [array names excluded] {
-  set net [scan_tie $tie_low L_LO "scan_tie_[$inst getId]" $inst]
-  [$inst findITerm SCE] connect $net
-  [$inst findITerm SCD] connect $net
-}
-utl::info FLW 911 "scan: [llength $flops] scan flops, [array size excluded] left out as reset synchronizers"
+utl::info FLW 911 "scan: [llength $flops] scan flops"
 
 # ------------------------------------------------------------------
 # Units kept together
@@ -168,9 +148,6 @@ utl::info FLW 911 "scan: [llength $flops] scan flops, [array size excluded] left
 array unset follower
 array unset followed
 foreach inst $flops {
-  if {[info exists excluded($inst)]} {
-    continue
-  }
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
     continue
@@ -178,7 +155,7 @@ foreach inst $flops {
   foreach sink [$net getITerms] {
     set next [$sink getInst]
     if {$next ne $inst && [[$sink getMTerm] getName] eq "D" && [$next findITerm SCE] ne "NULL"
-        && ![info exists excluded($next)] && $domain($next) eq $domain($inst)
+        && $domain($next) eq $domain($inst)
         && ![info exists followed($next)]} {
       set follower($inst) $next
       set followed($next) $inst
@@ -195,7 +172,7 @@ foreach inst $flops {
 set band_height [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 array unset members
 foreach inst $flops {
-  if {[info exists excluded($inst)] || [info exists followed($inst)]} {
+  if {[info exists followed($inst)]} {
     continue
   }
   lassign [$inst getLocation] x y
