@@ -68,6 +68,31 @@ top-check: top-place
 	$(call orfs,deint_top) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # ------------------------------------------------------------------
+# Project checks on the final layout
+# ------------------------------------------------------------------
+-include checks/sta.mk
+-include checks/sim.mk
+
+OWN_CHECKS := check-lane-util check-flat check-clocks check-scan check-reset4 check-switch
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, then the sign-off command at
+# each level and the project's own checks. Every check runs, and the
+# target fails if any of them failed.
+signoff:
+	$(MAKE) lane-gds lane-views
+	$(MAKE) top-gds
+	status=0; \
+	$(SIGNOFF) run signoff/deint_lane.toml --out $(BUILD)/signoff/deint_lane || status=1; \
+	$(SIGNOFF) run signoff/deint_top.toml --out $(BUILD)/signoff/deint_top || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 test:

@@ -19,6 +19,8 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
          REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
          OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+         LANE_BUILD=$(FLOW_BUILD)/deint_lane \
+         SRAM_LIBS=$(FLOW_BUILD)/kit \
          NUM_CORES=$(NUM_CORES)
 
 # One of the project's own stages in the ORFS environment
@@ -52,7 +54,8 @@ lane-place:     $(LANE_BUILD)/results/3_place.odb $(LANE_BUILD)/reports/3_place.
 lane-abstract:  $(LANE_BUILD)/results/deint_lane.lef
 
 $(LANE_BUILD)/stamps/synth.sha: flow-force
-	$(call checksum,$@,$(LANE_RTL) flow/deint_lane/config.mk flow/deint_lane/wideband.sdc)
+	$(call checksum,$@,$(LANE_RTL) flow/deint_lane/config.mk flow/deint_lane/wideband.sdc \
+	  flow/scripts/synth.tcl)
 
 $(LANE_BUILD)/results/1_synth.odb: $(LANE_BUILD)/stamps/synth.sha
 	$(call orfs,deint_lane) clean_synth
@@ -61,7 +64,8 @@ $(LANE_BUILD)/results/1_synth.odb: $(LANE_BUILD)/stamps/synth.sha
 
 $(LANE_BUILD)/stamps/floorplan.sha: $(LANE_BUILD)/results/1_synth.odb flow-force
 	$(call checksum,$@,$(LANE_BUILD)/results/1_synth.v flow/deint_lane/config.mk \
-	  flow/scripts/floorplan_lane.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl)
+	  flow/scripts/floorplan_lane.tcl flow/scripts/gate_test_enable.tcl flow/scripts/make_tracks.tcl \
+	  flow/scripts/fastroute.tcl)
 
 $(LANE_BUILD)/results/2_floorplan.odb: $(LANE_BUILD)/stamps/floorplan.sha
 	$(call stage,deint_lane,floorplan_lane.tcl,2_floorplan)
@@ -88,6 +92,61 @@ $(LANE_BUILD)/results/deint_lane.lef: $(LANE_BUILD)/stamps/abstract.sha
 	$(call stage,deint_lane,abstract.tcl,abstract_slow) CORNERS=slow
 
 # ------------------------------------------------------------------
+# Lane back end
+# ------------------------------------------------------------------
+.PHONY: lane-cts lane-route lane-final lane-gds lane-views
+
+LANE_SPEF := $(addprefix $(LANE_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
+
+lane-cts:   $(LANE_BUILD)/results/4_cts.odb
+lane-route: $(LANE_BUILD)/results/5_route.odb
+lane-final: $(LANE_BUILD)/results/6_final.odb
+lane-gds:   $(LANE_BUILD)/results/6_final.gds
+lane-views: $(LANE_BUILD)/stamps/views.done
+
+$(LANE_BUILD)/stamps/cts.sha: $(LANE_BUILD)/results/3_place.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/3_place.odb flow/deint_lane/config.mk \
+	  flow/deint_lane/wideband.sdc flow/scripts/cts.tcl flow/scripts/corner_rc.tcl)
+
+$(LANE_BUILD)/results/4_cts.odb: $(LANE_BUILD)/stamps/cts.sha
+	$(call stage,deint_lane,cts.tcl,4_cts)
+
+$(LANE_BUILD)/stamps/route.sha: $(LANE_BUILD)/results/4_cts.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/4_cts.odb flow/deint_lane/config.mk \
+	  flow/deint_lane/wideband.sdc flow/scripts/route.tcl flow/scripts/corner_rc.tcl \
+	  flow/scripts/fastroute.tcl)
+
+$(LANE_BUILD)/results/5_route.odb: $(LANE_BUILD)/stamps/route.sha
+	$(call stage,deint_lane,route.tcl,5_route)
+
+$(LANE_BUILD)/stamps/final.sha: $(LANE_BUILD)/results/5_route.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/5_route.odb flow/deint_lane/config.mk \
+	  flow/deint_lane/wideband.sdc flow/scripts/finish.tcl)
+
+# The final database is written ahead of extraction, so a stage that
+# fails after it must not leave it behind as up to date.
+$(LANE_BUILD)/results/6_final.odb: $(LANE_BUILD)/stamps/final.sha
+	$(call stage,deint_lane,finish.tcl,6_final) || { rm -f $@; exit 1; }
+
+# ORFS's KLayout merge of the final DEF with the kit's cell layouts
+$(LANE_BUILD)/stamps/gds.sha: $(LANE_BUILD)/results/6_final.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/6_final.def)
+
+$(LANE_BUILD)/results/6_final.gds: $(LANE_BUILD)/stamps/gds.sha
+	$(call orfs,deint_lane) do-gds
+
+# Views of the routed lane, one session a corner as for the placed lane
+$(LANE_BUILD)/stamps/views.sha: $(LANE_BUILD)/results/6_final.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/6_final.odb $(LANE_SPEF) \
+	  flow/deint_lane/wideband.sdc flow/scripts/abstract.tcl)
+
+$(LANE_BUILD)/stamps/views.done: $(LANE_BUILD)/stamps/views.sha
+	$(call stage,deint_lane,abstract.tcl,views_typ) CORNERS=typ ABSTRACT_SOURCE=6_final
+	$(call stage,deint_lane,abstract.tcl,views_fast) CORNERS=fast ABSTRACT_SOURCE=6_final
+	$(call stage,deint_lane,abstract.tcl,views_slow) CORNERS=slow ABSTRACT_SOURCE=6_final
+	touch $@
+
+# ------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------
 # The bank's views state the A_DOUT load limit in farads in a library
@@ -101,7 +160,8 @@ top-floorplan: $(TOP_BUILD)/results/2_floorplan.odb
 top-place:     $(TOP_BUILD)/results/3_place.odb $(TOP_BUILD)/reports/3_place.png
 
 $(TOP_BUILD)/stamps/synth.sha: $(SRAM_LIBS) flow-force
-	$(call checksum,$@,$(TOP_RTL) $(SRAM_LIBS) flow/deint_top/config.mk flow/deint_top/wideband.sdc)
+	$(call checksum,$@,$(TOP_RTL) $(SRAM_LIBS) flow/deint_top/config.mk flow/deint_top/wideband.sdc \
+	  flow/scripts/synth.tcl)
 
 $(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/stamps/synth.sha
 	$(call orfs,deint_top) clean_synth
@@ -110,7 +170,8 @@ $(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/stamps/synth.sha
 
 $(TOP_BUILD)/stamps/floorplan.sha: $(TOP_BUILD)/results/1_synth.odb $(LANE_BUILD)/results/deint_lane.lef flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/1_synth.v $(LANE_BUILD)/results/deint_lane.lef \
-	  flow/deint_top/config.mk flow/scripts/floorplan_top.tcl flow/scripts/make_tracks.tcl \
+	  flow/deint_top/config.mk flow/scripts/floorplan_top.tcl flow/scripts/gate_test_enable.tcl \
+	  flow/scripts/make_tracks.tcl \
 	  flow/scripts/fastroute.tcl)
 
 $(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
@@ -119,13 +180,55 @@ $(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
 $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/results/2_floorplan.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/2_floorplan.odb $(wildcard $(LANE_BUILD)/views/*.lib) $(SRAM_LIBS) \
 	  flow/deint_top/config.mk flow/deint_top/wideband.sdc flow/scripts/place.tcl \
-	  flow/scripts/scan_stitch.tcl)
+	  flow/scripts/place_units.tcl flow/scripts/scan_stitch.tcl)
 
 $(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/stamps/place.sha
 	$(call stage,deint_top,place.tcl,3_place)
 
 $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/report_place.tcl
 	$(call stage,deint_top,report_place.tcl,3_report)
+
+# ------------------------------------------------------------------
+# Top back end
+# ------------------------------------------------------------------
+# The top's clock tree, routing and finish use the lane's stage scripts
+# with the top's settings, against the routed lane's views.
+.PHONY: top-cts top-route top-final top-gds
+
+TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
+
+top-cts:   $(TOP_BUILD)/results/4_cts.odb
+top-route: $(TOP_BUILD)/results/5_route.odb
+top-final: $(TOP_BUILD)/results/6_final.odb
+top-gds:   $(TOP_BUILD)/results/6_final.gds
+
+$(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/results/3_place.odb $(LANE_BUILD)/stamps/views.done flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/3_place.odb $(wildcard $(LANE_BUILD)/views/*.lib) \
+	  flow/deint_top/config.mk flow/deint_top/wideband.sdc flow/scripts/cts.tcl \
+	  $(wildcard flow/scripts/cts_top.tcl))
+
+$(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
+	$(call stage,deint_top,cts.tcl,4_cts)
+
+$(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/results/4_cts.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/4_cts.odb flow/deint_top/config.mk \
+	  flow/deint_top/wideband.sdc flow/scripts/route.tcl flow/scripts/fastroute.tcl)
+
+$(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/stamps/route.sha
+	$(call stage,deint_top,route.tcl,5_route)
+
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_route.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_route.odb flow/deint_top/config.mk \
+	  flow/deint_top/wideband.sdc flow/scripts/finish.tcl)
+
+$(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
+	$(call stage,deint_top,finish.tcl,6_final) || { rm -f $@; exit 1; }
+
+$(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/results/6_final.odb $(LANE_BUILD)/results/6_final.gds flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/6_final.def $(LANE_BUILD)/results/6_final.gds)
+
+$(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/stamps/gds.sha
+	$(call orfs,deint_top) do-gds
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets

@@ -36,6 +36,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
+export SYNTH_SCRIPT           = $(FLOW_DIR)/scripts/synth.tcl
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
 export ABC_AREA               = 1
@@ -57,3 +58,18 @@ export SCAN_CHAINS        = 4
 # Placement
 # ------------------------------------------------------------------
 export PLACE_DENSITY = 0.68
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8
+export SETUP_SLACK_MARGIN   = 0.0
+export HOLD_SLACK_MARGIN    = 0.05
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -30,6 +30,7 @@ SRAM_LIBS = $(abspath $(FLOW_DIR)/../build/flow/kit)
 LANE_LEF ?= $(LANE_BUILD)/results/deint_lane.lef
 
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(LANE_LEF)
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds $(LANE_BUILD)/results/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib \
                               $(LANE_BUILD)/views/deint_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib \
@@ -51,6 +52,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 # ------------------------------------------------------------------
 # The lane is a black box here, so the top synthesizes before the lane's
 # views exist.
+export SYNTH_SCRIPT           = $(FLOW_DIR)/scripts/synth.tcl
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
 export SYNTH_BLACKBOXES       = deint_lane
@@ -71,4 +73,5 @@ export SCAN_CHAINS        = 8
 # Placement
 # ------------------------------------------------------------------
 export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_units.tcl
 export DETAIL_PLACEMENT_ARGS ?= -max_displacement {1000 200}

@@ -4,21 +4,43 @@
 # ------------------------------------------------------------------
 
 # Run once for each corner, with CORNERS naming that corner alone.
+# ABSTRACT_SOURCE names the stage whose database is read (3_place when
+# unset). From the clock tree stage on the lane has its own tree, and the
+# routed lane (6_final) is timed on its extracted parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block  [ord::get_db_block]
+set stage [env_var_or_empty ABSTRACT_SOURCE]
+if {$stage eq ""} {
+  set stage 3_place
+}
+set tree_built [expr {[string index $stage 0] >= 4}]
 set corner $::env(CORNERS)
+set spef_file $::env(RESULTS_DIR)/${stage}_$corner.spef
+
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+if {$stage eq "6_final"} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built $tree_built
+read_sdc $::env(SDC_FILE)
 
 # ------------------------------------------------------------------
 # Timing view
 # ------------------------------------------------------------------
 # The clock port's driving cell would be counted into every arc of the
-# view, so the ports are driven ideally here.
+# view, so the ports are driven ideally here. The parasitics are read
+# again, as the timer keeps the reduced nets of the first arrival that
+# the port budgets asked for.
 set_drive 0 [all_inputs]
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(WORK_HOME)/views
@@ -27,32 +49,37 @@ file mkdir $::env(WORK_HOME)/views
 set lib_file $::env(WORK_HOME)/views/deint_lane_$corner.lib
 write_timing_model -library_name deint_lane_$corner -cell_name deint_lane $lib_file
 
-# The placed lane has no clock tree yet, and its unbuffered clock net
-# (several ns) would stand in the view as the lane's insertion delay. The
+# A placed lane has no clock tree yet, and its unbuffered clock net
+# (several ns) would stand in the view as the lane's insertion delay. Its
 # clock tree arcs are dropped, so that the lane's registers are clocked
-# ideally like the top's at this stage.
-set channel [open $lib_file r]
-set lines [split [read $channel] "\n"]
-close $channel
-set kept {}
-set dropped 0
-for {set index 0} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
-  if {[string trim $line] eq "timing() \{"
-      && [string match "*_clock_tree_path;*" [lindex $lines [expr {$index + 2}]]]} {
-    set indent [string range $line 0 [expr {[string first t $line] - 1}]]
-    while {$index < [llength $lines] && [lindex $lines $index] ne "$indent\}"} {
-      incr index
+# ideally like the top's at that stage. A lane with its tree keeps them,
+# so that the top's tree allows for the lane's own insertion delay.
+if {$tree_built} {
+  utl::info FLW 933 "lane view $corner from $stage: clock tree arcs kept"
+} else {
+  set channel [open $lib_file r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set dropped 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[string trim $line] eq "timing() \{"
+        && [string match "*_clock_tree_path;*" [lindex $lines [expr {$index + 2}]]]} {
+      set indent [string range $line 0 [expr {[string first t $line] - 1}]]
+      while {$index < [llength $lines] && [lindex $lines $index] ne "$indent\}"} {
+        incr index
+      }
+      incr dropped
+      continue
     }
-    incr dropped
-    continue
+    lappend kept $line
   }
-  lappend kept $line
+  set channel [open $lib_file w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  utl::info FLW 932 "lane view $corner: $dropped clock tree arcs dropped"
 }
-set channel [open $lib_file w]
-puts -nonewline $channel [join $kept "\n"]
-close $channel
-utl::info FLW 932 "lane view $corner: $dropped clock tree arcs dropped"
 
 # ------------------------------------------------------------------
 # LEF

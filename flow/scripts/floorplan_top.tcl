@@ -21,6 +21,7 @@ proc ::dbu {value} {
 # Swapped before the grid exists, since scan_replace fails on a database
 # with a power grid.
 scan_replace
+source [file join [file dirname [info script]] gate_test_enable.tcl]
 
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   set tie_cell [get_lib_cells [lindex $tie 0]]
@@ -76,9 +77,9 @@ set row_height    3.78
 set edge_x        [expr {10 * $site_width}]
 set edge_y        $row_height
 set port_strip    19.20
-set spine_width   200.0
+set spine_width   480.0
 set sram_gap      40.0
-set east_width    200.0
+set east_width    240.0
 set lane_channel_max 40.0
 set lane_channel_min [expr {3 * $row_height}]
 
@@ -130,17 +131,21 @@ set lanes_x1 [expr {$lane_x + $lane_width}]
 # Five rows, one quad each with quad 0 north, of four banks in R0. R0 puts
 # the pin edge at the bottom, facing the row's channel, which holds the
 # bank interfaces and the read capture flops. The channels below the rows
-# share the rest of the core height.
+# share the rest of the core height. Banks k and k + 2 share a write
+# select, so a row runs k = 0, 2, 1, 3 from west to east and each select
+# lies between its two banks.
 set field_x      [snap [expr {$lanes_x1 + $spine_width}] $site_width]
 set bank_channel [expr {($core_height - 5 * $sram_height) / 5.0}]
+set bank_order   {0 2 1 3}
 for {set quad 0} {$quad < 5} {incr quad} {
   set top [expr {$core_y1 - $quad * ($sram_height + $bank_channel)}]
   set y   [snap [expr {$top - $sram_height}] $row_height]
   for {set column 0} {$column < 4} {incr column} {
+    set k [lindex $bank_order $column]
     set x [snap [expr {$field_x + $column * ($sram_width + $sram_gap)}] $site_width]
-    $bank($quad,$column) setOrient R0
-    $bank($quad,$column) setLocation [dbu $x] [dbu $y]
-    $bank($quad,$column) setPlacementStatus FIRM
+    $bank($quad,$k) setOrient R0
+    $bank($quad,$k) setLocation [dbu $x] [dbu $y]
+    $bank($quad,$k) setPlacementStatus FIRM
   }
 }
 set field_x1 [expr {$field_x + $field_width}]
@@ -171,8 +176,8 @@ foreach inst $macros {
 }
 for {set quad 0} {$quad < 5} {incr quad} {
   for {set column 0} {$column < 3} {incr column} {
-    set left  [$bank($quad,$column) getBBox]
-    set right [$bank($quad,[expr {$column + 1}]) getBBox]
+    set left  [$bank($quad,[lindex $bank_order $column]) getBBox]
+    set right [$bank($quad,[lindex $bank_order [expr {$column + 1}]]) getBBox]
     set gap [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
     $gap setSoft
   }
@@ -196,7 +201,8 @@ $strip setSoft
 # ------------------------------------------------------------------
 # Each lane's symbols enter on the west beside it, the decoder port
 # leaves on the east, and APB, clocks, resets and test ports come from
-# the north, the clocks right above the spine.
+# the north. Clocks and APB lie right above the spine, since a wire from
+# a pin above the bank field would have to run west over the macros.
 set east {}
 set clocks {}
 set apb {}
@@ -224,9 +230,9 @@ for {set index 0} {$index < 4} {incr index} {
     -region left:[microns [$box yMin]]-[microns [$box yMax]]
 }
 set_io_pin_constraint -pin_names [lsort -dictionary $east] -group -order -region right:*
-set_io_pin_constraint -pin_names $clocks -region top:[expr {$lanes_x1 + 20}]-[expr {$field_x - 20}]
+set_io_pin_constraint -pin_names $clocks -region top:[expr {$lanes_x1 + 20}]-[expr {$lanes_x1 + 100}]
 set_io_pin_constraint -pin_names [lsort -dictionary $apb] -group -order \
-  -region top:$field_x-[expr {$field_x + 500}]
+  -region top:[expr {$lanes_x1 + 110}]-[expr {$field_x - 20}]
 set_io_pin_constraint -pin_names [lsort -dictionary $test] -group -order \
   -region top:[expr {$lanes_x1 - 500}]-$lanes_x1
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2

@@ -88,6 +88,12 @@ foreach net [$block getNets] {
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY)
 
+# A level's own placement steps, between the first global placement and
+# the scan stitching
+if {[env_var_exists_and_non_empty POST_GLOBAL_PLACE_TCL]} {
+  source $::env(POST_GLOBAL_PLACE_TCL)
+}
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY)
@@ -95,6 +101,13 @@ global_placement -incremental -timing_driven -routability_driven \
 # ------------------------------------------------------------------
 # Electrical repair and legal placement
 # ------------------------------------------------------------------
+# Cells that a level's own step fixed (::held_cells) are legalized with
+# the rest.
+if {[info exists ::held_cells]} {
+  foreach inst $::held_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
 repair_design
 

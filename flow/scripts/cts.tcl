@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------
+# cts.tcl
+# Clock tree, timing repair and legal placement
+# ------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A level's own steps go in PRE_CTS_TCL, ahead of the tree, and in
+# POST_CTS_TCL, after the tree and ahead of timing repair.
+source_step_tcl PRE CTS
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, so every buffer of
+# the tree drives at most 8 sinks.
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -repair_clock_nets
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# The port budgets count from the mean arrival at the registers, which
+# exists only now, so the constraints are read again with the tree marked
+# as built. Parasitics are estimated again after the read, since a load
+# set later is not seen until then.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+source_step_tcl POST CTS
+
+# The skew report counts the clock gates' own clock pins, which the tree
+# clocks about 1 ns ahead of their registers, so it reads far above the
+# spread of the registers' arrivals.
+puts "Clock tree before repair"
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+# Both corners are loaded, so setup is repaired at the slow corner and
+# hold at the fast one in the same pass.
+repair_timing_helper
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Reports and save
+# ------------------------------------------------------------------
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -fields {slew cap fanout} -digits 3
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

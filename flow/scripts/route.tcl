@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------
+# route.tcl
+# Global route, repair, fill and detailed route
+# ------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
+
+# The port budgets are taken against a register near the mean clock
+# arrival, which is found with the wires of the placement estimated.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(REPORTS_DIR)
+
+# A level's own steps go in PRE_GLOBAL_ROUTE_TCL, ahead of the global
+# route, and in PRE_DETAIL_ROUTE_TCL, once the fill cells are placed.
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+# Without -allow_congestion, any overflow left after the rip-up rounds
+# stops the stage.
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/5_congestion.rpt
+estimate_parasitics -global_routing
+
+puts "Global route before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------
+# Each repair moves cells, and only the nets that legalization touched are
+# routed again.
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# The ratios get a margin of 20%, because a diode that only the detailed
+# route shows to be needed costs another detailed route.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 20
+check_placement -verbose
+estimate_parasitics -global_routing
+
+puts "Global route after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+# Fill cells go in before the detailed route, so that the router sees
+# their shapes. The kit's decap cells break M1.b, so FILL_CELLS holds
+# plain fill only.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+source_step_tcl PRE DETAIL_ROUTE
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+set route_args [list \
+  -output_drc $reports/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 \
+  -verbose 1]
+detailed_route {*}$route_args
+
+# A net that still breaks an antenna rule gets its diode only once the
+# fill around it is taken out. The fill goes back before routing again.
+set round 0
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  remove_fillers
+  repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+# Router markers, antenna violations or an open net stop the stage, and
+# the database is kept as 5_route-failed.odb.
+set problems {}
+set markers [drt::detailed_route_num_drvs]
+if {$markers} {
+  lappend problems "$markers router markers"
+}
+set antennas [check_antennas -report_file $reports/5_antennas.rpt]
+if {$antennas} {
+  lappend problems "$antennas nets break an antenna rule"
+}
+if {![design_is_routed]} {
+  lappend problems "some nets are not routed"
+}
+if {[llength $problems]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route-failed.odb
+  utl::error FLW 940 [join $problems "; "]
+}
+
+# ------------------------------------------------------------------
+# Reports and save
+# ------------------------------------------------------------------
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
