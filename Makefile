@@ -111,3 +111,8 @@ pictures:
 	convert $(FLOW_BUILD)/deint_lane/reports/3_place.png -resize 640x -colors 32 -strip runs/pictures/deint_lane_place.png
 	convert $(FLOW_BUILD)/deint_top/reports/3_place.png -resize 640x -colors 32 -strip runs/pictures/deint_top_place.png
 	convert $(FLOW_BUILD)/deint_top/reports/3_congestion.png -resize 640x -colors 32 -strip runs/pictures/deint_top_congestion.png
+
+.PHONY: lane-picture
+lane-picture: $(FLOW_BUILD)/deint_lane/reports/6_final.png
+	mkdir -p runs/pictures
+	convert $< -resize 640x -colors 64 -strip runs/pictures/deint_lane_final.png

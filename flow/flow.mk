@@ -146,6 +146,10 @@ $(LANE_BUILD)/stamps/views.done: $(LANE_BUILD)/stamps/views.sha
 	$(call stage,deint_lane,abstract.tcl,views_slow) CORNERS=slow ABSTRACT_SOURCE=6_final
 	touch $@
 
+# Picture of the routed lane for runs/
+$(LANE_BUILD)/reports/6_final.png: $(LANE_BUILD)/results/6_final.odb flow/scripts/picture.tcl
+	$(call stage,deint_lane,picture.tcl,6_picture)
+
 # ------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------

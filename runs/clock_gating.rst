@@ -56,4 +56,14 @@ bench passes at depth 38 with the figures of the earlier depth (frame_cycles 202
 21). The lane then placed at 62% utilization in a 1,022.40 um by 521.64 um outline with WNS +0.14 ns
 and hold +0.09 ns at the slow corner.
 
+The registered page allocation (commit 5895cd4) added about 1,000 cells to the top and took it to
+39,131, over the size check again. Commit 5895cd4 also builds each write select's data path from one
+kit 4:1 mux a bit in place of an AND-OR of the four queue heads, which takes three cells a bit. The
+size check on the synthesis of commit 5686277 then reads:
+
+::
+
+  PASS  size         2 of 2 items passed, 6 s
+        "37089 cells (at most 39000), buffers and ties aside; 26000 planned"
+
 Not run here: the clock tree, which must still balance the gated branches against the free ones.

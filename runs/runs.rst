@@ -11,8 +11,8 @@ Runs
 =======
 
 Each run that decided something is listed in the following table. Slack figures are at the slow
-corner (1.08 V, 125 C) with 5% derates, ideal clocks and no extracted parasitics, as placement gives
-them. Overflow is the global router's total after placement. Cells are logic cells of the
+corner (1.08 V, 125 C) with 5% derates, and up to run 12 with ideal clocks and the placement's
+estimated parasitics. Overflow is the global router's total after placement. Cells are logic cells of the
 synthesized netlist, buffers and ties excluded.
 
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
@@ -25,6 +25,17 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 4    deint_lane       dfb63f8     global placement    -0.16     -1.84      +0.09     0           n/a    342,277 um2, 62% of the core     lane_placement.rst
 5    deint_top        dfb63f8     global placement    -4.32     -385.39    -7.26     128,083     n/a    83% of the core with macros      top_placement.rst
 6    deint_top        0c07261     global placement    -3.87     -5671.60   +0.12     see record  n/a    83% of the core with macros      top_placement_views.rst
+7    deint_lane       5895cd4     synthesis           n/a       n/a        n/a       n/a         n/a    15,878 cells at depth 38         clock_gating.rst
+8    deint_top        87ff3ce     synthesis           n/a       n/a        n/a       n/a         n/a    38,201 cells with clock gates    clock_gating.rst
+9    deint_top        87ff3ce     global placement    -0.29     -4.03      +0.12     91,688      n/a    78% of the core with macros      top_floorplan.rst
+10   deint_top        5895cd4     global placement    -1.84     -450.63    +0.09     53,775      n/a    78% of the core with macros      top_floorplan.rst
+11   deint_top        5895cd4     global placement    -6.74     -6176.38   +0.13     not read    n/a    77% of the core with macros      top_floorplan.rst
+12   deint_top        5895cd4     global placement    -7.56     -3712.46   +0.13     435,980     n/a    76% of the core with macros      top_floorplan.rst
+13   deint_lane       4a89a76     GDS, signoff run    +0.042    0          +0.023    0           0      349,784 um2, 68% of the core     lane_route.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
-No run has reached the clock tree, routing or DRC yet.
+Runs 9 to 12 are before timing repair, which the placement stage does not run. Run 13 gives the
+extracted slack of the routed lane, setup at the slow corner and hold at the fast corner, and the
+DRC count of the kit's deck in the sign-off run. The top has not reached the clock tree yet. Runs 8 to 10 were synthesized from working states
+of the RTL on the way to the commit named (the page-allocation rework partly in), and runs 11 and 12
+from the RTL of commit 5895cd4.

@@ -95,19 +95,21 @@ if {[env_var_exists_and_non_empty POST_GLOBAL_PLACE_TCL]} {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Cells that a level's own step held (::held_cells) are free again for
+# the last round, which starts from their held places and spreads them
+# with the rest, so that no held area is left over full.
+if {[info exists ::held_cells]} {
+  foreach inst $::held_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 global_placement -incremental -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY)
 
 # ------------------------------------------------------------------
 # Electrical repair and legal placement
 # ------------------------------------------------------------------
-# Cells that a level's own step fixed (::held_cells) are legalized with
-# the rest.
-if {[info exists ::held_cells]} {
-  foreach inst $::held_cells {
-    $inst setPlacementStatus PLACED
-  }
-}
 estimate_parasitics -placement
 repair_design
 
