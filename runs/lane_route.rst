@@ -48,4 +48,28 @@ ahead of its registers. The tree and repair took the lane from 62% to 68% of its
 The margins are thin, 42 ps of setup and 23 ps of hold, and the lane's clock insertion of about
 2 ns is now in its timing views, which the top's tree must balance.
 
-Sign-off of the lane is recorded in runs.rst and listed check by check in signoff/pending.
+``signoff run signoff/deint_lane.toml`` in full on this layout passed 25 checks and failed three:
+
+::
+
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          9 of 9 items passed
+  PASS  slack        63 of 63 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  gatesim      0 of 20 items passed
+  FAIL  rtl          4 of 5 items passed
+  ERROR record       0 of 1 items passed
+  figures: ... power_mw=14.87 period_ns=10 setup_slack_ns=0.042587 hold_slack_ns=0.023713
+  SIGNOFF FAIL deint_lane (not signed off): 25 passed; failed: gatesim, rtl, record
+
+The rtl check finds 32 of 2,729 registers whose next state differs from the RTL, in the
+deinterleaver's column-tail holding words and the write queue's second entry, on the synthesized
+netlist as on the final one, so the cause lies ahead of layout. The bench on the lane's netlists
+stops on an assertion of the top's reorderer ("reader takes a frame in the cycle its previous take
+is popped") in every run and from every start, and did so earlier on a page_alloc assertion; both
+are taken to follow from the same difference until it is found. record fails because
+runs/signoff.csv had no row for the lane. Every miss is listed in signoff/pending.
+
+The project's own lane utilization check reads 68.18% on the routed lane, outside 62% +-3, since the
+outline is sized from the synthesized area and the tree and repair add six points.
