@@ -161,10 +161,3 @@ set_false_path -hold -from [get_clocks clk_w] -to [get_clocks clk_n]
 set_max_delay 10.000 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clocks clk_w]
 # active_n is a level taken by a synchronizer
 set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_w]
-
-# Scan chains pass from the switch's clk_n flops into clk_dp registers
-# through scan inputs that functional modes never select. They keep a
-# bound of one clk_w period and no hold check.
-set_max_delay 10.000 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clocks clk_dp]
-# clk_n reaches clk_dp registers only along the scan chains
-set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_dp]
