@@ -62,4 +62,17 @@ ports in its west half beside their lanes, the APB slave and register crossing a
 page_alloc below them in its east half) and a 240 um east strip (final merge band, reorderer, reader,
 decoder port). The die grows to about 5,030 um by 2,253 um.
 
+Run 14 placed the RTL of commit 5686277 on that floorplan, with the write ports in the spine's west
+half and the register units and page_alloc held in its east half. Detailed placement then failed:
+
+::
+
+  [INFO DPL-0034] Detailed placement failed on the following 530 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+The write ports' half of the spine, 234 um wide, held them at about 60% before repair buffers and
+the cells that the last placement round pushed into it. Releasing the held cells for that round did
+not cure it. The next run holds the write ports across the whole spine again, as in run 11, and
+leaves the register units and page_alloc to the placer.
+
 Not run: timing repair at placement, the clock tree and routing of these placements.

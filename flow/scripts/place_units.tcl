@@ -89,21 +89,13 @@ set spine_x1 [expr {$field_x0 - $halo}]
 # ------------------------------------------------------------------
 # Spine
 # ------------------------------------------------------------------
-# Each write port lies in the west half beside its lane, where the lane's
-# words arrive. The east half holds the APB slave and the register
-# crossing at the north end, under the APB pins, and the page allocator
-# below them. The stamp unit, the arbiter and the clock switch are small
-# and are left to the placer.
-set spine_mid [expr {($spine_x0 + $spine_x1) / 2}]
+# Each write port lies beside its lane, where the lane's words arrive.
+# The other spine units are left to the placer, which keeps them between
+# the write ports and the APB pins.
 for {set index 0} {$index < 4} {incr index} {
   hold_in write_port$index [unit_cells "^g_port\\\\?\\\[$index\\\\?\\\]\\.u_write_port/"] \
-    [list $spine_x0 [$lane($index) yMin] $spine_mid [$lane($index) yMax]]
+    [list $spine_x0 [$lane($index) yMin] $spine_x1 [$lane($index) yMax]]
 }
-set north_y0 [expr {[$core yMax] - [um 560.0]}]
-hold_in registers [unit_cells {^(u_apb_regs|u_reg_sync)/}] \
-  [list [expr {$spine_mid + $halo}] $north_y0 $spine_x1 [expr {[$core yMax] - $halo}]]
-hold_in page_alloc [unit_cells {^u_page_alloc/}] \
-  [list [expr {$spine_mid + $halo}] [expr {[$core yMin] + [um 200.0]}] $spine_x1 [expr {$north_y0 - $halo}]]
 
 # ------------------------------------------------------------------
 # Row channels: bank interfaces, write selects and row merges
