@@ -141,7 +141,9 @@ module lane_deinterleaver (
     end
   end
 
-  // Slots below a column's first head slot are never captured and stay 0
+  // Slots below a column's first head slot are never captured and read 0.
+  // They are loaded with 0 outside reset too, because read_slang leaves a
+  // bit that only the reset branch assigns undriven.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
@@ -150,7 +152,9 @@ module lane_deinterleaver (
     end else begin
       for (int c = 0; c < 4; c++) begin
         for (int s = 0; s < 16; s++) begin
-          if (head_capture[c] && (5'(s) >= HOLD_FIRST[5*c +: 5])) begin
+          if (5'(s) < HOLD_FIRST[5*c +: 5]) begin
+            hold[c][4*s +: 4] <= 4'd0;
+          end else if (head_capture[c]) begin
             hold[c][4*s +: 4] <= word_slot[c][s];
           end
         end
