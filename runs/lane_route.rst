@@ -68,7 +68,15 @@ deinterleaver's column-tail holding words and the write queue's second entry, on
 netlist as on the final one, so the cause lies ahead of layout. The bench on the lane's netlists
 stops on an assertion of the top's reorderer ("reader takes a frame in the cycle its previous take
 is popped") in every run and from every start, and did so earlier on a page_alloc assertion; both
-are taken to follow from the same difference until it is found. record fails because
+were first taken to follow from the same difference.
+
+The difference came from the Yosys SystemVerilog frontend (read_slang): bits of a register that are
+assigned only in the reset branch of an always_ff are left undriven, an x buffer in place of a flop
+that resets to zero, and synthesis then used the x in the deinterleaver's column-tail select. Only
+the unused hold slots below HOLD_FIRST had that form. Commit b928c52 loads them with zero in every
+cycle, and the rtl check then passes on a placed lane synthesized from it. That difference reaches
+only wr_data, so it does not explain the gatesim failure, whose cause is still open. The routed lane
+has not yet been rebuilt from commit b928c52. record fails because
 runs/signoff.csv had no row for the lane. Every miss is listed in signoff/pending.
 
 The project's own lane utilization check reads 68.18% on the routed lane, outside 62% +-3, since the

@@ -49,9 +49,10 @@ top's own logic within the size check.
 
 Open, each listed in signoff/pending:
 
-- Lane sign-off: the netlists differ from the RTL in 32 registers of the deinterleaver and the write
-  queue, and the bench fails on the lane's netlists; the routed lane is at 68% utilization against
-  62%. Its sign-off figures are recorded in runs/signoff.csv.
+- Lane sign-off: the bench fails on the lane's netlists (gatesim); the netlist difference from the
+  RTL in 32 registers, caused by read_slang leaving reset-only register bits undriven, is fixed in
+  commit b928c52 but the routed lane has not been rebuilt from it; the routed lane is at 68%
+  utilization against 62%. Its sign-off figures are recorded in runs/signoff.csv.
 - Top: placement misses timing and overflows in global route (runs 9 to 12). The crossings that
   failed are registered in commit 5686277, and a floorplan with a 480 um spine is the next run. The
   top's clock tree, routing, GDS and sign-off run are not done, and so neither are the project's own
