@@ -33,6 +33,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 12   deint_top        5895cd4     global placement    -7.56     -3712.46   +0.13     435,980     n/a    76% of the core with macros      top_floorplan.rst
 13   deint_lane       4a89a76     GDS, signoff run    +0.042    0          +0.023    0           0      349,784 um2, 68% of the core     lane_route.rst
 14   deint_top        5686277     detailed placement  failed    n/a        n/a       n/a         n/a    DPL-0036 on 530 cells            top_floorplan.rst
+15   deint_top        5686277     global placement    -6.89     -3753.67   +0.09     not read    n/a    76% of the core with macros      top_floorplan.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12 are before timing repair, which the placement stage does not run. Run 13 gives the

@@ -72,7 +72,9 @@ half and the register units and page_alloc held in its east half. Detailed place
 
 The write ports' half of the spine, 234 um wide, held them at about 60% before repair buffers and
 the cells that the last placement round pushed into it. Releasing the held cells for that round did
-not cure it. The next run holds the write ports across the whole spine again, as in run 11, and
-leaves the register units and page_alloc to the placer.
+not cure it. Run 15 holds the write ports across the whole spine again, as in run 11, and leaves the register
+units and page_alloc to the placer. It legalized, with WNS -6.89 ns, TNS -3,753.67 ns and hold
++0.09 ns before timing repair, at 76% of the core with macros. Its global route was stopped before
+its overflow total was printed, and its worst paths were not read.
 
 Not run: timing repair at placement, the clock tree and routing of these placements.
