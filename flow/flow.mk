@@ -108,10 +108,13 @@ lane-views: $(LANE_BUILD)/stamps/views.done
 
 $(LANE_BUILD)/stamps/cts.sha: $(LANE_BUILD)/results/3_place.odb flow-force
 	$(call checksum,$@,$(LANE_BUILD)/results/3_place.odb flow/deint_lane/config.mk \
-	  flow/deint_lane/wideband.sdc flow/scripts/cts.tcl flow/scripts/corner_rc.tcl)
+	  flow/deint_lane/wideband.sdc flow/scripts/cts.tcl flow/scripts/corner_rc.tcl \
+	  flow/scripts/cts_balance.tcl)
 
+# The tree stage's own steps are given here rather than in config.mk,
+# which the synthesis checksum holds.
 $(LANE_BUILD)/results/4_cts.odb: $(LANE_BUILD)/stamps/cts.sha
-	$(call stage,deint_lane,cts.tcl,4_cts)
+	$(call stage,deint_lane,cts.tcl,4_cts) POST_CTS_TCL=$(CURDIR)/flow/scripts/cts_balance.tcl
 
 $(LANE_BUILD)/stamps/route.sha: $(LANE_BUILD)/results/4_cts.odb flow-force
 	$(call checksum,$@,$(LANE_BUILD)/results/4_cts.odb flow/deint_lane/config.mk \
@@ -213,10 +216,11 @@ top-gds:   $(TOP_BUILD)/results/6_final.gds
 $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/results/3_place.odb $(LANE_BUILD)/stamps/views.done flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/3_place.odb $(wildcard $(LANE_BUILD)/views/*.lib) \
 	  flow/deint_top/config.mk flow/deint_top/wideband.sdc flow/scripts/cts.tcl \
-	  $(wildcard flow/scripts/cts_top.tcl))
+	  flow/scripts/cts_top.tcl flow/scripts/cts_balance.tcl)
 
 $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
-	$(call stage,deint_top,cts.tcl,4_cts)
+	$(call stage,deint_top,cts.tcl,4_cts) PRE_CTS_TCL=$(CURDIR)/flow/scripts/cts_top.tcl \
+	  POST_CTS_TCL=$(CURDIR)/flow/scripts/cts_balance.tcl
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/results/4_cts.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/4_cts.odb flow/deint_top/config.mk \

@@ -40,10 +40,16 @@ foreach master {deint_lane RM_IHPSG13_1P_1024x64_c2_bm_bist} {
 foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
   lappend clock_pins {*}[get_pins -of_objects $cell -filter "name == CLK"]
 }
+# Nets that a level's own step built by hand (::hand_clock_nets) are
+# left as they are.
+set hand_nets {}
+if {[info exists ::hand_clock_nets]} {
+  set hand_nets $::hand_clock_nets
+}
 set tree_nets {}
 foreach pin $clock_pins {
   set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
-  if {$net ni $fixed_nets} {
+  if {$net ni $fixed_nets && $net ni $hand_nets} {
     lappend tree_nets $net
   }
 }
@@ -75,6 +81,9 @@ if {[env_var_or_empty CTS_NO_INSERTION_DELAY] eq "1"} {
 
 # The kit's fanout limit of 8 holds on clock nets too, so every buffer of
 # the tree drives at most 8 sinks.
+if {[env_var_or_empty CTS_TREE_BUF] ne ""} {
+  lappend tree_args -tree_buf $::env(CTS_TREE_BUF)
+}
 clock_tree_synthesis {*}$tree_args \
   -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable \
@@ -82,6 +91,12 @@ clock_tree_synthesis {*}$tree_args \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -repair_clock_nets
+
+if {[info exists ::held_clock_cells]} {
+  foreach inst $::held_clock_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 foreach name $fixed_nets {
   set net [$block findNet $name]
