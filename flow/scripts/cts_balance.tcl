@@ -4,12 +4,12 @@
 # ------------------------------------------------------------------
 
 # The tree builder balances each net that it builds on its own, so a
-# clock gate's registers arrive after the plain registers, by up to 1 ns
-# at the top. Every leaf that is early against the latest sinks gets a
-# delay: a buffer that takes over the leaf's register pins and, for more
-# than one buffer's worth, delay cells ahead of it. A chain of delay cells
-# is slower than the sum of its cells, since each slows the edge into the
-# next, so each round adds at most one cell to a leaf and measures again.
+# clock gate's registers arrive after the plain registers. Every leaf
+# that is early against the latest sinks gets a delay: a buffer that
+# takes over the leaf's register pins and, for more than one buffer's
+# worth, delay cells ahead of it. A chain of delay cells is slower than
+# the sum of its cells, since each slows the edge into the next, so each
+# round adds at most one cell to a leaf and measures again.
 set block [ord::get_db_block]
 set balance_tolerance 0.10
 set balance_buffer_delay 0.15
@@ -18,32 +18,6 @@ set delay_cells {
   sg13g2_dlygate4sd2_1 0.33
   sg13g2_dlygate4sd1_1 0.25
   sg13g2_buf_2         0.10
-}
-
-# At the top, a lane's registers are clocked through its own tree behind
-# its clock pin, whose insertion the lane's slow view gives. The lanes'
-# delay goes ahead of the lane branch's buffer (cts_top.tcl).
-set lane_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == deint_lane"] \
-  -filter "name == clk"]
-if {[llength $lane_pins]} {
-  if {![info exists ::lane_branch_buffer]} {
-    utl::error FLW 982 "lane branch buffer not set by the step ahead of the tree"
-  }
-  set lane_lib [file join $::env(LANE_BUILD) views deint_lane_slow.lib]
-  set stream [open $lane_lib]
-  set text [read $stream]
-  close $stream
-  set lane_insertion {}
-  foreach kind {min max} {
-    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
-    if {![regexp $pattern $text -> value]} {
-      utl::error FLW 980 "no ${kind}_clock_tree_path in $lane_lib"
-    }
-    lappend lane_insertion $value
-  }
-  lassign $lane_insertion lane_min lane_max
-  set lane_mean [expr {($lane_min + $lane_max) / 2.0}]
-  utl::info FLW 981 [format "lane clock insertion %.3f to %.3f ns" $lane_min $lane_max]
 }
 
 proc ::balance_arrival {pin} {
@@ -117,8 +91,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     utl::error FLW 985 "no clk_dp clock pins found"
   }
 
-  # The target is the latest leaf but for the last 1%. The lanes are
-  # brought to it by their mean insertion.
+  # The target is the latest leaf but for the last 1%
   set latest {}
   set earliest {}
   foreach net [array names group] {
@@ -131,15 +104,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set target [lindex $latest [expr {int(0.99 * ([llength $latest] - 1))}]]
   set sink_min [tcl::mathfunc::min {*}$earliest]
   set sink_max [lindex $latest end]
-  if {[llength $lane_pins]} {
-    set lane_arrivals [lmap pin $lane_pins {balance_arrival $pin}]
-    set lane_pin_max [tcl::mathfunc::max {*}$lane_arrivals]
-    set lane_pin_min [tcl::mathfunc::min {*}$lane_arrivals]
-    set sink_min [expr {min($sink_min, $lane_pin_min + $lane_min)}]
-    set sink_max [expr {max($sink_max, $lane_pin_max + $lane_max)}]
-    utl::info FLW 986 [format "round %d: lanes' registers %.2f to %.2f ns" \
-      $round [expr {$lane_pin_min + $lane_min}] [expr {$lane_pin_max + $lane_max}]]
-  }
   utl::info FLW 983 [format "round %d: %d leaves, sinks %.2f to %.2f ns, target %.2f ns" \
     $round [llength $latest] $sink_min $sink_max $target]
 
@@ -173,14 +137,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set cell [balance_cell $early $delay_cells]
     if {$cell ne ""} {
       balance_insert $cell [list $head]
-      incr inserted
-    }
-  }
-
-  if {[llength $lane_pins]} {
-    set cell [balance_cell [expr {$target - ($lane_pin_max + $lane_mean)}] $delay_cells]
-    if {$cell ne ""} {
-      balance_insert $cell [list [get_pins [$::lane_branch_buffer getName]/A]]
       incr inserted
     }
   }

@@ -74,8 +74,8 @@ utl::info FLW 972 [format "clock root %s at %.1f %.1f um" [$root_net getName] {*
 # from the switch: one buffer at the switch and one between each pair of
 # lane clock gates, on the spine's west edge. Every other sink hangs on a
 # root buffer at the switch, from which the tree builder starts. The tree
-# builder leaves the hand-built nets alone, and the lane branch is
-# matched to the tree afterwards (cts_balance.tcl).
+# builder leaves the hand-built nets alone. The lane branch is not yet
+# matched to the tree (runs/top_clock_root.rst, run 25).
 set lane_gates {}
 for {set index 0} {$index < 4} {incr index} {
   set gate [$block findInst u_clock_gate_lane$index/u_icg]
