@@ -177,3 +177,9 @@ foreach inst $::held_cells {
 }
 set ::fixed_unit_cells $::held_cells
 set ::held_cells {}
+
+# The fixed units fill the spine's north end, where the repair buffers of
+# the configuration's fan-out then found no room within 200 um (run 27,
+# DPL-0036 on seven buffers), so the last legalization may move cells
+# further south.
+set ::env(DETAIL_PLACEMENT_ARGS) "-max_displacement {1000 600}"
