@@ -167,7 +167,7 @@ global_placement -incremental -timing_driven -routability_driven \
 # that 800 to 1,150 nets crossed each row inside the field, where only
 # the three 40 um gaps between its banks carry vertical wires (run 22).
 # The held cells are legalized here and stay fixed through the last
-# round and the legalization after it. The tree stage frees them.
+# round, and place.tcl frees them for the legalization after the repair.
 foreach inst $::held_cells {
   $inst setPlacementStatus PLACED
 }
