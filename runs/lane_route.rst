@@ -151,3 +151,62 @@ sign-off run of the same layout reads:
   PASS  mutants      2 of 2 items passed, 891 s
   OPEN  clocks       14 of 15 items passed, 573 s
   SIGNOFF OPEN deint_lane (not signed off): 26 passed; open: clocks; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+=====================================================
+Run 26: delay on early leaves, port skew closed
+=====================================================
+
+Run 26 rebuilt the lane of run 16 from its placement with flow/scripts/cts_balance.tcl after the
+tree (commit 0c19d34, at four threads). The script gives every leaf that is early against the 99th
+percentile of the leaves' latest arrivals a sg13g2_buf_4 for its register pins, and then one delay
+cell a round ahead of it, until the spread of the arrivals stops shrinking. The tree builder had
+left the gated registers of u_ingress behind its own balancing buffers, 0.31 ns after the port
+registers' mean (run 16).
+
+::
+
+  [INFO FLW-0983] round 1: 567 leaves, sinks 1.60 to 2.09 ns, target 2.06 ns
+  [INFO FLW-0984] round 1: 1039 cells inserted
+  [INFO FLW-0983] round 4: 567 leaves, sinks 2.04 to 2.19 ns, target 2.18 ns
+  [INFO FLW-0987] round 4: spread 0.15 ns against 0.13 ns before, no further round
+  [INFO FLW-0951] slow  setup WNS   0.237 TNS    0.000  hold WNS   0.173 TNS    0.000 ns
+  [INFO FLW-0951] fast  setup WNS   2.926 TNS    0.000  hold WNS   0.027 TNS    0.000 ns
+  [INFO ANT-0002] Found 0 net violations.
+
+The sign-off run's clock items, against run 16, are given in the following table.
+
+=============================================  ===================  ===================
+Item                                           Run 16               Run 26
+=============================================  ===================  ===================
+port skew, clk_dp, wideband, slow (at most     0.311 ns, 6 over     0.110 ns, 0 over
+0.3 ns)
+port registers' mean arrival, slow             1.619 ns             1.922 ns
+lane clock insertion in the slow view          1.441 to 1.931 ns    max 2.031 ns
+setup slack, extracted, slow                   +0.454 ns            +0.236 ns
+hold slack, extracted, fast                    +0.041 ns            +0.027 ns
+cell area                                      345,346 um2, 61.6%   362,399 um2, 64.7%
+power, workload                                13.88 mW             15.09 mW
+=============================================  ===================  ===================
+
+The balancing cost about 1,300 cells, 17,000 um2 and 1.2 mW, and moved the lane's clock insertion
+0.1 ns later. The routed utilization of 64.7% is inside the specification's 62% with the own
+check's three points. A second detailed route that a stray process started in the same folder was
+stopped at once; the stage's 5_route.log carries lines of both, and the figures above come from the
+finishing stage and the sign-off run. The lane stage was run again with the committed script and
+gave a byte-identical 4_cts.odb.
+
+The first sign-off run failed only on the pending row deint_lane:clocks, which no longer matched a
+failing item. With the row taken out the run reads:
+
+::
+
+  PASS  clocks       16 of 16 items passed
+  PASS  slack        63 of 63 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      20 of 20 items passed
+  PASS  mutants      2 of 2 items passed
+  figures: ... power_mw=15.091 period_ns=10 setup_slack_ns=0.23568 hold_slack_ns=0.026832
+  SIGNOFF PASS deint_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+Not checked here: the lane's hold inside a flat top, which the top's flat-timing check will read
+once the top is routed.

@@ -104,6 +104,8 @@ These are the causes, each with its fix:
   about 2 ns inside. Their registers are then clocked about 2 ns after the spine's, against the
   specification's skew of 0.7 ns. The lane's clock pin belongs on its east edge, facing the spine,
   with the top's registers balanced to the lane's insertion.
+  This reading was wrong: the lanes' clock pins lie on their east edges, facing the spine, and the
+  late arrival came from the tree's levels ahead of them (runs/top_clock_root.rst, run 23).
 - The clk_dp tree reaches the east strip 3.5 mm from the switch in 3.5 ns with sg13g2_buf_8 every
   100 um, so the insertion of 5.1 ns from a clock port is out of reach unless the port-to-switch part
   stays near 1 ns. A trunk of larger buffers on Metal5 towards the east is the next step.
@@ -145,7 +147,8 @@ cells on the switch's nets did not show them because it skipped cells named insi
 (corrected in commit a6bf1b5). The cause of that repair has not been found.
 
 What is left, in the order of its weight: the lanes' clock pins on their west edges (the lane's own
-2 ns then comes on top of 6.2 to 6.8 ns), the 3.1 ns from the switch output to the east strip through
+2 ns then comes on top of 6.2 to 6.8 ns; the pins lie on the east edges, see run 23 in
+runs/top_clock_root.rst), the 3.1 ns from the switch output to the east strip through
 about 25 buffer stages of sg13g2_buf_8, the switch's output path (a sg13g2_nand2_1 stage of 0.39 ns
 and the two repair buffers), and the 30-cell queue-head loop of the write port, whose repaired delay
 is not known. A trunk from the switch to the east strip of larger buffers, placed by script and
