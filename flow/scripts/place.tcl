@@ -113,14 +113,6 @@ global_placement -incremental -timing_driven -routability_driven \
 estimate_parasitics -placement
 repair_design
 
-# Cells that a level's own step kept fixed (::fixed_unit_cells) are free
-# for the legalization, since the repair resizes some of them.
-if {[info exists ::fixed_unit_cells]} {
-  foreach inst $::fixed_unit_cells {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 if {[catch {detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]} message]} {
   orfs_write_db $::env(RESULTS_DIR)/3_place-failed.odb
   error $message

@@ -90,19 +90,12 @@ set spine_x1 [expr {$field_x0 - $halo}]
 # Spine
 # ------------------------------------------------------------------
 # Each write port lies beside its lane, where the lane's words arrive.
-# The arbiter, the page allocator and the stamp unit serve all four and
-# take the whole spine, and the APB registers its north end, below their
-# pins. Left free they moved into the bank field (run 22).
+# The other spine units are left to the placer, which keeps them between
+# the write ports and the APB pins.
 for {set index 0} {$index < 4} {incr index} {
   hold_in write_port$index [unit_cells "^g_port\\\\?\\\[$index\\\\?\\\]\\.u_write_port/"] \
     [list $spine_x0 [$lane($index) yMin] $spine_x1 [$lane($index) yMax]]
 }
-set spine_y0 [expr {[$core yMin] + $halo}]
-set spine_y1 [expr {[$core yMax] - $halo}]
-hold_in spine_shared [unit_cells {^(u_bank_arbiter|u_page_alloc|u_stamp_unit)/}] \
-  [list $spine_x0 $spine_y0 $spine_x1 $spine_y1]
-hold_in registers [unit_cells {^(u_apb_regs|u_reg_sync)/}] \
-  [list $spine_x0 [expr {$spine_y1 - [um 400.0]}] $spine_x1 $spine_y1]
 
 # ------------------------------------------------------------------
 # Row channels: bank interfaces, write selects and row merges
@@ -159,27 +152,3 @@ hold_in clock_switch [unit_cells {^u_clk_switch/}] \
 
 global_placement -incremental -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY)
-
-# ------------------------------------------------------------------
-# Held to the end of placement
-# ------------------------------------------------------------------
-# Freed for the last round, the units drifted across the macro rows, so
-# that 800 to 1,150 nets crossed each row inside the field, where only
-# the three 40 um gaps between its banks carry vertical wires (run 22).
-# The held cells are legalized here and stay fixed through the last
-# round, and place.tcl frees them for the legalization after the repair.
-foreach inst $::held_cells {
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $::held_cells {
-  $inst setPlacementStatus FIRM
-}
-set ::fixed_unit_cells $::held_cells
-set ::held_cells {}
-
-# The fixed units fill the spine's north end, where the repair buffers of
-# the configuration's fan-out then found no room within 200 um (run 27,
-# DPL-0036 on seven buffers), so the last legalization may move cells
-# further south.
-set ::env(DETAIL_PLACEMENT_ARGS) "-max_displacement {1000 600}"
