@@ -6,14 +6,6 @@
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Units held through placement (place_units.tcl) are free again, so that
-# the legalization after the tree and after each repair can move them.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 proc ::cts_location {inst} {
   return [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
 }
