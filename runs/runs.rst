@@ -40,6 +40,14 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 19   deint_top        5686277     clock tree          -8.03     n/a        -4.29     n/a         n/a    tree only, switch held           top_clock_tree.rst
 20   deint_top        5686277     clock tree          -8.03     n/a        -4.29     n/a         n/a    tree only, derate 0, same tree   top_clock_tree.rst
 21   deint_top        5686277     clock tree          -6.79     n/a        -4.13     n/a         n/a    tree only, no insertion delay    top_clock_tree.rst
+22   deint_top        34c6e0d     global placement    -6.25     -4853.12   -0.56     535,416     n/a    76% of the core with macros      top_clock_root.rst
+23   deint_top        5686277     clock tree          -7.20     n/a        -4.12     n/a         n/a    tree only, output gate back      top_clock_root.rst
+24   deint_top        34c6e0d     clock tree          -8.80     n/a        -4.22     n/a         n/a    tree only, root and lane branch  top_clock_root.rst
+25   deint_top        34c6e0d     clock tree          -16.85    n/a        -5.04     n/a         n/a    tree only, leaf delays, dropped  top_clock_root.rst
+26   deint_lane       b928c52     GDS, signoff run    +0.236    0          +0.027    0           0      362,399 um2, 64.7% of the core   lane_route.rst
+27   deint_top        34c6e0d     detailed placement  failed    n/a        n/a       n/a         n/a    DPL-0036 on 7 buffers            top_row_crossings.rst
+28   deint_top        34c6e0d     detailed placement  failed    n/a        n/a       n/a         n/a    overlaps of resized fixed cells  top_row_crossings.rst
+29   deint_top        34c6e0d     global placement    -14.80    -6135.28   -0.80     stopped     n/a    76%, reverted                    top_row_crossings.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -49,4 +57,7 @@ DRC count of the kit's deck in the sign-off run. The top has not been routed yet
 were synthesized from working states of the RTL on the way to the commit named (the page-allocation
 rework partly in), and runs 11 and 12 from the RTL of commit 5895cd4. Runs 17 and 18 ran in a
 checkout of the flow commits named in their record, with the RTL of commit 5686277, which differs from
-commit 34c6e0d only in assertions and the bench.
+commit 34c6e0d only in assertions and the bench. Runs 22 to 25 and 27 to 29 used the top RTL of
+commit 34c6e0d, the same as at commit 81e08ec; run 23 used run 19's placement. Runs 23 to 25 give
+the tree's slack before repair. Run 26 rebuilt the lane from its placement of run 16 (lane RTL
+unchanged since commit b928c52) with the leaf delays after the tree.

@@ -1,0 +1,92 @@
+.. ------------------------------------------------------------------
+.. top_row_crossings.rst
+.. Global-route overflow of the top and the macro rows
+.. ------------------------------------------------------------------
+
+==============================================================
+Runs 22 and 27 to 29: nets across the macro rows inside the field
+==============================================================
+
+Run 22: where the overflow lies
+===============================
+
+The placement report's global route of run 22 (flow/scripts/report_place.tcl, ten rip-up rounds)
+ended with an overflow of 535,416, and a route of the same placement without rip-up rounds with
+605,963:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          357638        205990           57.60%             1 / 28 / 38616
+  Metal3          626719        503673           80.37%            22 /  2 / 102917
+  Metal4          886350        595554           67.19%             2 / 46 / 227693
+  Metal5         1063422        815549           76.69%            17 /  2 / 236737
+
+Two counts on the placed database (pin bounding boxes of every signal net) located the cause. About
+1,400 to 2,700 nets cross each north-south line through the bank field, against roughly 3,400
+Metal5 tracks over the five macro rows after the 15% adjustment and the Metal3 and Metal5 tracks of
+the row channels, so east-west capacity is not what is short. Nets that lie wholly inside the field
+and cross a macro row, however, number 831, 1,145, 1,070 and 912 at the middles of rows 4 to 1. Over
+a bank only Metal5 is free, and Metal5 runs east-west, so such a net can cross a row only in the
+three 40 um gaps between its banks, about 100 vertical tracks each on Metal2 and Metal4 after the
+adjustments. The largest groups at the row of quad 3 were the write selects' pair data (153 nets),
+the page allocator (107) and the bank arbiter (43), and at the row of quad 1 the pair data (93), the
+read merge (72) and the reorderer (65).
+
+Every one of these units is held in its area by flow/scripts/place_units.tcl, but the held cells
+were freed for the placement's last round, so that no held area would stay over full. In that round
+they moved towards their loads across the rows, and the spine's shared units, which were never
+held, moved into the field.
+
+Fix tried from commit be079a7: the held cells are legalized where they are held and stay fixed through
+the last round and the legalization after it, and the bank arbiter, the page allocator and the
+stamp unit are held across the spine's full height, with the APB registers and the register
+crossing at its north end. The tree stage frees them again.
+
+Runs 27 to 29: units held to the end
+====================================
+
+Run 27 (commit be079a7) stopped in the last legalization on seven repair buffers of the
+configuration's fan-out in the spine's north end, which the fixed units fill:
+
+::
+
+  [INFO DPL-0034] Detailed placement failed on the following 7 instances:
+  [INFO DPL-0035]  fanout38804
+  [ERROR DPL-0036] Detailed placement failed.
+
+Run 28 (commit 8b952c9) let that legalization move cells 600 um vertically, and then stopped in
+check_placement: the electrical repair after the last round had resized fixed cells (scan flops
+from sg13g2_sdfrbpq_1 to _2 among them), which the legalizer may not move, so they overlapped their
+neighbours.
+
+::
+
+  u_stamp_unit/g_lane\[3\].lane_stamp\[5\]$_DFF_PN0_ (sg13g2_sdfrbpq_2) overlaps u_bank_arbiter/_0913_ (sg13g2_a22oi_1)
+  [ERROR DPL-0033] detailed placement checks failed.
+
+Run 29 (commit 20a31c4) frees the fixed cells for that legalization.
+
+::
+
+  worst slack max -14.80
+  worst slack min -0.80
+  tns max -6135.28
+  Design area 8736211 um^2 76% utilization.
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (187, 111) usage=65535 limit=3400
+
+Run 29 placed, but it is worse than run 22 on every count that could be read. The nets that lie
+inside the field and cross a macro row fell only from 831, 1,145, 1,070 and 912 to 824, 980,
+1,023 and 741, the worst slack before repair went from -6.25 to -14.80 ns on the same queue-head
+loop, now through the register crossing's cells (held at the spine's north end, so that its
+fan-out to the write ports ran on long wires), and the report's global route stopped in its first
+rip-up round on an edge usage of 65,535. The three placement commits were reverted (commit
+9a08c09), so the flow places as in run 22.
+
+The crossing count shows that holding the units was not the fix. The write selects' pair data, the
+largest group, still crosses the rows with the write selects held in their channels: the output
+pair_data[0] of u_write_select_q0_p0, in the channel below row 0, drives a repair buffer 850 um
+south, in the channel below row 2. Which loads pull the pair data across the rows is the next thing
+to read, before any further placement run.
+
+Not run: routing of any of these placements beyond the report's global route.

@@ -8,18 +8,20 @@ into code order. The top stores whole FECFRAMEs in twenty 1024x64 SRAM banks and
 128-bit decoder port at 32 LLRs a cycle, releasing the frames of a bonded group of up to three
 carriers in the order of their start-of-frame time stamps.
 
-![routed lane, run 16](runs/pictures/deint_lane_final.png)
+![routed lane, run 26](runs/pictures/deint_lane_final.png)
 
-The design is not signed off. The lane partition is routed to GDS at 61.6% utilization and passes
-every check of its sign-off run but one, a port skew 11 ps over its limit (run 16). The top is placed
-at full size against the routed lane and has clock trees built for study, which are not balanced
-yet (runs 17 to 21); it has no timing repair after the tree, no routing and no GDS yet.
+The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
+sign-off run gives SIGNOFF PASS (run 26). The top is placed at full size against the routed lane and
+has clock trees built for study, with the clock root and the lanes' branch built by hand, which are
+not balanced yet (runs 22 to 25). Its global route overflows where nets cross the macro rows inside
+the bank field (run 22). The top has no timing repair after the tree, no routing and no
+GDS yet.
 
 Targets against results
 -----------------------
 
-The bench figures come from commit 34c6e0d (lane sign-off run 16), as do the lane's coverage and
-mutants. The top's coverage comes from commit 87ff3ce and its mutants from commit 5686277. The flow
+The bench figures come from commit 34c6e0d (lane sign-off run 16, and again in run 26 with the RTL
+unchanged), as do the lane's coverage and mutants. The top's coverage comes from commit 87ff3ce and its mutants from commit 5686277. The flow
 figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and their
 records.
 
@@ -31,14 +33,15 @@ records.
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 37,089, size check passes | runs/clock_gating.rst |
-| lane utilization | 62% +-3 | 61.63% routed (own check passes) | run 16 |
-| lane setup and hold, extracted | at least 0 | +0.454 ns slow, +0.041 ns fast | run 16 |
-| lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 16 |
-| lane sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks open on port skew, 0.311 ns against 0.3 | run 16, bench of commit b159bf2 |
-| lane power, workload | as the limits give | 13.88 mW | run 16 |
-| top setup slack at placement, slow corner, before repair | no worse than -0.5 ns | -4.08 ns, open | run 17 |
-| top clock tree, clk_dp insertion and skew | 5.1 ns and 0.7 ns | 5.3 to 7.3 ns at the sinks before repair, open | run 21 |
-| top global-route overflow | 0 | not known on the current floorplan (a congestion-only route was stopped), open | run 21 |
+| lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
+| lane setup and hold, extracted | at least 0 | +0.236 ns slow, +0.027 ns fast | run 26 |
+| lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 26 |
+| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | run 26, bench of commit b159bf2 |
+| lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
+| lane power, workload | as the limits give | 15.09 mW | run 26 |
+| top setup slack at placement, slow corner, before repair | no worse than -0.5 ns | -6.25 ns, open | run 22 |
+| top clock tree, clk_dp insertion and skew | 5.1 ns and 0.7 ns | lanes' registers 4.3 to 4.9 ns, the top's 5.3 to 6.9 ns, before repair, open | run 24 |
+| top global-route overflow | 0 | 535,416, open | run 22 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.5% and 99.4%, lane 99.6% and 99.6% | signoff coverage |
@@ -53,22 +56,27 @@ Closed: the specification, interface and review documents; the Python reference 
 known-answer cases; the Murphi models of the page and release protocol (make model); the RTL of
 every unit; the self-checking testbench, whose ten runs pass at both levels and on the lane's
 netlists from random and all-ones starts; the SDC of the three modes at both levels; clock gating in
-synthesis; the lane from synthesis to GDS at its utilization, with its views; the top's own logic
-within the size check.
+synthesis; the lane from synthesis to GDS at its utilization, with its views, signed off by
+`signoff run` with SIGNOFF PASS (run 26, after the leaf delays of flow/scripts/cts_balance.tcl
+closed its port skew from 0.311 to 0.110 ns); the top's own logic within the size check.
 
 Open, each listed in signoff/pending:
 
-- Lane sign-off: the run is OPEN on one item, the port skew of clk_dp, 0.311 ns against 0.3 ns on
-  six gated port registers (run 16). The two tree options tried left the tree unchanged, and no fix
-  is in place yet.
-- Top: the best clock tree so far (run 21) clocks its sinks between 5.3 and 7.3 ns, against 5.1 ns
-  of insertion and 0.7 ns of skew. runs/top_clock_tree.rst gives the causes found and fixed (the
-  switch spread over 1 mm, fifteen balancing delay buffers on clk_w) and those left (the lanes'
-  clock pins face west away from the spine, 3.1 ns from the switch to the east strip, two repair
-  buffers on the switch's output path). Timing repair after the tree, routing, the GDS and the top's
-  sign-off run are not done, and so neither are the project's own checks that need a routed top
-  (flat timing, clock skew and insertion, scan shift and four-state reset on the routed top, the
-  switch on the routed netlist).
+- Top: the tree of run 24 has its root and the lanes' branch at the switch, built by
+  flow/scripts/cts_top.tcl, with clk_w to the switch output in 1.36 ns. The lanes' registers are
+  now clocked 4.3 to 4.9 ns and the top's own 5.3 to 6.9 ns, against 5.1 ns of insertion and 0.7 ns
+  of skew: the lane branch still lacks about 2 ns of delay, and the top's H-tree spreads 1.6 ns.
+  Delay cells on the early leaves, which closed the lane's port skew, made the top's tree worse
+  (run 25) and are not used there (runs/top_clock_root.rst).
+- Top routing: in run 22 from 800 to 1,150 nets lying inside the bank field crossed each macro
+  row, where only the gaps between banks carry vertical wires, and the placement report's global
+  route overflowed by 535,416. Holding every unit in its area to the end of placement (runs 27 to
+  29) hardly changed the crossings and made the timing worse, and was reverted; the loads that pull
+  the write selects' pair data across the rows are the next thing to read
+  (runs/top_row_crossings.rst). Timing repair after the tree, routing, the GDS and
+  the top's sign-off run are not done, and so neither are the project's own checks that need a
+  routed top (flat timing, clock skew and insertion, scan shift and four-state reset on the routed
+  top, the switch on the routed netlist).
 - Surviving mutants: at the lane, 2 of 30 and 3 of 20 survive the bench of commit b159bf2. Two
   are taken to be equivalent by reasoning, not proved: u_demapper's 'v1 >= v3' stuck at 0 (the whole
   condition was found never true over every input and 16APSK radius in a separate sweep) and
@@ -89,7 +97,7 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7) on commit d5579d2, in a fresh clone with an
+The continuous-integration checks passed (7 of 7) on commit 20a31c4, in a fresh clone with an
 empty HOME; the commits after it change only documents.
 
 | Command | What it does |
