@@ -84,9 +84,23 @@ rip-up round on an edge usage of 65,535. The three placement commits were revert
 9a08c09), so the flow places as in run 22.
 
 The crossing count shows that holding the units was not the fix. The write selects' pair data, the
-largest group, still crosses the rows with the write selects held in their channels: the output
-pair_data[0] of u_write_select_q0_p0, in the channel below row 0, drives a repair buffer 850 um
-south, in the channel below row 2. Which loads pull the pair data across the rows is the next thing
-to read, before any further placement run.
+largest group, still crosses the rows with the write selects held in their channels. In run 22 the
+output pair_data[0] of u_write_select_q0_p0 (channel below row 0) reaches the A_DIN[0] pins of
+banks q0_k0 and q0_k2 (row 0) through two buffers, a sg13g2_buf_4 at x = 1,548, y = 1,092 um, in the
+middle of the spine, and a sg13g2_buf_16 at y = 1,898 um, so the net runs 800 um south and back. The
+placement log shows where such buffers come from:
+
+::
+
+  [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+  [INFO GPL-0101]    Iter: 259, overflow: 0.632, keep resizer changes at: 1, HPWL: 4952588554
+  [INFO RSZ-0038] Inserted 7747 buffers in 1767 nets.
+
+The timing-driven global placement keeps the buffers that its repair inserts at an overflow of 0.63,
+long before the units are moved into their areas. These buffers carry top-level names, so no unit
+pattern of place_units.tcl takes them along, and they stay where the unconverged placement put
+them. The next run keeps no resizer changes in the timing-driven rounds
+(global_placement -keep_resize_below_overflow 0), so that the repair after the last round buffers
+the nets with the units in place, and counts the crossings again before any routing.
 
 Not run: routing of any of these placements beyond the report's global route.

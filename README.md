@@ -71,9 +71,9 @@ Open, each listed in signoff/pending:
 - Top routing: in run 22 from 800 to 1,150 nets lying inside the bank field crossed each macro
   row, where only the gaps between banks carry vertical wires, and the placement report's global
   route overflowed by 535,416. Holding every unit in its area to the end of placement (runs 27 to
-  29) hardly changed the crossings and made the timing worse, and was reverted; the loads that pull
-  the write selects' pair data across the rows are the next thing to read
-  (runs/top_row_crossings.rst). Timing repair after the tree, routing, the GDS and
+  29) hardly changed the crossings and made the timing worse, and was reverted. The crossings come
+  from buffers that the timing-driven placement keeps from an early round, before the units are
+  moved into their areas (runs/top_row_crossings.rst); the next run keeps none. Timing repair after the tree, routing, the GDS and
   the top's sign-off run are not done, and so neither are the project's own checks that need a
   routed top (flat timing, clock skew and insertion, scan shift and four-state reset on the routed
   top, the switch on the routed netlist).
