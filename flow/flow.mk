@@ -193,8 +193,10 @@ $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/results/2_floorplan.odb $(LANE_BUILD
 	  flow/deint_top/config.mk flow/deint_top/wideband.sdc flow/scripts/place.tcl \
 	  flow/scripts/place_units.tcl flow/scripts/scan_stitch.tcl)
 
+# Buffers kept from the early timing-driven rounds stayed behind when the
+# units were moved and pulled nets across the macro rows (run 22).
 $(TOP_BUILD)/results/3_place.odb: $(TOP_BUILD)/stamps/place.sha
-	$(call stage,deint_top,place.tcl,3_place)
+	$(call stage,deint_top,place.tcl,3_place) GPL_KEEP_RESIZE_BELOW_OVERFLOW=0
 
 $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/report_place.tcl
 	$(call stage,deint_top,report_place.tcl,3_report)

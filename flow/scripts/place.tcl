@@ -85,7 +85,15 @@ foreach net [$block getNets] {
   }
 }
 
-global_placement -timing_driven -routability_driven \
+# The timing-driven rounds keep the buffers of their repair, placed where
+# the unfinished placement has the cells. A level that moves whole units
+# after the first round keeps none (GPL_KEEP_RESIZE_BELOW_OVERFLOW = 0).
+set keep_args {}
+if {[env_var_exists_and_non_empty GPL_KEEP_RESIZE_BELOW_OVERFLOW]} {
+  set keep_args [list -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE_BELOW_OVERFLOW)]
+}
+
+global_placement -timing_driven -routability_driven {*}$keep_args \
   -density $::env(PLACE_DENSITY)
 
 # A level's own placement steps, between the first global placement and
@@ -104,7 +112,7 @@ if {[info exists ::held_cells]} {
     $inst setPlacementStatus PLACED
   }
 }
-global_placement -incremental -timing_driven -routability_driven \
+global_placement -incremental -timing_driven -routability_driven {*}$keep_args \
   -density $::env(PLACE_DENSITY)
 
 # ------------------------------------------------------------------

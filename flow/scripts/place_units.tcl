@@ -150,5 +150,5 @@ hold_in clock_switch [unit_cells {^u_clk_switch/}] \
   [list [expr {$switch_x - [um 20.0]}] [expr {$switch_y - [um 20.0]}] \
         [expr {$switch_x + [um 20.0]}] [expr {$switch_y + [um 20.0]}]]
 
-global_placement -incremental -timing_driven -routability_driven \
+global_placement -incremental -timing_driven -routability_driven {*}$::keep_args \
   -density $::env(PLACE_DENSITY)
