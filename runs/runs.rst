@@ -48,6 +48,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 27   deint_top        34c6e0d     detailed placement  failed    n/a        n/a       n/a         n/a    DPL-0036 on 7 buffers            top_row_crossings.rst
 28   deint_top        34c6e0d     detailed placement  failed    n/a        n/a       n/a         n/a    overlaps of resized fixed cells  top_row_crossings.rst
 29   deint_top        34c6e0d     global placement    -14.80    -6135.28   -0.80     stopped     n/a    76%, reverted                    top_row_crossings.rst
+30   deint_top        34c6e0d     global placement    -9.63     -13925.38  -0.81     462,127     n/a    75% of the core with macros      top_row_crossings.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -57,7 +58,7 @@ DRC count of the kit's deck in the sign-off run. The top has not been routed yet
 were synthesized from working states of the RTL on the way to the commit named (the page-allocation
 rework partly in), and runs 11 and 12 from the RTL of commit 5895cd4. Runs 17 and 18 ran in a
 checkout of the flow commits named in their record, with the RTL of commit 5686277, which differs from
-commit 34c6e0d only in assertions and the bench. Runs 22 to 25 and 27 to 29 used the top RTL of
+commit 34c6e0d only in assertions and the bench. Runs 22 to 25 and 27 to 30 used the top RTL of
 commit 34c6e0d, the same as at commit 81e08ec; run 23 used run 19's placement. Runs 23 to 25 give
 the tree's slack before repair. Run 26 rebuilt the lane from its placement of run 16 (lane RTL
 unchanged since commit b928c52) with the leaf delays after the tree.

@@ -3,9 +3,9 @@
 .. Global-route overflow of the top and the macro rows
 .. ------------------------------------------------------------------
 
-==============================================================
-Runs 22 and 27 to 29: nets across the macro rows inside the field
-==============================================================
+===============================================================
+Runs 22 and 27 to 30: nets across the macro rows inside the field
+===============================================================
 
 Run 22: where the overflow lies
 ===============================
@@ -99,8 +99,46 @@ placement log shows where such buffers come from:
 The timing-driven global placement keeps the buffers that its repair inserts at an overflow of 0.63,
 long before the units are moved into their areas. These buffers carry top-level names, so no unit
 pattern of place_units.tcl takes them along, and they stay where the unconverged placement put
-them. The next run keeps no resizer changes in the timing-driven rounds
-(global_placement -keep_resize_below_overflow 0), so that the repair after the last round buffers
-the nets with the units in place, and counts the crossings again before any routing.
+them. Run 30 therefore keeps no resizer changes in the timing-driven rounds
+(global_placement -keep_resize_below_overflow 0, passed to the top's place stage as
+GPL_KEEP_RESIZE_BELOW_OVERFLOW=0, commit 298720d), so that the repair after the last round buffers
+the nets with the units in place.
 
-Not run: routing of any of these placements beyond the report's global route.
+Run 30: no buffers kept from the timing-driven rounds
+=====================================================
+
+::
+
+  [INFO GPL-0101]    Iter: 259, overflow: 0.632, keep resizer changes at: 0, HPWL: 4952588554
+  [INFO RSZ-0038] Inserted 11306 buffers in 2705 nets.
+  worst slack max -9.63
+  worst slack min -0.81
+  tns max -13925.38
+  Design area 8706058 um^2 75% utilization.
+  Total          2934129       2314295           78.88%            33 / 40 / 462127
+
+The counts of runs 22 and 30 are compared in the following table.
+
+==================================================  ================  ================
+Figure                                              Run 22            Run 30
+==================================================  ================  ================
+nets inside the field crossing rows 4, 3, 2 and 1   831, 1,145,       607, 724,
+                                                    1,070, 912        558, 575
+global-route overflow, ten rounds                   535,416           462,127
+overflow on Metal2, Metal3, Metal4, Metal5          64,970, 158,790,  57,038, 154,854,
+                                                    154,459, 157,197  123,247, 126,988
+worst slack before repair                           -6.25 ns          -9.63 ns
+==================================================  ================  ================
+
+The pair data no longer crosses the rows (pair_data[0] now reaches both banks of row 0 through one
+sg13g2_buf_4 each, within the row's channel). The largest groups left are the page allocator, 133
+nets at row 3 and 116 at row 4, which the placer pulls into the field towards the write selects,
+and the read merge (60 and 46 nets at rows 1 and 2). The worst slack before repair is worse because
+the placement no longer keeps the timing repair's buffers; the repair after the tree redoes it. With
+an overflow of 462,127 the top is still far from routable, and Metal3 alone is over its capacity
+(103.8%) in the report's model. The page allocator's place in the spine and the channels' Metal3
+demand are the next causes to take on. The placement and congestion pictures of run 30 are
+runs/pictures/deint_top_place.png and runs/pictures/deint_top_congestion.png (make pictures).
+
+Not run: routing of any of these placements beyond the report's global route, and timing repair
+after a tree on runs 29 and 30.

@@ -13,8 +13,8 @@ carriers in the order of their start-of-frame time stamps.
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
 sign-off run gives SIGNOFF PASS (run 26). The top is placed at full size against the routed lane and
 has clock trees built for study, with the clock root and the lanes' branch built by hand, which are
-not balanced yet (runs 22 to 25). Its global route overflows where nets cross the macro rows inside
-the bank field (run 22). The top has no timing repair after the tree, no routing and no
+not balanced yet (runs 22 to 25). Its global route overflows, mostly where nets cross the macro rows
+inside the bank field (runs 22 and 30). The top has no timing repair after the tree, no routing and no
 GDS yet.
 
 Targets against results
@@ -39,9 +39,9 @@ records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | run 26, bench of commit b159bf2 |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack at placement, slow corner, before repair | no worse than -0.5 ns | -6.25 ns, open | run 22 |
+| top setup slack at placement, slow corner, before repair | no worse than -0.5 ns | -9.63 ns (-6.25 ns with the timing-driven placement's buffers kept, run 22), open | run 30 |
 | top clock tree, clk_dp insertion and skew | 5.1 ns and 0.7 ns | lanes' registers 4.3 to 4.9 ns, the top's 5.3 to 6.9 ns, before repair, open | run 24 |
-| top global-route overflow | 0 | 535,416, open | run 22 |
+| top global-route overflow | 0 | 462,127, open | run 30 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.5% and 99.4%, lane 99.6% and 99.6% | signoff coverage |
@@ -71,9 +71,10 @@ Open, each listed in signoff/pending:
 - Top routing: in run 22 from 800 to 1,150 nets lying inside the bank field crossed each macro
   row, where only the gaps between banks carry vertical wires, and the placement report's global
   route overflowed by 535,416. Holding every unit in its area to the end of placement (runs 27 to
-  29) hardly changed the crossings and made the timing worse, and was reverted. The crossings come
-  from buffers that the timing-driven placement keeps from an early round, before the units are
-  moved into their areas (runs/top_row_crossings.rst); the next run keeps none. Timing repair after the tree, routing, the GDS and
+  29) hardly changed the crossings and made the timing worse, and was reverted. The crossings came
+  mostly from buffers that the timing-driven placement kept from an early round, before the units
+  are moved into their areas. Without them (run 30) the crossings fell by a third and the overflow
+  to 462,127, still far from routable (runs/top_row_crossings.rst). Timing repair after the tree, routing, the GDS and
   the top's sign-off run are not done, and so neither are the project's own checks that need a
   routed top (flat timing, clock skew and insertion, scan shift and four-state reset on the routed
   top, the switch on the routed netlist).
