@@ -130,4 +130,5 @@ only the leaf nets below it, give the clock gates' leaves their balance from the
 levels rather than by later delay cells, and place the lanes' delay where there is room.
 
 Not run: timing repair after these trees, routing of the top, the top's GDS and its sign-off
-run. Runs 23 to 25 ran outside make, in a stage run with CTS_TREE_ONLY=1, at four threads.
+run. Runs 23 to 25 ran outside make, in a stage run with CTS_TREE_ONLY=1, run 23 at three threads
+and runs 24 and 25 at four.
