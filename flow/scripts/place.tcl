@@ -115,6 +115,12 @@ if {[info exists ::held_cells]} {
 global_placement -incremental -timing_driven -routability_driven {*}$keep_args \
   -density $::env(PLACE_DENSITY)
 
+# A level's own step may leave ::after_last_round, which runs ahead of
+# the repair.
+if {[info procs ::after_last_round] ne ""} {
+  ::after_last_round
+}
+
 # ------------------------------------------------------------------
 # Electrical repair and legal placement
 # ------------------------------------------------------------------

@@ -11,6 +11,7 @@
 # moved into its area here, keeping the placer's arrangement scaled into
 # that area, and held there while the rest is placed again around it.
 set block [ord::get_db_block]
+set ::held_areas {}
 
 proc ::um {value} {
   return [ord::microns_to_dbu $value]
@@ -30,9 +31,11 @@ proc ::unit_cells {pattern} {
   return $cells
 }
 
-# Moves the cells into the box x0 y0 x1 y1 (dbu) by scaling their
-# placed coordinates, and holds them there.
-proc ::hold_in {name cells box} {
+# Moves the cells of a unit into the box x0 y0 x1 y1 (dbu) by scaling
+# their placed coordinates, and holds them there.
+proc ::hold_in {name pattern box} {
+  lappend ::held_areas $name $pattern $box
+  set cells [unit_cells $pattern]
   lassign $box x0 y0 x1 y1
   set first [lindex [[lindex $cells 0] getLocation] 0]
   lassign [list $first $first] low_x high_x
@@ -93,7 +96,7 @@ set spine_x1 [expr {$field_x0 - $halo}]
 # The other spine units are left to the placer, which keeps them between
 # the write ports and the APB pins.
 for {set index 0} {$index < 4} {incr index} {
-  hold_in write_port$index [unit_cells "^g_port\\\\?\\\[$index\\\\?\\\]\\.u_write_port/"] \
+  hold_in write_port$index "^g_port\\\\?\\\[$index\\\\?\\\]\\.u_write_port/" \
     [list $spine_x0 [$lane($index) yMin] $spine_x1 [$lane($index) yMax]]
 }
 
@@ -110,17 +113,18 @@ for {set quad 0} {$quad < 5} {incr quad} {
     set channel_y0 [expr {[$core yMin] + $halo}]
   }
   set channel_y1 [expr {$row_y0 - $halo}]
+  set ::channel($quad) [list $channel_y0 $channel_y1]
   for {set k 0} {$k < 4} {incr k} {
-    hold_in bank_q${quad}_k$k [unit_cells "^u_bank_q${quad}_k${k}/"] \
+    hold_in bank_q${quad}_k$k "^u_bank_q${quad}_k${k}/" \
       [list [$bank($quad,$k) xMin] $channel_y0 [$bank($quad,$k) xMax] $channel_y1]
   }
   foreach pair {0 1} {
     set west [expr {min([$bank($quad,$pair) xMin], [$bank($quad,[expr {$pair + 2}]) xMin])}]
     set east [expr {max([$bank($quad,$pair) xMax], [$bank($quad,[expr {$pair + 2}]) xMax])}]
-    hold_in write_select_q${quad}_p$pair [unit_cells "^u_write_select_q${quad}_p${pair}/"] \
+    hold_in write_select_q${quad}_p$pair "^u_write_select_q${quad}_p${pair}/" \
       [list $west $channel_y0 $east $channel_y1]
   }
-  hold_in read_merge_row$quad [unit_cells "^g_row\\\\?\\\[$quad\\\\?\\\]\\.u_read_merge_row/"] \
+  hold_in read_merge_row$quad "^g_row\\\\?\\\[$quad\\\\?\\\]\\.u_read_merge_row/" \
     [list $field_x0 $channel_y0 $field_x1 $channel_y1]
 }
 
@@ -131,9 +135,9 @@ for {set quad 0} {$quad < 5} {incr quad} {
 # along the strip's west side, where the rows' words arrive. The
 # reorderer, reader and decoder port fill the rest of the strip.
 set merge_x1 [expr {$field_x1 + [um 70.0]}]
-hold_in read_merge [unit_cells {^u_read_merge/}] \
+hold_in read_merge {^u_read_merge/} \
   [list [expr {$field_x1 + $halo}] [expr {[$core yMin] + $halo}] $merge_x1 [expr {[$core yMax] - $halo}]]
-hold_in east [unit_cells {^(u_reorderer|u_store_reader|u_dec_port)[./]}] \
+hold_in east {^(u_reorderer|u_store_reader|u_dec_port)[./]} \
   [list [expr {$merge_x1 + $halo}] [expr {[$core yMin] + $halo}] \
         [expr {[$core xMax] - $halo}] [expr {[$core yMax] - $halo}]]
 
@@ -146,9 +150,155 @@ hold_in east [unit_cells {^(u_reorderer|u_store_reader|u_dec_port)[./]}] \
 # the output gate with 1.1 ns of wire.
 set switch_x [expr {($spine_x0 + $spine_x1) / 2}]
 set switch_y [expr {([$core yMin] + [$core yMax]) / 2}]
-hold_in clock_switch [unit_cells {^u_clk_switch/}] \
+hold_in clock_switch {^u_clk_switch/} \
   [list [expr {$switch_x - [um 20.0]}] [expr {$switch_y - [um 20.0]}] \
         [expr {$switch_x + [um 20.0]}] [expr {$switch_y + [um 20.0]}]]
 
 global_placement -incremental -timing_driven -routability_driven {*}$::keep_args \
   -density $::env(PLACE_DENSITY)
+
+# ------------------------------------------------------------------
+# Areas after the last round
+# ------------------------------------------------------------------
+# The last round frees the held cells so that no area stays over full,
+# and in run 30 it pulled 4,730 cells of the page allocator, half of the
+# bank arbiter and 726 cells of the reorderer into the row channels. Each
+# unit is therefore put back into its area before the repair: a unit
+# whose cells mostly lie inside keeps its places and only the strays
+# move to the area's edge, and a unit that spread further is scaled
+# back in whole, from the span of its inner 96% of cells.
+set ::unit_areas {}
+foreach unit {u_page_alloc u_bank_arbiter u_stamp_unit u_apb_regs u_reg_sync
+              u_reset_sync_[a-z]+ u_preset_sync_p u_clock_gate_lane[0-3] u_test_mux_[a-z]+} {
+  lappend ::unit_areas $unit "^$unit\(/|\$\)" \
+    [list $spine_x0 [expr {[$core yMin] + $halo}] $spine_x1 [expr {[$core yMax] - $halo}]]
+}
+foreach {name pattern box} $::held_areas {
+  lappend ::unit_areas $name $pattern $box
+}
+
+proc ::inner_span {values} {
+  set values [lsort -integer $values]
+  set count [llength $values]
+  return [list [lindex $values [expr {$count / 50}]] [lindex $values [expr {$count - 1 - $count / 50}]]]
+}
+
+# New coordinate of one axis: strays go to the edge, and a unit whose
+# inner span does not fit is scaled into the area.
+proc ::area_axis {value low high area_low area_high} {
+  if {$low >= $area_low && $high <= $area_high} {
+    return [expr {min(max($value, $area_low), $area_high)}]
+  }
+  set value [expr {min(max($value, $low), $high)}]
+  return [expr {$area_low + ($value - $low) * ($area_high - $area_low) / max(1, $high - $low)}]
+}
+
+proc ::after_last_round {} {
+  foreach {name pattern box} $::unit_areas {
+    set cells [unit_cells $pattern]
+    lassign $box x0 y0 x1 y1
+    set xs {}
+    set ys {}
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [inner_span $xs] low_x high_x
+    lassign [inner_span $ys] low_y high_y
+    set moved 0
+    foreach inst $cells {
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set new_x [area_axis $x $low_x $high_x $x0 [expr {$x1 - [$master getWidth]}]]
+      set new_y [area_axis $y $low_y $high_y $y0 [expr {$y1 - [$master getHeight]}]]
+      if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+    }
+    utl::info FLW 955 [format "%s: %d of %d cells moved into the area" $name $moved [llength $cells]]
+  }
+  split_row_feeds
+}
+
+# ------------------------------------------------------------------
+# Row feeds
+# ------------------------------------------------------------------
+# A net from the spine or the east strip into the row channels is split
+# into one branch a row, each driven by a buffer at the strip's edge in
+# that row's channel. Left whole, its Steiner tree and the repair's
+# buffers ran north and south inside the bank field, where only the
+# three 40 um gaps of a row carry vertical wires (run 30: 2,464 nets
+# across the rows, most of them write data buffered in the field).
+set ::feed_x(spine) [expr {$spine_x1 - [um 12.0]}]
+set ::feed_x(east)  [expr {$field_x1 + $halo + [um 12.0]}]
+set ::field_box     [list [expr {$field_x0 - $halo}] [expr {$field_x1 + $halo}]]
+set ::spine_x1      $spine_x1
+
+proc ::row_band {y} {
+  for {set quad 0} {$quad < 4} {incr quad} {
+    if {$y >= [lindex $::channel($quad) 0]} {
+      return $quad
+    }
+  }
+  return 4
+}
+
+proc ::split_row_feeds {} {
+  set block [ord::get_db_block]
+  suppress_message RSZ 69
+  lassign $::field_box field_x0 field_x1
+  set feeds 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set groups [dict create]
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {[[$iterm getMTerm] getName] in {CLK GATE_N A_CLK clk}} {
+        set clocked 1
+        break
+      }
+      lassign [$inst getLocation] x y
+      if {$x > $field_x0 && $x < $field_x1} {
+        dict lappend groups [row_band $y] $iterm
+      }
+    }
+    if {$clocked || $driver eq "" || [dict size $groups] == 0
+        || [[$driver getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    if {$x <= $::spine_x1} {
+      set side spine
+    } elseif {$x >= $field_x1} {
+      set side east
+    } else {
+      continue
+    }
+    set split 0
+    dict for {quad iterms} $groups {
+      lassign $::channel($quad) y0 y1
+      if {$y >= $y0 && $y <= $y1} {
+        continue
+      }
+      set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $::feed_x($side)] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
+        -buffer_name feed_q$quad
+      incr feeds
+      set split 1
+    }
+    incr nets $split
+  }
+  utl::info FLW 956 "$nets nets split into $feeds row feeds"
+}
