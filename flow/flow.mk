@@ -218,12 +218,17 @@ top-gds:   $(TOP_BUILD)/results/6_final.gds
 $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/results/3_place.odb $(LANE_BUILD)/stamps/views.done flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/3_place.odb $(wildcard $(LANE_BUILD)/views/*.lib) \
 	  flow/deint_top/config.mk flow/deint_top/wideband.sdc flow/scripts/cts.tcl \
-	  flow/scripts/cts_top.tcl)
+	  flow/scripts/cts_top.tcl flow/scripts/cts_taps.tcl)
 
 # The leaf delays of cts_balance.tcl made the top's tree worse (run 25),
-# so the top builds only its root and lane branch by hand.
+# so the top builds its root, lane branch and trunk by hand and evens out
+# the trunk's taps.
+# Below the taps the builder's stock 100 um between buffers put four
+# levels of sg13g2_buf_8 ahead of six clock gates (run 32), so the top's
+# subtrees take 200 um.
 $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
-	$(call stage,deint_top,cts.tcl,4_cts) PRE_CTS_TCL=$(CURDIR)/flow/scripts/cts_top.tcl
+	$(call stage,deint_top,cts.tcl,4_cts) PRE_CTS_TCL=$(CURDIR)/flow/scripts/cts_top.tcl \
+	  POST_CTS_TCL=$(CURDIR)/flow/scripts/cts_taps.tcl CTS_BUF_DISTANCE=200
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/results/4_cts.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/4_cts.odb flow/deint_top/config.mk \

@@ -80,8 +80,8 @@ for {set index 0} {$index < 4} {incr index} {
 # Puts a buffer of sg13g2_buf_16 ahead of the given load pins and returns
 # it. The tool extends the names that it is given, so the buffer is found
 # from the first load pin's new net.
-proc ::cts_insert {net pins location name} {
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+proc ::cts_insert {net pins location name {cell sg13g2_buf_16}} {
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
     -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
   set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   foreach iterm [$new_net getITerms] {
@@ -137,8 +137,209 @@ set tree_buffer [cts_insert $root_net $tree_pins \
 lappend ::held_clock_cells $tree_buffer
 utl::info FLW 974 "[llength $tree_pins] clock pins on [[[$tree_buffer findITerm X] getNet] getName], hand-built nets: $::hand_clock_nets"
 
-# The builder is kept from moving the root and the lane branch, and
-# cts.tcl frees them again for the legalizer.
+# ------------------------------------------------------------------
+# Trunk and taps
+# ------------------------------------------------------------------
+# The builder's own H-tree from the middle of the sinks took 23 stages
+# of sg13g2_buf_8 (2.67 ns) and spread the registers over 1.6 ns (run
+# 24). The sinks are instead split by the floorplan into the spine's four
+# lane slices, the channel segment under each bank and the east strip's
+# five rows. Each region has one tap for its registers and banks and one
+# for its clock gates, whose registers come 0.5 to 1 ns after the plain
+# ones. A tap is a sg13g2_buf_16 at the middle of its pins, fed from the
+# root buffer by a chain of its own along the spine and then east along
+# its row's channel, where there is room. The builder builds only the
+# taps' nets and the gates' nets below them, and cts_taps.tcl evens out
+# the taps after it.
+set tree_net [[$tree_buffer findITerm X] getNet]
+lappend ::hand_clock_nets [$tree_net getName]
+set trunk_step 500.0
+
+# The platform estimates clock wires with the lower layers' resistance,
+# 2.5 ohm/um, and the trunk's long wires are routed on Metal4 and Metal5,
+# about 0.65 ohm/um, so the tree and its balance are estimated on Metal4.
+foreach corner $::env(CORNERS) {
+  set_wire_rc -clock -layer Metal4 -corner $corner
+}
+
+proc ::box_um {inst} {
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+set ::field_x0 1e9
+set ::field_x1 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_lane([0-3])$} $name -> index]} {
+    lassign [box_um $inst] x0 y0 x1 y1
+    set ::lane_mid($index) [expr {($y0 + $y1) / 2}]
+  } elseif {[regexp {^u_bank_q([0-4])_k([0-3])/u_sram/u_macro$} $name -> quad column]} {
+    set ::bank_box($quad,$column) [box_um $inst]
+    set ::field_x0 [expr {min($::field_x0, [lindex $::bank_box($quad,$column) 0])}]
+    set ::field_x1 [expr {max($::field_x1, [lindex $::bank_box($quad,$column) 2])}]
+  }
+}
+if {[array size ::lane_mid] != 4 || [array size ::bank_box] != 20} {
+  utl::error FLW 976 "expected 4 lanes and 20 banks"
+}
+
+# A row's band runs from the bottom of its channel to the top of its banks
+proc ::tap_band {y} {
+  for {set quad 0} {$quad < 4} {incr quad} {
+    if {$y >= [lindex $::bank_box([expr {$quad + 1}],0) 3]} {
+      return $quad
+    }
+  }
+  return 4
+}
+
+proc ::channel_mid {quad} {
+  set top [lindex $::bank_box($quad,0) 1]
+  if {$quad < 4} {
+    set bottom [lindex $::bank_box([expr {$quad + 1}],0) 3]
+  } else {
+    set bottom 0.0
+  }
+  return [expr {($top + $bottom) / 2}]
+}
+
+proc ::tap_region {x y} {
+  if {$x < $::field_x0 - 20.0} {
+    set best 0
+    for {set index 1} {$index < 4} {incr index} {
+      if {abs($y - $::lane_mid($index)) < abs($y - $::lane_mid($best))} {
+        set best $index
+      }
+    }
+    return spine$best
+  }
+  set quad [tap_band $y]
+  if {$x > $::field_x1 + 10.0} {
+    return east$quad
+  }
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    set middle [expr {([lindex $::bank_box($quad,$column) 0] + [lindex $::bank_box($quad,$column) 2]) / 2}]
+    set best_middle [expr {([lindex $::bank_box($quad,$best) 0] + [lindex $::bank_box($quad,$best) 2]) / 2}]
+    if {abs($x - $middle) < abs($x - $best_middle)} {
+      set best $column
+    }
+  }
+  return row${quad}_k$best
+}
+
+# The forwarded clock's output buffer at the east edge hung on the root
+# net, whose 0.22 pF cost the switch's last stage 0.35 ns (run 32). It
+# gets a chain of its own from the root buffer, like a tap.
+set port_buffers {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+      && [llength [[[$inst findITerm X] getNet] getBTerms]]} {
+    lappend port_buffers $inst
+  }
+}
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $tree_net
+}
+
+# Sinks by region and kind
+array unset tap_pins
+foreach iterm [$tree_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] in $port_buffers} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [cts_location $inst] sink_x sink_y
+  set kind [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "gate" : "reg"}]
+  lappend tap_pins([tap_region $sink_x $sink_y]_$kind) \
+    [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $sink_x $sink_y]
+}
+
+# Points every step along a path of corners, short of its end
+proc ::trunk_points {corners step} {
+  set points {}
+  set travelled 0.0
+  set next $step
+  set total 0.0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next <= $travelled + $length && $next < $total - $step / 2} {
+      set fraction [expr {($next - $travelled) / max($length, 1e-3)}]
+      lappend points [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]
+      set next [expr {$next + $step}]
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  return $points
+}
+
+lassign [cts_location $tree_buffer] root_x root_y
+set ::tap_buffers {}
+set chain_heads {}
+set chain_ends {}
+foreach key [lsort [array names tap_pins]] {
+  set pins [lmap entry $tap_pins($key) {lindex $entry 0}]
+  set tap_x [expr {[tcl::mathop::+ {*}[lmap entry $tap_pins($key) {lindex $entry 1}]] / [llength $pins]}]
+  set tap_y [expr {[tcl::mathop::+ {*}[lmap entry $tap_pins($key) {lindex $entry 2}]] / [llength $pins]}]
+  set tap [cts_insert $tree_net $pins [list $tap_x $tap_y] tap_$key]
+  lappend ::tap_buffers $tap
+  lappend ::held_clock_cells $tap
+  lappend chain_ends $key $tap $tap_x $tap_y
+}
+foreach inst $port_buffers {
+  lassign [cts_location $inst] port_x port_y
+  lappend chain_ends east[tap_band $port_y]_port $inst $port_x $port_y
+}
+
+foreach {key tap tap_x tap_y} $chain_ends {
+  if {[string match spine* $key]} {
+    set corners [list $root_x $root_y $root_x $tap_y $tap_x $tap_y]
+  } else {
+    set channel_y [channel_mid [string index [lindex [split $key _] 0] end]]
+    set corners [list $root_x $root_y $root_x $channel_y $tap_x $channel_y $tap_x $tap_y]
+  }
+
+  # Repeaters from the tap back towards the root
+  set head $tap
+  set points [trunk_points $corners $trunk_step]
+  set count 0
+  foreach {point_y point_x} [lreverse $points] {
+    set repeater [cts_insert $tree_net [list [get_pins [$head getName]/A]] \
+      [list $point_x $point_y] trunk_$key]
+    lappend ::hand_clock_nets [[[$repeater findITerm X] getNet] getName]
+    lappend ::held_clock_cells $repeater
+    set head $repeater
+    incr count
+  }
+  lappend chain_heads [list $head $root_y]
+  utl::info FLW 977 [format "chain %s: %d repeaters to %.0f %.0f um" $key $count $tap_x $tap_y]
+}
+
+# The kit's fanout limit of 8: the root buffer feeds the chains through
+# sector buffers of at most 8 chains each, taken in order of the taps.
+set heads [lmap entry $chain_heads {lindex $entry 0}]
+if {[llength $heads] > 8} {
+  set sector_count [expr {([llength $heads] + 7) / 8}]
+  set per_sector [expr {([llength $heads] + $sector_count - 1) / $sector_count}]
+  for {set first 0} {$first < [llength $heads]} {incr first $per_sector} {
+    set group [lrange $heads $first [expr {$first + $per_sector - 1}]]
+    set sector [cts_insert $tree_net [lmap inst $group {get_pins [$inst getName]/A}] \
+      [list [expr {$root_x + 8.0}] $root_y] clkbuf_sector]
+    lappend ::hand_clock_nets [[[$sector findITerm X] getNet] getName]
+    lappend ::held_clock_cells $sector
+  }
+}
+utl::info FLW 978 "[llength $::tap_buffers] taps on [llength $heads] chains"
+
+# The builder is kept from moving the root, the lane branch and the
+# trunk, and cts.tcl frees them again for the legalizer.
 foreach inst $::held_clock_cells {
   $inst setPlacementStatus FIRM
 }

@@ -230,7 +230,10 @@ proc ::after_last_round {} {
 # that row's channel. Left whole, its Steiner tree and the repair's
 # buffers ran north and south inside the bank field, where only the
 # three 40 um gaps of a row carry vertical wires (run 30: 2,464 nets
-# across the rows, most of them write data buffered in the field).
+# across the rows, most of them write data buffered in the field). A net
+# from a channel to a strip at another height gets its buffer at the
+# strip's edge in the channel, so that it turns there (run 31: the row
+# merges' words into the final merge).
 set ::feed_x(spine) [expr {$spine_x1 - [um 12.0]}]
 set ::feed_x(east)  [expr {$field_x1 + $halo + [um 12.0]}]
 set ::field_box     [list [expr {$field_x0 - $halo}] [expr {$field_x1 + $halo}]]
@@ -245,6 +248,14 @@ proc ::row_band {y} {
   return 4
 }
 
+proc ::feed_buffer {net iterms side quad name} {
+  lassign $::channel($quad) y0 y1
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [ord::dbu_to_microns $::feed_x($side)] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
+    -buffer_name $name
+}
+
 proc ::split_row_feeds {} {
   set block [ord::get_db_block]
   suppress_message RSZ 69
@@ -256,7 +267,8 @@ proc ::split_row_feeds {} {
       continue
     }
     set driver ""
-    set groups [dict create]
+    set field_loads [dict create]
+    set strip_loads [dict create]
     set clocked 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -270,35 +282,48 @@ proc ::split_row_feeds {} {
       }
       lassign [$inst getLocation] x y
       if {$x > $field_x0 && $x < $field_x1} {
-        dict lappend groups [row_band $y] $iterm
+        dict lappend field_loads [row_band $y] $iterm
+      } else {
+        dict lappend strip_loads [expr {$x <= $::spine_x1 ? "spine" : "east"}] [list $iterm $y]
       }
     }
-    if {$clocked || $driver eq "" || [dict size $groups] == 0
-        || [[$driver getMaster] getType] ne "CORE"} {
+    if {$clocked || $driver eq "" || [[$driver getMaster] getType] ne "CORE"} {
       continue
     }
     lassign [$driver getLocation] x y
-    if {$x <= $::spine_x1} {
-      set side spine
-    } elseif {$x >= $field_x1} {
-      set side east
-    } else {
-      continue
-    }
     set split 0
-    dict for {quad iterms} $groups {
-      lassign $::channel($quad) y0 y1
-      if {$y >= $y0 && $y <= $y1} {
-        continue
+    if {$x <= $::spine_x1 || $x >= $field_x1} {
+      # From a strip into the rows
+      set side [expr {$x <= $::spine_x1 ? "spine" : "east"}]
+      dict for {quad iterms} $field_loads {
+        lassign $::channel($quad) y0 y1
+        if {$y >= $y0 && $y <= $y1} {
+          continue
+        }
+        feed_buffer $net $iterms $side $quad feed_q$quad
+        incr feeds
+        set split 1
       }
-      set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
-        -location [list [ord::dbu_to_microns $::feed_x($side)] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
-        -buffer_name feed_q$quad
-      incr feeds
-      set split 1
+    } else {
+      # From a row's channel out to a strip, at another height
+      set quad [row_band $y]
+      lassign $::channel($quad) y0 y1
+      dict for {side entries} $strip_loads {
+        set iterms {}
+        foreach entry $entries {
+          lassign $entry iterm load_y
+          if {$load_y < $y0 || $load_y > $y1} {
+            lappend iterms $iterm
+          }
+        }
+        if {[llength $iterms]} {
+          feed_buffer $net $iterms $side $quad exit_q$quad
+          incr feeds
+          set split 1
+        }
+      }
     }
     incr nets $split
   }
-  utl::info FLW 956 "$nets nets split into $feeds row feeds"
+  utl::info FLW 956 "$nets nets split into $feeds row feeds and exits"
 }

@@ -1,0 +1,182 @@
+# ------------------------------------------------------------------
+# cts_taps.tcl
+# Delay on early taps of the top's clock trunk
+# ------------------------------------------------------------------
+
+# Each tap's subtree is balanced by the builder on its own, and the
+# chains from the root differ in length by up to 4 mm, so every tap that
+# is early against the latest gets delay cells ahead of it, one a round.
+# The lanes count as one more group, at their clock pins' arrival plus
+# the lane view's latest insertion, and get their delay ahead of the lane
+# branch's buffer.
+set block [ord::get_db_block]
+set tap_tolerance 0.08
+set lane_insertion 1.93
+set delay_cells {
+  sg13g2_dlygate4sd3_1 0.62
+  sg13g2_dlygate4sd2_1 0.33
+  sg13g2_dlygate4sd1_1 0.25
+  sg13g2_buf_2         0.10
+}
+
+proc ::tap_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Latest clock arrival at the registers and banks below a cell, through
+# buffers, inverters, delay cells and clock gates
+proc ::tap_latest {inst} {
+  set latest ""
+  set nets [list [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        foreach output {X Y} {
+          set pin [$load findITerm $output]
+          if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+          }
+        }
+        continue
+      }
+      if {[string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$load findITerm GCLK] getNet]
+        continue
+      }
+      set arrival [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {[string is double -strict $arrival] && ($latest eq "" || $arrival > $latest)} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# The longest delay cell that fits an amount of delay within a margin
+proc ::tap_cell {amount cells margin} {
+  foreach {cell delay} $cells {
+    if {$amount >= $delay + $margin} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+set serial 0
+set rounds 6
+for {set round 1} {$round <= $rounds} {incr round} {
+  array unset latest
+  foreach tap $::tap_buffers {
+    set value [tap_latest $tap]
+    if {$value ne ""} {
+      set latest([$tap getName]) $value
+    }
+  }
+  set lane_latest ""
+  foreach index {0 1 2 3} {
+    set arrival [get_property [get_pins u_lane$index/clk] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set value [expr {$arrival + $lane_insertion}]
+      if {$lane_latest eq "" || $value > $lane_latest} {
+        set lane_latest $value
+      }
+    }
+  }
+  if {[array size latest] == 0 || $lane_latest eq ""} {
+    utl::error FLW 990 "no arrivals below the taps or at the lanes"
+  }
+  set latest([$::lane_branch_buffer getName]) $lane_latest
+
+  set values [lmap name [array names latest] {set latest($name)}]
+  set target [tcl::mathfunc::max {*}$values]
+  set spread [expr {$target - [tcl::mathfunc::min {*}$values]}]
+  utl::info FLW 991 [format "round %d: %d groups, latest %.2f to %.2f ns, lanes %.2f ns" \
+    $round [llength $values] [tcl::mathfunc::min {*}$values] $target $lane_latest]
+  if {$round > 1 && $spread > $last_spread - 0.02} {
+    utl::info FLW 992 [format "round %d: spread %.2f ns against %.2f ns before, no further round" \
+      $round $spread $last_spread]
+    break
+  }
+  set last_spread $spread
+
+  set inserted 0
+  foreach name [array names latest] {
+    set cell [tap_cell [expr {$target - $latest($name)}] $delay_cells -0.05]
+    if {$target - $latest($name) < $tap_tolerance || $cell eq ""} {
+      continue
+    }
+    set tap [$block findInst $name]
+    set input [get_pins $name/A]
+    lassign [lmap value [$tap getLocation] {ord::dbu_to_microns $value}] x y
+    incr serial
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins [list $input] \
+      -location [list $x $y] -buffer_name tapdelay_${serial}_ -net_name tapdelay_${serial}_net
+    incr inserted
+  }
+  utl::info FLW 993 "round $round: $inserted delay cells"
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+# Below a gated tap, a gate with few registers has a shallower subtree
+# than one with many, and its registers came up to 0.8 ns early (run 32,
+# spine gates' registers from 3.9 to 4.9 ns). Each early gate gets delay
+# cells ahead of its clock pin, one a round, towards the taps' target. A
+# delay cell's slow edge also slows the gate itself, so a gate's cell is
+# chosen 0.05 ns short of the need (run 33 overshot by up to 0.6 ns).
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]
+      && ![regexp {^(u_clock_gate_lane[0-3]|u_clk_switch)/} [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set inserted 0
+  set early_gates 0
+  foreach gate $gates {
+    set value [tap_latest $gate]
+    if {$value eq ""} {
+      continue
+    }
+    set early [expr {$target - $value}]
+    if {$early < $tap_tolerance} {
+      continue
+    }
+    incr early_gates
+    set cell [tap_cell $early $delay_cells 0.05]
+    if {$cell eq ""} {
+      continue
+    }
+    set input [get_pins [$gate getName]/CLK]
+    lassign [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] x y
+    incr serial
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins [list $input] \
+      -location [list $x $y] -buffer_name tapdelay_${serial}_ -net_name tapdelay_${serial}_net
+    incr inserted
+  }
+  utl::info FLW 994 "gate round $round: [llength $gates] gates, $early_gates early, $inserted delay cells"
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
