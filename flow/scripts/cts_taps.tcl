@@ -104,6 +104,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set spread [expr {$target - [tcl::mathfunc::min {*}$values]}]
   utl::info FLW 991 [format "round %d: %d groups, latest %.2f to %.2f ns, lanes %.2f ns" \
     $round [llength $values] [tcl::mathfunc::min {*}$values] $target $lane_latest]
+  if {$round == 1} {
+    set order [lsort -real -decreasing -stride 2 -index 1 [array get latest]]
+    foreach {name value} [lrange $order 0 9] {
+      utl::info FLW 995 [format "latest groups: %s %.2f ns" $name $value]
+    }
+  }
   if {$round > 1 && $spread > $last_spread - 0.02} {
     utl::info FLW 992 [format "round %d: spread %.2f ns against %.2f ns before, no further round" \
       $round $spread $last_spread]
@@ -176,6 +182,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$inserted == 0} {
     break
   }
+  estimate_parasitics -placement
+}
+# A gate whose registers went past the target gives back its last delay
+# cell. remove_buffers strips every buffer when its list is empty, so it
+# is called only with names.
+set late {}
+foreach gate $gates {
+  set value [tap_latest $gate]
+  if {$value eq "" || $value < $target + $tap_tolerance} {
+    continue
+  }
+  set driver [tap_driver [[$gate findITerm CLK] getNet]]
+  if {$driver ne "NULL" && [string match *tapdelay_* [$driver getName]]} {
+    lappend late [$driver getName]
+  }
+}
+utl::info FLW 996 "[llength $late] gates past the target give back a delay cell"
+if {[llength $late]} {
+  remove_buffers {*}$late
   estimate_parasitics -placement
 }
 detailed_placement

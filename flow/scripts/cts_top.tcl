@@ -148,12 +148,13 @@ utl::info FLW 974 "[llength $tree_pins] clock pins on [[[$tree_buffer findITerm 
 # for its clock gates, whose registers come 0.5 to 1 ns after the plain
 # ones. A tap is a sg13g2_buf_16 at the middle of its pins, fed from the
 # root buffer by a chain of its own along the spine and then east along
-# its row's channel, where there is room. The builder builds only the
+# its row's channel, where there is room. A repeater every 900 um was
+# 0.25 ns a millimetre against 0.32 at 500 um (run 35). The builder builds only the
 # taps' nets and the gates' nets below them, and cts_taps.tcl evens out
 # the taps after it.
 set tree_net [[$tree_buffer findITerm X] getNet]
 lappend ::hand_clock_nets [$tree_net getName]
-set trunk_step 500.0
+set trunk_step 900.0
 
 # The platform estimates clock wires with the lower layers' resistance,
 # 2.5 ohm/um, and the trunk's long wires are routed on Metal4 and Metal5,
@@ -320,6 +321,44 @@ foreach {key tap tap_x tap_y} $chain_ends {
   }
   lappend chain_heads [list $head $root_y]
   utl::info FLW 977 [format "chain %s: %d repeaters to %.0f %.0f um" $key $count $tap_x $tap_y]
+}
+
+# ------------------------------------------------------------------
+# Source clocks
+# ------------------------------------------------------------------
+# clk_w and clk_n come from the north edge, 1.1 mm from the switch, and
+# the builder buffered them as trees of three levels (0.85 ns to the
+# switch's gates in run 35). Each gets a chain of its own to a
+# sg13g2_buf_16 beside the switch, which drives the switch's pins and
+# its test mux.
+foreach port {clk_w clk_n} {
+  set port_net [[$block findBTerm $port] getNet]
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [cts_location $inst] pin_x pin_y
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $pin_y}]
+  }
+  set source_x [expr {$sum_x / [llength $pins]}]
+  set source_y [expr {$sum_y / [llength $pins]}]
+  set head [cts_insert $port_net $pins [list $source_x $source_y] clkbuf_$port]
+  lappend ::hand_clock_nets [[[$head findITerm X] getNet] getName]
+  lappend ::held_clock_cells $head
+  set box [[$block findBTerm $port] getBBox]
+  set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set points [trunk_points [list $port_x $port_y $source_x $port_y $source_x $source_y] $trunk_step]
+  foreach {point_y point_x} [lreverse $points] {
+    set head [cts_insert $port_net [list [get_pins [$head getName]/A]] [list $point_x $point_y] trunk_$port]
+    lappend ::hand_clock_nets [[[$head findITerm X] getNet] getName]
+    lappend ::held_clock_cells $head
+  }
+  lappend ::hand_clock_nets [$port_net getName]
+  utl::info FLW 979 [format "%s: %d pins beside the switch, %d repeaters" $port [llength $pins] [expr {[llength $points] / 2}]]
 }
 
 # The kit's fanout limit of 8: the root buffer feeds the chains through

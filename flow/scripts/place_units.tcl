@@ -104,7 +104,7 @@ for {set index 0} {$index < 4} {incr index} {
 # Row channels: bank interfaces, write selects and row merges
 # ------------------------------------------------------------------
 # A channel lies below its row, between the macros' keep-outs. A bank's
-# interface stays under its bank, a write select under its two banks.
+# interface stays under its bank.
 for {set quad 0} {$quad < 5} {incr quad} {
   set row_y0 [$bank($quad,0) yMin]
   if {$quad < 4} {
@@ -118,11 +118,14 @@ for {set quad 0} {$quad < 5} {incr quad} {
     hold_in bank_q${quad}_k$k "^u_bank_q${quad}_k${k}/" \
       [list [$bank($quad,$k) xMin] $channel_y0 [$bank($quad,$k) xMax] $channel_y1]
   }
+  # A write select takes the four write ports' data and addresses and
+  # passes one word to its two banks, so it lies at the spine's east
+  # edge in its row's channel, and only its output runs east. Under its
+  # banks it drew all four ports' words along the row (run 31: 296 of
+  # the 923 nets across the middle of row 1).
   foreach pair {0 1} {
-    set west [expr {min([$bank($quad,$pair) xMin], [$bank($quad,[expr {$pair + 2}]) xMin])}]
-    set east [expr {max([$bank($quad,$pair) xMax], [$bank($quad,[expr {$pair + 2}]) xMax])}]
     hold_in write_select_q${quad}_p$pair "^u_write_select_q${quad}_p${pair}/" \
-      [list $west $channel_y0 $east $channel_y1]
+      [list [expr {$spine_x1 - [um 200.0]}] $channel_y0 $spine_x1 $channel_y1]
   }
   hold_in read_merge_row$quad "^g_row\\\\?\\\[$quad\\\\?\\\]\\.u_read_merge_row/" \
     [list $field_x0 $channel_y0 $field_x1 $channel_y1]
@@ -148,11 +151,15 @@ hold_in east {^(u_reorderer|u_store_reader|u_dec_port)[./]} \
 # its inverting stages stay matched and short. Left to the placer they
 # were spread over 1 mm, and the placement repair buffered the net into
 # the output gate with 1.1 ns of wire.
+# The test muxes and reset synchronizers of the switch's own clocks stay
+# with it, since clk_w and clk_n reach them on the same nets as the
+# switch (run 31: clk_w's mux at the spine's south end, 1.1 mm past the
+# switch, cost the switch 0.4 ns of tree on clk_w).
 set switch_x [expr {($spine_x0 + $spine_x1) / 2}]
 set switch_y [expr {([$core yMin] + [$core yMax]) / 2}]
-hold_in clock_switch {^u_clk_switch/} \
-  [list [expr {$switch_x - [um 20.0]}] [expr {$switch_y - [um 20.0]}] \
-        [expr {$switch_x + [um 20.0]}] [expr {$switch_y + [um 20.0]}]]
+hold_in clock_switch {^(u_clk_switch/|u_test_mux_[wn](/|$)|u_reset_sync_[wn]/)} \
+  [list [expr {$switch_x - [um 30.0]}] [expr {$switch_y - [um 30.0]}] \
+        [expr {$switch_x + [um 30.0]}] [expr {$switch_y + [um 30.0]}]]
 
 global_placement -incremental -timing_driven -routability_driven {*}$::keep_args \
   -density $::env(PLACE_DENSITY)
