@@ -6,6 +6,8 @@
 # Each tap's subtree is balanced by the builder on its own, and the
 # chains from the root differ in length by up to 4 mm, so every tap that
 # is early against the latest gets delay cells ahead of it, one a round.
+# Each round is legalized before it is measured, since the legalizer
+# moves new cells in the crowded spine far enough to matter.
 # The lanes count as one more group, at their clock pins' arrival plus
 # the lane view's latest insertion, and get their delay ahead of the lane
 # branch's buffer.
@@ -135,6 +137,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$inserted == 0} {
     break
   }
+  detailed_placement
   estimate_parasitics -placement
 }
 
@@ -182,6 +185,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$inserted == 0} {
     break
   }
+  detailed_placement
   estimate_parasitics -placement
 }
 # A gate whose registers went past the target gives back its last delay
