@@ -222,7 +222,11 @@ module store_write_port
   assign invalidate    = drop || abort_now;
   assign terminal      = ((push || drop) && in_last) || abort_now || (discard_word && (in_last || in_abort));
 
-  assign word_page = mapped ? read_page : alloc_page;
+  // A mapped word is pushed only in a cycle when the table's read port
+  // serves no link or return, so its page comes from a read of its own,
+  // which keeps the read port's priority logic out of the path into the
+  // queue slots.
+  assign word_page = mapped ? table_page[frame_page] : alloc_page;
   assign new_bank  = BANK_BITS'({word_page[PAGE_BITS-1:5], in_index[1:0]});
   assign new_addr  = {word_page[4:0], in_index[6:2]};
 
