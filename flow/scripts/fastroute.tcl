@@ -5,15 +5,19 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Crowding Metal2 slows detailed routing most, so its capacity is cut
-# hardest. Without Metal5, Metal3 is the only free horizontal layer and
-# keeps nearly all of its capacity.
+# Crowding Metal2 slows detailed routing most, so the lane's Metal2 is
+# cut hardest. Without Metal5, Metal3 is the lane's only free horizontal
+# layer and keeps nearly all of its capacity. The top is short of
+# capacity rather than of router time: with 0.65 and 0.50 its spine and
+# channels overflowed by 466,576, with 0.30 by 294,300 (run 38).
 if {$::env(MAX_ROUTING_LAYER) eq "Metal5"} {
-  set metal3_adjustment 0.50
+  set metal2_adjustment 0.30
+  set metal3_adjustment 0.30
 } else {
+  set metal2_adjustment 0.65
   set metal3_adjustment 0.15
 }
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4 0.15
 if {$::env(MAX_ROUTING_LAYER) eq "Metal5"} {
