@@ -50,7 +50,7 @@ stamp_unit         1      24-bit stamp counter                                  
 store_write_port   4      word intake, page table, links, queue, drop, abort     spine, beside each lane
 bank_arbiter       1      write grant of every bank by frame age                 spine
 page_alloc         1      free map, page allocation, link table                  spine
-bank_write_select  10     4:1 write select shared by banks k and k + 2          between its two banks
+bank_write_select  10     4:1 write select shared by banks k and k + 2          spine, east edge
 bank_if            20     address steering, read capture, beat select            channel below its bank
 sram_1024x64       20     wrapper of the SRAM macro                              SRAM field
 reorderer          1      frame stamps, passing, release queue                   east strip
@@ -484,8 +484,8 @@ to another frame.
 In each bank's write cycles the bank_arbiter grants the bank to one requesting lane, the one whose
 head word belongs to the oldest frame in (stamp, lane) order (section 7.1), as ranked in the
 previous cycle. Banks k and k + 2 of a quad are never written in the same cycle, so they share one
-4:1 write select (bank_write_select), placed between the two banks, which are side by side in the
-row (order k = 0, 2, 1, 3). The grant is combinational from the queue-head registers to that select,
+4:1 write select (bank_write_select), placed at the spine's east edge in the channel below their
+row. The grant is combinational from the queue-head registers to that select,
 and the address and data leave the queue through a 4:1 mux on its registers, so a word reaches the
 macro in the cycle of its grant. Ten selects serve the twenty banks.
 
@@ -874,12 +874,15 @@ the east edge the decoder port.
 
 The field has five rows, one quad each with quad 0 north, of four macros 40 um apart. Each macro is
 784.48 um by 336.46 um and is placed R0, so its pin edge (the south edge, Metal2 pins) faces the
-channel below its row. The banks of a row are in the order k = 0, 2, 1, 3, so that each shared
-write select lies in the channel between the two banks it serves. Each channel holds the bank
-interfaces (address steering and read capture) of its four banks and the row's two write selects. Over the macros only Metal5 is free for signals, and it carries the east-west buses. A
-row has 336.46 / 0.42 = 801 Metal5 tracks, about 720 of them after at most a tenth for the supply
-straps, against about 460 signals (four write buses of 74, the 128-bit read path, the read address
-and the bank controls). A channel has 208 Metal3 tracks.
+channel below its row. The banks of a row are in the order k = 0, 2, 1, 3. Each channel holds the
+bank interfaces (address steering and read capture) of its four banks. The row's two write selects
+lie at the spine's east edge in that channel, so that only the selected word and address of each
+pair run east along the row, and not the four write ports' buses. Over the macros only Metal5 is
+free for signals, and it carries the east-west buses. A row has 336.46 / 0.42 = 801 Metal5 tracks,
+about 680 of them after the router's reserve, and its channel about 230 on Metal3 and Metal5. The
+signals that cross the middle of a row's band are 300 to 650 in the placement of run 36, the write
+selects' two words and addresses, the 128-bit read path, the read address and bank controls, and
+the nets between the spine and the east strip.
 
 11.4 Pins
 ---------

@@ -56,6 +56,9 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 35   deint_top        34c6e0d     clock tree          -7.40     -8483.93   -3.00     n/a         n/a    76%, repaired; later trees only  top_clock_trunk.rst
 36   deint_top        34c6e0d     global placement    -11.42    -8129.85   -0.81     466,576     n/a    75%, write selects at the spine  top_row_feeds.rst
 37   deint_top        34c6e0d     clock tree          -6.23     -7139.92   -1.72     n/a         n/a    76%, repaired, run 36 placement  top_clock_trunk.rst
+38   deint_top        34c6e0d     global route        n/a       n/a        n/a       294,300     n/a    run 36, adjustments 0.30         top_row_feeds.rst
+39   deint_top        18a2b07     global placement    -16.84    -6200.77   -0.83     286,129     n/a    75% of the core with macros      top_row_feeds.rst
+40   deint_top        18a2b07     clock tree          -6.57     -6116.76   -1.41     n/a         n/a    76%, repaired, run 39 placement  top_clock_trunk.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -68,9 +71,11 @@ checkout of the flow commits named in their record, with the RTL of commit 56862
 commit 34c6e0d only in assertions and the bench. Runs 22 to 25 and 27 to 30 used the top RTL of
 commit 34c6e0d, the same as at commit 81e08ec; run 23 used run 19's placement. Runs 23 to 25 give
 the tree's slack before repair. Run 26 rebuilt the lane from its placement of run 16 (lane RTL
-unchanged since commit b928c52) with the leaf delays after the tree. Runs 31 to 36 used the top RTL
+unchanged since commit b928c52) with the leaf delays after the tree. Runs 31 to 38 used the top RTL
 of commit 34c6e0d, synthesized and floorplanned as for run 22, with the flow commits named in their
 records, the placements at eight threads. Runs 32 and 33 built trees on run 30's placement and
 run 35 on run 31's; run 35's slack is after the tree stage's timing repair, with both corners
 loaded, and its hold miss is the clk_n to scan_out path named in signoff/pending. Run 37 is the
-tree stage of commit ec8cc19 on run 36's placement, also after its timing repair.
+tree stage of commit ec8cc19 on run 36's placement, also after its timing repair. Run 38 is the
+placement report's global route of run 36 with other layer adjustments. Runs 39 and 40 were
+synthesized from the RTL of commit 18a2b07 and run with the flow of commit fbc23d3.

@@ -3,9 +3,9 @@
 .. Top clock trunk, regional taps and their balance
 .. ------------------------------------------------------------------
 
-================================================================
-Runs 32, 33, 35 and 37: the top's clock trunk and its taps
-================================================================
+====================================================================
+Runs 32, 33, 35, 37 and 40: the top's clock trunk and its taps
+====================================================================
 
 Run 32: trunk and taps on run 30's placement
 ============================================
@@ -123,7 +123,31 @@ top registers, all                 4.43 to 4.88        4.40 to 4.91
 The spread over every clk_dp register is 0.69 ns on the tree and 0.75 ns after the repair, whose
 buffers and legalization moved some leaves, with the latest arrival at 4.88 and 4.91 ns. The
 worst setup path after the repair is again inside a write port (page table lookup into the queue
-slot), which is a matter of the RTL, not of the tree. The balance rests on
+slot), which is a matter of the RTL, not of the tree. Commit 18a2b07 takes the page of a pushed
+word from a table read of its own, since a mapped word is pushed only when the shared read port
+serves that page; the bench passes unchanged (16 of 16 items, release_cycles 21).
+
+Run 40: the RTL of commit 18a2b07
+=================================
+
+The tree stage of commit fbc23d3 (three threads) on run 39's placement:
+
+::
+
+  [INFO FLW-0991] round 1: 41 groups, latest 2.26 to 4.20 ns, lanes 4.20 ns
+  [INFO FLW-0996] 19 gates past the target give back a delay cell
+  worst slack max -6.57
+  worst slack min -1.41
+  tns max -6116.76
+
+After the repair the lanes' registers lie at 3.66 to 4.20 ns and the top's at 3.93 to 4.29 ns (2nd
+to 98th percentile) and 4.53 ns at most, so the spread is 0.87 ns, over the specification's
+0.7 ns, with the latest arrival well inside 5.1 ns. The first round's latest tap was the lanes
+themselves, so the balance target is set by the lane branch and the top's gated registers
+overshoot it. The worst path moved within the write port, from held_valid through the same read
+port's priority logic into the register of the page offered back (return_page), 15.7 ns of logic
+at the slow corner. The read port serves links, returns and words in one cycle from a lookup that
+itself depends on the word, and it needs a pipeline stage, which is RTL work left open. The balance rests on
 Metal4 wires for the trunk, which the global route does not yet hold to, so it has to be measured
 again once the top is routed.
 

@@ -3,9 +3,9 @@
 .. Unit areas after placement, row feeds and the rows' wire demand
 .. ------------------------------------------------------------------
 
-===========================================================
-Runs 31, 34 and 36: unit areas, row feeds and write selects
-===========================================================
+====================================================================
+Runs 31, 34, 36, 38 and 39: unit areas, row feeds and write selects
+====================================================================
 
 Run 31: units back in their areas, feeds from the strips
 ========================================================
@@ -88,4 +88,75 @@ banks. From commit 0cc20cf each select is held at the spine's east edge in its r
 (200 um wide), so only its selected word and address run east, about 75 nets a pair instead of
 300.
 
-Not run yet: the global route of run 36.
+The report's global route of run 36 (ten rounds, eight threads):
+
+::
+
+  Metal2          357638        316466           88.49%             3 / 19 / 67529
+  Metal3          626719        683043          108.99%            15 /  2 / 165964
+  Metal4          886350        522952           59.00%             2 / 30 / 94469
+  Metal5         1063422        868869           81.71%            20 /  2 / 138614
+  Total          2934129       2391330           81.50%            40 / 53 / 466576
+
+The nets spanning x = 3,000 um fell to 297, 645, 412, 527 and 347 in bands 0 to 4, and those
+inside the field crossing a row to 17, 8, 12 and 51. The overflow fell back to run 30's level,
+but now lies elsewhere.
+
+Run 38: global-route capacity of the top
+========================================
+
+The overflowing edges of run 36 were sorted by area and by the nets on them (the report lists
+its first 20,000 edges). Three groups stand out: vertical edges in the spine, mostly the write
+ports' own nets and the page allocator's; horizontal edges over the macros, where the nets between
+the spine and the east strip (reorderer, page allocator, stamp unit, bank arbiter) exceed Metal5;
+and vertical edges over the lanes, which have no vertical capacity, taken by the lanes'
+configuration nets (lane_seed, lane_timeout, lane_scale) on their way from the register
+crossing at the spine's north end. The flow cut Metal2 to 35% and Metal3 to 50% of their tracks
+for the router's sake, so run 38 routed run 36's placement again with 0.30 on both:
+
+::
+
+  Metal2          722502        479194           66.32%             2 / 21 / 50630
+  Metal3          857934        785550           91.56%            17 /  3 / 117466
+  Metal4          886350        423801           47.81%             3 / 22 / 45714
+  Metal5         1063422        754657           70.96%            18 /  2 / 80490
+  Total          3530208       2443202           69.21%            40 / 48 / 294300
+
+The top takes these adjustments from commit fbc23d3; the lane keeps its own.
+
+Run 39: placement of the RTL of commit 18a2b07
+==============================================
+
+The RTL of commit 18a2b07 (write port, see runs/top_clock_trunk.rst, run 37) was synthesized,
+floorplanned and placed with the flow of commit fbc23d3:
+
+::
+
+  [INFO FLW-0956] 656 nets split into 721 row feeds and exits
+  worst slack max -16.84
+  tns max -6200.77
+  Design area 8714002 um^2 75% utilization.
+  Total          3530208       2423575           68.65%            50 / 46 / 286129
+
+The overflow figures of runs 22 to 39 are compared in the following table.
+
+=====  ============================================  ==========  ==========  ==========
+Run    Change                                        Vertical    Horizontal  Total
+=====  ============================================  ==========  ==========  ==========
+22     timing-driven buffers kept                    219,429     315,987     535,416
+30     no buffers kept                               180,285     281,842     462,127
+31     units back in their areas, row feeds          147,175     673,783     820,958
+36     write selects at the spine                    161,998     304,578     466,576
+38     run 36, Metal2 and Metal3 at 0.30             96,344      197,956     294,300
+39     RTL of commit 18a2b07, flow of fbc23d3        115,067     171,062     286,129
+=====  ============================================  ==========  ==========  ==========
+
+Vertical is the overflow on Metal2 and Metal4, horizontal on Metal3 and Metal5. The top is not
+routable yet. What is left is a
+matter of capacity in the spine, which holds the write ports, the page allocator, the stamp unit,
+the arbiter and the register crossing in 480 um, and of the horizontal traffic between the spine and
+the east strip. Next steps: a wider spine or the page allocator's link table in the east strip
+beside the reader, the lanes' configuration registers beside their lanes, and the nets between the
+spine and the east strip spread evenly over the five bands.
+
+Not run: any detailed route of the top.

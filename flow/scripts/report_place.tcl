@@ -37,11 +37,14 @@ global_route -allow_congestion -verbose -congestion_iterations 10 \
 # ------------------------------------------------------------------
 # About 1,200 pixels across the die
 set ::resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 1200.0}]
+# The placement is shown as its cell density, since at the top the
+# supply straps hide the cells.
 set pictures {
   gui::fit
-  gui::set_display_controls "Nets/Signal" visible false
-  gui::set_display_controls "Nets/Clock" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -resolution $::resolution $::env(REPORTS_DIR)/3_place.png
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true

@@ -11,17 +11,20 @@ carriers in the order of their start-of-frame time stamps.
 ![routed lane, run 26](runs/pictures/deint_lane_final.png)
 
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
-sign-off run gives SIGNOFF PASS (run 26). The top is placed at full size against the routed lane and
-has clock trees built for study, with the clock root and the lanes' branch built by hand, which are
-not balanced yet (runs 22 to 25). Its global route overflows, mostly where nets cross the macro rows
-inside the bank field (runs 22 and 30). The top has no timing repair after the tree, no routing and no
-GDS yet.
+sign-off run gives SIGNOFF PASS (run 26). The top is placed at full size against the routed lane,
+with every unit held in its floorplan area and the rows fed from the strips' edges (runs 31 to 39),
+and its clock tree is built by hand from the switch to regional taps and balanced (runs 32 to 40).
+Its global route still overflows, now for lack of capacity in the spine and along the rows, and its
+setup timing misses by 6.6 ns inside the write ports after the tree stage's repair (run 40). The top
+has no routing and no GDS yet.
 
 Targets against results
 -----------------------
 
 The bench figures come from commit 34c6e0d (lane sign-off run 16, and again in run 26 with the RTL
-unchanged), as do the lane's coverage and mutants. The top's coverage comes from commit 87ff3ce and its mutants from commit 5686277. The flow
+unchanged), and the bench gave the same figures on the top RTL of commit 18a2b07. The lane's coverage
+comes from commit 34c6e0d and its mutants from commit b159bf2, the top's coverage from commit
+87ff3ce and its mutants from commit 5686277. The flow
 figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and their
 records.
 
@@ -39,9 +42,9 @@ records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | run 26, bench of commit b159bf2 |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack at placement, slow corner, before repair | no worse than -0.5 ns | -9.63 ns (-6.25 ns with the timing-driven placement's buffers kept, run 22), open | run 30 |
-| top clock tree, clk_dp insertion and skew | 5.1 ns and 0.7 ns | lanes' registers 4.3 to 4.9 ns, the top's 5.3 to 6.9 ns, before repair, open | run 24 |
-| top global-route overflow | 0 | 462,127, open | run 30 |
+| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -6.57 ns after the tree stage's repair (write port's page table read port), open | run 40 |
+| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | 4.53 ns and 0.87 ns after repair (0.69 ns on run 37's tree), open | runs 37 and 40 |
+| top global-route overflow | 0 | 286,129, open | run 39 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.5% and 99.4%, lane 99.6% and 99.6% | signoff coverage |
@@ -62,22 +65,31 @@ closed its port skew from 0.311 to 0.110 ns); the top's own logic within the siz
 
 Open, each listed in signoff/pending:
 
-- Top: the tree of run 24 has its root and the lanes' branch at the switch, built by
-  flow/scripts/cts_top.tcl, with clk_w to the switch output in 1.36 ns. The lanes' registers are
-  now clocked 4.3 to 4.9 ns and the top's own 5.3 to 6.9 ns, against 5.1 ns of insertion and 0.7 ns
-  of skew: the lane branch still lacks about 2 ns of delay, and the top's H-tree spreads 1.6 ns.
-  Delay cells on the early leaves, which closed the lane's port skew, made the top's tree worse
-  (run 25) and are not used there (runs/top_clock_root.rst).
-- Top routing: in run 22 from 800 to 1,150 nets lying inside the bank field crossed each macro
-  row, where only the gaps between banks carry vertical wires, and the placement report's global
-  route overflowed by 535,416. Holding every unit in its area to the end of placement (runs 27 to
-  29) hardly changed the crossings and made the timing worse, and was reverted. The crossings came
-  mostly from buffers that the timing-driven placement kept from an early round, before the units
-  are moved into their areas. Without them (run 30) the crossings fell by a third and the overflow
-  to 462,127, still far from routable (runs/top_row_crossings.rst). Timing repair after the tree, routing, the GDS and
-  the top's sign-off run are not done, and so neither are the project's own checks that need a
-  routed top (flat timing, clock skew and insertion, scan shift and four-state reset on the routed
-  top, the switch on the routed netlist).
+- Top clock tree: flow/scripts/cts_top.tcl builds chains of sg13g2_buf_16 from the switch to a tap
+  for the registers and one for the clock gates in each region of the floorplan (spine slices,
+  channel segments, east-strip rows), gives clk_w and clk_n and the forwarded clock their own
+  chains, and flow/scripts/cts_taps.tcl delays early taps and early gates. On run 36's placement
+  every clk_dp register, lanes included, came within 4.19 to 4.88 ns (0.69 ns) on the tree and
+  4.16 to 4.91 ns after the repair; on run 39's, 3.66 to 4.53 ns (0.87 ns), since the lanes set
+  the balance there. These rest on the placement's wire estimates with Metal4 resistance for the
+  clock, and the own clock check on a routed top is not run (runs/top_clock_trunk.rst).
+- Top routing: the units are put back into their areas after the last placement round, nets from
+  the strips into the rows get one buffer a row at the strip's edge, and the write selects sit at
+  the spine's edge, so that nets inside the bank field hardly cross the macro rows any more (2,464
+  in run 30, 88 in run 36) and
+  only the selected words run along the rows. The report's global route still overflows by
+  286,129 (run 39): the spine is short of vertical tracks for the write ports, the page allocator
+  and the lanes' configuration nets, and Metal5 over the macros is short for the nets between the
+  spine and the east strip (runs/top_row_feeds.rst).
+- Top timing: after the tree stage's repair the worst path (-6.57 ns, run 40) lies inside a write
+  port, from its held word through the page table's shared read port (links, returns, words) into
+  the page offered back; the read port needs a pipeline stage. Commit 18a2b07 took the word's own
+  page off that port (the earlier worst path, -6.23 ns in run 37). The hold miss at scan_out[23]
+  (clk_n into a port timed on clk_dp) is a constraint matter listed in signoff/pending.
+- Timing repair after the tree on routed parasitics, routing, the GDS and the top's sign-off run
+  are not done, and so neither are the project's own checks that need a routed top (flat timing,
+  clock skew and insertion, scan shift and four-state reset on the routed top, the switch on the
+  routed netlist).
 - Surviving mutants: at the lane, 2 of 30 and 3 of 20 survive the bench of commit b159bf2. Two
   are taken to be equivalent by reasoning, not proved: u_demapper's 'v1 >= v3' stuck at 0 (the whole
   condition was found never true over every input and 16APSK radius in a separate sweep) and
@@ -86,7 +98,7 @@ Open, each listed in signoff/pending:
   in the demapper's last stages), and u_write_queue's entry tag write condition (a column queue
   must fill while it holds a word of the previous frame). The top's run on commit 5686277 left three
   of 30 and two of 20, among them reorderer.sv:429 (a list_tail bit).
-- RTL freeze is not declared, since the top's repaired timing is not known yet, so coverage is not
+- RTL freeze is not declared, since the top's write port still needs a pipeline stage, so coverage is not
   yet part of CI.
 
 Running it
