@@ -938,14 +938,16 @@ workload    sustained four-lane traffic within the store limits, words bit-exact
 release     latency over both parities and every arbiter state, FIGURE release_cycles
 order       release order in bonded groups, equal stamps, frames finishing out of order, SKEW 50,000
 wrap        STAMP preset before the wrap, long dec_ready stall
-capacity    the store limits of section 10, the dropped frame, invalidation of queued words
+capacity    the store limits of section 10, the dropped frame, invalidation of queued words, a
+            full store of twenty finished short frames and a later frame of the same lane
 switch      MODE to narrowband and back with lanes drained, FIGURE switch_ns, FIGURE min_phase_ns
 resets      each reset alone and together, at its minimum length, in mid-traffic, in each cycle of a
             crossing, an access in the first cycle after each reset
 errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a frame, TIMEOUT abort
             it, also at TIMEOUT 700), overflow, disable after a frame's last symbol, a sym_sof around
             the cycle the disable arrives, aborts just before the end of normal frames with a stalled
-            QPSK frame behind them, dummy and unsupported frames
+            QPSK frame behind them, a frame cut after its first words while an earlier abort's
+            page returns hold wr_ready low, dummy and unsupported frames
 apb         register map, reset values, pslverr, W1C and counter clears, accesses that meet
 kat         known-answer vectors of descrambler, demapper and deinterleaver from the model, and
             frames that sweep the whole I/Q plane for every modulation and 16APSK rate

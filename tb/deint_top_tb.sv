@@ -1890,6 +1890,56 @@ module deint_top_tb;
   // ------------------------------------------------------------------
   // capacity: worst store load, skewed group at and beyond the limit
   // ------------------------------------------------------------------
+  // Lanes 2 and 3 finish ten 16APSK short frames each (160 pages) behind an older frame of their
+  // group, which waits after its first symbol on lane 0 and on lane 1. The store then holds twenty
+  // finished frames. Lane 0's frame asks for a page and is dropped, so lane 2's frames leave and free
+  // their pages. A QPSK short frame of lane 3 finishes while lane 3's ten frames still wait, and it
+  // must leave after them once lane 1's frame is whole.
+  task automatic full_store();
+    int          start;
+    int          length;
+    int          resume;
+    logic [31:0] data;
+    frame_item   frame;
+    frame_item   late;
+    frame_item   held[2];
+
+    lane_setup(0, 1, 0, random_seed(), random_scale(), 0, 65535);
+    lane_setup(1, 1, 1, random_seed(), random_scale(), 0, 65535);
+    lane_setup_random(2, 0, 0);
+    lane_setup_random(3, 1, 0);
+    clear_counters("capacity, full store start");
+    ready_per_mille = 1000;
+    start = cycle + 20;
+    for (int lane = 0; lane < 2; lane++) begin
+      queue_until(lane, start);
+      held[lane] = queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0));
+      held[lane].pause_at = 1;
+    end
+    held[0].droppable = 1;
+    for (int lane = 2; lane < 4; lane++) begin
+      queue_until(lane, start + 10);
+      for (int k = 0; k < 10; k++)
+        frame = queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0));
+    end
+    length = duration(frame);
+    held[0].pause_cycles = 10 * length + 600;
+    resume = start + 10 * length + 1500;
+    queue_until(3, resume);
+    late = queue_frame(3, pls_of(random_modcod(2, 1), 1, 0));
+    held[1].pause_cycles = resume + duration(late) + 500 - start;
+
+    wait_until_cycle(start + 10 * length + 1000);
+    reg_read(lane_reg(0, OFF_DROP), data);
+    if (data != 1)
+      fail($sformatf("lane 0 DROP_COUNT %0d with twenty finished frames in the store, expected 1", data));
+    wait_lane(3);
+    if (frame.delivered || held[1].last_cycle >= 0)
+      fail("full store set-up: lane 3's frames left before its QPSK frame had finished");
+    wait_quiet(80000);
+    check_counters("capacity, full store");
+  endtask
+
   task automatic test_capacity();
     int          start;
     int          ysof;
@@ -1897,6 +1947,8 @@ module deint_top_tb;
     int          drops;
     logic [31:0] data;
     frame_item   frame;
+
+    full_store();
 
     // four lanes ending 16APSK normal frames in one cycle, then new frames at once
     lane_setup_random(0, 0, 0);
@@ -2204,17 +2256,25 @@ module deint_top_tb;
   // low for about 34 cycles. The QPSK frame behind it fills its column queue in that time and stalls
   // the demapper with gaps of its 0.64 to 0.74 symbol rate in the pipeline. It must be whole.
   task automatic late_aborts();
+    frame_item frame;
     for (int lane = 0; lane < 4; lane++)
       lane_setup_random(lane, lane);
     clear_counters("errors, late aborts start");
     forget_order();
     ready_per_mille = 1000;
     for (int k = 0; k < 3; k++) begin
-      frame_item frame;
       frame = queue_frame(0, pls_of(random_modcod(4 - k, 0), 0, 0));
       frame.send_count = frame.shape.symbols - random.range(40, 200);
       void'(queue_random(0, 2, 1, 640 + 50 * k));
     end
+
+    // Behind the cut normal frame come a QPSK frame cut after 21 symbols (two words) and a whole QPSK
+    // frame. The cut frame's abort waits out the returns, and the whole frame's first word is made in
+    // that time. That word must stay in its own frame.
+    frame = queue_frame(0, pls_of(random_modcod(4, 0), 0, 0));
+    frame.send_count = frame.shape.symbols - random.range(40, 200);
+    void'(queue_frame(0, pls_of(random_modcod(2, 1), 1, 0), 900, 21));
+    void'(queue_random(0, 2, 1));
     wait_quiet();
     check_counters("errors, late aborts");
   endtask
@@ -2933,7 +2993,7 @@ module deint_top_tb;
     #2;
     case (test_name)
       "workload": watchdog_us = 2500.0;
-      "capacity": watchdog_us = 3000.0;
+      "capacity": watchdog_us = 4000.0;
       "errors":   watchdog_us = 5500.0;
       "order":    watchdog_us = 2500.0;
       default:    watchdog_us = 1500.0;
