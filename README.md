@@ -23,8 +23,8 @@ Targets against results
 
 The bench figures come from commit 34c6e0d (lane sign-off run 16, and again in run 26 with the RTL
 unchanged), and the bench gave the same figures on the top RTL of commit 18a2b07. The lane's coverage
-comes from commit 34c6e0d and its mutants from commit b159bf2, the top's coverage from commit
-87ff3ce and its mutants from commit 5686277. The flow
+comes from commit 34c6e0d and the top's from commit 87ff3ce; the mutants of both levels come from
+the bench of commit 980ba8f. The flow
 figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and their
 records.
 
@@ -48,8 +48,8 @@ records.
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.5% and 99.4%, lane 99.6% and 99.6% | signoff coverage |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | signoff mutants |
-| mutants, lane | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors listed below | signoff mutants on commit b159bf2 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, bench of commit 980ba8f |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, bench of commit 980ba8f |
 | IR drop of the top, top sign-off timing, top sign-off run | as the limits give | not run | |
 
 What is closed and what is open
@@ -90,14 +90,16 @@ Open, each listed in signoff/pending:
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
   clock skew and insertion, scan shift and four-state reset on the routed top, the switch on the
   routed netlist).
-- Surviving mutants: at the lane, 2 of 30 and 3 of 20 survive the bench of commit b159bf2. Two
-  are taken to be equivalent by reasoning, not proved: u_demapper's 'v1 >= v3' stuck at 0 (the whole
-  condition was found never true over every input and 16APSK radius in a separate sweep) and
-  u_frame_ctrl.port_sof without reset (read only together with port_valid). Three still need a test:
-  u_demapper's advance stuck at 1 for out_short and stage2_short (a stall must hold a frame start
-  in the demapper's last stages), and u_write_queue's entry tag write condition (a column queue
-  must fill while it holds a word of the previous frame). The top's run on commit 5686277 left three
-  of 30 and two of 20, among them reorderer.sv:429 (a list_tail bit).
+- Surviving mutants, with the bench of commit 980ba8f: at the lane 1 of 30 and 3 of 20, at the top
+  2 of 30 and 1 of 20. Taken as equivalent by reasoning, not proved: the lane demapper's 'v1 >= v3'
+  stuck at 0, u_frame_ctrl.port_sof without reset (read only with port_valid), the demapper's
+  advance stuck at 1 for out_short and stage2_short and the pilot drop's flag at
+  lane_pilot_drop.sv:52 (those flags are used only on a frame's first symbol, and the stage behind
+  holds the same frame's flag during a stall). Not caught: lane_write_queue.sv:59 on lane 3 (a
+  one-cycle later load after some stalls, which the release latency of 21 against 24 cycles does
+  not show), and clock_mux.sv:15 (scan_clk inverted, seen only in shift, which no bench run
+  clocks). A full-store run now catches reorderer.sv:429 and a late-abort case the write queue's
+  entry tag.
 - RTL freeze is not declared, since the top's write port still needs a pipeline stage, so coverage is not
   yet part of CI.
 
