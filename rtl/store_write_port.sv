@@ -114,6 +114,7 @@ module store_write_port
   logic [FRAME_PAGES-1:0]     table_valid;
   logic [FRAME_PAGES-1:0]     table_valid_next;
   logic [FRAME_PAGE_BITS-1:0] frame_page;
+  logic [FRAME_PAGE_BITS-1:0] held_page;
   logic [FRAME_PAGES-1:0]     return_candidate;
   logic [FRAME_PAGE_BITS-1:0] return_index;
   logic                       return_shown;
@@ -137,6 +138,7 @@ module store_write_port
   logic                       allocated;
 
   assign frame_page = in_index[WORD_INDEX_BITS-1:7];
+  assign held_page  = held_index[WORD_INDEX_BITS-1:7];
   assign mapped     = table_valid[frame_page];
   assign link_busy  = link_prev_pending || link_next_pending;
 
@@ -168,18 +170,20 @@ module store_write_port
   // the table into the allocator. The neighbour of a new page is read
   // in the cycle of its allocation, and the second neighbour in the
   // cycle of the first link's grant, so each link is sent as soon as it
-  // is pending.
+  // is pending. An answered page request always belongs to the held
+  // word, so an allocation indexes the table with the held word's page,
+  // and a cycle with neither links nor returns reads for no one. This
+  // keeps the word intake's select out of the read port (run 40: -6.57
+  // ns from held_valid into service_page).
   always_comb begin
     if (allocated) begin
-      read_index = link_prev_needed ? frame_page - 1'b1 : frame_page + 1'b1;
+      read_index = link_prev_needed ? held_page - 1'b1 : held_page + 1'b1;
     end else if (link_prev_pending && !link_grant) begin
       read_index = link_index - 1'b1;
     end else if (link_next_pending) begin
       read_index = link_index + 1'b1;
-    end else if (returning) begin
-      read_index = return_index;
     end else begin
-      read_index = frame_page;
+      read_index = return_index;
     end
   end
 
@@ -245,7 +249,7 @@ module store_write_port
       first_page <= '0;
     end else begin
       discard <= discard_next;
-      if (allocated && frame_page == '0) begin
+      if (allocated && held_page == '0) begin
         first_page <= alloc_page;
       end
     end
@@ -270,7 +274,7 @@ module store_write_port
     if (finish_valid && finish_taken) begin
       table_valid_next = '0;
     end else if (allocated) begin
-      table_valid_next[frame_page] = 1'b1;
+      table_valid_next[held_page] = 1'b1;
     end else if (return_grant) begin
       table_valid_next[return_prior_index] = 1'b0;
     end
@@ -298,7 +302,7 @@ module store_write_port
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < FRAME_PAGES; entry++) begin
-      if (allocated && frame_page == FRAME_PAGE_BITS'(entry)) begin
+      if (allocated && held_page == FRAME_PAGE_BITS'(entry)) begin
         table_page[entry] <= alloc_page;
       end
     end
@@ -318,8 +322,8 @@ module store_write_port
   assign link_from    = link_prev_pending ? service_page : link_page;
   assign link_to      = link_prev_pending ? link_page : service_page;
 
-  assign link_prev_needed = allocated && frame_page != '0 && table_valid[frame_page - 1'b1];
-  assign link_next_needed = allocated && frame_page != '1 && table_valid[frame_page + 1'b1];
+  assign link_prev_needed = allocated && held_page != '0 && table_valid[held_page - 1'b1];
+  assign link_next_needed = allocated && held_page != '1 && table_valid[held_page + 1'b1];
 
   always_comb begin
     link_prev_next = link_prev_pending;
@@ -346,7 +350,7 @@ module store_write_port
       link_prev_pending <= link_prev_next;
       link_next_pending <= link_next_next;
       if (allocated) begin
-        link_index <= frame_page;
+        link_index <= held_page;
         link_page  <= alloc_page;
       end
     end
