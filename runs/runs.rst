@@ -59,6 +59,8 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 38   deint_top        34c6e0d     global route        n/a       n/a        n/a       294,300     n/a    run 36, adjustments 0.30         top_row_feeds.rst
 39   deint_top        18a2b07     global placement    -16.84    -6200.77   -0.83     286,129     n/a    75% of the core with macros      top_row_feeds.rst
 40   deint_top        18a2b07     clock tree          -6.57     -6116.76   -1.41     n/a         n/a    76%, repaired, run 39 placement  top_clock_trunk.rst
+41   deint_top        911c6ae     global placement    -9.36     -10648.42  -0.78     not read    n/a    76% of the core with macros      top_clock_trunk.rst
+42   deint_top        911c6ae     clock tree          -6.03     -3915.39   -1.39     n/a         n/a    76%, repaired, run 41 placement  top_clock_trunk.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -78,4 +80,5 @@ run 35 on run 31's; run 35's slack is after the tree stage's timing repair, with
 loaded, and its hold miss is the clk_n to scan_out path named in signoff/pending. Run 37 is the
 tree stage of commit ec8cc19 on run 36's placement, also after its timing repair. Run 38 is the
 placement report's global route of run 36 with other layer adjustments. Runs 39 and 40 were
-synthesized from the RTL of commit 18a2b07 and run with the flow of commit fbc23d3.
+synthesized from the RTL of commit 18a2b07 and run with the flow of commit fbc23d3, runs 41 and 42
+from the RTL of commit 911c6ae with the flow of commit c30226c (run 42 at eight threads).

@@ -4,7 +4,7 @@
 .. ------------------------------------------------------------------
 
 ====================================================================
-Runs 32, 33, 35, 37 and 40: the top's clock trunk and its taps
+Runs 32, 33, 35, 37, 40 and 42: the top's clock trunk and its taps
 ====================================================================
 
 Run 32: trunk and taps on run 30's placement
@@ -147,7 +147,30 @@ themselves, so the balance target is set by the lane branch and the top's gated 
 overshoot it. The worst path moved within the write port, from held_valid through the same read
 port's priority logic into the register of the page offered back (return_page), 15.7 ns of logic
 at the slow corner. The read port serves links, returns and words in one cycle from a lookup that
-itself depends on the word, and it needs a pipeline stage, which is RTL work left open. The balance rests on
+itself depends on the word.
+
+Run 42: the RTL of commit 911c6ae
+=================================
+
+Commit 911c6ae indexes an allocation's table write and neighbour reads with the held word's page
+(an answered request always belongs to the held word, which the port's assertions hold), and a
+cycle with neither links nor returns reads the return index, whose read nothing takes. The RTL was
+synthesized and placed again (run 41) and its tree stage run at eight threads (run 42):
+
+::
+
+  [INFO FLW-0991] round 1: 40 groups, latest 2.20 to 4.22 ns, lanes 4.19 ns
+  worst slack max -6.03
+  worst slack min -1.39
+  tns max -3915.39
+
+The worst slack moved from -6.57 to -6.03 ns and the TNS from -6,117 to -3,915 ns. The worst path
+is now the page return's own lookup, from return_prior_index through the held-back pages, the
+priority pick of the next page to return and the 32-entry table read into service_page, 14.5 ns of
+logic at the slow corner. That lookup needs a pipeline stage of its own, which is RTL work left
+open. After the repair the lanes' registers lie at 3.86 to 4.38 ns and the top's at 4.14 to 4.55
+ns (2nd to 98th percentile) and 4.85 ns at most, so the spread is 0.99 ns over all registers and
+0.69 ns without the top's latest 2%. The balance rests on
 Metal4 wires for the trunk, which the global route does not yet hold to, so it has to be measured
 again once the top is routed.
 

@@ -15,7 +15,7 @@ sign-off run gives SIGNOFF PASS (run 26). The top is placed at full size against
 with every unit held in its floorplan area and the rows fed from the strips' edges (runs 31 to 39),
 and its clock tree is built by hand from the switch to regional taps and balanced (runs 32 to 40).
 Its global route still overflows, now for lack of capacity in the spine and along the rows, and its
-setup timing misses by 6.6 ns inside the write ports after the tree stage's repair (run 40). The top
+setup timing misses by 6.0 ns inside the write ports after the tree stage's repair (run 42). The top
 has no routing and no GDS yet.
 
 Targets against results
@@ -42,7 +42,7 @@ records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | run 26, bench of commit b159bf2 |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -6.57 ns after the tree stage's repair (write port's page table read port), open | run 40 |
+| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -6.03 ns, TNS -3,915 ns, after the tree stage's repair (write port's page return lookup), open | run 42 |
 | top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | 4.53 ns and 0.87 ns after repair (0.69 ns on run 37's tree), open | runs 37 and 40 |
 | top global-route overflow | 0 | 286,129, open | run 39 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
@@ -81,10 +81,11 @@ Open, each listed in signoff/pending:
   286,129 (run 39): the spine is short of vertical tracks for the write ports, the page allocator
   and the lanes' configuration nets, and Metal5 over the macros is short for the nets between the
   spine and the east strip (runs/top_row_feeds.rst).
-- Top timing: after the tree stage's repair the worst path (-6.57 ns, run 40) lies inside a write
-  port, from its held word through the page table's shared read port (links, returns, words) into
-  the page offered back; the read port needs a pipeline stage. Commit 18a2b07 took the word's own
-  page off that port (the earlier worst path, -6.23 ns in run 37). The hold miss at scan_out[23]
+- Top timing: after the tree stage's repair the worst path (-6.03 ns, TNS -3,915 ns, run 42) lies
+  inside a write port, in the page return's lookup (held-back pages, the pick of the next page and
+  the table read into service_page), which needs a pipeline stage. Commits 18a2b07 and 911c6ae
+  took the word's own page and the allocation's neighbours off the table's shared read port (the
+  earlier worst paths, -6.23 ns in run 37 and -6.57 ns in run 40). The hold miss at scan_out[23]
   (clk_n into a port timed on clk_dp) is a constraint matter listed in signoff/pending.
 - Timing repair after the tree on routed parasitics, routing, the GDS and the top's sign-off run
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
