@@ -12,8 +12,8 @@ carriers in the order of their start-of-frame time stamps.
 
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
 sign-off run gives SIGNOFF PASS (run 26). The top is placed at full size against the routed lane,
-with every unit held in its floorplan area and the rows fed from the strips' edges (runs 31 to 39),
-and its clock tree is built by hand from the switch to regional taps and balanced (runs 32 to 40).
+with every unit held in its floorplan area and the rows fed from the strips' edges (runs 31 to 41),
+and its clock tree is built by hand from the switch to regional taps and balanced (runs 32 to 42).
 Its global route still overflows, now for lack of capacity in the spine and along the rows, and its
 setup timing misses by 6.0 ns inside the write ports after the tree stage's repair (run 42). The top
 has no routing and no GDS yet.
