@@ -210,3 +210,23 @@ failing item. With the row taken out the run reads:
 
 Not checked here: the lane's hold inside a flat top, which the top's flat-timing check will read
 once the top is routed.
+
+Run 43: sign-off run on commit 0596f5c
+======================================
+
+The lane's placement stage was run again after the change to place.tcl (byte-identical
+3_place.odb) and its route after the change to fastroute.tcl, at four threads as in run 26. The
+route took the same course (842,412 um, no violation left) and wrote the same 6_final.def, so the
+GDS was kept. `signoff run signoff/deint_lane.toml` on commit 0596f5c, whose bench has the
+full-store and late-abort cases of commit 980ba8f:
+
+::
+
+  PASS  record       19 of 19 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1065 s
+  figures: ... power_mw=15.091 period_ns=10 setup_slack_ns=0.23568 hold_slack_ns=0.026832
+  SIGNOFF PASS deint_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The record check now compares runs/signoff.csv with the run and passes, so 28 checks pass against
+27 in run 26. The odb files of the rerun routing stage differ from run 26's in their bytes although
+the DEF is the same; that was not traced further.

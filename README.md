@@ -11,7 +11,7 @@ carriers in the order of their start-of-frame time stamps.
 ![routed lane, run 26](runs/pictures/deint_lane_final.png)
 
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
-sign-off run gives SIGNOFF PASS (run 26). The top is placed at full size against the routed lane,
+sign-off run gives SIGNOFF PASS (run 26, and again in run 43 on commit 0596f5c). The top is placed at full size against the routed lane,
 with every unit held in its floorplan area and the rows fed from the strips' edges (runs 31 to 41),
 and its clock tree is built by hand from the switch to regional taps and balanced (runs 32 to 42).
 Its global route still overflows, now for lack of capacity in the spine and along the rows, and its
@@ -39,7 +39,7 @@ records.
 | lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
 | lane setup and hold, extracted | at least 0 | +0.236 ns slow, +0.027 ns fast | run 26 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 26 |
-| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | run 26, bench of commit b159bf2 |
+| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c (run 26's layout) |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
 | top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -6.03 ns, TNS -3,915 ns, after the tree stage's repair (write port's page return lookup), open | run 42 |
