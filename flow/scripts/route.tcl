@@ -19,15 +19,20 @@ set reports $::env(REPORTS_DIR)
 
 # A level's own steps go in PRE_GLOBAL_ROUTE_TCL, ahead of the global
 # route, and in PRE_DETAIL_ROUTE_TCL, once the fill cells are placed.
-source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
+# Pin access and the detailed route use the level's signal layers. The
+# global router may get more (flow/scripts/fastroute.tcl).
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers
+pin_access
+source $::env(FASTROUTE_TCL)
+
 # Without -allow_congestion, any overflow left after the rip-up rounds
 # stops the stage.
-pin_access
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
@@ -82,6 +87,7 @@ source_step_tcl PRE DETAIL_ROUTE
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
+set_routing_layers -signal $signal_layers
 set route_args [list \
   -output_drc $reports/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
