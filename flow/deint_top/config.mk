@@ -96,3 +96,10 @@ export HOLD_SLACK_MARGIN    = 0.05
 # Routing
 # ------------------------------------------------------------------
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# First pass to GDS: the global route may overflow and the detailed route
+# may end with markers, which the sign-off run counts. Its rounds are cut
+# to bound the time that an overflowing route takes.
+export ROUTE_ALLOW_VIOLATIONS       = 1
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

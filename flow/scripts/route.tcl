@@ -31,9 +31,15 @@ set_routing_layers -signal $signal_layers
 pin_access
 source $::env(FASTROUTE_TCL)
 
-# Without -allow_congestion, any overflow left after the rip-up rounds
-# stops the stage.
-global_route -congestion_iterations 30 -verbose \
+# Any overflow left after the rip-up rounds stops the stage, unless the
+# level allows violations (ROUTE_ALLOW_VIOLATIONS) for a first pass to
+# GDS, whose sign-off run then counts them.
+set allow_violations [env_var_equals ROUTE_ALLOW_VIOLATIONS 1]
+set congestion_args {}
+if {$allow_violations} {
+  set congestion_args -allow_congestion
+}
+global_route -congestion_iterations 30 -verbose {*}$congestion_args \
   -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -112,7 +118,8 @@ while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 # Checks
 # ------------------------------------------------------------------
 # Router markers, antenna violations or an open net stop the stage, and
-# the database is kept as 5_route-failed.odb.
+# the database is kept as 5_route-failed.odb. A level that allows
+# violations keeps its database as 5_route.odb with a warning.
 set problems {}
 set markers [drt::detailed_route_num_drvs]
 if {$markers} {
@@ -125,7 +132,9 @@ if {$antennas} {
 if {![design_is_routed]} {
   lappend problems "some nets are not routed"
 }
-if {[llength $problems]} {
+if {[llength $problems] && $allow_violations} {
+  utl::warn FLW 941 "kept with [join $problems {; }]"
+} elseif {[llength $problems]} {
   orfs_write_db $::env(RESULTS_DIR)/5_route-failed.odb
   utl::error FLW 940 [join $problems "; "]
 }
