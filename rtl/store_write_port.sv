@@ -115,22 +115,34 @@ module store_write_port
   logic [FRAME_PAGES-1:0]     table_valid_next;
   logic [FRAME_PAGE_BITS-1:0] frame_page;
   logic [FRAME_PAGE_BITS-1:0] held_page;
-  logic [FRAME_PAGES-1:0]     return_candidate;
   logic [FRAME_PAGE_BITS-1:0] return_index;
+  logic                       return_any;
   logic                       return_shown;
   logic [FRAME_PAGE_BITS-1:0] return_shown_index;
-  logic                       return_prior;
   logic [FRAME_PAGE_BITS-1:0] return_prior_index;
-  logic [FRAME_PAGES-1:0]     return_held;
-  logic [FRAME_PAGE_BITS-1:0] read_index;
-  logic [PAGE_BITS-1:0]       read_page;
+  logic [FRAME_PAGES-1:0]     return_mask;
+  logic [FRAME_PAGES-1:0]     return_kept;
+  logic [FRAME_PAGES-1:0]     return_granted;
+  logic [FRAME_PAGE_BITS-1:0] kept_index;
+  logic [FRAME_PAGE_BITS-1:0] granted_index;
+  logic                       prev_present;
+  logic [FRAME_PAGE_BITS-1:0] neighbour_index;
+  logic [FRAME_PAGE_BITS-1:0] first_port_index;
+  logic [FRAME_PAGE_BITS-1:0] second_port_index;
+  logic [PAGE_BITS-1:0]       first_port_page;
+  logic [PAGE_BITS-1:0]       second_port_page;
+  logic                       first_port_selected;
   logic [PAGE_BITS-1:0]       service_page;
   logic                       mapped;
 
   logic                       returning;
+  logic                       returning_next;
+  logic                       return_read;
+  logic                       page_request;
   logic                       link_prev_pending;
   logic                       link_next_pending;
-  logic [FRAME_PAGE_BITS-1:0] link_index;
+  logic [FRAME_PAGE_BITS-1:0] link_prev_index;
+  logic [FRAME_PAGE_BITS-1:0] link_next_index;
   logic [PAGE_BITS-1:0]       link_page;
   logic                       link_busy;
   logic                       link_prev_needed;
@@ -139,58 +151,88 @@ module store_write_port
 
   assign frame_page = in_index[WORD_INDEX_BITS-1:7];
   assign held_page  = held_index[WORD_INDEX_BITS-1:7];
-  assign mapped     = table_valid[frame_page];
   assign link_busy  = link_prev_pending || link_next_pending;
 
-  // A returned page is offered one cycle after it is read and answered
-  // one cycle later, so the pages of those two cycles are held back.
-  always_comb begin
-    return_held = '0;
-    if (return_shown) begin
-      return_held[return_shown_index] = 1'b1;
-    end
-    if (return_prior) begin
-      return_held[return_prior_index] = 1'b1;
-    end
-  end
+  // ------------------------------------------------------------------
+  // Return pick
+  // ------------------------------------------------------------------
+  // The next page to return is chosen one cycle ahead into return_index,
+  // the lowest valid page that is neither read in this cycle nor shown,
+  // since a page is offered one cycle after its read and answered one
+  // cycle later. return_grant clears the page offered in the previous
+  // cycle, so the pick is made with and without that page and the grant
+  // selects. An allocation or a taken finish never precedes a return
+  // cycle, so their table updates are left out (asserted below).
 
-  assign return_candidate = table_valid & ~return_held;
-
-  always_comb begin
-    return_index = '0;
-    for (int entry = FRAME_PAGES - 1; entry >= 0; entry--) begin
-      if (return_candidate[entry]) begin
-        return_index = FRAME_PAGE_BITS'(entry);
+  // Lowest set entry, a tree of 2:1 selects
+  function automatic logic [FRAME_PAGE_BITS-1:0] lowest(input logic [FRAME_PAGES-1:0] pages);
+    logic [FRAME_PAGES-1:0]     present;
+    logic [FRAME_PAGE_BITS-1:0] index [FRAME_PAGES];
+    present = pages;
+    for (int node = 0; node < FRAME_PAGES; node++) begin
+      index[node] = '0;
+    end
+    for (int level = 0; level < FRAME_PAGE_BITS; level++) begin
+      for (int node = 0; node < (FRAME_PAGES >> (level + 1)); node++) begin
+        index[node]   = present[2*node] ? index[2*node] : index[2*node+1] | FRAME_PAGE_BITS'(1 << level);
+        present[node] = present[2*node] || present[2*node+1];
       end
     end
+    lowest = index[0];
+  endfunction
+
+  always_comb begin
+    return_mask = '0;
+    if (return_read) begin
+      return_mask[return_index] = 1'b1;
+    end
+    if (return_shown) begin
+      return_mask[return_shown_index] = 1'b1;
+    end
+    return_kept                        = table_valid & ~return_mask;
+    return_granted                     = return_kept;
+    return_granted[return_prior_index] = 1'b0;
   end
 
+  assign kept_index    = lowest(return_kept);
+  assign granted_index = lowest(return_granted);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_index <= '0;
+      return_any   <= 1'b0;
+    end else if (return_grant) begin
+      return_index <= granted_index;
+      return_any   <= |return_granted;
+    end else begin
+      return_index <= kept_index;
+      return_any   <= |return_kept;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Table read for links and returns
+  // ------------------------------------------------------------------
   // Links and returns leave for the allocator from service_page, one
   // cycle after their read, so that no path runs from the lane through
   // the table into the allocator. The neighbour of a new page is read
   // in the cycle of its allocation, and the second neighbour in the
   // cycle of the first link's grant, so each link is sent as soon as it
-  // is pending. An answered page request always belongs to the held
-  // word, so an allocation indexes the table with the held word's page,
-  // and a cycle with neither links nor returns reads for no one. This
-  // keeps the word intake's select out of the read port (run 40: -6.57
-  // ns from held_valid into service_page).
-  always_comb begin
-    if (allocated) begin
-      read_index = link_prev_needed ? held_page - 1'b1 : held_page + 1'b1;
-    end else if (link_prev_pending && !link_grant) begin
-      read_index = link_index - 1'b1;
-    end else if (link_next_pending) begin
-      read_index = link_index + 1'b1;
-    end else begin
-      read_index = return_index;
-    end
-  end
-
-  assign read_page = table_page[read_index];
+  // is pending. The table has two read ports for them, indexed from
+  // registers only. A page request is high exactly while no link or
+  // return is pending, so it selects the allocation's neighbour in the
+  // first port, and the allocator's grants choose between the two
+  // reads just before service_page.
+  assign prev_present        = held_page != '0 && table_valid[held_page - 1'b1];
+  assign neighbour_index     = prev_present ? held_page - 1'b1 : held_page + 1'b1;
+  assign first_port_index    = page_request ? neighbour_index : link_prev_index;
+  assign second_port_index   = link_next_pending ? link_next_index : return_index;
+  assign first_port_page     = table_page[first_port_index];
+  assign second_port_page    = table_page[second_port_index];
+  assign first_port_selected = page_request || (link_prev_pending && !link_grant);
 
   always_ff @(posedge clk) begin
-    service_page <= read_page;
+    service_page <= first_port_selected ? first_port_page : second_port_page;
   end
 
   // ------------------------------------------------------------------
@@ -226,11 +268,39 @@ module store_write_port
   assign invalidate    = drop || abort_now;
   assign terminal      = ((push || drop) && in_last) || abort_now || (discard_word && (in_last || in_abort));
 
-  // A mapped word is pushed only in a cycle when the table's read port
-  // serves no link or return, so its page comes from a read of its own,
-  // which keeps the read port's priority logic out of the path into the
-  // queue slots.
-  assign word_page = mapped ? table_page[frame_page] : alloc_page;
+  // A mapped word's page comes from reads of its own, which keep the
+  // link and return reads out of the path into the queue slots. The held
+  // word and the lane's word are looked up separately and held_valid
+  // selects after the reads, so the hold's wide fan-out does not lead
+  // the table select. The reads are written as compares so that
+  // synthesis cannot share them into one indexed select.
+  logic [FRAME_PAGE_BITS-1:0] lane_page;
+  logic                       held_mapped;
+  logic                       lane_mapped;
+  logic [PAGE_BITS-1:0]       held_table_page;
+  logic [PAGE_BITS-1:0]       lane_table_page;
+
+  assign lane_page = wr_index[WORD_INDEX_BITS-1:7];
+
+  always_comb begin
+    held_mapped     = 1'b0;
+    lane_mapped     = 1'b0;
+    held_table_page = '0;
+    lane_table_page = '0;
+    for (int entry = 0; entry < FRAME_PAGES; entry++) begin
+      if (held_page == FRAME_PAGE_BITS'(entry)) begin
+        held_mapped     = table_valid[entry];
+        held_table_page = table_page[entry];
+      end
+      if (lane_page == FRAME_PAGE_BITS'(entry)) begin
+        lane_mapped     = table_valid[entry];
+        lane_table_page = table_page[entry];
+      end
+    end
+  end
+
+  assign mapped    = held_valid ? held_mapped : lane_mapped;
+  assign word_page = !mapped ? alloc_page : held_valid ? held_table_page : lane_table_page;
   assign new_bank  = BANK_BITS'({word_page[PAGE_BITS-1:5], in_index[1:0]});
   assign new_addr  = {word_page[4:0], in_index[6:2]};
 
@@ -262,10 +332,7 @@ module store_write_port
   // the table is cleared then. Pages of an aborted or dropped frame are
   // returned one a cycle once its links are written. return_grant is
   // registered and answers the page offered in the previous cycle.
-  logic returning_next;
-  logic return_read;
-
-  assign return_read    = returning && !link_busy && |return_candidate;
+  assign return_read    = returning && !link_busy && return_any;
   assign return_request = return_shown;
   assign return_page    = service_page;
 
@@ -288,14 +355,12 @@ module store_write_port
       returning          <= 1'b0;
       return_shown       <= 1'b0;
       return_shown_index <= '0;
-      return_prior       <= 1'b0;
       return_prior_index <= '0;
     end else begin
       table_valid        <= table_valid_next;
       returning          <= returning_next;
       return_shown       <= return_read;
       return_shown_index <= return_index;
-      return_prior       <= return_shown;
       return_prior_index <= return_shown_index;
     end
   end
@@ -322,7 +387,7 @@ module store_write_port
   assign link_from    = link_prev_pending ? service_page : link_page;
   assign link_to      = link_prev_pending ? link_page : service_page;
 
-  assign link_prev_needed = allocated && held_page != '0 && table_valid[held_page - 1'b1];
+  assign link_prev_needed = allocated && prev_present;
   assign link_next_needed = allocated && held_page != '1 && table_valid[held_page + 1'b1];
 
   always_comb begin
@@ -344,14 +409,16 @@ module store_write_port
     if (!rst_n) begin
       link_prev_pending <= 1'b0;
       link_next_pending <= 1'b0;
-      link_index        <= '0;
+      link_prev_index   <= '0;
+      link_next_index   <= '0;
       link_page         <= '0;
     end else begin
       link_prev_pending <= link_prev_next;
       link_next_pending <= link_next_next;
       if (allocated) begin
-        link_index <= held_page;
-        link_page  <= alloc_page;
+        link_prev_index <= held_page - 1'b1;
+        link_next_index <= held_page + 1'b1;
+        link_page       <= alloc_page;
       end
     end
   end
@@ -364,7 +431,6 @@ module store_write_port
   // is the request condition of the word held in the next cycle, and
   // it stays high in the cycle of the answer, which the allocator
   // ignores. It therefore always equals the condition on the hold.
-  logic page_request;
   logic request_now;
 
   assign request_now = held_valid && !link_busy && !returning && !discard && !held_abort
@@ -429,32 +495,87 @@ module store_write_port
   logic [SLOT_BITS-1:0]      queue_read;
   logic [COUNT_BITS-1:0]     queue_count;
   logic [SLOT_BITS-1:0]      queue_write;
-  logic [SLOT_BITS-1:0]      read_next;
-  logic [COUNT_BITS-1:0]     count_next;
+  logic [SLOT_BITS-1:0]      read_after;
   logic [COUNT_BITS-1:0]     current_count;
-  logic                      accept_current;
-  logic [BANK_BITS-1:0]      head_bank_next;
+  logic                      current_only;
+  logic [COUNT_BITS-1:0]     current_kept;
+  logic [COUNT_BITS-1:0]     current_popped;
+  logic [COUNT_BITS-1:0]     count_kept;
+  logic [COUNT_BITS-1:0]     count_popped;
+  logic [BANK_BITS-1:0]      bank_kept;
+  logic [BANK_BITS-1:0]      bank_popped;
+  logic [BANKS-1:0]          target_kept;
+  logic [BANKS-1:0]          target_popped;
+  logic                      ready_kept;
+  logic                      ready_popped;
+  logic                      ready_other;
   logic [BANKS-1:0]          target;
 
-  assign queue_write = queue_read + SLOT_BITS'(queue_count);
-  assign read_next   = queue_read + SLOT_BITS'(head_accept);
+  assign queue_write  = queue_read + SLOT_BITS'(queue_count);
+  assign read_after   = queue_read + 1'b1;
 
   // The head is a word of the current frame only when no earlier
   // frame's word is left.
-  assign accept_current = head_accept && queue_count == current_count;
+  assign current_only = queue_count == current_count;
+
+  // Queue state with and without a pop
+  // head_accept comes from the bank grant late in the cycle, so the next
+  // head and count are prepared for both outcomes and the grant selects
+  // between the registers' inputs. The new word's target is decoded
+  // beside the slots' targets and push selects it last. The slot selects
+  // and bank decodes are written as compares so that synthesis cannot
+  // share one indexed select between the two outcomes, which would put
+  // the grant in front of it again.
+  logic [BANKS-1:0] new_target;
+  logic [BANKS-1:0] slot_target_kept;
+  logic [BANKS-1:0] slot_target_popped;
+  logic             slot_kept_valid;
+  logic             slot_popped_valid;
+  logic             new_kept;
+  logic             new_popped;
 
   always_comb begin
     if (invalidate) begin
-      count_next = queue_count - current_count - COUNT_BITS'(head_accept && !accept_current);
+      count_kept   = queue_count - current_count;
+      count_popped = queue_count - current_count - COUNT_BITS'(!current_only);
     end else begin
-      count_next = queue_count - COUNT_BITS'(head_accept) + COUNT_BITS'(push);
+      count_kept   = queue_count + COUNT_BITS'(push);
+      count_popped = queue_count - 1'b1 + COUNT_BITS'(push);
     end
-    if (push && queue_write == read_next) begin
-      head_bank_next = new_bank;
-    end else begin
-      head_bank_next = slot_bank[read_next];
+    bank_kept   = '0;
+    bank_popped = '0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (queue_read == SLOT_BITS'(slot)) begin
+        bank_kept = slot_bank[slot];
+      end
+      if (read_after == SLOT_BITS'(slot)) begin
+        bank_popped = slot_bank[slot];
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      new_target[bank]         = new_bank == BANK_BITS'(bank);
+      slot_target_kept[bank]   = bank_kept == BANK_BITS'(bank);
+      slot_target_popped[bank] = bank_popped == BANK_BITS'(bank);
     end
   end
+
+  // A push never meets an invalidation
+  assign slot_kept_valid   = invalidate ? queue_count != current_count
+                                        : queue_count != '0;
+  assign slot_popped_valid = invalidate ? queue_count - current_count != COUNT_BITS'(!current_only)
+                                        : queue_count > COUNT_BITS'(1);
+  assign new_kept          = push && queue_write == queue_read;
+  assign new_popped        = push && queue_write == read_after;
+  assign target_kept       = new_kept ? new_target : slot_kept_valid ? slot_target_kept : '0;
+  assign target_popped     = new_popped ? new_target : slot_popped_valid ? slot_target_popped : '0;
+
+  assign current_kept   = current_count + COUNT_BITS'(push);
+  assign current_popped = current_count - 1'b1 + COUNT_BITS'(push);
+
+  assign ready_other  = !(in_valid && !consume) && !finish_wait_next && !finish_valid_next && !invalidate
+                        && !(returning && |table_valid_next);
+  assign ready_kept   = ready_other && count_kept < COUNT_BITS'(QUEUE_DEPTH);
+  assign ready_popped = ready_other && count_popped < COUNT_BITS'(QUEUE_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -464,19 +585,22 @@ module store_write_port
       target        <= '0;
       current_count <= '0;
     end else begin
-      ready       <= !(in_valid && !consume) && count_next < COUNT_BITS'(QUEUE_DEPTH)
-                     && !finish_wait_next && !finish_valid_next && !invalidate
-                     && !(returning && |table_valid_next);
-      queue_read  <= read_next;
-      queue_count <= count_next;
-      target      <= '0;
+      if (head_accept) begin
+        ready       <= ready_popped;
+        queue_read  <= read_after;
+        queue_count <= count_popped;
+        target      <= target_popped;
+      end else begin
+        ready       <= ready_kept;
+        queue_count <= count_kept;
+        target      <= target_kept;
+      end
       if (terminal || invalidate) begin
         current_count <= '0;
+      end else if (head_accept && current_only) begin
+        current_count <= current_popped;
       end else begin
-        current_count <= current_count + COUNT_BITS'(push) - COUNT_BITS'(accept_current);
-      end
-      if (count_next != '0) begin
-        target[head_bank_next] <= 1'b1;
+        current_count <= current_kept;
       end
     end
   end
@@ -585,5 +709,8 @@ module store_write_port
 
   assert property (@(posedge clk) !checking || !(alloc_grant && alloc_empty))
     else $error("page granted and refused in one cycle");
+
+  assert property (@(posedge clk) !checking || !(returning_next && (allocated || (finish_valid && finish_taken))))
+    else $error("page table filled or cleared before a return cycle");
 
 endmodule
