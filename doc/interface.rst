@@ -231,10 +231,13 @@ a read of a word that is still queued              It never happens (specificati
                                                    testbench asserts it.
 two lanes ask for a page in one cycle              One page is allocated a cycle, in round robin
                                                    between the lanes. A waiting lane is chosen within
-                                                   four cycles while pages are free and is answered in
+                                                   four offers while pages are free and is answered in
                                                    the next cycle, and no page is given twice. A request
                                                    answered while no page is free drops its frame.
-a page freed and asked for in one cycle            The freed page can be allocated from the next cycle.
+a page freed and asked for in one cycle            The request is refused if no other page is free. A
+                                                   request from the next cycle on waits, and the freed
+                                                   page can be chosen from the fourth cycle after its
+                                                   free.
 frees from the reader and write ports together     One is taken a cycle. The reader's free goes first,
                                                    and the write ports' returns follow in later cycles,
                                                    the lower lane first.

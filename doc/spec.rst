@@ -493,24 +493,35 @@ macro in the cycle of its grant. Ten selects serve the twenty banks.
 ------------------
 
 page_alloc keeps a 160-bit free map and the 160-entry link table. It makes one allocation a cycle
-from a registered next-free page and chooses among the requesting lanes in round robin, so a waiting
-lane is chosen within four cycles while pages are free. The order between lanes is otherwise free.
-The answer is registered and reaches the port in the cycle after the choice, either a page
-(alloc_grant with alloc_page) or a refusal (alloc_empty) when the allocator holds no offered page and
-the free map is empty. The port's request is still high in the cycle of the answer, so the allocator
-leaves an answered lane out of that cycle's choice.
+from a registered queue of two offered pages and chooses among the requesting lanes in round robin,
+so a waiting lane is chosen within four offers while pages are free. The order between lanes is
+otherwise free. The answer is registered and reaches the port in the cycle after the choice, either a
+page (alloc_grant with alloc_page) or a refusal (alloc_empty) when the allocator holds no offered page
+and the free map is empty. The port's request is still high in the cycle of the answer, so the
+allocator leaves an answered lane out of that cycle's choice.
 
-Link writes and page returns are granted in the same way. The link is written, or the page marked
-free, in the cycle of the choice, and the grant follows from a register. A write port drives the
-allocator from its own registers and every answer is a register of the allocator, so no path runs
-from a lane or a write port through the allocator into a write port within one cycle. The link
-table takes one write a cycle, with the lower lane first, and a lane is left out of the choice in
-the cycle its link grant arrives. A port offers one returned page a cycle, and offers a page again
-only after the answer to its last offer, so returns keep the rate of one page a cycle.
+The search for free pages takes two registered steps. The first registers the first group of eight
+pages that has a free page, and the second takes the first free page of that group into the offer
+queue and marks it used. The queue loads only while it has room at the start of the cycle, so the
+free map never waits for the lanes' requests. A group that the second step has just filled can be
+chosen once more by the first, which costs one cycle without a new offer, so the allocator offers
+160 pages in 179 cycles from an empty store.
+
+Link writes and page returns are granted in the same way. The choice is registered, and the link is
+written, or the page marked free, in the next cycle, together with the grant. The port reports its
+frame finished two cycles after the last link grant at the earliest, so a link is always in the table
+before the reader can follow it. A write port drives the allocator from its own registers and every
+answer is a register of the allocator, so no path runs from a lane or a write port through the
+allocator into a write port within one cycle. The link table takes one write a cycle, with the lower
+lane first, and a lane is left out of the choice in the cycle its link grant arrives. A port offers
+one returned page a cycle, and offers a page again only after the answer to its last offer, so returns
+keep the rate of one page a cycle.
 
 The allocator takes frees from the reader (one page after the reader has read the page's last word)
 and returns from the write ports (the pages of aborted and dropped frames), one a cycle with the
-reader first. A freed page can be allocated from the next cycle on.
+reader first. A page freed in cycle n is back in the free map from cycle n + 2 and can be chosen from
+cycle n + 4. A request from cycle n + 1 on waits for it instead of being refused, because a page whose
+clear is still registered counts as free.
 
 7 Reorderer
 ===========

@@ -38,54 +38,107 @@ module page_alloc
   // ------------------------------------------------------------------
   // Next free page
   // ------------------------------------------------------------------
-  // A page is marked used from the cycle it is offered, so the next
-  // candidate is found from registers alone and never equals the offer.
-  // The search takes the first group of eight with a free page, then
-  // the first free page in it.
+  // The search runs in two registered steps so that no path runs from
+  // the free map through both priority picks back into it. The first
+  // step registers the first group of eight with a free page. The
+  // second takes the first free page of that group, if it still has
+  // one, into a queue of two offered pages and marks it used. A group
+  // filled by the second step can be chosen once more by the first,
+  // which then costs one empty search cycle.
   logic [PAGES-1:0]       used;
-  logic [GROUPS-1:0]      group_free;
+  logic                   clear_valid;
+  logic [PAGE_BITS-1:0]   clear_page;
+  logic [GROUPS-1:0]      group_open;
   logic [GROUPS-1:0]      group_first;
-  logic [GROUP_BITS-1:0]  candidate_group;
-  logic [GROUP_PAGES-1:0] candidate_used;
-  logic [GROUP_PAGES-1:0] candidate_first;
-  logic [OFFSET_BITS-1:0] candidate_offset;
-  logic                   candidate_valid;
+  logic                   store_open;
+  logic [GROUPS-1:0]      search_group;
+  logic [GROUP_PAGES-1:0] search_used;
+  logic [GROUP_PAGES-1:0] search_first;
+  logic [GROUP_BITS-1:0]  search_index;
+  logic [OFFSET_BITS-1:0] search_offset;
+  logic                   search_found;
+
+  // Lowest set bit as a one-hot vector, by a prefix OR tree
+  function automatic logic [GROUPS-1:0] first_group(input logic [GROUPS-1:0] groups);
+    logic [GROUPS-1:0] below;
+    below = groups << 1;
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      below = below | (below << span);
+    end
+    first_group = groups & ~below;
+  endfunction
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_free[group] = !(&used[group*GROUP_PAGES +: GROUP_PAGES]);
+      group_open[group] = !(&used[group*GROUP_PAGES +: GROUP_PAGES]);
     end
-    group_first     = group_free & ~(group_free - 1'b1);
-    candidate_valid = group_free != '0;
-    candidate_group = '0;
-    candidate_used  = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      candidate_group = candidate_group | ({GROUP_BITS{group_first[group]}} & GROUP_BITS'(group));
-      candidate_used  = candidate_used | ({GROUP_PAGES{group_first[group]}} & used[group*GROUP_PAGES +: GROUP_PAGES]);
-    end
-    candidate_first  = ~candidate_used & (candidate_used + 1'b1);
-    candidate_offset = '0;
-    for (int offset = 0; offset < GROUP_PAGES; offset++) begin
-      candidate_offset = candidate_offset | ({OFFSET_BITS{candidate_first[offset]}} & OFFSET_BITS'(offset));
+    group_first = first_group(group_open);
+    store_open  = group_open != '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_group <= '0;
+    end else begin
+      search_group <= group_first;
     end
   end
 
+  always_comb begin
+    search_used  = '0;
+    search_index = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      search_used  = search_used | ({GROUP_PAGES{search_group[group]}} & used[group*GROUP_PAGES +: GROUP_PAGES]);
+      search_index = search_index | ({GROUP_BITS{search_group[group]}} & GROUP_BITS'(group));
+    end
+    search_found = search_group != '0 && search_used != '1;
+    for (int offset = 0; offset < GROUP_PAGES; offset++) begin
+      search_first[offset] = !search_used[offset];
+      for (int lower = 0; lower < offset; lower++) begin
+        search_first[offset] = search_first[offset] && search_used[lower];
+      end
+    end
+    search_offset = '0;
+    for (int offset = 0; offset < GROUP_PAGES; offset++) begin
+      search_offset = search_offset | ({OFFSET_BITS{search_first[offset]}} & OFFSET_BITS'(offset));
+    end
+  end
+
+  // Offer queue
+  // offer_taken comes late from the lanes' requests, so the queue loads
+  // only while it has room at the start of the cycle and the free map's
+  // update never waits for the choice.
   logic                 offer_valid;
   logic [PAGE_BITS-1:0] offer_page;
+  logic                 spare_valid;
+  logic [PAGE_BITS-1:0] spare_page;
+  logic [PAGE_BITS-1:0] search_page;
   logic                 offer_taken;
   logic                 offer_load;
 
-  assign offer_load = candidate_valid && (!offer_valid || offer_taken);
+  assign search_page = PAGE_BITS'({search_index, search_offset});
+  assign offer_load  = search_found && !spare_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
       offer_page  <= '0;
-    end else if (offer_load) begin
-      offer_valid <= 1'b1;
-      offer_page  <= PAGE_BITS'({candidate_group, candidate_offset});
-    end else if (offer_taken) begin
-      offer_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_page  <= '0;
+    end else begin
+      if (offer_taken) begin
+        offer_valid <= spare_valid || offer_load;
+        offer_page  <= spare_valid ? spare_page : search_page;
+        spare_valid <= 1'b0;
+      end else if (offer_load) begin
+        if (offer_valid) begin
+          spare_valid <= 1'b1;
+          spare_page  <= search_page;
+        end else begin
+          offer_valid <= 1'b1;
+          offer_page  <= search_page;
+        end
+      end
     end
   end
 
@@ -105,7 +158,7 @@ module page_alloc
   logic [PAGE_BITS-1:0] answer_page;
 
   assign asking  = alloc_request & ~answer_grant & ~answer_empty;
-  assign no_page = !offer_valid && !candidate_valid;
+  assign no_page = !offer_valid && !store_open && !clear_valid;
 
   always_comb begin
     chosen = '0;
@@ -147,24 +200,26 @@ module page_alloc
   // Frees and returns, one a cycle
   // ------------------------------------------------------------------
   // The reader's free has no handshake and goes first. A write port
-  // return waits while the reader frees. The page is cleared in the
-  // cycle of the choice and the grant follows from a flop. A port
-  // offers a page again only after the answer to its last offer, so a
-  // return needs no masking here.
-  logic                 clear_valid;
-  logic [PAGE_BITS-1:0] clear_page;
+  // return waits while the reader frees. The choice is registered and
+  // clears the page in the next cycle, together with the grant, so that
+  // a port's return_page drives no decode of the free map across the
+  // spine. A port offers a page again only after the answer to its last
+  // offer, so a return needs no masking here. A page whose clear is
+  // still registered counts as free for a refusal.
+  logic                 clear_chosen;
+  logic [PAGE_BITS-1:0] clear_chosen_page;
   logic [LANES-1:0]     return_chosen;
 
   always_comb begin
-    return_chosen = '0;
-    clear_valid   = free_valid;
-    clear_page    = free_page;
+    return_chosen       = '0;
+    clear_chosen        = free_valid;
+    clear_chosen_page   = free_page;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (return_request[lane] && !free_valid) begin
         return_chosen       = '0;
         return_chosen[lane] = 1'b1;
-        clear_valid         = 1'b1;
-        clear_page          = return_page[lane*PAGE_BITS +: PAGE_BITS];
+        clear_chosen        = 1'b1;
+        clear_chosen_page   = return_page[lane*PAGE_BITS +: PAGE_BITS];
       end
     end
   end
@@ -172,8 +227,12 @@ module page_alloc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_grant <= '0;
+      clear_valid  <= 1'b0;
+      clear_page   <= '0;
     end else begin
       return_grant <= return_chosen;
+      clear_valid  <= clear_chosen;
+      clear_page   <= clear_chosen_page;
     end
   end
 
@@ -184,7 +243,7 @@ module page_alloc
       for (int page = 0; page < PAGES; page++) begin
         if (clear_valid && clear_page == PAGE_BITS'(page)) begin
           used[page] <= 1'b0;
-        end else if (offer_load && group_first[page / GROUP_PAGES] && candidate_first[page % GROUP_PAGES]) begin
+        end else if (offer_load && search_group[page / GROUP_PAGES] && search_first[page % GROUP_PAGES]) begin
           used[page] <= 1'b1;
         end
       end
@@ -195,36 +254,48 @@ module page_alloc
   // Link table, one write a cycle
   // ------------------------------------------------------------------
   // A store_write_port sends the second link of an allocation after the
-  // first, so one table write a cycle serves the four lanes. The link
-  // is written in the cycle of the choice and the grant follows from a
-  // flop, during which the port still sends the same link.
+  // first, so one table write a cycle serves the four lanes. The choice
+  // is registered and written in the next cycle, together with the
+  // grant, so that the ports' link buses drive no row decode of the
+  // table. The port reports its frame finished two cycles after the
+  // grant at the earliest, so the reader never meets a link that is
+  // still in the register.
   logic [PAGE_BITS-1:0] link_table [PAGES];
   logic                 link_valid;
   logic [PAGE_BITS-1:0] link_source;
   logic [PAGE_BITS-1:0] link_target;
+  logic                 link_chosen_valid;
+  logic [PAGE_BITS-1:0] link_chosen_source;
+  logic [PAGE_BITS-1:0] link_chosen_target;
   logic [LANES-1:0]     link_chosen;
 
   always_comb begin
-    link_chosen = '0;
-    link_valid  = 1'b0;
-    link_source = '0;
-    link_target = '0;
+    link_chosen        = '0;
+    link_chosen_valid  = 1'b0;
+    link_chosen_source = '0;
+    link_chosen_target = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (link_request[lane] && !link_grant[lane]) begin
-        link_chosen       = '0;
-        link_chosen[lane] = 1'b1;
-        link_valid        = 1'b1;
-        link_source       = link_from[lane*PAGE_BITS +: PAGE_BITS];
-        link_target       = link_to[lane*PAGE_BITS +: PAGE_BITS];
+        link_chosen        = '0;
+        link_chosen[lane]  = 1'b1;
+        link_chosen_valid  = 1'b1;
+        link_chosen_source = link_from[lane*PAGE_BITS +: PAGE_BITS];
+        link_chosen_target = link_to[lane*PAGE_BITS +: PAGE_BITS];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_grant <= '0;
+      link_grant  <= '0;
+      link_valid  <= 1'b0;
+      link_source <= '0;
+      link_target <= '0;
     end else begin
-      link_grant <= link_chosen;
+      link_grant  <= link_chosen;
+      link_valid  <= link_chosen_valid;
+      link_source <= link_chosen_source;
+      link_target <= link_chosen_target;
     end
   end
 
@@ -266,11 +337,18 @@ module page_alloc
   // twice.
   assert property (@(posedge clk) !checking || !clear_valid
                    || (clear_page < PAGE_BITS'(PAGES) && used[clear_page]
-                       && !(offer_valid && offer_page == clear_page)))
+                       && !(offer_valid && offer_page == clear_page)
+                       && !(spare_valid && spare_page == clear_page)))
     else $error("page %0d freed while not allocated", clear_page);
 
   assert property (@(posedge clk) !checking || !offer_valid || used[offer_page])
     else $error("offered page %0d is in the free map", offer_page);
+
+  assert property (@(posedge clk) !checking || !spare_valid || (offer_valid && used[spare_page] && spare_page != offer_page))
+    else $error("spare page %0d is in the free map or doubles the offer", spare_page);
+
+  assert property (@(posedge clk) !checking || !offer_load || search_page < PAGE_BITS'(PAGES))
+    else $error("search outside the store");
 
   assert property (@(posedge clk) !checking || !link_valid
                    || (link_source < PAGE_BITS'(PAGES) && link_target < PAGE_BITS'(PAGES)))
