@@ -465,11 +465,14 @@ cycle. A frame becomes finished when its last word is queued, before that word i
 queued word is written within 32 cycles, which the store asserts.
 
 The port reports a finished frame to the reorderer once its links are written and holds the report
-until the reorderer answers with finish_taken. The reorderer enters the frame in the cycle it chooses
-it, but sends finish_taken from a register in the following cycle, because the choice runs through
-its frame table and would otherwise cross the die into the port's wr_ready logic. In that following
-cycle the port still shows the frame, so the reorderer leaves that lane out of its choice for one
-cycle.
+until the reorderer answers with finish_taken. The reports of finished and removed frames cross the die
+from the spine to the east strip, so the reorderer registers them on arrival and chooses among the
+registered finishes. It enters the frame in the cycle it chooses it, but sends finish_taken from a
+register in the following cycle, because the choice runs through its frame table and would otherwise
+cross the die into the port's wr_ready logic. The registered report therefore stays up for at least
+two cycles after the choice, and the reorderer leaves that lane out of its choice until the report
+has fallen. This holds for any delay of the port between finish_taken and the fall of its report, and
+a port shows no new finish for hundreds of cycles after the last.
 
 If the allocator has no free page, the frame is dropped. All of its queued words are invalidated in
 that cycle, its pages are returned in a later cycle, the rest of its words up to its terminal are
@@ -658,16 +661,17 @@ Part                                            Cycles
 ==============================================  ======
 lane, port register to last word at wr_*        12
 page lookup and write queue                     2
-release decision                                2
+release decision                                3
 wait for the read parity                        1
 read issue register                             1
 SRAM read and capture                           1
 read merge                                      2
 output register                                 1
-total, against 24                               22
+total, against 24                               23
 ==============================================  ======
 
-The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. No column
+The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. The release
+decision includes the cycle in which the reorderer registers the port's finish report. No column
 of a supported frame ends on the first word of a page, so every tail word finds its page mapped and
 is queued in the cycle it is taken. The page request of section 6.3 therefore does not enter the
 budget. A frame is finished once its last word is queued, so the write parity of the tail words does

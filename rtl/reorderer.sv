@@ -72,6 +72,34 @@ module reorderer
   end
 
   // ------------------------------------------------------------------
+  // Write port reports
+  // ------------------------------------------------------------------
+  // Finish and remove reports cross about 3 mm from the spine, so they
+  // are registered on arrival, both alike so that their order holds. The
+  // registered finish stays up for a cycle or more after its insertion,
+  // and finish_held masks the lane until it falls, whatever the port's
+  // own delay. A port shows no new finish for hundreds of cycles after
+  // the last.
+  logic [LANES-1:0]           finish_seen;
+  logic [LANES*PAGE_BITS-1:0] finish_seen_page;
+  logic [LANES-1:0]           remove_seen;
+  logic [LANES-1:0]           finish_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_seen <= '0;
+      remove_seen <= '0;
+    end else begin
+      finish_seen <= finish_valid;
+      remove_seen <= remove_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_seen_page <= finish_page;
+  end
+
+  // ------------------------------------------------------------------
   // Start capture
   // ------------------------------------------------------------------
   // frm_start leaves the lane late in its cycle, so it is registered
@@ -107,7 +135,7 @@ module reorderer
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      record_leave[lane] = insert_take[lane] || remove_valid[lane];
+      record_leave[lane] = insert_take[lane] || remove_seen[lane];
       record_kept[lane]  = record_count[lane] - 2'(record_leave[lane]);
       frame_stamp[lane*STAMP_BITS +: STAMP_BITS] = record_stamp[lane][0];
     end
@@ -179,10 +207,8 @@ module reorderer
   // ------------------------------------------------------------------
   // Insertion, one finished frame per cycle
   // ------------------------------------------------------------------
-  // The write port holds finish_valid until the frame is taken, lowest
-  // lane first. finish_taken leaves from a register, so the port still
-  // shows the frame in the cycle after its insertion, and that lane is
-  // masked for that cycle.
+  // Lowest lane first. finish_taken leaves from a register in the cycle
+  // after the insertion.
   logic                  insert_any;
   logic [1:0]            insert_lane;
   logic [STAMP_BITS-1:0] insert_stamp;
@@ -192,7 +218,7 @@ module reorderer
     insert_any  = 1'b0;
     insert_lane = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (finish_valid[lane] && !finish_taken[lane] && table_free) begin
+      if (finish_seen[lane] && !finish_held[lane] && table_free) begin
         insert_take       = '0;
         insert_take[lane] = 1'b1;
         insert_any        = 1'b1;
@@ -205,8 +231,10 @@ module reorderer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_taken <= '0;
+      finish_held  <= '0;
     end else begin
       finish_taken <= insert_take;
+      finish_held  <= insert_take | (finish_held & finish_seen);
     end
   end
 
@@ -215,7 +243,7 @@ module reorderer
       if (insert_any && free_entry == ENTRY_BITS'(entry)) begin
         entry_stamp[entry] <= insert_stamp;
         entry_pls[entry]   <= record_pls[insert_lane][0];
-        entry_page[entry]  <= finish_page[insert_lane*PAGE_BITS +: PAGE_BITS];
+        entry_page[entry]  <= finish_seen_page[insert_lane*PAGE_BITS +: PAGE_BITS];
         entry_lane[entry]  <= insert_lane;
       end
     end
@@ -561,7 +589,7 @@ module reorderer
     else $error("pass selection is not one of the passable lanes");
 
 
-  assert property (@(posedge clk) !checking || (finish_valid & ~finish_taken) == '0 || table_free)
+  assert property (@(posedge clk) !checking || (finish_seen & ~finish_held) == '0 || table_free)
     else $error("frame table full");
 
   assert property (@(posedge clk) !checking || !(reader_take && release_take))
