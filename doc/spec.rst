@@ -56,7 +56,7 @@ sram_1024x64       20     wrapper of the SRAM macro                             
 reorderer          1      frame stamps, passing, release queue                   east strip
 store_reader       1      beat reads, link following, page frees                 east strip
 read_merge         1      OR merge of the selected words                         channels and east strip
-dec_port           1      output register and beat hold                          east edge
+dec_port           1      beat buffer, output register and beat hold             east edge
 =================  =====  ====================================================  ==========================
 
 2 Clocks and modes
@@ -634,6 +634,14 @@ the upper word of that beat is 0. Each row then ORs banks 0 and 2 into the lower
 and 3 into the upper word, and read_merge ORs the five rows. No select crosses the SRAM field. The
 beat's valid, sof, eof, lane and pls follow in the reader's own two-stage pipeline to dec_port.
 
+Each beat lands in the beat buffer of dec_port under an enable from the reader's registers, so the
+merged words meet no select on arrival, and passes from there to the output register. dec_ready
+reaches only the output register's load, the buffer's read pointer and count, and the credit return.
+The reader issues a beat only while fewer than six of its beats are between issue and the decoder,
+the output register included. dec_port returns the credit of a taken beat from a register in the
+next cycle, six cycles after the beat's issue, so six credits keep the stream going while dec_ready
+stays high, and the buffer holds the five beats that can be on their way when dec_ready falls.
+
 dec_data[63:0] carries word 2 b and dec_data[127:64] word 2 b + 1. dec_sof is set on beat 0 and
 dec_eof on the last beat, and dec_lane and dec_pls are valid on every beat. A beat transfers when
 dec_valid and dec_ready are both 1, and once dec_valid is 1 the beat holds until it is taken. With
@@ -666,8 +674,9 @@ wait for the read parity                        1
 read issue register                             1
 SRAM read and capture                           1
 read merge                                      2
+beat buffer                                     1
 output register                                 1
-total, against 24                               23
+total, against 24                               24
 ==============================================  ======
 
 The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. The release
@@ -719,7 +728,7 @@ The macro's clock to A_DOUT is about 7.35 ns at the slow corner (7.16 ns to 7.58
 slews and loads). With capture setup, uncertainty, skew and derates the capture takes about 9.2 ns of
 10.0 ns, so each bank's A_DOUT is captured in flops within 100 um of its pins. Each bank gates its
 captured word with its own registered select, and the words are then merged east by two OR stages
-(the row, then the five rows) to the output register.
+(the row, then the five rows) into the beat buffer of the decoder port.
 
 9.4 Ingress FIFO depth
 ----------------------

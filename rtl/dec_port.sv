@@ -1,12 +1,12 @@
 // ------------------------------------------------------------------
 // dec_port.sv
-// Decoder output register with skid FIFO
+// Decoder output register with beat buffer
 // ------------------------------------------------------------------
 
 module dec_port
   import deint_pkg::*;
 #(
-  parameter int SKID_DEPTH = 3
+  parameter int BUFFER_DEPTH = 5
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -17,7 +17,7 @@ module dec_port
   input  logic                   beat_eof,
   input  logic [1:0]             beat_lane,
   input  logic [7:0]             beat_pls,
-  output logic                   beat_taken,
+  output logic                   credit_return,
 
   output logic [2*WORD_BITS-1:0] dec_data,
   output logic                   dec_valid,
@@ -29,22 +29,64 @@ module dec_port
 );
 
   localparam int ENTRY_BITS = 2*WORD_BITS + 12;
-  localparam int COUNT_BITS = $clog2(SKID_DEPTH + 1);
+  localparam int SLOT_BITS  = $clog2(BUFFER_DEPTH);
+  localparam int COUNT_BITS = $clog2(BUFFER_DEPTH + 1);
+
+  function automatic logic [SLOT_BITS-1:0] following(logic [SLOT_BITS-1:0] slot);
+    return slot == SLOT_BITS'(BUFFER_DEPTH - 1) ? '0 : slot + 1'b1;
+  endfunction
 
   logic [ENTRY_BITS-1:0] beat_entry;
-  logic [ENTRY_BITS-1:0] skid_entry [SKID_DEPTH];
+  logic [ENTRY_BITS-1:0] entry [BUFFER_DEPTH];
+  logic [SLOT_BITS-1:0]  write_slot;
+  logic [SLOT_BITS-1:0]  read_slot;
   logic [COUNT_BITS-1:0] count;
-  logic                  load_output;
-  logic                  from_skid;
-  logic                  skid_push;
-  logic                  skid_pop;
+  logic                  pop;
 
-  assign beat_entry  = {beat_sof, beat_eof, beat_lane, beat_pls, beat_data};
-  assign beat_taken  = dec_valid && dec_ready;
-  assign load_output = !dec_valid || dec_ready;
-  assign from_skid   = count != '0;
-  assign skid_pop    = load_output && from_skid;
-  assign skid_push   = beat_valid && !(load_output && !from_skid);
+  assign beat_entry = {beat_sof, beat_eof, beat_lane, beat_pls, beat_data};
+
+  // ------------------------------------------------------------------
+  // Beat buffer
+  // ------------------------------------------------------------------
+  // Every beat lands here first, under an enable from the reader's own
+  // registers. The merged words thus meet no select on arrival, and
+  // dec_ready reaches none of the entries.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+      if (beat_valid && write_slot == SLOT_BITS'(slot)) begin
+        entry[slot] <= beat_entry;
+      end
+    end
+  end
+
+  // The next pointers are formed for a loading and a holding output
+  // register, and the late dec_ready only selects between them.
+  logic                  load;
+  logic                  filled;
+  logic [COUNT_BITS-1:0] count_arrived;
+
+  assign load          = !dec_valid || dec_ready;
+  assign filled        = count != '0;
+  assign pop           = load && filled;
+  assign count_arrived = count + COUNT_BITS'(beat_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      read_slot  <= '0;
+      count      <= '0;
+    end else begin
+      if (beat_valid) begin
+        write_slot <= following(write_slot);
+      end
+      if (load) begin
+        read_slot <= filled ? following(read_slot) : read_slot;
+        count     <= count_arrived - COUNT_BITS'(filled);
+      end else begin
+        count     <= count_arrived;
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // Output register
@@ -52,43 +94,25 @@ module dec_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
-    end else if (load_output) begin
-      dec_valid <= from_skid || beat_valid;
+    end else if (load) begin
+      dec_valid <= filled;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= '0;
-    end else if (load_output && (from_skid || beat_valid)) begin
-      {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= from_skid ? skid_entry[0] : beat_entry;
+    end else if (pop) begin
+      {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= entry[read_slot];
     end
   end
 
-  // ------------------------------------------------------------------
-  // Skid FIFO
-  // ------------------------------------------------------------------
-  // Entry 0 is the oldest. Entries move down when the output register
-  // takes entry 0.
-  logic [COUNT_BITS-1:0] kept;
-
-  assign kept = count - COUNT_BITS'(skid_pop);
-
+  // A taken beat returns its credit to the reader from a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
+      credit_return <= 1'b0;
     end else begin
-      count <= kept + COUNT_BITS'(skid_push);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SKID_DEPTH; slot++) begin
-      if (skid_push && kept == COUNT_BITS'(slot)) begin
-        skid_entry[slot] <= beat_entry;
-      end else if (skid_pop && slot < SKID_DEPTH - 1) begin
-        skid_entry[slot] <= skid_entry[(slot + 1) % SKID_DEPTH];
-      end
+      credit_return <= dec_valid && dec_ready;
     end
   end
 
@@ -115,8 +139,8 @@ module dec_port
 
   assign checking = reset_seen && rst_n;
 
-  assert property (@(posedge clk) !checking || !skid_push || count < COUNT_BITS'(SKID_DEPTH) || skid_pop)
-    else $error("decoder skid FIFO overflow");
+  assert property (@(posedge clk) !checking || !beat_valid || count < COUNT_BITS'(BUFFER_DEPTH) || pop)
+    else $error("decoder beat buffer overflow");
 
   // A beat that was not taken holds in the next cycle
   logic                   held;

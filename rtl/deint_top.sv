@@ -999,9 +999,12 @@ module deint_top
   logic [1:0]             merge_lane;
   logic [7:0]             merge_pls;
   logic [2*WORD_BITS-1:0] merged_data;
-  logic                   beat_taken;
+  logic                   credit_return;
 
-  store_reader u_store_reader (
+  // Beats between issue and the decoder, the output register included
+  localparam int BEAT_CREDITS = 6;
+
+  store_reader #(.CREDITS(BEAT_CREDITS)) u_store_reader (
     .clk            (clk_dp),
     .rst_n          (rst_n_dp),
     .odd_cycle      (odd_cycle),
@@ -1025,7 +1028,7 @@ module deint_top
     .merge_eof      (merge_eof),
     .merge_lane     (merge_lane),
     .merge_pls      (merge_pls),
-    .beat_taken     (beat_taken)
+    .credit_return  (credit_return)
   );
 
   // Each bank zeroes its word unless it was read for the current beat,
@@ -1046,23 +1049,23 @@ module deint_top
     .merged_data (merged_data)
   );
 
-  dec_port u_dec_port (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .beat_valid (merge_valid),
-    .beat_data  (merged_data),
-    .beat_sof   (merge_sof),
-    .beat_eof   (merge_eof),
-    .beat_lane  (merge_lane),
-    .beat_pls   (merge_pls),
-    .beat_taken (beat_taken),
-    .dec_data   (dec_data),
-    .dec_valid  (dec_valid),
-    .dec_sof    (dec_sof),
-    .dec_eof    (dec_eof),
-    .dec_lane   (dec_lane),
-    .dec_pls    (dec_pls),
-    .dec_ready  (dec_ready)
+  dec_port #(.BUFFER_DEPTH(BEAT_CREDITS - 1)) u_dec_port (
+    .clk           (clk_dp),
+    .rst_n         (rst_n_dp),
+    .beat_valid    (merge_valid),
+    .beat_data     (merged_data),
+    .beat_sof      (merge_sof),
+    .beat_eof      (merge_eof),
+    .beat_lane     (merge_lane),
+    .beat_pls      (merge_pls),
+    .credit_return (credit_return),
+    .dec_data      (dec_data),
+    .dec_valid     (dec_valid),
+    .dec_sof       (dec_sof),
+    .dec_eof       (dec_eof),
+    .dec_lane      (dec_lane),
+    .dec_pls       (dec_pls),
+    .dec_ready     (dec_ready)
   );
 
 endmodule

@@ -6,7 +6,7 @@
 module store_reader
   import deint_pkg::*;
 #(
-  parameter int CREDITS = 4
+  parameter int CREDITS = 6
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -40,7 +40,7 @@ module store_reader
   output logic [1:0]                merge_lane,
   output logic [7:0]                merge_pls,
 
-  input  logic                      beat_taken
+  input  logic                      credit_return
 );
 
   localparam int BEAT_BITS = 11;
@@ -69,7 +69,7 @@ module store_reader
   // earlier, in the other parity.
   logic [CREDIT_BITS-1:0] outstanding;
 
-  assign outstanding = occupancy - CREDIT_BITS'(beat_taken);
+  assign outstanding = occupancy - CREDIT_BITS'(credit_return);
   assign issue       = active && (odd_cycle != beat[0]) && outstanding < CREDIT_BITS'(CREDITS);
   assign last_beat = beat == (short_frame ? BEAT_BITS'(SHORT_BEATS - 1) : BEAT_BITS'(NORMAL_BEATS - 1));
   assign page_end  = beat[5:0] == '1;
@@ -109,16 +109,17 @@ module store_reader
   // ------------------------------------------------------------------
   // Output credits
   // ------------------------------------------------------------------
-  // Counts beats issued and not yet taken at the decoder port. A beat
-  // taken frees its credit in the same cycle, so CREDITS covers the four
-  // cycles from issue to the output register and the stream does not
-  // pause while dec_ready stays high. dec_port holds CREDITS - 1 beats
-  // besides its output register.
+  // Counts beats issued and not yet returned by the decoder port, which
+  // returns a taken beat's credit from a register in the next cycle. A
+  // credit thus comes back six cycles after its issue (five to the
+  // output register, one for the return), so six credits keep the
+  // stream going while dec_ready stays high. dec_port buffers CREDITS - 1
+  // beats besides its output register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + CREDIT_BITS'(issue) - CREDIT_BITS'(beat_taken);
+      occupancy <= occupancy + CREDIT_BITS'(issue) - CREDIT_BITS'(credit_return);
     end
   end
 
