@@ -66,11 +66,22 @@ module store_reader
   assign link_read_page = page;
 
   // Beat b is read in a cycle of parity b[0], so it is issued one cycle
-  // earlier, in the other parity.
+  // earlier, in the other parity. The reader keeps its own copy of the
+  // global parity, because odd_cycle comes from the spine. Both flops
+  // leave reset at 0 and toggle in every cycle, so they always agree.
+  logic                   parity;
   logic [CREDIT_BITS-1:0] outstanding;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity <= 1'b0;
+    end else begin
+      parity <= !parity;
+    end
+  end
+
   assign outstanding = occupancy - CREDIT_BITS'(credit_return);
-  assign issue       = active && (odd_cycle != beat[0]) && outstanding < CREDIT_BITS'(CREDITS);
+  assign issue       = active && (parity != beat[0]) && outstanding < CREDIT_BITS'(CREDITS);
   assign last_beat = beat == (short_frame ? BEAT_BITS'(SHORT_BEATS - 1) : BEAT_BITS'(NORMAL_BEATS - 1));
   assign page_end  = beat[5:0] == '1;
 
@@ -126,6 +137,9 @@ module store_reader
   // ------------------------------------------------------------------
   // Issue register and page free
   // ------------------------------------------------------------------
+  // These registers load in every cycle and count only with read_valid
+  // or free_valid. The read fields run out to every bank, so issue
+  // drives no enable of theirs.
   logic       issue_sof;
   logic       issue_eof;
   logic [1:0] issue_lane;
@@ -146,18 +160,16 @@ module store_reader
       free_page  <= '0;
     end else begin
       read_valid <= issue;
+      read_quad  <= page[PAGE_BITS-1:5];
+      read_pair  <= beat[0];
+      read_addr  <= {page[4:0], beat[5:1]};
+      read_mask  <= last_beat && short_frame;
+      issue_sof  <= beat == '0;
+      issue_eof  <= last_beat;
+      issue_lane <= lane;
+      issue_pls  <= pls;
       free_valid <= issue && (last_beat || page_end);
-      if (issue) begin
-        read_quad  <= page[PAGE_BITS-1:5];
-        read_pair  <= beat[0];
-        read_addr  <= {page[4:0], beat[5:1]};
-        read_mask  <= last_beat && short_frame;
-        issue_sof  <= beat == '0;
-        issue_eof  <= last_beat;
-        issue_lane <= lane;
-        issue_pls  <= pls;
-        free_page  <= page;
-      end
+      free_page  <= page;
     end
   end
 
@@ -226,5 +238,8 @@ module store_reader
 
   assert property (@(posedge clk) !checking || !read_valid || read_quad < 3'(QUADS))
     else $error("read outside the store");
+
+  assert property (@(posedge clk) !checking || parity == odd_cycle)
+    else $error("reader parity differs from the store's");
 
 endmodule
