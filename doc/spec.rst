@@ -624,7 +624,10 @@ store_reader sends the released frames in queue order, two words a beat. Beat b 
 2 b + 1 of the frame. It is read from banks 0 and 1 of the page's quad in an even cycle (b even) or
 from banks 2 and 3 in an odd cycle (b odd), at address 32 (page mod 32) + (b mod 64) div 2. The
 reader follows the link table every 64 beats and frees each page after its last beat. A normal frame
-has 2,025 beats and a short frame 507, whose last beat has 0 in its upper word.
+has 2,025 beats and a short frame 507, whose last beat has 0 in its upper word. The reader lies in the
+east strip and the link table in the spine, so the reader's page and the link read for it pass a
+register of the top on the way to the table and on the way back. The link is then ready three cycles
+after the page is set and is used at the page's end, at least 64 cycles later.
 
 The reader sends the read address, the bank pair and the quad from registers to every bank, together
 with read_mask, which marks the last beat of a short frame. Each bank_if decodes its own read, keeps

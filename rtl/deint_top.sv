@@ -1004,7 +1004,25 @@ module deint_top
   // Beats between issue and the decoder, the output register included
   localparam int BEAT_CREDITS = 6;
 
-  store_reader #(.CREDITS(BEAT_CREDITS)) u_store_reader (
+  // Link read relay. The reader sits in the east strip and the link
+  // table in the spine, so the page and its link are registered on the
+  // way there and back, in flops of the top that the placer can put
+  // beside the table. The reader takes a link only at a page end, at
+  // least 64 cycles after its page was set.
+  logic [PAGE_BITS-1:0] reader_link_page;
+  logic [PAGE_BITS-1:0] reader_link_next;
+
+  always_ff @(posedge clk_dp or negedge rst_n_dp) begin
+    if (!rst_n_dp) begin
+      link_read_page   <= '0;
+      reader_link_next <= '0;
+    end else begin
+      link_read_page   <= reader_link_page;
+      reader_link_next <= link_read_next;
+    end
+  end
+
+  store_reader #(.CREDITS(BEAT_CREDITS), .LINK_LATENCY(3)) u_store_reader (
     .clk            (clk_dp),
     .rst_n          (rst_n_dp),
     .odd_cycle      (odd_cycle),
@@ -1014,8 +1032,8 @@ module deint_top
     .release_lane   (release_lane),
     .release_take   (release_take),
     .frame_event    (ev_frame),
-    .link_read_page (link_read_page),
-    .link_read_next (link_read_next),
+    .link_read_page (reader_link_page),
+    .link_read_next (reader_link_next),
     .free_valid     (free_valid),
     .free_page      (free_page),
     .read_valid     (read_valid),

@@ -6,7 +6,8 @@
 module store_reader
   import deint_pkg::*;
 #(
-  parameter int CREDITS = 6
+  parameter int CREDITS      = 6,
+  parameter int LINK_LATENCY = 1
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -241,5 +242,25 @@ module store_reader
 
   assert property (@(posedge clk) !checking || parity == odd_cycle)
     else $error("reader parity differs from the store's");
+
+  // A page end takes next_page only once the link read of the current
+  // page has come back, LINK_LATENCY cycles after the page was set.
+  logic       page_change;
+  logic [2:0] page_age;
+
+  assign page_change = release_take || (issue && page_end && !last_beat);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_age <= '0;
+    end else if (page_change) begin
+      page_age <= '0;
+    end else if (page_age != '1) begin
+      page_age <= page_age + 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) !checking || !(issue && page_end && !last_beat) || page_age >= 3'(LINK_LATENCY))
+    else $error("reader follows a link before its read has returned");
 
 endmodule
