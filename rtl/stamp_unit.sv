@@ -25,15 +25,15 @@ module stamp_unit
   localparam logic [STAMP_BITS-1:0] START_OFFSET = STAMP_BITS'(FRONTIER_MARGIN - START_DELAY - 1);
 
   if (START_OFFSET != STAMP_BITS'(1)) begin : g_offset_check
-    $error("stamp_unit forms the frontier as the stamp less one");
+    $error("stamp_unit takes the frontier from the stamp of the previous cycle");
   end
 
   // ------------------------------------------------------------------
   // Counter
   // ------------------------------------------------------------------
   // count_ahead always holds C + 1, so that the next count is a plain
-  // select between the preset and a register and the lane sums below
-  // need one adder behind that select.
+  // select between the preset and a register, and each lane stamp is one
+  // adder behind that select.
   logic [STAMP_BITS-1:0] count;
   logic [STAMP_BITS-1:0] count_ahead;
   logic [STAMP_BITS-1:0] count_next;
@@ -56,28 +56,22 @@ module stamp_unit
   // ------------------------------------------------------------------
   // Stamps and frontiers both leave out FRONTIER_MARGIN and one more,
   // which no comparison sees. A stamp computed now, START_DELAY cycles
-  // after its sym_sof, is C - SKEW of the next cycle, and the frontier is
-  // START_OFFSET less. With START_OFFSET at 1 the frontier is the sum
-  // with the inverted SKEW, so each register is one adder behind the
-  // counter select.
+  // after its sym_sof, is C - SKEW of the next cycle. The frontier is
+  // START_OFFSET less, which for a counting C is the stamp register of
+  // the previous cycle, so it takes no adder of its own. After a STAMP or
+  // SKEW write it follows one cycle later, within the cycles whose order
+  // is free anyway.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [STAMP_BITS-1:0] skew;
-    logic [STAMP_BITS-1:0] frontier_next;
-    logic [STAMP_BITS-1:0] stamp_next;
     logic [STAMP_BITS-1:0] lane_frontier;
     logic [STAMP_BITS-1:0] lane_stamp;
-
-    assign skew          = STAMP_BITS'(lane_skew[lane*SKEW_BITS +: SKEW_BITS]);
-    assign stamp_next    = count_next - skew;
-    assign frontier_next = count_next + ~skew;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_frontier <= '0;
         lane_stamp    <= '0;
       end else begin
-        lane_frontier <= frontier_next;
-        lane_stamp    <= stamp_next;
+        lane_frontier <= lane_stamp;
+        lane_stamp    <= count_next - STAMP_BITS'(lane_skew[lane*SKEW_BITS +: SKEW_BITS]);
       end
     end
 
