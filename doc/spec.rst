@@ -56,7 +56,7 @@ sram_1024x64       20     wrapper of the SRAM macro                             
 reorderer          1      frame stamps, passing, release queue                   east strip
 store_reader       1      beat reads, link following, page frees                 east strip
 read_merge         1      OR merge of the selected words                         channels and east strip
-dec_port           1      output register and beat hold                          east edge
+dec_port           1      beat buffer, output register and beat hold             east edge
 =================  =====  ====================================================  ==========================
 
 2 Clocks and modes
@@ -465,11 +465,14 @@ cycle. A frame becomes finished when its last word is queued, before that word i
 queued word is written within 32 cycles, which the store asserts.
 
 The port reports a finished frame to the reorderer once its links are written and holds the report
-until the reorderer answers with finish_taken. The reorderer enters the frame in the cycle it chooses
-it, but sends finish_taken from a register in the following cycle, because the choice runs through
-its frame table and would otherwise cross the die into the port's wr_ready logic. In that following
-cycle the port still shows the frame, so the reorderer leaves that lane out of its choice for one
-cycle.
+until the reorderer answers with finish_taken. The reports of finished and removed frames cross the die
+from the spine to the east strip, so the reorderer registers them on arrival and chooses among the
+registered finishes. It enters the frame in the cycle it chooses it, but sends finish_taken from a
+register in the following cycle, because the choice runs through its frame table and would otherwise
+cross the die into the port's wr_ready logic. The registered report therefore stays up for at least
+two cycles after the choice, and the reorderer leaves that lane out of its choice until the report
+has fallen. This holds for any delay of the port between finish_taken and the fall of its report, and
+a port shows no new finish for hundreds of cycles after the last.
 
 If the allocator has no free page, the frame is dropped. All of its queued words are invalidated in
 that cycle, its pages are returned in a later cycle, the rest of its words up to its terminal are
@@ -632,7 +635,10 @@ store_reader sends the released frames in queue order, two words a beat. Beat b 
 2 b + 1 of the frame. It is read from banks 0 and 1 of the page's quad in an even cycle (b even) or
 from banks 2 and 3 in an odd cycle (b odd), at address 32 (page mod 32) + (b mod 64) div 2. The
 reader follows the link table every 64 beats and frees each page after its last beat. A normal frame
-has 2,025 beats and a short frame 507, whose last beat has 0 in its upper word.
+has 2,025 beats and a short frame 507, whose last beat has 0 in its upper word. The reader lies in the
+east strip and the link table in the spine, so the reader's page and the link read for it pass a
+register of the top on the way to the table and on the way back. The link is then ready three cycles
+after the page is set and is used at the page's end, at least 64 cycles later.
 
 The reader sends the read address, the bank pair and the quad from registers to every bank, together
 with read_mask, which marks the last beat of a short frame. Each bank_if decodes its own read, keeps
@@ -641,6 +647,14 @@ the capture holds that read, else zero. For read_mask the upper banks (k = 1, 3)
 the upper word of that beat is 0. Each row then ORs banks 0 and 2 into the lower word and banks 1
 and 3 into the upper word, and read_merge ORs the five rows. No select crosses the SRAM field. The
 beat's valid, sof, eof, lane and pls follow in the reader's own two-stage pipeline to dec_port.
+
+Each beat lands in the beat buffer of dec_port under an enable from the reader's registers, so the
+merged words meet no select on arrival, and passes from there to the output register. dec_ready
+reaches only the output register's load, the buffer's read pointer and count, and the credit return.
+The reader issues a beat only while fewer than six of its beats are between issue and the decoder,
+the output register included. dec_port returns the credit of a taken beat from a register in the
+next cycle, six cycles after the beat's issue, so six credits keep the stream going while dec_ready
+stays high, and the buffer holds the five beats that can be on their way when dec_ready falls.
 
 dec_data[63:0] carries word 2 b and dec_data[127:64] word 2 b + 1. dec_sof is set on beat 0 and
 dec_eof on the last beat, and dec_lane and dec_pls are valid on every beat. A beat transfers when
@@ -669,16 +683,18 @@ Part                                            Cycles
 ==============================================  ======
 lane, port register to last word at wr_*        12
 page lookup and write queue                     2
-release decision                                2
+release decision                                3
 wait for the read parity                        1
 read issue register                             1
 SRAM read and capture                           1
 read merge                                      2
+beat buffer                                     1
 output register                                 1
-total, against 24                               22
+total, against 24                               24
 ==============================================  ======
 
-The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. No column
+The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. The release
+decision includes the cycle in which the reorderer registers the port's finish report. No column
 of a supported frame ends on the first word of a page, so every tail word finds its page mapped and
 is queued in the cycle it is taken. The page request of section 6.3 therefore does not enter the
 budget. A frame is finished once its last word is queued, so the write parity of the tail words does
@@ -726,7 +742,7 @@ The macro's clock to A_DOUT is about 7.35 ns at the slow corner (7.16 ns to 7.58
 slews and loads). With capture setup, uncertainty, skew and derates the capture takes about 9.2 ns of
 10.0 ns, so each bank's A_DOUT is captured in flops within 100 um of its pins. Each bank gates its
 captured word with its own registered select, and the words are then merged east by two OR stages
-(the row, then the five rows) to the output register.
+(the row, then the five rows) into the beat buffer of the decoder port.
 
 9.4 Ingress FIFO depth
 ----------------------

@@ -999,9 +999,30 @@ module deint_top
   logic [1:0]             merge_lane;
   logic [7:0]             merge_pls;
   logic [2*WORD_BITS-1:0] merged_data;
-  logic                   beat_taken;
+  logic                   credit_return;
 
-  store_reader u_store_reader (
+  // Beats between issue and the decoder, the output register included
+  localparam int BEAT_CREDITS = 6;
+
+  // Link read relay. The reader sits in the east strip and the link
+  // table in the spine, so the page and its link are registered on the
+  // way there and back, in flops of the top that the placer can put
+  // beside the table. The reader takes a link only at a page end, at
+  // least 64 cycles after its page was set.
+  logic [PAGE_BITS-1:0] reader_link_page;
+  logic [PAGE_BITS-1:0] reader_link_next;
+
+  always_ff @(posedge clk_dp or negedge rst_n_dp) begin
+    if (!rst_n_dp) begin
+      link_read_page   <= '0;
+      reader_link_next <= '0;
+    end else begin
+      link_read_page   <= reader_link_page;
+      reader_link_next <= link_read_next;
+    end
+  end
+
+  store_reader #(.CREDITS(BEAT_CREDITS), .LINK_LATENCY(3)) u_store_reader (
     .clk            (clk_dp),
     .rst_n          (rst_n_dp),
     .odd_cycle      (odd_cycle),
@@ -1011,8 +1032,8 @@ module deint_top
     .release_lane   (release_lane),
     .release_take   (release_take),
     .frame_event    (ev_frame),
-    .link_read_page (link_read_page),
-    .link_read_next (link_read_next),
+    .link_read_page (reader_link_page),
+    .link_read_next (reader_link_next),
     .free_valid     (free_valid),
     .free_page      (free_page),
     .read_valid     (read_valid),
@@ -1025,7 +1046,7 @@ module deint_top
     .merge_eof      (merge_eof),
     .merge_lane     (merge_lane),
     .merge_pls      (merge_pls),
-    .beat_taken     (beat_taken)
+    .credit_return  (credit_return)
   );
 
   // Each bank zeroes its word unless it was read for the current beat,
@@ -1046,23 +1067,23 @@ module deint_top
     .merged_data (merged_data)
   );
 
-  dec_port u_dec_port (
-    .clk        (clk_dp),
-    .rst_n      (rst_n_dp),
-    .beat_valid (merge_valid),
-    .beat_data  (merged_data),
-    .beat_sof   (merge_sof),
-    .beat_eof   (merge_eof),
-    .beat_lane  (merge_lane),
-    .beat_pls   (merge_pls),
-    .beat_taken (beat_taken),
-    .dec_data   (dec_data),
-    .dec_valid  (dec_valid),
-    .dec_sof    (dec_sof),
-    .dec_eof    (dec_eof),
-    .dec_lane   (dec_lane),
-    .dec_pls    (dec_pls),
-    .dec_ready  (dec_ready)
+  dec_port #(.BUFFER_DEPTH(BEAT_CREDITS - 1)) u_dec_port (
+    .clk           (clk_dp),
+    .rst_n         (rst_n_dp),
+    .beat_valid    (merge_valid),
+    .beat_data     (merged_data),
+    .beat_sof      (merge_sof),
+    .beat_eof      (merge_eof),
+    .beat_lane     (merge_lane),
+    .beat_pls      (merge_pls),
+    .credit_return (credit_return),
+    .dec_data      (dec_data),
+    .dec_valid     (dec_valid),
+    .dec_sof       (dec_sof),
+    .dec_eof       (dec_eof),
+    .dec_lane      (dec_lane),
+    .dec_pls       (dec_pls),
+    .dec_ready     (dec_ready)
   );
 
 endmodule

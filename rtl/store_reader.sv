@@ -6,7 +6,8 @@
 module store_reader
   import deint_pkg::*;
 #(
-  parameter int CREDITS = 4
+  parameter int CREDITS      = 6,
+  parameter int LINK_LATENCY = 1
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -40,7 +41,7 @@ module store_reader
   output logic [1:0]                merge_lane,
   output logic [7:0]                merge_pls,
 
-  input  logic                      beat_taken
+  input  logic                      credit_return
 );
 
   localparam int BEAT_BITS = 11;
@@ -66,11 +67,22 @@ module store_reader
   assign link_read_page = page;
 
   // Beat b is read in a cycle of parity b[0], so it is issued one cycle
-  // earlier, in the other parity.
+  // earlier, in the other parity. The reader keeps its own copy of the
+  // global parity, because odd_cycle comes from the spine. Both flops
+  // leave reset at 0 and toggle in every cycle, so they always agree.
+  logic                   parity;
   logic [CREDIT_BITS-1:0] outstanding;
 
-  assign outstanding = occupancy - CREDIT_BITS'(beat_taken);
-  assign issue       = active && (odd_cycle != beat[0]) && outstanding < CREDIT_BITS'(CREDITS);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity <= 1'b0;
+    end else begin
+      parity <= !parity;
+    end
+  end
+
+  assign outstanding = occupancy - CREDIT_BITS'(credit_return);
+  assign issue       = active && (parity != beat[0]) && outstanding < CREDIT_BITS'(CREDITS);
   assign last_beat = beat == (short_frame ? BEAT_BITS'(SHORT_BEATS - 1) : BEAT_BITS'(NORMAL_BEATS - 1));
   assign page_end  = beat[5:0] == '1;
 
@@ -109,22 +121,26 @@ module store_reader
   // ------------------------------------------------------------------
   // Output credits
   // ------------------------------------------------------------------
-  // Counts beats issued and not yet taken at the decoder port. A beat
-  // taken frees its credit in the same cycle, so CREDITS covers the four
-  // cycles from issue to the output register and the stream does not
-  // pause while dec_ready stays high. dec_port holds CREDITS - 1 beats
-  // besides its output register.
+  // Counts beats issued and not yet returned by the decoder port, which
+  // returns a taken beat's credit from a register in the next cycle. A
+  // credit thus comes back six cycles after its issue (five to the
+  // output register, one for the return), so six credits keep the
+  // stream going while dec_ready stays high. dec_port buffers CREDITS - 1
+  // beats besides its output register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + CREDIT_BITS'(issue) - CREDIT_BITS'(beat_taken);
+      occupancy <= occupancy + CREDIT_BITS'(issue) - CREDIT_BITS'(credit_return);
     end
   end
 
   // ------------------------------------------------------------------
   // Issue register and page free
   // ------------------------------------------------------------------
+  // These registers load in every cycle and count only with read_valid
+  // or free_valid. The read fields run out to every bank, so issue
+  // drives no enable of theirs.
   logic       issue_sof;
   logic       issue_eof;
   logic [1:0] issue_lane;
@@ -145,18 +161,16 @@ module store_reader
       free_page  <= '0;
     end else begin
       read_valid <= issue;
+      read_quad  <= page[PAGE_BITS-1:5];
+      read_pair  <= beat[0];
+      read_addr  <= {page[4:0], beat[5:1]};
+      read_mask  <= last_beat && short_frame;
+      issue_sof  <= beat == '0;
+      issue_eof  <= last_beat;
+      issue_lane <= lane;
+      issue_pls  <= pls;
       free_valid <= issue && (last_beat || page_end);
-      if (issue) begin
-        read_quad  <= page[PAGE_BITS-1:5];
-        read_pair  <= beat[0];
-        read_addr  <= {page[4:0], beat[5:1]};
-        read_mask  <= last_beat && short_frame;
-        issue_sof  <= beat == '0;
-        issue_eof  <= last_beat;
-        issue_lane <= lane;
-        issue_pls  <= pls;
-        free_page  <= page;
-      end
+      free_page  <= page;
     end
   end
 
@@ -225,5 +239,28 @@ module store_reader
 
   assert property (@(posedge clk) !checking || !read_valid || read_quad < 3'(QUADS))
     else $error("read outside the store");
+
+  assert property (@(posedge clk) !checking || parity == odd_cycle)
+    else $error("reader parity differs from the store's");
+
+  // A page end takes next_page only once the link read of the current
+  // page has come back, LINK_LATENCY cycles after the page was set.
+  logic       page_change;
+  logic [2:0] page_age;
+
+  assign page_change = release_take || (issue && page_end && !last_beat);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_age <= '0;
+    end else if (page_change) begin
+      page_age <= '0;
+    end else if (page_age != '1) begin
+      page_age <= page_age + 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) !checking || !(issue && page_end && !last_beat) || page_age >= 3'(LINK_LATENCY))
+    else $error("reader follows a link before its read has returned");
 
 endmodule
