@@ -62,6 +62,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 41   deint_top        911c6ae     global placement    -9.36     -10648.42  -0.78     not read    n/a    76% of the core with macros      top_clock_trunk.rst
 42   deint_top        911c6ae     clock tree          -6.03     -3915.39   -1.39     n/a         n/a    76%, repaired, run 41 placement  top_clock_trunk.rst
 43   deint_lane       b928c52     signoff run         +0.236    0          +0.027    0           0      run 26's layout, bench 980ba8f   lane_route.rst
+44   deint_top        18a2b07     global route        n/a       n/a        n/a       129,457     n/a    run 39, Metal5 over the macros   top_global_route.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
