@@ -230,3 +230,22 @@ full-store and late-abort cases of commit 980ba8f:
 The record check now compares runs/signoff.csv with the run and passes, so 28 checks pass against
 27 in run 26. The odb files of the rerun routing stage differ from run 26's in their bytes although
 the DEF is the same; that was not traced further.
+
+Run 45: the lane rebuilt from a clean checkout
+==============================================
+
+The lane was built again from the checkout of commit 91229fe on another machine, with an empty
+build folder and at eight threads (runs 26 and 43 ran at four). The flow's route stage had changed
+since run 43 only in how it sets the routing layers, and the lane keeps Metal2 to Metal4. The
+figures equal run 26's:
+
+::
+
+  slow  setup WNS   0.237 TNS    0.000  hold WNS   0.173 TNS    0.000 ns
+  fast  setup WNS   2.926 TNS    0.000  hold WNS   0.027 TNS    0.000 ns
+  Design area 362399 um^2 65% utilization.
+  figures: ... wire_length_um=8.4241e+05 power_mw=15.091 period_ns=10 setup_slack_ns=0.23568 hold_slack_ns=0.026832
+  SIGNOFF PASS deint_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The sign-off run used the bench of commit 91229fe, before the top's RTL changes of commits
+75f6757 and 0406f0f, which do not touch the lane's sources.

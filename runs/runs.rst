@@ -63,6 +63,9 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 42   deint_top        911c6ae     clock tree          -6.03     -3915.39   -1.39     n/a         n/a    76%, repaired, run 41 placement  top_clock_trunk.rst
 43   deint_lane       b928c52     signoff run         +0.236    0          +0.027    0           0      run 26's layout, bench 980ba8f   lane_route.rst
 44   deint_top        18a2b07     global route        n/a       n/a        n/a       129,457     n/a    run 39, Metal5 over the macros   top_global_route.rst
+45   deint_lane       b928c52     GDS, signoff run    +0.237    0          +0.027    0           0      362,399 um2, 64.7% of the core   lane_route.rst
+46   deint_top        911c6ae     global placement    failed    n/a        n/a       n/a         n/a    GPL-0305, held round diverged    top_placement_density.rst
+47   deint_top        911c6ae     global placement    -10.56    -11936.37  -0.80     GRT-0229    n/a    75%, units spread by rank        top_placement_density.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
