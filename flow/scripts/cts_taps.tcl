@@ -189,8 +189,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
 }
 # A gate whose registers went past the target gives back its last delay
-# cell. remove_buffers strips every buffer when its list is empty, so it
-# is called only with names.
+# cell. remove_buffers strips every buffer when its list is empty, and
+# the timer finds no cell by a database name with escaped brackets (run
+# 48: the write ports' 16 delay cells were not found and 16,276 buffers
+# went, the tree's with them). The cells are therefore looked up through
+# their output pins, and the stage stops unless every one is found.
 set late {}
 foreach gate $gates {
   set value [tap_latest $gate]
@@ -204,7 +207,14 @@ foreach gate $gates {
 }
 utl::info FLW 996 "[llength $late] gates past the target give back a delay cell"
 if {[llength $late]} {
-  remove_buffers {*}$late
+  set late_cells {}
+  foreach name $late {
+    lappend late_cells {*}[get_cells -quiet -of_objects [get_pins -quiet $name/X]]
+  }
+  if {[llength $late_cells] != [llength $late]} {
+    utl::error FLW 997 "[llength $late_cells] of [llength $late] delay cells found"
+  }
+  remove_buffers {*}$late_cells
   estimate_parasitics -placement
 }
 detailed_placement
