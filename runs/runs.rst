@@ -66,6 +66,8 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 45   deint_lane       b928c52     GDS, signoff run    +0.237    0          +0.027    0           0      362,399 um2, 64.7% of the core   lane_route.rst
 46   deint_top        911c6ae     global placement    failed    n/a        n/a       n/a         n/a    GPL-0305, held round diverged    top_placement_density.rst
 47   deint_top        911c6ae     global placement    -10.56    -11936.37  -0.80     GRT-0229    n/a    75%, units spread by rank        top_placement_density.rst
+48   deint_top        0406f0f     clock tree, failed  -8.87     -6817.94   -0.82     n/a         n/a    76%; tree stripped (RSZ-0026)    top_first_pass.rst
+49   deint_top        0406f0f     clock tree          -2.68     -990.00    -1.48     n/a         n/a    77%, repaired, run 48 placement  top_first_pass.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -86,4 +88,10 @@ loaded, and its hold miss is the clk_n to scan_out path named in signoff/pending
 tree stage of commit ec8cc19 on run 36's placement, also after its timing repair. Run 38 is the
 placement report's global route of run 36 with other layer adjustments. Runs 39 and 40 were
 synthesized from the RTL of commit 18a2b07 and run with the flow of commit fbc23d3, runs 41 and 42
-from the RTL of commit 911c6ae with the flow of commit c30226c (run 42 at eight threads).
+from the RTL of commit 911c6ae with the flow of commit c30226c (run 42 at eight threads). Run 44 is a
+global route alone of run 39's placement database with the layers of commit 40e7e5d. Runs 45 to 49
+ran on another machine from an empty build folder at eight threads: run 45 is the lane with the
+flow of commit 91229fe, runs 46 and 47 the top's placement with a trial of place_units.tcl that was
+not committed (RTL of commit 911c6ae), and runs 48 and 49 the top with the flow of commits 91229fe
+and d76ab70 on the RTL of commit 0406f0f. Run 48's slack figures are its placement's, before the
+tree stage failed.

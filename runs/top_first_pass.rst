@@ -1,0 +1,80 @@
+.. ------------------------------------------------------------------
+.. top_first_pass.rst
+.. First pass of the top from synthesis to routing
+.. ------------------------------------------------------------------
+
+=============================================================
+Runs 48 to 50: the top's first pass on the RTL of commit 0406f0f
+=============================================================
+
+1 RTL and synthesis
+===================
+
+The worst groups of run 42's tree-stage database were taken into the RTL before this pass: the
+write port's page return pick is made a cycle ahead and its page table has a second read port,
+the page allocator searches for a free page in two registered steps, the stamp unit keeps its
+counter one ahead, the reorderer registers the write ports' finish and remove reports on arrival,
+the decoder port lands every beat in a five-entry buffer so that dec_ready reaches 6 endpoints
+instead of 283, and the reader's link read passes a register each way (commits 75f6757 and
+0406f0f). The bench passes with release_cycles 23 against 24 (21 before) and frame_cycles 2,025.
+
+The top's own logic grew from 37,089 to 41,872 cells, buffers and ties aside, against the size
+check's 39,000:
+
+::
+
+  fail cells: 41872 cells (at most 39000), buffers and ties aside; 26000 planned
+
+2 Placement and clock tree
+==========================
+
+Run 48 placed the top with the committed flow (units held by scaling, rows fed from the strips)
+at eight threads. Before repair the placement gave a worst slack of -8.87 ns (TNS -6,818 ns),
+against -9.36 ns (TNS -10,648 ns) in run 41 with the RTL of commit 911c6ae.
+
+The tree stage of run 48 then stripped the whole tree. flow/scripts/cts_taps.tcl gives a clock
+gate that ends up late its last delay cell back, and passed 16 such cells to remove_buffers by
+their database names. Inside the write ports those names carry escaped brackets, which the timer
+does not find, and remove_buffers with no cells removes every buffer of the design:
+
+::
+
+  [WARNING STA-0349] instance 'g_port\\[0\\].u_write_port/tapdelay_177_53011' not found.
+  ...
+  [INFO RSZ-0026] Removed 16276 buffers.
+  Clock clk_dp
+   102.83 source latency u_reorderer/record_stamp[3][48]$_DFFE_PP_/CLK ^
+
+The switch's output stage was left driving 3,724 clock pins. From commit d76ab70 the delay cells
+are found through their output pins, and the stage stops unless every one is found. Run 49 is the
+tree stage again on run 48's placement. Its tree and repair gave the figures in the following
+table, with run 42 for comparison (slow corner, placement wire estimates).
+
+=======  ==================  ==================  ============  ============
+Run      WNS before repair   WNS after repair    TNS after     Hold after
+=======  ==================  ==================  ============  ============
+42       n/a                 -6.03 ns            -3,915 ns     -1.39 ns
+49       -13.45 ns           -2.68 ns            -990 ns       -1.48 ns
+=======  ==================  ==================  ============  ============
+
+The failing endpoints of run 49's database were grouped by start and end unit in a session of
+its own (slow corner alone, without the flow's 12% wire-capacitance scaling, so -2.33 ns against
+the stage's -2.68 ns):
+
+::
+
+  -2.33    1 scan_lockup_3 -> u_reset_sync_w
+  -1.99    5 u_reorderer -> g_port[*].u_write_port
+  -1.87   84 g_port[*].u_write_port -> g_port[*].u_write_port
+  -1.68    1 port:scan_in -> u_clk_switch
+  -1.47  200 u_reorderer -> u_reorderer
+  -1.31   16 u_apb_regs -> u_reg_sync
+  -1.17   19 u_reg_sync -> u_stamp_unit
+  -1.13   36 u_lane* -> g_port[*].u_write_port
+  -1.01    1 u_reset_sync_n -> port:scan_out
+
+The write ports' own paths, the page allocator and the decoder port, which set runs 37 to 42, are
+no longer first. The worst path is a scan lockup latch into the clk_w reset synchronizer in
+wideband, a path of the scan chains that the functional modes do not bound yet (listed in
+signoff/pending), followed by the reorderer's finish_taken into the write port, which passes
+nine cells in the port after its register.

@@ -21,18 +21,17 @@ has no routing and no GDS yet.
 Targets against results
 -----------------------
 
-The bench figures come from commit 34c6e0d (lane sign-off run 16, and again in run 26 with the RTL
-unchanged), and the bench gave the same figures on the top RTL of commit 18a2b07. The lane's coverage
-comes from commit 34c6e0d and the top's from commit 87ff3ce; the mutants of both levels come from
-the bench of commit 980ba8f. The flow
-figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and their
-records.
+The bench figures and the mutants of both levels come from the continuous-integration run on
+commit 93427c3, whose top RTL carries the timing changes of commits 75f6757 and 0406f0f. The lane's
+coverage comes from commit 34c6e0d and the top's from commit 87ff3ce, and neither has been measured
+on the RTL of commit 0406f0f. The flow figures come from the runs named, whose RTL and flow commits
+are given in runs/runs.rst and their records.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | frame_cycles, normal frame with dec_ready high | at most 2,025 | 2,025 | bench run workload |
-| release_cycles, last symbol to first LLR, oldest frame | at most 24 | 21 | bench run release |
-| switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 33.6 from pready, 74 from the write's setup phase | bench run switch |
+| release_cycles, last symbol to first LLR, oldest frame | at most 24 | 23 | bench run release |
+| switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 32.1 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 37,089, size check passes | runs/clock_gating.rst |
@@ -48,8 +47,8 @@ records.
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.5% and 99.4%, lane 99.6% and 99.6% | signoff coverage |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, bench of commit 980ba8f |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, bench of commit 980ba8f |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20, survivors listed below | signoff mutants, commit 93427c3 |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20, survivors listed below | signoff mutants, commit 93427c3 |
 | IR drop of the top, top sign-off timing, top sign-off run | as the limits give | not run | |
 
 What is closed and what is open
@@ -91,16 +90,22 @@ Open, each listed in signoff/pending:
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
   clock skew and insertion, scan shift and four-state reset on the routed top, the switch on the
   routed netlist).
-- Surviving mutants, with the bench of commit 980ba8f: at the lane 1 of 30 and 3 of 20, at the top
-  2 of 30 and 1 of 20. Taken as equivalent by reasoning, not proved: the lane demapper's 'v1 >= v3'
-  stuck at 0, u_frame_ctrl.port_sof without reset (read only with port_valid), the demapper's
-  advance stuck at 1 for out_short and stage2_short and the pilot drop's flag at
-  lane_pilot_drop.sv:52 (those flags are used only on a frame's first symbol, and the stage behind
-  holds the same frame's flag during a stall). Not caught: lane_write_queue.sv:59 on lane 3 (a
-  one-cycle later load after some stalls, which the release latency of 21 against 24 cycles does
-  not show), and clock_mux.sv:15 (scan_clk inverted, seen only in shift, which no bench run
-  clocks). A full-store run now catches reorderer.sv:429 and a late-abort case the write queue's
-  entry tag.
+- Surviving mutants, in the continuous-integration run on commit 93427c3: at the lane 1 of 30 and 4
+  of 20, at the top 2 of 30 and 2 of 20. Taken as equivalent by reasoning, not proved: the lane
+  demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
+  port_valid), the demapper's advance stuck at 1 for stage1_sign_i, stage2_short and out_short and
+  the pilot drop's flag at lane_pilot_drop.sv:52 (the stage in front holds its output during a
+  stall, so a stage that loads again takes the same value). Not caught: lane_write_queue.sv:59 on
+  lane 3 (a one-cycle later load after some stalls, which the release latency of 23 against 24
+  cycles does not show), clock_mux.sv:15 (scan_clk inverted, seen only in shift, which no bench run
+  clocks) and store_write_port.sv:572 (push stuck at 0 in current_kept, which leaves an aborted
+  frame's queued words to be written into its returned pages). The last one shows at the ports
+  only when a returned page is given to another lane, written at the same address and then
+  overwritten by the stale word, all within the 32-cycle write bound. A probe with the mutant in
+  every write port saw 4 of 38 aborts and drops leave stale words, written 1 to 7 cycles after the
+  abort into pages that were not yet given out again (the earliest reuse came 30 cycles after an
+  abort), and no stimulus was found that makes the word reach another frame. An assertion at the
+  write port would catch it but would not count, since mutants run without assertions.
 - RTL freeze is not declared, since the top's write port still needs a pipeline stage, so coverage is not
   yet part of CI.
 
@@ -113,8 +118,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7) on commit c30226c, in a fresh clone with an
-empty HOME; the commits after it change only documents.
+The continuous-integration checks passed (7 of 7) on commit 93427c3, in a fresh clone with an
+empty HOME. Of the commits after it, commit d76ab70 changes the top's clock tree stage, which CI
+does not run, and the others change only documents.
 
 | Command | What it does |
 |---|---|
