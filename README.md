@@ -11,12 +11,13 @@ carriers in the order of their start-of-frame time stamps.
 ![routed lane, run 26](runs/pictures/deint_lane_final.png)
 
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
-sign-off run gives SIGNOFF PASS (run 26, and again in run 43 on commit 0596f5c). The top is placed at full size against the routed lane,
-with every unit held in its floorplan area and the rows fed from the strips' edges (runs 31 to 41),
-and its clock tree is built by hand from the switch to regional taps and balanced (runs 32 to 42).
-Its global route still overflows, now for lack of capacity in the spine and along the rows, and its
-setup timing misses by 6.0 ns inside the write ports after the tree stage's repair (run 42). The top
-has no routing and no GDS yet.
+sign-off run gives SIGNOFF PASS (run 26, again in run 43 on commit 0596f5c, and in run 45 rebuilt from
+an empty build folder on commit 91229fe). The top is placed at full size against the routed lane,
+with every unit held in its floorplan area and the rows fed from the strips' edges, and its clock
+tree is built by hand from the switch to regional taps and balanced. After the RTL timing changes
+of commits 75f6757 and 0406f0f, its setup slack after the tree stage's repair is -2.68 ns (run 49,
+-6.03 ns in run 42), and its own logic is 41,872 cells against the size check's 39,000. Its global
+route still overflows, and the top has no detailed route and no GDS yet.
 
 Targets against results
 -----------------------
@@ -34,15 +35,15 @@ are given in runs/runs.rst and their records.
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 32.1 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
-| top's own cells (synthesized, logic) | 39,000 for the size check | 37,089, size check passes | runs/clock_gating.rst |
+| top's own cells (synthesized, logic) | 39,000 for the size check | 41,872, size check fails, open | runs/top_first_pass.rst |
 | lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
 | lane setup and hold, extracted | at least 0 | +0.236 ns slow, +0.027 ns fast | run 26 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 26 |
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c (run 26's layout) |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -6.03 ns, TNS -3,915 ns, after the tree stage's repair (write port's page return lookup), open | run 42 |
-| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | 4.53 ns and 0.87 ns after repair (0.69 ns on run 37's tree), open | runs 37 and 40 |
+| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -2.68 ns, TNS -990 ns, after the tree stage's repair, open | run 49 |
+| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.39 to 4.61 ns, lanes 4.55 ns, before repair; open | run 49 |
 | top global-route overflow | 0 | 286,129, open | run 39 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
@@ -60,32 +61,32 @@ every unit; the self-checking testbench, whose ten runs pass at both levels and 
 netlists from random and all-ones starts; the SDC of the three modes at both levels; clock gating in
 synthesis; the lane from synthesis to GDS at its utilization, with its views, signed off by
 `signoff run` with SIGNOFF PASS (run 26, after the leaf delays of flow/scripts/cts_balance.tcl
-closed its port skew from 0.311 to 0.110 ns); the top's own logic within the size check.
+closed its port skew from 0.311 to 0.110 ns).
 
 Open, each listed in signoff/pending:
 
 - Top clock tree: flow/scripts/cts_top.tcl builds chains of sg13g2_buf_16 from the switch to a tap
   for the registers and one for the clock gates in each region of the floorplan (spine slices,
   channel segments, east-strip rows), gives clk_w and clk_n and the forwarded clock their own
-  chains, and flow/scripts/cts_taps.tcl delays early taps and early gates. On run 36's placement
-  every clk_dp register, lanes included, came within 4.19 to 4.88 ns (0.69 ns) on the tree and
-  4.16 to 4.91 ns after the repair; on run 39's, 3.66 to 4.53 ns (0.87 ns), since the lanes set
-  the balance there. These rest on the placement's wire estimates with Metal4 resistance for the
-  clock, and the own clock check on a routed top is not run (runs/top_clock_trunk.rst).
-- Top routing: the units are put back into their areas after the last placement round, nets from
-  the strips into the rows get one buffer a row at the strip's edge, and the write selects sit at
-  the spine's edge, so that nets inside the bank field hardly cross the macro rows any more (2,464
-  in run 30, 88 in run 36) and
-  only the selected words run along the rows. The report's global route still overflows by
-  286,129 (run 39): the spine is short of vertical tracks for the write ports, the page allocator
-  and the lanes' configuration nets, and Metal5 over the macros is short for the nets between the
-  spine and the east strip (runs/top_row_feeds.rst).
-- Top timing: after the tree stage's repair the worst path (-6.03 ns, TNS -3,915 ns, run 42) lies
-  inside a write port, in the page return's lookup (held-back pages, the pick of the next page and
-  the table read into service_page), which needs a pipeline stage. Commits 18a2b07 and 911c6ae
-  took the word's own page and the allocation's neighbours off the table's shared read port (the
-  earlier worst paths, -6.23 ns in run 37 and -6.57 ns in run 40). The hold miss at scan_out[23]
-  (clk_n into a port timed on clk_dp) is a constraint matter listed in signoff/pending.
+  chains, and flow/scripts/cts_taps.tcl delays early taps and early gates. In run 49 the tap
+  groups' latest registers came within 4.39 to 4.61 ns and the lanes at 4.55 ns. These rest on the
+  placement's wire estimates, and the own clock check on a routed top is not run
+  (runs/top_clock_trunk.rst, runs/top_first_pass.rst).
+- Top routing: the units are held in their areas, nets from the strips into the rows get one buffer
+  a row at the strip's edge, and the write selects sit at the spine's edge. Commit 40e7e5d gave the
+  global route back the Metal5 tracks over the macros, which the router had taken away (run 44:
+  overflow on run 39's placement 286,129 to 129,457, runs/top_global_route.rst). What is left lies
+  mostly in the spine, on the write ports' own nets and the page allocator. A trial that spread
+  each unit evenly over its area lowered the spine's densest bins from 117% to 99% but made the
+  global router stop (GRT-0229, runs/top_placement_density.rst), so it was not kept.
+- Top timing: after the tree stage's repair the worst slack is -2.68 ns (TNS -990 ns, run 49, RTL
+  of commit 0406f0f). The worst groups are scan paths into the clk_w reset synchronizer in
+  wideband, the reorderer's finish_taken into the write ports (-1.99 ns), the write ports' own
+  paths (-1.87 ns) and the reorderer's own paths (-1.47 ns) (runs/top_first_pass.rst). The hold
+  miss at scan_out[23] (clk_n into a port timed on clk_dp) is a constraint matter listed in
+  signoff/pending.
+- Top size: the timing changes took the top's own logic from 37,089 to 41,872 cells, against the
+  size check's 39,000.
 - Timing repair after the tree on routed parasitics, routing, the GDS and the top's sign-off run
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
   clock skew and insertion, scan shift and four-state reset on the routed top, the switch on the
@@ -106,8 +107,8 @@ Open, each listed in signoff/pending:
   abort into pages that were not yet given out again (the earliest reuse came 30 cycles after an
   abort), and no stimulus was found that makes the word reach another frame. An assertion at the
   write port would catch it but would not count, since mutants run without assertions.
-- RTL freeze is not declared, since the top's write port still needs a pipeline stage, so coverage is not
-  yet part of CI.
+- RTL freeze is not declared, since the top's timing and size still call for RTL changes, so
+  coverage is not yet part of CI.
 
 Running it
 ----------
