@@ -66,7 +66,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 45   deint_lane       b928c52     GDS, signoff run    +0.237    0          +0.027    0           0      362,399 um2, 64.7% of the core   lane_route.rst
 46   deint_top        911c6ae     global placement    failed    n/a        n/a       n/a         n/a    GPL-0305, held round diverged    top_placement_density.rst
 47   deint_top        911c6ae     global placement    -10.56    -11936.37  -0.80     GRT-0229    n/a    75%, units spread by rank        top_placement_density.rst
-48   deint_top        0406f0f     clock tree, failed  -8.87     -6817.94   -0.82     n/a         n/a    76%; tree stripped (RSZ-0026)    top_first_pass.rst
+48   deint_top        0406f0f     clock tree, failed  -8.87     -6817.94   -0.82     235,458     n/a    76%; tree stripped (RSZ-0026)    top_first_pass.rst
 49   deint_top        0406f0f     clock tree          -2.68     -990.00    -1.48     n/a         n/a    77%, repaired, run 48 placement  top_first_pass.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 

@@ -78,3 +78,48 @@ no longer first. The worst path is a scan lockup latch into the clk_w reset sync
 wideband, a path of the scan chains that the functional modes do not bound yet (listed in
 signoff/pending), followed by the reorderer's finish_taken into the write port, which passes
 nine cells in the port after its register.
+
+3 Global route
+==============
+
+Run 48's placement was given the same ten-round global route as run 44, with the layers of commit
+40e7e5d, at four threads:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          722502        454901           62.96%             2 / 18 / 64484
+  Metal3          857934        709695           82.72%            17 /  2 / 29746
+  Metal4          886350        497502           56.13%             2 / 20 / 96501
+  Metal5         1908575       1070326           56.08%            19 /  3 / 44727
+  Total          4375361       2732424           62.45%            40 / 43 / 235458
+
+The overflow is larger than run 44's 129,457 on run 39's placement, which held 4,783 fewer cells of
+the top's own logic. Summed from the congestion report by region (gcell overflow, horizontal and
+vertical), the spine holds half of it and spills into the east end of the lanes, and the rest lies
+over the macros, where nets cross a macro row north or south:
+
+=============  ==========  ========
+Region         Horizontal  Vertical
+=============  ==========  ========
+spine          13,991      19,888
+macro rows     6,700       7,290
+lanes          5,040       7,918
+row channels   2,641       335
+east strip     2,116       752
+=============  ==========  ========
+
+Run 50 is the route stage on run 49's tree, with the first pass's settings (overflow and markers
+allowed, 20 detailed-route rounds). Its global route did not converge. After 30 rounds the router
+took the clock nets' non-default rules away in turns and started again, 30 rounds a turn:
+
+::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_port\[1\].u_write_port\/_2960_
+
+By 08:58, an hour and three quarters into the stage, 218 clock nets had lost their rule and a
+third turn was running, so the stage was left to run and the top has no detailed route, no GDS and
+no sign-off run from this pass. The next pass needs fewer cells and wires in the spine first (the
+size check's 39,000 cells), and the tree stage should build the clock nets without non-default
+rules, or with the router's capacity for them, so that the global route does not spend its turns
+on them.

@@ -44,7 +44,7 @@ are given in runs/runs.rst and their records.
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
 | top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -2.68 ns, TNS -990 ns, after the tree stage's repair, open | run 49 |
 | top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.39 to 4.61 ns, lanes 4.55 ns, before repair; open | run 49 |
-| top global-route overflow | 0 | 286,129, open | run 39 |
+| top global-route overflow | 0 | 235,458 after ten rounds, open (129,457 on run 39's placement with the layer fix) | runs 48 and 44 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.5% and 99.4%, lane 99.6% and 99.6% | signoff coverage |
