@@ -557,11 +557,10 @@ cycle of margin. Without the fixed frm_start latency a lane would look idle just
 frame, and a younger frame of another lane could pass first. The stamp is computed in cycle n + 2 and
 reaches the records from a register, with the same value.
 
-The frontier comes from the stamp unit in the spine and is registered again on arrival at the
-reorderer, together with LANE_CTRL, so the pass logic uses C - M - 1 - SKEW[L]. A frontier that is
-older than F_L is still a lower bound on every stamp that lane L will bring, so it can only delay a
-pass by one cycle and never lets a frame pass before an older one. The margin argument above is
-unchanged, because it concerns the records, not the frontier.
+The frontier comes from the stamp unit in the spine, where it leaves from the lane's stamp
+register one cycle ahead of F_L. It is registered again on arrival at the reorderer, together with
+LANE_CTRL, so the pass logic uses F_L itself. After a STAMP or SKEW write the frontier follows one
+cycle later, within the cycles whose order is free anyway.
 
 The representative rep_L of lane L is its oldest unreleased frame that has not yet passed, open or
 finished, or F_L when there is none. F_L takes part in comparisons with lane number L.

@@ -36,12 +36,13 @@ module dec_port
     return slot == SLOT_BITS'(BUFFER_DEPTH - 1) ? '0 : slot + 1'b1;
   endfunction
 
-  logic [ENTRY_BITS-1:0] beat_entry;
-  logic [ENTRY_BITS-1:0] entry [BUFFER_DEPTH];
-  logic [SLOT_BITS-1:0]  write_slot;
-  logic [SLOT_BITS-1:0]  read_slot;
-  logic [COUNT_BITS-1:0] count;
-  logic                  pop;
+  logic [ENTRY_BITS-1:0]   beat_entry;
+  logic [ENTRY_BITS-1:0]   entry [BUFFER_DEPTH];
+  logic [SLOT_BITS-1:0]    write_slot;
+  logic [BUFFER_DEPTH-1:0] read_select;
+  logic [ENTRY_BITS-1:0]   head_entry;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    pop;
 
   assign beat_entry = {beat_sof, beat_eof, beat_lane, beat_pls, beat_data};
 
@@ -73,18 +74,33 @@ module dec_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
-      read_slot  <= '0;
       count      <= '0;
     end else begin
       if (beat_valid) begin
         write_slot <= following(write_slot);
       end
       if (load) begin
-        read_slot <= filled ? following(read_slot) : read_slot;
         count     <= count_arrived - COUNT_BITS'(filled);
       end else begin
         count     <= count_arrived;
       end
+    end
+  end
+
+  // The read pointer is one-hot, so that the output word is a plain
+  // AND-OR of the entries.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= BUFFER_DEPTH'(1);
+    end else if (pop) begin
+      read_select <= {read_select[BUFFER_DEPTH-2:0], read_select[BUFFER_DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    head_entry = '0;
+    for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+      head_entry = head_entry | (entry[slot] & {ENTRY_BITS{read_select[slot]}});
     end
   end
 
@@ -103,7 +119,7 @@ module dec_port
     if (!rst_n) begin
       {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= '0;
     end else if (pop) begin
-      {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= entry[read_slot];
+      {dec_sof, dec_eof, dec_lane, dec_pls, dec_data} <= head_entry;
     end
   end
 

@@ -187,8 +187,23 @@ module reg_sync
   // ------------------------------------------------------------------
   // Event counters
   // ------------------------------------------------------------------
-  // A write clears the counter; an event in the same cycle counts as the
-  // first after the clear.
+  // A write clears the counter, and an event in the same cycle counts as
+  // the first after the clear. The clear is the last select, so that the
+  // address decode meets no adder on its way in.
+
+  // The increment is a plain AND chain, much smaller than the flow's
+  // prefix adder, and it has the cycle to itself.
+  function automatic logic [15:0] increment(logic [15:0] value);
+    logic [15:0] result;
+    logic        carry;
+    carry = 1'b1;
+    for (int index = 0; index < 16; index++) begin
+      result[index] = value[index] ^ carry;
+      carry         = carry && value[index];
+    end
+    return result;
+  endfunction
+
   logic [KINDS-1:0][LANES-1:0]       event_pulse;
   logic [KINDS-1:0][LANES-1:0][15:0] event_count;
 
@@ -196,19 +211,19 @@ module reg_sync
 
   for (genvar kind = 0; kind < KINDS; kind++) begin : g_kind
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      logic        clear;
-      logic [15:0] base;
+      logic clear;
+      logic saturated;
 
-      assign clear = write_strobe && hit_counter[kind] && lane_index == 2'(lane);
-      assign base  = clear ? 16'd0 : event_count[kind][lane];
+      assign clear     = write_strobe && hit_counter[kind] && lane_index == 2'(lane);
+      assign saturated = event_count[kind][lane] == 16'hFFFF;
 
       always_ff @(posedge clk_dp or negedge rst_n_dp) begin
         if (!rst_n_dp) begin
           event_count[kind][lane] <= '0;
-        end else if (event_pulse[kind][lane] && base != 16'hFFFF) begin
-          event_count[kind][lane] <= base + 16'd1;
-        end else begin
-          event_count[kind][lane] <= base;
+        end else if (clear) begin
+          event_count[kind][lane] <= 16'(event_pulse[kind][lane]);
+        end else if (event_pulse[kind][lane] && !saturated) begin
+          event_count[kind][lane] <= increment(event_count[kind][lane]);
         end
       end
     end

@@ -47,9 +47,9 @@ module reorderer
   // Input registers
   // ------------------------------------------------------------------
   // Frontiers, configuration and the reader's take come from far across
-  // the die and feed deep logic here, so they are registered first. A
-  // frontier one cycle old is still a lower bound of every later stamp
-  // of its lane and can only delay a pass. The reader is busy with the
+  // the die and feed deep logic here, so they are registered first. The
+  // stamp unit sends each frontier one cycle ahead, so the registered
+  // one is the lane's frontier itself. The reader is busy with the
   // frame it took for hundreds of cycles, so popping it one cycle late
   // never offers it twice.
   logic [LANES-1:0]            lane_enable;

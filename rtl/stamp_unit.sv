@@ -25,57 +25,49 @@ module stamp_unit
   localparam logic [STAMP_BITS-1:0] START_OFFSET = STAMP_BITS'(FRONTIER_MARGIN - START_DELAY - 1);
 
   if (START_OFFSET != STAMP_BITS'(1)) begin : g_offset_check
-    $error("stamp_unit takes the frontier from the stamp of the previous cycle");
+    $error("stamp_unit sends the frontier from the stamp register, one cycle ahead of the reorderer");
   end
 
   // ------------------------------------------------------------------
   // Counter
   // ------------------------------------------------------------------
-  // count_ahead always holds C + 1, so that the next count is a plain
-  // select between the preset and a register, and each lane stamp is one
-  // adder behind that select.
+  // The preset selects after the incrementer, so stamp_load reaches one
+  // mux level and no carry chain.
   logic [STAMP_BITS-1:0] count;
-  logic [STAMP_BITS-1:0] count_ahead;
-  logic [STAMP_BITS-1:0] count_next;
 
-  assign count_next  = stamp_load ? stamp_value : count_ahead;
   assign stamp_count = count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count       <= '0;
-      count_ahead <= STAMP_BITS'(1);
+      count <= '0;
+    end else if (stamp_load) begin
+      count <= stamp_value;
     end else begin
-      count       <= count_next;
-      count_ahead <= stamp_load ? stamp_value + 1'b1 : count_ahead + 1'b1;
+      count <= count + 1'b1;
     end
   end
 
   // ------------------------------------------------------------------
-  // Per-lane frontier and stamp
+  // Per-lane stamp and frontier
   // ------------------------------------------------------------------
-  // Stamps and frontiers both leave out FRONTIER_MARGIN and one more,
-  // which no comparison sees. A stamp computed now, START_DELAY cycles
-  // after its sym_sof, is C - SKEW of the next cycle. The frontier is
-  // START_OFFSET less, which for a counting C is the stamp register of
-  // the previous cycle, so it takes no adder of its own. After a STAMP or
-  // SKEW write it follows one cycle later, within the cycles whose order
-  // is free anyway.
+  // A stamp computed now is C - SKEW of this cycle, START_DELAY more
+  // than the stamp proper, which no comparison sees. The frontier leaves
+  // from the same register, and the reorderer's arrival register makes it
+  // C - SKEW of two cycles back, which in the same terms is
+  // FRONTIER_MARGIN below C. After a STAMP or SKEW write it follows one
+  // cycle later, within the cycles whose order is free anyway.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [STAMP_BITS-1:0] lane_frontier;
     logic [STAMP_BITS-1:0] lane_stamp;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_frontier <= '0;
-        lane_stamp    <= '0;
+        lane_stamp <= '0;
       end else begin
-        lane_frontier <= lane_stamp;
-        lane_stamp    <= count_next - STAMP_BITS'(lane_skew[lane*SKEW_BITS +: SKEW_BITS]);
+        lane_stamp <= count - STAMP_BITS'(lane_skew[lane*SKEW_BITS +: SKEW_BITS]);
       end
     end
 
-    assign frontier[lane*STAMP_BITS +: STAMP_BITS]    = lane_frontier;
+    assign frontier[lane*STAMP_BITS +: STAMP_BITS]    = lane_stamp;
     assign start_stamp[lane*STAMP_BITS +: STAMP_BITS] = lane_stamp;
   end
 
