@@ -190,17 +190,38 @@ module reorderer
   logic                  release_pop;
   logic                  release_last;
 
+  // The free entry is chosen one cycle ahead, from the entries in use
+  // and the one taken now. An entry that leaves is offered again one
+  // cycle later, which the table's margin covers.
   logic                  table_free;
   logic [ENTRY_BITS-1:0] free_entry;
+  logic                  insert_any;
+  logic [ENTRIES-1:0]    entry_claimed;
+  logic                  spare_any;
+  logic [ENTRY_BITS-1:0] spare_entry;
 
   always_comb begin
-    table_free = 1'b0;
-    free_entry = '0;
+    entry_claimed = entry_used;
+    if (insert_any) begin
+      entry_claimed[free_entry] = 1'b1;
+    end
+    spare_any   = 1'b0;
+    spare_entry = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!entry_used[entry]) begin
-        table_free = 1'b1;
-        free_entry = ENTRY_BITS'(entry);
+      if (!entry_claimed[entry]) begin
+        spare_any   = 1'b1;
+        spare_entry = ENTRY_BITS'(entry);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_free <= 1'b1;
+      free_entry <= '0;
+    end else begin
+      table_free <= spare_any;
+      free_entry <= spare_entry;
     end
   end
 
@@ -209,7 +230,6 @@ module reorderer
   // ------------------------------------------------------------------
   // Lowest lane first. finish_taken leaves from a register in the cycle
   // after the insertion.
-  logic                  insert_any;
   logic [1:0]            insert_lane;
   logic [STAMP_BITS-1:0] insert_stamp;
 
@@ -254,9 +274,9 @@ module reorderer
   // ------------------------------------------------------------------
   // A lane's representative is the head of its list of finished frames
   // that have not passed, else its oldest record, else its frontier.
-  // rep_stamp holds the list head's stamp. After a pass the next head's
-  // stamp is read from the table in the following cycle, and the lane
-  // holds back its group meanwhile (resolve).
+  // rep_stamp holds the list head's stamp. After a pass the next head
+  // and its stamp are read from the table in the following cycle, and
+  // the lane holds back its group meanwhile (resolve).
   logic [LANES-1:0]      list_valid;
   logic [ENTRY_BITS-1:0] list_head [LANES];
   logic [ENTRY_BITS-1:0] list_tail [LANES];
@@ -265,7 +285,7 @@ module reorderer
 
   logic                  resolve_valid;
   logic [1:0]            resolve_lane;
-  logic [ENTRY_BITS-1:0] resolve_entry;
+  logic [ENTRY_BITS-1:0] resolve_from;
   logic [LANES-1:0]      resolving;
 
   always_comb begin
@@ -402,18 +422,25 @@ module reorderer
   // ------------------------------------------------------------------
   // Lane lists of finished frames
   // ------------------------------------------------------------------
+  // A lane that passes and has more frames keeps its old head for one
+  // cycle, and the next head is read in the resolve cycle behind a copy
+  // of the old one, so that the pass selection meets no table read. The
+  // lane cannot pass while it resolves, so the old head is not used
+  // meanwhile.
+  logic [LANES-1:0]      head_last;
   logic [ENTRY_BITS-1:0] pass_entry;
-  logic [ENTRY_BITS-1:0] pass_next;
   logic                  pass_more;
   logic [LANES-1:0]      list_empties;
+  logic [ENTRY_BITS-1:0] resolve_head;
 
   always_comb begin
-    pass_entry = list_head[pass_lane];
-    pass_next  = entry_next[pass_entry];
-    pass_more  = pass_any && pass_entry != list_tail[pass_lane];
     for (int lane = 0; lane < LANES; lane++) begin
-      list_empties[lane] = !list_valid[lane] || (pass[lane] && list_head[lane] == list_tail[lane]);
+      head_last[lane]    = list_head[lane] == list_tail[lane];
+      list_empties[lane] = !list_valid[lane] || (pass[lane] && head_last[lane]);
     end
+    pass_entry   = list_head[pass_lane];
+    pass_more    = pass_any && !head_last[pass_lane];
+    resolve_head = entry_next[resolve_from];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -421,7 +448,7 @@ module reorderer
       list_valid    <= '0;
       resolve_valid <= 1'b0;
       resolve_lane  <= '0;
-      resolve_entry <= '0;
+      resolve_from  <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         list_head[lane] <= '0;
         list_tail[lane] <= '0;
@@ -429,32 +456,34 @@ module reorderer
     end else begin
       resolve_valid <= pass_more;
       if (pass_any) begin
-        resolve_lane  <= pass_lane;
-        resolve_entry <= pass_next;
+        resolve_lane <= pass_lane;
+        resolve_from <= pass_entry;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (insert_take[lane]) begin
           list_valid[lane] <= 1'b1;
           list_tail[lane]  <= free_entry;
-          if (list_empties[lane]) begin
-            list_head[lane] <= free_entry;
-          end else if (pass[lane]) begin
-            list_head[lane] <= pass_next;
-          end
         end else if (pass[lane]) begin
           list_valid[lane] <= !list_empties[lane];
-          list_head[lane]  <= pass_next;
+        end
+
+        if (insert_take[lane] && list_empties[lane]) begin
+          list_head[lane] <= free_entry;
+        end else if (resolving[lane]) begin
+          list_head[lane] <= resolve_head;
         end
       end
     end
   end
 
   // entry_next takes at most two writes a cycle, on different entries:
-  // an insertion behind its lane's list tail, which has not passed, and
-  // a pass behind the release list tail.
+  // an insertion behind its lane's list tail and a pass behind the
+  // release list tail. The insertion does not wait for the pass of this
+  // cycle. If that pass takes the lane's tail, the tail becomes the new
+  // release tail, whose link is not read before the next pass writes it.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (insert_any && !list_empties[insert_lane] && list_tail[insert_lane] == ENTRY_BITS'(entry)) begin
+      if (insert_any && list_valid[insert_lane] && list_tail[insert_lane] == ENTRY_BITS'(entry)) begin
         entry_next[entry] <= free_entry;
       end else if (pass_any && release_nonempty && release_tail == ENTRY_BITS'(entry)) begin
         entry_next[entry] <= pass_entry;
@@ -466,7 +495,7 @@ module reorderer
   // resolved head's stamp. The two never meet on one lane.
   logic [STAMP_BITS-1:0] resolve_stamp;
 
-  assign resolve_stamp = entry_stamp[resolve_entry];
+  assign resolve_stamp = entry_stamp[resolve_head];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
