@@ -452,11 +452,14 @@ A store_write_port per lane takes the lane's words, keeps the page table of the 
 heads are registered and are the lane's bank requests. Queued words of the frame being written are
 tracked by count, so an abort invalidates exactly that frame's words whatever frames came before.
 
-A word whose frame page is already mapped is queued in the cycle it is taken. The first time a frame
-writes into one of its frame pages, the word is held and the port asks the allocator for a page. The
-request is a register that rises in the cycle after the word is taken, and the answer comes from a
-register in the cycle after the allocator's choice, so the word is queued two cycles after it was
-taken at the earliest. wr_ready is low while the word waits. As soon as pages n and n + 1 of a frame
+Every taken word is registered in the port and handled from that register, because the lane's outputs
+arrive too late in the cycle for the page table lookup. A second register takes the next word while the
+first is handled, so words can be taken in consecutive cycles. A word whose frame page is already
+mapped is queued in the cycle after it is taken. The first time a frame writes into one of its frame
+pages, the word is held and the port asks the allocator for a page. The request is a register that
+rises two cycles after the word is taken, and the answer comes from a register in the cycle after the
+allocator's choice, so the word is queued three cycles after it was taken at the earliest. wr_ready is
+low while a word waits behind the held one and after a taken terminal. As soon as pages n and n + 1 of a frame
 are both mapped, the link from the first to the second is written. The neighbour's page is read from
 the page table in the cycle of the allocation, and each link holds the port for two cycles (its
 request and the registered grant), during which the frame's words wait. Links and returned pages
@@ -469,8 +472,9 @@ until the reorderer answers with finish_taken. The reports of finished and remov
 from the spine to the east strip, so the reorderer registers them on arrival and chooses among the
 registered finishes. It enters the frame in the cycle it chooses it, but sends finish_taken from a
 register in the following cycle, because the choice runs through its frame table and would otherwise
-cross the die into the port's wr_ready logic. The registered report therefore stays up for at least
-two cycles after the choice, and the reorderer leaves that lane out of its choice until the report
+cross the die into the port's wr_ready logic. The port registers finish_taken on arrival for the same
+reason and drops its report one cycle later. The registered report therefore stays up for at least
+three cycles after the choice, and the reorderer leaves that lane out of its choice until the report
 has fallen. This holds for any delay of the port between finish_taken and the fall of its report, and
 a port shows no new finish for hundreds of cycles after the last.
 
@@ -682,7 +686,7 @@ given in the following table.
 Part                                            Cycles
 ==============================================  ======
 lane, port register to last word at wr_*        12
-page lookup and write queue                     2
+page lookup and write queue                     3
 release decision                                3
 wait for the read parity                        1
 read issue register                             1
@@ -690,13 +694,15 @@ SRAM read and capture                           1
 read merge                                      2
 beat buffer                                     1
 output register                                 1
-total, against 24                               24
+sum of the stages                               25
 ==============================================  ======
 
-The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. The release
+The lane row is the sum of its stages in section 5 with the deinterleaver at four cycles. The sum
+counts the cycle in which the last symbol is at the lane port, which the latency does not, so the
+latency is 24 cycles, the specification's limit. The release
 decision includes the cycle in which the reorderer registers the port's finish report. No column
 of a supported frame ends on the first word of a page, so every tail word finds its page mapped and
-is queued in the cycle it is taken. The page request of section 6.3 therefore does not enter the
+is queued in the cycle after it is taken. The page request of section 6.3 therefore does not enter the
 budget. A frame is finished once its last word is queued, so the write parity of the tail words does
 not enter the budget while the queue has room. This matters for 16APSK normal frames, whose tail
 words (1,012, 2,024, 3,037 and 4,049) all lie in banks 0 and 1. The arbiter favours the oldest
@@ -748,10 +754,10 @@ captured word with its own registered select, and the words are then merged east
 ----------------------
 
 The FIFO must hold the symbols that arrive during the worst write-port stall at 0.9 symbols a cycle.
-wr_ready is low while the write port's four-word queue is full, while a word waits for its page (two
-cycles from its take) or for the links of a new page (two cycles a link), from an accepted terminal
-until the cycle after the reorderer has taken it, and while the port returns the pages of an aborted or dropped
-frame. The last case is not bounded by the queue rule below: it lasts one cycle a page, and longer
+wr_ready is low while the write port's four-word queue has no slot for a further word, while a word
+waits behind a held word that waits for its page (three cycles from its take) or for the links of a
+new page (two cycles a link), from an accepted terminal until two cycles after finish_taken, and
+while the port returns the pages of an aborted or dropped frame. The last case is not bounded by the queue rule below: it lasts one cycle a page, and longer
 when several lanes return pages at once, so an abort can overflow the FIFO of the next frame at 0.9
 symbols a cycle. That frame is then aborted and counted as section 5.1 states. Because every queued
 word is written within 32 cycles, the queue frees a place within 32 cycles of filling, so a stall

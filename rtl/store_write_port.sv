@@ -63,47 +63,68 @@ module store_write_port
   // ------------------------------------------------------------------
   // Word intake
   // ------------------------------------------------------------------
-  // wr_ready is a flop and is high only while a queue slot is free, so
-  // every taken word has a slot. Its data goes into that slot at once.
-  // A word that cannot be handled in the cycle it is taken is held,
-  // and wr_ready stays low meanwhile. A word that needs a new page is
-  // always held, because its page request leaves from a register.
-  // wr_ready also stays low from a taken terminal until the reorderer
-  // has the frame's finish or removal, and while pages are returned, so
-  // at most one taken terminal is unknown to the reorderer.
+  // Every taken word is registered and handled from the hold in a later
+  // cycle, because the lane's outputs arrive too late for the page table
+  // lookup. A second register takes the next word while the held one is
+  // handled, so words are taken at full rate. wr_ready is a flop and is
+  // high only while the second register is free, no terminal is held and
+  // the queue has a slot for the held word and one more. A taken word's
+  // data goes into its slot at once. wr_ready stays low from a taken
+  // terminal until the reorderer has the frame's finish or removal, and
+  // while pages are returned, so at most one taken terminal is unknown
+  // to the reorderer.
   logic                       ready;
   logic                       take;
   logic                       consume;
   logic                       held_valid;
+  logic                       held_stays;
+  logic                       held_valid_next;
+  logic                       held_terminal_next;
   logic [WORD_INDEX_BITS-1:0] held_index;
   logic                       held_last;
   logic                       held_abort;
+  logic                       second_valid;
+  logic                       second_valid_next;
+  logic [WORD_INDEX_BITS-1:0] second_index;
+  logic                       second_last;
+  logic                       second_abort;
 
-  logic                       in_valid;
-  logic [WORD_INDEX_BITS-1:0] in_index;
-  logic                       in_last;
-  logic                       in_abort;
+  assign wr_ready          = ready;
+  assign take              = wr_valid && ready;
+  assign held_stays        = held_valid && !consume;
+  assign held_valid_next   = held_stays || second_valid || take;
+  assign second_valid_next = held_stays && (second_valid || take);
 
-  assign wr_ready = ready;
-  assign take     = wr_valid && ready;
-  assign in_valid = held_valid || take;
-  assign in_index = held_valid ? held_index : wr_index;
-  assign in_last  = held_valid ? held_last  : wr_last;
-  assign in_abort = held_valid ? held_abort : wr_abort;
+  always_comb begin
+    if (held_stays) begin
+      held_terminal_next = held_last || held_abort;
+    end else if (second_valid) begin
+      held_terminal_next = second_last || second_abort;
+    end else begin
+      held_terminal_next = wr_last || wr_abort;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
+      held_valid   <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
-      held_valid <= in_valid && !consume;
+      held_valid   <= held_valid_next;
+      second_valid <= second_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!held_stays) begin
+      held_index <= second_valid ? second_index : wr_index;
+      held_last  <= second_valid ? second_last  : wr_last;
+      held_abort <= second_valid ? second_abort : wr_abort;
+    end
     if (take) begin
-      held_index <= wr_index;
-      held_last  <= wr_last;
-      held_abort <= wr_abort;
+      second_index <= wr_index;
+      second_last  <= wr_last;
+      second_abort <= wr_abort;
     end
   end
 
@@ -113,25 +134,18 @@ module store_write_port
   logic [PAGE_BITS-1:0]       table_page [FRAME_PAGES];
   logic [FRAME_PAGES-1:0]     table_valid;
   logic [FRAME_PAGES-1:0]     table_valid_next;
-  logic [FRAME_PAGE_BITS-1:0] frame_page;
   logic [FRAME_PAGE_BITS-1:0] held_page;
-  logic [FRAME_PAGE_BITS-1:0] return_index;
+  logic [FRAME_PAGE_BITS-1:0] return_pick;
   logic                       return_any;
   logic                       return_shown;
   logic [FRAME_PAGE_BITS-1:0] return_shown_index;
+  logic                       return_prior;
   logic [FRAME_PAGE_BITS-1:0] return_prior_index;
   logic [FRAME_PAGES-1:0]     return_mask;
   logic [FRAME_PAGES-1:0]     return_kept;
-  logic [FRAME_PAGES-1:0]     return_granted;
-  logic [FRAME_PAGE_BITS-1:0] kept_index;
-  logic [FRAME_PAGE_BITS-1:0] granted_index;
   logic                       prev_present;
-  logic [FRAME_PAGE_BITS-1:0] neighbour_index;
-  logic [FRAME_PAGE_BITS-1:0] first_port_index;
-  logic [FRAME_PAGE_BITS-1:0] second_port_index;
-  logic [PAGE_BITS-1:0]       first_port_page;
-  logic [PAGE_BITS-1:0]       second_port_page;
-  logic                       first_port_selected;
+  logic [FRAME_PAGE_BITS-1:0] read_index;
+  logic                       service_load;
   logic [PAGE_BITS-1:0]       service_page;
   logic                       mapped;
 
@@ -141,28 +155,27 @@ module store_write_port
   logic                       page_request;
   logic                       link_prev_pending;
   logic                       link_next_pending;
-  logic [FRAME_PAGE_BITS-1:0] link_prev_index;
   logic [FRAME_PAGE_BITS-1:0] link_next_index;
   logic [PAGE_BITS-1:0]       link_page;
   logic                       link_busy;
   logic                       link_prev_needed;
   logic                       link_next_needed;
   logic                       allocated;
+  logic                       finish_taken_seen;
 
-  assign frame_page = in_index[WORD_INDEX_BITS-1:7];
   assign held_page  = held_index[WORD_INDEX_BITS-1:7];
   assign link_busy  = link_prev_pending || link_next_pending;
 
   // ------------------------------------------------------------------
   // Return pick
   // ------------------------------------------------------------------
-  // The next page to return is chosen one cycle ahead into return_index,
-  // the lowest valid page that is neither read in this cycle nor shown,
-  // since a page is offered one cycle after its read and answered one
-  // cycle later. return_grant clears the page offered in the previous
-  // cycle, so the pick is made with and without that page and the grant
-  // selects. An allocation or a taken finish never precedes a return
-  // cycle, so their table updates are left out (asserted below).
+  // The next page to return is chosen one cycle ahead into read_index,
+  // the lowest valid page that is not read, shown or answered in this
+  // cycle, since a page is offered one cycle after its read and answered
+  // one cycle later. Leaving out the answered page keeps return_grant
+  // out of the pick. A refused page is picked again one cycle later. An
+  // allocation or a taken finish never precedes a return cycle, so their
+  // table updates are left out (asserted below).
 
   // Lowest set entry, a tree of 2:1 selects
   function automatic logic [FRAME_PAGE_BITS-1:0] lowest(input logic [FRAME_PAGES-1:0] pages);
@@ -184,55 +197,49 @@ module store_write_port
   always_comb begin
     return_mask = '0;
     if (return_read) begin
-      return_mask[return_index] = 1'b1;
+      return_mask[read_index] = 1'b1;
     end
     if (return_shown) begin
       return_mask[return_shown_index] = 1'b1;
     end
-    return_kept                        = table_valid & ~return_mask;
-    return_granted                     = return_kept;
-    return_granted[return_prior_index] = 1'b0;
+    if (return_prior) begin
+      return_mask[return_prior_index] = 1'b1;
+    end
+    return_kept = table_valid & ~return_mask;
   end
 
-  assign kept_index    = lowest(return_kept);
-  assign granted_index = lowest(return_granted);
+  assign return_pick = lowest(return_kept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_index <= '0;
-      return_any   <= 1'b0;
-    end else if (return_grant) begin
-      return_index <= granted_index;
-      return_any   <= |return_granted;
+      return_any <= 1'b0;
     end else begin
-      return_index <= kept_index;
-      return_any   <= |return_kept;
+      return_any <= |return_kept;
     end
   end
 
   // ------------------------------------------------------------------
-  // Table read for links and returns
+  // Table read
   // ------------------------------------------------------------------
-  // Links and returns leave for the allocator from service_page, one
-  // cycle after their read, so that no path runs from the lane through
-  // the table into the allocator. The neighbour of a new page is read
-  // in the cycle of its allocation, and the second neighbour in the
-  // cycle of the first link's grant, so each link is sent as soon as it
-  // is pending. The table has two read ports for them, indexed from
-  // registers only. A page request is high exactly while no link or
-  // return is pending, so it selects the allocation's neighbour in the
-  // first port, and the allocator's grants choose between the two
-  // reads just before service_page.
-  assign prev_present        = held_page != '0 && table_valid[held_page - 1'b1];
-  assign neighbour_index     = prev_present ? held_page - 1'b1 : held_page + 1'b1;
-  assign first_port_index    = page_request ? neighbour_index : link_prev_index;
-  assign second_port_index   = link_next_pending ? link_next_index : return_index;
-  assign first_port_page     = table_page[first_port_index];
-  assign second_port_page    = table_page[second_port_index];
-  assign first_port_selected = page_request || (link_prev_pending && !link_grant);
+  // One read port serves the held word, the links and the returns. It
+  // is indexed from read_index, a register loaded with the entry that
+  // the next cycle needs (see the read index below). Links and returns
+  // leave for the allocator from service_page, one cycle after their
+  // read, so that no path runs from the lane through the table into the
+  // allocator. The neighbour of a new page is read in the cycle of its
+  // allocation, and the second neighbour from the first link's request
+  // on, loaded at its grant, so each link is sent as soon as it is
+  // pending. service_page holds while a link waits for its grant.
+  logic [PAGE_BITS-1:0] read_page;
+
+  assign prev_present = held_page != '0 && table_valid[held_page - 1'b1];
+  assign read_page    = table_page[read_index];
+  assign service_load = !link_busy || link_grant;
 
   always_ff @(posedge clk) begin
-    service_page <= first_port_selected ? first_port_page : second_port_page;
+    if (service_load) begin
+      service_page <= read_page;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -257,52 +264,21 @@ module store_write_port
   // before words. The allocator answers a page request from a register
   // in the cycle after it chose the lane, with a page (alloc_grant) or
   // with none left (alloc_empty). The held word waits meanwhile.
-  assign handle        = in_valid && !link_busy && !returning;
+  assign handle        = held_valid && !link_busy && !returning;
   assign discard_word  = handle && discard;
-  assign abort_now     = handle && !discard && in_abort;
-  assign data_word     = handle && !discard && !in_abort;
+  assign abort_now     = handle && !discard && held_abort;
+  assign data_word     = handle && !discard && !held_abort;
   assign allocated     = alloc_grant;
   assign drop          = alloc_empty;
   assign push          = data_word && (mapped || allocated);
   assign consume       = push || drop || abort_now || discard_word;
   assign invalidate    = drop || abort_now;
-  assign terminal      = ((push || drop) && in_last) || abort_now || (discard_word && (in_last || in_abort));
+  assign terminal      = ((push || drop) && held_last) || abort_now || (discard_word && (held_last || held_abort));
 
-  // A mapped word's page comes from reads of its own, which keep the
-  // link and return reads out of the path into the queue slots. The held
-  // word and the lane's word are looked up separately and held_valid
-  // selects after the reads, so the hold's wide fan-out does not lead
-  // the table select. The reads are written as compares so that
-  // synthesis cannot share them into one indexed select.
-  logic [FRAME_PAGE_BITS-1:0] lane_page;
-  logic                       held_mapped;
-  logic                       lane_mapped;
-  logic [PAGE_BITS-1:0]       held_table_page;
-  logic [PAGE_BITS-1:0]       lane_table_page;
-
-  assign lane_page = wr_index[WORD_INDEX_BITS-1:7];
-
-  always_comb begin
-    held_mapped     = 1'b0;
-    lane_mapped     = 1'b0;
-    held_table_page = '0;
-    lane_table_page = '0;
-    for (int entry = 0; entry < FRAME_PAGES; entry++) begin
-      if (held_page == FRAME_PAGE_BITS'(entry)) begin
-        held_mapped     = table_valid[entry];
-        held_table_page = table_page[entry];
-      end
-      if (lane_page == FRAME_PAGE_BITS'(entry)) begin
-        lane_mapped     = table_valid[entry];
-        lane_table_page = table_page[entry];
-      end
-    end
-  end
-
-  assign mapped    = held_valid ? held_mapped : lane_mapped;
-  assign word_page = !mapped ? alloc_page : held_valid ? held_table_page : lane_table_page;
-  assign new_bank  = BANK_BITS'({word_page[PAGE_BITS-1:5], in_index[1:0]});
-  assign new_addr  = {word_page[4:0], in_index[6:2]};
+  assign mapped    = table_valid[held_page];
+  assign word_page = mapped ? read_page : alloc_page;
+  assign new_bank  = BANK_BITS'({word_page[PAGE_BITS-1:5], held_index[1:0]});
+  assign new_addr  = {word_page[4:0], held_index[6:2]};
 
   always_comb begin
     discard_next = discard;
@@ -338,7 +314,7 @@ module store_write_port
 
   always_comb begin
     table_valid_next = table_valid;
-    if (finish_valid && finish_taken) begin
+    if (finish_valid && finish_taken_seen) begin
       table_valid_next = '0;
     end else if (allocated) begin
       table_valid_next[held_page] = 1'b1;
@@ -355,12 +331,14 @@ module store_write_port
       returning          <= 1'b0;
       return_shown       <= 1'b0;
       return_shown_index <= '0;
+      return_prior       <= 1'b0;
       return_prior_index <= '0;
     end else begin
       table_valid        <= table_valid_next;
       returning          <= returning_next;
       return_shown       <= return_read;
-      return_shown_index <= return_index;
+      return_shown_index <= read_index;
+      return_prior       <= return_shown;
       return_prior_index <= return_shown_index;
     end
   end
@@ -409,14 +387,12 @@ module store_write_port
     if (!rst_n) begin
       link_prev_pending <= 1'b0;
       link_next_pending <= 1'b0;
-      link_prev_index   <= '0;
       link_next_index   <= '0;
       link_page         <= '0;
     end else begin
       link_prev_pending <= link_prev_next;
       link_next_pending <= link_next_next;
       if (allocated) begin
-        link_prev_index <= held_page - 1'b1;
         link_next_index <= held_page + 1'b1;
         link_page       <= alloc_page;
       end
@@ -428,21 +404,70 @@ module store_write_port
   // ------------------------------------------------------------------
   // alloc_request is a flop, so that no path runs from the lane or
   // from this port through the allocator into another port. Its input
-  // is the request condition of the word held in the next cycle, and
-  // it stays high in the cycle of the answer, which the allocator
-  // ignores. It therefore always equals the condition on the hold.
+  // is the request condition of a word that stays held into the next
+  // cycle, so a new word asks from its second cycle in the hold. It
+  // stays high in the cycle of the answer, which the allocator ignores.
   logic request_now;
+  logic page_request_next;
+  logic held_before;
 
-  assign request_now = held_valid && !link_busy && !returning && !discard && !held_abort
-                       && !table_valid[held_index[WORD_INDEX_BITS-1:7]];
+  assign page_request_next = held_stays && !held_abort && !discard_next
+                             && !link_prev_next && !link_next_next && !returning_next
+                             && !table_valid_next[held_page];
+  assign request_now       = held_valid && !link_busy && !returning && !discard && !held_abort
+                             && !table_valid[held_page];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       page_request <= 1'b0;
+      held_before  <= 1'b0;
     end else begin
-      page_request <= in_valid && !consume && !in_abort && !discard_next
-                      && !link_prev_next && !link_next_next && !returning_next
-                      && !table_valid_next[frame_page];
+      page_request <= page_request_next;
+      held_before  <= held_stays;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Read index
+  // ------------------------------------------------------------------
+  // A word is handled only while no link or return is pending, and
+  // reads the table only if its page is mapped. read_index therefore
+  // takes the second neighbour while the first link waits, the next
+  // return pick from an invalidation to the end of the returns, the
+  // neighbour of a held word that is not mapped, and otherwise the next
+  // held word's page. The neighbour is taken from the table as it is,
+  // which does not change from the cycle before the allocator's choice.
+  // A word held when the returns end belongs to the dropped frame and
+  // is discarded, so the extra return cycle needs no read.
+  logic [FRAME_PAGE_BITS-1:0] stay_index;
+  logic [FRAME_PAGE_BITS-1:0] read_index_next;
+
+  always_comb begin
+    if (mapped) begin
+      stay_index = held_page;
+    end else if (prev_present) begin
+      stay_index = held_page - 1'b1;
+    end else begin
+      stay_index = held_page + 1'b1;
+    end
+    if (link_prev_next) begin
+      read_index_next = allocated ? held_page + 1'b1 : link_next_index;
+    end else if (returning || invalidate) begin
+      read_index_next = return_pick;
+    end else if (held_stays) begin
+      read_index_next = stay_index;
+    end else if (second_valid) begin
+      read_index_next = second_index[WORD_INDEX_BITS-1:7];
+    end else begin
+      read_index_next = wr_index[WORD_INDEX_BITS-1:7];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= '0;
+    end else begin
+      read_index <= read_index_next;
     end
   end
 
@@ -453,30 +478,33 @@ module store_write_port
   // ------------------------------------------------------------------
   // A finish is reported only once the frame's links are in the link
   // table, so the reader never follows a link that is still pending. It
-  // is held until finish_taken, which comes from a register in the
-  // cycle after the reorderer took the frame.
+  // is held until finish_taken, which crosses the die from a reorderer
+  // register and is registered here on arrival. The report therefore
+  // falls two cycles after finish_taken, which the reorderer allows for.
   logic finish_now;
   logic finish_wait;
   logic finish_wait_next;
   logic finish_valid_next;
 
-  assign finish_now        = push && in_last;
+  assign finish_now        = push && held_last;
   assign finish_wait_next  = (finish_now && (link_prev_needed || link_next_needed)) || (finish_wait && link_busy);
   assign finish_valid_next = (finish_now && !link_prev_needed && !link_next_needed)
-                             || (finish_wait && !link_busy) || (finish_valid && !finish_taken);
+                             || (finish_wait && !link_busy) || (finish_valid && !finish_taken_seen);
   assign finish_page       = first_page;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finish_wait  <= 1'b0;
-      finish_valid <= 1'b0;
-      remove_valid <= 1'b0;
-      drop_event   <= 1'b0;
+      finish_wait       <= 1'b0;
+      finish_valid      <= 1'b0;
+      finish_taken_seen <= 1'b0;
+      remove_valid      <= 1'b0;
+      drop_event        <= 1'b0;
     end else begin
-      finish_wait  <= finish_wait_next;
-      finish_valid <= finish_valid_next;
-      remove_valid <= invalidate;
-      drop_event   <= drop;
+      finish_wait       <= finish_wait_next;
+      finish_valid      <= finish_valid_next;
+      finish_taken_seen <= finish_taken;
+      remove_valid      <= invalidate;
+      drop_event        <= drop;
     end
   end
 
@@ -487,7 +515,9 @@ module store_write_port
   // so that the arbiter sees flops only. Words of the frame being
   // written are always the youngest entries, current_count of them, so
   // an invalidation only shortens the ring. A taken word's data lands in
-  // the slot after the last entry, which no queue update moves.
+  // the slot after the last entry, or one further while a word is held.
+  // Only an invalidation moves that slot, and a word taken behind a
+  // dropped word is of the same frame and is discarded.
   logic [WORD_BITS-1:0]      slot_data [QUEUE_DEPTH];
   logic [BANK_ADDR_BITS-1:0] slot_addr [QUEUE_DEPTH];
   logic [BANK_BITS-1:0]      slot_bank [QUEUE_DEPTH];
@@ -495,6 +525,7 @@ module store_write_port
   logic [SLOT_BITS-1:0]      queue_read;
   logic [COUNT_BITS-1:0]     queue_count;
   logic [SLOT_BITS-1:0]      queue_write;
+  logic [SLOT_BITS-1:0]      data_write;
   logic [SLOT_BITS-1:0]      read_after;
   logic [COUNT_BITS-1:0]     current_count;
   logic                      current_only;
@@ -512,6 +543,7 @@ module store_write_port
   logic [BANKS-1:0]          target;
 
   assign queue_write  = queue_read + SLOT_BITS'(queue_count);
+  assign data_write   = queue_write + SLOT_BITS'(held_valid);
   assign read_after   = queue_read + 1'b1;
 
   // The head is a word of the current frame only when no earlier
@@ -569,13 +601,19 @@ module store_write_port
   assign target_kept       = new_kept ? new_target : slot_kept_valid ? slot_target_kept : '0;
   assign target_popped     = new_popped ? new_target : slot_popped_valid ? slot_target_popped : '0;
 
-  assign current_kept   = current_count + COUNT_BITS'(push);
-  assign current_popped = current_count - 1'b1 + COUNT_BITS'(push);
+  always_comb begin
+    current_kept   = current_count + COUNT_BITS'(push);
+    current_popped = current_only ? current_count - 1'b1 + COUNT_BITS'(push) : current_kept;
+    if (terminal || invalidate) begin
+      current_kept   = '0;
+      current_popped = '0;
+    end
+  end
 
-  assign ready_other  = !(in_valid && !consume) && !finish_wait_next && !finish_valid_next && !invalidate
+  assign ready_other  = !second_valid_next && !(held_valid_next && held_terminal_next) && !finish_wait_next && !finish_valid_next && !invalidate
                         && !(returning && |table_valid_next);
-  assign ready_kept   = ready_other && count_kept < COUNT_BITS'(QUEUE_DEPTH);
-  assign ready_popped = ready_other && count_popped < COUNT_BITS'(QUEUE_DEPTH);
+  assign ready_kept   = ready_other && count_kept + COUNT_BITS'(held_valid_next) < COUNT_BITS'(QUEUE_DEPTH);
+  assign ready_popped = ready_other && count_popped + COUNT_BITS'(held_valid_next) < COUNT_BITS'(QUEUE_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -586,28 +624,23 @@ module store_write_port
       current_count <= '0;
     end else begin
       if (head_accept) begin
-        ready       <= ready_popped;
-        queue_read  <= read_after;
-        queue_count <= count_popped;
-        target      <= target_popped;
-      end else begin
-        ready       <= ready_kept;
-        queue_count <= count_kept;
-        target      <= target_kept;
-      end
-      if (terminal || invalidate) begin
-        current_count <= '0;
-      end else if (head_accept && current_only) begin
+        ready         <= ready_popped;
+        queue_read    <= read_after;
+        queue_count   <= count_popped;
         current_count <= current_popped;
+        target        <= target_popped;
       end else begin
+        ready         <= ready_kept;
+        queue_count   <= count_kept;
         current_count <= current_kept;
+        target        <= target_kept;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (take && queue_write == SLOT_BITS'(slot)) begin
+      if (take && data_write == SLOT_BITS'(slot)) begin
         slot_data[slot] <= wr_data;
       end
       if (push && queue_write == SLOT_BITS'(slot)) begin
@@ -692,16 +725,16 @@ module store_write_port
   assert property (@(posedge clk) !checking || !head_accept || queue_count != '0)
     else $error("write grant without a queued word");
 
-  assert property (@(posedge clk) !checking || !take || queue_count < COUNT_BITS'(QUEUE_DEPTH))
+  assert property (@(posedge clk) !checking || !take || queue_count + COUNT_BITS'(held_valid) < COUNT_BITS'(QUEUE_DEPTH))
     else $error("word taken without a free queue slot");
 
-  assert property (@(posedge clk) !checking || !data_word || in_index < WORD_INDEX_BITS'(NORMAL_WORDS))
-    else $error("word index %0d outside the frame", in_index);
+  assert property (@(posedge clk) !checking || !data_word || held_index < WORD_INDEX_BITS'(NORMAL_WORDS))
+    else $error("word index %0d outside the frame", held_index);
 
   assert property (@(posedge clk) !checking || !(finish_valid && (held_valid || take)))
     else $error("word taken while a finish waits for the reorderer");
 
-  assert property (@(posedge clk) !checking || page_request == request_now)
+  assert property (@(posedge clk) !checking || page_request == (request_now && held_before))
     else $error("page request register differs from the held word's need");
 
   assert property (@(posedge clk) !checking || !(alloc_grant || alloc_empty) || (page_request && data_word && !mapped))
@@ -710,7 +743,7 @@ module store_write_port
   assert property (@(posedge clk) !checking || !(alloc_grant && alloc_empty))
     else $error("page granted and refused in one cycle");
 
-  assert property (@(posedge clk) !checking || !(returning_next && (allocated || (finish_valid && finish_taken))))
+  assert property (@(posedge clk) !checking || !(returning_next && (allocated || (finish_valid && finish_taken_seen))))
     else $error("page table filled or cleared before a return cycle");
 
 endmodule
