@@ -222,8 +222,8 @@ table, or the table states that the order is free.
 Requests                                           Outcome
 =================================================  ========================================================
 two lanes request one bank in one cycle            The lane whose head word belongs to the older frame by
-                                                   (stamp, lane), ranked in the previous cycle, is granted.
-                                                   The other waits for the bank's next write cycle. Every
+                                                   (stamp, lane), with the stamps of two cycles before, is
+                                                   granted. The other waits for the bank's next write cycle. Every
                                                    queued word is written within 32 cycles.
 a read and a write of one bank                     They never meet. Banks 0 and 1 are read in even and
                                                    written in odd cycles, banks 2 and 3 the reverse.

@@ -489,8 +489,9 @@ to another frame.
 ----------------
 
 In each bank's write cycles the bank_arbiter grants the bank to one requesting lane, the one whose
-head word belongs to the oldest frame in (stamp, lane) order (section 7.1), as ranked in the
-previous cycle. Banks k and k + 2 of a quad are never written in the same cycle, so they share one
+head word belongs to the oldest frame in (stamp, lane) order (section 7.1), as ranked from the stamps
+of two cycles before. The stamps cross the die from the reorderer, so their order is found in two
+registered steps. Banks k and k + 2 of a quad are never written in the same cycle, so they share one
 4:1 write select (bank_write_select), placed at the spine's east edge in the channel below their
 row. The grant is combinational from the queue-head registers to that select,
 and the address and data leave the queue through a 4:1 mux on its registers, so a word reaches the

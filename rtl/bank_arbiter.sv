@@ -41,19 +41,72 @@ module bank_arbiter
   // ------------------------------------------------------------------
   // above[j][i] means lane j wins a bank against lane i. It is the
   // stamp order of the lanes' current write frames, ties to the lower
-  // lane, and is registered so that the grant sees flops only.
-  logic [LANES-1:0] above      [LANES];
-  logic [LANES-1:0] above_next [LANES];
+  // lane, and is registered so that the grant sees flops only. The
+  // stamps arrive late from across the die, so the sign of their 24-bit
+  // difference is found in two registered steps. The first compares
+  // the stamps' lower 23 bits in three slices, the second joins the
+  // slices and the top bits. The rank therefore lags the stamps by two
+  // cycles.
+  localparam int SLICES     = 3;
+  localparam int SLICE_BITS = 8;
 
+  logic [LANES-1:0]  above      [LANES];
+  logic [LANES-1:0]  above_next [LANES];
+  logic [SLICES-1:0] slice_less [LANES][LANES];
+  logic [SLICES-1:0] slice_same [LANES][LANES];
+  logic [LANES-1:0]  top_differs [LANES];
+
+  // Slice compares
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int low = 0; low < LANES; low++) begin
+        top_differs[low] <= '0;
+        for (int high = 0; high < LANES; high++) begin
+          slice_less[low][high] <= '0;
+          slice_same[low][high] <= '0;
+        end
+      end
+    end else begin
+      for (int low = 0; low < LANES; low++) begin
+        for (int high = low + 1; high < LANES; high++) begin
+          logic [STAMP_BITS-1:0] high_stamp;
+          logic [STAMP_BITS-1:0] low_stamp;
+          high_stamp = frame_stamp[high*STAMP_BITS +: STAMP_BITS];
+          low_stamp  = frame_stamp[low*STAMP_BITS +: STAMP_BITS];
+          top_differs[low][high] <= high_stamp[STAMP_BITS-1] ^ low_stamp[STAMP_BITS-1];
+          for (int slice = 0; slice < SLICES; slice++) begin
+            logic [SLICE_BITS-1:0] high_slice;
+            logic [SLICE_BITS-1:0] low_slice;
+            high_slice = '0;
+            low_slice  = '0;
+            for (int bit_index = 0; bit_index < SLICE_BITS; bit_index++) begin
+              if (slice * SLICE_BITS + bit_index < STAMP_BITS - 1) begin
+                high_slice[bit_index] = high_stamp[slice * SLICE_BITS + bit_index];
+                low_slice[bit_index]  = low_stamp[slice * SLICE_BITS + bit_index];
+              end
+            end
+            slice_less[low][high][slice] <= high_slice < low_slice;
+            slice_same[low][high][slice] <= high_slice == low_slice;
+          end
+        end
+      end
+    end
+  end
+
+  // The difference is negative when exactly one of the top bits
+  // differs and the lower bits borrow.
   always_comb begin
     for (int low = 0; low < LANES; low++) begin
       above_next[low][low] = 1'b0;
       for (int high = low + 1; high < LANES; high++) begin
-        logic [STAMP_BITS-1:0] difference;
-        difference            = frame_stamp[high*STAMP_BITS +: STAMP_BITS]
-                              - frame_stamp[low*STAMP_BITS +: STAMP_BITS];
-        above_next[low][high] = !difference[STAMP_BITS-1];
-        above_next[high][low] = difference[STAMP_BITS-1];
+        logic borrow;
+        logic negative;
+        borrow = slice_less[low][high][2]
+                 || (slice_same[low][high][2] && (slice_less[low][high][1]
+                 || (slice_same[low][high][1] && slice_less[low][high][0])));
+        negative              = top_differs[low][high] ^ borrow;
+        above_next[low][high] = !negative;
+        above_next[high][low] = negative;
       end
     end
   end

@@ -407,11 +407,14 @@ module store_write_port
   // is the request condition of a word that stays held into the next
   // cycle, so a new word asks from its second cycle in the hold. It
   // stays high in the cycle of the answer, which the allocator ignores.
+  // A held word that is not mapped, not an abort and not discarded
+  // leaves the hold only with a page answer, so the condition is written
+  // without the word's consumption, which waits for the table lookup.
   logic request_now;
   logic page_request_next;
   logic held_before;
 
-  assign page_request_next = held_stays && !held_abort && !discard_next
+  assign page_request_next = held_valid && !held_abort && !discard && !alloc_grant && !alloc_empty
                              && !link_prev_next && !link_next_next && !returning_next
                              && !table_valid_next[held_page];
   assign request_now       = held_valid && !link_busy && !returning && !discard && !held_abort
