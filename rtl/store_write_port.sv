@@ -743,6 +743,16 @@ module store_write_port
   assert property (@(posedge clk) !checking || !(alloc_grant || alloc_empty) || (page_request && data_word && !mapped))
     else $error("page answer without a waiting word");
 
+  assert property (@(posedge clk) !checking || !(data_word && mapped) || read_index == held_page)
+    else $error("held word of frame page %0d handled while the table read serves entry %0d", held_page, read_index);
+
+  assert property (@(posedge clk) !checking || !(alloc_grant && link_prev_needed) || read_index == held_page - 1'b1)
+    else $error("allocation without its lower neighbour's read");
+
+  assert property (@(posedge clk) !checking || !(alloc_grant && !link_prev_needed && link_next_needed)
+                  || read_index == held_page + 1'b1)
+    else $error("allocation without its upper neighbour's read");
+
   assert property (@(posedge clk) !checking || !(alloc_grant && alloc_empty))
     else $error("page granted and refused in one cycle");
 
