@@ -28,6 +28,6 @@ flops, ties and buffers. The lane's die is 1,057.92 um by 540.54 um, with four s
 
 The worst setup slack is -0.16 ns, within 5% of the period, and the global router's estimate after
 placement shows no overflow on Metal2 to Metal4. The earlier placement at depth 32 read +0.37 ns.
-The layout picture is runs/pictures/deint_lane_place.png.
+The layout picture runs/pictures/deint_lane_place.png now shows the placement of run 45.
 
 Not run: clock tree, routing, extraction and any sign-off timing.

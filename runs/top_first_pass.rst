@@ -109,6 +109,13 @@ row channels   2,641       335
 east strip     2,116       752
 =============  ==========  ========
 
+The placement report of run 48 (make pictures: runs/pictures/deint_top_place.png and
+runs/pictures/deint_top_congestion.png) gave 235,743 after its own ten rounds. Its density picture
+shows why the spine overflows: each held unit was scaled into its area as the wedge that the first
+round left, so the spine holds packed wedges with empty space between them, as in run 41. Spreading
+the units (runs/top_placement_density.rst) is the cause to take up again, once the router's stop
+on that placement is understood.
+
 Run 50 is the route stage on run 49's tree, with the first pass's settings (overflow and markers
 allowed, 20 detailed-route rounds). Its global route did not converge. After 30 rounds the router
 took the clock nets' non-default rules away in turns and started again, 30 rounds a turn:
@@ -123,3 +130,31 @@ no sign-off run from this pass. The next pass needs fewer cells and wires in the
 size check's 39,000 cells), and the tree stage should build the clock nets without non-default
 rules, or with the router's capacity for them, so that the global route does not spend its turns
 on them.
+
+4 RTL changes after run 49
+==========================
+
+Run 49's groups and the size check were taken into the RTL again (commits 68337ff and 32f81df).
+The write port registers finish_taken on arrival, holds every taken word in a register before it
+is handled, and reads its page table through one port addressed from a register. The arbiter ranks
+the stamps in two registered steps. The stamp unit selects its preset after the incrementer, the
+register crossing clears its counters as the last select, the decoder port reads its beat buffer
+one-hot, and the reorderer picks its free entry a cycle ahead. The synthesis probes of these
+commits (slow corner, 10 fF a net where stated, no placement) give the following arrivals.
+
+==================================  ===========  ===========
+Path                                Before       After
+==================================  ===========  ===========
+finish_taken into the write port    3.51 ns      register
+wr_index into the write port        5.12 ns      1.24 ns
+write port, own paths               5.54 ns      4.88 ns
+frame_stamp into the arbiter        3.98 ns      2.13 ns
+stamp_load into the stamp counter   4.46 ns      0.72 ns
+xfer_addr into event_count          4.71 ns      2.79 ns
+reorderer, own paths                5.02 ns      4.19 ns
+==================================  ===========  ===========
+
+The bench on the merge of both passes with release_cycles 24, exactly the specification's limit
+(23 before, because the write port now queues a word the cycle after it is taken), frame_cycles
+2,025 and switch_ns 38.3. No placement or clock tree has been run on this RTL, so none of these
+figures is a placed slack.

@@ -137,8 +137,9 @@ and the read merge (60 and 46 nets at rows 1 and 2). The worst slack before repa
 the placement no longer keeps the timing repair's buffers; the repair after the tree redoes it. With
 an overflow of 462,127 the top is still far from routable, and Metal3 alone is over its capacity
 (103.8%) in the report's model. The page allocator's place in the spine and the channels' Metal3
-demand are the next causes to take on. The placement and congestion pictures of run 30 are
-runs/pictures/deint_top_place.png and runs/pictures/deint_top_congestion.png (make pictures).
+demand are the next causes to take on. The placement and congestion pictures of run 30 were
+committed as runs/pictures/deint_top_place.png and runs/pictures/deint_top_congestion.png (make
+pictures). Those files now show run 48 (runs/top_first_pass.rst).
 
 Not run: routing of any of these placements beyond the report's global route, and timing repair
 after a tree on runs 29 and 30.

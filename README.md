@@ -16,8 +16,9 @@ an empty build folder on commit 91229fe). The top is placed at full size against
 with every unit held in its floorplan area and the rows fed from the strips' edges, and its clock
 tree is built by hand from the switch to regional taps and balanced. After the RTL timing changes
 of commits 75f6757 and 0406f0f, its setup slack after the tree stage's repair is -2.68 ns (run 49,
--6.03 ns in run 42), and its own logic is 41,872 cells against the size check's 39,000. Its global
-route still overflows, and the top has no detailed route and no GDS yet.
+-6.03 ns in run 42). A second round of RTL changes for run 49's paths and for the size check
+(commits 68337ff and 32f81df) passes the bench and the size check but has not been placed. The
+top's global route still overflows, and the top has no detailed route and no GDS yet.
 
 Targets against results
 -----------------------
@@ -31,11 +32,11 @@ are given in runs/runs.rst and their records.
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | frame_cycles, normal frame with dec_ready high | at most 2,025 | 2,025 | bench run workload |
-| release_cycles, last symbol to first LLR, oldest frame | at most 24 | 23 | bench run release |
-| switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 32.1 from pready | bench run switch |
+| release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
+| switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
-| top's own cells (synthesized, logic) | 39,000 for the size check | 41,872, size check fails, open | runs/top_first_pass.rst |
+| top's own cells (synthesized, logic) | 39,000 for the size check | 36,320, size check passes (41,872 on the RTL of run 48) | size check on commit 32f81df |
 | lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
 | lane setup and hold, extracted | at least 0 | +0.236 ns slow, +0.027 ns fast | run 26 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 26 |
@@ -85,8 +86,10 @@ Open, each listed in signoff/pending:
   paths (-1.87 ns) and the reorderer's own paths (-1.47 ns) (runs/top_first_pass.rst). The hold
   miss at scan_out[23] (clk_n into a port timed on clk_dp) is a constraint matter listed in
   signoff/pending.
-- Top size: the timing changes took the top's own logic from 37,089 to 41,872 cells, against the
-  size check's 39,000.
+- The second round of RTL changes (commits 68337ff and 32f81df, runs/top_first_pass.rst) shortens
+  the paths of run 49 in synthesis probes and brings the top's own logic to 36,320 cells, but has
+  not been placed, so the slack it gives is not known. It takes release_cycles to 24, exactly the
+  limit. switch_ns moved from 32.1 to 38.3 ns with the write port's change, which was not traced.
 - Timing repair after the tree on routed parasitics, routing, the GDS and the top's sign-off run
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
   clock skew and insertion, scan shift and four-state reset on the routed top, the switch on the
