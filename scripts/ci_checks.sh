@@ -19,14 +19,14 @@ signoff_ok() {
 }
 
 # ------------------------------------------------------------------
-# Function: lock, design, bench and mutants of both levels, in the
+# Function: lock, design, bench, coverage and mutants of both levels, in the
 # background beside the flow
 # ------------------------------------------------------------------
 signoff_ok "$out/top_function.log" \
-  signoff run signoff/deint_top.toml --only lock,design,bench,mutants -j 5 --out "$out/signoff_top" &
+  signoff run signoff/deint_top.toml --only lock,design,bench,coverage,mutants -j 5 --out "$out/signoff_top" &
 top_function=$!
 signoff_ok "$out/lane_function.log" \
-  signoff run signoff/deint_lane.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_lane" &
+  signoff run signoff/deint_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff_lane" &
 lane_function=$!
 
 # ------------------------------------------------------------------

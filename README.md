@@ -24,9 +24,8 @@ Targets against results
 -----------------------
 
 The bench figures and the mutants of both levels come from the continuous-integration run on
-commit 93427c3, whose top RTL carries the timing changes of commits 75f6757 and 0406f0f. The lane's
-coverage comes from commit 34c6e0d and the top's from commit 87ff3ce, and neither has been measured
-on the RTL of commit 0406f0f. The flow figures come from the runs named, whose RTL and flow commits
+commit 32f81df, the RTL freeze. The top's coverage comes from a coverage run on the same commit and
+the lane's from commit 34c6e0d (the lane's sources have not changed since). The flow figures come from the runs named, whose RTL and flow commits
 are given in runs/runs.rst and their records.
 
 | Target | Limit | Result | Source |
@@ -48,13 +47,17 @@ are given in runs/runs.rst and their records.
 | top global-route overflow | 0 | 235,458 after ten rounds, open (129,457 on run 39's placement with the layer fix) | runs 48 and 44 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
-| coverage, lines and branches | 90% | top 99.5% and 99.4%, lane 99.6% and 99.6% | signoff coverage |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20, survivors listed below | signoff mutants, commit 93427c3 |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20, survivors listed below | signoff mutants, commit 93427c3 |
+| coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 32f81df |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 32f81df |
 | IR drop of the top, top sign-off timing, top sign-off run | as the limits give | not run | |
 
 What is closed and what is open
 -------------------------------
+
+The RTL is frozen at commit 32f81df, after two rounds of changes driven by the top's timing
+reports (runs 42 and 49) and the size check. A later change to rtl/ needs a reason from a report, a
+review or a failing test, named in its commit message, and CI measures coverage from then on.
 
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model); the RTL of
@@ -94,24 +97,23 @@ Open, each listed in signoff/pending:
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
   clock skew and insertion, scan shift and four-state reset on the routed top, the switch on the
   routed netlist).
-- Surviving mutants, in the continuous-integration run on commit 93427c3: at the lane 1 of 30 and 4
-  of 20, at the top 2 of 30 and 2 of 20. Taken as equivalent by reasoning, not proved: the lane
+- Surviving mutants, in the continuous-integration run on commit 32f81df: at the lane 1 of 30 and 3
+  of 20, at the top 3 of 30 and 1 of 20. Taken as equivalent by reasoning, not proved: the lane
   demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
-  port_valid), the demapper's advance stuck at 1 for stage1_sign_i, stage2_short and out_short and
-  the pilot drop's flag at lane_pilot_drop.sv:52 (the stage in front holds its output during a
-  stall, so a stage that loads again takes the same value). Not caught: lane_write_queue.sv:59 on
-  lane 3 (a one-cycle later load after some stalls, which the release latency of 23 against 24
-  cycles does not show), clock_mux.sv:15 (scan_clk inverted, seen only in shift, which no bench run
-  clocks) and store_write_port.sv:572 (push stuck at 0 in current_kept, which leaves an aborted
-  frame's queued words to be written into its returned pages). The last one shows at the ports
-  only when a returned page is given to another lane, written at the same address and then
-  overwritten by the stale word, all within the 32-cycle write bound. A probe with the mutant in
-  every write port saw 4 of 38 aborts and drops leave stale words, written 1 to 7 cycles after the
-  abort into pages that were not yet given out again (the earliest reuse came 30 cycles after an
-  abort), and no stimulus was found that makes the word reach another frame. An assertion at the
-  write port would catch it but would not count, since mutants run without assertions.
-- RTL freeze is not declared, since the top's timing and size still call for RTL changes, so
-  coverage is not yet part of CI.
+  port_valid), the demapper's advance stuck at 1 for stage2_short and out_short (drawn with
+  stage1_sign_i on commit 93427c3) and the pilot drop's flag at lane_pilot_drop.sv:52 (the stage in
+  front holds its output during a stall, so a stage that loads again takes the same value). Not
+  caught: lane_write_queue.sv:59 on lane 3 (a one-cycle later load after a cycle with wr_ready low
+  and no word waiting, which no stated limit is tight enough to show) and clock_mux.sv:15 (scan_clk
+  inverted on the switch's own clk_w flops, seen only in shift, which no bench run clocks). On
+  commit 93427c3 store_write_port.sv:572 (push stuck at 0 in current_kept) also survived: it left an
+  aborted frame's queued words to be written into its returned pages, and a probe saw 4 of 38 aborts
+  and drops do so without any word reaching another frame. That statement was rewritten on commit
+  32f81df, and the write port's 13 mutants of that draw were all caught.
+- The clock switch's enable of clk_w without waiting for the clk_n gate to close
+  (clk_switch.sv:62, '!active_n' stuck at 1) survives the bench, although it breaks the
+  break-before-make rule of the switch; the switch run needs a check of that order in both
+  directions. It was drawn for the first time on commit 32f81df and has no better test yet.
 
 Running it
 ----------
