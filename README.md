@@ -23,9 +23,8 @@ top's global route still overflows, and the top has no detailed route and no GDS
 Targets against results
 -----------------------
 
-The bench figures and the mutants of both levels come from the continuous-integration run on
-commit 32f81df, the RTL freeze. The top's coverage comes from a coverage run on the same commit and
-the lane's from commit 34c6e0d (the lane's sources have not changed since). The flow figures come from the runs named, whose RTL and flow commits
+The bench figures, the coverage and the mutants of both levels come from the continuous-integration
+runs on commits 32f81df (the RTL freeze) and 84a3e48, which gave the same figures. The flow figures come from the runs named, whose RTL and flow commits
 are given in runs/runs.rst and their records.
 
 | Target | Limit | Result | Source |
@@ -124,9 +123,8 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7) on commit 93427c3, in a fresh clone with an
-empty HOME. Of the commits after it, commit d76ab70 changes the top's clock tree stage, which CI
-does not run, and the others change only documents.
+The continuous-integration checks passed (7 of 7, coverage included) on commit 84a3e48, in a fresh
+clone with an empty HOME.
 
 | Command | What it does |
 |---|---|
