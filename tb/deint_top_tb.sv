@@ -205,6 +205,14 @@ module deint_top_tb;
   bit           phase_guard = 0;
   realtime      phase_guard_half = 5.0;
 
+  // switch order monitor
+  bit           order_from = 0;
+  bit           order_to = 0;
+  bit           order_new_seen = 0;
+  realtime      order_old_fall = -1;
+  realtime      order_gap = -1;
+  int           order_errors = 0;
+
   // APB master
   bit           apb_lock = 0;
   bit           apb_cut = 0;
@@ -346,6 +354,54 @@ module deint_top_tb;
     end
   endfunction
 
+  // ------------------------------------------------------------------
+  // Break-before-make order of the clock switch
+  // ------------------------------------------------------------------
+  function automatic void order_fail(string message);
+    order_errors++;
+    if (order_errors <= 3)
+      fail(message);
+  endfunction
+
+  // Every clk_dp_out pulse in a switch must be one whole pulse of a single source, found by its width and
+  // rising edge. The source rise times are read at the falling edge, because in a zero-delay run clk_dp_out
+  // rises in the same time step as its source. The new gate opens only after the old gate's closed enable
+  // has passed a two-flop synchronizer on the new source's falling edges, so the first new pulse must rise
+  // at least one new period after the last old pulse falls.
+  function automatic void note_switch_pulse(realtime rise, realtime high);
+    bit      from_w;
+    bit      from_n;
+    bit      source;
+    realtime period;
+    from_w = high > clk_w_period / 2.0 - 0.2 && high < clk_w_period / 2.0 + 0.2 && rise >= clk_w_rise_time &&
+             rise - clk_w_rise_time < 0.5;
+    from_n = high > clk_n_period / 2.0 - 0.2 && high < clk_n_period / 2.0 + 0.2 && rise >= clk_n_rise_time &&
+             rise - clk_n_rise_time < 0.5;
+    if (from_w == from_n) begin
+      order_fail($sformatf("clk_dp_out pulse from %0.3f ns, %0.3f ns high, is not a whole pulse of one source",
+                           rise, high));
+      return;
+    end
+    source = from_n;
+    if (order_from == order_to)
+      return;
+    if (source == order_from) begin
+      if (order_new_seen)
+        order_fail($sformatf("clk_%s pulse on clk_dp_out at %0.3f ns after the first clk_%s pulse",
+                             source ? "n" : "w", rise, source ? "w" : "n"));
+      order_old_fall = $realtime;
+    end else if (!order_new_seen) begin
+      order_new_seen = 1;
+      period = source ? clk_n_period : clk_w_period;
+      if (order_old_fall >= 0) begin
+        order_gap = rise - order_old_fall;
+        if (order_gap < period)
+          order_fail($sformatf("first clk_%s pulse on clk_dp_out %0.3f ns after the last clk_%s pulse, under a period",
+                               source ? "n" : "w", order_gap, source ? "w" : "n"));
+      end
+    end
+  endfunction
+
   always @(posedge clk_dp_out) begin
     if (verbose && phase_window)
       $display("note: %0.3f ns clk_dp_out rises, last clk_w rise %0.3f, last clk_n rise %0.3f", $realtime,
@@ -364,6 +420,8 @@ module deint_top_tb;
     if (dp_last_edge >= 0)
       note_phase(high, 1);
     dp_last_edge = $realtime;
+    if (phase_window)
+      note_switch_pulse(dp_rise_time, high);
     if (switch_waiting && dp_rise_time >= switch_start) begin
       half = switch_target ? clk_n_period / 2.0 : clk_w_period / 2.0;
       source_rise = switch_target ? clk_n_rise_time : clk_w_rise_time;
@@ -1330,6 +1388,12 @@ module deint_top_tb;
     logic [31:0] status;
     int          waited;
     switch_target = mode;
+    order_from = cfg_mode;
+    order_to = mode;
+    order_new_seen = 0;
+    order_old_fall = -1;
+    order_gap = -1;
+    order_errors = 0;
     phase_window = 1;
     reg_write(REG_MODE, {31'd0, mode});
     switch_start = apb_done_time;
@@ -1359,6 +1423,12 @@ module deint_top_tb;
     end
     #100;
     phase_window = 0;
+    if (order_from != order_to) begin
+      if (!order_new_seen)
+        fail($sformatf("no whole clk_%s pulse on clk_dp_out after the MODE write", mode ? "n" : "w"));
+      else
+        $display("note: %0.3f ns from the last old pulse to the first new pulse", order_gap);
+    end
     waited = 0;
     do begin
       reg_read(REG_STATUS, status);
