@@ -110,9 +110,9 @@ Open, each listed in signoff/pending:
   and drops do so without any word reaching another frame. That statement was rewritten on commit
   32f81df, and the write port's 13 mutants of that draw were all caught.
 - The clock switch's enable of clk_w without waiting for the clk_n gate to close
-  (clk_switch.sv:62, '!active_n' stuck at 1) survives the bench, although it breaks the
-  break-before-make rule of the switch; the switch run needs a check of that order in both
-  directions. It was drawn for the first time on commit 32f81df and has no better test yet.
+  (clk_switch.sv:62, '!active_n' stuck at 1) survived the bench on commit 32f81df, since the switch
+  run looked only for short phases. Commit 222a1d5 adds a break-before-make check that makes the switch
+  run fail on it, and the mutant check marks it caught.
 
 Running it
 ----------
