@@ -158,3 +158,18 @@ The bench on the merge of both passes with release_cycles 24, exactly the specif
 (23 before, because the write port now queues a word the cycle after it is taken), frame_cycles
 2,025 and switch_ns 38.3. No placement or clock tree has been run on this RTL, so none of these
 figures is a placed slack.
+
+Run 51 placed the RTL of commit 32f81df with the same flow. Before repair, which the placement
+stage does not run, its figures compare with run 48's as the following table shows.
+
+=======  =========  ============  ========  =================
+Run      WNS        TNS           Hold      Instances
+=======  =========  ============  ========  =================
+48       -8.87 ns   -6,818 ns     -0.82 ns  8,772,800 um2
+51       -8.98 ns   -3,900 ns     -0.79 ns  8,712,404 um2
+=======  =========  ============  ========  =================
+
+Its worst path before repair is the bank grant coming back to a write port: from the arbiter's
+odd_cycle register through the grant logic and a chain of unsized sg13g2_buf_1 fan-out buffers
+into the port's queue count (current_count), 8.2 ns of it before the port. The tree stage's repair,
+which took run 48's -13.45 ns to -2.68 ns, has not been run on it, and neither has its global route.
