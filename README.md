@@ -17,8 +17,9 @@ with every unit held in its floorplan area and the rows fed from the strips' edg
 tree is built by hand from the switch to regional taps and balanced. After the RTL timing changes
 of commits 75f6757 and 0406f0f, its setup slack after the tree stage's repair is -2.68 ns (run 49,
 -6.03 ns in run 42). A second round of RTL changes for run 49's paths and for the size check
-(commits 68337ff and 32f81df) passes the bench and the size check but has not been placed. The
-top's global route still overflows, and the top has no detailed route and no GDS yet.
+(commits 68337ff and 32f81df, the RTL freeze) passes the bench and the size check; it has been
+placed (run 51) but its tree stage has not been run. The top's global route still overflows, and the
+top has no detailed route, no GDS and no sign-off run yet.
 
 Targets against results
 -----------------------
@@ -89,8 +90,9 @@ Open, each listed in signoff/pending:
   miss at scan_out[23] (clk_n into a port timed on clk_dp) is a constraint matter listed in
   signoff/pending.
 - The second round of RTL changes (commits 68337ff and 32f81df, runs/top_first_pass.rst) shortens
-  the paths of run 49 in synthesis probes and brings the top's own logic to 36,320 cells, but has
-  not been placed, so the slack it gives is not known. It takes release_cycles to 24, exactly the
+  the paths of run 49 in synthesis probes and brings the top's own logic to 36,320 cells. Its
+  placement (run 51) gives -8.98 ns before repair (run 48: -8.87 ns) with TNS -3,900 ns (run 48:
+  -6,818 ns); the slack after the tree stage's repair is not known yet. It takes release_cycles to 24, exactly the
   limit. switch_ns moved from 32.1 to 38.3 ns with the write port's change, which was not traced.
 - Timing repair after the tree on routed parasitics, routing, the GDS and the top's sign-off run
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
