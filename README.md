@@ -25,7 +25,8 @@ Targets against results
 -----------------------
 
 The bench figures, the coverage and the mutants of both levels come from the continuous-integration
-runs on commits 32f81df (the RTL freeze) and 84a3e48, which gave the same figures. The flow figures come from the runs named, whose RTL and flow commits
+runs on commits 32f81df (the RTL freeze), 84a3e48 and 8f541b9 (the bench's switch-order check), which
+gave the same figures but for the top's mutants, where the switch-order check catches one more. The flow figures come from the runs named, whose RTL and flow commits
 are given in runs/runs.rst and their records.
 
 | Target | Limit | Result | Source |
@@ -48,8 +49,8 @@ are given in runs/runs.rst and their records.
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 32f81df |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 32f81df |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 8f541b9 |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 84a3e48 |
 | IR drop of the top, top sign-off timing, top sign-off run | as the limits give | not run | |
 
 What is closed and what is open
@@ -98,8 +99,8 @@ Open, each listed in signoff/pending:
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
   clock skew and insertion, scan shift and four-state reset on the routed top, the switch on the
   routed netlist).
-- Surviving mutants, in the continuous-integration run on commit 32f81df: at the lane 1 of 30 and 3
-  of 20, at the top 3 of 30 and 1 of 20. Taken as equivalent by reasoning, not proved: the lane
+- Surviving mutants, in the continuous-integration runs on commits 84a3e48 (lane) and 8f541b9 (top):
+  at the lane 1 of 30 and 3 of 20, at the top 2 of 30 and 1 of 20. Taken as equivalent by reasoning, not proved: the lane
   demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
   port_valid), the demapper's advance stuck at 1 for stage2_short and out_short (drawn with
   stage1_sign_i on commit 93427c3) and the pilot drop's flag at lane_pilot_drop.sv:52 (the stage in
@@ -125,8 +126,8 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage included) on commit 84a3e48, in a fresh
-clone with an empty HOME.
+The continuous-integration checks passed (7 of 7, coverage included) on commit 8f541b9, in a fresh
+clone with an empty HOME; the commits after it change only documents.
 
 | Command | What it does |
 |---|---|
