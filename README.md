@@ -26,8 +26,9 @@ Targets against results
 
 The bench figures, the coverage and the mutants of both levels come from the continuous-integration
 runs on commits 32f81df (the RTL freeze), 84a3e48 and 8f541b9 (the bench's switch-order check), which
-gave the same figures but for the top's mutants, where the switch-order check catches one more. The flow figures come from the runs named, whose RTL and flow commits
-are given in runs/runs.rst and their records.
+gave the same figures but for the top's mutants, where the switch-order check catches one more.
+The flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst
+and their records.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -40,7 +41,7 @@ are given in runs/runs.rst and their records.
 | lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
 | lane setup and hold, extracted | at least 0 | +0.236 ns slow, +0.027 ns fast | run 26 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 26 |
-| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c (run 26's layout) |
+| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
 | top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -2.68 ns, TNS -990 ns, after the tree stage's repair, open | run 49 |
