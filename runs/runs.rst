@@ -70,6 +70,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 49   deint_top        0406f0f     clock tree          -2.68     -990.00    -1.48     n/a         n/a    77%, repaired, run 48 placement  top_first_pass.rst
 50   deint_top        0406f0f     global route, stop  n/a       n/a        n/a       no result   n/a    run 49 tree, did not converge    top_first_pass.rst
 51   deint_top        32f81df     global placement    -8.98     -3900.41   -0.79     not read    n/a    75% of the core with macros      top_first_pass.rst
+52   deint_top        32f81df     clock tree          -1.81     -149.11    -1.90     n/a         n/a    76%, repaired, run 51 placement  top_first_pass.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -97,4 +98,5 @@ flow of commit 91229fe, runs 46 and 47 the top's placement with a trial of place
 not committed (RTL of commit 911c6ae), and runs 48 and 49 the top with the flow of commits 91229fe
 and d76ab70 on the RTL of commit 0406f0f. Run 48's slack figures are its placement's, before the
 tree stage failed. Run 50 was stopped when the session's work was landed. Run 51 placed the frozen
-RTL of commit 32f81df with the flow of commit d76ab70 at eight threads, in a checkout of its own.
+RTL of commit 32f81df with the flow of commit d76ab70 at eight threads, in a checkout of its own,
+and run 52 is its tree stage.

@@ -171,5 +171,22 @@ Run      WNS        TNS           Hold      Instances
 
 Its worst path before repair is the bank grant coming back to a write port: from the arbiter's
 odd_cycle register through the grant logic and a chain of unsized sg13g2_buf_1 fan-out buffers
-into the port's queue count (current_count), 8.2 ns of it before the port. The tree stage's repair,
-which took run 48's -13.45 ns to -2.68 ns, has not been run on it, and neither has its global route.
+into the port's queue count (current_count), 8.2 ns of it before the port. Run 52 is the tree stage on run 51's placement. The tap groups' latest registers came within 4.38
+to 4.51 ns and the lanes at 4.51 ns after balancing, and after the repair the worst setup slack is
+-1.81 ns (TNS -149 ns) and the hold slack -1.90 ns with both corners loaded. Grouped as for run 49,
+35 endpoints fail:
+
+::
+
+    -1.71    1 port:scan_in -> u_clk_switch
+    -1.00    1 scan_lockup_3 -> u_reset_sync_w
+    -0.96    9 port:apb_paddr -> u_apb_regs
+    -0.36    1 u_reset_sync_n -> port:scan_out
+    -0.13    2 u_reorderer -> u_reorderer
+    -0.12    5 g_port[*].u_write_port -> g_port[*].u_write_port
+    -0.04   16 port:rst_n -> u_reorderer
+
+The clk_dp paths between the top's units are within 0.13 ns. What is left is the scan chains'
+paths in the functional modes, which the SDC does not bound yet (signoff/pending,
+deint_top:constrained), and the APB address input against its 10 ns budget inside apb_regs. The
+global route of run 51's placement has not been read.

@@ -17,8 +17,9 @@ with every unit held in its floorplan area and the rows fed from the strips' edg
 tree is built by hand from the switch to regional taps and balanced. After the RTL timing changes
 of commits 75f6757 and 0406f0f, its setup slack after the tree stage's repair is -2.68 ns (run 49,
 -6.03 ns in run 42). A second round of RTL changes for run 49's paths and for the size check
-(commits 68337ff and 32f81df, the RTL freeze) passes the bench and the size check; it has been
-placed (run 51) but its tree stage has not been run. The top's global route still overflows, and the
+(commits 68337ff and 32f81df, the RTL freeze) passes the bench and the size check, and after its
+tree stage's repair the worst setup slack is -1.81 ns (run 52), with every clk_dp path between the
+top's units within 0.13 ns and the rest on scan paths and the APB address input. The top's global route still overflows, and the
 top has no detailed route, no GDS and no sign-off run yet.
 
 Targets against results
@@ -44,8 +45,8 @@ and their records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -2.68 ns, TNS -990 ns, after the tree stage's repair, open | run 49 |
-| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.39 to 4.61 ns, lanes 4.55 ns, before repair; open | run 49 |
+| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -1.81 ns, TNS -149 ns, after the tree stage's repair (clk_dp paths between units within -0.13 ns), open | run 52 |
+| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.38 to 4.51 ns, lanes 4.51 ns, before repair; open | run 52 |
 | top global-route overflow | 0 | 235,458 after ten rounds, open (129,457 on run 39's placement with the layer fix) | runs 48 and 44 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
@@ -94,7 +95,7 @@ Open, each listed in signoff/pending:
 - The second round of RTL changes (commits 68337ff and 32f81df, runs/top_first_pass.rst) shortens
   the paths of run 49 in synthesis probes and brings the top's own logic to 36,320 cells. Its
   placement (run 51) gives -8.98 ns before repair (run 48: -8.87 ns) with TNS -3,900 ns (run 48:
-  -6,818 ns); the slack after the tree stage's repair is not known yet. It takes release_cycles to 24, exactly the
+  -6,818 ns), and its tree stage (run 52) ends at -1.81 ns (TNS -149 ns) after repair. It takes release_cycles to 24, exactly the
   limit. switch_ns moved from 32.1 to 38.3 ns with the write port's change, which was not traced.
 - Timing repair after the tree on routed parasitics, routing, the GDS and the top's sign-off run
   are not done, and so neither are the project's own checks that need a routed top (flat timing,
