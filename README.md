@@ -86,12 +86,12 @@ Open, each listed in signoff/pending:
   mostly in the spine, on the write ports' own nets and the page allocator. A trial that spread
   each unit evenly over its area lowered the spine's densest bins from 117% to 99% but made the
   global router stop (GRT-0229, runs/top_placement_density.rst), so it was not kept.
-- Top timing: after the tree stage's repair the worst slack is -2.68 ns (TNS -990 ns, run 49, RTL
-  of commit 0406f0f). The worst groups are scan paths into the clk_w reset synchronizer in
-  wideband, the reorderer's finish_taken into the write ports (-1.99 ns), the write ports' own
-  paths (-1.87 ns) and the reorderer's own paths (-1.47 ns) (runs/top_first_pass.rst). The hold
-  miss at scan_out[23] (clk_n into a port timed on clk_dp) is a constraint matter listed in
-  signoff/pending.
+- Top timing: after the tree stage's repair on the frozen RTL the worst slack is -1.81 ns (TNS
+  -149 ns, run 52, -2.68 ns in run 49). The failing paths are scan paths in the functional modes
+  (scan_in into the clock switch, a lockup latch into the clk_w reset synchronizer, the clk_n reset
+  synchronizer to scan_out), which the SDC does not bound yet, the APB address input against its
+  10 ns budget, and the units' own clk_dp paths within -0.13 ns (runs/top_first_pass.rst). These
+  figures rest on the placement's wire estimates.
 - The second round of RTL changes (commits 68337ff and 32f81df, runs/top_first_pass.rst) shortens
   the paths of run 49 in synthesis probes and brings the top's own logic to 36,320 cells. Its
   placement (run 51) gives -8.98 ns before repair (run 48: -8.87 ns) with TNS -3,900 ns (run 48:
