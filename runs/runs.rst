@@ -69,7 +69,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 48   deint_top        0406f0f     clock tree, failed  -8.87     -6817.94   -0.82     235,458     n/a    76%; tree stripped (RSZ-0026)    top_first_pass.rst
 49   deint_top        0406f0f     clock tree          -2.68     -990.00    -1.48     n/a         n/a    77%, repaired, run 48 placement  top_first_pass.rst
 50   deint_top        0406f0f     global route, stop  n/a       n/a        n/a       no result   n/a    run 49 tree, did not converge    top_first_pass.rst
-51   deint_top        32f81df     global placement    -8.98     -3900.41   -0.79     not read    n/a    75% of the core with macros      top_first_pass.rst
+51   deint_top        32f81df     global placement    -8.98     -3900.41   -0.79     93,500      n/a    75% of the core with macros      top_first_pass.rst
 52   deint_top        32f81df     clock tree          -1.81     -149.11    -1.90     n/a         n/a    76%, repaired, run 51 placement  top_first_pass.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 

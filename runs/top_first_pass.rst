@@ -188,5 +188,17 @@ to 4.51 ns and the lanes at 4.51 ns after balancing, and after the repair the wo
 
 The clk_dp paths between the top's units are within 0.13 ns. What is left is the scan chains'
 paths in the functional modes, which the SDC does not bound yet (signoff/pending,
-deint_top:constrained), and the APB address input against its 10 ns budget inside apb_regs. The
-global route of run 51's placement has not been read.
+deint_top:constrained), and the APB address input against its 10 ns budget inside apb_regs. 
+The same ten-round global route as for run 48, on run 51's placement, overflows far less, since the
+frozen RTL has 5,552 fewer cells and shorter wires out of the write ports:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          722502        361560           50.04%             1 / 13 / 25779
+  Metal3          857934        622379           72.54%            10 /  2 / 7866
+  Metal4          886350        388076           43.78%             1 / 20 / 47706
+  Metal5         1908575        873982           45.79%            12 /  3 / 12149
+  Total          4375361       2245997           51.33%            24 / 38 / 93500
+
+The route stage has not been run on run 52's tree.

@@ -47,7 +47,7 @@ and their records.
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
 | top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -1.81 ns, TNS -149 ns, after the tree stage's repair (clk_dp paths between units within -0.13 ns), open | run 52 |
 | top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.38 to 4.51 ns, lanes 4.51 ns, before repair; open | run 52 |
-| top global-route overflow | 0 | 235,458 after ten rounds, open (129,457 on run 39's placement with the layer fix) | runs 48 and 44 |
+| top global-route overflow | 0 | 93,500 after ten rounds, open (235,458 on run 48's placement) | run 51 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
