@@ -8,8 +8,8 @@
 # loads, and there nothing can be routed north or south over the macros.
 # The placer's own fences count the whole die's macros against each
 # fence (GPL-0302, a negative target density), so each unit is instead
-# moved into its area here, keeping the placer's arrangement scaled into
-# that area, and held there while the rest is placed again around it.
+# moved into its area here, keeping the placer's order of its cells, and
+# held there.
 set block [ord::get_db_block]
 set ::held_areas {}
 
@@ -31,31 +31,38 @@ proc ::unit_cells {pattern} {
   return $cells
 }
 
-# Moves the cells of a unit into the box x0 y0 x1 y1 (dbu) by scaling
-# their placed coordinates, and holds them there.
+# Moves the cells of a unit into the box x0 y0 x1 y1 (dbu) and holds
+# them there. Each axis keeps the placer's order of the cells but spaces
+# them evenly over the box, so that the unit fills its area at its own
+# density. Scaled in linearly, the write ports kept the placer's clusters
+# at three to six times their density, and legalization packed them into
+# full bands (run 41: 60 um bins at 105 to 117% in the spine).
+proc ::spread_axis {cells axis low room} {
+  set order {}
+  foreach inst $cells {
+    lappend order [list [lindex [$inst getLocation] $axis] $inst]
+  }
+  set order [lsort -integer -index 0 $order]
+  set count [llength $order]
+  set places [dict create]
+  set rank 0
+  foreach entry $order {
+    dict set places [lindex $entry 1] [expr {$low + int(($rank + 0.5) * $room / $count)}]
+    incr rank
+  }
+  return $places
+}
+
 proc ::hold_in {name pattern box} {
   lappend ::held_areas $name $pattern $box
   set cells [unit_cells $pattern]
   lassign $box x0 y0 x1 y1
-  set first [lindex [[lindex $cells 0] getLocation] 0]
-  lassign [list $first $first] low_x high_x
-  set first [lindex [[lindex $cells 0] getLocation] 1]
-  lassign [list $first $first] low_y high_y
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    set low_x  [expr {min($low_x, $x)}]
-    set high_x [expr {max($high_x, $x)}]
-    set low_y  [expr {min($low_y, $y)}]
-    set high_y [expr {max($high_y, $y)}]
-  }
-  set span_x [expr {max(1, $high_x - $low_x)}]
-  set span_y [expr {max(1, $high_y - $low_y)}]
   set room_x [expr {$x1 - $x0 - [[[lindex $cells 0] getMaster] getWidth]}]
   set room_y [expr {$y1 - $y0 - [[[lindex $cells 0] getMaster] getHeight]}]
+  set xs [spread_axis $cells 0 $x0 $room_x]
+  set ys [spread_axis $cells 1 $y0 $room_y]
   foreach inst $cells {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x0 + ($x - $low_x) * $room_x / $span_x}] \
-                      [expr {$y0 + ($y - $low_y) * $room_y / $span_y}]
+    $inst setLocation [dict get $xs $inst] [dict get $ys $inst]
     $inst setPlacementStatus FIRM
     lappend ::held_cells $inst
   }
@@ -93,12 +100,45 @@ set spine_x1 [expr {$field_x0 - $halo}]
 # Spine
 # ------------------------------------------------------------------
 # Each write port lies beside its lane, where the lane's words arrive.
-# The other spine units are left to the placer, which keeps them between
-# the write ports and the APB pins.
 for {set index 0} {$index < 4} {incr index} {
   hold_in write_port$index "^g_port\\\\?\\\[$index\\\\?\\\]\\.u_write_port/" \
     [list $spine_x0 [$lane($index) yMin] $spine_x1 [$lane($index) yMax]]
 }
+
+# The units that every port shares are held as compact bands across the
+# spine, each as tall as its cell area needs at 40% (45% for the page
+# allocator), because the write ports fill the same rows at about 26%.
+# Spread over the whole spine, the register crossing, the stamp unit and
+# the bank arbiter ran their own nets 2 mm north and south, and with the
+# page allocator they gave most of the spine's vertical overflow (run 54).
+# The APB registers lie at the north end under their pins, since the
+# address has half of pclk's period from its pin to the read data
+# register (run 52: 1,022 cells over 1 mm of the spine, -0.96 ns). The
+# register crossing and the stamp unit follow them south, and the page
+# allocator and the bank arbiter lie in the middle, between lanes 1 and 2.
+proc ::band_height {pattern density width} {
+  set area 0
+  foreach inst [unit_cells $pattern] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {int($area / ($density * $width))}]
+}
+
+set spine_width [expr {$spine_x1 - $spine_x0}]
+set band_y1 [expr {[$core yMax] - $halo}]
+foreach {unit density} {apb_regs 0.40 reg_sync 0.40 stamp_unit 0.40} {
+  set band_y0 [expr {$band_y1 - [band_height "^u_$unit/" $density $spine_width]}]
+  hold_in $unit "^u_$unit/" [list $spine_x0 $band_y0 $spine_x1 $band_y1]
+  set band_y1 $band_y0
+}
+
+set middle_y [$lane(1) yMin]
+set height [band_height {^u_page_alloc/} 0.45 $spine_width]
+set band_y0 [expr {$middle_y - $height / 2}]
+hold_in page_alloc {^u_page_alloc/} [list $spine_x0 $band_y0 $spine_x1 [expr {$band_y0 + $height}]]
+set height [band_height {^u_bank_arbiter/} 0.40 $spine_width]
+hold_in bank_arbiter {^u_bank_arbiter/} [list $spine_x0 [expr {$band_y0 - $height}] $spine_x1 $band_y0]
 
 # ------------------------------------------------------------------
 # Row channels: bank interfaces, write selects and row merges
@@ -161,8 +201,10 @@ hold_in clock_switch {^(u_clk_switch/|u_test_mux_[wn](/|$)|u_reset_sync_[wn]/)} 
   [list [expr {$switch_x - [um 30.0]}] [expr {$switch_y - [um 30.0]}] \
         [expr {$switch_x + [um 30.0]}] [expr {$switch_y + [um 30.0]}]]
 
-global_placement -incremental -timing_driven -routability_driven {*}$::keep_args \
-  -density $::env(PLACE_DENSITY)
+# No placement round follows here. With every unit held, only the port
+# buffers, reset synchronizers and lane clock gates were left to move
+# (330 cells), and the placer diverged on them (GPL-0305, run 46). They
+# keep the first round's places until their areas are applied below.
 
 # ------------------------------------------------------------------
 # Areas after the last round
