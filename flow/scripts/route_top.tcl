@@ -16,3 +16,67 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 962 "non-default rule taken off $cleared nets"
+
+# Diodes at the lanes' edges
+# The lane's abstract carries no antenna figures, so the router cannot
+# see how much top-level metal a net across a lane's edge may collect.
+# Each lane input gets a diode beside its pin, and each gate that a lane
+# output drives gets one beside it, before the global route.
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::diodes 0
+
+proc ::edge_diode {net x y} {
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master "lane_diode_$::diodes"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+
+foreach lane [[ord::get_db_block] getInsts] {
+  if {[[$lane getMaster] getName] ne "deint_lane"} {
+    continue
+  }
+  set lane_box [$lane getBBox]
+  set lane_middle [expr {([$lane_box xMin] + [$lane_box xMax]) / 2}]
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      # just outside the lane's edge, level with the pin
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {$pin_x > $lane_middle} {
+        set x [$lane_box xMax]
+      } else {
+        set x [expr {[$lane_box xMin] - [$::diode_master getWidth]}]
+      }
+      edge_diode $net $x $pin_y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $lane} {
+          lassign [[$load getInst] getLocation] x y
+          edge_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+utl::info FLW 963 "$::diodes diodes at the lanes' edges"
+
+# Only the diodes move into free sites, so that the tree and the
+# repaired cells keep their places.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match lane_diode_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
