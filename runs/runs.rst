@@ -71,6 +71,11 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 50   deint_top        0406f0f     global route, stop  n/a       n/a        n/a       no result   n/a    run 49 tree, did not converge    top_first_pass.rst
 51   deint_top        32f81df     global placement    -8.98     -3900.41   -0.79     93,500      n/a    75% of the core with macros      top_first_pass.rst
 52   deint_top        32f81df     clock tree          -1.81     -149.11    -1.90     n/a         n/a    76%, repaired, run 51 placement  top_first_pass.rst
+53   deint_top        32f81df     global route, stop  n/a       n/a        n/a       stopped     n/a    run 52 tree, NDR off, stopped    top_spine_bands.rst
+54   deint_top        32f81df     global placement    -4.98     -2374.41   -0.82     56,254      n/a    75%, units spread evenly         top_spine_bands.rst
+55   deint_top        32f81df     clock tree          -1.26     -94.56     +0.04     n/a         n/a    76%, repaired, run 54 placement  top_spine_bands.rst
+56   deint_top        32f81df     global placement    -4.00     -310.66    -0.82     7,604       n/a    75%, shared units in bands       top_spine_bands.rst
+57   deint_top        32f81df     clock tree          -0.73     -4.11      +0.02     n/a         n/a    76%, repaired, run 56 placement  top_spine_bands.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -100,3 +105,8 @@ and d76ab70 on the RTL of commit 0406f0f. Run 48's slack figures are its placeme
 tree stage failed. Run 50 was stopped when the session's work was landed. Run 51 placed the frozen
 RTL of commit 32f81df with the flow of commit d76ab70 at eight threads, in a checkout of its own,
 and run 52 is its tree stage.
+
+Run 53 was stopped in its global route. Runs 54 to 57 placed the frozen RTL of commit 32f81df with
+the working files of commits 5c4b761 and e7e0628 in checkouts of their own, at four threads (runs 54
+and 56 differ in place_units.tcl, section 3 of their record), and runs 55 and 57 are their tree
+stages.
