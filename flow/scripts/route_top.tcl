@@ -80,3 +80,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# The route stage estimated its parasitics before this hook, and the
+# repair stops on the new diodes (EST-0104) unless they are estimated again.
+estimate_parasitics -placement
