@@ -232,13 +232,15 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/results/4_cts.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/4_cts.odb flow/deint_top/config.mk \
-	  flow/deint_top/wideband.sdc flow/scripts/route.tcl flow/scripts/fastroute.tcl \
+	  flow/deint_top/wideband.sdc flow/scripts/route.tcl flow/scripts/fastroute_top.tcl \
 	  flow/scripts/route_top.tcl)
 
 # First pass: five detailed-route rounds and no antenna round after them,
-# since each round of the overflowing top takes most of an hour.
+# since each round of the overflowing top takes most of an hour. The
+# route stage takes its own layer adjustments (flow/scripts/fastroute_top.tcl).
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/stamps/route.sha
 	$(call stage,deint_top,route.tcl,5_route) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_top.tcl \
+	  FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
 	  DETAILED_ROUTE_END_ITERATION=5 MAX_REPAIR_ANTENNAS_ITER_DRT=0
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_route.odb flow-force
