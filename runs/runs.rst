@@ -76,6 +76,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 55   deint_top        32f81df     clock tree          -1.26     -94.56     +0.04     n/a         n/a    76%, repaired, run 54 placement  top_spine_bands.rst
 56   deint_top        32f81df     global placement    -4.00     -310.66    -0.82     7,604       n/a    75%, shared units in bands       top_spine_bands.rst
 57   deint_top        32f81df     clock tree          -0.73     -4.11      +0.02     n/a         n/a    76%, repaired, run 56 placement  top_spine_bands.rst
+58   deint_top        32f81df     route, failed       n/a       n/a        n/a       32,503      n/a    run 57 tree, EST-0104 in repair  top_route_stage.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -110,3 +111,6 @@ Run 53 was stopped in its global route. Runs 54 to 57 placed the frozen RTL of c
 the working files of commits 5c4b761 and e7e0628 in checkouts of their own, at four threads (runs 54
 and 56 differ in place_units.tcl, section 3 of their record), and runs 55 and 57 are their tree
 stages.
+
+Run 58 is the route stage of commit f49b55b on run 57's tree database, at eight threads; its
+overflow is after the stage's 30 rounds.

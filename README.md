@@ -12,22 +12,23 @@ carriers in the order of their start-of-frame time stamps.
 
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
 sign-off run gives SIGNOFF PASS (run 26, again in run 43 on commit 0596f5c, and in run 45 rebuilt from
-an empty build folder on commit 91229fe). The top is placed at full size against the routed lane,
-with every unit held in its floorplan area and the rows fed from the strips' edges, and its clock
-tree is built by hand from the switch to regional taps and balanced. After the RTL timing changes
-of commits 75f6757 and 0406f0f, its setup slack after the tree stage's repair is -2.68 ns (run 49,
--6.03 ns in run 42). A second round of RTL changes for run 49's paths and for the size check
-(commits 68337ff and 32f81df, the RTL freeze) passes the bench and the size check, and after its
-tree stage's repair the worst setup slack is -1.81 ns (run 52), with every clk_dp path between the
-top's units within 0.13 ns and the rest on scan paths and the APB address input. The top's global route still overflows, and the
-top has no detailed route, no GDS and no sign-off run yet.
+an empty build folder on commit 91229fe). The top is placed at full size against the routed lane
+with the frozen RTL of commit 32f81df. Its write ports are spread evenly over the spine beside their
+lanes and the units that they share are held in compact bands across the spine (commit e7e0628),
+which took the global-route overflow of the placement from 93,500 to 7,604 (runs 51 and 56). Its
+clock tree is built by hand from the switch to regional taps and balanced, and after the tree
+stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, hold +0.02 ns (run 57). The tree's
+4,067 clock nets bring the global route's overflow back to about 33,000 with the placement's layer
+adjustments, so the route stage takes lighter ones (commit 4feaaaf). The top has no detailed
+route, no GDS and no sign-off run yet.
 
 Targets against results
 -----------------------
 
 The bench figures, the coverage and the mutants of both levels come from the continuous-integration
-runs on commits 32f81df (the RTL freeze), 84a3e48 and 8f541b9 (the bench's switch-order check), which
-gave the same figures but for the top's mutants, where the switch-order check catches one more.
+runs on commits 32f81df (the RTL freeze), 84a3e48, 8f541b9 (the bench's switch-order check) and
+f49b55b, which gave the same figures but for the top's mutants, where the switch-order check
+catches one more from commit 8f541b9 on.
 The flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst
 and their records.
 
@@ -45,9 +46,9 @@ and their records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -1.81 ns, TNS -149 ns, after the tree stage's repair (clk_dp paths between units within -0.13 ns), open | run 52 |
-| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.38 to 4.51 ns, lanes 4.51 ns, before repair; open | run 52 |
-| top global-route overflow | 0 | 93,500 after ten rounds, open (235,458 on run 48's placement) | run 51 |
+| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -0.73 ns, TNS -4.11 ns, after the tree stage's repair with both corners loaded; -0.04 ns on one endpoint with the slow corner alone; open | run 57 |
+| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.62 to 4.74 ns, lanes 4.65 ns, before repair; open | run 57 |
+| top global-route overflow | 0 | 7,604 after ten rounds on the placement (run 51: 93,500); 32,503 after the route stage's 30 rounds on the tree (run 58); open | runs 56, 58 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
@@ -75,32 +76,32 @@ Open, each listed in signoff/pending:
 - Top clock tree: flow/scripts/cts_top.tcl builds chains of sg13g2_buf_16 from the switch to a tap
   for the registers and one for the clock gates in each region of the floorplan (spine slices,
   channel segments, east-strip rows), gives clk_w and clk_n and the forwarded clock their own
-  chains, and flow/scripts/cts_taps.tcl delays early taps and early gates. In run 49 the tap
-  groups' latest registers came within 4.39 to 4.61 ns and the lanes at 4.55 ns. These rest on the
+  chains, and flow/scripts/cts_taps.tcl delays early taps and early gates. In run 57 the tap
+  groups' latest registers came within 4.62 to 4.74 ns and the lanes at 4.65 ns. These rest on the
   placement's wire estimates, and the own clock check on a routed top is not run
-  (runs/top_clock_trunk.rst, runs/top_first_pass.rst).
-- Top routing: the units are held in their areas, nets from the strips into the rows get one buffer
-  a row at the strip's edge, and the write selects sit at the spine's edge. Commit 40e7e5d gave the
-  global route back the Metal5 tracks over the macros, which the router had taken away (run 44:
-  overflow on run 39's placement 286,129 to 129,457, runs/top_global_route.rst). What is left lies
-  mostly in the spine, on the write ports' own nets and the page allocator. A trial that spread
-  each unit evenly over its area lowered the spine's densest bins from 117% to 99% but made the
-  global router stop (GRT-0229, runs/top_placement_density.rst), so it was not kept.
-- Top timing: after the tree stage's repair on the frozen RTL the worst slack is -1.81 ns (TNS
-  -149 ns, run 52, -2.68 ns in run 49). The failing paths are scan paths in the functional modes
-  (scan_in into the clock switch, a lockup latch into the clk_w reset synchronizer, the clk_n reset
-  synchronizer to scan_out), which the SDC does not bound yet, the APB address input against its
-  10 ns budget, and the units' own clk_dp paths within -0.13 ns (runs/top_first_pass.rst). These
-  figures rest on the placement's wire estimates.
-- The second round of RTL changes (commits 68337ff and 32f81df, runs/top_first_pass.rst) shortens
-  the paths of run 49 in synthesis probes and brings the top's own logic to 36,320 cells. Its
-  placement (run 51) gives -8.98 ns before repair (run 48: -8.87 ns) with TNS -3,900 ns (run 48:
-  -6,818 ns), and its tree stage (run 52) ends at -1.81 ns (TNS -149 ns) after repair. It takes release_cycles to 24, exactly the
-  limit. switch_ns moved from 32.1 to 38.3 ns with the write port's change, which was not traced.
-- Timing repair after the tree on routed parasitics, routing, the GDS and the top's sign-off run
-  are not done, and so neither are the project's own checks that need a routed top (flat timing,
-  clock skew and insertion, scan shift and four-state reset on the routed top, the switch on the
-  routed netlist).
+  (runs/top_clock_trunk.rst, runs/top_spine_bands.rst).
+- Top routing: each write port is spread evenly over the spine beside its lane, the shared units
+  lie in compact bands across the spine, nets from the strips into the rows get one buffer a row at
+  the strip's edge, and the write selects sit at the spine's edge. With Metal5 given back over the
+  macros (commit 40e7e5d, runs/top_global_route.rst) the placement's ten-round global route
+  overflows by 7,604 (run 56, runs/top_spine_bands.rst). The tree stage's clock nets raise the
+  spine's vertical demand, which spills over the lanes and the first macro column where no vertical
+  layer has capacity: the route stage's 30 rounds on run 57's tree ended at 32,503 (run 58,
+  runs/top_route_stage.rst). The route stage now takes lighter layer adjustments than the
+  placement, which a ten-round probe put at 6,050.
+- Top timing: after the tree stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, with
+  both corners loaded and the flow's 12% more wire capacitance at the slow corner, and -0.04 ns on
+  one endpoint (the reader's link register) with the slow corner alone (run 57). The scan paths of
+  the functional modes are bounded in the SDC from commit 5c4b761, and the APB address input passes
+  since the APB registers lie under their pins. These figures rest on the placement's wire
+  estimates.
+- The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
+  from 32.1 to 38.3 ns with the write port's change of that round, which was not traced.
+- Routing, timing repair on routed parasitics, the GDS and the top's sign-off run are not done,
+  and so neither are the project's own checks that need a routed top (flat timing, clock skew and
+  insertion, scan shift and four-state reset on the routed top, the switch on the routed netlist).
+  The scan shift through all 24 chains and the four-state reset check pass on the placed top
+  (netlists of commit e7e0628 with SIM_SOURCE=dev).
 - Surviving mutants, in the continuous-integration runs on commits 84a3e48 (lane) and 8f541b9 (top):
   at the lane 1 of 30 and 3 of 20, at the top 2 of 30 and 1 of 20. Taken as equivalent by reasoning, not proved: the lane
   demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
@@ -128,8 +129,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage included) on commit 8f541b9, in a fresh
-clone with an empty HOME; the commits after it change only documents.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit f49b55b,
+in a fresh clone with an empty HOME; the commits after it change only documents and the top's
+route stage, which CI does not run.
 
 | Command | What it does |
 |---|---|
