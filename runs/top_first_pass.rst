@@ -110,7 +110,7 @@ east strip     2,116       752
 =============  ==========  ========
 
 The placement report of run 48 (make pictures: runs/pictures/deint_top_place.png and
-runs/pictures/deint_top_congestion.png) gave 235,743 after its own ten rounds. Its density picture
+runs/pictures/deint_top_congestion.png, which now show run 56) gave 235,743 after its own ten rounds. Its density picture
 shows why the spine overflows: each held unit was scaled into its area as the wedge that the first
 round left, so the spine holds packed wedges with empty space between them, as in run 41. Spreading
 the units (runs/top_placement_density.rst) is the cause to take up again, once the router's stop

@@ -139,7 +139,7 @@ an overflow of 462,127 the top is still far from routable, and Metal3 alone is o
 (103.8%) in the report's model. The page allocator's place in the spine and the channels' Metal3
 demand are the next causes to take on. The placement and congestion pictures of run 30 were
 committed as runs/pictures/deint_top_place.png and runs/pictures/deint_top_congestion.png (make
-pictures). Those files now show run 48 (runs/top_first_pass.rst).
+pictures). Those files now show run 56 (runs/top_spine_bands.rst).
 
 Not run: routing of any of these placements beyond the report's global route, and timing repair
 after a tree on runs 29 and 30.

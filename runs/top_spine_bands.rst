@@ -83,6 +83,11 @@ The placement report's ten-round global route then overflows by 7,604:
   Metal5         1908575        594420           31.14%             8 /  2 / 532
   Total          4375361       1732206           39.59%            14 / 17 / 7604
 
+The placement and congestion pictures of run 56 are runs/pictures/deint_top_place.png and
+runs/pictures/deint_top_congestion.png (make pictures, from run 56's build folder). The spine
+shows the page allocator's band in the middle and the register crossing's band at the north end
+as the densest areas.
+
 The figures of the three placements of the frozen RTL are given in the following table, before
 repair (the placement stage runs none), at the slow corner with the placement's wire estimates.
 
