@@ -96,7 +96,12 @@ Open, each listed in signoff/pending:
   since the APB registers lie under their pins. These figures rest on the placement's wire
   estimates.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
-  from 32.1 to 38.3 ns with the write port's change of that round, which was not traced.
+  from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
+  switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
+  pready, depending on where clk_n's edges fall against the MODE write. The figure is the worst of
+  them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
+  period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
+  cycle.
 - Routing, timing repair on routed parasitics, the GDS and the top's sign-off run are not done,
   and so neither are the project's own checks that need a routed top (flat timing, clock skew and
   insertion, scan shift and four-state reset on the routed top, the switch on the routed netlist).
