@@ -77,6 +77,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 56   deint_top        32f81df     global placement    -4.00     -310.66    -0.82     7,604       n/a    75%, shared units in bands       top_spine_bands.rst
 57   deint_top        32f81df     clock tree          -0.73     -4.11      +0.02     n/a         n/a    76%, repaired, run 56 placement  top_spine_bands.rst
 58   deint_top        32f81df     route, failed       n/a       n/a        n/a       32,503      n/a    run 57 tree, EST-0104 in repair  top_route_stage.rst
+59   deint_top        32f81df     global route, stop  -19.12    -16557.84  -5.70     999         n/a    run 57 tree, lighter cuts        top_route_stage.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -113,4 +114,6 @@ and 56 differ in place_units.tcl, section 3 of their record), and runs 55 and 57
 stages.
 
 Run 58 is the route stage of commit f49b55b on run 57's tree database, at eight threads; its
-overflow is after the stage's 30 rounds.
+overflow is after the stage's 30 rounds. Run 59 is the route stage of commit 4feaaaf on the same
+database, at eight threads; its slack is on the global route's parasitics before repair, and it was
+stopped in its repair when the session's work was landed.

@@ -54,3 +54,46 @@ vertical in the spine, and 5,750 over the first macro column and 3,004 over the 
 vertical layer has capacity, so that is again the spine's vertical demand spilling out. The nets
 named there are mostly the write ports' data and addresses, each of which runs the spine's height
 to the ten write selects at the spine's east edge, with their repair buffers, and the clock nets.
+
+3 Run 59
+========
+
+Run 59 is the route stage of commit 4feaaaf on the same tree database, at eight threads. Its
+global route takes lighter adjustments than the placement (0.15, 0.15, 0.05 and 0.05 on Metal2 to
+Metal5, flow/scripts/fastroute_top.tcl), and its 30 rounds end at an overflow of 999:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          874180        385593           44.11%             1 /  2 / 118
+  Metal3         1075645        677686           63.00%             3 /  0 / 146
+  Metal4         1023072        326389           31.90%             1 /  2 / 587
+  Metal5         2175888        712624           32.75%             2 /  1 / 148
+  Total          5148785       2102292           40.83%             7 /  5 / 999
+
+The timing on the global route's parasitics is far worse than the tree stage's on the placement's
+estimates, which ended at -0.73 ns:
+
+::
+
+  Global route before repair
+  worst slack max -19.12
+  worst slack min -5.70
+  tns max -16557.84
+
+A probe of the same steps with ten rounds (hook, pin access, the route stage's layers and
+adjustments, parasitics from the global route) gives -11.75 ns at the slow corner and hold
+-0.97 ns. Its worst path runs from a write port's queue head through the bank arbiter back into
+the port, and it is slow because of a few nets that the router has taken on long detours: the
+queue head's output carries 0.694 pF (a slew of 4.04 ns), and two gates of the port's own logic
+drive 0.298 and 0.285 pF, each several millimetres of wire on nets whose pins lie within the
+spine. The router removed the overflow by sending nets round the full parts of the spine, so
+the spine's vertical capacity is still short, and the lighter adjustments only moved the
+shortage from overflow into detours. More rounds made it worse (30 rounds -19.12 ns, ten rounds
+-11.75 ns).
+
+Run 59's repair was still running when the session's work was landed, and it was stopped there,
+so it has no repaired figures, no detailed route and no GDS. The next step is more vertical
+capacity for the spine rather than more router effort: a wider spine, or the page allocator,
+whose band and nets fill the middle of the spine, moved to the east strip, which has room and
+almost no overflow, with its requests and answers already registered at both ends.

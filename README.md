@@ -19,8 +19,8 @@ which took the global-route overflow of the placement from 93,500 to 7,604 (runs
 clock tree is built by hand from the switch to regional taps and balanced, and after the tree
 stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, hold +0.02 ns (run 57). The tree's
 4,067 clock nets bring the global route's overflow back to about 33,000 with the placement's layer
-adjustments, so the route stage takes lighter ones (commit 4feaaaf). The top has no detailed
-route, no GDS and no sign-off run yet.
+adjustments, and with lighter ones the router removes it only by long detours (run 59), so the
+spine needs more vertical capacity. The top has no detailed route, no GDS and no sign-off run yet.
 
 Targets against results
 -----------------------
@@ -87,8 +87,10 @@ Open, each listed in signoff/pending:
   overflows by 7,604 (run 56, runs/top_spine_bands.rst). The tree stage's clock nets raise the
   spine's vertical demand, which spills over the lanes and the first macro column where no vertical
   layer has capacity: the route stage's 30 rounds on run 57's tree ended at 32,503 (run 58,
-  runs/top_route_stage.rst). The route stage now takes lighter layer adjustments than the
-  placement, which a ten-round probe put at 6,050.
+  runs/top_route_stage.rst). With lighter layer adjustments in the route stage the 30 rounds end
+  at 999 (run 59), but only by sending nets on detours of several millimetres round the full parts
+  of the spine, which gives -19.12 ns on the global route's parasitics before repair. The spine
+  needs more vertical capacity: a wider spine, or the page allocator moved to the east strip.
 - Top timing: after the tree stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, with
   both corners loaded and the flow's 12% more wire capacitance at the slow corner, and -0.04 ns on
   one endpoint (the reader's link register) with the slow corner alone (run 57). The scan paths of
