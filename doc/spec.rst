@@ -877,12 +877,16 @@ west edge, and its write port, frame events, configuration and scan pins on its 
 --------
 
 The lanes are placed R0 along the west edge in carrier order, lane 0 north, with channels of at
-most 40 um. A 19.2 um strip west of the lanes holds only the symbol port buffers. A 480 um spine
+most 40 um. A 19.2 um strip west of the lanes holds only the symbol port buffers. A 640 um spine
 east of the lanes holds the APB slave at its north end, the clock switch in its middle, and the
 write ports beside their lanes. The SRAM field lies east of the spine, and a 320 um strip on the
 east edge holds the reorderer, the reader, the decoder port and the final read merge. The spine and
 the east strip are sized from the synthesized area of their units, so that they are about half full
-after placement. The main sizes are derived in the following table.
+after placement. The spine is also sized for its vertical wiring. The write ports' data and
+addresses run its height to the ten write selects, the clock tree adds about 4,000 nets, and over
+the lanes and the banks no vertical layer is free to the top. After the clock tree, ten rounds of
+global routing overflowed by about 6,500 with a 480 um spine and by about 600 with a 640 um spine.
+The main sizes are derived in the following table.
 
 =====================================================  ===================================  ===========
 Size                                                   Derivation                           um
@@ -892,9 +896,9 @@ core height                                            4 x 544.32 + 3 x 22.68   
 SRAM field width                                       4 x 784.48 + 3 x 40                  3,257.92
 SRAM field rows                                        5 x 336.46                           1,682.30
 row channel height                                     (2,245.32 - 1,682.30) / 5            112.60
-core width                                             19.20 + 1,068.48 + 480 + 3,257.92    5,146.08
-                                                       + 320.48
-die width                                              core and 4.80 um each side           5,155.68
+core width                                             19.20 + 1,068.48 + 639.84            5,305.92
+                                                       + 3,257.92 + 320.48
+die width                                              core and 4.80 um each side           5,315.52
 die height                                             core and 3.78 um each side           2,252.88
 =====================================================  ===================================  ===========
 

@@ -275,14 +275,14 @@ if {$design eq "deint_top"} {
     }
   }
 
-  # Banks: five rows of four, quad 0 north, 40 um apart, a 200 um spine
-  # west of them and a 200 um strip east. R0 puts every bank's signal pins
-  # on its bottom edge, facing the row's channel.
+  # Banks: five rows of four, quad 0 north, 40 um apart, the spine of the
+  # specification's die table west of them and its strip east. R0 puts
+  # every bank's signal pins on its bottom edge, facing the row's channel.
   if {[array size bank] == 20 && [array size lane] == 4} {
     set spine [um [expr {[$bank(0,0) xMin] - [$lane(0) xMax]}]]
     set strip [um [expr {[$core xMax] - [$bank(0,3) xMax]}]]
-    expect {[near $spine 200 2]} [format "spine %.2f um, not 200" $spine]
-    expect {[near $strip 200 2]} [format "east strip %.2f um, not 200" $strip]
+    expect {[near $spine 640 2]} [format "spine %.2f um, not 640" $spine]
+    expect {[near $strip 320 2]} [format "east strip %.2f um, not 320" $strip]
     for {set quad 0} {$quad < 5} {incr quad} {
       for {set column 0} {$column < 4} {incr column} {
         set box $bank($quad,$column)

@@ -77,7 +77,9 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 56   deint_top        32f81df     global placement    -4.00     -310.66    -0.82     7,604       n/a    75%, shared units in bands       top_spine_bands.rst
 57   deint_top        32f81df     clock tree          -0.73     -4.11      +0.02     n/a         n/a    76%, repaired, run 56 placement  top_spine_bands.rst
 58   deint_top        32f81df     route, failed       n/a       n/a        n/a       32,503      n/a    run 57 tree, EST-0104 in repair  top_route_stage.rst
-59   deint_top        32f81df     global route, stop  -19.12    -16557.84  -5.70     999         n/a    run 57 tree, lighter cuts        top_route_stage.rst
+59   deint_top        32f81df     route, failed       -19.12    -16557.84  -5.70     999         n/a    run 57 tree, DPL-0036 in repair  top_route_stage.rst
+60   deint_top        32f81df     clock tree          -0.39     -1.04      +0.04     597         n/a    74%, 640 um spine, repaired      top_route_stage.rst
+61   deint_top        32f81df     clock tree          -0.84     -5.85      -0.18     1,611       n/a    76%, page allocator east         top_route_stage.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -115,5 +117,10 @@ stages.
 
 Run 58 is the route stage of commit f49b55b on run 57's tree database, at eight threads; its
 overflow is after the stage's 30 rounds. Run 59 is the route stage of commit 4feaaaf on the same
-database, at eight threads; its slack is on the global route's parasitics before repair, and it was
-stopped in its repair when the session's work was landed.
+database, at eight threads; its slack is on the global route's parasitics before repair, and it
+stopped in the legalization after its first repair.
+
+Runs 60 and 61 are trials of the tree stage at four threads in checkouts of their own, run 60 with
+a 640 um spine from the floorplan onwards and run 61 with the page allocator held in the east strip
+from the placement onwards. Their overflow is that of a ten-round global-route probe with the route
+stage's layers and adjustments on the tree database (runs/top_route_stage.rst, section 4).

@@ -1,11 +1,11 @@
 .. ------------------------------------------------------------------
 .. top_route_stage.rst
-.. Route stage of the top on run 57's tree
+.. Route stage and the spine's vertical capacity
 .. ------------------------------------------------------------------
 
-================================================
-Runs 58 and 59: route stage on run 57's tree
-================================================
+=======================================================
+Runs 58 to 61: route stage and the spine's vertical capacity
+=======================================================
 
 1 Run 58
 ========
@@ -92,8 +92,48 @@ the spine's vertical capacity is still short, and the lighter adjustments only m
 shortage from overflow into detours. More rounds made it worse (30 rounds -19.12 ns, ten rounds
 -11.75 ns).
 
-Run 59's repair was still running when the session's work was landed, and it was stopped there,
-so it has no repaired figures, no detailed route and no GDS. The next step is more vertical
+Run 59's repair then buffered the detoured nets and stopped in the legalization after it, with
+ten of the new buffers left where no row could take them:
+
+::
+
+  [INFO RSZ-0034] Found 514 slew violations.
+  [INFO RSZ-0036] Found 231 capacitance violations.
+  [INFO RSZ-0038] Inserted 782 buffers in 599 nets.
+  Took 2650 seconds: repair_design -verbose -match_cell_footprint
+  [INFO DPL-0035]  u_page_alloc/wire50403
+  [ERROR DPL-0036] Detailed placement failed.
+
+So run 59 has no repaired figures, no detailed route and no GDS. The next step is more vertical
 capacity for the spine rather than more router effort: a wider spine, or the page allocator,
 whose band and nets fill the middle of the spine, moved to the east strip, which has room and
 almost no overflow, with its requests and answers already registered at both ends.
+
+4 More vertical capacity (runs 60 and 61)
+=========================================
+
+Two trials took run 57's flow from the floorplan (run 60) or the placement (run 61) through the
+tree stage at four threads, each in a checkout of its own, and were judged by the same ten-round
+probe as in section 3. Run 60 widens the spine from 480 to 640 um, which widens the core from
+5,146 to 5,306 um. Run 61 keeps the 480 um spine and holds the page allocator in the east strip
+with the reorderer, since its requests and answers are registered at both ends. The figures are
+given in the following table, before any repair in the route stage.
+
+=======  ===========================  ==================  ===========  ==========  ==========
+Run      Change                       Tree stage, after   Probe        Probe WNS   Probe hold
+                                      repair (WNS, TNS)   overflow
+=======  ===========================  ==================  ===========  ==========  ==========
+57       none                         -0.73, -4.11 ns     6,508        -11.75 ns   -0.97 ns
+60       640 um spine                 -0.39, -1.04 ns     597          -1.74 ns    -0.58 ns
+61       page allocator in the east   -0.84, -5.85 ns     1,611        -7.32 ns    -0.85 ns
+=======  ===========================  ==================  ===========  ==========  ==========
+
+With the page allocator in the east strip the spine is clear (19 of 1,611, gcell sums), but the
+strip overflows instead (914), and the worst path is the read path from a bank's capture register
+into the decoder port's buffer. With the wider spine the overflow falls to 597, of which 132 is in
+the spine, and the worst paths are a write port's own logic (-1.74 ns) and a queue head to a
+bank's A_MEN (-1.73 ns), both before the route stage's repair. The floorplan is therefore given a
+640 um spine (flow/scripts/floorplan_top.tcl), and the specification's die table and the floorplan
+check follow it.
+
+The route stage of run 60 was started at eight threads, from run 60's tree database.

@@ -19,8 +19,10 @@ which took the global-route overflow of the placement from 93,500 to 7,604 (runs
 clock tree is built by hand from the switch to regional taps and balanced, and after the tree
 stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, hold +0.02 ns (run 57). The tree's
 4,067 clock nets bring the global route's overflow back to about 33,000 with the placement's layer
-adjustments, and with lighter ones the router removes it only by long detours (run 59), so the
-spine needs more vertical capacity. The top has no detailed route, no GDS and no sign-off run yet.
+adjustments, and with lighter ones the router removes it only by long detours (run 59). A spine
+widened from 480 to 640 um (run 60) ends the tree stage at -0.39 ns, TNS -1.04 ns, and a ten-round
+global route on its tree overflows by 597 (6,508 on run 57's tree), so the floorplan now has the
+wider spine. The top has no detailed route, no GDS and no sign-off run yet.
 
 Targets against results
 -----------------------
@@ -46,9 +48,9 @@ and their records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -0.73 ns, TNS -4.11 ns, after the tree stage's repair with both corners loaded; -0.04 ns on one endpoint with the slow corner alone; open | run 57 |
+| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -0.39 ns, TNS -1.04 ns, after the tree stage's repair with both corners loaded, 640 um spine (run 57, 480 um spine: -0.73 ns); open | run 60 |
 | top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.62 to 4.74 ns, lanes 4.65 ns, before repair; open | run 57 |
-| top global-route overflow | 0 | 7,604 after ten rounds on the placement (run 51: 93,500); 32,503 after the route stage's 30 rounds on the tree (run 58); open | runs 56, 58 |
+| top global-route overflow | 0 | 597 after ten rounds on the tree with the route stage's adjustments, 640 um spine (run 57's tree: 6,508; run 51's placement: 93,500); open | runs 51, 57, 60 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
@@ -89,8 +91,10 @@ Open, each listed in signoff/pending:
   layer has capacity: the route stage's 30 rounds on run 57's tree ended at 32,503 (run 58,
   runs/top_route_stage.rst). With lighter layer adjustments in the route stage the 30 rounds end
   at 999 (run 59), but only by sending nets on detours of several millimetres round the full parts
-  of the spine, which gives -19.12 ns on the global route's parasitics before repair. The spine
-  needs more vertical capacity: a wider spine, or the page allocator moved to the east strip.
+  of the spine, which gives -19.12 ns on the global route's parasitics before repair. A 640 um
+  spine (run 60) takes the ten-round overflow on the tree from 6,508 to 597 and the slack on its
+  parasitics from -11.75 to -1.74 ns before repair, and the floorplan now has it. Holding the page
+  allocator in the east strip instead (run 61) moved the overflow there (runs/top_route_stage.rst).
 - Top timing: after the tree stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, with
   both corners loaded and the flow's 12% more wire capacitance at the slow corner, and -0.04 ns on
   one endpoint (the reader's link register) with the slow corner alone (run 57). The scan paths of
