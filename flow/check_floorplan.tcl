@@ -248,8 +248,8 @@ if {$design eq "deint_lane"} {
 # Top
 # ------------------------------------------------------------------
 if {$design eq "deint_top"} {
-  expect {[near [um [$die dx]] 4750 100] && [near [um [$die dy]] 2250 50]} \
-    [format "die %.0f x %.0f um, not about 4,750 x 2,250 um" [um [$die dx]] [um [$die dy]]]
+  expect {[near [um [$die dx]] 5315.52 1] && [near [um [$die dy]] 2252.88 1]} \
+    [format "die %.2f x %.2f um, not the specification's 5,315.52 x 2,252.88 um" [um [$die dx]] [um [$die dy]]]
 
   array unset lane
   array unset bank
@@ -288,10 +288,16 @@ if {$design eq "deint_top"} {
         set box $bank($quad,$column)
         expect {[$box yMin] == [$bank($quad,0) yMin]} "bank q$quad k$column is out of its row"
         expect {[$box xMin] == [$bank(0,$column) xMin]} "bank q$quad k$column is out of its column"
-        if {$column > 0} {
-          set gap [um [expr {[$box xMin] - [$bank($quad,[expr {$column - 1}]) xMax]}]]
-          expect {[near $gap 40 1]} [format "banks q%d k%d and k%d are %.2f um apart" $quad [expr {$column - 1}] $column $gap]
+      }
+      # the row's banks from west to east, k = 0, 2, 1, 3
+      set previous ""
+      foreach column {0 2 1 3} {
+        set box $bank($quad,$column)
+        if {$previous ne ""} {
+          set gap [um [expr {[$box xMin] - [$bank($quad,$previous) xMax]}]]
+          expect {[near $gap 40 1]} [format "banks q%d k%d and k%d are %.2f um apart" $quad $previous $column $gap]
         }
+        set previous $column
       }
       set below [expr {$quad < 4 ? [$bank([expr {$quad + 1}],0) yMax] : [$core yMin]}]
       set channel [um [expr {[$bank($quad,0) yMin] - $below}]]
