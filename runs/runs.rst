@@ -80,6 +80,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 59   deint_top        32f81df     route, failed       -19.12    -16557.84  -5.70     999         n/a    run 57 tree, DPL-0036 in repair  top_route_stage.rst
 60   deint_top        32f81df     clock tree          -0.39     -1.04      +0.04     597         n/a    74%, 640 um spine, repaired      top_route_stage.rst
 61   deint_top        32f81df     clock tree          -0.84     -5.85      -0.18     1,611       n/a    76%, page allocator east         top_route_stage.rst
+62   deint_top        32f81df     route, failed       -9.37     -1179.36   -1.30     123         n/a    run 60 tree, DPL-0036 in repair  top_route_stage.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -124,3 +125,7 @@ Runs 60 and 61 are trials of the tree stage at four threads in checkouts of thei
 a 640 um spine from the floorplan onwards and run 61 with the page allocator held in the east strip
 from the placement onwards. Their overflow is that of a ten-round global-route probe with the route
 stage's layers and adjustments on the tree database (runs/top_route_stage.rst, section 4).
+
+Run 62 is the route stage of commit 4feaaaf on run 60's tree database, at eight threads; its slack
+is on the global route's parasitics before repair, and it stopped in the legalization after its
+first repair.

@@ -3,9 +3,9 @@
 .. Route stage and the spine's vertical capacity
 .. ------------------------------------------------------------------
 
-=======================================================
-Runs 58 to 61: route stage and the spine's vertical capacity
-=======================================================
+============================================================
+Runs 58 to 62: route stage and the spine's vertical capacity
+============================================================
 
 1 Run 58
 ========
@@ -137,3 +137,45 @@ bank's A_MEN (-1.73 ns), both before the route stage's repair. The floorplan is 
 check follow it.
 
 The route stage of run 60 was started at eight threads, from run 60's tree database.
+
+5 Route stage on the 640 um spine (run 62)
+==========================================
+
+Run 62 is the route stage of commit 4feaaaf on run 60's tree, at eight threads, in run 60's
+checkout. Its global route ends its 30 rounds at an overflow of 123:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          952677        356900           37.46%             0 /  1 / 53
+  Metal3         1171781        632909           54.01%             2 /  0 / 55
+  Metal4         1113335        288833           25.94%             0 /  1 / 9
+  Metal5         2275920        557728           24.51%             1 /  0 / 6
+  Total          5513713       1836370           33.31%             3 /  2 / 123
+
+  Global route before repair
+  worst slack max -9.37
+  worst slack min -1.30
+  tns max -1179.36
+
+As with the 480 um spine, the slack on the global route's parasitics is worse after 30 rounds
+than after the probe's ten (-1.74 ns), so the last rounds remove the overflow by detours again,
+on fewer nets. The repair then buffered them and stopped in the legalization after it, as run 59
+did, now on four of its wire buffers:
+
+::
+
+  [INFO RSZ-0038] Inserted 348 buffers in 312 nets.
+  Took 674 seconds: repair_design -verbose -match_cell_footprint
+  [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+  [INFO DPL-0035]  wire50883
+  [ERROR DPL-0036] Detailed placement failed.
+
+The repair puts a wire buffer along the net's global route, and on a detour that lies over a lane
+or a bank, where the top has no rows. The route stage legalizes with the tool's default reach
+(500 sites and 100 rows, 240 um across and 378 um up or down), while the placement stage allows
+1,000 sites and 200 rows (DETAIL_PLACEMENT_ARGS). That the four buffers lay beyond the default
+reach is the likely cause, not checked on the database. Run 62 has therefore no repaired figures,
+no detailed route and no GDS. The next pass needs the route stage's
+legalization to take the top's reach, and fewer detours: the route stage's 30 rounds could stop
+nearer the probe's ten, whose residual overflow the detailed router would then take.

@@ -22,14 +22,16 @@ stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, hold +0.02 ns (r
 adjustments, and with lighter ones the router removes it only by long detours (run 59). A spine
 widened from 480 to 640 um (run 60) ends the tree stage at -0.39 ns, TNS -1.04 ns, and a ten-round
 global route on its tree overflows by 597 (6,508 on run 57's tree), so the floorplan now has the
-wider spine. The top has no detailed route, no GDS and no sign-off run yet.
+wider spine. Its route stage (run 62) ends the global route at an overflow of 123, but again by
+detours (-9.37 ns before repair), and stopped in the legalization after its first repair
+(DPL-0036 on four wire buffers). The top has no detailed route, no GDS and no sign-off run yet.
 
 Targets against results
 -----------------------
 
 The bench figures, the coverage and the mutants of both levels come from the continuous-integration
-runs on commits 32f81df (the RTL freeze), 84a3e48, 8f541b9 (the bench's switch-order check) and
-f49b55b, which gave the same figures but for the top's mutants, where the switch-order check
+runs on commits 32f81df (the RTL freeze), 84a3e48, 8f541b9 (the bench's switch-order check),
+f49b55b and 4a26b4f, which gave the same figures but for the top's mutants, where the switch-order check
 catches one more from commit 8f541b9 on.
 The flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst
 and their records.
@@ -94,7 +96,10 @@ Open, each listed in signoff/pending:
   of the spine, which gives -19.12 ns on the global route's parasitics before repair. A 640 um
   spine (run 60) takes the ten-round overflow on the tree from 6,508 to 597 and the slack on its
   parasitics from -11.75 to -1.74 ns before repair, and the floorplan now has it. Holding the page
-  allocator in the east strip instead (run 61) moved the overflow there (runs/top_route_stage.rst).
+  allocator in the east strip instead (run 61) moved the overflow there. The route stage on the
+  wider spine (run 62) ends its 30 rounds at 123 with -9.37 ns before repair, and its repair's
+  wire buffers on the detoured nets failed legalization (DPL-0036), as in run 59
+  (runs/top_route_stage.rst).
 - Top timing: after the tree stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, with
   both corners loaded and the flow's 12% more wire capacitance at the slow corner, and -0.04 ns on
   one endpoint (the reader's link register) with the slow corner alone (run 57). The scan paths of
@@ -140,9 +145,8 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit f49b55b,
-in a fresh clone with an empty HOME; the commits after it change only documents and the top's
-route stage, which CI does not run.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 4a26b4f,
+in a fresh clone with an empty HOME; the commits after it change only documents.
 
 | Command | What it does |
 |---|---|
