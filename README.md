@@ -51,7 +51,7 @@ and their records.
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
 | top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -0.39 ns, TNS -1.04 ns, after the tree stage's repair with both corners loaded, 640 um spine (run 57, 480 um spine: -0.73 ns); open | run 60 |
-| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.62 to 4.74 ns, lanes 4.65 ns, before repair; open | run 57 |
+| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.71 to 4.86 ns, lanes 4.79 ns, before repair, 640 um spine; open | run 60 |
 | top global-route overflow | 0 | 597 after ten rounds on the tree with the route stage's adjustments, 640 um spine (run 57's tree: 6,508; run 51's placement: 93,500); open | runs 51, 57, 60 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
@@ -81,7 +81,8 @@ Open, each listed in signoff/pending:
   for the registers and one for the clock gates in each region of the floorplan (spine slices,
   channel segments, east-strip rows), gives clk_w and clk_n and the forwarded clock their own
   chains, and flow/scripts/cts_taps.tcl delays early taps and early gates. In run 57 the tap
-  groups' latest registers came within 4.62 to 4.74 ns and the lanes at 4.65 ns. These rest on the
+  groups' latest registers came within 4.62 to 4.74 ns and the lanes at 4.65 ns, and with the
+  640 um spine (run 60) within 4.71 to 4.86 ns and the lanes at 4.79 ns. These rest on the
   placement's wire estimates, and the own clock check on a routed top is not run
   (runs/top_clock_trunk.rst, runs/top_spine_bands.rst).
 - Top routing: each write port is spread evenly over the spine beside its lane, the shared units
@@ -102,7 +103,8 @@ Open, each listed in signoff/pending:
   (runs/top_route_stage.rst).
 - Top timing: after the tree stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, with
   both corners loaded and the flow's 12% more wire capacitance at the slow corner, and -0.04 ns on
-  one endpoint (the reader's link register) with the slow corner alone (run 57). The scan paths of
+  one endpoint (the reader's link register) with the slow corner alone (run 57). With the 640 um
+  spine it is -0.39 ns, TNS -1.04 ns, hold +0.04 ns (run 60). The scan paths of
   the functional modes are bounded in the SDC from commit 5c4b761, and the APB address input passes
   since the APB registers lie under their pins. These figures rest on the placement's wire
   estimates.
