@@ -39,7 +39,15 @@ set congestion_args {}
 if {$allow_violations} {
   set congestion_args -allow_congestion
 }
-global_route -congestion_iterations 30 -verbose {*}$congestion_args \
+
+# A level whose late rip-up rounds only trade overflow for detours can
+# stop earlier (ROUTE_CONGESTION_ITERATIONS) and leave the rest to the
+# detailed router.
+set rounds 30
+if {[env_var_exists_and_non_empty ROUTE_CONGESTION_ITERATIONS]} {
+  set rounds $::env(ROUTE_CONGESTION_ITERATIONS)
+}
+global_route -congestion_iterations $rounds -verbose {*}$congestion_args \
   -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -52,17 +60,25 @@ report_tns
 # Repair on global-route parasitics
 # ------------------------------------------------------------------
 # Each repair moves cells, and only the nets that legalization touched are
-# routed again.
+# routed again. Legalization takes the level's reach from the placement
+# stage, since a wire buffer on a long route can land far from any free row.
+set placement_args {}
+if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
+  set placement_args $::env(DETAIL_PLACEMENT_ARGS)
+}
+
 repair_design_helper
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_congestion_design.rpt
+detailed_placement {*}$placement_args
+global_route -end_incremental {*}$congestion_args \
+  -congestion_report_file $reports/5_congestion_design.rpt
 estimate_parasitics -global_routing
 
 repair_timing_helper
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_congestion_timing.rpt
+detailed_placement {*}$placement_args
+global_route -end_incremental {*}$congestion_args \
+  -congestion_report_file $reports/5_congestion_timing.rpt
 estimate_parasitics -global_routing
 
 # The ratios get a margin of 20%, because a diode that only the detailed
