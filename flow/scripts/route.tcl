@@ -82,8 +82,12 @@ global_route -end_incremental {*}$congestion_args \
 estimate_parasitics -global_routing
 
 # The ratios get a margin of 20%, because a diode that only the detailed
-# route shows to be needed costs another detailed route.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 20
+# route shows to be needed costs another detailed route. The command resets
+# the router's congestion setting, so a level that allows overflow passes it
+# again; without it the reroute of the diodes' nets tries to clear every
+# overflow left by the global route (run 63).
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 20 \
+  {*}$congestion_args
 check_placement -verbose
 estimate_parasitics -global_routing
 
