@@ -240,10 +240,13 @@ $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/results/4_cts.odb flow-force
 # route stage takes its own layer adjustments (flow/scripts/fastroute_top.tcl).
 # The global route stops after ten rip-up rounds, because the later rounds
 # remove the last overflow by millimetre detours (run 62: -1.74 ns after
-# ten rounds, -9.37 ns after 30).
+# ten rounds, -9.37 ns after 30). Antennas are repaired ahead of the timing
+# repairs, and the repairs run twice, since legalizing some 2,400 hold
+# buffers moves cells and their nets are routed again (run 64).
 $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/stamps/route.sha
 	$(call stage,deint_top,route.tcl,5_route) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_top.tcl \
 	  FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl ROUTE_CONGESTION_ITERATIONS=10 \
+	  ROUTE_ANTENNAS_FIRST=1 ROUTE_REPAIR_ROUNDS=2 \
 	  DETAILED_ROUTE_END_ITERATION=5 MAX_REPAIR_ANTENNAS_ITER_DRT=0
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_route.odb flow-force

@@ -67,29 +67,59 @@ if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
   set placement_args $::env(DETAIL_PLACEMENT_ARGS)
 }
 
-repair_design_helper
-global_route -start_incremental
-detailed_placement {*}$placement_args
-global_route -end_incremental {*}$congestion_args \
-  -congestion_report_file $reports/5_congestion_design.rpt
-estimate_parasitics -global_routing
+proc reroute_moved {report} {
+  global_route -start_incremental
+  detailed_placement {*}$::placement_args
+  global_route -end_incremental {*}$::congestion_args \
+    -congestion_report_file $::reports/$report
+  estimate_parasitics -global_routing
+}
 
-repair_timing_helper
-global_route -start_incremental
-detailed_placement {*}$placement_args
-global_route -end_incremental {*}$congestion_args \
-  -congestion_report_file $reports/5_congestion_timing.rpt
-estimate_parasitics -global_routing
+proc repair_round {suffix} {
+  repair_design_helper
+  reroute_moved 5_congestion_design$suffix.rpt
+  repair_timing_helper
+  reroute_moved 5_congestion_timing$suffix.rpt
+}
 
 # The ratios get a margin of 20%, because a diode that only the detailed
 # route shows to be needed costs another detailed route. The command resets
 # the router's congestion setting, so a level that allows overflow passes it
 # again; without it the reroute of the diodes' nets tries to clear every
 # overflow left by the global route (run 63).
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 20 \
-  {*}$congestion_args
-check_placement -verbose
-estimate_parasitics -global_routing
+#
+# The diodes leave the estimator's state behind the netlist, and a repair
+# after them stops on EST-0104 unless the parasitics are estimated from the
+# placement first (run 65, and a probe on run 64's database).
+proc repair_antenna_rules {} {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 20 \
+    {*}$::congestion_args
+  check_placement -verbose
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
+# A level can take its antennas ahead of the repairs, so that the repairs
+# see the diodes and the jumpers' detours (ROUTE_ANTENNAS_FIRST), and can
+# repair again once the hold buffers are legalized (ROUTE_REPAIR_ROUNDS).
+# In run 64 the top lost 4.9 ns between the last repair and the end of
+# the antenna repair.
+set antennas_first [env_var_equals ROUTE_ANTENNAS_FIRST 1]
+set repair_rounds 1
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_ROUNDS]} {
+  set repair_rounds $::env(ROUTE_REPAIR_ROUNDS)
+}
+
+if {$antennas_first} {
+  repair_antenna_rules
+}
+repair_round ""
+for {set round 2} {$round <= $repair_rounds} {incr round} {
+  repair_round _$round
+}
+if {!$antennas_first} {
+  repair_antenna_rules
+}
 
 puts "Global route after repair"
 report_worst_slack -max
