@@ -81,6 +81,11 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 60   deint_top        32f81df     clock tree          -0.39     -1.04      +0.04     597         n/a    74%, 640 um spine, repaired      top_route_stage.rst
 61   deint_top        32f81df     clock tree          -0.84     -5.85      -0.18     1,611       n/a    76%, page allocator east         top_route_stage.rst
 62   deint_top        32f81df     route, failed       -9.37     -1179.36   -1.30     123         n/a    run 60 tree, DPL-0036 in repair  top_route_stage.rst
+63   deint_top        32f81df     route, stopped      -1.74     -123.06    -0.58     597         n/a    run 60 tree, antenna reroute     top_route_stage.rst
+64   deint_top        32f81df     route, stopped      -4.89     -1277.20   -0.56     597         146k   run 60 tree, after two rounds    top_route_stage.rst
+65   deint_top        32f81df     route, failed       -1.74     -123.06    -0.58     597         n/a    run 60 tree, EST-0104            top_route_stage.rst
+66   deint_top        32f81df     global route        -0.39     -2.29      -0.05     597         n/a    run 60 tree, antennas first      top_route_stage.rst
+67   deint_top        32f81df     clock tree          -0.79     -12.91     +0.04     191         78k    800 um spine, first DRT round    top_route_stage.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -129,3 +134,13 @@ stage's layers and adjustments on the tree database (runs/top_route_stage.rst, s
 Run 62 is the route stage of commit 4feaaaf on run 60's tree database, at eight threads; its slack
 is on the global route's parasitics before repair, and it stopped in the legalization after its
 first repair.
+
+Runs 63 to 66 are route stages on run 60's tree database at eight threads, each in a checkout of
+its own: run 63 of commit bd56ed9, stopped in its antenna repair, with its slack before repair; run
+64 of commit 5d0f994, with its slack after the stage's repairs and antenna repair and the markers
+after its second detailed-route round, stopped in its third; run 65 of a trial of the antennas
+first, which stopped on EST-0104 in its first repair; run 66 of commit 1c98a96, stopped when its
+detailed route began. Run 67 is a trial of an 800 um spine from the floorplan through the tree
+stage at four threads; its overflow and markers are those of the probe in section 7 of its record
+(ten global-route rounds and one detailed-route round, without repair), in which run 60's tree
+gives 597 and 109,326.

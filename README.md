@@ -22,9 +22,14 @@ stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, hold +0.02 ns (r
 adjustments, and with lighter ones the router removes it only by long detours (run 59). A spine
 widened from 480 to 640 um (run 60) ends the tree stage at -0.39 ns, TNS -1.04 ns, and a ten-round
 global route on its tree overflows by 597 (6,508 on run 57's tree), so the floorplan now has the
-wider spine. Its route stage (run 62) ends the global route at an overflow of 123, but again by
-detours (-9.37 ns before repair), and stopped in the legalization after its first repair
-(DPL-0036 on four wire buffers). The top has no detailed route, no GDS and no sign-off run yet.
+wider spine. The route stage now legalizes with the placement's reach, stops the global route
+after ten rounds, repairs antennas ahead of two timing repairs, and on run 60's tree ends the
+global route at -0.39 ns, TNS -2.29 ns, hold -0.05 ns (run 66, commit 1c98a96). The detailed
+router does not converge on it: 154,385 markers in its first round and 145,723 in its second
+(run 64, stopped), mostly shorts on Metal2 and Metal3 in the spine. In a first-round probe
+without repair, a trial 800 um spine removes 28% of them (run 67), and heavier Metal2 and Metal3
+adjustments in the global route take that to 49,779, still eight times the lane's first round.
+The top has no detailed route, no GDS and no sign-off run yet.
 
 Targets against results
 -----------------------
@@ -50,9 +55,10 @@ and their records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -0.39 ns, TNS -1.04 ns, after the tree stage's repair with both corners loaded, 640 um spine (run 57, 480 um spine: -0.73 ns); open | run 60 |
+| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -0.39 ns, TNS -1.04 ns, after the tree stage's repair with both corners loaded, 640 um spine (run 57, 480 um spine: -0.73 ns); -0.39 ns, TNS -2.29 ns, hold -0.05 ns on the global route after the route stage's repairs (run 66); open | runs 60, 66 |
 | top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.71 to 4.86 ns, lanes 4.79 ns, before repair, 640 um spine; open | run 60 |
 | top global-route overflow | 0 | 597 after ten rounds on the tree with the route stage's adjustments, 640 um spine (run 57's tree: 6,508; run 51's placement: 93,500); open | runs 51, 57, 60 |
+| top detailed route | no markers | 154,385 markers after the first round and 145,723 after the second, stopped (run 64); 78,230 after a first round without repair on an 800 um spine against 109,326 on the 640 um spine, 49,779 with heavier Metal2 and Metal3 adjustments (run 67); open | runs 64, 67 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
@@ -99,8 +105,15 @@ Open, each listed in signoff/pending:
   parasitics from -11.75 to -1.74 ns before repair, and the floorplan now has it. Holding the page
   allocator in the east strip instead (run 61) moved the overflow there. The route stage on the
   wider spine (run 62) ends its 30 rounds at 123 with -9.37 ns before repair, and its repair's
-  wire buffers on the detoured nets failed legalization (DPL-0036), as in run 59
-  (runs/top_route_stage.rst).
+  wire buffers on the detoured nets failed legalization (DPL-0036), as in run 59. With the
+  placement's legalization reach and ten rounds (commit bd56ed9) the repairs go through, and
+  with the antenna repair ahead of two repair rounds (commit 1c98a96) the global route ends at
+  -0.39 ns (run 66). The detailed router then finds about 150,000 markers in each of its first
+  two rounds (run 64), mostly shorts on Metal2 and Metal3, half of them or more in the spine. The
+  global route's light layer adjustments promise Metal2 and Metal3 capacity that pin access
+  takes, while Metal4 and Metal5 stay at about a quarter of their tracks. An 800 um spine takes a
+  first round without repair from 109,326 to 78,230 markers (run 67), and heavier adjustments on
+  Metal2 and Metal3 to 49,779, which is still not enough (runs/top_route_stage.rst).
 - Top timing: after the tree stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, with
   both corners loaded and the flow's 12% more wire capacitance at the slow corner, and -0.04 ns on
   one endpoint (the reader's link register) with the slow corner alone (run 57). With the 640 um
