@@ -877,7 +877,7 @@ west edge, and its write port, frame events, configuration and scan pins on its 
 --------
 
 The lanes are placed R0 along the west edge in carrier order, lane 0 north, with channels of at
-most 40 um. A 19.2 um strip west of the lanes holds only the symbol port buffers. A 640 um spine
+most 40 um. A 19.2 um strip west of the lanes holds only the symbol port buffers. An 800 um spine
 east of the lanes holds the APB slave at its north end, the clock switch in its middle, and the
 write ports beside their lanes. The SRAM field lies east of the spine, and a 320 um strip on the
 east edge holds the reorderer, the reader, the decoder port and the final read merge. The spine and
@@ -886,7 +886,9 @@ after placement. The spine is also sized for its vertical wiring. The write port
 addresses run its height to the ten write selects, the clock tree adds about 4,000 nets, and over
 the lanes and the banks no vertical layer is free to the top. After the clock tree, ten rounds of
 global routing overflowed by about 6,500 with a 480 um spine and by about 600 with a 640 um spine.
-The main sizes are derived in the following table.
+The detailed router then found the spine's Metal2 and Metal3 full where the shared units' bands
+lie over the write ports, and its first round left about 109,000 markers with a 640 um spine and
+about 78,000 with an 800 um spine. The main sizes are derived in the following table.
 
 =====================================================  ===================================  ===========
 Size                                                   Derivation                           um
@@ -896,9 +898,9 @@ core height                                            4 x 544.32 + 3 x 22.68   
 SRAM field width                                       4 x 784.48 + 3 x 40                  3,257.92
 SRAM field rows                                        5 x 336.46                           1,682.30
 row channel height                                     (2,245.32 - 1,682.30) / 5            112.60
-core width                                             19.20 + 1,068.48 + 639.84            5,305.92
+core width                                             19.20 + 1,068.48 + 799.68            5,465.76
                                                        + 3,257.92 + 320.48
-die width                                              core and 4.80 um each side           5,315.52
+die width                                              core and 4.80 um each side           5,475.36
 die height                                             core and 3.78 um each side           2,252.88
 =====================================================  ===================================  ===========
 

@@ -235,8 +235,7 @@ $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/results/4_cts.odb flow-force
 	  flow/deint_top/wideband.sdc flow/scripts/route.tcl flow/scripts/fastroute_top.tcl \
 	  flow/scripts/route_top.tcl)
 
-# First pass: five detailed-route rounds and no antenna round after them,
-# since each round of the overflowing top takes most of an hour. The
+# Up to 24 detailed-route rounds and no antenna round after them. The
 # route stage takes its own layer adjustments (flow/scripts/fastroute_top.tcl).
 # The global route stops after ten rip-up rounds, because the later rounds
 # remove the last overflow by millimetre detours (run 62: -1.74 ns after
@@ -247,7 +246,7 @@ $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/stamps/route.sha
 	$(call stage,deint_top,route.tcl,5_route) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/route_top.tcl \
 	  FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl ROUTE_CONGESTION_ITERATIONS=10 \
 	  ROUTE_ANTENNAS_FIRST=1 ROUTE_REPAIR_ROUNDS=2 \
-	  DETAILED_ROUTE_END_ITERATION=5 MAX_REPAIR_ANTENNAS_ITER_DRT=0
+	  DETAILED_ROUTE_END_ITERATION=24 MAX_REPAIR_ANTENNAS_ITER_DRT=0
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_route.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_route.odb flow/deint_top/config.mk \

@@ -77,7 +77,7 @@ set row_height    3.78
 set edge_x        [expr {10 * $site_width}]
 set edge_y        $row_height
 set port_strip    19.20
-set spine_width   640.0
+set spine_width   800.0
 set sram_gap      40.0
 set east_width    320.0
 set lane_channel_max 40.0

@@ -106,8 +106,10 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # The units that every port shares are held as compact bands across the
-# spine, each as tall as its cell area needs at 40% (45% for the page
-# allocator), because the write ports fill the same rows at about 26%.
+# spine, each as tall as its cell area needs at 30%, because the write
+# ports fill the same rows at about 20%. At 40% (45% for the page
+# allocator) the two added up to 90 to 98% in 80 um bins after the tree,
+# and the detailed router's first shorts gathered there (run 67).
 # Spread over the whole spine, the register crossing, the stamp unit and
 # the bank arbiter ran their own nets 2 mm north and south, and with the
 # page allocator they gave most of the spine's vertical overflow (run 54).
@@ -127,17 +129,17 @@ proc ::band_height {pattern density width} {
 
 set spine_width [expr {$spine_x1 - $spine_x0}]
 set band_y1 [expr {[$core yMax] - $halo}]
-foreach {unit density} {apb_regs 0.40 reg_sync 0.40 stamp_unit 0.40} {
+foreach {unit density} {apb_regs 0.30 reg_sync 0.30 stamp_unit 0.30} {
   set band_y0 [expr {$band_y1 - [band_height "^u_$unit/" $density $spine_width]}]
   hold_in $unit "^u_$unit/" [list $spine_x0 $band_y0 $spine_x1 $band_y1]
   set band_y1 $band_y0
 }
 
 set middle_y [$lane(1) yMin]
-set height [band_height {^u_page_alloc/} 0.45 $spine_width]
+set height [band_height {^u_page_alloc/} 0.30 $spine_width]
 set band_y0 [expr {$middle_y - $height / 2}]
 hold_in page_alloc {^u_page_alloc/} [list $spine_x0 $band_y0 $spine_x1 [expr {$band_y0 + $height}]]
-set height [band_height {^u_bank_arbiter/} 0.40 $spine_width]
+set height [band_height {^u_bank_arbiter/} 0.30 $spine_width]
 hold_in bank_arbiter {^u_bank_arbiter/} [list $spine_x0 [expr {$band_y0 - $height}] $spine_x1 $band_y0]
 
 # ------------------------------------------------------------------
