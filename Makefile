@@ -116,3 +116,8 @@ pictures:
 lane-picture: $(FLOW_BUILD)/deint_lane/reports/6_final.png
 	mkdir -p runs/pictures
 	convert $< -resize 640x -colors 64 -strip runs/pictures/deint_lane_final.png
+
+.PHONY: top-picture
+top-picture: $(FLOW_BUILD)/deint_top/reports/6_final.png
+	mkdir -p runs/pictures
+	convert $< -resize 640x -colors 64 -strip runs/pictures/deint_top_final.png

@@ -206,12 +206,13 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
 
 top-cts:   $(TOP_BUILD)/results/4_cts.odb
 top-route: $(TOP_BUILD)/results/5_route.odb
+top-eco:   $(TOP_BUILD)/results/5_eco.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
 
@@ -248,12 +249,25 @@ $(TOP_BUILD)/results/5_route.odb: $(TOP_BUILD)/stamps/route.sha
 	  ROUTE_ANTENNAS_FIRST=1 ROUTE_REPAIR_ROUNDS=2 \
 	  DETAILED_ROUTE_END_ITERATION=24 MAX_REPAIR_ANTENNAS_ITER_DRT=0
 
-$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_route.odb flow-force
+# ECO on the routed database: antennas against the detailed wires and
+# the router's last markers (flow/scripts/eco_route.tcl)
+$(TOP_BUILD)/stamps/eco.sha: $(TOP_BUILD)/results/5_route.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_route.odb flow/deint_top/config.mk \
+	  flow/scripts/eco_route.tcl)
+
+$(TOP_BUILD)/results/5_eco.odb: $(TOP_BUILD)/stamps/eco.sha
+	$(call stage,deint_top,eco_route.tcl,5_eco) ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
+
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \
 	  flow/deint_top/wideband.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(call stage,deint_top,finish.tcl,6_final) || { rm -f $@; exit 1; }
+	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_eco || { rm -f $@; exit 1; }
+
+# Picture of the routed top for runs/
+$(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl
+	$(call stage,deint_top,picture.tcl,6_picture)
 
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/results/6_final.odb $(LANE_BUILD)/results/6_final.gds flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/6_final.def $(LANE_BUILD)/results/6_final.gds)

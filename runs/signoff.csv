@@ -1,8 +1,8 @@
 name,figure,value
 deint_lane,bench_frame_cycles,2025
 deint_lane,bench_min_phase_ns,5
-deint_lane,bench_release_cycles,21
-deint_lane,bench_switch_ns,33.609
+deint_lane,bench_release_cycles,24
+deint_lane,bench_switch_ns,38.343
 deint_lane,cell_area_um2,362399
 deint_lane,core_area_um2,560359
 deint_lane,die_area_um2,581595
@@ -11,7 +11,7 @@ deint_lane,exceptions,5
 deint_lane,hold_slack_ns,0.026832
 deint_lane,max_delays_ns,20
 deint_lane,period_ns,10
-deint_lane,power_mw,15.0907
+deint_lane,power_mw,15.0903
 deint_lane,setup_slack_ns,0.235684
 deint_lane,synth_cells,16987
 deint_lane,timed_endpoints,24063

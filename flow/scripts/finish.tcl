@@ -6,7 +6,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+# A level with an ECO stage names its database in FINAL_SOURCE
+set source 5_route
+if {[env_var_exists_and_non_empty FINAL_SOURCE]} {
+  set source $::env(FINAL_SOURCE)
+}
+read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
