@@ -17,11 +17,11 @@ gds   = "build/flow/deint_top/results/6_final.gds"
 # ------------------------------------------------------------------
 [[mode]]
 name = "wideband"
-sdc  = ["flow/deint_top/wideband.sdc"]
+sdc  = ["flow/deint_top/wideband.sdc", "flow/deint_top/functional_case.sdc"]
 
 [[mode]]
 name = "narrowband"
-sdc  = ["flow/deint_top/narrowband.sdc"]
+sdc  = ["flow/deint_top/narrowband.sdc", "flow/deint_top/functional_case.sdc"]
 
 [[mode]]
 name = "shift"
@@ -82,6 +82,59 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after synthesis; functional modes hold scan_en and test_mode low"
+
+# A chain that passes from one clock-tree branch to the next gets a
+# lockup latch (sg13g2_dllrq_1), open while the launching clock is low.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches between clock-tree branches, transparent only while the launching clock is low"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_sync.request_toggle", "u_reg_sync.acknowledge_toggle", "u_reg_sync.irq_dp"]
+reason = "request and acknowledge toggles of the register crossing and the interrupt level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clk_switch.u_sync_w.q", "u_clk_switch.u_sync_n.q"]
+gated_by = ["u_apb_regs.mode"]
+reason   = "each source's enable into the other source's select synchronizer, where MODE picks the side, and into the APB status synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_regs.mode"]
+gated_by = ["u_clk_switch.u_sync_w.q", "u_clk_switch.u_sync_n.q"]
+reason   = "MODE into each source's select synchronizer; apb_regs holds it until the switch has settled"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.cfg_bus", "u_apb_regs.irq_enable", "u_apb_regs.xfer_addr", "u_apb_regs.xfer_write", "u_apb_regs.xfer_wdata"]
+reason = "held in pclk from before the request toggles until xfer_done, and taken in clk_dp only in the strobe cycle after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_sync.xfer_rdata"]
+reason = "steady from the acknowledge toggle until the next request, and taken in pclk only with xfer_done after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test_mode is 0 in the functional modes and changes only with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_reset_sync_n.second_stage"]
+to     = ["scan_out"]
+reason = "a scan chain ends on the clk_n reset synchronizer's last stage, and scan_out is read only in shift mode"
 
 [power]
 workload = "test=workload"
