@@ -86,12 +86,14 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 65   deint_top        32f81df     route, failed       -1.74     -123.06    -0.58     597         n/a    run 60 tree, EST-0104            top_route_stage.rst
 66   deint_top        32f81df     global route        -0.39     -2.29      -0.05     597         n/a    run 60 tree, antennas first      top_route_stage.rst
 67   deint_top        32f81df     clock tree          -0.79     -12.91     +0.04     191         78k    800 um spine, first DRT round    top_route_stage.rst
+68   deint_top        32f81df     route, stopped      -0.52     -1.25      -0.21     276         21k    run 67 tree, third DRT round     top_detailed_route.rst
+69   deint_top        32f81df     GDS, sign-off run   -2.53     -376.60    -0.19     247         161    72%, 800 um spine, ECO           top_detailed_route.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
 to 21 give the tree's slack before repair, with propagated clocks. Runs 13 and 16 give the
 extracted slack of the routed lane, setup at the slow corner and hold at the fast corner, and the
-DRC count of the kit's deck in the sign-off run. The top has not been routed yet. Runs 8 to 10
+DRC count of the kit's deck in the sign-off run. The top was first routed in run 69. Runs 8 to 10
 were synthesized from working states of the RTL on the way to the commit named (the page-allocation
 rework partly in), and runs 11 and 12 from the RTL of commit 5895cd4. Runs 17 and 18 ran in a
 checkout of the flow commits named in their record, with the RTL of commit 5686277, which differs from
@@ -144,3 +146,12 @@ detailed route began. Run 67 is a trial of an 800 um spine from the floorplan th
 stage at four threads; its overflow and markers are those of the probe in section 7 of its record
 (ten global-route rounds and one detailed-route round, without repair), in which run 60's tree
 gives 597 and 109,326.
+
+Run 68 is the route stage of commit ec5715d's layer adjustments on run 67's tree at eight threads,
+with its slack after the stage's repairs on the global route and its markers after the third
+detailed-route round, stopped in the fourth. Run 69 is commit ec5715d from the placement onwards
+at six threads in a checkout of its own, with the ECO stage of commit 0ec5360 and the finish and
+GDS at eight threads. Its slack is the sign-off run's (wideband, slow corner, extracted; hold at
+the slow corner, -0.058 ns at the fast one), its overflow that of the route stage's global route,
+and its DRC count the router's markers after the ECO; the kit's DRC deck is in section 6 of its
+record.

@@ -8,28 +8,20 @@ into code order. The top stores whole FECFRAMEs in twenty 1024x64 SRAM banks and
 128-bit decoder port at 32 LLRs a cycle, releasing the frames of a bonded group of up to three
 carriers in the order of their start-of-frame time stamps.
 
-![routed lane, run 26](runs/pictures/deint_lane_final.png)
+![routed top, run 69](runs/pictures/deint_top_final.png)
 
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
-sign-off run gives SIGNOFF PASS (run 26, again in run 43 on commit 0596f5c, and in run 45 rebuilt from
-an empty build folder on commit 91229fe). The top is placed at full size against the routed lane
-with the frozen RTL of commit 32f81df. Its write ports are spread evenly over the spine beside their
-lanes and the units that they share are held in compact bands across the spine (commit e7e0628),
-which took the global-route overflow of the placement from 93,500 to 7,604 (runs 51 and 56). Its
-clock tree is built by hand from the switch to regional taps and balanced, and after the tree
-stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, hold +0.02 ns (run 57). The tree's
-4,067 clock nets bring the global route's overflow back to about 33,000 with the placement's layer
-adjustments, and with lighter ones the router removes it only by long detours (run 59). A spine
-widened from 480 to 640 um (run 60) ends the tree stage at -0.39 ns, TNS -1.04 ns, and a ten-round
-global route on its tree overflows by 597 (6,508 on run 57's tree), so the floorplan now has the
-wider spine. The route stage now legalizes with the placement's reach, stops the global route
-after ten rounds, repairs antennas ahead of two timing repairs, and on run 60's tree ends the
-global route at -0.39 ns, TNS -2.29 ns, hold -0.05 ns (run 66, commit 1c98a96). The detailed
-router does not converge on it: 154,385 markers in its first round and 145,723 in its second
-(run 64, stopped), mostly shorts on Metal2 and Metal3 in the spine. In a first-round probe
-without repair, a trial 800 um spine removes 28% of them (run 67), and heavier Metal2 and Metal3
-adjustments in the global route take that to 49,779, still eight times the lane's first round.
-The top has no detailed route, no GDS and no sign-off run yet.
+sign-off run gives SIGNOFF PASS (run 26, again in run 43 on commit 0596f5c, in run 45 rebuilt from
+an empty build folder on commit 91229fe, and on the lane rerouted by the route stage of commit
+1c98a96 in the build of run 69). The top is routed to GDS for the first time (run 69, frozen RTL
+of commit 32f81df, flow of commits ec5715d and 0ec5360): an 800 um spine with the shared units'
+bands at 30%, harder Metal2 and Metal3 cuts in the route stage's global route, 24 detailed-route
+rounds (48,085 markers in the first, 62 in the last) and an ECO stage for the antennas. Its first
+full sign-off run gives SIGNOFF FAIL. Setup misses by 2.53 ns on extracted parasitics, where
+the global route had promised -0.03 ns, 161 router markers remain at the banks' pin edges under
+the Metal5 straps, the pclk tree's skew is 2.9 ns, and the top's gate-level runs fail from random
+starts in the lanes' RTL assertions. The full list is in runs/top_detailed_route.rst and
+signoff/pending.
 
 Targets against results
 -----------------------
@@ -47,6 +39,8 @@ and their records.
 | release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
+| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.5 ns from pready; shortest phase 4.982 ns at the switch output, 4.885 ns at the farthest lane sink (slow); open | run 69, own switch check |
+| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 69, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 36,320, size check passes (41,872 on the RTL of run 48) | size check on commit 32f81df |
 | lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
@@ -55,16 +49,16 @@ and their records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup slack, slow corner | no worse than -0.5 ns at placement, 0 signed off | -0.39 ns, TNS -1.04 ns, after the tree stage's repair with both corners loaded, 640 um spine (run 57, 480 um spine: -0.73 ns); -0.39 ns, TNS -2.29 ns, hold -0.05 ns on the global route after the route stage's repairs (run 66); open | runs 60, 66 |
-| top clock tree, clk_dp insertion and skew, estimated wires | 5.1 ns and 0.7 ns | tap groups' latest registers 4.71 to 4.86 ns, lanes 4.79 ns, before repair, 640 um spine; open | run 60 |
-| top global-route overflow | 0 | 597 after ten rounds on the tree with the route stage's adjustments, 640 um spine (run 57's tree: 6,508; run 51's placement: 93,500); open | runs 51, 57, 60 |
-| top detailed route | no markers | 154,385 markers after the first round and 145,723 after the second, stopped (run 64); 78,230 after a first round without repair on an 800 um spine against 109,326 on the 640 um spine, 49,779 with heavier Metal2 and Metal3 adjustments (run 67); open | runs 64, 67 |
+| top setup and hold slack, extracted | at least 0 | setup -2.53 ns (685 endpoints), hold -0.19 ns slow and -0.058 ns fast, sign-off run; -0.03 ns on the global route before detailed routing; open | run 69 |
+| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.705 ns and 5.24 ns from clk_w, pclk 3.96 ns and 4.91 ns, own clock check at the slow corner; open | run 69 |
+| top global-route overflow | 0 | 247 after ten rounds in the route stage, left to the detailed router; open | run 69 |
+| top detailed route | no markers | 62 after 24 rounds, 161 after the antenna ECO, nearly all at the banks' pin edges under the Metal5 straps; 1 antenna net; open | run 69 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
 | testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 8f541b9 |
 | mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 84a3e48 |
-| IR drop of the top, top sign-off timing, top sign-off run | as the limits give | not run | |
+| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: structure, crossings (both fixed in commit cc29f99), antenna, gatesim, routing, LVS shorts; open: slack, clocks, electrical; IR drop and power pass | run 69 |
 
 What is closed and what is open
 -------------------------------
@@ -84,43 +78,35 @@ closed its port skew from 0.311 to 0.110 ns).
 Open, each listed in signoff/pending:
 
 - Top clock tree: flow/scripts/cts_top.tcl builds chains of sg13g2_buf_16 from the switch to a tap
-  for the registers and one for the clock gates in each region of the floorplan (spine slices,
-  channel segments, east-strip rows), gives clk_w and clk_n and the forwarded clock their own
-  chains, and flow/scripts/cts_taps.tcl delays early taps and early gates. In run 57 the tap
-  groups' latest registers came within 4.62 to 4.74 ns and the lanes at 4.65 ns, and with the
-  640 um spine (run 60) within 4.71 to 4.86 ns and the lanes at 4.79 ns. These rest on the
-  placement's wire estimates, and the own clock check on a routed top is not run
-  (runs/top_clock_trunk.rst, runs/top_spine_bands.rst).
-- Top routing: each write port is spread evenly over the spine beside its lane, the shared units
-  lie in compact bands across the spine, nets from the strips into the rows get one buffer a row at
-  the strip's edge, and the write selects sit at the spine's edge. With Metal5 given back over the
-  macros (commit 40e7e5d, runs/top_global_route.rst) the placement's ten-round global route
-  overflows by 7,604 (run 56, runs/top_spine_bands.rst). The tree stage's clock nets raise the
-  spine's vertical demand, which spills over the lanes and the first macro column where no vertical
-  layer has capacity: the route stage's 30 rounds on run 57's tree ended at 32,503 (run 58,
-  runs/top_route_stage.rst). With lighter layer adjustments in the route stage the 30 rounds end
-  at 999 (run 59), but only by sending nets on detours of several millimetres round the full parts
-  of the spine, which gives -19.12 ns on the global route's parasitics before repair. A 640 um
-  spine (run 60) takes the ten-round overflow on the tree from 6,508 to 597 and the slack on its
-  parasitics from -11.75 to -1.74 ns before repair, and the floorplan now has it. Holding the page
-  allocator in the east strip instead (run 61) moved the overflow there. The route stage on the
-  wider spine (run 62) ends its 30 rounds at 123 with -9.37 ns before repair, and its repair's
-  wire buffers on the detoured nets failed legalization (DPL-0036), as in run 59. With the
-  placement's legalization reach and ten rounds (commit bd56ed9) the repairs go through, and
-  with the antenna repair ahead of two repair rounds (commit 1c98a96) the global route ends at
-  -0.39 ns (run 66). The detailed router then finds about 150,000 markers in each of its first
-  two rounds (run 64), mostly shorts on Metal2 and Metal3, half of them or more in the spine. The
-  global route's light layer adjustments promise Metal2 and Metal3 capacity that pin access
-  takes, while Metal4 and Metal5 stay at about a quarter of their tracks. An 800 um spine takes a
-  first round without repair from 109,326 to 78,230 markers (run 67), and heavier adjustments on
-  Metal2 and Metal3 to 49,779, which is still not enough (runs/top_route_stage.rst).
-- Top timing: after the tree stage's repair the worst setup slack is -0.73 ns, TNS -4.11 ns, with
-  both corners loaded and the flow's 12% more wire capacitance at the slow corner, and -0.04 ns on
-  one endpoint (the reader's link register) with the slow corner alone (run 57). With the 640 um
-  spine it is -0.39 ns, TNS -1.04 ns, hold +0.04 ns (run 60). The scan paths of
-  the functional modes are bounded in the SDC from commit 5c4b761, and the APB address input passes
-  since the APB registers lie under their pins. These figures rest on the placement's wire
-  estimates.
+  for the registers and one for the clock gates in each region of the floorplan, and
+  flow/scripts/cts_taps.tcl delays early taps and gates. On the routed top (run 69) the own clock
+  check gives clk_dp 0.705 ns of skew and 5.24 ns of insertion from clk_w at the slow corner
+  (limits 0.7 and 5.1 ns). The pclk tree is left to the tree builder and is not balanced: 3.96 ns
+  of skew and 4.91 ns of insertion (limits 0.5 and 4.6 ns), and the sign-off run's port skew on
+  the APB registers is 2.89 ns. 46 clock pins are over the SDC's 150 ps slew at the typical corner.
+- Top routing: the 800 um spine, the shared units' bands at 30% and the route stage's Metal2 and
+  Metal3 cuts of 0.45 and 0.30 (commit ec5715d) let the detailed router converge, from 48,085
+  markers in its first round to 62 after 24 (run 69; runs/top_detailed_route.rst). The last markers
+  are shorts at the banks' pin edges, where the banks' lowest Metal5 strap and its vias lie over the
+  signal pins' access (12.6 um above a bank's lower edge). The ECO stage's antenna repair took the
+  antenna nets from 558 to 1 but the markers from 62 to 161 in the same places. The sign-off run
+  counts 53 shorts on Metal4 and Metal5 and 24 supply shorts, and LVS 4 shorts. Moving the straps
+  needs a new floorplan and placement, which is not done.
+- Top timing: on extracted parasitics the worst setup slack is -2.53 ns with 685 endpoints missing,
+  where the global route had given -0.03 ns. On the worst path the extracted loads are 1.3 to 2.4
+  times the global route's estimates, on fan-out buffers of the smallest size. Hold misses by
+  0.19 ns at the slow corner on the APB address inputs and by 0.058 ns at the fast corner on scan
+  inputs in the east strip. scan_out[23] misses output hold by 1.61 ns in narrowband. 264 pins are
+  over the slew limit at the slow corner. No timing repair on extracted parasitics exists yet.
+- Sign-off configuration: the first full run found the scan lockup latches and the top's clock
+  crossings unlisted. Commit cc29f99 lists them and holds test_mode and scan_en at 0 in the
+  functional sign-off modes (flow/deint_top/functional_case.sdc); a rerun of those checks passes
+  them, but 10 exceptions of the functional SDCs, which only the flow needs, then match no path
+  and fail the exceptions check until they move to an SDC of the flow's own.
+- Gate-level runs of the top: the top simulates the lanes as RTL, and from two of its random starts
+  the lane's FIFO count assertion (lane_ingress.sv:108) fires before any reset has reached it,
+  since the RTL clears on the edge of rst_n and clk_dp is stopped in reset. All 20 gatesim items
+  fail on that. The lane's own gate-level runs pass.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
   from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
   switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
@@ -128,11 +114,13 @@ Open, each listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Routing, timing repair on routed parasitics, the GDS and the top's sign-off run are not done,
-  and so neither are the project's own checks that need a routed top (flat timing, clock skew and
-  insertion, scan shift and four-state reset on the routed top, the switch on the routed netlist).
-  The scan shift through all 24 chains and the four-state reset check pass on the placed top
-  (netlists of commit e7e0628 with SIM_SOURCE=dev).
+- The project's own checks on the routed top (run 69): the scan shift through all 24 chains
+  passes (20,357 of 20,357 flops); flat timing fails in every mode, and also finds 1,368 drivers
+  without parasitics, because the netlist leaves out the antenna diodes that the SPEF names; the
+  clock check fails as above; the four-state reset check passes; the switch on the routed netlist
+  with SDF takes 38.5 ns from pready (78.5 ns from the APB setup phase), but clk_dp's shortest
+  phase is 4.982 ns at the switch output and 4.885 ns at the farthest lane sink at the slow corner,
+  under the specification's 5.0 ns (the placed top's estimate was 4.017 ns).
 - Surviving mutants, in the continuous-integration runs on commits 84a3e48 (lane) and 8f541b9 (top):
   at the lane 1 of 30 and 3 of 20, at the top 2 of 30 and 1 of 20. Taken as equivalent by reasoning, not proved: the lane
   demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
@@ -172,9 +160,10 @@ in a fresh clone with an empty HOME; the commit after it changes only this file.
 | `make model` | the Murphi models, about five minutes |
 | `make lane-place`, `make top-place` | the flow of each level through global placement |
 | `make lane-gds lane-views` | the lane from the clock tree to GDS and its timing views |
+| `make top-gds` | the top from the clock tree through routing, the ECO stage and the finish to GDS |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make lane-check`, `make top-check` | floorplan and scan targets of a placed level |
-| `make pictures` | the layout pictures in runs/pictures |
+| `make pictures`, `make lane-picture`, `make top-picture` | the layout pictures in runs/pictures |
 | `signoff run signoff/deint_top.toml --only design,bench` | the testbench through the sign-off command |
 
 Repository
