@@ -164,8 +164,9 @@ Check        Result
 ===========  =============================================================================
 pass         lock, design, size, placement, grid, equiv, bench, parasitics, corners,
              coverage, macros, constrained, exceptions, sdc, power, ir, rtl, mutants
-structure    5 lockup latches not listed (fixed in commit cc29f99, 7 of 7 on a rerun)
-crossings    10,596 crossings not listed (fixed in commit cc29f99, 12 of 12 on a rerun)
+structure    5 lockup latches not listed (commit cc29f99: 7 of 7 on a rerun)
+crossings    10,596 crossings not listed (commit cc29f99: 11 of 12 on a rerun, the reset
+             scheme of rst_n fails)
 antenna      1 net, pair_data[134] on Metal3, ratio 418 against 200
 gatesim      0 of 20: from seeds 1 and 3 the lanes' RTL, which the top simulates, fails
              its FIFO count assertion (lane_ingress.sv:108) before any reset reaches it
@@ -189,12 +190,15 @@ the antenna diodes that the SPEF names; the clock check gives clk_dp skew 0.705 
 5.24 ns from clk_w at the slow corner (limits 0.7 and 5.1 ns), and pclk skew 3.96 ns and
 insertion 4.91 ns (limits 0.5 and 4.6 ns).
 
-With the commit cc29f99 configuration, a run of crossings, constrained, exceptions, sdc and slack
-alone on the same database gives crossings 12 of 12, but exceptions then fails, since 10 of
-wideband.sdc's exceptions (on test_mode, scan_en and the scan chain's hops between clocks) exist
-for the flow's free test controls and match no path once the sign-off modes hold them at 0. The
-recovery misses from test_mode are gone there, and the narrowband setup miss becomes the APB read
-data (-0.76 ns).
+Commit cc29f99 lists the lockup latches and the crossings. A run of structure and crossings alone
+on the same database then passes structure (7 of 7) and all crossings but the reset scheme of
+rst_n, which reaches 1,994 flops and the lanes' rst_n through the reset bypass muxes, since the
+functional SDCs leave test_mode free for the flow. A trial that held test_mode and scan_en at 0 in
+the sign-off modes with an SDC of their own passed crossings (12 of 12) and removed the recovery
+misses from test_mode, but 10 of wideband.sdc's exceptions (on test_mode, scan_en and the scan
+chain's hops between clocks), which serve only the flow's free test controls, then matched no
+path, and the exceptions check of the continuous-integration run's early check failed. The trial
+was taken back.
 
 7 Next
 ======
@@ -206,6 +210,6 @@ data (-0.76 ns).
   the ECO stage.
 - The pclk tree is balanced, and its test mux placed with the APB registers.
 - wideband.sdc and narrowband.sdc lose the exceptions that only the flow needs, which move to an
-  SDC that the flow alone reads.
+  SDC that the flow alone reads, and the sign-off modes hold test_mode and scan_en at 0.
 - The lanes' RTL assertions are disabled in reset, so that the top's gate-level runs from random
   starts can pass.

@@ -58,7 +58,7 @@ and their records.
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 8f541b9 |
 | mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 84a3e48 |
-| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: structure, crossings (both fixed in commit cc29f99), antenna, gatesim, routing, LVS shorts; open: slack, clocks, electrical; IR drop and power pass | run 69 |
+| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: structure (fixed in commit cc29f99), crossings (listed in commit cc29f99 but for the reset scheme of rst_n), antenna, gatesim, routing, LVS shorts; open: slack, clocks, electrical; IR drop and power pass | run 69 |
 
 What is closed and what is open
 -------------------------------
@@ -99,10 +99,12 @@ Open, each listed in signoff/pending:
   inputs in the east strip. scan_out[23] misses output hold by 1.61 ns in narrowband. 264 pins are
   over the slew limit at the slow corner. No timing repair on extracted parasitics exists yet.
 - Sign-off configuration: the first full run found the scan lockup latches and the top's clock
-  crossings unlisted. Commit cc29f99 lists them and holds test_mode and scan_en at 0 in the
-  functional sign-off modes (flow/deint_top/functional_case.sdc); a rerun of those checks passes
-  them, but 10 exceptions of the functional SDCs, which only the flow needs, then match no path
-  and fail the exceptions check until they move to an SDC of the flow's own.
+  crossings unlisted, and commit cc29f99 lists them. The reset scheme of rst_n still fails, since
+  the functional SDCs leave test_mode free for the flow and rst_n then reaches 1,994 flops through
+  the reset bypass muxes. Holding test_mode and scan_en at 0 in the sign-off modes passed the
+  crossings check on run 69, but left 10 exceptions that only the flow needs matching no path, which
+  failed the exceptions check in the continuous-integration run's early check, so it was taken back
+  until those exceptions move to an SDC that the flow alone reads.
 - Gate-level runs of the top: the top simulates the lanes as RTL, and from two of its random starts
   the lane's FIFO count assertion (lane_ingress.sv:108) fires before any reset has reached it,
   since the RTL clears on the edge of rst_n and clk_dp is stopped in reset. All 20 gatesim items
