@@ -207,7 +207,12 @@ was taken back.
   the last one clear of the top edge), which needs a new floorplan and placement.
 - The estimate's wire capacitance is checked against the extraction over all nets, and the route
   stage's repair is given the difference, or a timing repair on extracted parasitics is added to
-  the ECO stage.
+  the ECO stage. A probe of repair_timing on the finished database with its SPEF read did not get
+  far: without a global route in the session the first resize crashed in the global router's
+  callback (segmentation fault in GlobalRouter::addDirtyNet), and after a global route of no
+  rip-up rounds it stopped on RSZ-0074 (no tree from the global route for a fan-out buffer's net)
+  after one resize, -2.53 to -2.25 ns. Such a repair needs the route stage's global route in the
+  same session.
 - The pclk tree is balanced, and its test mux placed with the APB registers.
 - wideband.sdc and narrowband.sdc lose the exceptions that only the flow needs, which move to an
   SDC that the flow alone reads, and the sign-off modes hold test_mode and scan_en at 0.
