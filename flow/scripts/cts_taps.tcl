@@ -150,10 +150,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # cells ahead of its clock pin, one a round, towards the taps' target. A
 # delay cell's slow edge also slows the gate itself, so a gate's cell is
 # chosen 0.05 ns short of the need (run 33 overshot by up to 0.6 ns).
+# Only clk_dp's gates are evened out against its taps. pclk's gates took
+# 2.8 ns of delay cells each in run 69, which left pclk's registers
+# 3.96 ns apart.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]
-      && ![regexp {^(u_clock_gate_lane[0-3]|u_clk_switch)/} [$inst getName]]} {
+      && ![regexp {^(u_clock_gate_lane[0-3]|u_clk_switch)/} [$inst getName]]
+      && "clk_dp" in [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]} {
     lappend gates $inst
   }
 }
