@@ -88,6 +88,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 67   deint_top        32f81df     clock tree          -0.79     -12.91     +0.04     191         78k    800 um spine, first DRT round    top_route_stage.rst
 68   deint_top        32f81df     route, stopped      -0.52     -1.25      -0.21     276         21k    run 67 tree, third DRT round     top_detailed_route.rst
 69   deint_top        32f81df     GDS, sign-off run   -2.53     -376.60    -0.19     247         161    72%, 800 um spine, ECO           top_detailed_route.rst
+70   deint_top        32f81df     clock tree          -0.47     -2.03      +0.04     n/a         n/a    run 69 placement, pclk gates     top_detailed_route.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -153,5 +154,6 @@ detailed-route round, stopped in the fourth. Run 69 is commit ec5715d from the p
 at six threads in a checkout of its own, with the ECO stage of commit 0ec5360 and the finish and
 GDS at eight threads. Its slack is the sign-off run's (wideband, slow corner, extracted; hold at
 the slow corner, -0.058 ns at the fast one), its overflow that of the route stage's global route,
-and its DRC count the router's markers after the ECO; the kit's DRC deck is in section 6 of its
-record.
+and its DRC count the router's markers after the ECO; the kit's DRC deck passes on its GDS
+(section 6 of its record). Run 70 is the tree stage of commit 35de511 on run 69's placement at
+eight threads.

@@ -163,7 +163,8 @@ PASS with 27 checks.
 Check        Result
 ===========  =============================================================================
 pass         lock, design, size, placement, grid, equiv, bench, parasitics, corners,
-             coverage, macros, constrained, exceptions, sdc, power, ir, rtl, mutants
+             coverage, macros, constrained, exceptions, sdc, power, ir, rtl, mutants, drc
+             (the kit's deck, 69 minutes), levels, goals
 structure    5 lockup latches not listed (commit cc29f99: 7 of 7 on a rerun)
 crossings    10,596 crossings not listed (commit cc29f99: 11 of 12 on a rerun, the reset
              scheme of rst_n fails)
@@ -180,8 +181,18 @@ clocks       pclk port skew 2.89 ns against 0.6 (APB registers), clock slew 599 
              150 at the typical corner on 46 pins
 routing      53 shorts on Metal4 and Metal5 and 24 supply shorts, all at the banks' pin edges
 lvs          4 shorts, the same places
-drc          still running when this record was written
+record       error: runs/signoff.csv has no row for the top yet
 ===========  =============================================================================
+
+The verdict line:
+
+::
+
+  SIGNOFF FAIL deint_top (not signed off): 21 passed; failed: gatesim, structure, crossings,
+  antenna, lvs, record; open: routing, slack, clocks, electrical; not applicable: frozen,
+  rebuilt, faults
+
+The run reported 112.5 mW of power on the workload and 38,530 synthesized cells at the top.
 
 The project's own checks on the same database (make check-scan check-flat check-clocks): the
 scan shift passes through all 24 chains (20,357 of 20,357 flops, 1,403 shift cycles); flat timing
@@ -213,7 +224,13 @@ was taken back.
   rip-up rounds it stopped on RSZ-0074 (no tree from the global route for a fan-out buffer's net)
   after one resize, -2.53 to -2.25 ns. Such a repair needs the route stage's global route in the
   same session.
-- The pclk tree is balanced, and its test mux placed with the APB registers.
+- pclk's registers spread over 3.96 ns because flow/scripts/cts_taps.tcl gave pclk's clock gates in
+  the APB registers the delay cells meant for clk_dp's gates, about 2.8 ns each (found by tracing
+  the latest pclk register's clock path on run 69). Commit 35de511 limits that balancing to
+  clk_dp's gates. Run 70, the tree stage again on run 69's placement, takes pclk's latency range
+  from 0.34 to 4.65 ns down to 0.35 to 1.70 ns on the placement's estimates, with setup -0.47 ns,
+  TNS -2.03 ns and hold +0.04 ns. The 1.36 ns left, between pclk's gated and ungated registers,
+  still needs balancing of its own (limit 0.5 ns).
 - wideband.sdc and narrowband.sdc lose the exceptions that only the flow needs, which move to an
   SDC that the flow alone reads, and the sign-off modes hold test_mode and scan_en at 0.
 - The lanes' RTL assertions are disabled in reset, so that the top's gate-level runs from random

@@ -17,7 +17,7 @@ an empty build folder on commit 91229fe, and on the lane rerouted by the route s
 of commit 32f81df, flow of commits ec5715d and 0ec5360): an 800 um spine with the shared units'
 bands at 30%, harder Metal2 and Metal3 cuts in the route stage's global route, 24 detailed-route
 rounds (48,085 markers in the first, 62 in the last) and an ECO stage for the antennas. Its first
-full sign-off run gives SIGNOFF FAIL. Setup misses by 2.53 ns on extracted parasitics, where
+full sign-off run gives SIGNOFF FAIL, with 21 checks passing, the kit's DRC deck among them. Setup misses by 2.53 ns on extracted parasitics, where
 the global route had promised -0.03 ns, 161 router markers remain at the banks' pin edges under
 the Metal5 straps, the pclk tree's skew is 2.9 ns, and the top's gate-level runs fail from random
 starts in the lanes' RTL assertions. The full list is in runs/top_detailed_route.rst and
@@ -58,7 +58,7 @@ and their records.
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 8f541b9 |
 | mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 84a3e48 |
-| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: structure (fixed in commit cc29f99), crossings (listed in commit cc29f99 but for the reset scheme of rst_n), antenna, gatesim, routing, LVS shorts; open: slack, clocks, electrical; IR drop and power pass | run 69 |
+| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, DRC with the kit's deck, levels, goals, IR drop and power among them; failed: structure (fixed in commit cc29f99), crossings (listed in commit cc29f99 but for the reset scheme of rst_n), antenna, gatesim, LVS shorts, record; open: routing, slack, clocks, electrical | run 69 |
 
 What is closed and what is open
 -------------------------------
@@ -81,9 +81,12 @@ Open, each listed in signoff/pending:
   for the registers and one for the clock gates in each region of the floorplan, and
   flow/scripts/cts_taps.tcl delays early taps and gates. On the routed top (run 69) the own clock
   check gives clk_dp 0.705 ns of skew and 5.24 ns of insertion from clk_w at the slow corner
-  (limits 0.7 and 5.1 ns). The pclk tree is left to the tree builder and is not balanced: 3.96 ns
-  of skew and 4.91 ns of insertion (limits 0.5 and 4.6 ns), and the sign-off run's port skew on
-  the APB registers is 2.89 ns. 46 clock pins are over the SDC's 150 ps slew at the typical corner.
+  (limits 0.7 and 5.1 ns). pclk's registers lie 3.96 ns apart with 4.91 ns of insertion (limits
+  0.5 and 4.6 ns), and the sign-off run's port skew on the APB registers is 2.89 ns, because the
+  tap balancing gave pclk's clock gates the delay cells meant for clk_dp's. Commit 35de511 limits
+  it to clk_dp's gates, which takes pclk's spread on the tree stage's estimates from 4.30 to
+  1.36 ns (run 70); the rest still needs pclk's own balancing. 46 clock pins are over the SDC's
+  150 ps slew at the typical corner.
 - Top routing: the 800 um spine, the shared units' bands at 30% and the route stage's Metal2 and
   Metal3 cuts of 0.45 and 0.30 (commit ec5715d) let the detailed router converge, from 48,085
   markers in its first round to 62 after 24 (run 69; runs/top_detailed_route.rst). The last markers
