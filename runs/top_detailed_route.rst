@@ -170,7 +170,8 @@ crossings    10,596 crossings not listed (commit cc29f99: 11 of 12 on a rerun, t
              scheme of rst_n fails)
 antenna      1 net, pair_data[134] on Metal3, ratio 418 against 200
 gatesim      0 of 20: from seeds 1 and 3 the lanes' RTL, which the top simulates, fails
-             its FIFO count assertion (lane_ingress.sv:108) before any reset reaches it
+             its FIFO count assertion (lane_ingress.sv:108), by reasoning before any
+             reset reaches it
 electrical   264 pins over the slew limit at the slow corner (4.82 ns on the arbiter's
              inputs), 153 over the capacitance limit (514 fF on a fan-out buffer), 8 clock
              buffers over the fanout of 8 (32 on an east-strip tap)
@@ -194,12 +195,16 @@ The verdict line:
 
 The run reported 112.5 mW of power on the workload and 38,530 synthesized cells at the top.
 
-The project's own checks on the same database (make check-scan check-flat check-clocks): the
-scan shift passes through all 24 chains (20,357 of 20,357 flops, 1,403 shift cycles); flat timing
-fails in every mode and also finds 1,368 drivers without parasitics, since the netlist leaves out
-the antenna diodes that the SPEF names; the clock check gives clk_dp skew 0.705 ns and insertion
-5.24 ns from clk_w at the slow corner (limits 0.7 and 5.1 ns), and pclk skew 3.96 ns and
-insertion 4.91 ns (limits 0.5 and 4.6 ns).
+The project's own checks on the same database (make check-scan check-reset4 check-switch
+check-flat check-clocks): the scan shift passes through all 24 chains (20,357 of 20,357 flops,
+1,403 shift cycles), and the four-state reset check passes. Flat timing fails in every mode and
+also finds 1,368 drivers without parasitics, where the SPEF reader's warnings name antenna diodes
+that the netlist leaves out (not checked for all of them). The clock check gives clk_dp skew
+0.705 ns and insertion 5.24 ns from clk_w at the slow corner (limits 0.7 and 5.1 ns), and pclk
+skew 3.96 ns and insertion 4.91 ns (limits 0.5 and 4.6 ns). The switch on the routed netlist with
+SDF takes 38.5 ns from pready, and clk_dp's shortest phase is 4.982, 4.971 and 4.987 ns at the
+switch output and 4.885, 4.905 and 4.948 ns at the farthest lane sink (slow, typical, fast),
+under the specification's 5.0 ns.
 
 Commit cc29f99 lists the lockup latches and the crossings. A run of structure and crossings alone
 on the same database then passes structure (7 of 7) and all crossings but the reset scheme of

@@ -17,11 +17,12 @@ an empty build folder on commit 91229fe, and on the lane rerouted by the route s
 of commit 32f81df, flow of commits ec5715d and 0ec5360): an 800 um spine with the shared units'
 bands at 30%, harder Metal2 and Metal3 cuts in the route stage's global route, 24 detailed-route
 rounds (48,085 markers in the first, 62 in the last) and an ECO stage for the antennas. Its first
-full sign-off run gives SIGNOFF FAIL, with 21 checks passing, the kit's DRC deck among them. Setup misses by 2.53 ns on extracted parasitics, where
-the global route had promised -0.03 ns, 161 router markers remain at the banks' pin edges under
-the Metal5 straps, the pclk tree's skew is 2.9 ns, and the top's gate-level runs fail from random
-starts in the lanes' RTL assertions. The full list is in runs/top_detailed_route.rst and
-signoff/pending.
+full sign-off run gives SIGNOFF FAIL, with 21 checks passing, the kit's DRC deck among them.
+Setup misses by 2.53 ns on extracted parasitics, where the global route had promised -0.03 ns,
+161 router markers remain at the banks' pin edges under the Metal5 straps, pclk's port skew is
+2.9 ns (its cause is fixed in commit 35de511, which is not yet routed), and the top's gate-level
+runs fail from random starts in the lanes' RTL assertions. The full list is in
+runs/top_detailed_route.rst and signoff/pending.
 
 Targets against results
 -----------------------
@@ -110,8 +111,9 @@ Open, each listed in signoff/pending:
   until those exceptions move to an SDC that the flow alone reads.
 - Gate-level runs of the top: the top simulates the lanes as RTL, and from two of its random starts
   the lane's FIFO count assertion (lane_ingress.sv:108) fires before any reset has reached it,
-  since the RTL clears on the edge of rst_n and clk_dp is stopped in reset. All 20 gatesim items
-  fail on that. The lane's own gate-level runs pass.
+  since the RTL clears on the edge of rst_n and clk_dp is stopped in reset (reasoned from the
+  bench's reset sequence, not traced). All 20 gatesim items fail on that. The lane's own
+  gate-level runs pass.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
   from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
   switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
@@ -121,7 +123,8 @@ Open, each listed in signoff/pending:
   cycle.
 - The project's own checks on the routed top (run 69): the scan shift through all 24 chains
   passes (20,357 of 20,357 flops); flat timing fails in every mode, and also finds 1,368 drivers
-  without parasitics, because the netlist leaves out the antenna diodes that the SPEF names; the
+  without parasitics, where the SPEF reader's warnings name antenna diodes that the netlist leaves
+  out (whether they account for all of them was not checked); the
   clock check fails as above; the four-state reset check passes; the switch on the routed netlist
   with SDF takes 38.5 ns from pready (78.5 ns from the APB setup phase), but clk_dp's shortest
   phase is 4.982 ns at the switch output and 4.885 ns at the farthest lane sink at the slow corner,
