@@ -58,7 +58,7 @@ define sta_session
 	  STA_TOP_NETLIST=$(STA_TOP_NETLIST) STA_LANE_NETLIST=$(STA_LANE_NETLIST) \
 	  STA_TOP_SPEF=$(call sta_pick,$(STA_TOP_SPEF_SLOW),$(STA_TOP_SPEF_FAST)) \
 	  STA_LANE_SPEF=$(call sta_pick,$(STA_LANE_SPEF_SLOW),$(STA_LANE_SPEF_FAST)) \
-	  STA_SDC=$(STA_SDC_DIR)/$(sta_mode).sdc \
+	  STA_SDC="$(STA_SDC_DIR)/$(sta_mode).sdc$(if $(filter shift,$(sta_mode)),, $(STA_SDC_DIR)/functional_case.sdc)" \
 	  sta -no_init -no_splash -threads $(STA_THREADS) -exit $(STA_SCRIPTS)/$(1) \
 	  >$(STA_BUILD)/$(2)/session.log 2>&1; \
 	status=$$?; \

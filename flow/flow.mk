@@ -169,7 +169,7 @@ top-floorplan: $(TOP_BUILD)/results/2_floorplan.odb
 top-place:     $(TOP_BUILD)/results/3_place.odb $(TOP_BUILD)/reports/3_place.png
 
 $(TOP_BUILD)/stamps/synth.sha: $(SRAM_LIBS) flow-force
-	$(call checksum,$@,$(TOP_RTL) $(SRAM_LIBS) flow/deint_top/config.mk flow/deint_top/wideband.sdc \
+	$(call checksum,$@,$(TOP_RTL) $(SRAM_LIBS) flow/deint_top/config.mk flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc \
 	  flow/scripts/synth.tcl)
 
 $(TOP_BUILD)/results/1_synth.odb: $(TOP_BUILD)/stamps/synth.sha
@@ -190,7 +190,7 @@ $(TOP_BUILD)/results/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan.sha
 
 $(TOP_BUILD)/stamps/place.sha: $(TOP_BUILD)/results/2_floorplan.odb $(LANE_BUILD)/stamps/views.done flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/2_floorplan.odb $(wildcard $(LANE_BUILD)/views/*.lib) $(SRAM_LIBS) \
-	  flow/deint_top/config.mk flow/deint_top/wideband.sdc flow/scripts/place.tcl \
+	  flow/deint_top/config.mk flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/place.tcl \
 	  flow/scripts/place_units.tcl flow/scripts/scan_stitch.tcl)
 
 # Buffers kept from the early timing-driven rounds stayed behind when the
@@ -218,7 +218,7 @@ top-gds:   $(TOP_BUILD)/results/6_final.gds
 
 $(TOP_BUILD)/stamps/cts.sha: $(TOP_BUILD)/results/3_place.odb $(LANE_BUILD)/stamps/views.done flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/3_place.odb $(wildcard $(LANE_BUILD)/views/*.lib) \
-	  flow/deint_top/config.mk flow/deint_top/wideband.sdc flow/scripts/cts.tcl \
+	  flow/deint_top/config.mk flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/cts.tcl \
 	  flow/scripts/cts_top.tcl flow/scripts/cts_taps.tcl)
 
 # The leaf delays of cts_balance.tcl made the top's tree worse (run 25),
@@ -233,7 +233,7 @@ $(TOP_BUILD)/results/4_cts.odb: $(TOP_BUILD)/stamps/cts.sha
 
 $(TOP_BUILD)/stamps/route.sha: $(TOP_BUILD)/results/4_cts.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/4_cts.odb flow/deint_top/config.mk \
-	  flow/deint_top/wideband.sdc flow/scripts/route.tcl flow/scripts/fastroute_top.tcl \
+	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/route.tcl flow/scripts/fastroute_top.tcl \
 	  flow/scripts/route_top.tcl)
 
 # Up to 24 detailed-route rounds and no antenna round after them. The
@@ -260,7 +260,7 @@ $(TOP_BUILD)/results/5_eco.odb: $(TOP_BUILD)/stamps/eco.sha
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \
-	  flow/deint_top/wideband.sdc flow/scripts/finish.tcl)
+	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
 	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_eco || { rm -f $@; exit 1; }

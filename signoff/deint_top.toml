@@ -17,11 +17,11 @@ gds   = "build/flow/deint_top/results/6_final.gds"
 # ------------------------------------------------------------------
 [[mode]]
 name = "wideband"
-sdc  = ["flow/deint_top/wideband.sdc"]
+sdc  = ["flow/deint_top/wideband.sdc", "flow/deint_top/functional_case.sdc"]
 
 [[mode]]
 name = "narrowband"
-sdc  = ["flow/deint_top/narrowband.sdc"]
+sdc  = ["flow/deint_top/narrowband.sdc", "flow/deint_top/functional_case.sdc"]
 
 [[mode]]
 name = "shift"

@@ -108,7 +108,9 @@ if {$unannotated < 0 || $partial < 0} {
 if {$::env(STA_CLOCKS) eq "propagated"} {
   set clock_tree_built 1
 }
-load_step "read_sdc [file tail $::env(STA_SDC)]" [list read_sdc $::env(STA_SDC)]
+foreach sdc_file $::env(STA_SDC) {
+  load_step "read_sdc [file tail $sdc_file]" [list read_sdc $sdc_file]
+}
 if {$::env(STA_CLOCKS) eq "propagated"} {
   load_step "set_propagated_clock" {
     foreach clock [all_clocks] {

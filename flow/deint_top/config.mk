@@ -17,7 +17,8 @@ export NUM_CORES      ?= 4
 # ------------------------------------------------------------------
 export VERILOG_FILES = $(RTL_DIR)/deint_pkg.sv \
                        $(filter-out $(RTL_DIR)/deint_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
-export SDC_FILE      = $(FLOW_DIR)/deint_top/wideband.sdc
+export TOP_SDC_DIR   = $(FLOW_DIR)/deint_top
+export SDC_FILE      = $(FLOW_DIR)/deint_top/flow.sdc
 
 # ------------------------------------------------------------------
 # Macros

@@ -19,6 +19,25 @@ set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The kit's scan flops put no condition on the setup and hold checks of
+# D, so the functional paths into D stay timed although scan_en at 1
+# selects SCD, among them the crossings between pclk and clk_dp flops
+# that share scan_clk here. No bit moves on them in shift. The scan shift
+# simulation (check-scan) shifts every chain with scan_en at 1 and reads
+# each flop's bit back through SCD.
+set functional_data {}
+foreach scan_enable [get_pins -quiet -hierarchical */SCE] {
+  foreach pin [get_pins -of_objects [get_cells -of_objects $scan_enable]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend functional_data $pin
+    }
+  }
+}
+if {[llength $functional_data]} {
+  # functional data inputs, deselected by scan_en in shift
+  set_false_path -to $functional_data
+}
+
 # clk_dp_out forwards scan_clk in this mode.
 create_generated_clock -name clk_dp_out -divide_by 1 \
   -source [get_ports scan_clk] [get_ports clk_dp_out]

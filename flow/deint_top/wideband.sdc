@@ -24,7 +24,7 @@ create_generated_clock -name clk_dp -combinational -divide_by 1 \
   -source [get_ports clk_w] [get_pins u_clk_switch/u_test_mux/Y]
 
 # scan_clk is held low outside scan shift, so that the test muxes pass
-# the functional clocks alone while test_mode stays free.
+# the functional clocks alone.
 set_case_analysis 0 [get_ports scan_clk]
 
 # clk_dp_out forwards clk_dp to the front ends and the decoder.
@@ -76,30 +76,15 @@ set_input_delay  {*}$apb -min 0.000  [get_ports {apb_psel apb_penable apb_pwrite
 set_output_delay {*}$apb -max 10.000 [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 set_output_delay {*}$apb -min 0.000  [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 
-# Scan ports, free in this mode so that the flow repairs hold on shift
-# paths. The outside takes a fifth of the period, since the chains that
-# pass through a lane already spend half of it inside.
+# Scan ports. The sign-off runs hold test_mode and scan_en at 0
+# (functional_case.sdc), while the flow leaves them free so that it
+# repairs hold on the shift paths (test_controls.sdc). The outside takes
+# a fifth of the period, since the chains that pass through a lane
+# already spend half of it inside.
 set_input_delay  {*}$datapath -max 2.000 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay  {*}$datapath -min 0.000 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$datapath -max 2.000 [get_ports {scan_out[*]}]
 set_output_delay {*}$datapath -min 0.000 [get_ports {scan_out[*]}]
-
-# ------------------------------------------------------------------
-# Test controls
-# ------------------------------------------------------------------
-# scan_en and test_mode change only between scan operations, and shift.sdc
-# times scan_en against scan_clk. Here they stay free, so that the shift
-# paths behind scan_en get their hold repair, and their own paths carry a
-# bound of half a scan_clk period instead of a clk_dp check.
-
-# scan_en to every scan enable, the lanes' included
-set_max_delay 20.000 -ignore_clock_latency -from [get_ports scan_en]
-# scan_en is static in functional operation
-set_false_path -hold -from [get_ports scan_en]
-# test_mode to the test muxes and the clock gates' test enables
-set_max_delay 20.000 -ignore_clock_latency -from [get_ports test_mode]
-# test_mode is static in functional operation
-set_false_path -hold -from [get_ports test_mode]
 
 # ------------------------------------------------------------------
 # Scan chains
@@ -108,9 +93,8 @@ set_false_path -hold -from [get_ports test_mode]
 # scan enable to scan_en or ties it low, so every scan flop takes D. The
 # kit's scan flops put no condition on the setup check of their scan
 # input, so that check stays under the case analysis, against clocks
-# that never time a shift. It gets half a scan_clk period, as scan_en
-# does, and keeps its hold check so that the flow repairs the shift
-# paths. These exceptions apply once the chains are stitched.
+# that never time a shift. It gets half a scan_clk period and keeps its
+# hold check, so that the flow repairs the shift paths. These exceptions apply once the chains are stitched.
 set scan_data [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data]} {
   # scan inputs are not selected in the functional modes

@@ -243,8 +243,11 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_dista
 # Metal1 rails, TopMetal1 straps up and TopMetal2 straps across, with the
 # block's supply pins on TopMetal2. The lanes bring their own grid up to
 # TopMetal1 and are joined from TopMetal2. The banks' Metal4 supply pins
-# are crossed by Metal5 straps, 1.6 um wide every 25.2 um, which take a
-# tenth of the Metal5 tracks over a bank and leave the rest to the buses.
+# are crossed by Metal5 straps, 1.6 um wide every 42 um, which leave
+# nearly all Metal5 tracks over a bank to the buses. The straps keep to
+# 50 to 303 um above the bank's lower edge. Below about 45 um the bank's
+# Metal4 is open, and signals climb there to the pins on its lower edge,
+# so a strap in that band shorted against their vias (run 69).
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1    -width 0.44 -followpins
@@ -261,7 +264,7 @@ define_pdn_grid -name lanes -macro -instances $lane_names -grid_over_boundary
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name banks -macro -cells [$sram_master getName] -grid_over_boundary
-add_pdn_stripe -grid banks -layer Metal5 -width 1.60 -pitch 50.40 -offset 12.60
+add_pdn_stripe -grid banks -layer Metal5 -width 1.60 -pitch 84.00 -offset 50.40
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 pdngen

@@ -3,6 +3,32 @@
 # Top's steps ahead of the global route
 # ------------------------------------------------------------------
 
+# Layer capacitance
+# The platform's figures put Metal5 at 0.086 fF/um, half of what the
+# kit's extraction rules give on the routed top. A least-squares fit of
+# each net's extracted capacitance against its routed length per layer
+# (run 69, 21,849 nets over 100 um) gives the figures below, and the
+# global route's estimate had put the loads at 0.75 of their extracted
+# values overall and the bank buses on Metal5 at about half. The fitted
+# figures replace the platform's for the global route and its repair,
+# scaled for each corner as in corner_rc.tcl, with the platform's
+# resistance kept.
+set layer_rc {
+  Metal2 2.53519e-03 1.62e-04
+  Metal3 1.54329e-03 1.91e-04
+  Metal4 6.31424e-04 1.83e-04
+  Metal5 6.84051e-04 1.93e-04
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {$corner ni $::env(CORNERS)} {
+    continue
+  }
+  foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $scale}] -corner $corner
+  }
+}
+
 # Clock nets without non-default rules
 # The tree builder gives its root nets double spacing. In the top's
 # crowded spine the global router then spent its rounds taking those
