@@ -223,3 +223,107 @@ if {[llength $late]} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# pclk
+# ------------------------------------------------------------------
+# The builder balances each of apb_regs' gates on its own, so pclk's
+# gated registers came 0.4 to 0.76 ns after its ungated ones (run 70,
+# 0.94 to 1.70 ns). pclk is evened out against its own latest register.
+# Registers that hang on a tree buffer beside further buffers first get
+# a buffer of their own. Then each cell that drives only register clock
+# pins (a leaf buffer, or a gate without buffers below it) gets delay
+# cells ahead of it while its registers are early.
+proc ::pclk_groups {} {
+  set groups [dict create]
+  foreach pin [all_registers -clock pclk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend groups $net $pin
+  }
+  return $groups
+}
+
+proc ::pclk_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]
+        && [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set split 0
+dict for {net pins} [pclk_groups] {
+  set driver [tap_driver $net]
+  if {$driver eq "NULL" || [pclk_leaf $net]
+      || ![regexp {^sg13g2_(buf|slgcp|lgcp)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  incr split
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list $x $y] -buffer_name pclkleaf_${split}_ -net_name pclkleaf_${split}_net
+}
+utl::info FLW 999 "pclk: $split groups of registers beside tree buffers get a buffer of their own"
+if {$split} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set pclk_heads {}
+dict for {net pins} [pclk_groups] {
+  set driver [tap_driver $net]
+  if {$driver ne "NULL" && [pclk_leaf $net]
+      && [regexp {^sg13g2_(buf|slgcp|lgcp)} [[$driver getMaster] getName]]} {
+    lappend pclk_heads $driver
+  }
+}
+set pclk_heads [lsort -unique $pclk_heads]
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  array unset latest
+  foreach head $pclk_heads {
+    set value [tap_latest $head]
+    if {$value ne ""} {
+      set latest($head) $value
+    }
+  }
+  if {[array size latest] == 0} {
+    utl::error FLW 998 "no pclk registers below its gates and buffers"
+  }
+  set values [lmap head [array names latest] {set latest($head)}]
+  set target [tcl::mathfunc::max {*}$values]
+  utl::info FLW 999 [format "pclk round %d: %d heads, latest %.2f to %.2f ns" \
+    $round [llength $values] [tcl::mathfunc::min {*}$values] $target]
+
+  set inserted 0
+  foreach head [array names latest] {
+    set early [expr {$target - $latest($head)}]
+    set cell [tap_cell $early $delay_cells 0.05]
+    if {$early < $tap_tolerance || $cell eq ""} {
+      continue
+    }
+    set input_name [expr {[$head findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set input [get_pins [$head getName]/$input_name]
+    lassign [lmap value [$head getLocation] {ord::dbu_to_microns $value}] x y
+    incr serial
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins [list $input] \
+      -location [list $x $y] -buffer_name tapdelay_${serial}_ -net_name tapdelay_${serial}_net
+    incr inserted
+  }
+  utl::info FLW 999 "pclk round $round: $inserted delay cells"
+  if {$inserted == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
