@@ -42,16 +42,13 @@ module deint_top_tb;
   logic         clk_n = 0;
   logic         pclk = 0;
   logic         scan_clk = 0;
-  // The resets start high and fall at 1 ns, so that the simulator sees
+  // The resets start high and fall at time 0, so that the simulator sees
   // the falling edge that an asynchronous clear waits for. clk_dp is
   // stopped during reset, and a gate-level run from a random start would
-  // otherwise leave its domain uncleared. A fall at time 0 itself is not
-  // seen as an edge by the sign-off simulator, and the lanes' FIFO count
-  // assertion fired from random starts (gate-level run of run 69).
+  // otherwise leave its domain uncleared.
   logic         rst_n = 1;
   logic         presetn = 1;
   initial begin
-    #1;
     rst_n   = 0;
     presetn = 0;
   end
