@@ -189,14 +189,14 @@ module lane_deinterleaver (
   // Assertions
   // ------------------------------------------------------------------
   for (genvar c = 0; c < 4; c++) begin : g_check
-    assert property (@(posedge clk) !word_valid[c] || (word_index[12*c +: 12] <= (in_short ? 12'd1012 : 12'd4049)))
+    assert property (@(posedge clk) disable iff (!rst_n) !word_valid[c] || (word_index[12*c +: 12] <= (in_short ? 12'd1012 : 12'd4049)))
       else $error("column %0d word index out of range", c);
 
-    assert property (@(posedge clk) !word_valid[c] || advance)
+    assert property (@(posedge clk) disable iff (!rst_n) !word_valid[c] || advance)
       else $error("column %0d emitted a word without queue room", c);
   end
 
-  assert property (@(posedge clk) !(row && in_last) || (head_pending == 4'd0))
+  assert property (@(posedge clk) disable iff (!rst_n) !(row && in_last) || (head_pending == 4'd0))
     else $error("frame ended with a head fragment still held");
 
 endmodule

@@ -255,13 +255,13 @@ module lane_frame_ctrl (
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  assert property (@(posedge clk) !fifo_write || !fifo_full)
+  assert property (@(posedge clk) disable iff (!rst_n) !fifo_write || !fifo_full)
     else $error("ingress write into a full FIFO");
 
-  assert property (@(posedge clk) !(open && pending_abort))
+  assert property (@(posedge clk) disable iff (!rst_n) !(open && pending_abort))
     else $error("abort pending while a frame is open");
 
-  assert property (@(posedge clk) !terminal_taken || started_frames != '0)
+  assert property (@(posedge clk) disable iff (!rst_n) !terminal_taken || started_frames != '0)
     else $error("terminal taken for a frame that was never started");
 
 endmodule

@@ -101,10 +101,10 @@ module lane_ingress
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  assert property (@(posedge clk) !read || !empty)
+  assert property (@(posedge clk) disable iff (!rst_n) !read || !empty)
     else $error("ingress read from an empty FIFO");
 
-  assert property (@(posedge clk) count <= FULL_COUNT)
+  assert property (@(posedge clk) disable iff (!rst_n) count <= FULL_COUNT)
     else $error("ingress count out of range");
 
 endmodule

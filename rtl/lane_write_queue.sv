@@ -194,20 +194,20 @@ module lane_write_queue (
   // Assertions
   // ------------------------------------------------------------------
   for (genvar c = 0; c < 4; c++) begin : g_check
-    assert property (@(posedge clk) !word_valid[c] || (count[c] != 2'd2))
+    assert property (@(posedge clk) disable iff (!rst_n) !word_valid[c] || (count[c] != 2'd2))
       else $error("column %0d queue pushed while full", c);
   end
 
-  assert property (@(posedge clk) !((word_valid != 4'd0) || frame_abort || frame_start) || advance)
+  assert property (@(posedge clk) disable iff (!rst_n) !((word_valid != 4'd0) || frame_abort || frame_start) || advance)
     else $error("write queue took an entry without room");
 
-  assert property (@(posedge clk) !frame_abort || (open_frames != 2'd0))
+  assert property (@(posedge clk) disable iff (!rst_n) !frame_abort || (open_frames != 2'd0))
     else $error("abort with no open frame");
 
-  assert property (@(posedge clk) !frame_start || (open_frames != 2'd2))
+  assert property (@(posedge clk) disable iff (!rst_n) !frame_start || (open_frames != 2'd2))
     else $error("frame started with both tags in use");
 
-  assert property (@(posedge clk) !(frame_abort && (word_valid != 4'd0)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(frame_abort && (word_valid != 4'd0)))
     else $error("words pushed in the cycle of an abort");
 
 endmodule
