@@ -76,6 +76,61 @@ proc ::tap_cell {amount cells margin} {
   return ""
 }
 
+# ------------------------------------------------------------------
+# Fanout of the tree
+# ------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, and the builder
+# left up to 32 loads on the top buffer of a tap's subtree (run 69). The
+# loads of such a net are shared out, from west to east, among buffers
+# of the driver's kind placed in the middle of their share.
+set max_fanout 8
+set crowded {}
+foreach net [$block getNets] {
+  set driver [tap_driver $net]
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] > $max_fanout} {
+    lappend crowded [list $driver [lsort -integer -index 0 $loads]]
+  }
+}
+set fan_buffers 0
+foreach entry $crowded {
+  lassign $entry driver loads
+  set shares [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+  set size [expr {([llength $loads] + $shares - 1) / $shares}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set share [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach load $share {
+      lassign $load x y iterm
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    incr fan_buffers
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets -of_objects [lindex $pins 0]] \
+      -load_pins $pins -location [list $x $y] -buffer_name clkfan_${fan_buffers}_ \
+      -net_name clkfan_${fan_buffers}_net
+  }
+}
+utl::info FLW 989 "[llength $crowded] tree nets over $max_fanout loads, $fan_buffers buffers added"
+if {$fan_buffers} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set serial 0
 set rounds 6
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -279,6 +334,45 @@ if {$split} {
   estimate_parasitics -placement
 }
 
+# In shift every register takes scan_clk, and the registers on port paths
+# must lie within 1.2 ns of their mean, which clk_dp's registers set at
+# about 4.2 ns (run 69: pclk's at 0.9 to 1.8 ns, 73 over). pclk is
+# therefore brought to 4.2 ns, within its own insertion limit of 4.6 ns,
+# by delay cells at its root behind the test mux.
+set pclk_target 4.20
+proc ::pclk_latest {} {
+  set latest 0.0
+  foreach pin [all_registers -clock pclk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+set pclk_root [[sta::sta_to_db_pin [get_pins u_test_mux_pclk/u_mux/X]] getNet]
+set root_cells 0
+while {$root_cells < 8} {
+  set cell [tap_cell [expr {$pclk_target - [pclk_latest]}] $delay_cells 0.25]
+  if {$cell eq ""} {
+    break
+  }
+  set loads {}
+  foreach iterm [$pclk_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [lmap value [[[sta::sta_to_db_pin [get_pins u_test_mux_pclk/u_mux/X]] getInst] getLocation] {ord::dbu_to_microns $value}] x y
+  incr serial
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    -location [list $x $y] -buffer_name pclkroot_${serial}_ -net_name pclkroot_${serial}_net
+  incr root_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 999 [format "pclk: %d delay cells at its root, latest register %.2f ns" $root_cells [pclk_latest]]
+
 set pclk_heads {}
 dict for {net pins} [pclk_groups] {
   set driver [tap_driver $net]
@@ -301,7 +395,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     utl::error FLW 998 "no pclk registers below its gates and buffers"
   }
   set values [lmap head [array names latest] {set latest($head)}]
-  set target [tcl::mathfunc::max {*}$values]
+  set target [tcl::mathfunc::max $pclk_target {*}$values]
   utl::info FLW 999 [format "pclk round %d: %d heads, latest %.2f to %.2f ns" \
     $round [llength $values] [tcl::mathfunc::min {*}$values] $target]
 

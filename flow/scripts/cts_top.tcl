@@ -361,6 +361,22 @@ foreach port {clk_w clk_n} {
   utl::info FLW 979 [format "%s: %d pins beside the switch, %d repeaters" $port [llength $pins] [expr {[llength $points] / 2}]]
 }
 
+# scan_clk drove the test muxes straight from its pin (run 69), and
+# every port that switches needs a buffer. It gets a sg13g2_buf_16 just
+# inside the core below its pin.
+set port_net [[$block findBTerm scan_clk] getNet]
+set pins [lmap iterm [$port_net getITerms] {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+set box  [[$block findBTerm scan_clk] getBBox]
+set core [$block getCoreArea]
+set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [expr {[$core yMax] - 4 * $row_height}]]
+set head [cts_insert $port_net $pins [list $port_x $port_y] clkbuf_scan_clk]
+lappend ::hand_clock_nets [$port_net getName] [[[$head findITerm X] getNet] getName]
+lappend ::held_clock_cells $head
+utl::info FLW 979 "scan_clk: [llength $pins] pins behind its port buffer"
+
 # The kit's fanout limit of 8: the root buffer feeds the chains through
 # sector buffers of at most 8 chains each, taken in order of the taps.
 set heads [lmap entry $chain_heads {lindex $entry 0}]
