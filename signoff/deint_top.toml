@@ -55,6 +55,13 @@ modes     = ["wideband", "narrowband"]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
+# Registers clocked ahead of the switch. In shift they take scan_clk
+# through the switch's own test muxes, about 3 ns before clk_dp's
+# registers, and the first chain starts on them.
+[[timing.offset]]
+name   = ["u_clk_switch/u_sync_w/*", "u_clk_switch/u_sync_n/*", "u_reset_sync_w/*", "u_reset_sync_n/*"]
+reason = "The clock switch's select synchronizers and the reset synchronizers of clk_w and clk_n are clocked by the source clocks ahead of the switch, by design about 3 ns before clk_dp's registers. Their port paths are rst_n and, in shift, the first chain's scan input; against scan_clk's 40 ns period and 16 ns budgets these keep over 20 ns of setup slack, and the early clock adds to their hold slack."
+
 # ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------

@@ -94,23 +94,16 @@ set_output_delay {*}$datapath -min 0.000 [get_ports {scan_out[*]}]
 # kit's scan flops put no condition on the setup check of their scan
 # input, so that check stays under the case analysis, against clocks
 # that never time a shift. It gets half a scan_clk period and keeps its
-# hold check, so that the flow repairs the shift paths. These exceptions apply once the chains are stitched.
+# hold check, so that the flow repairs the shift paths. These exceptions
+# apply once the chains are stitched.
 set scan_data [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data]} {
   # scan inputs are not selected in the functional modes
   set_max_delay 20.000 -ignore_clock_latency -to $scan_data
 
-  # The chains also pass between clk_n flops and clk_dp flops, which run
-  # apart in this mode.
-
-  # the clk_n flop that ends a chain, to its scan_out
-  set_max_delay 10.000 -ignore_clock_latency -from [get_clocks clk_n] -to [get_ports {scan_out[*]}]
-  # a chain's end between asynchronous clocks, only used in shift
-  set_false_path -hold -from [get_clocks clk_n] -to [get_ports {scan_out[*]}]
-  # clk_dp flops and lockup latches to the next clk_n flop of their chain
-  set_max_delay 10.000 -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks clk_n]
-  # a chain hop between asynchronous clocks, only used in shift
-  set_false_path -hold -from [get_clocks clk_dp] -to [get_clocks clk_n]
+  # The chains pass from the switch's flops through clk_w, clk_n and pclk
+  # into clk_dp, never back, and every chain ends in clk_dp. Each hop
+  # between domains is a crossing of the section below.
 }
 
 # ------------------------------------------------------------------

@@ -167,8 +167,12 @@ foreach inst $flops {
 # Chain order
 # ------------------------------------------------------------------
 # Falling-edge domains come first, since a falling-edge flop behind a
-# rising-edge one of the same shift clock would lose a bit. Within a
-# domain, units follow a serpentine over bands of ten rows.
+# rising-edge one of the same shift clock would lose a bit. Then the
+# domains follow from the smallest to the largest, so that every chain
+# ends in the largest domain, whose registers the port budgets refer to.
+# A chain that ended on the clk_n reset synchronizer missed its output
+# hold by 1.61 ns in narrowband (run 69). Within a domain, units follow a
+# serpentine over bands of ten rows.
 set band_height [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 array unset members
 foreach inst $flops {
@@ -181,8 +185,20 @@ foreach inst $flops {
   lappend members($domain($inst)) [list $band $key $inst]
 }
 
+proc ::domain_before {first second} {
+  set edge [expr {[lindex $second 0] - [lindex $first 0]}]
+  if {$edge != 0} {
+    return $edge
+  }
+  set size [expr {[llength $::members($first)] - [llength $::members($second)]}]
+  if {$size != 0} {
+    return $size
+  }
+  return [string compare $first $second]
+}
+
 set order {}
-foreach name [lsort -decreasing [array names members]] {
+foreach name [lsort -command domain_before [array names members]] {
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $members($name)]] {
     set unit {}
     set inst [lindex $entry 2]
