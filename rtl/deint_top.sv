@@ -263,7 +263,7 @@ module deint_top
   // ------------------------------------------------------------------
   clock_gate u_clock_gate_lane0 (
     .clk         (clk_dp),
-    .enable      (lane_enable[0] || !frm_idle[0]),
+    .enable      (lane_enable[0] || !frm_idle[0] || !rst_n_dp),
     .test_enable (test_mode),
     .gated_clk   (lane_clk[0])
   );
@@ -300,7 +300,7 @@ module deint_top
 
   clock_gate u_clock_gate_lane1 (
     .clk         (clk_dp),
-    .enable      (lane_enable[1] || !frm_idle[1]),
+    .enable      (lane_enable[1] || !frm_idle[1] || !rst_n_dp),
     .test_enable (test_mode),
     .gated_clk   (lane_clk[1])
   );
@@ -337,7 +337,7 @@ module deint_top
 
   clock_gate u_clock_gate_lane2 (
     .clk         (clk_dp),
-    .enable      (lane_enable[2] || !frm_idle[2]),
+    .enable      (lane_enable[2] || !frm_idle[2] || !rst_n_dp),
     .test_enable (test_mode),
     .gated_clk   (lane_clk[2])
   );
@@ -374,7 +374,7 @@ module deint_top
 
   clock_gate u_clock_gate_lane3 (
     .clk         (clk_dp),
-    .enable      (lane_enable[3] || !frm_idle[3]),
+    .enable      (lane_enable[3] || !frm_idle[3] || !rst_n_dp),
     .test_enable (test_mode),
     .gated_clk   (lane_clk[3])
   );
