@@ -42,13 +42,18 @@ module deint_top_tb;
   logic         clk_n = 0;
   logic         pclk = 0;
   logic         scan_clk = 0;
-  // The resets start high and fall at time 0, so that the simulator sees
-  // the falling edge that an asynchronous clear waits for. clk_dp is
-  // stopped during reset, and a gate-level run from a random start would
-  // otherwise leave its domain uncleared.
-  logic         rst_n = 1;
-  logic         presetn = 1;
+  // The resets are low at time 0, rise at 0.5 ns and fall again at 1 ns,
+  // so that the simulator sees a falling edge, which an asynchronous
+  // clear waits for, whatever the start state. A random start that holds
+  // a reset at 0 already shows no edge at time 0, and clk_dp is stopped
+  // during reset, so its domain would otherwise stay uncleared.
+  logic         rst_n = 0;
+  logic         presetn = 0;
   initial begin
+    #0.5;
+    rst_n   = 1;
+    presetn = 1;
+    #0.5;
     rst_n   = 0;
     presetn = 0;
   end
