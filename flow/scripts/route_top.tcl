@@ -7,7 +7,8 @@
 # The platform's figures put Metal5 at 0.086 fF/um, half of what the
 # kit's extraction rules give on the routed top. A least-squares fit of
 # each net's extracted capacitance against its routed length per layer
-# (run 69, 21,849 nets over 100 um) gives the figures below, and the
+# (fit_layer_capacitance.py on run 69's DEF and typical SPEF, 21,849
+# nets over 100 um) gives the figures below, and the
 # global route's estimate had put the loads at 0.75 of their extracted
 # values overall and the bank buses on Metal5 at about half. The fitted
 # figures replace the platform's for the global route and its repair,
