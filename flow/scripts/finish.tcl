@@ -38,7 +38,11 @@ global_connect
 orfs_write_db $results/6_final.odb
 deleteRoutingObstructions
 write_def $results/6_final.def
-write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+# Antenna diodes stay in the netlist, since the extracted parasitics name
+# their pins. Without them the flat timing check found 1,368 drivers
+# without parasitics on run 69's top.
+set removed [lsearch -all -inline -not -glob [find_physical_only_masters] sg13g2_antenna*]
+write_verilog $results/6_final.v -remove_cells $removed
 
 # ------------------------------------------------------------------
 # Parasitics
