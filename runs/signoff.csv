@@ -11,7 +11,7 @@ deint_lane,exceptions,5
 deint_lane,hold_slack_ns,0.026832
 deint_lane,max_delays_ns,20
 deint_lane,period_ns,10
-deint_lane,power_mw,15.0903
+deint_lane,power_mw,15.0905
 deint_lane,setup_slack_ns,0.235684
 deint_lane,synth_cells,16987
 deint_lane,timed_endpoints,24063
