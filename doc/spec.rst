@@ -127,8 +127,9 @@ the new mode apply at once.
 
 Each lane's clock is gated in the top by clock_gate (a wrapper of sg13g2_slgcp_1). The enable is
 LANE_CTRL.enable (clk_dp copy) or not frm_idle, so a disabled lane runs until it has drained and
-then stops. The gate's test enable comes from the scan controls, so every lane flop shifts in shift
-mode.
+then stops. The gate is also open while clk_dp's reset is asserted, so each lane gets the clk_dp
+edges that come before the reset synchronizer releases. The gate's test enable comes from the scan
+controls, so every lane flop shifts in shift mode.
 
 2.5 Forwarded clock
 -------------------
@@ -194,7 +195,8 @@ rises the domains leave reset in the following order.
    and the clk_n gate closed, and opens its gate. rst_n therefore always returns clk_dp to clk_w.
 3. clk_dp leaves reset at its second edge after it starts, at most about 240 ns after rst_n rises
    (two clk_w periods, the opening of the gate within the switch time, and two clk_dp periods).
-   The lanes leave reset with their clocks gated off, because LANE_CTRL.enable is 0 and frm_idle is 1.
+   The lanes' clocks run for those two edges and are then gated off, because LANE_CTRL.enable is 0
+   and frm_idle is 1.
 
 Between steps 1 and 3 an APB access that needs clk_dp waits with apb_pready low, and an access
 answered from pclk completes normally.
