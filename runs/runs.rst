@@ -89,6 +89,9 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 68   deint_top        32f81df     route, stopped      -0.52     -1.25      -0.21     276         21k    run 67 tree, third DRT round     top_detailed_route.rst
 69   deint_top        32f81df     GDS, sign-off run   -2.53     -376.60    -0.19     247         161    72%, 800 um spine, ECO           top_detailed_route.rst
 70   deint_top        32f81df     clock tree          -0.47     -2.03      +0.04     n/a         n/a    run 69 placement, pclk gates     top_detailed_route.rst
+71   deint_top        32f81df     route, stopped      -0.13     -0.32      +0.05     257         12k    straps off the pin band, RC fit  top_signoff_repairs.rst
+72   deint_top        28b2dc6     placement           -2.79     -961.74    -0.79     n/a         n/a    chains end in clk_dp             top_signoff_repairs.rst
+73   deint_top        e246bc0     GDS, ECO            -0.685    -30.57     -0.028    264         35     72%, straps at 50 um, pclk 4.2   top_signoff_repairs.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -157,3 +160,14 @@ the slow corner, -0.058 ns at the fast one), its overflow that of the route stag
 and its DRC count the router's markers after the ECO; the kit's DRC deck passes on its GDS
 (section 6 of its record). Run 70 is the tree stage of commit 35de511 on run 69's placement at
 eight threads.
+
+Run 71 is commits 0da8dd4 and 99fad92 from synthesis at eight threads in a checkout of its own; its
+slack is the route stage's after its repairs on the global route (fitted layer capacitance), and
+its markers those of the third detailed-route round, where it was stopped. Run 72 adds commit
+750d509 from the placement at six threads and was stopped in its tree stage; its slack is the
+placement's. Run 72's RTL differs from commit 32f81df only in the lanes' assertions. Run 73 is
+commits e246bc0 to e9adc78 from synthesis at eight threads in a checkout of its own, with the
+lanes' assertions and clock gates changed after the freeze. Its slack is the finish stage's on
+extracted parasitics in the flow's mode (setup at the slow corner, hold at the fast corner,
++0.116 ns at the slow one), its overflow the route stage's, and its DRC count the router's markers
+after the ECO.
