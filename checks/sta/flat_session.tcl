@@ -93,6 +93,30 @@ set unannotated -1
 set partial     -1
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
+# The tree builder's dummy loads (clkload*) drive no net, so there is no
+# parasitic for them to carry. A listed driver without a net is counted
+# apart, and every other one stays a fault.
+set unconnected 0
+set section ""
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $name -> section]} {
+    continue
+  }
+  if {$name eq "" || $section ne "unannotated"} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+    incr unconnected
+  }
+}
+if {$unannotated >= 0} {
+  set unannotated [expr {$unannotated - $unconnected}]
+}
+puts $load_log "# report_parasitic_annotation: $unconnected listed drivers without a net, not counted"
+
 if {$unannotated < 0 || $partial < 0} {
   note_fault "parasitics: no annotation counts in report_parasitic_annotation"
 } elseif {$unannotated + $partial > 0} {
