@@ -137,12 +137,6 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "test_mode is 0 in the functional modes and changes only with the clocks stopped"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_reset_sync_n.second_stage"]
-to     = ["scan_out"]
-reason = "a scan chain ends on the clk_n reset synchronizer's last stage, and scan_out is read only in shift mode"
-
 [power]
 workload = "test=workload"
 mode     = "wideband"
