@@ -165,3 +165,34 @@ The worst extracted setup paths end at the banks' A_DIN pins (-0.685 ns at u_ban
 the decoder port's entry registers (-0.58 ns), and the finish report lists slew over the limit on
 the read merge's exit buffers (3.32 ns against 2.51 ns). No timing repair runs on extracted
 parasitics yet.
+
+8 Sign-off run of run 73
+========================
+
+The top's sign-off run on run 73 (configuration of commit e9adc78, with the lane's run of the same
+build) gives SIGNOFF FAIL with 22 checks passing, the kit's DRC deck (65 min), levels, goals, IR
+drop, power (113.3 mW), equivalence, structure and parasitics among them. Against run 69:
+
+::
+
+  check        run 69                           run 73
+  structure    fail (lockup latches unlisted)   pass, 7 of 7
+  crossings    fail (rst_n reset scheme)        11 of 12; 11 of 11 with commit 5f1cf93
+  gatesim      fail, random starts 1 and 3      20 of 20 runs pass; 20 of 20 with commit 5f1cf93
+  antenna      1 net                            2 nets
+  routing      53 + 24 shorts                   11 shorts
+  lvs          4 shorts                         6 shorts
+  slack        setup -2.53, hold -0.19 / -0.058 setup -0.685, hold +0.116 / -0.028
+               recovery -1.45 and -3.16
+               output hold -1.61 (scan_out[23])
+               shift hold -2.59
+  clocks       pclk port skew 2.89, shift 3.22  every port skew passes
+               clock-pin slew 599 ps on 46      281 ps on 68
+  electrical   slew 264, capacitance 153,       slew 171, capacitance 68
+               fanout 8, one port unbuffered    fanout and port buffers pass
+
+Under commit e9adc78's configuration, gatesim fails only because its pending row was still there
+(nothing failed under it), and crossings only on the entry for the chain end on the clk_n reset
+synchronizer, which no chain has any more. Commit 5f1cf93 removes both, and a run of those two
+checks alone with it passes both. The record check failed only on its pending row, which is
+now removed, since the run wrote the top's figures into runs/signoff.csv.

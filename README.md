@@ -8,21 +8,21 @@ into code order. The top stores whole FECFRAMEs in twenty 1024x64 SRAM banks and
 128-bit decoder port at 32 LLRs a cycle, releasing the frames of a bonded group of up to three
 carriers in the order of their start-of-frame time stamps.
 
-![routed top, run 69](runs/pictures/deint_top_final.png)
+![routed top, run 73](runs/pictures/deint_top_final.png)
 
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
 sign-off run gives SIGNOFF PASS (run 26, again in run 43 on commit 0596f5c, in run 45 rebuilt from
-an empty build folder on commit 91229fe, and on the lane rerouted by the route stage of commit
-1c98a96 in the build of run 69). The top is routed to GDS for the first time (run 69, frozen RTL
-of commit 32f81df, flow of commits ec5715d and 0ec5360): an 800 um spine with the shared units'
-bands at 30%, harder Metal2 and Metal3 cuts in the route stage's global route, 24 detailed-route
-rounds (48,085 markers in the first, 62 in the last) and an ECO stage for the antennas. Its first
-full sign-off run gives SIGNOFF FAIL, with 21 checks passing, the kit's DRC deck among them.
-Setup misses by 2.53 ns on extracted parasitics, where the global route had promised -0.03 ns,
-161 router markers remain at the banks' pin edges under the Metal5 straps, pclk's port skew is
-2.9 ns (its cause is fixed in commit 35de511, which is not yet routed), and the top's gate-level
-runs fail from random starts in the lanes' RTL assertions. The full list is in
-runs/top_detailed_route.rst and signoff/pending.
+an empty build folder on commit 91229fe, and in run 73's build on the RTL of commit e246bc0, whose
+lane differs only in its assertions). The top is routed to GDS (run 73, commits e246bc0 to
+e9adc78; runs/top_signoff_repairs.rst). Against the first routed top (run 69) the banks' Metal5
+straps keep out of the band where signals reach the pins, the route stage's estimate uses layer
+capacitance fitted to the kit's extraction, pclk is balanced at 4.2 ns, every scan chain ends in
+clk_dp, the sign-off modes hold the test controls at 0, and the lanes' clock gates run in reset.
+The top's sign-off run gives SIGNOFF FAIL (see the table); a rerun of its crossings and gate-level
+checks with the configuration of commit 5f1cf93 passes both. Setup misses by 0.685 ns on
+extracted parasitics (-2.53 ns in run 69), hold by 0.028 ns at the fast corner, 11 routing shorts
+and 2 antenna nets remain (77 shorts and 1 net in run 69), and clock-pin slew, signal slew and
+capacitance still exceed their limits on some pins. The full list is in signoff/pending.
 
 Targets against results
 -----------------------
@@ -40,80 +40,73 @@ and their records.
 | release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
-| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.5 ns from pready; shortest phase 4.982 ns at the switch output, 4.885 ns at the farthest lane sink (slow); open | run 69, own switch check |
-| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 69, own checks |
+| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.4 ns from pready; shortest phase 4.953 ns at the switch output, 4.865 ns at the farthest lane sink (slow); open | run 73, own switch check |
+| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 73, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 36,320, size check passes (41,872 on the RTL of run 48) | size check on commit 32f81df |
 | lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
 | lane setup and hold, extracted | at least 0 | +0.236 ns slow, +0.027 ns fast | run 26 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 26 |
-| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe |
+| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 to 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe, run 73's build on commit e9adc78 |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup and hold slack, extracted | at least 0 | setup -2.53 ns (685 endpoints), hold -0.19 ns slow and -0.058 ns fast, sign-off run; -0.03 ns on the global route before detailed routing; open | run 69 |
-| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.705 ns and 5.24 ns from clk_w, pclk 3.96 ns and 4.91 ns, own clock check at the slow corner; open | run 69 |
-| top global-route overflow | 0 | 247 after ten rounds in the route stage, left to the detailed router; open | run 69 |
-| top detailed route | no markers | 62 after 24 rounds, 161 after the antenna ECO, nearly all at the banks' pin edges under the Metal5 straps; 1 antenna net; open | run 69 |
+| top setup and hold slack, extracted | at least 0 | setup -0.685 ns (131 endpoints) at the slow corner in wideband, +0.649 ns in narrowband; hold +0.116 ns slow and -0.028 ns fast (4 endpoints), sign-off run; -0.32 ns on the global route; open | run 73 |
+| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.604 ns and 5.248 ns from clk_w, pclk 0.190 ns and 4.307 ns, own clock check at the slow corner; sign-off port skew passes in every mode; open on clk_dp's insertion | run 73 |
+| top global-route overflow | 0 | 264 after ten rounds in the route stage, left to the detailed router; open | run 73 |
+| top detailed route | no markers | 35 after 24 rounds and after the antenna ECO, none at the old strap band; 2 antenna nets; sign-off run: 11 shorts; open | run 73 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
-| testbench on the lane's netlists from four starts | all pass | all pass (gatesim) | run 16 |
+| testbench on the netlists from four starts | all pass | lane: all pass (gatesim); top: 20 of 20 on commit 5f1cf93's configuration | run 16; run 73 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 8f541b9 |
 | mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 84a3e48 |
-| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, DRC with the kit's deck, levels, goals, IR drop and power among them; failed: structure (fixed in commit cc29f99), crossings (listed in commit cc29f99 but for the reset scheme of rst_n), antenna, gatesim, LVS shorts, record; open: routing, slack, clocks, electrical | run 69 |
+| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, DRC with the kit's deck, levels, goals, structure, IR drop and power (113.3 mW) among them; failed: gatesim and record, only on their stale pending rows, now removed; open: crossings (passes with commit 5f1cf93), routing, antenna, LVS shorts, slack, clocks, electrical | run 73 |
 
 What is closed and what is open
 -------------------------------
 
 The RTL is frozen at commit 32f81df, after two rounds of changes driven by the top's timing
 reports (runs 42 and 49) and the size check. A later change to rtl/ needs a reason from a report, a
-review or a failing test, named in its commit message, and CI measures coverage from then on.
+review or a failing test, named in its commit message, and CI measures coverage from then on. Two
+such changes followed the top's gate-level runs from random starts in run 69's sign-off run: the
+lanes' assertions are disabled in reset (commit 28b2dc6) and the lanes' clock gates are open while
+clk_dp's reset is asserted (commit e246bc0).
 
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model); the RTL of
-every unit; the self-checking testbench, whose ten runs pass at both levels and on the lane's
-netlists from random and all-ones starts; the SDC of the three modes at both levels; clock gating in
+every unit; the self-checking testbench, whose ten runs pass at both levels and on both levels'
+netlists from random and all-ones starts (the top's in run 73, with the configuration of commit
+5f1cf93); the top's clock-domain crossings (run 73, same configuration); the SDC of the three modes at both levels; clock gating in
 synthesis; the lane from synthesis to GDS at its utilization, with its views, signed off by
 `signoff run` with SIGNOFF PASS (run 26, after the leaf delays of flow/scripts/cts_balance.tcl
 closed its port skew from 0.311 to 0.110 ns).
 
 Open, each listed in signoff/pending:
 
+- Top timing: on extracted parasitics (run 73) setup misses by 0.685 ns at the slow corner in
+  wideband, on 131 endpoints: the write path from the bank arbiter to the banks' A_DIN and the
+  decoder port's entry registers. Narrowband meets setup (+0.649 ns). Hold misses by 0.028 ns at
+  the fast corner on four scan inputs of the decoder port. The route stage's estimate with the
+  fitted layer capacitance gave -0.32 ns, against -0.03 ns and an extracted -2.53 ns in run 69.
+  No timing repair runs on extracted parasitics yet.
+- Top routing: 35 router markers after the ECO stage and 11 shorts in the sign-off run (77 in run
+  69), 2 antenna nets and 6 LVS shorts at the same places. Most lie within 16 um of a bank's upper
+  edge, on Metal5; their cause is not yet read. The shorts at the old strap band are gone.
 - Top clock tree: flow/scripts/cts_top.tcl builds chains of sg13g2_buf_16 from the switch to a tap
   for the registers and one for the clock gates in each region of the floorplan, and
-  flow/scripts/cts_taps.tcl delays early taps and gates. On the routed top (run 69) the own clock
-  check gives clk_dp 0.705 ns of skew and 5.24 ns of insertion from clk_w at the slow corner
-  (limits 0.7 and 5.1 ns). pclk's registers lie 3.96 ns apart with 4.91 ns of insertion (limits
-  0.5 and 4.6 ns), and the sign-off run's port skew on the APB registers is 2.89 ns, because the
-  tap balancing gave pclk's clock gates the delay cells meant for clk_dp's. Commit 35de511 limits
-  it to clk_dp's gates, which takes pclk's spread on the tree stage's estimates from 4.30 to
-  1.36 ns (run 70); the rest still needs pclk's own balancing. 46 clock pins are over the SDC's
-  150 ps slew at the typical corner.
-- Top routing: the 800 um spine, the shared units' bands at 30% and the route stage's Metal2 and
-  Metal3 cuts of 0.45 and 0.30 (commit ec5715d) let the detailed router converge, from 48,085
-  markers in its first round to 62 after 24 (run 69; runs/top_detailed_route.rst). The last markers
-  are shorts at the banks' pin edges, where the banks' lowest Metal5 strap and its vias lie over the
-  signal pins' access (12.6 um above a bank's lower edge). The ECO stage's antenna repair took the
-  antenna nets from 558 to 1 but the markers from 62 to 161 in the same places. The sign-off run
-  counts 53 shorts on Metal4 and Metal5 and 24 supply shorts, and LVS 4 shorts. Moving the straps
-  needs a new floorplan and placement, which is not done.
-- Top timing: on extracted parasitics the worst setup slack is -2.53 ns with 685 endpoints missing,
-  where the global route had given -0.03 ns. On the worst path the extracted loads are 1.3 to 2.4
-  times the global route's estimates, on fan-out buffers of the smallest size. Hold misses by
-  0.19 ns at the slow corner on the APB address inputs and by 0.058 ns at the fast corner on scan
-  inputs in the east strip. scan_out[23] misses output hold by 1.61 ns in narrowband. 264 pins are
-  over the slew limit at the slow corner. No timing repair on extracted parasitics exists yet.
-- Sign-off configuration: the first full run found the scan lockup latches and the top's clock
-  crossings unlisted, and commit cc29f99 lists them. The reset scheme of rst_n still fails, since
-  the functional SDCs leave test_mode free for the flow and rst_n then reaches 1,994 flops through
-  the reset bypass muxes. Holding test_mode and scan_en at 0 in the sign-off modes passed the
-  crossings check on run 69, but left 10 exceptions that only the flow needs matching no path, which
-  failed the exceptions check in the continuous-integration run's early check, so it was taken back
-  until those exceptions move to an SDC that the flow alone reads.
-- Gate-level runs of the top: the top simulates the lanes as RTL, and from two of its random starts
-  the lane's FIFO count assertion (lane_ingress.sv:108) fires before any reset has reached it,
-  since the RTL clears on the edge of rst_n and clk_dp is stopped in reset (reasoned from the
-  bench's reset sequence, not traced). All 20 gatesim items fail on that. The lane's own
-  gate-level runs pass.
+  flow/scripts/cts_taps.tcl delays early taps and gates, splits tree nets over a fanout of 8 and
+  brings pclk to 4.2 ns. On run 73 the own clock check gives clk_dp 0.604 ns of skew and 5.248 ns
+  of insertion from clk_w at the slow corner (limits 0.7 and 5.1 ns), and pclk 0.190 ns and
+  4.307 ns (limits 0.5 and 4.6 ns). The sign-off run's port skew items all pass. 68 clock pins are
+  over the sign-off check's 150 ps of clock-pin slew at the typical corner (281 ps at worst).
+- Electrical: 171 pins over the slew limit at the slow corner (the read merge's exit buffers, 3.32
+  ns against 2.51 ns) and 68 over the capacitance limit, left by the repair on the global route's
+  estimate.
+- The switch on the routed netlist (run 73): 38.4 ns from pready, but clk_dp's shortest phase is
+  4.953 ns at the switch output and 4.865 ns at the farthest lane sink at the slow corner, under
+  the specification's 5.0 ns, as the design review expected for a source of exactly 50% duty.
+- The project's own checks on the routed top (run 73): the scan shift through all 24 chains and the
+  four-state reset check pass; flat timing passes in narrowband and shift at the slow corner and
+  fails on the setup and hold above; the clock check fails on clk_dp's insertion.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
   from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
   switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
@@ -121,14 +114,6 @@ Open, each listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- The project's own checks on the routed top (run 69): the scan shift through all 24 chains
-  passes (20,357 of 20,357 flops); flat timing fails in every mode, and also finds 1,368 drivers
-  without parasitics, where the SPEF reader's warnings name antenna diodes that the netlist leaves
-  out (whether they account for all of them was not checked); the
-  clock check fails as above; the four-state reset check passes; the switch on the routed netlist
-  with SDF takes 38.5 ns from pready (78.5 ns from the APB setup phase), but clk_dp's shortest
-  phase is 4.982 ns at the switch output and 4.885 ns at the farthest lane sink at the slow corner,
-  under the specification's 5.0 ns (the placed top's estimate was 4.017 ns).
 - Surviving mutants, in the continuous-integration runs on commits 84a3e48 (lane) and 8f541b9 (top):
   at the lane 1 of 30 and 3 of 20, at the top 2 of 30 and 1 of 20. Taken as equivalent by reasoning, not proved: the lane
   demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
