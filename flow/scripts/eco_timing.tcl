@@ -1,0 +1,315 @@
+# ------------------------------------------------------------------
+# eco_timing.tcl
+# Timing repair on the routed database's extracted parasitics
+# ------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_eco.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# Layer capacitance of the nets that the repair changes, fitted to the
+# kit's extraction as in route_top.tcl
+set layer_rc {
+  Metal2 2.53519e-03 1.62e-04
+  Metal3 1.54329e-03 1.91e-04
+  Metal4 6.31424e-04 1.83e-04
+  Metal5 6.84051e-04 1.93e-04
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {$corner ni $::env(CORNERS)} {
+    continue
+  }
+  foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $scale}] -corner $corner
+  }
+}
+
+# ------------------------------------------------------------------
+# Global route of the session
+# ------------------------------------------------------------------
+# The resizer estimates each net that it changes on the global route, and
+# the router takes the changed nets incrementally. Without a global route
+# in the session the first resize crashed in the router's callback.
+# Fill comes out first, since the estimator stops on a netlist changed
+# after its estimate (EST-0104).
+remove_fillers
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
+  -congestion_report_file $reports/5_timing_congestion.rpt
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------
+# Every net keeps its extracted parasitics until the repair changes it.
+# The constraints are read between two reads of the parasitics, as in
+# finish.tcl, so that the port budgets see the extracted clock arrivals.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/5_eco_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/5_eco_$corner.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_timing_state {title} {
+  puts "$title"
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 971 [format "%-4s  setup WNS %7.3f TNS %8.3f  hold WNS %7.3f TNS %8.3f ns" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+report_timing_state "Extracted, before repair"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# ------------------------------------------------------------------
+# Netlist and placement before repair
+# ------------------------------------------------------------------
+# Nets whose pins change or move lose their detailed wires after the
+# repair, so that the detailed router takes them again from the guides.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc design_state {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [list $nets $insts]
+}
+
+lassign [design_state] nets_before insts_before
+
+# ------------------------------------------------------------------
+# Clock leaf buffers far from their registers
+# ------------------------------------------------------------------
+# Some leaf buffers of the reorderer's gated clocks lay up to 1.2 mm from
+# the four to six registers that they drive (run 73), and the wire gave
+# those clock pins up to 281 ps of slew at the typical corner. Such a
+# buffer moves to the middle of its registers, so that the long wire lies
+# ahead of it, where no register sees its slew.
+set leaf_reach [ord::microns_to_dbu 200]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match sg13g2_antenna* [$master getName]]} {
+      continue
+    } elseif {![$master isSequential]} {
+      set leaf 0
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {!$leaf || $driver eq "NULL" || ![llength $xs]} {
+    continue
+  }
+  set driver_master [$driver getMaster]
+  if {![string match sg13g2_buf_* [$driver_master getName]]} {
+    continue
+  }
+  lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+  set reach 0
+  foreach x $xs y $ys {
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach <= $leaf_reach} {
+    continue
+  }
+  set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$driver_master getWidth] / 2}]
+  set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$driver_master getHeight] / 2}]
+  $driver setLocation $middle_x $middle_y
+  incr moved_leaves
+}
+utl::info FLW 974 "$moved_leaves clock leaf buffers moved to their registers"
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+# Slew and capacitance first, then setup and hold. Legalization takes
+# the placement stage's reach, and only the nets that it touched are
+# routed again. The parasitics are not estimated again afterwards, since
+# that would replace the extracted ones of every net.
+set placement_args {}
+if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
+  set placement_args $::env(DETAIL_PLACEMENT_ARGS)
+}
+
+proc legalize {report} {
+  global_route -start_incremental
+  detailed_placement {*}$::placement_args
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::reports/$report
+}
+
+# The resizer also counts antenna diodes as loads against the library's
+# fanout limit of 8, which set_max_fanout on the design did not raise, so it buffers some
+# nets that are over it only with their diodes (113 in run 74, none over
+# 8 without them). The setup repair below takes back what those buffers
+# cost.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -match_cell_footprint -verbose
+legalize 5_timing_congestion_design.rpt
+
+# Buffer removal stops in the global router on a merged net that it does
+# not hold (GRT-0013), so the repair keeps every buffer.
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
+legalize 5_timing_congestion_timing.rpt
+check_placement -verbose
+report_timing_state "After repair, changed nets on the global route"
+
+# ------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------
+lassign [design_state] nets_after insts_after
+set changed [dict create]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set changed $name 1
+  }
+}
+set moved 0
+dict for {name state} $insts_after {
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} {
+    continue
+  }
+  incr moved
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+
+# The antenna ECO's last rounds left their markers in place (35 shorts
+# in run 73, most on Metal5 over the banks), so their signal nets are
+# routed again too.
+set marker_nets 0
+set channel [open $reports/5_eco_drc.rpt r]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [split [string trim $sources]] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $changed [$net getName]]} {
+      dict set changed [$net getName] 1
+      incr marker_nets
+    }
+  }
+}
+close $channel
+utl::info FLW 975 "$marker_nets more nets at the antenna ECO's markers"
+
+set unrouted 0
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+utl::info FLW 972 "[dict size $changed] nets changed by $moved new, resized or moved cells; $unrouted lose their wires"
+
+# ------------------------------------------------------------------
+# Fill and detailed route
+# ------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+set_routing_layers -signal $signal_layers
+set route_args [list \
+  -output_drc $reports/5_timing_drc.rpt \
+  -output_maze $results/maze_timing.log \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+  -verbose 1]
+detailed_route {*}$route_args
+set markers [drt::detailed_route_num_drvs]
+
+# Antennas of the new wires, as in eco_route.tcl
+for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  remove_fillers
+  repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  detailed_route {*}$route_args
+  set markers [drt::detailed_route_num_drvs]
+}
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+# Markers and antennas left over are counted by the sign-off run, so the
+# database is kept and the stage warns.
+set problems {}
+if {$markers} {
+  lappend problems "$markers router markers"
+}
+set antennas [check_antennas -report_file $reports/5_timing_antennas.rpt]
+if {$antennas} {
+  lappend problems "$antennas nets break an antenna rule"
+}
+if {![design_is_routed]} {
+  lappend problems "some nets are not routed"
+}
+if {[llength $problems]} {
+  utl::warn FLW 973 "kept with [join $problems {; }]"
+}
+
+report_design_area
+orfs_write_db $results/5_timing.odb
+orfs_write_sdc $results/5_timing.sdc
