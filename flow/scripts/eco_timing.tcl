@@ -161,6 +161,32 @@ foreach net [$block getNets] {
 }
 utl::info FLW 974 "$moved_leaves clock leaf buffers moved to their registers"
 
+# Clock port buffers
+# The first buffers of clk_w and clk_n stood about 900 um from their
+# ports on the north edge, so the port's driver in the constraints
+# (sg13g2_buf_4) drove that wire, and the buffer's output came 0.54 ns
+# after the clock edge at the slow corner (run 73). Each moves beside its
+# port, where the tree stage places scan_clk's buffer.
+foreach port {clk_w clk_n} {
+  set bterm [$block findBTerm $port]
+  set buffers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    utl::error FLW 976 "$port drives [llength $buffers] buffers, not one"
+  }
+  set buffer [lindex $buffers 0]
+  set port_box [$bterm getBBox]
+  set core_box [$block getCoreArea]
+  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  set y [expr {[$core_box yMax] - 2 * [[$buffer getMaster] getHeight]}]
+  $buffer setLocation $x $y
+  utl::info FLW 977 "[$buffer getName] moved beside port $port"
+}
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
