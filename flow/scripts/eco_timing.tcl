@@ -39,25 +39,6 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 # Fill comes out first, since the estimator stops on a netlist changed
 # after its estimate (EST-0104).
 remove_fillers
-
-# The session's global route gives every net new guides, and the detailed
-# router then worked on the unchanged nets' wires against guides that no
-# longer matched them: in run 75 it stalled near 6,000 markers from its
-# fifth round on. The guides of every routed net are kept here, and given
-# back to each net that still has its wires before the detailed route.
-set route_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set route_guides [$net getName] $guides
-}
-
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers
 source $::env(FASTROUTE_TCL)
@@ -304,23 +285,6 @@ foreach name [dict keys $changed] {
   }
 }
 utl::info FLW 972 "[dict size $changed] nets changed by $moved new, resized or moved cells; $unrouted lose their wires"
-
-set restored 0
-dict for {name guides} $route_guides {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  $net clearGuides
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested jumper to_term
-    set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $created setIsJumper $jumper
-    $created setIsConnectedToTerm $to_term
-  }
-  incr restored
-}
-utl::info FLW 978 "$restored routed nets get their detailed route's guides back"
 
 # ------------------------------------------------------------------
 # Fill and detailed route
