@@ -271,7 +271,7 @@ $(TOP_BUILD)/stamps/timing.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
 $(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
 	$(call stage,deint_top,eco_extract.tcl,5_timing_extract)
 	$(call stage,deint_top,eco_timing.tcl,5_timing) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
-	  ROUTE_CONGESTION_ITERATIONS=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=0.05 \
+	  ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=0.05 \
 	  ECO_ROUTE_END_ITERATION=15 ECO_ROUNDS=2
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_timing.odb flow-force

@@ -31,19 +31,21 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 
 # ------------------------------------------------------------------
-# Global route of the session
+# Incremental global route
 # ------------------------------------------------------------------
 # The resizer estimates each net that it changes on the global route, and
-# the router takes the changed nets incrementally. Without a global route
-# in the session the first resize crashed in the router's callback.
+# the router takes the changed nets incrementally from the guides that the
+# database holds, so that they find the tracks that the detailed wires
+# leave. Without the router started the first resize crashed in its
+# callback, and after a global route of its own (runs 75 to 78) the
+# detailed router stalled near 6,000 markers from its fifth round on.
 # Fill comes out first, since the estimator stops on a netlist changed
 # after its estimate (EST-0104).
 remove_fillers
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion \
-  -congestion_report_file $reports/5_timing_congestion.rpt
+global_route -start_incremental
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------
@@ -200,23 +202,23 @@ if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
 }
 
 proc legalize {report} {
-  global_route -start_incremental
   detailed_placement {*}$::placement_args
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::reports/$report
 }
 
 # The resizer also counts antenna diodes as loads against the library's
-# fanout limit of 8, which set_max_fanout on the design did not raise, so it buffers some
-# nets that are over it only with their diodes (113 in run 74, none over
-# 8 without them). The setup repair below takes back what those buffers
-# cost.
+# fanout limit of 8, which set_max_fanout on the design did not raise,
+# so it buffers some nets that are over it only with their diodes (113
+# in run 74, none over 8 without them). The setup repair below takes back
+# what those buffers cost.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
   -match_cell_footprint -verbose
 legalize 5_timing_congestion_design.rpt
 
 # Buffer removal stops in the global router on a merged net that it does
 # not hold (GRT-0013), so the repair keeps every buffer.
+global_route -start_incremental
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
 legalize 5_timing_congestion_timing.rpt
