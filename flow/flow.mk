@@ -262,8 +262,8 @@ $(TOP_BUILD)/results/5_eco.odb: $(TOP_BUILD)/stamps/eco.sha
 # Timing ECO on the routed database: slew, capacitance, setup and hold
 # repaired on the extracted parasitics, the changed nets routed again
 # (flow/scripts/eco_timing.tcl). Extraction runs in a session of its own.
-# The final stage does not read it yet, because its detailed route has
-# not converged (runs 75 to 79, runs/top_timing_eco.rst).
+# The final stage does not read it yet, because its detailed route of the
+# changed nets alone did not converge (runs 75 to 79, runs/top_timing_eco.rst).
 $(TOP_BUILD)/stamps/timing.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc \
@@ -274,7 +274,7 @@ $(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
 	$(call stage,deint_top,eco_extract.tcl,5_timing_extract)
 	$(call stage,deint_top,eco_timing.tcl,5_timing) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
 	  ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=0.05 \
-	  ECO_ROUTE_END_ITERATION=15 ECO_ROUNDS=2
+	  ECO_ROUTE_END_ITERATION=24 ECO_ROUNDS=2
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \

@@ -35,12 +35,9 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 # ------------------------------------------------------------------
 # The resizer estimates each net that it changes on the global route, and
 # the router takes the changed nets incrementally from the guides that the
-# database holds, so that they find the tracks that the detailed wires
-# leave. Without the router started the first resize crashed in its
-# callback, and after a global route of its own (runs 75 to 78) the
-# detailed router stalled near 6,000 markers from its fifth round on.
-# Fill comes out first, since the estimator stops on a netlist changed
-# after its estimate (EST-0104).
+# database holds. Without the router started the first resize crashed in
+# its callback. Fill comes out first, since the estimator stops on a
+# netlist changed after its estimate (EST-0104).
 remove_fillers
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers
@@ -76,38 +73,6 @@ proc report_timing_state {title} {
 report_timing_state "Extracted, before repair"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-
-# ------------------------------------------------------------------
-# Netlist and placement before repair
-# ------------------------------------------------------------------
-# Nets whose pins change or move lose their detailed wires after the
-# repair, so that the detailed router takes them again from the guides.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc design_state {} {
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] [net_pins $net]
-    }
-  }
-  set insts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return [list $nets $insts]
-}
-
-lassign [design_state] nets_before insts_before
 
 # ------------------------------------------------------------------
 # Clock leaf buffers far from their registers
@@ -226,67 +191,24 @@ check_placement -verbose
 report_timing_state "After repair, changed nets on the global route"
 
 # ------------------------------------------------------------------
-# Changed nets
+# Wires taken off
 # ------------------------------------------------------------------
-lassign [design_state] nets_after insts_after
-set changed [dict create]
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set changed $name 1
-  }
-}
-set moved 0
-dict for {name state} $insts_after {
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} {
-    continue
-  }
-  incr moved
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
-    }
-  }
-}
-
-# The antenna ECO's last rounds left their markers in place (35 shorts
-# in run 73, most on Metal5 over the banks), so their signal nets are
-# routed again too.
-set marker_nets 0
-set channel [open $reports/5_eco_drc.rpt r]
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    continue
-  }
-  foreach source [split [string trim $sources]] {
-    if {![regexp {^net:(.+)$} $source -> name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {![dict exists $changed [$net getName]]} {
-      dict set changed [$net getName] 1
-      incr marker_nets
-    }
-  }
-}
-close $channel
-utl::info FLW 975 "$marker_nets more nets at the antenna ECO's markers"
-
+# The changed nets alone were routed again in runs 75 to 79, through the
+# finished route of the others, and the detailed router stalled near 6,000
+# markers. Every signal net now loses its wires, and the detailed router
+# routes the whole top again from the guides, as in the route stage.
 set unrouted 0
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unrouted
   }
 }
-utl::info FLW 972 "[dict size $changed] nets changed by $moved new, resized or moved cells; $unrouted lose their wires"
+utl::info FLW 972 "$unrouted nets lose their wires"
 
 # ------------------------------------------------------------------
 # Fill and detailed route
@@ -300,6 +222,7 @@ set route_args [list \
   -output_drc $reports/5_timing_drc.rpt \
   -output_maze $results/maze_timing.log \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 \
   -verbose 1]
 detailed_route {*}$route_args
 set markers [drt::detailed_route_num_drvs]
