@@ -92,6 +92,13 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 71   deint_top        32f81df     route, stopped      -0.13     -0.32      +0.05     257         12k    straps off the pin band, RC fit  top_signoff_repairs.rst
 72   deint_top        28b2dc6     placement           -2.79     -961.74    -0.79     n/a         n/a    chains end in clk_dp             top_signoff_repairs.rst
 73   deint_top        e246bc0     GDS, ECO            -0.685    -30.57     -0.028    264         35     72%, straps at 50 um, pclk 4.2   top_signoff_repairs.rst
+74   deint_top        e246bc0     timing ECO, stop    +0.051    0          +0.050    n/a         n/a    first trial of the stage         top_timing_eco.rst
+75   deint_top        e246bc0     timing ECO, stop    +0.051    0          +0.050    n/a         6.0k   4,522 nets routed again          top_timing_eco.rst
+76   deint_top        e246bc0     timing ECO, stop    +0.051    0          +0.050    n/a         6.1k   and clock port buffers moved     top_timing_eco.rst
+77   deint_top        e246bc0     timing ECO, stop    +0.051    0          +0.050    n/a         14k    route stage's guides given back  top_timing_eco.rst
+78   deint_top        e246bc0     timing ECO, stop    +0.048    0          +0.050    n/a         11k    setup and hold repair only       top_timing_eco.rst
+79   deint_top        e246bc0     timing ECO, stop    +0.053    0          +0.050    n/a         17k    router started incrementally     top_timing_eco.rst
+80   deint_top        e246bc0     timing ECO, stop    +0.053    0          +0.050    n/a         7.4k   whole top routed again           top_timing_eco.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -171,3 +178,13 @@ lanes' assertions and clock gates changed after the freeze. Its slack is the fin
 extracted parasitics in the flow's mode (setup at the slow corner, hold at the fast corner,
 +0.116 ns at the slow one), its overflow the route stage's, and its DRC count the router's markers
 after the ECO.
+
+Runs 74 to 79 are the timing ECO stage (flow/scripts/eco_timing.tcl) on run 73's antenna ECO
+database, each in a checkout of its own at eight threads (run 78 at seven): run 74 a trial before
+commit ec2139e, runs 75 to 77 and 79 of commits ec2139e, 858d2b9, 6c78c26 and f39a406, and run
+78 a trial of commit bbb9683's stage without the slew repair and the clock moves. Their slack is
+the session's after the repairs, with the changed nets on the global route's estimate and the
+others extracted (hold at the fast corner, +0.162 ns at the slow one), and their DRC count the
+detailed router's markers in the last round before each was stopped (rounds 7, 7, 2, 2 and 1 of
+runs 75 to 79; run 74 was stopped in its round 3). Run 80 is commit b51ac66 at twelve threads,
+which routes the whole top again after the repairs; its DRC count is that of round 5 (6,792 after round 6, where it was stopped).

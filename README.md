@@ -22,7 +22,11 @@ The top's sign-off run gives SIGNOFF FAIL (see the table); a rerun of its crossi
 checks with the configuration of commit 5f1cf93 passes both. Setup misses by 0.685 ns on
 extracted parasitics (-2.53 ns in run 69), hold by 0.028 ns at the fast corner, 11 routing shorts
 and 2 antenna nets remain (77 shorts and 1 net in run 69), and clock-pin slew, signal slew and
-capacitance still exceed their limits on some pins. The full list is in signoff/pending.
+capacitance still exceed their limits on some pins. The full list is in signoff/pending. A timing
+ECO stage on the routed database (make top-timing, runs 74 to 80) repairs setup, hold, slew and
+capacitance on the extracted parasitics and moves the clock buffers behind the clock misses, but
+its detailed route has not yet converged, so the final stage still reads run 73's antenna ECO
+database and `make` rebuilds run 73 (runs/top_timing_eco.rst).
 
 Targets against results
 -----------------------
@@ -87,7 +91,14 @@ Open, each listed in signoff/pending:
   decoder port's entry registers. Narrowband meets setup (+0.649 ns). Hold misses by 0.028 ns at
   the fast corner on four scan inputs of the decoder port. The route stage's estimate with the
   fitted layer capacitance gave -0.32 ns, against -0.03 ns and an extracted -2.53 ns in run 69.
-  No timing repair runs on extracted parasitics yet.
+  The timing ECO stage (flow/scripts/eco_timing.tcl) reads run 73's extracted parasitics and
+  repairs to +0.053 ns of setup and +0.050 ns of hold at the fast corner, with the changed nets
+  on the global route's estimate (run 79). Routing only the changed nets again left near 6,000
+  router markers after eight rounds (runs 75 and 76), against 2,018 after two in the antenna ECO;
+  giving the other nets their old guides back (run 77), fewer changes (run 78) and an incremental
+  start of the global router (run 79) did not change that. Run 80 routes the whole top again after
+  the repair; it had 7,404 markers after round 5 (the route stage 998), 5,646 of them in one
+  window of the spine at the page allocator and quad 2's write selects, and was stopped.
 - Top routing: 35 router markers after the ECO stage and 11 shorts in the sign-off run (77 in run
   69), 2 antenna nets and 6 LVS shorts at the same places. Most lie within 16 um of a bank's upper
   edge, on Metal5; their cause is not yet read. The shorts at the old strap band are gone.
@@ -97,7 +108,11 @@ Open, each listed in signoff/pending:
   brings pclk to 4.2 ns. On run 73 the own clock check gives clk_dp 0.604 ns of skew and 5.248 ns
   of insertion from clk_w at the slow corner (limits 0.7 and 5.1 ns), and pclk 0.190 ns and
   4.307 ns (limits 0.5 and 4.6 ns). The sign-off run's port skew items all pass. 68 clock pins are
-  over the sign-off check's 150 ps of clock-pin slew at the typical corner (281 ps at worst).
+  over the sign-off check's 150 ps of clock-pin slew at the typical corner (281 ps at worst), all
+  on leaf nets of the reorderer's gated clocks whose buffers stood up to 1.2 mm from their
+  registers. The timing ECO stage moves such buffers to their registers and clk_w's and clk_n's
+  first buffers beside their ports (0.26 ns earlier in a what-if on run 73's netlist); neither is
+  routed yet.
 - Electrical: 171 pins over the slew limit at the slow corner (the read merge's exit buffers, 3.32
   ns against 2.51 ns) and 68 over the capacitance limit, left by the repair on the global route's
   estimate.
@@ -154,6 +169,7 @@ in a fresh clone with an empty HOME; the commits after it change only documents.
 | `make lane-place`, `make top-place` | the flow of each level through global placement |
 | `make lane-gds lane-views` | the lane from the clock tree to GDS and its timing views |
 | `make top-gds` | the top from the clock tree through routing, the ECO stage and the finish to GDS |
+| `make top-timing` | the timing ECO on the routed top's extracted parasitics, not yet read by the finish |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make lane-check`, `make top-check` | floorplan and scan targets of a placed level |
 | `make pictures`, `make lane-picture`, `make top-picture` | the layout pictures in runs/pictures |
