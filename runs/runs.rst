@@ -187,4 +187,5 @@ the session's after the repairs, with the changed nets on the global route's est
 others extracted (hold at the fast corner, +0.162 ns at the slow one), and their DRC count the
 detailed router's markers in the last round before each was stopped (rounds 7, 7, 2, 2 and 1 of
 runs 75 to 79; run 74 was stopped in its round 3). Run 80 is commit b51ac66 at twelve threads,
-which routes the whole top again after the repairs; its DRC count is that of round 5 (6,792 after round 6, where it was stopped).
+which routes the whole top again after the repairs; its DRC count is that of round 5 (6,792 after
+round 6, where it was stopped).
