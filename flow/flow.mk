@@ -262,8 +262,8 @@ $(TOP_BUILD)/results/5_eco.odb: $(TOP_BUILD)/stamps/eco.sha
 # Timing ECO on the routed database: slew, capacitance, setup and hold
 # repaired on the extracted parasitics, the changed nets routed again
 # (flow/scripts/eco_timing.tcl). Extraction runs in a session of its own.
-# The final stage does not read it yet, because its detailed route of the
-# changed nets alone did not converge (runs 75 to 79, runs/top_timing_eco.rst).
+# The final stage does not read it yet, because its detailed route has
+# not converged (runs 75 to 80, runs/top_timing_eco.rst).
 $(TOP_BUILD)/stamps/timing.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc \

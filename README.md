@@ -156,8 +156,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit b416ef9,
-in a fresh clone with an empty HOME; the commits after it change only documents.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 8610232,
+in a fresh clone with an empty HOME; the commit after it changes only this README and a comment in
+flow/flow.mk.
 
 | Command | What it does |
 |---|---|
