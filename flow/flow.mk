@@ -206,7 +206,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-eco top-timing top-final top-gds
+.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-final top-gds
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
 
@@ -214,6 +214,7 @@ top-cts:   $(TOP_BUILD)/results/4_cts.odb
 top-route: $(TOP_BUILD)/results/5_route.odb
 top-eco:   $(TOP_BUILD)/results/5_eco.odb
 top-timing: $(TOP_BUILD)/results/5_timing.odb
+top-timing-repair: $(TOP_BUILD)/results/5_timing_repair.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
 
@@ -260,21 +261,29 @@ $(TOP_BUILD)/results/5_eco.odb: $(TOP_BUILD)/stamps/eco.sha
 	$(call stage,deint_top,eco_route.tcl,5_eco) ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
 # Timing ECO on the routed database: slew, capacitance, setup and hold
-# repaired on the extracted parasitics, the changed nets routed again
-# (flow/scripts/eco_timing.tcl). Extraction runs in a session of its own.
-# The final stage does not read it yet, because its detailed route has
-# not converged (runs 75 to 80, runs/top_timing_eco.rst).
-$(TOP_BUILD)/stamps/timing.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
+# repaired on the extracted parasitics (flow/scripts/eco_timing.tcl),
+# then the whole top routed again from a new global route
+# (flow/scripts/eco_timing_route.tcl). Extraction runs in a session of its
+# own. The final stage does not read it yet, because no detailed route
+# after the repair has converged (runs 75 to 80, runs/top_timing_eco.rst).
+$(TOP_BUILD)/stamps/timing_repair.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc \
 	  flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl flow/scripts/corner_rc.tcl \
 	  flow/scripts/fastroute_top.tcl)
 
-$(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
+$(TOP_BUILD)/results/5_timing_repair.odb: $(TOP_BUILD)/stamps/timing_repair.sha
 	$(call stage,deint_top,eco_extract.tcl,5_timing_extract)
-	$(call stage,deint_top,eco_timing.tcl,5_timing) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
-	  ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=0.05 \
-	  ECO_ROUTE_END_ITERATION=24 ECO_ROUNDS=2
+	$(call stage,deint_top,eco_timing.tcl,5_timing_repair) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=0.05
+
+$(TOP_BUILD)/stamps/timing.sha: $(TOP_BUILD)/results/5_timing_repair.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_timing_repair.odb flow/deint_top/config.mk \
+	  flow/scripts/eco_timing_route.tcl flow/scripts/fastroute_top.tcl)
+
+$(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
+	$(call stage,deint_top,eco_timing_route.tcl,5_timing) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=24 ECO_ROUNDS=2
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \
