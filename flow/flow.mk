@@ -264,8 +264,8 @@ $(TOP_BUILD)/results/5_eco.odb: $(TOP_BUILD)/stamps/eco.sha
 # repaired on the extracted parasitics (flow/scripts/eco_timing.tcl),
 # then the whole top routed again from a new global route
 # (flow/scripts/eco_timing_route.tcl). Extraction runs in a session of its
-# own. The final stage does not read it yet, because no detailed route
-# after the repair has converged (runs 75 to 80, runs/top_timing_eco.rst).
+# own, and the final stage reads its database (run 81,
+# runs/top_timing_eco.rst).
 $(TOP_BUILD)/stamps/timing_repair.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc \
@@ -277,20 +277,29 @@ $(TOP_BUILD)/results/5_timing_repair.odb: $(TOP_BUILD)/stamps/timing_repair.sha
 	$(call stage,deint_top,eco_timing.tcl,5_timing_repair) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
 	  ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_SETUP_MARGIN=0.05
 
-$(TOP_BUILD)/stamps/timing.sha: $(TOP_BUILD)/results/5_timing_repair.odb flow-force
+$(TOP_BUILD)/stamps/timing_route.sha: $(TOP_BUILD)/results/5_timing_repair.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_timing_repair.odb flow/deint_top/config.mk \
 	  flow/scripts/eco_timing_route.tcl flow/scripts/fastroute_top.tcl)
 
-$(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
-	$(call stage,deint_top,eco_timing_route.tcl,5_timing) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
-	  ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=24 ECO_ROUNDS=2
+$(TOP_BUILD)/results/5_timing_route.odb: $(TOP_BUILD)/stamps/timing_route.sha
+	$(call stage,deint_top,eco_timing_route.tcl,5_timing_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=24
 
-$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_eco.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_eco.odb flow/deint_top/config.mk \
+# Antennas of the new route, as after the route stage
+$(TOP_BUILD)/stamps/timing.sha: $(TOP_BUILD)/results/5_timing_route.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_timing_route.odb flow/deint_top/config.mk \
+	  flow/scripts/eco_route.tcl)
+
+$(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
+	$(call stage,deint_top,eco_route.tcl,5_timing) ECO_SOURCE=5_timing_route ECO_TARGET=5_timing \
+	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
+
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_timing.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_timing.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_eco || { rm -f $@; exit 1; }
+	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_timing || { rm -f $@; exit 1; }
 
 # Picture of the routed top for runs/
 $(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl

@@ -5,19 +5,26 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+# The timing ECO's route reuses this stage (ECO_SOURCE and ECO_TARGET).
+set eco_source 5_route
+set eco_target 5_eco
+if {[env_var_exists_and_non_empty ECO_SOURCE]} {
+  set eco_source $::env(ECO_SOURCE)
+  set eco_target $::env(ECO_TARGET)
+}
+read_db $::env(RESULTS_DIR)/$eco_source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set reports $::env(REPORTS_DIR)
 
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers
 set route_args [list \
-  -output_drc $reports/5_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -output_drc $reports/${eco_target}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_$eco_target.log \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -verbose 1]
 
-set antennas_before [check_antennas -report_file $reports/5_eco_antennas_before.rpt]
+set antennas_before [check_antennas -report_file $reports/${eco_target}_antennas_before.rpt]
 utl::info FLW 960 "routed database: $antennas_before nets break an antenna rule"
 
 # ------------------------------------------------------------------
@@ -52,7 +59,7 @@ set problems {}
 if {$markers} {
   lappend problems "$markers router markers"
 }
-set antennas [check_antennas -report_file $reports/5_eco_antennas.rpt]
+set antennas [check_antennas -report_file $reports/${eco_target}_antennas.rpt]
 if {$antennas} {
   lappend problems "$antennas nets break an antenna rule"
 }
@@ -64,5 +71,5 @@ if {[llength $problems]} {
 }
 
 report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$eco_target.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$eco_target.sdc

@@ -51,48 +51,16 @@ global_connect
 
 set_routing_layers -signal $signal_layers
 set route_args [list \
-  -output_drc $reports/5_timing_drc.rpt \
-  -output_maze $results/maze_timing.log \
+  -output_drc $reports/5_timing_route_drc.rpt \
+  -output_maze $results/maze_timing_route.log \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 \
   -verbose 1]
 detailed_route {*}$route_args
-set markers [drt::detailed_route_num_drvs]
+utl::info FLW 978 "[drt::detailed_route_num_drvs] router markers"
 
-# Antennas of the new wires, as in eco_route.tcl
-for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  remove_fillers
-  repair_antennas
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  detailed_route {*}$route_args
-  set markers [drt::detailed_route_num_drvs]
-}
-
-# ------------------------------------------------------------------
-# Checks
-# ------------------------------------------------------------------
-# Markers and antennas left over are counted by the sign-off run, so the
-# database is kept and the stage warns.
-set problems {}
-if {$markers} {
-  lappend problems "$markers router markers"
-}
-set antennas [check_antennas -report_file $reports/5_timing_antennas.rpt]
-if {$antennas} {
-  lappend problems "$antennas nets break an antenna rule"
-}
-if {![design_is_routed]} {
-  lappend problems "some nets are not routed"
-}
-if {[llength $problems]} {
-  utl::warn FLW 973 "kept with [join $problems {; }]"
-}
-
-report_design_area
-orfs_write_db $results/5_timing.odb
-orfs_write_sdc $results/5_timing.sdc
+# The antennas of the new wires are repaired by eco_route.tcl in a session
+# of its own. Here the router's state still holds the global route's
+# overflow, and after repair_antennas the detailed router stopped on it
+# (DRT-0352, run 81).
+orfs_write_db $results/5_timing_route.odb
