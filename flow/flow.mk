@@ -206,7 +206,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-final top-gds
+.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-final top-gds
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
 
@@ -215,6 +215,7 @@ top-route: $(TOP_BUILD)/results/5_route.odb
 top-eco:   $(TOP_BUILD)/results/5_eco.odb
 top-timing: $(TOP_BUILD)/results/5_timing.odb
 top-timing-repair: $(TOP_BUILD)/results/5_timing_repair.odb
+top-patch: $(TOP_BUILD)/results/5_patch.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
 
@@ -292,6 +293,22 @@ $(TOP_BUILD)/stamps/timing.sha: $(TOP_BUILD)/results/5_timing_route.odb flow-for
 
 $(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
 	$(call stage,deint_top,eco_route.tcl,5_timing) ECO_SOURCE=5_timing_route ECO_TARGET=5_timing \
+	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
+
+# Second timing repair on the timing ECO's route, with only the changed
+# nets routed again (flow/scripts/eco_timing_patch.tcl). The final stage
+# does not read it yet (run 83, runs/top_timing_eco.rst).
+$(TOP_BUILD)/stamps/patch.sha: $(TOP_BUILD)/results/5_timing.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_timing.odb flow/deint_top/config.mk \
+	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc \
+	  flow/scripts/eco_extract.tcl flow/scripts/eco_timing_patch.tcl flow/scripts/corner_rc.tcl \
+	  flow/scripts/fastroute_top.tcl flow/scripts/eco_route.tcl)
+
+$(TOP_BUILD)/results/5_patch.odb: $(TOP_BUILD)/stamps/patch.sha
+	$(call stage,deint_top,eco_extract.tcl,5_patch_extract) ECO_SOURCE=5_timing
+	$(call stage,deint_top,eco_timing_patch.tcl,5_patch_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_SETUP_MARGIN=0.1 ECO_ROUTE_END_ITERATION=24
+	$(call stage,deint_top,eco_route.tcl,5_patch) ECO_SOURCE=5_patch_route ECO_TARGET=5_patch \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
 $(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_timing.odb flow-force
