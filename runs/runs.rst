@@ -99,6 +99,9 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 78   deint_top        e246bc0     timing ECO, stop    +0.048    0          +0.050    n/a         11k    setup and hold repair only       top_timing_eco.rst
 79   deint_top        e246bc0     timing ECO, stop    +0.053    0          +0.050    n/a         17k    router started incrementally     top_timing_eco.rst
 80   deint_top        e246bc0     timing ECO, stop    +0.053    0          +0.050    n/a         7.4k   whole top routed again           top_timing_eco.rst
+81   deint_top        e246bc0     ECO, stop, lost     +0.053    0          +0.050    297         18     new global route, 72%            top_timing_eco.rst
+82   deint_top        e246bc0     GDS, timing ECO     -0.752    -19.26     -0.094    297         17     72%, antennas repaired after     top_timing_eco.rst
+83   deint_top        e246bc0     patch ECO, stop     +0.029    0          +0.050    n/a         1.7k   second repair, changed nets      top_timing_eco.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -188,4 +191,13 @@ others extracted (hold at the fast corner, +0.162 ns at the slow one), and their
 detailed router's markers in the last round before each was stopped (rounds 7, 7, 2, 2 and 1 of
 runs 75 to 79; run 74 was stopped in its round 3). Run 80 is commit b51ac66 at twelve threads,
 which routes the whole top again after the repairs; its DRC count is that of round 5 (6,792 after
-round 6, where it was stopped).
+round 6, where it was stopped). Run 81 is commit b4fa2ec at twelve threads, which routes the
+repaired top from a new global route. Its slack is the repair session's as for runs 74 to 80, its
+overflow that of its global route, and its DRC count the router's markers after round 24. It stopped
+on DRT-0352 in its antenna round, and its routed database was lost. Run 82 is commit 002310c at
+twelve threads on run 81's repair database, from the route onwards. Its slack is the finish
+stage's on extracted parasitics (setup at the slow corner, hold at the fast corner, -0.079 ns at
+the slow one), and its DRC count the router's markers after the antenna ECO. Run 83 is commit eeaa46a at six threads on run 82's timing ECO
+database, with its stages invoked one by one; its slack is the repair session's, with the changed
+nets on the global route's estimate and the others extracted, and its DRC count the router's
+markers in the last round before it was stopped.
