@@ -141,15 +141,15 @@ twelve threads. It was stopped in its seventh round, for want of time:
   run 80 (ECO)          60,677  25,961  23,869  11,447  8,767  7,404  6,792
   run 73 (route stage)  47,899  14,116  12,406   2,937  1,437    998    792
 
-The router's report after round 5 (5_timing_drc.rpt-5.rpt) places 5,646 of its 7,404 markers in
-one window of about 330 by 140 um in the spine (x 1,667 to 1,996 um, y 863 to 1,000 um), on the
-page allocator's signal nets (3,191 of the markers' net names), the two write selects of quad 2
-(2,067) and the write ports (at least 646). The route stage's report after its round 5 had 998 markers spread over the
-core, 630 of them on Metal5. A probe on run 73's antenna ECO database (5_eco.odb, before any repair) put the cells in that
-window at 0.98 to 1.01 of the row area in 50 um bins, the densest part of the core, so the window was
-full before the ECO. What run 80 changed there was its guides: its unchanged nets kept the route
-stage's, and the changed ones were added to them by the incremental global route, which accepts
-overflow.
+The router's report after round 5 (5_timing_drc.rpt-5.rpt) places 5,646 of its 7,404 markers in one
+window of about 330 by 140 um in the spine (x 1,667 to 1,996 um, y 863 to 1,000 um), on the page
+allocator's signal nets (3,191 of the markers' net names), the two write selects of quad 2 (2,067)
+and the write ports (at least 646). The route stage's report after its round 5 had 998 markers
+spread over the core, 630 of them on Metal5. A probe on run 73's antenna ECO database (5_eco.odb,
+before any repair) put the cells in that window at 0.98 to 1.01 of the row area in 50 um bins, the
+densest part of the core, so the window was full before the ECO. What run 80 changed there was its
+guides: its unchanged nets kept the route stage's, and the changed ones were added to them by the
+incremental global route, which accepts overflow.
 
 6 Runs 81 and 82: a new global route
 ====================================
@@ -210,9 +210,10 @@ database, before the antennas, showed the worst path:
   u_write_select_q4_p1/g_bit[13].u_mux/X (sg13g2_mux4_1)                          +0.989 ns
   u_bank_q4_k3/u_sram/u_macro/A_DIN[13]             slack -0.810 ns (slow, wideband)
 
-Two one-drive cells drive some 0.6 pF of wire from lane 0's write port to quad 4's write select,
-a load that sizing alone can take. The hold misses are on the reorderer's and the reader's scan
-and data inputs from the banks' capture registers, which the new route made faster.
+Two one-drive cells drive some 0.6 pF of wire from lane 0's write port to quad 4's write select.
+The hold misses at the fast corner end at the reorderer's and the reader's data and scan inputs,
+for example from a bank's capture register to u_reorderer/start_pls[16] (-0.092 ns), where the
+repair had left +0.050 ns on run 73's wires.
 
 The sign-off run on run 82 (commit 002310c's configuration) gave the following against run 73:
 
@@ -240,12 +241,13 @@ its shortest clk_dp phase 4.985 ns at the switch output and 4.909 ns at the fart
   clk_dp: 20015 clock pins, earliest 4.491 ns at g_port[3].u_write_port/finish_page[3]$_DFFE_PN0P_/CLK,
     latest 5.432 ns at u_store_reader/lane[1]$_DFFE_PN0P_/CLK
 
-Read on run 82's database, the latest pin's leaf buffer stands at the middle of its five
-registers, which lie 400 um apart, where the ECO moves such buffers, so the wire that the registers saw now lies ahead of the
-buffer. The 41 clock pins over 150 ps at the typical corner are on leaf nets that the move did not
-help: one drives five registers up to 900 um apart from a sg13g2_buf_8 beside one of them. Moving
-buffers after the tree stage thus trades clock-pin slew against skew and insertion. The tree stage
-has to cluster these registers instead.
+Read on run 82's database, the latest pin's leaf buffer stands at the middle of its five registers,
+which lie 400 um apart, where the ECO moves such buffers, so the wire that the registers saw now
+lies ahead of the buffer. The 41 clock pins over 150 ps at the typical corner are on leaf nets that
+the move left alone: one drives five registers up to 900 um apart from a sg13g2_buf_8 beside one of
+them, and why the stage did not move that buffer was not traced. Moving buffers after the tree stage
+trades clock-pin slew against skew and insertion, so the tree stage has to cluster these registers
+instead.
 
 7 Run 83: a second repair on run 82's wires
 ===========================================

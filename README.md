@@ -17,12 +17,13 @@ lane differs only in its assertions). The top is routed to GDS by run 82 (commit
 73's RTL and flow up to the antenna ECO; runs/top_timing_eco.rst). After run 73's route and antenna
 ECO, a timing ECO stage repairs slew, capacitance, setup and hold on the extracted parasitics and
 routes the whole top again from a new global route, and the antenna ECO's script then repairs the
-new wires. The top's sign-off run of run 82 gives SIGNOFF FAIL (see the table), with antennas passing
-but for their stale pending row, and the routing shorts fall from 11 to 6, the LVS shorts from 6 to 4, the slew misses from
-171 pins to 62 and setup TNS from -30.6 to -19.3 ns. Setup still misses by 0.752 ns on the write
-path to quad 4's banks (-0.685 ns in run 73), and hold by 0.094 ns at the fast corner (-0.028 ns),
-because the new route gave the repaired nets other lengths. The ECO's clock leaf moves cost clk_dp
-skew (0.941 ns against 0.604 ns and the limit of 0.7 ns). The full list is in signoff/pending.
+new wires. The top's sign-off run of run 82 gives SIGNOFF FAIL (see the table). Antennas pass but
+for their stale pending row, the routing shorts fall from 11 to 6, the LVS shorts from 6 to 4, the
+slew misses from 171 pins to 62 and setup TNS from -30.6 to -19.3 ns. Setup still misses by
+0.752 ns on the write path to quad 4's banks (-0.685 ns in run 73), and hold by 0.094 ns at the
+fast corner (-0.028 ns), since the repair was made on run 73's wires and the new route gave the
+repaired nets other lengths. The ECO's clock leaf moves cost clk_dp skew (0.941 ns against
+0.604 ns and the limit of 0.7 ns). The full list is in signoff/pending.
 
 Targets against results
 -----------------------
@@ -91,8 +92,8 @@ Open, each listed in signoff/pending:
   route that the repair needs (runs 75 to 80 did not converge on the old one) then gave those long
   nets other lengths. A second repair on run 82's wires with only the changed nets routed again
   (flow/scripts/eco_timing_patch.tcl, make top-patch, run 83) reached +0.029 ns and +0.050 ns on
-  the session's parasitics, but its detailed route stood at 1,697 markers after nine rounds and was stopped;
-  it is not read by the final stage.
+  the session's parasitics, but its detailed route stood at 1,697 markers after nine rounds and
+  was stopped. The final stage does not read it.
 - Top routing: 17 router markers after the timing ECO's antenna rounds and 6 shorts on Metal5 in
   the sign-off run (11 in run 73), with 4 LVS shorts at the same places, over the SRAM rows. Their
   cause is not yet read. Antennas pass.
@@ -150,9 +151,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 8610232,
-in a fresh clone with an empty HOME; the commit after it changes only this README and a comment in
-flow/flow.mk.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 890bf37,
+in a fresh clone with an empty HOME; the commit after it changes only this README, a run record
+and the wording of two pending rows.
 
 | Command | What it does |
 |---|---|
