@@ -153,7 +153,7 @@ folder outside the checkout if the outputs should survive a clean clone.
 
 The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 890bf37,
 in a fresh clone with an empty HOME; the commit after it changes only this README, a run record
-and the wording of two pending rows.
+and the wording of one pending row.
 
 | Command | What it does |
 |---|---|
