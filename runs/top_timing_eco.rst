@@ -244,8 +244,10 @@ its shortest clk_dp phase 4.985 ns at the switch output and 4.909 ns at the fart
 Read on run 82's database, the latest pin's leaf buffer stands at the middle of its five registers,
 which lie 400 um apart, where the ECO moves such buffers, so the wire that the registers saw now
 lies ahead of the buffer. The 41 clock pins over 150 ps at the typical corner are on leaf nets that
-the move left alone: one drives five registers up to 900 um apart from a sg13g2_buf_8 beside one of
-them, and why the stage did not move that buffer was not traced. Moving buffers after the tree stage
+the move left alone. One of them (clknet_3_3_0_u_reorderer/_4346_, read on run 73's antenna ECO
+database) has its sg13g2_buf_8 at y 1,119 um, four registers at y 1,777 to 2,060 um, and beside
+the buffer a sg13g2_inv_1 (clkload230) that the tree stage added as a dummy load. The stage moves
+a buffer only when every load is a register, so the dummy load kept this one in place. Moving buffers after the tree stage
 trades clock-pin slew against skew and insertion, so the tree stage has to cluster these registers
 instead.
 
@@ -283,6 +285,7 @@ traced. The run was stopped in its round 9, at six threads about 7 min a round, 
 - Run 83 was stopped in its detailed route before the end of the session, so no database carries
   the second repair, and the final stage reads run 82's timing ECO.
 - The 6 shorts on Metal5 of run 82 were not read for their cause.
+- The other leaf nets behind the 41 clock pins were not each read for a dummy load.
 - The what-if of section 3 (the port buffers 0.26 ns earlier) was not checked against run 82's
   clock arrivals, since the leaf moves changed the latest pin.
 - Runs 81 and 82 route the whole top again, so their slack rests on a repair made on other wires.

@@ -106,7 +106,7 @@ Open, each listed in signoff/pending:
   clk_n's first buffers beside their ports. On run 82 that gives clk_dp 0.941 ns of skew and 5.432
   ns of insertion (latest pin in the reader, behind a moved leaf buffer), and 41 clock pins remain
   over the sign-off check's 150 ps at the typical corner (68 in run 73), on reorderer leaf nets
-  whose registers lie up to 900 um apart. pclk meets its limits (0.227 and 4.285 ns) and the
+  that the ECO left in place because the tree stage had added a dummy load beside their buffer. pclk meets its limits (0.227 and 4.285 ns) and the
   sign-off run's port skew items all pass. The leaf nets need clustering in the tree stage, not a
   move afterwards.
 - Electrical: 62 pins over the slew limit at the slow corner (the read merge's exit buffers, 3.163
