@@ -105,8 +105,9 @@ Open, each listed in signoff/pending:
   clock leaf buffers that stood far from their registers to the middle of them, and clk_w's and
   clk_n's first buffers beside their ports. On run 82 that gives clk_dp 0.941 ns of skew and 5.432
   ns of insertion (latest pin in the reader, behind a moved leaf buffer), and 41 clock pins remain
-  over the sign-off check's 150 ps at the typical corner (68 in run 73), on reorderer leaf nets
-  that the ECO left in place because the tree stage had added a dummy load beside their buffer. pclk meets its limits (0.227 and 4.285 ns) and the
+  over the sign-off check's 150 ps at the typical corner (68 in run 73), on reorderer leaf nets;
+  the one read kept its buffer far from its registers because the tree stage had added a dummy
+  load beside it, and the ECO moves a buffer only when every load is a register. pclk meets its limits (0.227 and 4.285 ns) and the
   sign-off run's port skew items all pass. The leaf nets need clustering in the tree stage, not a
   move afterwards.
 - Electrical: 62 pins over the slew limit at the slow corner (the read merge's exit buffers, 3.163
@@ -152,8 +153,8 @@ the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
 The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 890bf37,
-in a fresh clone with an empty HOME; the commit after it changes only this README, a run record
-and the wording of one pending row.
+in a fresh clone with an empty HOME; the commits after it change only this README, a run record
+and the wording of pending rows.
 
 | Command | What it does |
 |---|---|
