@@ -297,7 +297,7 @@ $(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
 
 # Second timing repair on the timing ECO's route, with only the changed
 # nets routed again (flow/scripts/eco_timing_patch.tcl). The final stage
-# does not read it yet (run 83, runs/top_timing_eco.rst).
+# reads it.
 $(TOP_BUILD)/stamps/patch.sha: $(TOP_BUILD)/results/5_timing.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_timing.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc \
@@ -311,12 +311,12 @@ $(TOP_BUILD)/results/5_patch.odb: $(TOP_BUILD)/stamps/patch.sha
 	$(call stage,deint_top,eco_route.tcl,5_patch) ECO_SOURCE=5_patch_route ECO_TARGET=5_patch \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
-$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_timing.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_timing.odb flow/deint_top/config.mk \
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_timing || { rm -f $@; exit 1; }
+	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch || { rm -f $@; exit 1; }
 
 # Picture of the routed top for runs/
 $(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl

@@ -94,13 +94,106 @@ proc design_state {} {
 
 lassign [design_state] nets_before insts_before
 
+# ------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------
+# repair_design counts antenna diodes against the fanout limit (run 74),
+# so the drivers of nets over their slew or capacitance limit at the slow
+# corner are taken in hand. A driver is given the next drive strength of
+# its own cell, whose output limit is twice as large, and a driver with
+# none larger gets a sg13g2_buf_4 beside it. Macro and lane outputs are
+# left alone.
+proc limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -scenes slow -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [list $name]]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet [list $name]]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 979 "violating pin $name not found"
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[string match sg13g2_* [get_property $cell ref_name]]} {
+        dict set drivers [get_full_name $cell] [list $cell [get_full_name $net]]
+      } else {
+        dict set ::other_drivers [get_full_name $cell] 1
+      }
+    }
+  }
+  return $drivers
+}
+
+proc stronger_cell {master} {
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [get_lib_cells -quiet */${base}_$larger] ne ""} {
+      return ${base}_$larger
+    }
+  }
+  return ""
+}
+
+# insert_buffer places its buffer through the legalizer, which stops on
+# an empty grid (SIGFPE) unless detailed placement has run once in the
+# session. The placement is legal here, so nothing moves.
 set placement_args {}
 if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
   set placement_args $::env(DETAIL_PLACEMENT_ARGS)
 }
+detailed_placement -incremental {*}$placement_args
+
+set other_drivers [dict create]
+set resized 0
+set buffered 0
+foreach pass {1 2 3} {
+  set drivers [limit_drivers]
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name entry} $drivers {
+    lassign $entry cell net
+    set master [get_property $cell ref_name]
+    set larger [stronger_cell $master]
+    if {$larger ne ""} {
+      replace_cell $cell $larger
+      incr resized
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_limit_buffer$buffered -net_name eco_limit_net$buffered
+  }
+}
+set left [dict size [limit_drivers]]
+utl::info FLW 981 "slew and capacitance: $resized drivers sized up, $buffered buffered, $left left"
+if {[dict size $other_drivers] > 0} {
+  utl::warn FLW 980 "[dict size $other_drivers] macro or lane drivers over a limit: [lrange [dict keys $other_drivers] 0 9]"
+}
+
+# ------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------
+# Legalization places only the new and resized cells. A full
+# legalization shifted 1,375 cells in run 83, nearly all inside the page
+# allocator's full window, where the router then converged slowly.
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
-detailed_placement {*}$placement_args
+detailed_placement -incremental {*}$placement_args
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_patch_congestion.rpt
 check_placement -verbose
@@ -129,6 +222,30 @@ dict for {name state} $insts_after {
     }
   }
 }
+# The router markers left on the source route (run 82: six Metal5
+# shorts between signal nets) lose their wires too, so that those nets
+# are routed again beside the changed ones.
+set marker_report $reports/5_timing_drc.rpt
+if {![file exists $marker_report]} {
+  utl::error FLW 982 "$marker_report not found"
+}
+set channel [open $marker_report r]
+set marker_nets 0
+foreach line [split [read $channel] \n] {
+  if {![string match "*srcs:*" $line]} {
+    continue
+  }
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+      dict set changed [$net getName] 1
+      incr marker_nets
+    }
+  }
+}
+close $channel
+utl::info FLW 983 "$marker_nets nets with router markers on the source route"
+
 set unrouted 0
 foreach name [dict keys $changed] {
   set wire [[$block findNet $name] getWire]
