@@ -206,7 +206,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-final top-gds
+.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-final top-gds
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
 
@@ -216,6 +216,8 @@ top-eco:   $(TOP_BUILD)/results/5_eco.odb
 top-timing: $(TOP_BUILD)/results/5_timing.odb
 top-timing-repair: $(TOP_BUILD)/results/5_timing_repair.odb
 top-patch: $(TOP_BUILD)/results/5_patch.odb
+top-reroute: $(TOP_BUILD)/results/5_reroute_route.odb
+top-patch2: $(TOP_BUILD)/results/5_patch2.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
 
@@ -296,8 +298,7 @@ $(TOP_BUILD)/results/5_timing.odb: $(TOP_BUILD)/stamps/timing.sha
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
 # Second timing repair on the timing ECO's route, with only the changed
-# nets routed again (flow/scripts/eco_timing_patch.tcl). The final stage
-# reads it.
+# nets routed again (flow/scripts/eco_timing_patch.tcl)
 $(TOP_BUILD)/stamps/patch.sha: $(TOP_BUILD)/results/5_timing.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_timing.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc \
@@ -311,12 +312,37 @@ $(TOP_BUILD)/results/5_patch.odb: $(TOP_BUILD)/stamps/patch.sha
 	$(call stage,deint_top,eco_route.tcl,5_patch) ECO_SOURCE=5_patch_route ECO_TARGET=5_patch \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
-$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_patch.odb flow/deint_top/config.mk \
+# The nets that the first patch's router took far round, and those of its
+# markers, are routed again alone (ECO_REPAIR=0), and a second patch then
+# repairs on that route's extracted parasitics (runs/top_patch_eco.rst).
+PATCH_INPUTS = flow/deint_top/config.mk flow/deint_top/flow.sdc flow/deint_top/wideband.sdc \
+  flow/deint_top/test_controls.sdc flow/scripts/eco_extract.tcl flow/scripts/eco_timing_patch.tcl \
+  flow/scripts/corner_rc.tcl flow/scripts/fastroute_top.tcl
+
+$(TOP_BUILD)/stamps/reroute.sha: $(TOP_BUILD)/results/5_patch.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch.odb $(PATCH_INPUTS))
+
+$(TOP_BUILD)/results/5_reroute_route.odb: $(TOP_BUILD)/stamps/reroute.sha
+	$(call stage,deint_top,eco_extract.tcl,5_reroute_extract) ECO_SOURCE=5_patch
+	$(call stage,deint_top,eco_timing_patch.tcl,5_reroute_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_SOURCE=5_patch ECO_TARGET=5_reroute ECO_REPAIR=0 ECO_SETUP_MARGIN=0.1 ECO_ROUTE_END_ITERATION=24
+
+$(TOP_BUILD)/stamps/patch2.sha: $(TOP_BUILD)/results/5_reroute_route.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_reroute_route.odb $(PATCH_INPUTS) flow/scripts/eco_route.tcl)
+
+$(TOP_BUILD)/results/5_patch2.odb: $(TOP_BUILD)/stamps/patch2.sha
+	$(call stage,deint_top,eco_extract.tcl,5_patch2_extract) ECO_SOURCE=5_reroute_route
+	$(call stage,deint_top,eco_timing_patch.tcl,5_patch2_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_SOURCE=5_reroute_route ECO_TARGET=5_patch2 ECO_SETUP_MARGIN=0.1 ECO_ROUTE_END_ITERATION=24
+	$(call stage,deint_top,eco_route.tcl,5_patch2) ECO_SOURCE=5_patch2_route ECO_TARGET=5_patch2 \
+	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
+
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch2.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch2.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch || { rm -f $@; exit 1; }
+	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch2 || { rm -f $@; exit 1; }
 
 # Picture of the routed top for runs/
 $(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl

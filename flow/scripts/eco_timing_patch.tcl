@@ -5,7 +5,18 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_timing.odb
+# A later patch can take an earlier one's result (ECO_SOURCE, ECO_TARGET).
+set eco_source 5_timing
+set eco_target 5_patch
+if {[env_var_exists_and_non_empty ECO_SOURCE]} {
+  set eco_source $::env(ECO_SOURCE)
+  set eco_target $::env(ECO_TARGET)
+}
+read_db $::env(RESULTS_DIR)/$eco_source.odb
+
+# A pass can also route nets again without a repair (ECO_REPAIR=0), so
+# that the repair of the next pass reads them extracted.
+set repair [expr {![env_var_equals ECO_REPAIR 0]}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] corner_rc.tcl]
 set results $::env(RESULTS_DIR)
@@ -33,16 +44,17 @@ remove_fillers
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers
 source $::env(FASTROUTE_TCL)
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_timing_$corner.spef
+  read_spef -corner $corner $results/${eco_source}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_timing_$corner.spef
+  read_spef -corner $corner $results/${eco_source}_$corner.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -93,6 +105,17 @@ proc design_state {} {
 }
 
 lassign [design_state] nets_before insts_before
+
+# ------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------
+# Setup and hold come first. The hand sizing below leaves the estimator
+# with nets that it takes as invalid, and repair_timing then stops on
+# EST-0104 (run 85), unless a buffer insertion came in between.
+if {$repair} {
+  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
+}
 
 # ------------------------------------------------------------------
 # Slew and capacitance
@@ -146,7 +169,7 @@ proc stronger_cell {master} {
 
 # insert_buffer places its buffer through the legalizer, which stops on
 # an empty grid (SIGFPE) unless detailed placement has run once in the
-# session. The placement is legal here, so nothing moves.
+# session.
 set placement_args {}
 if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
   set placement_args $::env(DETAIL_PLACEMENT_ARGS)
@@ -156,7 +179,8 @@ detailed_placement -incremental {*}$placement_args
 set other_drivers [dict create]
 set resized 0
 set buffered 0
-foreach pass {1 2 3} {
+set passes [expr {$repair ? {1 2 3} : {}}]
+foreach pass $passes {
   set drivers [limit_drivers]
   if {[dict size $drivers] == 0} {
     break
@@ -185,17 +209,123 @@ if {[dict size $other_drivers] > 0} {
   utl::warn FLW 980 "[dict size $other_drivers] macro or lane drivers over a limit: [lrange [dict keys $other_drivers] 0 9]"
 }
 
-# ------------------------------------------------------------------
-# Setup and hold
-# ------------------------------------------------------------------
 # Legalization places only the new and resized cells. A full
 # legalization shifted 1,375 cells in run 83, nearly all inside the page
 # allocator's full window, where the router then converged slowly.
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
 detailed_placement -incremental {*}$placement_args
+
+# Incremental legalization keeps a cell's orientation, and the resizer
+# makes its cells in R0, so run 84 left 11 hold buffers upside down in
+# flipped rows, each shorting VDD to VSS on Metal1. Every cell takes the
+# orientation of its row.
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set flipped 0
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]] || ![$inst isPlaced]} {
+    continue
+  }
+  set y [lindex [$inst getLocation] 1]
+  if {![dict exists $row_orient $y]} {
+    utl::error FLW 986 "[$inst getName] stands on no row"
+  }
+  set orient [$inst getOrient]
+  set wanted [expr {[dict get $row_orient $y] eq "MX" ? {MX R180} : {R0 MY}}]
+  if {$orient ni $wanted} {
+    set location [$inst getLocation]
+    $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+    $inst setLocation {*}$location
+    incr flipped
+  }
+}
+utl::info FLW 987 "$flipped cells turned to their row's orientation"
+
+# ------------------------------------------------------------------
+# Nets routed again
+# ------------------------------------------------------------------
+# The nets of the router markers left on the source route (run 82: six
+# Metal5 shorts between signal nets) are routed again. Kept on their
+# old guides in run 84 they met again at two of the places, so each gets
+# new guides from the incremental global route, which takes a net whose
+# driver is connected again as changed. This comes after the repair,
+# which stops on EST-0104 once a driver has been connected again in the
+# session (run 85).
+set marker_report $reports/${eco_source}_drc.rpt
+if {![file exists $marker_report]} {
+  utl::error FLW 982 "$marker_report not found"
+}
+set channel [open $marker_report r]
+set reroute_nets [dict create]
+foreach line [split [read $channel] \n] {
+  if {![string match "*srcs:*" $line]} {
+    continue
+  }
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute_nets [$net getName] 1
+    }
+  }
+}
+close $channel
+utl::info FLW 983 "[dict size $reroute_nets] nets with router markers on the source route"
+
+# Nets that the source route took far round (run 84: a 620 um net in 2.9
+# mm of wire after its load was resized, 2.69 ns late at a bank's A_DIN)
+# are routed again from new guides as well. The wire's length is read
+# from its extracted capacitance at about 0.19 fF/um, the fitted figure
+# of Metal3 to Metal5.
+#
+# A repair pass keeps them as they are: routed again from new guides,
+# 73 of run 84's 81 such nets came back as long (run 85), and the repair
+# has already sized their drivers for the extracted length.
+set dbu [$block getDbUnitsPerMicron]
+set scene [sta::cmd_scene]
+set detoured 0
+foreach net [expr {$repair ? {} : [get_nets *]}] {
+  set length [expr {[$net wire_capacitance $scene max] / 0.19e-15}]
+  if {$length < 300} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net getWire] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$length > 2 * $span + 300} {
+    dict set reroute_nets [$db_net getName] 1
+    incr detoured
+  }
+}
+utl::info FLW 984 "$detoured nets routed over twice their span and 300 um"
+
+
+foreach name [dict keys $reroute_nets] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/5_patch_congestion.rpt
+  -congestion_report_file $reports/${eco_target}_congestion.rpt
 check_placement -verbose
 report_timing_state "After repair, changed nets on the global route"
 
@@ -222,30 +352,10 @@ dict for {name state} $insts_after {
     }
   }
 }
-# The router markers left on the source route (run 82: six Metal5
-# shorts between signal nets) lose their wires too, so that those nets
-# are routed again beside the changed ones.
-set marker_report $reports/5_timing_drc.rpt
-if {![file exists $marker_report]} {
-  utl::error FLW 982 "$marker_report not found"
-}
-set channel [open $marker_report r]
-set marker_nets 0
-foreach line [split [read $channel] \n] {
-  if {![string match "*srcs:*" $line]} {
-    continue
-  }
-  foreach source [regexp -all -inline {net:\S+} $line] {
-    set net [$block findNet [string range $source 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-      dict set changed [$net getName] 1
-      incr marker_nets
-    }
-  }
-}
-close $channel
-utl::info FLW 983 "$marker_nets nets with router markers on the source route"
 
+dict for {name value} $reroute_nets {
+  dict set changed $name 1
+}
 set unrouted 0
 foreach name [dict keys $changed] {
   set wire [[$block findNet $name] getWire]
@@ -264,8 +374,8 @@ check_placement -verbose
 global_connect
 
 set_routing_layers -signal $signal_layers
-detailed_route -output_drc $reports/5_patch_route_drc.rpt \
-  -output_maze $results/maze_patch_route.log \
+detailed_route -output_drc $reports/${eco_target}_route_drc.rpt \
+  -output_maze $results/maze_${eco_target}_route.log \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 \
   -verbose 1
@@ -273,4 +383,4 @@ utl::info FLW 978 "[drt::detailed_route_num_drvs] router markers"
 
 # The antennas of the changed nets are repaired by eco_route.tcl in a
 # session of its own.
-orfs_write_db $results/5_patch_route.odb
+orfs_write_db $results/${eco_target}_route.odb
