@@ -102,6 +102,10 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 81   deint_top        e246bc0     ECO, stop, lost     +0.053    0          +0.050    297         18     new global route, 72%            top_timing_eco.rst
 82   deint_top        e246bc0     GDS, timing ECO     -0.752    -19.26     -0.094    297         17     72%, antennas repaired after     top_timing_eco.rst
 83   deint_top        e246bc0     patch ECO, stop     +0.029    0          +0.050    n/a         1.7k   second repair, changed nets      top_timing_eco.rst
+84   deint_top        e246bc0     GDS, patch ECO      -2.690    -28.71     +0.035    n/a         3      365 cells legalized alone        top_patch_eco.rst
+85   deint_top        e246bc0     GDS, patch ECO      -0.005    -0.005     +0.035    n/a         3      two passes on run 84             top_patch_eco.rst
+86   deint_top        e246bc0     global route        -1.96     n/a        -0.13     300         n/a    clock nets on Metal4 and up      top_patch_eco.rst
+87   deint_top        e246bc0     GDS, patch ECO      -0.144    -0.319     +0.035    n/a         3      third pass, not kept             top_patch_eco.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -201,3 +205,12 @@ the slow one), and its DRC count the router's markers after the antenna ECO. Run
 database, with its stages invoked one by one; its slack is the repair session's, with the changed
 nets on the global route's estimate and the others extracted, and its DRC count the router's
 markers in the last round before it was stopped.
+
+Runs 84, 85 and 87 are the patch stage (flow/scripts/eco_timing_patch.tcl), each in a checkout of
+its own: run 84 of commit 7beedcd on run 82's timing ECO database at twelve threads, run 85 of
+commit 491ad86 on run 84's database in two passes at twelve threads, and run 87 a third pass on run
+85's database at eight threads with a trial change that was not committed. Their slack is the
+finish stage's on extracted parasitics (setup at the slow corner, hold at the fast corner), and
+their DRC count the router's markers after the antenna ECO, all at one place. Run 86 is a probe of the route stage's global route on run 73's
+tree database with set_routing_layers -clock Metal4-TopMetal1, with its slack on the global
+route's estimate before any repair (without the setting -1.98 ns and -0.35 ns, overflow 264).
