@@ -124,8 +124,10 @@ if {$repair} {
 # so the drivers of nets over their slew or capacitance limit at the slow
 # corner are taken in hand. A driver is given the next drive strength of
 # its own cell, whose output limit is twice as large, and a driver with
-# none larger gets a sg13g2_buf_4 beside it. Macro and lane outputs are
-# left alone.
+# none larger gets a sg13g2_buf_4 beside it. A lane output gets a
+# sg13g2_buf_8 just outside the lane's edge, level with its pin (run 85:
+# 2.746 ns against 2.507 ns on a lane 0 output to the reorderer). Macro
+# outputs are left alone.
 proc limit_drivers {} {
   sta::redirect_string_begin
   report_check_types -scenes slow -max_slew -max_capacitance -violators -no_line_splits
@@ -145,8 +147,11 @@ proc limit_drivers {} {
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set cell [get_cells -of_objects $driver]
-      if {[string match sg13g2_* [get_property $cell ref_name]]} {
-        dict set drivers [get_full_name $cell] [list $cell [get_full_name $net]]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_* $master]} {
+        dict set drivers [get_full_name $cell] [list $cell [get_full_name $net] cell]
+      } elseif {$master eq "deint_lane"} {
+        dict set drivers [get_full_name $driver] [list $driver [get_full_name $net] lane]
       } else {
         dict set ::other_drivers [get_full_name $cell] 1
       }
@@ -186,7 +191,18 @@ foreach pass $passes {
     break
   }
   dict for {name entry} $drivers {
-    lassign $entry cell net
+    lassign $entry cell net kind
+    if {$kind eq "lane"} {
+      set iterm [sta::sta_to_db_pin $cell]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set lane_box [[$iterm getInst] getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      incr buffered
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+        -location [list [expr {double([$lane_box xMax]) / $dbu + 3.0}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name eco_lane_buffer$buffered -net_name eco_lane_net$buffered
+      continue
+    }
     set master [get_property $cell ref_name]
     set larger [stronger_cell $master]
     if {$larger ne ""} {
@@ -207,6 +223,267 @@ set left [dict size [limit_drivers]]
 utl::info FLW 981 "slew and capacitance: $resized drivers sized up, $buffered buffered, $left left"
 if {[dict size $other_drivers] > 0} {
   utl::warn FLW 980 "[dict size $other_drivers] macro or lane drivers over a limit: [lrange [dict keys $other_drivers] 0 9]"
+}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# The tree stage balanced clk_dp on its estimate of Metal4 wires. Routed,
+# the east strip's groups came out up to 5.43 ns late against the
+# insertion limit of 5.1 ns, and the reorderer's leaf nets, whose
+# registers lie along 1.6 mm of the strip, over the clock-pin slew limit,
+# while the earliest registers stand at 4.48 ns (run 85). A clock pass
+# (ECO_CLOCK=1) sizes up the tree buffers ahead of slow clock pins
+# (ECO_CLOCK_STEPS size) or makes the paths of late groups faster (delay),
+# and the clock nets that it changes are routed again from new guides,
+# on the layers ECO_CLOCK_LAYERS if given. The two steps run in passes of
+# their own, because the late groups can only be judged on the extracted
+# wires of the sized nets. Taken together, with the sized nets on the
+# global route's estimate, they put registers of the reorderer's fourth
+# record at 4.22 ns, 0.26 ns before the earliest register (trials before
+# run 88).
+set clock_pass [env_var_equals ECO_CLOCK 1]
+set clock_changed [dict create]
+
+# Late arrival at every register and bank clock pin of clk_dp. The
+# lanes' pins are left out, since their own trees lie behind them.
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock clk_dp] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "deint_lane"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals [list $arrival $pin]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 1000 "no clk_dp clock pin with an arrival"
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc clock_input {cell} {
+  set name [expr {[string match *gcp* [get_property $cell ref_name]] ? "CLK" : "A"}]
+  return [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+}
+
+proc clock_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [get_property $cell ref_name]]} {
+    return ""
+  }
+  return $cell
+}
+
+# The tree above the clock pins, as the driving tree cell of every pin
+# and tree cell, by full name
+proc clock_tree {arrivals} {
+  set ::clock_parent [dict create]
+  set ::clock_cells [dict create]
+  foreach entry $arrivals {
+    set node [get_full_name [lindex $entry 1]]
+    set pin [lindex $entry 1]
+    while {[set cell [clock_driver $pin]] ne ""} {
+      set name [get_full_name $cell]
+      dict set ::clock_parent $node $name
+      if {[dict exists $::clock_cells $name]} {
+        break
+      }
+      dict set ::clock_cells $name $cell
+      set node $name
+      set pin [clock_input $cell]
+    }
+  }
+}
+
+# Tree cells from a clock pin back to the clock switch, by full name
+proc clock_path {node} {
+  set names {}
+  while {[dict exists $::clock_parent $node]} {
+    set node [dict get $::clock_parent $node]
+    lappend names $node
+  }
+  return $names
+}
+
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc note_clock_cell {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set ::clock_changed [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+}
+
+proc clock_state {title} {
+  set arrivals [clock_arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  utl::info FLW 1001 [format "%s: clk_dp %d clock pins, earliest %.3f ns at %s, latest %.3f ns at %s" \
+    $title [llength $arrivals] $earliest [get_full_name $earliest_pin] $latest [get_full_name $latest_pin]]
+  return $arrivals
+}
+
+if {$clock_pass} {
+  set clock_latest $::env(ECO_CLOCK_LATEST)
+  set clock_skew   $::env(ECO_CLOCK_SKEW)
+  set clock_slew   $::env(ECO_CLOCK_SLEW)
+  set arrivals [clock_state "Clock tree, extracted"]
+
+  # Tree buffers ahead of slow pins
+  # Every clock pin of the tree, register or tree cell, whose slew at the
+  # slow corner is over ECO_CLOCK_SLEW gets the next drive strength of
+  # its driver.
+  clock_tree $arrivals
+  set clock_steps $::env(ECO_CLOCK_STEPS)
+  set slow_pins [expr {"size" in $clock_steps ? [lmap entry $arrivals {lindex $entry 1}] : {}}]
+  dict for {name cell} [expr {"size" in $clock_steps ? $::clock_cells : {}}] {
+    lappend slow_pins [clock_input $cell]
+  }
+  set slow_drivers [dict create]
+  foreach pin $slow_pins {
+    if {[pin_slew $pin] > $clock_slew && [set driver [clock_driver $pin]] ne ""} {
+      dict set slow_drivers [get_full_name $driver] $driver
+    }
+  }
+  set sized 0
+  set largest {}
+  dict for {name cell} $slow_drivers {
+    set larger [stronger_cell [get_property $cell ref_name]]
+    if {$larger eq "" || ![string match sg13g2_buf_* $larger]} {
+      lappend largest $name
+      continue
+    }
+    replace_cell $cell $larger
+    note_clock_cell $cell
+    incr sized
+  }
+  utl::info FLW 1003 "[dict size $::clock_cells] tree cells, $sized of [dict size $slow_drivers] drivers of slow clock pins sized up"
+  if {[llength $largest]} {
+    utl::warn FLW 1002 "[llength $largest] drivers of slow clock pins have no larger buffer: [lrange $largest 0 9]"
+  }
+  set arrivals [clock_state "Clock tree, slow pins sized up"]
+
+  # Delay cells of late and early groups
+  # The nearest delay cell of the tree stage on the latest clock pin's
+  # path is made one step faster (sg13g2_dlygate4sd3_1 to sd2, sd2 to
+  # sd1, sd1 to sg13g2_buf_2), as long as the earliest pin below it stays
+  # within ECO_CLOCK_SKEW of ECO_CLOCK_LATEST. A path without one gets
+  # the next drive strength on the tree buffer with the most wire. Once
+  # no pin is late, the earliest pin's nearest delay cell is made one
+  # step slower while the latest pin below it stays 0.3 ns inside
+  # ECO_CLOCK_LATEST. A change that does not move its pin is undone and
+  # not tried again. No delay cell is taken out: in a trial of this pass,
+  # the change after a remove_buffers stopped on EST-0104.
+  set faster_delay {
+    sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2
+  }
+  set slower_delay [lreverse $faster_delay]
+  set tried [dict create]
+  set floor [expr {$clock_latest - $clock_skew}]
+  set taken 0
+  set rounds [expr {"delay" in $clock_steps ? 80 : 0}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [lindex $arrivals end] latest latest_pin
+    lassign [lindex $arrivals 0] earliest earliest_pin
+    if {$latest > $clock_latest} {
+      set side late
+      set pin $latest_pin
+      set ladder $faster_delay
+    } elseif {$earliest < $floor} {
+      set side early
+      set pin $earliest_pin
+      set ladder $slower_delay
+    } else {
+      break
+    }
+
+    # earliest and latest arrival below each cell
+    set below_min [dict create]
+    set below_max [dict create]
+    foreach entry $arrivals {
+      lassign $entry arrival sink
+      foreach name [clock_path [get_full_name $sink]] {
+        if {![dict exists $below_min $name] || [dict get $below_min $name] > $arrival} {
+          dict set below_min $name $arrival
+        }
+        if {![dict exists $below_max $name] || [dict get $below_max $name] < $arrival} {
+          dict set below_max $name $arrival
+        }
+      }
+    }
+
+    set action ""
+    foreach name [clock_path [get_full_name $pin]] {
+      set cell [dict get $::clock_cells $name]
+      set master [get_property $cell ref_name]
+      if {![string match *tapdelay_* $name] || ![dict exists $ladder $master] || [dict exists $tried $name]} {
+        continue
+      }
+      # a step changes about half the cell's own delay
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set delay [expr {[get_property $output arrival_max_rise] - [get_property [clock_input $cell] arrival_max_rise]}]
+      if {($side eq "late" && [dict get $below_min $name] - $delay / 2 >= $floor)
+          || ($side eq "early" && [dict get $below_max $name] + 0.3 <= $clock_latest)} {
+        set action [list $cell [dict get $ladder $master]]
+        break
+      }
+    }
+    if {$action eq "" && $side eq "late"} {
+      set most_wire 0.0
+      foreach name [clock_path [get_full_name $pin]] {
+        set cell [dict get $::clock_cells $name]
+        set larger [stronger_cell [get_property $cell ref_name]]
+        if {[string match *tapdelay_* $name] || ![string match sg13g2_buf_* $larger]
+            || [dict exists $tried $name]} {
+          continue
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set wire [$net wire_capacitance [sta::cmd_scene] max]
+        if {$wire > $most_wire} {
+          set most_wire $wire
+          set action [list $cell $larger]
+        }
+      }
+    }
+    if {$action eq ""} {
+      utl::info FLW 1004 [format "%s pin %s at %.3f ns has no tree cell left to change" $side [get_full_name $pin] \
+        [expr {$side eq "late" ? $latest : $earliest}]]
+      break
+    }
+
+    lassign $action cell new_master
+    set master [get_property $cell ref_name]
+    set before [get_property $pin arrival_max_rise]
+    replace_cell $cell $new_master
+    note_clock_cell $cell
+    set arrivals [clock_arrivals]
+    set after [get_property $pin arrival_max_rise]
+    utl::info FLW 1005 [format "round %d: %s %s to %s, %s pin %s %.3f to %.3f ns" $round [get_full_name $cell] \
+      $master $new_master $side [get_full_name $pin] $before $after]
+    if {($side eq "late" && $after > $before - 0.003) || ($side eq "early" && $after < $before + 0.003)} {
+      replace_cell $cell $master
+      dict set tried [get_full_name $cell] 1
+      set arrivals [clock_arrivals]
+      utl::info FLW 1008 "round $round: [get_full_name $cell] back to $master"
+      continue
+    }
+    incr taken
+  }
+  utl::info FLW 1006 "$taken tree cells changed on late and early paths"
+  set arrivals [clock_state "Clock tree, late and early paths"]
 }
 
 # Legalization places only the new and resized cells. A full
@@ -284,7 +561,7 @@ utl::info FLW 983 "[dict size $reroute_nets] nets with router markers on the sou
 set dbu [$block getDbUnitsPerMicron]
 set scene [sta::cmd_scene]
 set detoured 0
-foreach net [expr {$repair ? {} : [get_nets *]}] {
+foreach net [expr {$repair || $clock_pass ? {} : [get_nets *]}] {
   set length [expr {[$net wire_capacitance $scene max] / 0.19e-15}]
   if {$length < 300} {
     continue
@@ -314,6 +591,20 @@ foreach net [expr {$repair ? {} : [get_nets *]}] {
 }
 utl::info FLW 984 "$detoured nets routed over twice their span and 300 um"
 
+# The clock pass's nets, on Metal4 and Metal5
+set clock_routed 0
+dict for {name value} $clock_changed {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set reroute_nets $name 1
+    incr clock_routed
+  }
+}
+if {$clock_pass && [env_var_exists_and_non_empty ECO_CLOCK_LAYERS]} {
+  set_routing_layers -signal $signal_layers -clock $::env(ECO_CLOCK_LAYERS)
+  utl::info FLW 1007 "$clock_routed clock nets routed again on $::env(ECO_CLOCK_LAYERS)"
+} elseif {$clock_pass} {
+  utl::info FLW 1007 "$clock_routed clock nets routed again"
+}
 
 foreach name [dict keys $reroute_nets] {
   set net [$block findNet $name]
@@ -328,6 +619,9 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/${eco_target}_congestion.rpt
 check_placement -verbose
 report_timing_state "After repair, changed nets on the global route"
+if {$clock_pass} {
+  clock_state "Clock tree, changed nets on the global route"
+}
 
 # ------------------------------------------------------------------
 # Changed nets
