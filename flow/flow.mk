@@ -206,7 +206,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-patch3
+.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3
 .PHONY: top-final top-gds
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
@@ -221,6 +221,7 @@ top-reroute: $(TOP_BUILD)/results/5_reroute_route.odb
 top-patch2: $(TOP_BUILD)/results/5_patch2.odb
 top-clock: $(TOP_BUILD)/results/5_clock_route.odb
 top-late: $(TOP_BUILD)/results/5_late_route.odb
+top-late2: $(TOP_BUILD)/results/5_late2_route.odb
 top-patch3: $(TOP_BUILD)/results/5_patch3.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
@@ -341,11 +342,19 @@ $(TOP_BUILD)/results/5_patch2.odb: $(TOP_BUILD)/stamps/patch2.sha
 	$(call stage,deint_top,eco_route.tcl,5_patch2) ECO_SOURCE=5_patch2_route ECO_TARGET=5_patch2 \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
-# Clock passes on the second patch's route (ECO_CLOCK=1): first the tree
-# buffers ahead of slow clock pins are sized up and their nets routed
-# again on Metal4 and Metal5, then, on that route's extraction, the paths
-# of late groups are made faster. A third patch then repairs setup, hold,
-# slew and capacitance on the last route.
+# Clock passes on the second patch's route (ECO_CLOCK=1), each judged on
+# the extraction of the route before it: the tree buffers ahead of slow
+# clock pins are sized up and their nets routed again on Metal4 and
+# Metal5; the far loads of leaf nets still over the slew figure get a
+# buffer of their own and the paths of late groups are made faster; the
+# paths still late on that route are made faster once more. A third
+# patch then repairs setup, hold, slew and capacitance on the last route
+# (runs/top_clock_eco.rst).
+#
+# The split takes clock pins over 0.19 ns at the slow corner, which
+# stands for the sign-off check's 150 ps at the typical one (run 85: the
+# reorderer leaf net that held the typical corner's worst pin, 282.73 ps,
+# read 0.377 ns at the slow corner).
 $(TOP_BUILD)/stamps/clock.sha: $(TOP_BUILD)/results/5_patch2.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_patch2.odb $(PATCH_INPUTS))
 
@@ -353,7 +362,7 @@ $(TOP_BUILD)/results/5_clock_route.odb: $(TOP_BUILD)/stamps/clock.sha
 	$(call stage,deint_top,eco_extract.tcl,5_clock_extract) ECO_SOURCE=5_patch2
 	$(call stage,deint_top,eco_timing_patch.tcl,5_clock_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
 	  ECO_SOURCE=5_patch2 ECO_TARGET=5_clock ECO_REPAIR=0 ECO_CLOCK=1 ECO_CLOCK_STEPS=size \
-	  $(CLOCK_PASS_ARGS) ECO_CLOCK_LAYERS=Metal4-Metal5
+	  ECO_CLOCK_SLEW=0.22 ECO_CLOCK_LAYERS=Metal4-Metal5 $(CLOCK_PASS_ARGS)
 
 $(TOP_BUILD)/stamps/late.sha: $(TOP_BUILD)/results/5_clock_route.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_clock_route.odb $(PATCH_INPUTS))
@@ -361,19 +370,27 @@ $(TOP_BUILD)/stamps/late.sha: $(TOP_BUILD)/results/5_clock_route.odb flow-force
 $(TOP_BUILD)/results/5_late_route.odb: $(TOP_BUILD)/stamps/late.sha
 	$(call stage,deint_top,eco_extract.tcl,5_late_extract) ECO_SOURCE=5_clock_route
 	$(call stage,deint_top,eco_timing_patch.tcl,5_late_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
-	  ECO_SOURCE=5_clock_route ECO_TARGET=5_late ECO_REPAIR=0 ECO_CLOCK=1 ECO_CLOCK_STEPS=delay \
-	  $(CLOCK_PASS_ARGS)
+	  ECO_SOURCE=5_clock_route ECO_TARGET=5_late ECO_REPAIR=0 ECO_CLOCK=1 "ECO_CLOCK_STEPS=split delay" \
+	  ECO_CLOCK_SLEW=0.19 $(CLOCK_PASS_ARGS)
 
-CLOCK_PASS_ARGS = ECO_CLOCK_LATEST=5.0 ECO_CLOCK_SKEW=0.65 ECO_CLOCK_SLEW=0.22 \
-  ECO_SETUP_MARGIN=0.1 ECO_ROUTE_END_ITERATION=24
+$(TOP_BUILD)/stamps/late2.sha: $(TOP_BUILD)/results/5_late_route.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_late_route.odb $(PATCH_INPUTS))
 
-$(TOP_BUILD)/stamps/patch3.sha: $(TOP_BUILD)/results/5_late_route.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_late_route.odb $(PATCH_INPUTS) flow/scripts/eco_route.tcl)
+$(TOP_BUILD)/results/5_late2_route.odb: $(TOP_BUILD)/stamps/late2.sha
+	$(call stage,deint_top,eco_extract.tcl,5_late2_extract) ECO_SOURCE=5_late_route
+	$(call stage,deint_top,eco_timing_patch.tcl,5_late2_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_SOURCE=5_late_route ECO_TARGET=5_late2 ECO_REPAIR=0 ECO_CLOCK=1 ECO_CLOCK_STEPS=delay \
+	  ECO_CLOCK_SLEW=0.19 $(CLOCK_PASS_ARGS)
+
+CLOCK_PASS_ARGS = ECO_CLOCK_LATEST=5.0 ECO_CLOCK_SKEW=0.65 ECO_SETUP_MARGIN=0.1 ECO_ROUTE_END_ITERATION=24
+
+$(TOP_BUILD)/stamps/patch3.sha: $(TOP_BUILD)/results/5_late2_route.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_late2_route.odb $(PATCH_INPUTS) flow/scripts/eco_route.tcl)
 
 $(TOP_BUILD)/results/5_patch3.odb: $(TOP_BUILD)/stamps/patch3.sha
-	$(call stage,deint_top,eco_extract.tcl,5_patch3_extract) ECO_SOURCE=5_late_route
+	$(call stage,deint_top,eco_extract.tcl,5_patch3_extract) ECO_SOURCE=5_late2_route
 	$(call stage,deint_top,eco_timing_patch.tcl,5_patch3_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
-	  ECO_SOURCE=5_late_route ECO_TARGET=5_patch3 ECO_SETUP_MARGIN=0.1 ECO_ROUTE_END_ITERATION=24
+	  ECO_SOURCE=5_late2_route ECO_TARGET=5_patch3 ECO_SETUP_MARGIN=0.1 ECO_ROUTE_END_ITERATION=24
 	$(call stage,deint_top,eco_route.tcl,5_patch3) ECO_SOURCE=5_patch3_route ECO_TARGET=5_patch3 \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 

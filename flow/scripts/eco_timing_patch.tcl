@@ -329,8 +329,18 @@ proc clock_state {title} {
   set arrivals [clock_arrivals]
   lassign [lindex $arrivals 0] earliest earliest_pin
   lassign [lindex $arrivals end] latest latest_pin
-  utl::info FLW 1001 [format "%s: clk_dp %d clock pins, earliest %.3f ns at %s, latest %.3f ns at %s" \
-    $title [llength $arrivals] $earliest [get_full_name $earliest_pin] $latest [get_full_name $latest_pin]]
+  set slow 0
+  set slowest 0.0
+  foreach entry $arrivals {
+    set slew [pin_slew [lindex $entry 1]]
+    set slowest [expr {max($slowest, $slew)}]
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      incr slow
+    }
+  }
+  utl::info FLW 1001 [format "%s: clk_dp %d clock pins, earliest %.3f ns at %s, latest %.3f ns at %s, %d over %s ns of slew (%.3f ns)" \
+    $title [llength $arrivals] $earliest [get_full_name $earliest_pin] $latest [get_full_name $latest_pin] \
+    $slow $::env(ECO_CLOCK_SLEW) $slowest]
   return $arrivals
 }
 
@@ -373,6 +383,58 @@ if {$clock_pass} {
     utl::warn FLW 1002 "[llength $largest] drivers of slow clock pins have no larger buffer: [lrange $largest 0 9]"
   }
   set arrivals [clock_state "Clock tree, slow pins sized up"]
+
+  # Far loads of slow leaf nets
+  # Some leaf buffers of the reorderer's gated clocks stand beside a
+  # dummy load of the tree stage, 350 to 700 um from their registers, and
+  # stay over ECO_CLOCK_SLEW when sized up (run 88's size pass). The loads
+  # of such a net that lie over 100 um from its driver, registers and
+  # their antenna diodes, get a sg13g2_buf_8 of their own at their middle
+  # (ECO_CLOCK_STEPS split).
+  set far_groups [dict create]
+  foreach entry [expr {"split" in $clock_steps ? $arrivals : {}}] {
+    set pin [lindex $entry 1]
+    if {[pin_slew $pin] > $clock_slew && [clock_driver $pin] ne ""} {
+      set net [get_nets -of_objects $pin]
+      dict set far_groups [get_full_name $net] $net
+    }
+  }
+  set split 0
+  dict for {name net} $far_groups {
+    set driver [sta::sta_to_db_inst [clock_driver [lindex [get_pins -of_objects $net -filter "direction == input"] 0]]]
+    lassign [$driver getLocation] driver_x driver_y
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^sg13g2_(s?df|antenna)} [get_property $cell ref_name]]} {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu 100.0]} {
+        continue
+      }
+      lappend pins $pin
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $pins] < 2} {
+      continue
+    }
+    set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    incr split
+    dict set ::clock_changed [[sta::sta_to_db_net $net] getName] 1
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+      -location [list $x $y] -buffer_name clkleaf_${split}_ -net_name clkleaf_${split}_net
+    dict set ::clock_changed [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName] 1
+  }
+  utl::info FLW 1009 "$split slow leaf nets split at their far loads"
+  if {$split} {
+    clock_tree [clock_arrivals]
+    set arrivals [clock_state "Clock tree, far loads split"]
+  }
 
   # Delay cells of late and early groups
   # The nearest delay cell of the tree stage on the latest clock pin's
