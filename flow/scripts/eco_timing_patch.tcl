@@ -133,6 +133,29 @@ proc limit_drivers {} {
   report_check_types -scenes slow -max_slew -max_capacitance -violators -no_line_splits
   set text [sta::redirect_string_end]
   set drivers [dict create]
+
+  # Loads within ECO_CAP_MARGIN percent of a kit cell's limit, 0.3 pF
+  # times its drive strength, count as over it, because the estimate of a
+  # changed net can come in under its routed load (run 88: two drivers of
+  # changed nets at 305 fF after the route).
+  set margin 0.0
+  if {[env_var_exists_and_non_empty ECO_CAP_MARGIN]} {
+    set margin [expr {$::env(ECO_CAP_MARGIN) / 100.0}]
+  }
+  set scene [sta::cmd_scene]
+  foreach net [expr {$margin > 0 ? [get_nets *] : {}}] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_\w+_(\d+)$} [get_property $cell ref_name] -> size]} {
+      continue
+    }
+    if {[$net capacitance $scene max] > 0.3e-12 * $size * (1.0 - $margin)} {
+      dict set drivers [get_full_name $cell] [list $cell [get_full_name $net] cell]
+    }
+  }
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} [string trim $line] -> name]} {
       continue
