@@ -643,10 +643,21 @@ utl::info FLW 983 "[dict size $reroute_nets] nets with router markers on the sou
 # A repair pass keeps them as they are: routed again from new guides,
 # 73 of run 84's 81 such nets came back as long (run 85), and the repair
 # has already sized their drivers for the extracted length.
+#
+# A pass without repair can instead take only the detoured nets that
+# are over a slew or capacitance limit (ECO_REROUTE=limits), so that the
+# rest of a route that meets timing keeps its wires (run 93: one write
+# select net of 1 mm span routed in 668 fF).
 set dbu [$block getDbUnitsPerMicron]
 set scene [sta::cmd_scene]
 set detoured 0
-foreach net [expr {$repair || $clock_pass ? {} : [get_nets *]}] {
+set candidates [expr {$repair || $clock_pass ? {} : [get_nets *]}]
+if {!$repair && [env_var_equals ECO_REROUTE limits]} {
+  set candidates [lsort -unique [lmap entry [dict values [limit_drivers]] {lindex $entry 1}]]
+  utl::info FLW 1010 "[llength $candidates] nets over a slew or capacitance limit"
+  set candidates [lmap name $candidates {get_nets -quiet [list $name]}]
+}
+foreach net $candidates {
   set length [expr {[$net wire_capacitance $scene max] / 0.19e-15}]
   if {$length < 300} {
     continue
