@@ -106,6 +106,13 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 85   deint_top        e246bc0     GDS, patch ECO      -0.005    -0.005     +0.035    n/a         3      two passes on run 84             top_patch_eco.rst
 86   deint_top        e246bc0     global route        -1.96     n/a        -0.13     300         n/a    clock nets on Metal4 and up      top_patch_eco.rst
 87   deint_top        e246bc0     GDS, patch ECO      -0.144    -0.319     +0.035    n/a         3      third pass, not kept             top_patch_eco.rst
+88   deint_top        e246bc0     GDS, clock ECO      +0.000    0          -0.052    n/a         0      size, delay, third patch         top_clock_eco.rst
+89   deint_top        e246bc0     clock ECO, stop     n/a       n/a        n/a       n/a         0      split leaf nets on run 88        top_clock_eco.rst
+90   deint_top        e246bc0     patch ECO, stop     +0.100    0          +0.057    n/a         72     hold margin 0.1 ns, stalled      top_clock_eco.rst
+91   deint_top        e246bc0     GDS, patch ECO      -0.006    -0.006     +0.050    n/a         0      fourth patch on run 88           top_clock_eco.rst
+92   deint_top        e246bc0     GDS, patch ECO      +0.000    0          -0.068    n/a         0      third patch on run 90            top_clock_eco.rst
+93   deint_top        e246bc0     GDS, patch ECO      +0.001    0          +0.049    n/a         0      fourth patch on run 92           top_clock_eco.rst
+94   deint_top        e246bc0     GDS, patch ECO      +0.001    0          +0.049    n/a         0      detoured net routed again        top_clock_eco.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -214,3 +221,14 @@ finish stage's on extracted parasitics (setup at the slow corner, hold at the fa
 their DRC count the router's markers after the antenna ECO, all at one place. Run 86 is a probe of the route stage's global route on run 73's
 tree database with set_routing_layers -clock Metal4-TopMetal1, with its slack on the global
 route's estimate before any repair (without the setting -1.98 ns and -0.35 ns, overflow 264).
+
+Runs 88 to 94 are the clock passes and further patches on run 85's database
+(runs/top_clock_eco.rst), each in a build folder of its own: run 88 of commit bbfb1b6 at twelve
+threads, runs 89 and 90 of commit eb9724d at eight threads (run 90's third patch at twelve), run
+92 of commit d686925 at eight threads, runs 91 and 93 of commit d686925 at six and twelve
+threads, and run 94 of commit 045cb87 at eight threads. The stages were invoked one by one with the arguments of flow/flow.mk at those commits,
+except that run 90's third patch had a hold margin of 0.1 ns. Their slack is the
+finish stage's on extracted parasitics (setup at the slow corner, hold at the fast corner), and
+their DRC count the router's markers after the antenna ECO. Run 89 was stopped after its clock
+pass, with its DRC count that pass's, and run 90 in its third patch's seventh router round, with
+that patch's slack on the global route's estimate and its markers of that round.
