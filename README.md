@@ -8,21 +8,21 @@ into code order. The top stores whole FECFRAMEs in twenty 1024x64 SRAM banks and
 128-bit decoder port at 32 LLRs a cycle, releasing the frames of a bonded group of up to three
 carriers in the order of their start-of-frame time stamps.
 
-![routed top, run 85](runs/pictures/deint_top_final.png)
+![routed top, run 94](runs/pictures/deint_top_final.png)
 
 The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
 sign-off run gives SIGNOFF PASS (run 26, again in run 43 on commit 0596f5c, in run 45 rebuilt from
 an empty build folder on commit 91229fe, and in run 73's build on the RTL of commit e246bc0, whose
-lane differs only in its assertions). The top is routed to GDS by run 85 (runs/top_patch_eco.rst).
-After run 73's route and antenna ECO, a timing ECO stage repairs on the extracted parasitics and
-routes the whole top again (run 82, runs/top_timing_eco.rst). Patch stages then repair on that
-route's own extraction and route only the nets that they change (run 84, then run 85 in two
-passes), legalizing only their own cells. Against run 82, run 85 takes setup from -0.752 ns to
--0.005 ns (one endpoint), meets hold at both corners, leaves 4 pins over the slew limit and 1 over
-the capacitance limit (62 and 32), and 1 Metal5 short in the routing and LVS checks (6 and 4). The
-clock items are unchanged: clk_dp skew 0.952 ns and insertion 5.428 ns against 0.7 and 5.1 ns, and
-41 clock pins over the sign-off check's 150 ps at the typical corner. The full list is in
-signoff/pending.
+lane differs only in its assertions). The top is routed to GDS by run 94 (runs/top_clock_eco.rst).
+After run 73's route, a timing ECO stage routes the whole top again on extracted parasitics (run 82),
+patch stages repair on each route's own extraction and route only the nets that they change
+(run 85), and clock passes then size the tree buffers ahead of slow clock pins, split the
+reorderer's long leaf nets and make the delay cells ahead of late groups faster, before two more
+repairs (runs 88 to 94). On run 94 setup, hold, the clock tree limits (clk_dp skew 0.588 ns and
+insertion 5.064 ns against 0.7 and 5.1 ns), the clock-pin slew, routing, LVS and the project's own
+timing, scan and reset checks pass. Its top sign-off run gives SIGNOFF FAIL with 29 checks passing,
+DRC with the kit's deck among them, and fails only electrical, on one net whose driver is too weak
+(net51509, 668.8 fF against 600 fF). The full list is in signoff/pending.
 
 Targets against results
 -----------------------
@@ -40,8 +40,8 @@ and their records.
 | release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
-| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 85, own switch check |
-| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 85, own checks |
+| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 94, own switch check |
+| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 94, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 36,320, size check passes (41,872 on the RTL of run 48) | size check on commit 32f81df |
 | lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
@@ -50,16 +50,16 @@ and their records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 to 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe, run 73's build on commit e9adc78 |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup and hold slack, extracted | at least 0 | setup -0.005 ns at the slow corner in wideband on 1 endpoint (the page allocator's clock gate enable), +0.746 ns in narrowband; hold +0.121 ns slow and +0.035 ns fast, sign-off run; run 82 -0.752 and -0.094 ns; open | run 85 |
-| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.952 ns and 5.428 ns from clk_w, pclk 0.391 ns and 4.448 ns, own clock check at the slow corner (run 82: 0.941 and 5.432 ns, run 73: 0.604 and 5.248 ns); sign-off port skew passes in every mode; open on clk_dp | run 85 |
+| top setup and hold slack, extracted | at least 0 | setup +0.001 ns at the slow corner in wideband (the page allocator's clock gate enable), +0.746 ns in narrowband; hold +0.119 ns slow and +0.049 ns fast, own flat check and sign-off run; run 85 -0.005 and +0.035 ns | run 94 |
+| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.588 ns and 5.064 ns from clk_w (5.038 ns from clk_n), pclk 0.391 ns and 4.448 ns, own clock check at the slow corner (run 85: 0.952 and 5.428 ns); no clock pin over the sign-off check's 150 ps at the typical corner (run 85: 41); sign-off port skew passes in every mode | run 94 |
 | top global-route overflow | 0 | 297 after ten rounds in the timing ECO's route (264 in run 73's route stage), left to the detailed router; open | run 82 |
-| top detailed route | no markers | 1 after the repair pass's 24 rounds and 3 at one place after the antenna rounds, no antenna violation; sign-off run: 1 short on Metal5; open | run 85 |
+| top detailed route | no markers | 0 router markers after the fifth pass and no antenna violation; sign-off routing and LVS pass | run 94 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
-| testbench on the netlists from four starts | all pass | lane: all pass (gatesim); top: 20 of 20 | run 16; run 85 |
+| testbench on the netlists from four starts | all pass | lane: all pass (gatesim); top: 20 of 20 | run 16; run 94 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 8f541b9 |
 | mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 84a3e48 |
-| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, DRC with the kit's deck, antenna, grid, levels, goals, crossings, gatesim, IR drop and power (113.7 mW) among them; failed: record, on the setup slack against run 82's figure, since renewed with --record for the slack figures; open: routing (1 short), LVS (1 short), slack, clocks, electrical | run 85 |
+| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, DRC with the kit's deck, routing, LVS, antenna, grid, IR drop, slack, clocks, gatesim, crossings and power (113.78 mW) among them; failed: electrical, one net at 668.8 fF against 600 fF and 2.854 ns of slew against 2.507 ns on its eight pins (the pending list of that run had no electrical row); record not applicable in a run with --record, which wrote runs/signoff.csv | run 94 |
 
 What is closed and what is open
 -------------------------------
@@ -78,44 +78,36 @@ netlists from random and all-ones starts (the top's in run 82); the top's clock-
 (run 82); the SDC of the three modes at both levels; clock gating in
 synthesis; the lane from synthesis to GDS at its utilization, with its views, signed off by
 `signoff run` with SIGNOFF PASS (run 26, after the leaf delays of flow/scripts/cts_balance.tcl
-closed its port skew from 0.311 to 0.110 ns).
+closed its port skew from 0.311 to 0.110 ns). On the top, run 94 meets setup and hold at both corners in
+every mode, the clock tree's skew, insertion and clock-pin slew limits, and passes routing, LVS,
+antenna, grid, IR drop, gatesim from four starts and the own scan, reset and flat timing checks.
 
-Open, each listed in signoff/pending:
+Open, with the misses of the checks listed in signoff/pending:
 
-- Top timing: on extracted parasitics (run 85) setup misses by 0.005 ns at the slow corner in
-  wideband on one endpoint, the page allocator's clock gate enable. Narrowband meets setup
-  (+0.746 ns) and hold is met at both corners (+0.035 ns fast). The patch stage
-  (flow/scripts/eco_timing_patch.tcl) repairs on the routed top's own extraction, sizes the
-  drivers of slew and capacitance misses by hand, legalizes only its own cells, turns them to
-  their rows' orientation, and routes only the changed nets (make top-patch, top-reroute,
-  top-patch2). Its weak point is the page allocator's window in the spine, whose cells fill 0.98 to
-  1.01 of the row area: a cell resized there can land tens of microns away and its net be routed
-  round (run 87, a third pass, fell back to -0.144 ns that way and is not kept). Run 85 was built
-  on run 84, which ran commit 7beedcd's stage; the patch stages have not been rebuilt from the
-  committed files.
-- Top routing: 1 short on Metal5 in the sign-off run (3 router markers at one place), with 1 LVS
-  short there, between a bank arbiter net and a read merge net that both run east-west on Metal5
-  over quad 2's k1 bank just below its upper edge, where no other routing layer is free. Given new
-  guides, the pair met again about 100 um away. Antennas pass.
-- Top clock tree: flow/scripts/cts_top.tcl builds chains of sg13g2_buf_16 from the switch to a tap
-  for the registers and one for the clock gates in each region of the floorplan, and
-  flow/scripts/cts_taps.tcl delays early taps and gates, splits tree nets over a fanout of 8 and
-  brings pclk to 4.2 ns. On run 73 the own clock check gave clk_dp 0.604 ns of skew and 5.248 ns of
-  insertion from clk_w at the slow corner (limits 0.7 and 5.1 ns); on run 85, after the timing
-  ECO's clock leaf moves and new route, 0.952 and 5.428 ns, and 41 clock pins remain over the
-  sign-off check's 150 ps at the typical corner, on reorderer leaf nets. The late pins sit in whole
-  subtrees whose tree nets run long on Metal2 and Metal3, while the tree is built and balanced on
-  Metal4. A probe of the route stage's global route with the clock nets held to Metal4 and above
-  (run 86) took 0.23 ns off the 99th percentile of clk_dp's arrivals and 0.31 ns off the latest.
-  pclk meets its limits (0.391 and 4.448 ns) and the sign-off run's port skew items all pass.
-- Electrical: 4 pins over the slew limit at the slow corner (2.746 ns against 2.507 ns) and 1 over
-  the capacitance limit (301.3 fF against 300 fF) (run 85; 62 and 32 in run 82).
-- The switch on the routed netlist (run 85): 38.3 ns from pready, but clk_dp's shortest phase is
+- Electrical (run 94): one net over its limits at the slow corner. net51509 runs from its
+  sg13g2_buf_2 in the page allocator's window to bit 16 of the write selects of quads 0 and 2, at
+  668.8 fF against 600 fF, with 2.854 ns of slew against 2.507 ns at its eight pins. The fourth
+  patch sized the buffer up from a sg13g2_buf_1 and its route grew; routed again alone by the fifth
+  pass, it came back the same. It needs a stronger driver, which a repair pass makes.
+- Not rebuilt from committed files: run 94 is a chain of passes on run 85's database, itself on
+  runs 84 and 82, with the stages invoked one by one at different thread counts (runs/runs.rst).
+  `make top-gds` from a clean checkout has not been run through the patch and clock stages.
+- Placement: the page allocator's window in the spine (about x 1,700 to 2,000 um, y 800 to
+  1,050 um) has its cells at 0.98 to 1.01 of the row area. A cell sized or added there is
+  legalized tens of microns away and its nets routed long (runs 87, 93), and hold buffers put there
+  stalled the router (run 90). Its band density is a placement fix, not yet made.
+- Top timing has no margin: setup +0.001 ns at the page allocator's clock gate enable
+  (_9360_/GATE), where the repair reached +0.1 ns on its estimate in every pass and the route took
+  it back. In runs 88 and 92 the third patch's route also took fast hold about 0.12 ns below the
+  repair's estimate, and a fourth patch was needed; why was not traced.
+- Top clock tree: the limits are met only after the clock passes on the routed database (clk_dp
+  insertion 5.064 ns against 5.1 ns). The tree stage itself still balances on Metal4 estimates
+  while the trunk runs partly on Metal3, and the reorderer's gated registers lie along 1.6 mm of
+  the east strip, which the tree stage's leaf buffers and dummy loads do not follow. Both are tree
+  and placement fixes, not yet made.
+- The switch on the routed netlist (run 94): 38.3 ns from pready, but clk_dp's shortest phase is
   4.985 ns at the switch output and 4.909 ns at the farthest lane sink at the slow corner, under
   the specification's 5.0 ns, as the design review expected for a source of exactly 50% duty.
-- The project's own checks on the routed top (run 85): the scan shift through all 24 chains and the
-  four-state reset check pass; flat timing fails only on the 0.005 ns above; the clock check fails
-  on clk_dp's skew and insertion.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
   from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
   switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
@@ -150,9 +142,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 491ad86,
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 045cb87,
 in a fresh clone with an empty HOME; the commits after it change only this README, the run records,
-the layout picture and the pending rows.
+the layout picture, runs/signoff.csv and the pending rows.
 
 | Command | What it does |
 |---|---|
@@ -166,7 +158,9 @@ the layout picture and the pending rows.
 | `make top-gds` | the top from the clock tree through routing, the antenna, timing ECO and patch stages and the finish to GDS |
 | `make top-timing` | the timing ECO: repair on the routed top's extracted parasitics, a new route and its antennas |
 | `make top-patch` | a second timing repair on the timing ECO's route, with only the changed nets routed again |
-| `make top-reroute`, `make top-patch2` | the first patch's long and marker nets routed again alone, then a repair pass on that route, which the finish reads |
+| `make top-reroute`, `make top-patch2` | the first patch's long and marker nets routed again alone, then a repair pass on that route |
+| `make top-clock`, `make top-late`, `make top-late2` | the clock passes: tree buffers ahead of slow clock pins sized up, slow leaf nets split at their far loads, the paths of late groups made faster |
+| `make top-patch3`, `make top-patch4`, `make top-patch5` | repairs on the clock passes' route and on its own, then the detoured nets over a limit routed again, which the finish reads |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make lane-check`, `make top-check` | floorplan and scan targets of a placed level |
 | `make pictures`, `make lane-picture`, `make top-picture` | the layout pictures in runs/pictures |
