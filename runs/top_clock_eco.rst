@@ -289,3 +289,14 @@ The figures against run 85:
   clock pins over 150 ps, typical    41 (282.73 ps)             none
   slew / capacitance pins, slow      4 / 1                      8 / 1, all on net51509
   Metal5 shorts, LVS shorts          1, 1                       none
+
+Run 94's sign-off run (commit 045cb87, pending rows of the top taken out, with --record) gave:
+
+::
+
+  SIGNOFF FAIL deint_top (not signed off): 29 passed; failed: electrical; not applicable: frozen,
+    rebuilt, faults, record
+
+DRC with the kit's deck, routing, LVS, antenna, grid, IR drop, slack, clocks, gatesim and power
+(113.78 mW) pass. Electrical fails on net51509 alone, which now stands in signoff/pending, and
+--record renewed runs/signoff.csv from this run.
