@@ -206,7 +206,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5
+.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5 top-patch6
 .PHONY: top-final top-gds
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
@@ -225,6 +225,7 @@ top-late2: $(TOP_BUILD)/results/5_late2_route.odb
 top-patch3: $(TOP_BUILD)/results/5_patch3.odb
 top-patch4: $(TOP_BUILD)/results/5_patch4.odb
 top-patch5: $(TOP_BUILD)/results/5_patch5.odb
+top-patch6: $(TOP_BUILD)/results/5_patch6.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
 
@@ -429,12 +430,26 @@ $(TOP_BUILD)/results/5_patch5.odb: $(TOP_BUILD)/stamps/patch5.sha
 	$(call stage,deint_top,eco_route.tcl,5_patch5) ECO_SOURCE=5_patch5_route ECO_TARGET=5_patch5 \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
-$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch5.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_patch5.odb flow/deint_top/config.mk \
+# Sixth pass: the drivers over a slew or capacitance limit on the fifth
+# pass's route are sized up without a timing repair, and their nets
+# routed alone (run 94: net51509 at 668.8 fF on a sg13g2_buf_2).
+$(TOP_BUILD)/stamps/patch6.sha: $(TOP_BUILD)/results/5_patch5.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch5.odb $(PATCH_INPUTS) flow/scripts/eco_route.tcl)
+
+$(TOP_BUILD)/results/5_patch6.odb: $(TOP_BUILD)/stamps/patch6.sha
+	$(call stage,deint_top,eco_extract.tcl,5_patch6_extract) ECO_SOURCE=5_patch5
+	$(call stage,deint_top,eco_timing_patch.tcl,5_patch6_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_SOURCE=5_patch5 ECO_TARGET=5_patch6 ECO_REPAIR=limits ECO_SETUP_MARGIN=0.1 \
+	  ECO_ROUTE_END_ITERATION=24
+	$(call stage,deint_top,eco_route.tcl,5_patch6) ECO_SOURCE=5_patch6_route ECO_TARGET=5_patch6 \
+	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
+
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch6.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch6.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch5 || { rm -f $@; exit 1; }
+	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch6 || { rm -f $@; exit 1; }
 
 # Picture of the routed top for runs/
 $(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl

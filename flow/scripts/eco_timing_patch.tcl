@@ -15,8 +15,12 @@ if {[env_var_exists_and_non_empty ECO_SOURCE]} {
 read_db $::env(RESULTS_DIR)/$eco_source.odb
 
 # A pass can also route nets again without a repair (ECO_REPAIR=0), so
-# that the repair of the next pass reads them extracted.
+# that the repair of the next pass reads them extracted, or take only the
+# drivers over a slew or capacitance limit in hand (ECO_REPAIR=limits),
+# so that a route that meets setup and hold is changed at one net (run
+# 94: one write select net at 668.8 fF on a sg13g2_buf_2).
 set repair [expr {![env_var_equals ECO_REPAIR 0]}]
+set repair_timing_pass [expr {$repair && ![env_var_equals ECO_REPAIR limits]}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] corner_rc.tcl]
 set results $::env(RESULTS_DIR)
@@ -112,7 +116,7 @@ lassign [design_state] nets_before insts_before
 # Setup and hold come first. The hand sizing below leaves the estimator
 # with nets that it takes as invalid, and repair_timing then stops on
 # EST-0104 (run 85), unless a buffer insertion came in between.
-if {$repair} {
+if {$repair_timing_pass} {
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
 }

@@ -160,7 +160,7 @@ the layout picture, runs/signoff.csv and the pending rows.
 | `make top-patch` | a second timing repair on the timing ECO's route, with only the changed nets routed again |
 | `make top-reroute`, `make top-patch2` | the first patch's long and marker nets routed again alone, then a repair pass on that route |
 | `make top-clock`, `make top-late`, `make top-late2` | the clock passes: tree buffers ahead of slow clock pins sized up, slow leaf nets split at their far loads, the paths of late groups made faster |
-| `make top-patch3`, `make top-patch4`, `make top-patch5` | repairs on the clock passes' route and on its own, then the detoured nets over a limit routed again, which the finish reads |
+| `make top-patch3` to `make top-patch6` | repairs on the clock passes' route and on its own, the detoured nets over a limit routed again, then the drivers still over a limit sized up, which the finish reads |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make lane-check`, `make top-check` | floorplan and scan targets of a placed level |
 | `make pictures`, `make lane-picture`, `make top-picture` | the layout pictures in runs/pictures |
