@@ -207,7 +207,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
 .PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5 top-patch6
-.PHONY: top-final top-gds
+.PHONY: top-final top-gds handoff
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
 
@@ -460,6 +460,39 @@ $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/results/6_final.odb $(LANE_BUILD)/resu
 
 $(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/stamps/gds.sha
 	$(call orfs,deint_top) do-gds
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# The top's GDS holds the lanes. Its Liberty views and LEF are written
+# from the final database, one session a corner, and each mode's
+# constraints with the port budgets as numbers. The source SDC files,
+# which give the reason for every exception, go with them.
+HANDOFF := $(abspath $(BUILD))/handoff
+
+handoff: $(TOP_BUILD)/results/6_final.gds $(LANE_BUILD)/stamps/views.done
+	rm -rf $(HANDOFF)/deint_top $(HANDOFF)/deint_lane
+	mkdir -p $(HANDOFF)/deint_top/sdc $(HANDOFF)/deint_lane/sdc
+	$(call stage,deint_top,handoff.tcl,handoff_slow) CORNERS=slow HANDOFF_DIR=$(HANDOFF)/deint_top
+	$(call stage,deint_top,handoff.tcl,handoff_typ) CORNERS=typ HANDOFF_DIR=$(HANDOFF)/deint_top
+	$(call stage,deint_top,handoff.tcl,handoff_fast) CORNERS=fast HANDOFF_DIR=$(HANDOFF)/deint_top
+	$(call stage,deint_top,handoff.tcl,handoff_narrowband) CORNERS=slow HANDOFF_MODE=narrowband \
+	  HANDOFF_DIR=$(HANDOFF)/deint_top
+	$(call stage,deint_top,handoff.tcl,handoff_shift) CORNERS=slow HANDOFF_MODE=shift \
+	  HANDOFF_DIR=$(HANDOFF)/deint_top
+	cp $(TOP_BUILD)/results/6_final.gds $(HANDOFF)/deint_top/deint_top.gds
+	cp $(TOP_BUILD)/results/6_final.v $(HANDOFF)/deint_top/deint_top.v
+	for corner in slow typ fast; do \
+	  cp $(TOP_BUILD)/results/6_final_$$corner.spef $(HANDOFF)/deint_top/deint_top_$$corner.spef; \
+	  cp $(LANE_BUILD)/results/6_final_$$corner.spef $(HANDOFF)/deint_lane/deint_lane_$$corner.spef; \
+	  cp $(LANE_BUILD)/views/deint_lane_$$corner.lib $(HANDOFF)/deint_lane/; \
+	done
+	cp flow/deint_top/*.sdc $(HANDOFF)/deint_top/sdc/
+	cp flow/deint_lane/*.sdc $(HANDOFF)/deint_lane/sdc/
+	cp $(LANE_BUILD)/results/6_final.gds $(HANDOFF)/deint_lane/deint_lane.gds
+	cp $(LANE_BUILD)/results/6_final.v $(HANDOFF)/deint_lane/deint_lane.v
+	cp $(LANE_BUILD)/results/deint_lane.lef $(HANDOFF)/deint_lane/deint_lane.lef
+	cd $(HANDOFF) && find deint_top deint_lane -type f | sort | xargs sha256sum > manifest.sha256
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets
