@@ -113,6 +113,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 92   deint_top        e246bc0     GDS, patch ECO      +0.000    0          -0.068    n/a         0      third patch on run 90            top_clock_eco.rst
 93   deint_top        e246bc0     GDS, patch ECO      +0.001    0          +0.049    n/a         0      fourth patch on run 92           top_clock_eco.rst
 94   deint_top        e246bc0     GDS, patch ECO      +0.001    0          +0.049    n/a         0      detoured net routed again        top_clock_eco.rst
+95   deint_top        e246bc0     GDS, sign-off run   +0.001    0          +0.049    n/a         0      driver sized up, SIGNOFF PASS    top_clock_eco.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -232,3 +233,8 @@ finish stage's on extracted parasitics (setup at the slow corner, hold at the fa
 their DRC count the router's markers after the antenna ECO. Run 89 was stopped after its clock
 pass, with its DRC count that pass's, and run 90 in its third patch's seventh router round, with
 that patch's slack on the global route's estimate and its markers of that round.
+
+Run 95 is the sixth pass of commit 644607b on run 94's database, at eight threads, with the
+finish stage and GDS after it, invoked one by one as for runs 88 to 94. Its slack is the finish
+stage's, its DRC count the router's markers after the antenna ECO, and its sign-off run on commit
+644607b gave SIGNOFF PASS.

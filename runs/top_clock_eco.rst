@@ -4,14 +4,14 @@
 .. ------------------------------------------------------------------
 
 ======================================================
-Runs 88 to 94: clock passes on the routed top
+Runs 88 to 95: clock passes on the routed top
 ======================================================
 
 Run 85's top missed the clock limits by whole groups of registers. The project's clock check put
 clk_dp's skew at 0.952 ns and its insertion at 5.428 ns from clk_w at the slow corner (limits 0.7
 and 5.1 ns), and the sign-off run found 41 clock pins over 150 ps of slew at the typical corner.
 It also left one Metal5 short, four pins over the slew limit, one over the capacitance limit and
-one setup endpoint 5 ps short. Runs 88 to 94 take these on with passes of the patch stage
+one setup endpoint 5 ps short. Runs 88 to 95 take these on with passes of the patch stage
 (flow/scripts/eco_timing_patch.tcl) on run 85's routed database, each in a build folder of its
 own and each judged on the extraction of the route before it.
 
@@ -300,3 +300,54 @@ Run 94's sign-off run (commit 045cb87, pending rows of the top taken out, with -
 DRC with the kit's deck, routing, LVS, antenna, grid, IR drop, slack, clocks, gatesim and power
 (113.78 mW) pass. Electrical fails on net51509 alone, which now stands in signoff/pending, and
 --record renewed runs/signoff.csv from this run.
+
+8 Run 95: a stronger driver
+===========================
+
+Run 95 is a sixth pass on run 94's database (commit 644607b, eight threads). It takes only the
+drivers over a slew or capacitance limit at the slow corner in hand, without repair_timing
+(ECO_REPAIR=limits), so that a route that meets setup and hold changes at one net:
+
+::
+
+  [INFO FLW-0981] slew and capacitance: 1 drivers sized up, 0 buffered, 0 left
+  [INFO FLW-0972] 2 nets changed by 1 new, resized or moved cells; 0 lose their wires
+  [INFO FLW-0978] 0 router markers
+  [INFO FLW-0960] routed database: 0 nets break an antenna rule
+  [INFO FLW-0951] slow  setup WNS   0.001 TNS    0.000  hold WNS   0.119 TNS    0.000 ns
+  [INFO FLW-0951] fast  setup WNS   3.645 TNS    0.000  hold WNS   0.049 TNS    0.000 ns
+
+fanout51509 became a sg13g2_buf_4 in its place. Its router went from 215 markers to none in six
+rounds. Read with OpenSTA on the final netlist and slow extraction, net51509 carries 670.4 fF
+(limit 1.2 pF for the sg13g2_buf_4) with 2.153 ns of slew at its farthest pin against 2.507 ns.
+The net keeps its route of about 3.5 mm, so the slew margin is 0.35 ns.
+
+Run 95's sign-off run (commit 644607b, the electrical pending row taken out, with --record):
+
+::
+
+  PASS  electrical   28 of 28 items passed, 1138 s
+  PASS  slack        63 of 63 items passed, 1141 s
+  PASS  lvs          11 of 11 items passed, 1467 s
+  PASS  clocks       21 of 21 items passed, 1468 s
+  PASS  routing      6 of 6 items passed, 1718 s
+  PASS  drc          3 of 3 items passed, 4999 s
+  SIGNOFF PASS deint_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+It is the top's first SIGNOFF PASS. The own checks on run 95 give the same figures as on run 94
+(section 7): flat timing, clocks, scan, four-state reset and lane utilization pass, and the switch
+check fails only on the shortest clk_dp phase, 4.909 ns at the farthest lane sink at the slow
+corner (the design review's R4 residual).
+
+The figures against run 94:
+
+::
+
+  item                               run 94                     run 95
+  net51509 driver                    sg13g2_buf_2               sg13g2_buf_4
+  net51509 load, slew (slow)         668.8 fF, 2.854 ns         670.4 fF, 2.153 ns
+  setup, hold fast / slow            +0.001, +0.049 / +0.119    +0.001, +0.049 / +0.119 ns
+  sign-off run                       FAIL, electrical           PASS, 30 checks
+
+Run 95 stands on the same chain of passes as run 94, invoked stage by stage, and has not been
+rebuilt from the committed files (runs/runs.rst, run 96).

@@ -8,21 +8,27 @@ into code order. The top stores whole FECFRAMEs in twenty 1024x64 SRAM banks and
 128-bit decoder port at 32 LLRs a cycle, releasing the frames of a bonded group of up to three
 carriers in the order of their start-of-frame time stamps.
 
-![routed top, run 94](runs/pictures/deint_top_final.png)
+![routed top, run 95](runs/pictures/deint_top_final.png)
 
-The design is not signed off. The lane partition is routed to GDS at 64.7% utilization and its
-sign-off run gives SIGNOFF PASS (run 26, again in run 43 on commit 0596f5c, in run 45 rebuilt from
-an empty build folder on commit 91229fe, and in run 73's build on the RTL of commit e246bc0, whose
-lane differs only in its assertions). The top is routed to GDS by run 94 (runs/top_clock_eco.rst).
-After run 73's route, a timing ECO stage routes the whole top again on extracted parasitics (run 82),
-patch stages repair on each route's own extraction and route only the nets that they change
-(run 85), and clock passes then size the tree buffers ahead of slow clock pins, split the
-reorderer's long leaf nets and make the delay cells ahead of late groups faster, before two more
-repairs (runs 88 to 94). On run 94 setup, hold, the clock tree limits (clk_dp skew 0.588 ns and
-insertion 5.064 ns against 0.7 and 5.1 ns), the clock-pin slew, routing, LVS and the project's own
-timing, scan and reset checks pass. Its top sign-off run gives SIGNOFF FAIL with 29 checks passing,
-DRC with the kit's deck among them, and fails only electrical, on one net whose driver is too weak
-(net51509, 668.8 fF against 600 fF). The full list is in signoff/pending.
+The design is not signed off, although the sign-off command now passes at both levels. The lane
+partition is routed to GDS at 64.7% utilization and its sign-off run gives SIGNOFF PASS (run 26,
+again in run 43 on commit 0596f5c, in run 45 rebuilt from an empty build folder on commit 91229fe,
+and in run 73's build on the RTL of commit e246bc0, whose lane differs only in its assertions). The
+top is routed to GDS by run 95 (runs/top_clock_eco.rst), and its sign-off run gives SIGNOFF PASS
+with 30 checks passing, DRC with the kit's deck, LVS, slack in every mode, clocks and electrical
+among them. After run 73's route, a timing ECO stage routes the whole top again on extracted
+parasitics (run 82), patch stages repair on each route's own extraction and route only the nets
+that they change (run 85), and clock passes then size the tree buffers ahead of slow clock pins,
+split the reorderer's long leaf nets and make the delay cells ahead of late groups faster, before
+further repairs (runs 88 to 95). What keeps the design from being signed off:
+
+- Run 95 is a chain of passes on run 85's database, with the stages invoked one by one at
+  differing thread counts. `make signoff` has not yet rebuilt it from a clean checkout. A rebuild
+  with the committed stages (run 96) was started and stopped partway, as runs/runs.rst gives.
+- The project's own switch check fails on the routed netlist: clk_dp's shortest phase is 4.909 ns
+  at the farthest lane sink, under the specification's 5.0 ns (the design review's R4 residual).
+
+The full list is in signoff/pending.
 
 Targets against results
 -----------------------
@@ -40,8 +46,8 @@ and their records.
 | release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
-| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 94, own switch check |
-| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 94, own checks |
+| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 95, own switch check |
+| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 95, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 36,320, size check passes (41,872 on the RTL of run 48) | size check on commit 32f81df |
 | lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
@@ -50,16 +56,16 @@ and their records.
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 to 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe, run 73's build on commit e9adc78 |
 | lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
 | lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup and hold slack, extracted | at least 0 | setup +0.001 ns at the slow corner in wideband (the page allocator's clock gate enable), +0.746 ns in narrowband; hold +0.119 ns slow and +0.049 ns fast, own flat check and sign-off run; run 85 -0.005 and +0.035 ns | run 94 |
-| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.588 ns and 5.064 ns from clk_w (5.038 ns from clk_n), pclk 0.391 ns and 4.448 ns, own clock check at the slow corner (run 85: 0.952 and 5.428 ns); no clock pin over the sign-off check's 150 ps at the typical corner (run 85: 41); sign-off port skew passes in every mode | run 94 |
+| top setup and hold slack, extracted | at least 0 | setup +0.001 ns at the slow corner in wideband (the page allocator's clock gate enable), +0.746 ns in narrowband; hold +0.119 ns slow and +0.049 ns fast, own flat check and sign-off run; run 85 -0.005 and +0.035 ns | run 95 |
+| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.588 ns and 5.064 ns from clk_w (5.038 ns from clk_n), pclk 0.391 ns and 4.448 ns, own clock check at the slow corner (run 85: 0.952 and 5.428 ns); no clock pin over the sign-off check's 150 ps at the typical corner (run 85: 41); sign-off port skew passes in every mode | run 95 |
 | top global-route overflow | 0 | 297 after ten rounds in the timing ECO's route (264 in run 73's route stage), left to the detailed router; open | run 82 |
-| top detailed route | no markers | 0 router markers after the fifth pass and no antenna violation; sign-off routing and LVS pass | run 94 |
+| top detailed route | no markers | 0 router markers after the sixth pass and no antenna violation; sign-off routing and LVS pass | run 95 |
 | testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
-| testbench on the netlists from four starts | all pass | lane: all pass (gatesim); top: 20 of 20 | run 16; run 94 |
+| testbench on the netlists from four starts | all pass | lane: all pass (gatesim); top: 20 of 20 | run 16; run 95 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 8f541b9 |
 | mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 84a3e48 |
-| top sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, DRC with the kit's deck, routing, LVS, antenna, grid, IR drop, slack, clocks, gatesim, crossings and power (113.78 mW) among them; failed: electrical, one net at 668.8 fF against 600 fF and 2.854 ns of slew against 2.507 ns on its eight pins (the pending list of that run had no electrical row); record not applicable in a run with --record, which wrote runs/signoff.csv | run 94 |
+| top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks: DRC with the kit's deck, routing, LVS, antenna, grid, IR drop, slack in every mode, clocks, electrical, gatesim, crossings and power (113.78 mW) among them; record not applicable in a run with --record, which wrote runs/signoff.csv (run 94: electrical failed on one net) | run 95 |
 
 What is closed and what is open
 -------------------------------
@@ -78,24 +84,26 @@ netlists from random and all-ones starts (the top's in run 82); the top's clock-
 (run 82); the SDC of the three modes at both levels; clock gating in
 synthesis; the lane from synthesis to GDS at its utilization, with its views, signed off by
 `signoff run` with SIGNOFF PASS (run 26, after the leaf delays of flow/scripts/cts_balance.tcl
-closed its port skew from 0.311 to 0.110 ns). On the top, run 94 meets setup and hold at both corners in
-every mode, the clock tree's skew, insertion and clock-pin slew limits, and passes routing, LVS,
-antenna, grid, IR drop, gatesim from four starts and the own scan, reset and flat timing checks.
+closed its port skew from 0.311 to 0.110 ns). The top's run 95 gives SIGNOFF PASS in its sign-off
+run: it meets setup and hold at both corners in every mode, the clock tree's skew, insertion and
+clock-pin slew limits and the slew and capacitance limits, and passes routing, LVS, antenna, grid,
+IR drop, gatesim from four starts and the own scan, reset, flat timing and clock checks. `make
+handoff` writes the top's Liberty views, LEF and each mode's constraints from its final database
+and gathers the GDS, netlists and SPEF of both levels (build/handoff).
 
 Open, with the misses of the checks listed in signoff/pending:
 
-- Electrical (run 94): one net over its limits at the slow corner. net51509 runs from its
-  sg13g2_buf_2 in the page allocator's window to bit 16 of the write selects of quads 0 and 2, at
-  668.8 fF against 600 fF, with 2.854 ns of slew against 2.507 ns at its eight pins. The fourth
-  patch sized the buffer up from a sg13g2_buf_1 and its route grew; routed again alone by the fifth
-  pass, it came back the same. It needs a stronger driver, which a repair pass makes.
-- Not rebuilt from committed files: run 94 is a chain of passes on run 85's database, itself on
+- Not rebuilt from committed files: run 95 is a chain of passes on run 85's database, itself on
   runs 84 and 82, with the stages invoked one by one at different thread counts (runs/runs.rst).
-  `make top-gds` from a clean checkout has not been run through the patch and clock stages.
+  `make top-gds` from a clean checkout has not been run through the patch and clock stages. Run
+  96 is that rebuild at six threads, from run 73's route, whose inputs the committed stages leave
+  unchanged. RUN96_STATE
 - Placement: the page allocator's window in the spine (about x 1,700 to 2,000 um, y 800 to
   1,050 um) has its cells at 0.98 to 1.01 of the row area. A cell sized or added there is
   legalized tens of microns away and its nets routed long (runs 87, 93), and hold buffers put there
-  stalled the router (run 90). Its band density is a placement fix, not yet made.
+  stalled the router (run 90). Its band density is a placement fix, not yet made. Run 95's fix of
+  net51509 is a stronger driver (a sg13g2_buf_4), and the net keeps its 3.5 mm route for a span of
+  900 um, with 2.15 ns of slew against 2.507 ns at the slow corner.
 - Top timing has no margin: setup +0.001 ns at the page allocator's clock gate enable
   (_9360_/GATE), where the repair reached +0.1 ns on its estimate in every pass and the route took
   it back. In runs 88 and 92 the third patch's route also took fast hold about 0.12 ns below the
@@ -105,7 +113,7 @@ Open, with the misses of the checks listed in signoff/pending:
   while the trunk runs partly on Metal3, and the reorderer's gated registers lie along 1.6 mm of
   the east strip, which the tree stage's leaf buffers and dummy loads do not follow. Both are tree
   and placement fixes, not yet made.
-- The switch on the routed netlist (run 94): 38.3 ns from pready, but clk_dp's shortest phase is
+- The switch on the routed netlist (run 95): 38.3 ns from pready, but clk_dp's shortest phase is
   4.985 ns at the switch output and 4.909 ns at the farthest lane sink at the slow corner, under
   the specification's 5.0 ns, as the design review expected for a source of exactly 50% duty.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
@@ -161,6 +169,7 @@ the layout picture, runs/signoff.csv and the pending rows.
 | `make top-reroute`, `make top-patch2` | the first patch's long and marker nets routed again alone, then a repair pass on that route |
 | `make top-clock`, `make top-late`, `make top-late2` | the clock passes: tree buffers ahead of slow clock pins sized up, slow leaf nets split at their far loads, the paths of late groups made faster |
 | `make top-patch3` to `make top-patch6` | repairs on the clock passes' route and on its own, the detoured nets over a limit routed again, then the drivers still over a limit sized up, which the finish reads |
+| `make handoff` | the hand-off views in build/handoff: both levels' GDS, netlists and SPEF, the top's Liberty per corner, LEF and each mode's constraints |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make lane-check`, `make top-check` | floorplan and scan targets of a placed level |
 | `make pictures`, `make lane-picture`, `make top-picture` | the layout pictures in runs/pictures |
