@@ -97,7 +97,7 @@ Open, with the misses of the checks listed in signoff/pending:
   runs 84 and 82, with the stages invoked one by one at different thread counts (runs/runs.rst).
   `make top-gds` from a clean checkout has not been run through the patch and clock stages. Run
   96 is that rebuild at six threads, from run 73's route, whose inputs the committed stages leave
-  unchanged. RUN96_STATE
+  unchanged. Its timing repair gave the same figures as run 81 (setup +0.053 ns, fast hold +0.050 ns before the route) and its route started from the same 50,193 markers.
 - Placement: the page allocator's window in the spine (about x 1,700 to 2,000 um, y 800 to
   1,050 um) has its cells at 0.98 to 1.01 of the row area. A cell sized or added there is
   legalized tens of microns away and its nets routed long (runs 87, 93), and hold buffers put there
