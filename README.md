@@ -188,5 +188,5 @@ Repository
 | flow/ | SDC by level and mode, ORFS settings and the project's Tcl stages |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | checks/ | the project's own checks: flat timing, clock tree, lane utilization, scan shift, four-state reset, clock switch |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review and integration notes |
 | runs/ | the table of runs, their records and the layout pictures |
