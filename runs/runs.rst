@@ -114,6 +114,8 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 93   deint_top        e246bc0     GDS, patch ECO      +0.001    0          +0.049    n/a         0      fourth patch on run 92           top_clock_eco.rst
 94   deint_top        e246bc0     GDS, patch ECO      +0.001    0          +0.049    n/a         0      detoured net routed again        top_clock_eco.rst
 95   deint_top        e246bc0     GDS, sign-off run   +0.001    0          +0.049    n/a         0      driver sized up, SIGNOFF PASS    top_clock_eco.rst
+96   deint_top        e246bc0     patch ECO, stop     +0.029    0          -0.038    297         2      make top-gds rebuild, 6 threads  top_rebuild.rst
+97   deint_top        e246bc0     route stage, stop   -0.525    -3.2       n/a       257         949    page allocator west of selects   top_select_zones.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -238,3 +240,13 @@ Run 95 is the sixth pass of commit 644607b on run 94's database, at eight thread
 finish stage and GDS after it, invoked one by one as for runs 88 to 94. Its slack is the finish
 stage's, its DRC count the router's markers after the antenna ECO, and its sign-off run on commit
 644607b gave SIGNOFF PASS.
+
+Run 96 is make top-gds of commit 644607b at six threads in a checkout of its own, on a copy of run
+73's build folder, from which make kept every stage up to the route stage. Its slack is the first
+patch's repair session's, with the changed nets on the global route's estimate and the others
+extracted, its overflow that of its timing ECO's global route, and its DRC count the router's
+markers after the first patch's route. It was stopped in the stage after that patch. Run 97 is a
+placement trial on commit 143519d with one change to flow/scripts/place_units.tcl that was not
+committed, at eight threads from run 73's floorplan, through the tree and into the route stage.
+Its slack is the route stage's after its repair, its overflow that stage's global route, and its
+DRC count the detailed router's markers after round 9, where it was stopped.

@@ -24,7 +24,8 @@ further repairs (runs 88 to 95). What keeps the design from being signed off:
 
 - Run 95 is a chain of passes on run 85's database, with the stages invoked one by one at
   differing thread counts. `make signoff` has not yet rebuilt it from a clean checkout. A rebuild
-  with the committed stages (run 96) was started and stopped partway, as runs/runs.rst gives.
+  with the committed stages (run 96) reached the first patch and was stopped there
+  (runs/top_rebuild.rst).
 - The project's own switch check fails on the routed netlist: clk_dp's shortest phase is 4.909 ns
   at the farthest lane sink, under the specification's 5.0 ns (the design review's R4 residual).
 
@@ -97,11 +98,16 @@ Open, with the misses of the checks listed in signoff/pending:
   runs 84 and 82, with the stages invoked one by one at different thread counts (runs/runs.rst).
   `make top-gds` from a clean checkout has not been run through the patch and clock stages. Run
   96 is that rebuild at six threads, from run 73's route, whose inputs the committed stages leave
-  unchanged. Its timing repair gave the same figures as run 81 (setup +0.053 ns, fast hold +0.050 ns before the route) and its route started from the same 50,193 markers.
+  unchanged. Up to the timing ECO it gave exactly the figures of runs 73, 81 and 82, which ran
+  at twelve threads. It was stopped in the first patch, whose antenna session had not ended, and
+  make resumes there (runs/top_rebuild.rst).
 - Placement: the page allocator's window in the spine (about x 1,700 to 2,000 um, y 800 to
   1,050 um) has its cells at 0.98 to 1.01 of the row area. A cell sized or added there is
   legalized tens of microns away and its nets routed long (runs 87, 93), and hold buffers put there
-  stalled the router (run 90). Its band density is a placement fix, not yet made. Run 95's fix of
+  stalled the router (run 90). A placement trial that kept the page allocator's band west of the
+  write selects (run 97, not committed) halved the density of their zones, but the route stage's
+  repair ended 0.525 ns short on the page allocator's own paths and the router cleared its markers
+  more slowly (runs/top_select_zones.rst). No placement fix has been found yet. Run 95's fix of
   net51509 is a stronger driver (a sg13g2_buf_4), and the net keeps its 3.5 mm route for a span of
   900 um, with 2.15 ns of slew against 2.507 ns at the slow corner.
 - Top timing has no margin: setup +0.001 ns at the page allocator's clock gate enable
