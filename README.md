@@ -156,9 +156,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 045cb87,
-in a fresh clone with an empty HOME; the commits after it change only this README, the run records,
-the layout picture, runs/signoff.csv and the pending rows.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 3056ed0,
+in a fresh clone with an empty HOME; the commits after it change only this README, the documents
+and the run records.
 
 | Command | What it does |
 |---|---|
