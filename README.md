@@ -135,9 +135,17 @@ Open, with the misses of the checks listed in signoff/pending:
   port_valid), the demapper's advance stuck at 1 for stage2_short and out_short (drawn with
   stage1_sign_i on commit 93427c3) and the pilot drop's flag at lane_pilot_drop.sv:52 (the stage in
   front holds its output during a stall, so a stage that loads again takes the same value). Not
-  caught: lane_write_queue.sv:59 on lane 3 (a one-cycle later load after a cycle with wr_ready low
-  and no word waiting, which no stated limit is tight enough to show) and clock_mux.sv:15 (scan_clk
-  inverted on the switch's own clk_w flops, seen only in shift, which no bench run clocks). On
+  caught, and out of reach of a test written from the specification: lane_write_queue.sv:59 on
+  lane 3 loads a word one cycle later when it comes while wr_ready is low and the output register
+  is empty. An oldest frame's tail words never meet that case, because its pages and links are all
+  in place by then and it wins every bank, so release_cycles cannot show it. Elsewhere the column
+  queues absorb the cycle, and with the mutation applied by hand all ten runs pass with the same
+  output at every port. clock_mux.sv:15 inverts scan_clk only at the clk_w reset synchronizer,
+  whose output the test-mode bypass replaces by rst_n, and not at the switch's own flops. It shows
+  only when test_mode falls after rst_n was released in test mode, as a shift of clk_dp's first
+  pulse by one clk_w period. Whether the original or the mutant starts first depends on the levels
+  at which scan_clk and clk_w were stopped, and the specification gives no outcome for that
+  sequence. On
   commit 93427c3 store_write_port.sv:572 (push stuck at 0 in current_kept) also survived: it left an
   aborted frame's queued words to be written into its returned pages, and a probe saw 4 of 38 aborts
   and drops do so without any word reaching another frame. That statement was rewritten on commit
