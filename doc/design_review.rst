@@ -57,7 +57,8 @@ or run that covers each. Test names are runs of the testbench, and results are k
      - The OR is built from inverting stages matched for rise and fall. The phases are measured at the
        switch output and the farthest sink at each corner, and a residual under 5.0 ns stays listed
        with its figure, since the limit has no margin.
-     - switch, routed-netlist switch simulation with SDF at three corners (not yet run)
+     - switch, own switch check on the routed netlist with SDF at three corners (run 95: shortest
+       phase 4.985 ns at the switch output and 4.909 ns at the farthest lane sink, slow corner, open)
    * - R5
      - The latency budget left out write parity and arbitration. The tail words of a 16APSK normal
        frame (1,012, 2,024, 3,037, 4,049) all lie in banks 0 and 1, writable only in odd cycles, and
@@ -82,14 +83,15 @@ or run that covers each. Test names are runs of the testbench, and results are k
      - medium
      - The queue heads are the only registers, and the grant is combinational from them to the 4:1
        select at the bank's pins.
-     - timing report, queue head to A_MEN of the farthest bank (not yet run)
+     - timing report, spine registers to A_MEN of the farthest bank (run 95, slack +0.335 ns at
+       the slow corner, every path from a register in the same cycle)
    * - R8
      - The grant budget held 0.8 ns for uncertainty and skew, less than 0.3 ns plus 0.7 ns, had no
        derate, and started at the arbiter instead of the farthest write port.
      - medium
      - The budget is recomputed from the farthest write port with uncertainty, skew and a 5% derate,
        6.75 ns against 10.0 ns.
-     - timing report of the grant path (not yet run)
+     - timing report of the grant path (run 95: data path 8.51 ns, slack +0.335 ns)
    * - R9
      - The FIFO sizing rule could take a lane just under 16,000 cells at depth 32 to depth 64, adding
        entries that no stall needs, and four taller lanes would no longer fit the die height.
@@ -129,7 +131,7 @@ or run that covers each. Test names are runs of the testbench, and results are k
      - high
      - clk_dp is forwarded on clk_dp_out, balanced to the mean arrival at the port registers, and the
        port budgets count from that arrival.
-     - timing reports after the clock tree (not yet run)
+     - port budgets and port-register skew of the sign-off run in every mode (run 95)
    * - S5
      - A dropped frame's queued word could overwrite another frame's data. Its pages were returned
        while the word still waited in the queue, a page was given to a new frame, and the word was

@@ -771,8 +771,10 @@ After a stall the FIFO drains at only 0.1 entries a cycle (one read against 0.9 
 stall within about 290 cycles adds to the first. The worst-contention run (four 16APSK lanes at 0.9
 symbols a cycle with their pages in one quad) reports the highest fill and must show no overflow.
 LANE_FIFO_DEPTH was 32 at first synthesis, where the lane came to 20,185 logic cells (ORFS
-synthesis, buffers and ties excluded), about 90 cells an entry. No depth between 30 and 64 brings the
-lane down to 16,000 cells, so the depth is set to the least that covers the stall, 30 entries.
+synthesis, buffers and ties excluded). Once clock gating was in synthesis the lane came to 15,286
+cells at depth 30, 15,878 at depth 38 and 16,391 at depth 39, where the FIFO's pointers widen. The
+depth is therefore 38, the depth nearest 16,000 cells, which is eight entries above the least that
+covers the stall.
 
 10 Store capacity
 =================

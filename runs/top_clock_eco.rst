@@ -351,3 +351,35 @@ The figures against run 94:
 
 Run 95 stands on the same chain of passes as run 94, invoked stage by stage, and has not been
 rebuilt from the committed files (runs/runs.rst, run 96).
+
+9 Grant path on run 95
+======================
+
+The design review's R7 and R8 ask for the slow-corner setup report of the bank grant, from the
+registers in the spine to A_MEN of the farthest bank. It was read in an OpenSTA session of run 95's
+netlists and slow SPEF of both levels (the own flat check's session script, wideband and its case
+file, propagated clocks), with report_checks to u_bank_q4_k3/u_sram/u_macro/A_MEN. The worst of its
+paths starts at the arbiter's parity register and goes through the grant of lane rank to the write
+select of quad 4 and along row 4 to bank k=3:
+
+::
+
+  4.662 ^ u_bank_arbiter/odd_cycle$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+  5.054 ^ u_bank_arbiter/odd_cycle$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+  8.516 v u_bank_arbiter/_1238_/Y (sg13g2_nand4_1)
+  9.622 ^ u_bank_arbiter/_1239_/Y (sg13g2_inv_2)
+ 10.359 ^ u_write_select_q4_p1/fanout41937/X (sg13g2_buf_1)
+ 11.999 ^ wire41566/X (sg13g2_buf_8)
+ 12.830 v u_bank_q4_k3/_221_/Y (sg13g2_nand2b_1)
+ 13.169 ^ u_bank_q4_k3/u_sram/u_macro/A_MEN (RM_IHPSG13_1P_1024x64_c2_bm_bist)
+ 14.222 ^ u_bank_q4_k3/u_sram/u_macro/A_CLK (capture)
+ -0.300 clock uncertainty, +0.121 clock reconvergence pessimism, -0.539 library setup time
+  0.335   slack (MET)
+
+Of the 200 worst paths to that pin (one per start), 45 start at the parity register, 44 at the
+queue heads of the write ports (head_target, lane 0's first), 12 at the arbiter's rank registers
+and 5 in the reader. Every one starts at a register and ends at the macro in the same cycle, as R7
+requires. The data path is 8.51 ns against the 4.65 ns of the budget's data rows, and the capture
+clock at the bank arrives 0.44 ns before the launch clock in the spine. The path meets because
+the rest of the budget (skew allowance and derate) was not used in full. The report was read and
+not scripted, and the session was not repeated on run 96.
