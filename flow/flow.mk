@@ -206,7 +206,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5 top-patch6
+.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5 top-patch6 top-patch7
 .PHONY: top-final top-gds handoff
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
@@ -226,6 +226,7 @@ top-patch3: $(TOP_BUILD)/results/5_patch3.odb
 top-patch4: $(TOP_BUILD)/results/5_patch4.odb
 top-patch5: $(TOP_BUILD)/results/5_patch5.odb
 top-patch6: $(TOP_BUILD)/results/5_patch6.odb
+top-patch7: $(TOP_BUILD)/results/5_patch7.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
 
@@ -444,12 +445,28 @@ $(TOP_BUILD)/results/5_patch6.odb: $(TOP_BUILD)/stamps/patch6.sha
 	$(call stage,deint_top,eco_route.tcl,5_patch6) ECO_SOURCE=5_patch6_route ECO_TARGET=5_patch6 \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
-$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch6.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_patch6.odb flow/deint_top/config.mk \
+# Seventh pass: a setup and hold repair on the sixth pass's extraction.
+# The margin is 0.2 ns because the fourth pass's route took up to 0.18 ns
+# back from its repair's estimate on the SRAM data nets over the macro
+# rows (run 98: +0.102 ns estimated, -0.082 ns at A_DIN[31] of bank q4_k3
+# after the route).
+$(TOP_BUILD)/stamps/patch7.sha: $(TOP_BUILD)/results/5_patch6.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch6.odb $(PATCH_INPUTS) flow/scripts/eco_route.tcl)
+
+$(TOP_BUILD)/results/5_patch7.odb: $(TOP_BUILD)/stamps/patch7.sha
+	$(call stage,deint_top,eco_extract.tcl,5_patch7_extract) ECO_SOURCE=5_patch6
+	$(call stage,deint_top,eco_timing_patch.tcl,5_patch7_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
+	  ECO_SOURCE=5_patch6 ECO_TARGET=5_patch7 ECO_SETUP_MARGIN=0.2 ECO_CAP_MARGIN=4 \
+	  ECO_ROUTE_END_ITERATION=24
+	$(call stage,deint_top,eco_route.tcl,5_patch7) ECO_SOURCE=5_patch7_route ECO_TARGET=5_patch7 \
+	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
+
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch7.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch7.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch6 || { rm -f $@; exit 1; }
+	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch7 || { rm -f $@; exit 1; }
 
 # Picture of the routed top for runs/
 $(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl

@@ -182,7 +182,7 @@ and the run records.
 | `make top-patch` | a second timing repair on the timing ECO's route, with only the changed nets routed again |
 | `make top-reroute`, `make top-patch2` | the first patch's long and marker nets routed again alone, then a repair pass on that route |
 | `make top-clock`, `make top-late`, `make top-late2` | the clock passes: tree buffers ahead of slow clock pins sized up, slow leaf nets split at their far loads, the paths of late groups made faster |
-| `make top-patch3` to `make top-patch6` | repairs on the clock passes' route and on its own, the detoured nets over a limit routed again, then the drivers still over a limit sized up, which the finish reads |
+| `make top-patch3` to `make top-patch7` | repairs on the clock passes' route and on its own, the detoured nets over a limit routed again, the drivers still over a limit sized up, then a last repair, which the finish reads |
 | `make handoff` | the hand-off views in build/handoff: both levels' GDS, netlists and SPEF, the top's Liberty per corner, LEF and each mode's constraints |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make lane-check`, `make top-check` | floorplan and scan targets of a placed level |
