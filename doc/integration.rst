@@ -62,15 +62,17 @@ chip's grid has to hold its own drop to the straps outside that budget.
 clk_w, clk_n, pclk and scan_clk are asynchronous to one another and must be declared so at the
 chip level. clk_dp is made inside the block by the clock switch, and clk_dp_out forwards it to the
 front ends and decoders, balanced to the mean arrival at the port registers. The insertion delays
-in the following table, from each clock port to the register clock pins of run 95, are for
-balancing the chip's own trees against the block.
+in the following table, from each clock port to the register clock pins of run 98, the database
+that make builds and hands off, are for balancing the chip's own trees against the block. Its
+clk_dp insertion at the slow corner is over the specification's 5.1 ns (signoff/pending), where
+run 95 had 5.064 ns from clk_w.
 
 ==========================  ==============  ==============  ==========
 Path                        Slow, latest    Fast, latest    Skew, slow
 ==========================  ==============  ==============  ==========
-clk_w to clk_dp sinks       5.064 ns        2.383 ns        0.588 ns
-clk_n to clk_dp sinks       5.038 ns        2.366 ns        0.588 ns
-pclk to pclk sinks          4.448 ns        1.826 ns        0.391 ns
+clk_w to clk_dp sinks       5.142 ns        2.436 ns        0.668 ns
+clk_n to clk_dp sinks       5.116 ns        2.420 ns        0.668 ns
+pclk to pclk sinks          4.290 ns        1.774 ns        0.231 ns
 ==========================  ==============  ==============  ==========
 
 A change of rate mode is a write to MODE with every lane drained. The switch completes within
@@ -94,5 +96,5 @@ with the minimum lengths of the specification (section 3.1). test_mode must be h
 function.
 
 The block has 24 scan chains (scan_in and scan_out, bits 0 to 15 in the lanes and 16 to 23 in the
-top), whose flops are all clocked by scan_clk when test_mode is 1. In run 95 the chains hold 671
-to 1,203 flops.
+top), whose flops are all clocked by scan_clk when test_mode is 1. In runs 95 and 98 the chains
+hold 671 to 1,203 flops.

@@ -116,6 +116,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 95   deint_top        e246bc0     GDS, sign-off run   +0.001    0          +0.049    n/a         0      driver sized up, SIGNOFF PASS    top_clock_eco.rst
 96   deint_top        e246bc0     patch ECO, stop     +0.029    0          -0.038    297         2      make top-gds rebuild, 6 threads  top_rebuild.rst
 97   deint_top        e246bc0     route stage, stop   -0.525    -3.2       n/a       257         949    page allocator west of selects   top_select_zones.rst
+98   deint_top        e246bc0     GDS, sign-off run   +0.032    0          +0.052    n/a         0      make top-gds, 12 threads         top_rebuild.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -250,3 +251,9 @@ placement trial on commit 143519d with one change to flow/scripts/place_units.tc
 committed, at eight threads from run 73's floorplan, through the tree and into the route stage.
 Its slack is the route stage's after its repair, its overflow that stage's global route, and its
 DRC count the detailed router's markers after round 9, where it was stopped.
+
+Run 98 is make top-gds in run 96's checkout and build folder at twelve threads, from the first
+patch on, with commit 644607b's stages to the sixth pass and commit 8c15cf7's seventh pass, finish
+and GDS. Its slack is the finish stage's on extracted parasitics (setup at the slow corner, hold
+at the fast corner, +0.113 ns at the slow one), its DRC count the router's markers after the
+seventh pass, and its sign-off run is that of commit 8c15cf7.
