@@ -130,8 +130,10 @@ A beat transfers in a cycle in which dec_valid and dec_ready are both 1. Once de
 and its dec_sof, dec_eof, dec_lane and dec_pls hold until it is taken, and dec_valid does not depend on
 dec_ready in the same cycle. A frame is 2,025 beats (normal) or 507 beats (short), from dec_sof to
 dec_eof, and the upper word of a short frame's last beat is 0. With dec_ready high the beats of a frame
-follow in consecutive cycles, and at least one idle cycle separates frames. Frames leave in release
-order (specification, section 7.4). dec_valid is 0 and dec_ready is ignored while clk_dp is in reset.
+follow in consecutive cycles, and at least one idle cycle separates frames. Both hold while dec_ready
+stays high. Within 16 cycles after a cycle with dec_ready low, the beats of a frame can pause and a
+frame can follow the previous one without an idle cycle. Frames leave in release order (specification,
+section 7.4). dec_valid is 0 and dec_ready is ignored while clk_dp is in reset.
 
 3.4 APB
 -------
@@ -141,10 +143,11 @@ The slave follows the AMBA APB protocol with apb_pready and apb_pslverr. A trans
 32 bits, and there are no byte strobes.
 
 Reads of ID, MODE, STATUS, IRQ_ENABLE and the lane configuration registers (LANE_CTRL, SEED, SCALE,
-SKEW and TIMEOUT), and writes of MODE, are answered in pclk. Every other access passes the request and
-acknowledge toggle handshake of reg_sync into clk_dp, and apb_pready rises only once clk_dp has taken
-it. A handshake access takes about four clk_dp and four pclk cycles (an estimate from the two-flop
-synchronizers each way, about 120 ns in wideband and 155 ns in narrowband).
+SKEW and TIMEOUT), and writes of MODE, are answered in pclk. Accesses to unmapped addresses are also
+answered in pclk. Every other access passes the request and acknowledge toggle handshake of reg_sync
+into clk_dp, and apb_pready rises only once clk_dp has taken it. A handshake access takes nine pclk
+cycles from the setup phase to apb_pready in wideband (180 ns) and nine to ten in narrowband (up to
+200 ns).
 
 An unmapped address, including any address with apb_paddr[1:0] not 0, gives apb_pslverr = 1 and read
 data 0, and a write to it has no effect. Writes to ID and STATUS are ignored without an error.
@@ -263,8 +266,10 @@ APB access in the first cycle after rst_n          An access answered in pclk co
                                                    reset (specification, section 3.2).
 APB access while presetn is asserted               apb_pready, apb_prdata and apb_pslverr are 0 and the
                                                    access is abandoned. Whether its clk_dp part (a write or
-                                                   a counter clear) completes is free. MODE and the
-                                                   configuration are unchanged.
+                                                   a counter clear) completes is free. presetn resets
+                                                   neither MODE nor the configuration. Whether a cut write
+                                                   takes effect is free, and the register then reads the
+                                                   value that clk_dp uses.
 APB access in the first cycle after presetn        The access is taken. If it needs clk_dp, it waits until
                                                    the interrupted handshake has finished.
 rst_n and presetn together                         As rst_n, and the APB transfer logic is also cleared.
@@ -280,7 +285,9 @@ SEED written while a frame is open                 The open frame keeps the seed
                                                    frame whose sym_sof is sampled after apb_pready uses the
                                                    new seed, and one that starts during the write either.
 SCALE written while a frame is open                Which symbols of the open frame use the old or the new
-                                                   scale is free. Later frames use the new scale.
+                                                   scale is free. Each symbol uses one scale, and once a
+                                                   symbol uses the new scale every later one does. Later
+                                                   frames use the new scale.
 TIMEOUT written while a frame is open              The new limit applies to the running count from the
                                                    cycle it reaches clk_dp.
 SKEW written while frames are open                 The new value applies to the frontier at once and to

@@ -103,7 +103,8 @@ MODE goes directly to the switch's synchronizers, so a MODE write completes on A
 switch then takes at most three edges of the old clock to close its gate, three edges of the new
 clock to see it closed, and one period of the new clock for the first pulse. This gives an estimate
 of 104 ns from clk_w to clk_n and 96 ns from clk_n to clk_w, against the specification's limit of
-200 ns from the APB write. A MODE write that lands while a switch runs is accepted, and clk_dp
+200 ns from the APB write. switch_ns counts from apb_pready of the MODE write to the first clk_dp
+pulse of the new source. A MODE write that lands while a switch runs is accepted, and clk_dp
 settles on the last value written within two switch times (400 ns) of that write.
 
 Each gate passes only whole pulses, and clk_dp stays low between the last pulse of the old source
@@ -115,8 +116,9 @@ under 5.0 ns is listed with its figure.
 
 STATUS.mode_active is 1 while the clk_n gate is open. STATUS.switch_busy is 1 unless exactly one
 gate is open and it is the one MODE selects. Both are read through two-flop synchronizers in pclk,
-so they lag the gates by two to three pclk cycles. switch_busy is 1 in the first read after a MODE
-write that changes the source, because MODE itself is compared in pclk.
+so they lag the gates by two to three pclk cycles. After a MODE write that changes the source,
+switch_busy reads 0 only once the new source's gate is seen open, because MODE itself is compared in
+pclk. The switch can end before the next read.
 
 A switch must be made with the lanes drained (every lane disabled and idle, no frame in the store).
 The switch does not lose data by itself, since clk_dp only pauses, but the symbol rate limits of
@@ -552,9 +554,9 @@ This order is strict and total for stamps that differ by less than 2^23 (section
 7.2 Groups, frontier and representative
 ---------------------------------------
 
-Each enabled lane has a GROUP field, and lanes of equal GROUP are bonded. A disabled lane takes part
-in no group. For each lane the reorderer keeps its unreleased frames in order, open (started, last
-word not yet queued) and finished.
+Each enabled lane has a GROUP field, and lanes of equal GROUP are bonded. A disabled lane takes part in
+no group. A group can hold all four lanes. For each lane the reorderer keeps its unreleased frames in
+order, open (started, last word not yet queued) and finished.
 
 The frontier of lane L is F_L = C - M - SKEW[L]. It is a lower bound on the stamp of every frame of
 lane L that the reorderer has not seen yet. A frame whose sym_sof was sampled in cycle n has
@@ -666,8 +668,8 @@ dec_data[63:0] carries word 2 b and dec_data[127:64] word 2 b + 1. dec_sof is se
 dec_eof on the last beat, and dec_lane and dec_pls are valid on every beat. A beat transfers when
 dec_valid and dec_ready are both 1, and once dec_valid is 1 the beat holds until it is taken. With
 dec_ready high a normal frame takes exactly 2,025 consecutive cycles from its first to its last beat.
-Beat 0 is read in an even cycle, so at least one idle cycle separates a normal or short frame from the
-next.
+Beat 0 is read in an even cycle, so with dec_ready high at least one idle cycle separates a normal or
+short frame from the next.
 
 A frame's first column tail is read no earlier than beat 126 (16APSK short, word 253), while every
 queued word is written within 32 cycles of being queued and the frame is released only once its
