@@ -2298,6 +2298,7 @@ module deint_top_tb;
     queue_gaps(3, 64);
     wait_quiet();
     check_counters("errors, TIMEOUT boundary");
+    timeout_lowered();
 
     // LANE_CTRL.enable cleared just after the last symbol, which follows a pause and is still at the
     // head of the pipeline. The frame is complete at the port and must leave, and the lane must work
@@ -2325,6 +2326,48 @@ module deint_top_tb;
 
     late_aborts();
     disable_behind_start();
+  endtask
+
+  // A short frame of lane 0 stops for 2,500 cycles under TIMEOUT 3000, and TIMEOUT is written about
+  // 1,000 cycles into the gap. Lowered to 200, below the running count, it aborts the frame as soon as
+  // it arrives. Lowered to 2000, it aborts the frame after 2,000 idle cycles, counted from the gap's
+  // start.
+  task automatic timeout_lowered();
+    int          limits[2];
+    int          gap_start;
+    frame_item   frame;
+
+    limits = '{200, 2000};
+    for (int lane = 1; lane < 4; lane++)
+      lane_ctrl(lane, 0, lane);
+    lane_setup(0, 1, 0, random_seed(), random_scale(), 0, 3000);
+    clear_counters("errors, TIMEOUT lowered start");
+    forget_order();
+    for (int k = 0; k < 2; k++) begin
+      frame = queue_random(0, 4, 1);
+      frame.pause_at = 101;
+      frame.pause_cycles = 2500;
+      frame.times_out = 1;
+      while (frame.sent < frame.pause_at)
+        wait_cycles(1);
+      gap_start = cycle;
+      wait_until_cycle(gap_start + 1000);
+      reg_write(lane_reg(0, OFF_TIMEOUT), 32'(limits[k]));
+      cfg_timeout[0] = limits[k];
+      if (k == 0) begin
+        wait_cycles(100);
+        reg_expect(lane_reg(0, OFF_ABORT), 1, "lane 0 ABORT_COUNT 100 cycles after TIMEOUT fell to 200 in a gap");
+      end else begin
+        wait_until_cycle(gap_start + 1800);
+        reg_expect(lane_reg(0, OFF_ABORT), 0, "lane 0 ABORT_COUNT 1,800 cycles into a gap under TIMEOUT 2000");
+        wait_until_cycle(gap_start + 2200);
+        reg_expect(lane_reg(0, OFF_ABORT), 1, "lane 0 ABORT_COUNT 2,200 cycles into a gap under TIMEOUT 2000");
+      end
+      wait_quiet();
+      check_counters($sformatf("errors, TIMEOUT lowered to %0d", limits[k]));
+      reg_write(lane_reg(0, OFF_TIMEOUT), 32'd3000);
+      cfg_timeout[0] = 3000;
+    end
   endtask
 
   // A normal frame of lane 0 cut just before its end returns 32 pages, and the returns hold wr_ready
