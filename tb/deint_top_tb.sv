@@ -173,6 +173,8 @@ module deint_top_tb;
   int           dropped_log  [4][$];
 
   // stimulus and scoreboard
+  int           burst_length[4];
+  int           burst_slot  [4];
   lane_step     schedule    [4][$];
   frame_item    lane_frames [4][$];
   frame_item    group_last  [4];
@@ -519,7 +521,15 @@ module deint_top_tb;
 
         STEP_FRAME: begin
           frame = step.frame;
-          if (frame.sent == 0) begin
+          if (burst_length[lane] != 0) begin
+            // a burst of burst_length symbols opens every 32 cycles, and it runs on across frames
+            burst_slot[lane] = (burst_slot[lane] + 1) % 32;
+            if (burst_slot[lane] == 0 || burst_slot[lane] > burst_length[lane])
+              return;
+            if (frame.sent == 0)
+              register_frame(lane, frame);
+            drive_symbol(lane, frame.sym_i[frame.sent], frame.sym_q[frame.sent], frame.pls, frame.sent == 0);
+          end else if (frame.sent == 0) begin
             register_frame(lane, frame);
             drive_symbol(lane, frame.sym_i[0], frame.sym_q[0], frame.pls, 1);
           end else if (frame.sent == frame.pause_at && frame.paused < frame.pause_cycles) begin
@@ -2114,7 +2124,6 @@ module deint_top_tb;
     int          start;
     int          ysof;
     int          ycross;
-    int          overflows;
     int          limits[4];
     int          lags[4];
     int          lanes_done;
@@ -2242,30 +2251,6 @@ module deint_top_tb;
     wait_quiet();
     check_counters("errors, full store");
 
-
-    // Four normal frames aborted together return 32 pages each, and the returns stall the next
-    // frames at 0.9 symbols a cycle for longer than the FIFO covers. An overflowed frame is aborted,
-    // and the frames after it must be whole.
-    forget_order();
-    start = cycle + 20;
-    for (int lane = 0; lane < 4; lane++) begin
-      queue_until(lane, start);
-      void'(queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), 900, 16000));
-      frame = queue_frame(lane, pls_of(random_modcod(4, 1), 1, 0));
-      frame.overflow_ok = 1;
-      void'(queue_random(lane, 2 + lane % 3, 1));
-    end
-    wait_quiet();
-    overflows = 0;
-    for (int lane = 0; lane < 4; lane++) begin
-      reg_read(lane_reg(lane, OFF_OVERFLOW), data);
-      overflows += int'(data);
-    end
-    $display("note: %0d symbols lost to overflow after the aborts", overflows);
-    if (overflows == 0)
-      fail("no overflow after four lanes aborted normal frames together");
-    check_counters("errors, overflow after aborts");
-
     // above 0.9 symbols a cycle the FIFO may overflow: every frame is whole or counted as aborted
     forget_order();
     start = cycle + 20;
@@ -2299,6 +2284,7 @@ module deint_top_tb;
     wait_quiet();
     check_counters("errors, TIMEOUT boundary");
     timeout_lowered();
+    burst_aborts();
 
     // LANE_CTRL.enable cleared just after the last symbol, which follows a pause and is still at the
     // head of the pipeline. The frame is complete at the port and must leave, and the lane must work
@@ -2326,6 +2312,47 @@ module deint_top_tb;
 
     late_aborts();
     disable_behind_start();
+  endtask
+
+  // Four 16APSK normal frames are cut together by an early sym_sof after 12,000 to 16,100 symbols, so
+  // that each lane returns 24 to 32 pages while its next frame arrives. Every lane sends 29 symbols in
+  // every 32 cycles, which is within the input limit, so no symbol may be lost and the frames after
+  // the cut must be whole.
+  task automatic burst_aborts();
+    int          start;
+    int          count;
+    int          cut;
+    logic [7:0]  first;
+    logic [7:0]  second;
+
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane);
+    clear_counters("errors, aborts in bursts start");
+    forget_order();
+    ready_per_mille = 1000;
+    first = pls_of(random_modcod(4, 0), 0, random.below(2));
+    second = pls_of(random_modcod(4, 0), 0, random.below(2));
+    count = random.range(12000, 16100);
+    start = cycle + 20;
+    cut = start + count / 29 * 32 + count % 29;
+    for (int lane = 0; lane < 4; lane++) begin
+      burst_length[lane] = 29;
+      burst_slot[lane] = 0;
+      queue_until(lane, start);
+      void'(queue_frame(lane, first, 900, count));
+      void'(queue_frame(lane, second));
+      void'(queue_random(lane, 2 + lane % 3, 1));
+    end
+
+    // the page returns are over well before this
+    wait_until_cycle(cut + 1000);
+    for (int lane = 0; lane < 4; lane++)
+      reg_expect(lane_reg(lane, OFF_OVERFLOW), 0, $sformatf("lane %0d OVERFLOW_COUNT after the cut at %0d symbols",
+                                                           lane, count));
+    wait_quiet();
+    for (int lane = 0; lane < 4; lane++)
+      burst_length[lane] = 0;
+    check_counters("errors, aborts in bursts");
   endtask
 
   // A short frame of lane 0 stops for 2,500 cycles under TIMEOUT 3000, and TIMEOUT is written about
