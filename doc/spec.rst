@@ -995,6 +995,7 @@ errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a 
             QPSK frame behind them, a frame cut after its first words while an earlier abort's
             page returns hold wr_ready low, dummy and unsupported frames
 apb         register map, reset values, pslverr, W1C and counter clears, accesses that meet
+            (interface, section 5), FRAME_COUNT while a frame waits with dec_ready low
 kat         known-answer vectors of descrambler, demapper and deinterleaver from the model, and
             frames that sweep the whole I/Q plane for every modulation and 16APSK rate
 ==========  =====================================================================================

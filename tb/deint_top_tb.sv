@@ -181,6 +181,7 @@ module deint_top_tb;
 
   // decoder port
   int           ready_per_mille = 1000;
+  int           ready_beats = -1;
   bit           held_valid = 0;
   logic [139:0] held_beat;
   bit           in_frame = 0;
@@ -810,11 +811,16 @@ module deint_top_tb;
         fail("protocol: a frame started in the cycle after the previous frame's last beat");
     end
     ready = ready_per_mille >= 1000 ? 1'b1 : ready_per_mille <= 0 ? 1'b0 : random.chance(ready_per_mille);
+    if (ready_beats == 0)
+      ready = 0;
     dec_ready = ready;
     if (in_frame && !ready && out_frame != null)
       out_frame.stalled = 1;
-    if (dec_valid === 1'b1 && ready)
+    if (dec_valid === 1'b1 && ready) begin
       take_beat();
+      if (ready_beats > 0)
+        ready_beats--;
+    end
     held_valid = dec_valid === 1'b1 && !ready;
     held_beat = beat;
   endfunction
@@ -2846,6 +2852,53 @@ module deint_top_tb;
     reg_expect(addr, 32'h0, {what, " zero"});
   endtask
 
+  // A short frame of lane 0 waits at the decoder port with dec_ready low. FRAME_COUNT stays 0 while
+  // its first beat, a middle beat and its last beat wait, and reads 1 once the last beat is taken.
+  task automatic frame_count_stall();
+    frame_item frame;
+    int        taken;
+    int        stalls[2];
+
+    for (int lane = 1; lane < 4; lane++)
+      lane_ctrl(lane, 0, lane);
+    lane_setup(0, 1, 0, random_seed(), random_scale(), 0);
+    clear_counters("FRAME_COUNT stall start");
+    forget_order();
+    ready_per_mille = 0;
+    frame = queue_random(0, 2 + random.below(3), 1);
+    wait_lane(0);
+    wait_cycles(200);
+    if (dec_valid !== 1'b1 || dec_sof !== 1'b1)
+      fail("FRAME_COUNT set-up: no first beat waits 200 cycles after the last symbol");
+    reg_expect(lane_reg(0, OFF_FRAME), 0, "lane 0 FRAME_COUNT with the first beat waiting");
+
+    // a middle beat and the last beat waiting
+    stalls = '{frame.shape.beats / 2, frame.shape.beats - 1};
+    ready_per_mille = 1000;
+    taken = 0;
+    foreach (stalls[k]) begin
+      ready_beats = stalls[k] - taken;
+      while (ready_beats != 0)
+        wait_cycles(1);
+      taken = stalls[k];
+      wait_cycles(20);
+      if (dec_valid !== 1'b1 || dec_eof !== (taken == frame.shape.beats - 1))
+        fail($sformatf("FRAME_COUNT set-up: beat %0d does not wait", taken));
+      reg_expect(lane_reg(0, OFF_FRAME), 0, $sformatf("lane 0 FRAME_COUNT with beat %0d of %0d waiting", taken,
+                                                      frame.shape.beats));
+    end
+
+    // last beat taken
+    ready_beats = 1;
+    while (!frame.delivered)
+      wait_cycles(1);
+    wait_cycles(10);
+    ready_beats = -1;
+    reg_expect(lane_reg(0, OFF_FRAME), 1, "lane 0 FRAME_COUNT after the last beat was taken");
+    wait_quiet();
+    check_counters("FRAME_COUNT stall");
+  endtask
+
   task automatic test_apb();
     logic [11:0] addresses[$];
 
@@ -2946,6 +2999,8 @@ module deint_top_tb;
       @(negedge pclk);
     if (apb_irq !== 1'b0)
       fail("apb_irq high after IRQ_STATUS was cleared");
+
+    frame_count_stall();
 
     // idle cycles with apb_pwrite high and a mapped address change no register
     for (int lane = 0; lane < 4; lane++)
