@@ -981,7 +981,8 @@ Run         Covers
 workload    sustained four-lane traffic within the store limits, words bit-exact, no drop and no
             overflow, FIGURE frame_cycles, activity for power
 release     latency over both parities and every arbiter state, FIGURE release_cycles
-order       release order in bonded groups, equal stamps, frames finishing out of order, SKEW 50,000
+order       release order in bonded groups, equal stamps, frames finishing out of order, SKEW 50,000,
+            STAMP, SKEW and GROUP writes around open frames
 wrap        STAMP preset before the wrap, long dec_ready stall
 capacity    the store limits of section 10, the dropped frame, invalidation of queued words, a
             full store of twenty finished short frames and a later frame of the same lane

@@ -1896,6 +1896,79 @@ module deint_top_tb;
       fail($sformatf("%0d frames left while lane 0's older frame was open", 19 - frames_outstanding(0)));
     wait_quiet();
     check_counters("order");
+    order_after_writes();
+  endtask
+
+  task automatic skew_write(int lane, int skew);
+    reg_write(lane_reg(lane, OFF_SKEW), {16'd0, 16'(skew)});
+    cfg_skew[lane] = skew;
+  endtask
+
+  // STAMP, SKEW and GROUP writes that leave the order free. Each frame must leave once and whole.
+  task automatic order_after_writes();
+    int          start;
+    longint      counter;
+    logic [7:0]  pls;
+    frame_item   frame;
+    frame_item   open_frame;
+
+    // STAMP preset about 8,200 cycles back, after lane 3's first frame has left
+    for (int lane = 0; lane < 3; lane++)
+      lane_ctrl(lane, 0, lane);
+    lane_setup_random(3, 0, 0);
+    clear_counters("order, STAMP write start");
+    forget_order();
+    stamp_preset(0);
+    void'(queue_frame(3, pls_of(random_modcod(4, 1), 1, random.below(2))));
+    wait_quiet();
+    counter = (longint'(cycle) + stamp_offset) % STAMP_WRAP;
+    wait_until_cycle(cycle + int'(5200 - counter));
+    stamp_preset(24'hFFF447);
+    forget_order();
+    void'(queue_frame(3, pls_of(random_modcod(4, 1), 1, random.below(2))));
+    wait_quiet();
+    check_counters("order, STAMP written back");
+
+    // SKEW of lane 0 raised between two frames, then lowered twice while the second is open. The
+    // frames are QPSK, so that the lane's frontier has moved past the first frame's stamp when the
+    // second frame passes.
+    lane_ctrl(3, 0, 3);
+    lane_setup_random(0, 0, 0);
+    forget_order();
+    pls = pls_of(random_modcod(2, 1), 1, random.below(2));
+    void'(queue_frame(0, pls));
+    wait_quiet();
+    skew_write(0, 51334);
+    forget_order();
+    frame = queue_frame(0, pls);
+    while (frame.sent < 1500)
+      wait_cycles(1);
+    skew_write(0, 20744);
+    while (frame.sent < 3000)
+      wait_cycles(1);
+    skew_write(0, 12709);
+    wait_quiet();
+    check_counters("order, SKEW written");
+
+    // Lane 1's first frame leaves alone in group 1 while lane 0's older frame is open. Lane 0 then
+    // joins group 1 while frames of both lanes are open.
+    lane_setup_random(0, 0, 0);
+    lane_setup_random(1, 1, 0);
+    forget_order();
+    start = cycle + 20;
+    queue_until(0, start);
+    open_frame = queue_frame(0, pls_of(random_modcod(2, 1), 1, random.below(2)));
+    queue_until(1, start + 500);
+    frame = queue_frame(1, pls_of(random_modcod(4, 1), 1, 0));
+    void'(queue_frame(1, pls_of(random_modcod(4, 1), 1, 0)));
+    while (!frame.delivered && cycle < start + 7000)
+      wait_cycles(1);
+    if (!frame.delivered || open_frame.last_cycle >= 0)
+      fail("GROUP set-up: lane 1's first frame did not leave while lane 0's frame was open");
+    lane_ctrl(0, 1, 1);
+    forget_order();
+    wait_quiet();
+    check_counters("order, GROUP written");
   endtask
 
   // ------------------------------------------------------------------
