@@ -158,7 +158,7 @@ module lane_frame_ctrl (
   assign symbol_lost = symbol_seen & fifo_full;
 
   assign quiet_next  = quiet_cycles + 16'd1;
-  assign timed_out   = open & !port_valid & (timeout != 16'd0) & (quiet_next == timeout);
+  assign timed_out   = open & !port_valid & (timeout != 16'd0) & (quiet_next >= timeout);
   assign disabled    = open & !enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
