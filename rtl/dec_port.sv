@@ -18,6 +18,7 @@ module dec_port
   input  logic [1:0]             beat_lane,
   input  logic [7:0]             beat_pls,
   output logic                   credit_return,
+  output logic [LANES-1:0]       frame_event,
 
   output logic [2*WORD_BITS-1:0] dec_data,
   output logic                   dec_valid,
@@ -129,6 +130,18 @@ module dec_port
       credit_return <= 1'b0;
     end else begin
       credit_return <= dec_valid && dec_ready;
+    end
+  end
+
+  // A frame counts once its last beat is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_event <= '0;
+    end else begin
+      frame_event <= '0;
+      if (dec_valid && dec_ready && dec_eof) begin
+        frame_event[dec_lane] <= 1'b1;
+      end
     end
   end
 

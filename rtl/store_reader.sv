@@ -19,7 +19,6 @@ module store_reader
   input  logic [7:0]                release_pls,
   input  logic [1:0]                release_lane,
   output logic                      release_take,
-  output logic [LANES-1:0]          frame_event,
 
   // page links and frees
   output logic [PAGE_BITS-1:0]      link_read_page,
@@ -95,10 +94,8 @@ module store_reader
       page        <= '0;
       next_page   <= '0;
       beat        <= '0;
-      frame_event <= '0;
     end else begin
       next_page   <= link_read_next;
-      frame_event <= '0;
       if (release_take) begin
         active                    <= 1'b1;
         lane                      <= release_lane;
@@ -106,7 +103,6 @@ module store_reader
         short_frame               <= release_pls[1];
         page                      <= release_page;
         beat                      <= '0;
-        frame_event[release_lane] <= 1'b1;
       end else if (issue) begin
         beat <= beat + 1'b1;
         if (last_beat) begin
