@@ -578,6 +578,70 @@ module reorderer
   // Group order: each pass is checked against the last pass of its
   // group. A last pass older than 2^22 cycles is not compared, because
   // the modulo order no longer holds for it.
+  //
+  // The order is fixed only between frames stamped after the last
+  // STAMP or SKEW write and the last change of a lane's group or enable.
+  // Such a change is seen as a frontier that does not step by one, or as
+  // a new LANE_CTRL value. It marks every frame held as unordered and
+  // clears the last passes, and frames recorded in the next few cycles
+  // are unordered too, because the write reaches the stamps and the
+  // frontiers in different cycles.
+  localparam int SETTLE = 6;
+
+  logic [LANES*STAMP_BITS-1:0] frontier_before;
+  logic [LANES-1:0]            enable_before;
+  logic [LANES*2-1:0]          group_before;
+  logic                        order_change;
+  logic [2:0]                  settle_count;
+  logic                        record_unordered [LANES][RECORDS];
+  logic [ENTRIES-1:0]          entry_unordered;
+
+  always_ff @(posedge clk) begin
+    frontier_before <= frontier;
+    enable_before   <= lane_enable;
+    group_before    <= lane_group;
+  end
+
+  always_comb begin
+    order_change = lane_enable != enable_before || lane_group != group_before;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (frontier[lane*STAMP_BITS +: STAMP_BITS] != frontier_before[lane*STAMP_BITS +: STAMP_BITS] + 1'b1) begin
+        order_change = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 3'(SETTLE);
+    end else if (order_change) begin
+      settle_count <= 3'(SETTLE);
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < RECORDS; slot++) begin
+        if (start_seen[lane] && record_kept[lane] == 2'(slot)) begin
+          record_unordered[lane][slot] <= order_change || settle_count != '0;
+        end else if (slot < RECORDS - 1 && record_leave[lane] && record_count[lane] > 2'(slot + 1)) begin
+          record_unordered[lane][slot] <= order_change || record_unordered[lane][(slot + 1) % RECORDS];
+        end else if (order_change) begin
+          record_unordered[lane][slot] <= 1'b1;
+        end
+      end
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (insert_any && free_entry == ENTRY_BITS'(entry)) begin
+        entry_unordered[entry] <= order_change || record_unordered[insert_lane][0];
+      end else if (order_change) begin
+        entry_unordered[entry] <= 1'b1;
+      end
+    end
+  end
+
   logic                  last_valid [GROUPS];
   logic [STAMP_BITS-1:0] last_stamp [GROUPS];
   logic [1:0]            last_lane  [GROUPS];
@@ -592,6 +656,7 @@ module reorderer
       age                = frontier[lane*STAMP_BITS +: STAMP_BITS] - last_stamp[group];
       step               = rep_stamp[lane] - last_stamp[group];
       out_of_order[lane] = pass[lane] && lane_enable[lane] && last_valid[group]
+                           && !order_change && !entry_unordered[list_head[lane]]
                            && age < STAMP_BITS'(1 << 22)
                            && (step[STAMP_BITS-1] || (step == '0 && 2'(lane) <= last_lane[group]));
     end
@@ -604,7 +669,11 @@ module reorderer
         last_stamp[group] <= '0;
         last_lane[group]  <= '0;
       end
-    end else if (pass_any && lane_enable[pass_lane]) begin
+    end else if (order_change) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        last_valid[group] <= 1'b0;
+      end
+    end else if (pass_any && lane_enable[pass_lane] && !entry_unordered[pass_entry]) begin
       last_valid[lane_group[pass_lane*2 +: 2]] <= 1'b1;
       last_stamp[lane_group[pass_lane*2 +: 2]] <= rep_stamp[pass_lane];
       last_lane[lane_group[pass_lane*2 +: 2]]  <= pass_lane;
