@@ -241,13 +241,14 @@ a page freed and asked for in one cycle            The request is refused if no 
                                                    request from the next cycle on waits, and the freed
                                                    page can be chosen from the fourth cycle after its
                                                    free.
-frees from the reader and write ports together     One is taken a cycle. The reader's free goes first,
-                                                   and the write ports' returns follow in later cycles,
-                                                   the lower lane first.
+frees from the reader and write ports together     All are taken in the same cycle. A write port's
+                                                   return frees every page of its aborted or dropped
+                                                   frame at once.
 abort or drop against a queued write of the frame  The frame's queued words are invalidated in the cycle
                                                    of the abort or drop. A word granted in that cycle is
                                                    still written, into the frame's own page. Its pages are
-                                                   returned in a later cycle.
+                                                   returned together in a later cycle, and the port takes
+                                                   the next frame's words without waiting for them.
 a dropped frame later aborted at the port          The wr_abort is taken and discarded. The frame counts
                                                    in DROP_COUNT and in ABORT_COUNT.
 several abort causes in one cycle                  The frame is aborted once, with one frm_abort.

@@ -466,10 +466,10 @@ allocator's choice, so the word is queued three cycles after it was taken at the
 low while a word waits behind the held one and after a taken terminal. As soon as pages n and n + 1 of a frame
 are both mapped, the link from the first to the second is written. The neighbour's page is read from
 the page table in the cycle of the allocation, and each link holds the port for two cycles (its
-request and the registered grant), during which the frame's words wait. Links and returned pages
-leave the port from a register, so the lane's wr_index never reaches the allocator in the same
-cycle. A frame becomes finished when its last word is queued, before that word is written. Every
-queued word is written within 32 cycles, which the store asserts.
+request and the registered grant), during which the frame's words wait. Links and the close and
+return requests leave the port from registers, so the lane's wr_index never reaches the allocator in
+the same cycle. A frame becomes finished when its last word is queued, before that word is written.
+Every queued word is written within 32 cycles, which the store asserts.
 
 The port reports a finished frame to the reorderer once its links are written and holds the report
 until the reorderer answers with finish_taken. The reports of finished and removed frames cross the die
@@ -482,12 +482,17 @@ three cycles after the choice, and the reorderer leaves that lane out of its cho
 has fallen. This holds for any delay of the port between finish_taken and the fall of its report, and
 a port shows no new finish for hundreds of cycles after the last.
 
-If the allocator has no free page, the frame is dropped. All of its queued words are invalidated in
-that cycle, its pages are returned in a later cycle, the rest of its words up to its terminal are
-discarded, and the reorderer is told. A wr_abort likewise invalidates the frame's queued words in the
-cycle it is taken, and the pages are returned afterwards. A word granted in that same cycle is still
-written, into the frame's own page, so no write of a dropped or aborted frame can reach a page given
-to another frame.
+In the cycle after a frame becomes finished, the port pulses close_frame, and the frame's pages stay
+held until the reader frees them. If the allocator has no free page, the frame is dropped. All of
+its queued words are invalidated in that cycle, the rest of its words up to its terminal are
+discarded, and the reorderer is told. A wr_abort likewise invalidates the frame's queued words in
+the cycle it is handled. In both cases the page table is cleared in that cycle and the port pulses
+return_frame in the next, which returns all of the frame's pages at once (section 6.5). Only the
+held word asks for a page, so no answer to the frame is still due when it ends. wr_ready is low only
+in the cycle after the abort or drop, so the next frame's words are taken without waiting for the
+return. A word granted in the cycle of the abort or drop is still written, into the frame's own
+page, and the returned pages can be chosen again from the fifth cycle after it, so no write of a
+dropped or aborted frame can reach a page given to another frame.
 
 6.4 Bank arbiter
 ----------------
@@ -504,13 +509,14 @@ macro in the cycle of its grant. Ten selects serve the twenty banks.
 6.5 Page allocator
 ------------------
 
-page_alloc keeps a 160-bit free map and the 160-entry link table. It makes one allocation a cycle
-from a registered queue of two offered pages and chooses among the requesting lanes in round robin,
-so a waiting lane is chosen within four offers while pages are free. The order between lanes is
-otherwise free. The answer is registered and reaches the port in the cycle after the choice, either a
-page (alloc_grant with alloc_page) or a refusal (alloc_empty) when the allocator holds no offered page
-and the free map is empty. The port's request is still high in the cycle of the answer, so the
-allocator leaves an answered lane out of that cycle's choice.
+page_alloc keeps a 160-bit free map, the lane and open bit of every page and the 160-entry link
+table. It makes one allocation a cycle from a registered queue of two offered pages and chooses
+among the requesting lanes in round robin, so a waiting lane is chosen within four offers while
+pages are free. The order between lanes is otherwise free. The answer is registered and reaches the
+port in the cycle after the choice, either a page (alloc_grant with alloc_page) or a refusal
+(alloc_empty) when the allocator holds no offered page and the free map is empty. The port's request
+is still high in the cycle of the answer, so the allocator leaves an answered lane out of that
+cycle's choice.
 
 The search for free pages takes two registered steps. The first registers the first group of eight
 pages that has a free page, and the second takes the first free page of that group into the offer
@@ -519,21 +525,25 @@ free map never waits for the lanes' requests. A group that the second step has j
 chosen once more by the first, which costs one cycle without a new offer, so the allocator offers
 160 pages in 179 cycles from an empty store.
 
-Link writes and page returns are granted in the same way. The choice is registered, and the link is
-written, or the page marked free, in the next cycle, together with the grant. The port reports its
-frame finished two cycles after the last link grant at the earliest, so a link is always in the table
-before the reader can follow it. A write port drives the allocator from its own registers and every
-answer is a register of the allocator, so no path runs from a lane or a write port through the
-allocator into a write port within one cycle. The link table takes one write a cycle, with the lower
-lane first, and a lane is left out of the choice in the cycle its link grant arrives. A port offers
-one returned page a cycle, and offers a page again only after the answer to its last offer, so returns
-keep the rate of one page a cycle.
+Link writes are granted in the same way. The choice is registered, and the link is written in the
+next cycle, together with the grant. The port reports its frame finished two cycles after the last
+link grant at the earliest, so a link is always in the table before the reader can follow it. A
+write port drives the allocator from its own registers and every answer is a register of the
+allocator, so no path runs from a lane or a write port through the allocator into a write port
+within one cycle. The link table takes one write a cycle, with the lower lane first, and a lane is
+left out of the choice in the cycle its link grant arrives.
 
-The allocator takes frees from the reader (one page after the reader has read the page's last word)
-and returns from the write ports (the pages of aborted and dropped frames), one a cycle with the
-reader first. A page freed in cycle n is back in the free map from cycle n + 2 and can be chosen from
-cycle n + 4. A request from cycle n + 1 on waits for it instead of being refused, because a page whose
-clear is still registered counts as free.
+A granted page records its lane and is open from the cycle after the answer. A write port's
+close_frame clears the open bits of its lane's pages, and its return_frame frees every open page of
+its lane. Both are registered on arrival and act in the next cycle on all pages of the lane at once.
+The reader frees a finished frame's pages one at a time, each after the reader has read the page's
+last word. The reader's free and the returns of any number of lanes are taken in the same cycle,
+since the reader frees only pages that are no longer open. A page freed or returned in cycle n is
+back in the free map from cycle n + 2 and can be chosen from cycle n + 4. A request from cycle n + 1
+on waits for it instead of being refused, because a registered free or return counts as free pages.
+No lane is granted a page in the cycle of its close or return request or in the cycle after it, so a
+request never reaches a page of the lane's next frame. The allocator asserts that a return frees
+only pages that are open for its lane.
 
 7 Reorderer
 ===========
@@ -760,14 +770,15 @@ captured word with its own registered select, and the words are then merged east
 The FIFO must hold the symbols that arrive during the worst write-port stall at 0.9 symbols a cycle.
 wr_ready is low while the write port's four-word queue has no slot for a further word, while a word
 waits behind a held word that waits for its page (three cycles from its take) or for the links of a
-new page (two cycles a link), from an accepted terminal until two cycles after finish_taken, and
-while the port returns the pages of an aborted or dropped frame. The last case is not bounded by the queue rule below: it lasts one cycle a page, and longer
-when several lanes return pages at once, so an abort can overflow the FIFO of the next frame at 0.9
-symbols a cycle. That frame is then aborted and counted as section 5.1 states. Because every queued
-word is written within 32 cycles, the queue frees a place within 32 cycles of filling, so a stall
-lasts at most 32 cycles. In that time at most 29 symbols arrive (0.9 a cycle, the input limit of the
-interface document), and one entry can hold an ABORT marker, so the depth must be at least 30. The
-stages after the FIFO hold their contents during a stall and add no room.
+new page (two cycles a link), from an accepted terminal until two cycles after finish_taken, and in
+the cycle after an abort or a drop. The pages of an aborted or dropped frame are returned by one
+request that does not hold the port, however many lanes return pages together (section 6.5). An
+abort therefore holds wr_ready low for two cycles (the held wr_abort and the cycle after it) and a
+drop for one, which the queue bound below covers. Because every queued word is written within 32
+cycles, the queue frees a place within 32 cycles of filling, so a stall lasts at most 32 cycles. In
+that time at most 29 symbols arrive (0.9 a cycle, the input limit of the interface document), and
+one entry can hold an ABORT marker, so the depth must be at least 30. The stages after the FIFO hold
+their contents during a stall and add no room.
 
 After a stall the FIFO drains at only 0.1 entries a cycle (one read against 0.9 written), so a second
 stall within about 290 cycles adds to the first. The worst-contention run (four 16APSK lanes at 0.9
@@ -993,8 +1004,8 @@ errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a 
             it, also at TIMEOUT 700), TIMEOUT lowered during a gap, overflow, four lanes cut together
             at 29 symbols in 32 cycles, disable after a frame's last symbol, a sym_sof around
             the cycle the disable arrives, aborts just before the end of normal frames with a stalled
-            QPSK frame behind them, a frame cut after its first words while an earlier abort's
-            page returns hold wr_ready low, dummy and unsupported frames
+            QPSK frame behind them, a frame cut after its first words right behind an earlier
+            abort, dummy and unsupported frames
 apb         register map, reset values, pslverr, W1C and counter clears, accesses that meet
             (interface, section 5), FRAME_COUNT while a frame waits with dec_ready low
 kat         known-answer vectors of descrambler, demapper and deinterleaver from the model, and
@@ -1002,7 +1013,7 @@ kat         known-answer vectors of descrambler, demapper and deinterleaver from
 ==========  =====================================================================================
 
 The page and release protocol is model-checked in Murphi by two models. store_messages checks page
-ownership (free, one open frame or one finished frame) and treats any message that a state does not
+ownership (free, one open frame, one return on its way or one finished frame) and treats any message that a state does not
 expect as an error. reorder_pipeline follows the pass and release pipeline cycle by cycle, with all
 its tables and a stamp of a few bits so that the wrap is reached, and checks order and deadlock. The
 specification's limits for figures are 2,025 cycles (frame_cycles), 24 cycles (release_cycles),
@@ -1018,7 +1029,7 @@ edge that the asynchronous clears wait for.
 12.1 Protocol model results
 ---------------------------
 
-The models run with make model, outside continuous integration, in about five minutes on two
+The models run with make model, outside continuous integration, in about seven minutes on two
 threads. The rules that they forced are stated in sections 5 to 8 and are listed in the following
 table with the case that showed each one.
 
@@ -1041,8 +1052,11 @@ P2   with a margin of 2 a lane whose frame was sampled       M covers frm_start 
 ===  ======================================================  ==============================================
 
 store_messages uses two bonded lanes with SKEW 0, three pages, frames of two one-word pages and a
-write queue of one, keeps stamps as ages, and applies frees in the cycle they are sent.
+write queue of one, keeps stamps as ages, and applies the reader's frees in the cycle they are sent.
+It keeps the allocator's lane and open bit of every page, closes a finished frame's pages in the
+step of its finish and sends a return as a message that the lane's port waits for, because the
+return acts before the lane's next word is held.
 reorder_pipeline uses three lanes, frames of three to six cycles, SKEW 0 or 1, a 5-bit stamp and no
 pages or STAMP writes, and does not model two groups releasing in one cycle. Their state counts are
-about 1.4 and 2.1 million. Order across a STAMP write is not defined, so STAMP is written only while
+about 3.0 and 2.1 million. Order across a STAMP write is not defined, so STAMP is written only while
 the lanes are disabled or idle.

@@ -5,7 +5,7 @@
 
 BUILD   ?= ../build/murphi
 THREADS ?= 2
-LIMIT   ?= 300
+LIMIT   ?= 600
 
 RUMUR        ?= rumur
 RUMUR_FLAGS   = --threads $(THREADS) --deadlock-detection stuck --pack-state off

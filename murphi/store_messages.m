@@ -130,6 +130,11 @@ var
   link          : array [page_t] of page_t;
   memory        : array [page_t] of tag_t;
 
+  -- allocator's record of granted pages, page_lane only while open
+  page_open     : array [page_t] of boolean;
+  page_lane     : array [page_t] of lane_t;
+  returning     : array [lane_t] of boolean;
+
   starts        : array [lane_t] of start_channel_t;
   frames        : array [lane_t] of frame_table_t;
   release_count : 0..RELEASE_DEPTH;
@@ -169,7 +174,7 @@ begin
   return starts[l].count < port[l].open;
 end;
 
--- page_alloc takes a free in the cycle it is sent, so it is not held in flight
+-- page_alloc takes the reader's free in the cycle it is sent, so it is not held in flight
 procedure send_free(p: page_t);
 begin
   assert !free[p] "free of a free page";
@@ -343,7 +348,20 @@ begin
   if reader.busy then
     n := n + list_holds(reader.pages, reader.fpage, p);
   end;
+  if page_open[p] then
+    if returning[page_lane[p]] then n := n + 1; end;
+  end;
   return n;
+end;
+
+function mapped_by(l: lane_t; p: page_t): boolean;
+begin
+  return exists f: fpage_t do port[l].mapped[f] & port[l].table[f] = p end;
+end;
+
+function granted_to(l: lane_t; p: page_t): boolean;
+begin
+  return grant[l].valid & !grant[l].empty & grant[l].page = p;
 end;
 
 -- Frame (l, s) owns page p, open at its write port or finished
@@ -433,9 +451,25 @@ begin
   port[l].linked := false;
 end;
 
--- Invalidate the frame's queued words in the same step as its pages are
--- returned. Words of the frame being written are marked current, because a
--- short frame tag can alias a finished frame whose words are still queued.
+-- The allocator closes the pages of a finished frame before the lane's next
+-- frame takes its first word, so the close is taken in the step of the finish.
+procedure close_pages(l: lane_t);
+begin
+  for p: page_t do
+    if page_open[p] then
+      if page_lane[p] = l then
+        assert mapped_by(l, p) "close of a page outside the finished frame";
+        page_open[p] := false;
+        undefine page_lane[p];
+      end;
+    end;
+  end;
+end;
+
+-- Invalidate the frame's queued words, clear the page table and send the
+-- return of all its pages. Words of the frame being written are marked
+-- current, because a short frame tag can alias a finished frame whose words
+-- are still queued.
 procedure end_frame_early(l: lane_t);
 var i: 0..TABLE_DEPTH;
 begin
@@ -446,13 +480,11 @@ begin
     end;
   end;
   for f: fpage_t do
-    if port[l].mapped[f] then
-      send_free(port[l].table[f]);
-    end;
     port[l].mapped[f] := false;
   end;
   undefine port[l].table;
   port[l].linked := false;
+  returning[l] := true;
 
   -- remove from the reorderer at once
   i := oldest_open(l);
@@ -495,6 +527,11 @@ begin
   end;
   for p: page_t do
     free[p] := true;
+    page_open[p] := false;
+  end;
+  undefine page_lane;
+  for l: lane_t do
+    returning[l] := false;
   end;
   undefine link;
   undefine memory;
@@ -561,8 +598,10 @@ ruleset l: lane_t do
 
   ruleset f: fpage_t do
 
+    -- A return acts two cycles after its frame ends, before the lane's next
+    -- word is held, so the port waits for it here.
     rule "port asks for a page"
-      port[l].open > 0 & !port[l].waiting &
+      port[l].open > 0 & !port[l].waiting & !returning[l] &
       !port[l].sent[f] & !port[l].mapped[f]
     ==>
     begin
@@ -608,6 +647,7 @@ ruleset l: lane_t do
         assert frames[l].entries[i].id = port[l].ids[0] "finish of an unexpected frame";
         frames[l].entries[i].finished := true;
         frames[l].entries[i].pages := port[l].table;
+        close_pages(l);
         end_frame(l);
         settle();
       end;
@@ -651,7 +691,7 @@ ruleset l: lane_t do
   end;
 
   rule "port takes abort"
-    port[l].open > 0 & !port[l].waiting &
+    port[l].open > 0 & !port[l].waiting & !returning[l] &
     start_seen(l) & !link_message[l].valid
   ==>
   begin
@@ -686,6 +726,8 @@ ruleset l: lane_t do
     ==>
     begin
       free[p] := false;
+      page_open[p] := true;
+      page_lane[p] := l;
       grant[l].valid := true;
       grant[l].empty := false;
       grant[l].page := p;
@@ -693,13 +735,32 @@ ruleset l: lane_t do
     end;
   end;
 
+  -- A return on its way counts as free pages
   rule "allocator has no page"
-    allocate[l] & !grant[l].valid & (forall p: page_t do !free[p] end)
+    allocate[l] & !grant[l].valid &
+    (forall p: page_t do !free[p] end) & (forall m: lane_t do !returning[m] end)
   ==>
   begin
     grant[l].valid := true;
     grant[l].empty := true;
     allocate[l] := false;
+  end;
+
+  rule "allocator takes return"
+    returning[l]
+  ==>
+  begin
+    for p: page_t do
+      if page_open[p] then
+        if page_lane[p] = l then
+          assert !mapped_by(l, p) & !granted_to(l, p) "return of a page of the lane's next frame";
+          page_open[p] := false;
+          undefine page_lane[p];
+          send_free(p);
+        end;
+      end;
+    end;
+    returning[l] := false;
   end;
 
   rule "allocator writes link"
@@ -812,9 +873,16 @@ end;
 invariant "every page has exactly one holder"
   forall p: page_t do holders(p) = 1 end;
 
+invariant "a page is open exactly while its lane's open frame or return holds it"
+  forall p: page_t do
+    (page_open[p] ->
+       (returning[page_lane[p]] | mapped_by(page_lane[p], p) | granted_to(page_lane[p], p))) &
+    (forall l: lane_t do (mapped_by(l, p) | granted_to(l, p)) -> (page_open[p] & page_lane[p] = l) end)
+  end;
+
 liveness "store drains"
   (forall p: page_t do free[p] end) & release_count = 0 & !reader.busy &
-  (forall l: lane_t do frames[l].count = 0 & starts[l].count = 0 end);
+  (forall l: lane_t do frames[l].count = 0 & starts[l].count = 0 & !returning[l] end);
 
 cover "frame waits while another is read"
   reader.busy & release_count = 1;

@@ -464,9 +464,8 @@ module deint_top
   logic [LANES*PAGE_BITS-1:0]      link_from;
   logic [LANES*PAGE_BITS-1:0]      link_to;
   logic [LANES-1:0]                link_grant;
-  logic [LANES-1:0]                return_request;
-  logic [LANES*PAGE_BITS-1:0]      return_page;
-  logic [LANES-1:0]                return_grant;
+  logic [LANES-1:0]                return_frame;
+  logic [LANES-1:0]                close_frame;
 
   logic [LANES*BANKS-1:0]          head_target;
   logic [LANES*BANK_ADDR_BITS-1:0] head_addr;
@@ -504,9 +503,8 @@ module deint_top
       .link_from      (link_from[lane*PAGE_BITS +: PAGE_BITS]),
       .link_to        (link_to[lane*PAGE_BITS +: PAGE_BITS]),
       .link_grant     (link_grant[lane]),
-      .return_request (return_request[lane]),
-      .return_page    (return_page[lane*PAGE_BITS +: PAGE_BITS]),
-      .return_grant   (return_grant[lane]),
+      .return_frame   (return_frame[lane]),
+      .close_frame    (close_frame[lane]),
       .head_target    (head_target[lane*BANKS +: BANKS]),
       .head_addr      (head_addr[lane*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
       .head_data      (head_data[lane*WORD_BITS +: WORD_BITS]),
@@ -537,9 +535,8 @@ module deint_top
     .link_from      (link_from),
     .link_to        (link_to),
     .link_grant     (link_grant),
-    .return_request (return_request),
-    .return_page    (return_page),
-    .return_grant   (return_grant),
+    .return_frame   (return_frame),
+    .close_frame    (close_frame),
     .free_valid     (free_valid),
     .free_page      (free_page),
     .link_read_page (link_read_page),

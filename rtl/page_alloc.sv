@@ -19,9 +19,8 @@ module page_alloc
   input  logic [LANES*PAGE_BITS-1:0] link_to,
   output logic [LANES-1:0]           link_grant,
 
-  input  logic [LANES-1:0]           return_request,
-  input  logic [LANES*PAGE_BITS-1:0] return_page,
-  output logic [LANES-1:0]           return_grant,
+  input  logic [LANES-1:0]           return_frame,
+  input  logic [LANES-1:0]           close_frame,
 
   input  logic                       free_valid,
   input  logic [PAGE_BITS-1:0]       free_page,
@@ -48,6 +47,8 @@ module page_alloc
   logic [PAGES-1:0]       used;
   logic                   clear_valid;
   logic [PAGE_BITS-1:0]   clear_page;
+  logic [LANES-1:0]       return_pending;
+  logic [LANES-1:0]       close_pending;
   logic [GROUPS-1:0]      group_open;
   logic [GROUPS-1:0]      group_first;
   logic                   store_open;
@@ -158,7 +159,7 @@ module page_alloc
   logic [PAGE_BITS-1:0] answer_page;
 
   assign asking  = alloc_request & ~answer_grant & ~answer_empty;
-  assign no_page = !offer_valid && !store_open && !clear_valid;
+  assign no_page = !offer_valid && !store_open && !clear_valid && return_pending == '0;
 
   always_comb begin
     chosen = '0;
@@ -197,42 +198,90 @@ module page_alloc
   assign alloc_page  = answer_page;
 
   // ------------------------------------------------------------------
-  // Frees and returns, one a cycle
+  // Open pages
   // ------------------------------------------------------------------
-  // The reader's free has no handshake and goes first. A write port
-  // return waits while the reader frees. The choice is registered and
-  // clears the page in the next cycle, together with the grant, so that
-  // a port's return_page drives no decode of the free map across the
-  // spine. A port offers a page again only after the answer to its last
-  // offer, so a return needs no masking here. A page whose clear is
-  // still registered counts as free for a refusal.
-  logic                 clear_chosen;
-  logic [PAGE_BITS-1:0] clear_chosen_page;
-  logic [LANES-1:0]     return_chosen;
+  // A granted page keeps its lane and stays open until the lane closes
+  // its frame (finished) or returns it (aborted or dropped). Both
+  // requests are registered here and act on every open page of the lane
+  // in the next cycle. The open bit is set from the answer registers, so
+  // a page granted in the cycle that a request acts is left out of it,
+  // and a port sends neither request in the cycle of a page answer, so
+  // no page of the lane's next frame can be caught.
+  logic [PAGES-1:0][1:0] page_lane;
+  logic [PAGES-1:0]      page_open;
+  logic [PAGES-1:0]      page_ending;
+  logic [PAGES-1:0]      page_returned;
+  logic [1:0]            answer_lane;
+
+  // The round-robin pointer sits one lane past the last lane chosen
+  assign answer_lane = alloc_pointer - 1'b1;
 
   always_comb begin
-    return_chosen       = '0;
-    clear_chosen        = free_valid;
-    clear_chosen_page   = free_page;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (return_request[lane] && !free_valid) begin
-        return_chosen       = '0;
-        return_chosen[lane] = 1'b1;
-        clear_chosen        = 1'b1;
-        clear_chosen_page   = return_page[lane*PAGE_BITS +: PAGE_BITS];
-      end
+    for (int page = 0; page < PAGES; page++) begin
+      page_returned[page] = page_open[page] && return_pending[page_lane[page]];
+      page_ending[page]   = page_open[page] && (return_pending[page_lane[page]] || close_pending[page_lane[page]]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_grant <= '0;
-      clear_valid  <= 1'b0;
-      clear_page   <= '0;
+      return_pending <= '0;
+      close_pending  <= '0;
+      page_open      <= '0;
     end else begin
-      return_grant <= return_chosen;
-      clear_valid  <= clear_chosen;
-      clear_page   <= clear_chosen_page;
+      return_pending <= return_frame;
+      close_pending  <= close_frame;
+      for (int page = 0; page < PAGES; page++) begin
+        if (answer_grant != '0 && answer_page == PAGE_BITS'(page)) begin
+          page_open[page] <= 1'b1;
+        end else if (page_ending[page]) begin
+          page_open[page] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A closed page's lane is free to change, so it follows the last
+  // grant's lane until the page itself is granted and needs no decode
+  // of answer_page.
+  always_ff @(posedge clk) begin
+    for (int page = 0; page < PAGES; page++) begin
+      if (!page_open[page]) begin
+        page_lane[page] <= answer_lane;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Frees
+  // ------------------------------------------------------------------
+  // The reader's free is registered and clears its page in the next
+  // cycle, in the same cycle as any returns, so that free_page drives
+  // no decode of the free map across the die. The reader frees only
+  // closed pages and a return only open ones, so the two never meet.
+  // Pages whose clear or return is still registered count as free for
+  // a refusal.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+      clear_page  <= '0;
+    end else begin
+      clear_valid <= free_valid;
+      clear_page  <= free_page;
+    end
+  end
+
+  logic [PAGES-1:0] used_next;
+
+  always_comb begin
+    for (int page = 0; page < PAGES; page++) begin
+      if ((clear_valid && clear_page == PAGE_BITS'(page)) || page_returned[page]) begin
+        used_next[page] = 1'b0;
+      end else if (offer_load && search_group[page / GROUP_PAGES] && search_first[page % GROUP_PAGES]) begin
+        used_next[page] = 1'b1;
+      end else begin
+        used_next[page] = used[page];
+      end
     end
   end
 
@@ -240,13 +289,7 @@ module page_alloc
     if (!rst_n) begin
       used <= '0;
     end else begin
-      for (int page = 0; page < PAGES; page++) begin
-        if (clear_valid && clear_page == PAGE_BITS'(page)) begin
-          used[page] <= 1'b0;
-        end else if (offer_load && search_group[page / GROUP_PAGES] && search_first[page % GROUP_PAGES]) begin
-          used[page] <= 1'b1;
-        end
-      end
+      used <= used_next;
     end
   end
 
@@ -336,10 +379,29 @@ module page_alloc
   // With the free map built only from such frees, no page is allocated
   // twice.
   assert property (@(posedge clk) !checking || !clear_valid
-                   || (clear_page < PAGE_BITS'(PAGES) && used[clear_page]
+                   || (clear_page < PAGE_BITS'(PAGES) && used[clear_page] && !page_open[clear_page]
                        && !(offer_valid && offer_page == clear_page)
                        && !(spare_valid && spare_page == clear_page)))
-    else $error("page %0d freed while not allocated", clear_page);
+    else $error("page %0d freed by the reader while not allocated or still open", clear_page);
+
+  for (genvar page = 0; page < PAGES; page++) begin : g_page_check
+    // Held pages
+    assert property (@(posedge clk) !checking || !page_open[page]
+                     || (used[page] && !(offer_valid && offer_page == PAGE_BITS'(page))
+                         && !(spare_valid && spare_page == PAGE_BITS'(page))))
+      else $error("open page %0d is in the free map or the offer queue", page);
+
+    // Returns
+    assert property (@(posedge clk) !checking || !used[page] || used_next[page]
+                     || (clear_valid && clear_page == PAGE_BITS'(page))
+                     || (page_open[page] && return_pending[page_lane[page]]
+                         && !(answer_grant != '0 && answer_page == PAGE_BITS'(page))))
+      else $error("return frees page %0d, which is not open for lane %0d", page, page_lane[page]);
+  end
+
+  // No page reaches a lane in the cycle its close or return acts
+  assert property (@(posedge clk) !checking || (answer_grant & (return_pending | close_pending)) == '0)
+    else $error("page granted to a lane whose pages are being closed or returned");
 
   assert property (@(posedge clk) !checking || !offer_valid || used[offer_page])
     else $error("offered page %0d is in the free map", offer_page);

@@ -37,9 +37,8 @@ module store_write_port
   output logic [PAGE_BITS-1:0]       link_from,
   output logic [PAGE_BITS-1:0]       link_to,
   input  logic                       link_grant,
-  output logic                       return_request,
-  output logic [PAGE_BITS-1:0]       return_page,
-  input  logic                       return_grant,
+  output logic                       return_frame,
+  output logic                       close_frame,
 
   // bank request
   output logic [BANKS-1:0]           head_target,
@@ -70,9 +69,8 @@ module store_write_port
   // high only while the second register is free, no terminal is held and
   // the queue has a slot for the held word and one more. A taken word's
   // data goes into its slot at once. wr_ready stays low from a taken
-  // terminal until the reorderer has the frame's finish or removal, and
-  // while pages are returned, so at most one taken terminal is unknown
-  // to the reorderer.
+  // terminal until the reorderer has the frame's finish or removal, so
+  // at most one taken terminal is unknown to the reorderer.
   logic                       ready;
   logic                       take;
   logic                       consume;
@@ -135,23 +133,12 @@ module store_write_port
   logic [FRAME_PAGES-1:0]     table_valid;
   logic [FRAME_PAGES-1:0]     table_valid_next;
   logic [FRAME_PAGE_BITS-1:0] held_page;
-  logic [FRAME_PAGE_BITS-1:0] return_pick;
-  logic                       return_any;
-  logic                       return_shown;
-  logic [FRAME_PAGE_BITS-1:0] return_shown_index;
-  logic                       return_prior;
-  logic [FRAME_PAGE_BITS-1:0] return_prior_index;
-  logic [FRAME_PAGES-1:0]     return_mask;
-  logic [FRAME_PAGES-1:0]     return_kept;
   logic                       prev_present;
   logic [FRAME_PAGE_BITS-1:0] read_index;
   logic                       service_load;
   logic [PAGE_BITS-1:0]       service_page;
   logic                       mapped;
 
-  logic                       returning;
-  logic                       returning_next;
-  logic                       return_read;
   logic                       page_request;
   logic                       link_prev_pending;
   logic                       link_next_pending;
@@ -161,75 +148,24 @@ module store_write_port
   logic                       link_prev_needed;
   logic                       link_next_needed;
   logic                       allocated;
+  logic                       finish_now;
   logic                       finish_taken_seen;
 
   assign held_page  = held_index[WORD_INDEX_BITS-1:7];
   assign link_busy  = link_prev_pending || link_next_pending;
 
   // ------------------------------------------------------------------
-  // Return pick
-  // ------------------------------------------------------------------
-  // The next page to return is chosen one cycle ahead into read_index,
-  // the lowest valid page that is not read, shown or answered in this
-  // cycle, since a page is offered one cycle after its read and answered
-  // one cycle later. Leaving out the answered page keeps return_grant
-  // out of the pick. A refused page is picked again one cycle later. An
-  // allocation or a taken finish never precedes a return cycle, so their
-  // table updates are left out (asserted below).
-
-  // Lowest set entry, a tree of 2:1 selects
-  function automatic logic [FRAME_PAGE_BITS-1:0] lowest(input logic [FRAME_PAGES-1:0] pages);
-    logic [FRAME_PAGES-1:0]     present;
-    logic [FRAME_PAGE_BITS-1:0] index [FRAME_PAGES];
-    present = pages;
-    for (int node = 0; node < FRAME_PAGES; node++) begin
-      index[node] = '0;
-    end
-    for (int level = 0; level < FRAME_PAGE_BITS; level++) begin
-      for (int node = 0; node < (FRAME_PAGES >> (level + 1)); node++) begin
-        index[node]   = present[2*node] ? index[2*node] : index[2*node+1] | FRAME_PAGE_BITS'(1 << level);
-        present[node] = present[2*node] || present[2*node+1];
-      end
-    end
-    lowest = index[0];
-  endfunction
-
-  always_comb begin
-    return_mask = '0;
-    if (return_read) begin
-      return_mask[read_index] = 1'b1;
-    end
-    if (return_shown) begin
-      return_mask[return_shown_index] = 1'b1;
-    end
-    if (return_prior) begin
-      return_mask[return_prior_index] = 1'b1;
-    end
-    return_kept = table_valid & ~return_mask;
-  end
-
-  assign return_pick = lowest(return_kept);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      return_any <= 1'b0;
-    end else begin
-      return_any <= |return_kept;
-    end
-  end
-
-  // ------------------------------------------------------------------
   // Table read
   // ------------------------------------------------------------------
-  // One read port serves the held word, the links and the returns. It
-  // is indexed from read_index, a register loaded with the entry that
-  // the next cycle needs (see the read index below). Links and returns
-  // leave for the allocator from service_page, one cycle after their
-  // read, so that no path runs from the lane through the table into the
-  // allocator. The neighbour of a new page is read in the cycle of its
-  // allocation, and the second neighbour from the first link's request
-  // on, loaded at its grant, so each link is sent as soon as it is
-  // pending. service_page holds while a link waits for its grant.
+  // One read port serves the held word and the links. It is indexed
+  // from read_index, a register loaded with the entry that the next
+  // cycle needs (see the read index below). Links leave for the
+  // allocator from service_page, one cycle after their read, so that no
+  // path runs from the lane through the table into the allocator. The
+  // neighbour of a new page is read in the cycle of its allocation, and
+  // the second neighbour from the first link's request on, loaded at
+  // its grant, so each link is sent as soon as it is pending.
+  // service_page holds while a link waits for its grant.
   logic [PAGE_BITS-1:0] read_page;
 
   assign prev_present = held_page != '0 && table_valid[held_page - 1'b1];
@@ -260,11 +196,11 @@ module store_write_port
   logic [BANK_BITS-1:0]      new_bank;
   logic [BANK_ADDR_BITS-1:0] new_addr;
 
-  // The page table's read port serves pending links and page returns
-  // before words. The allocator answers a page request from a register
-  // in the cycle after it chose the lane, with a page (alloc_grant) or
-  // with none left (alloc_empty). The held word waits meanwhile.
-  assign handle        = held_valid && !link_busy && !returning;
+  // The page table's read port serves pending links before words. The
+  // allocator answers a page request from a register in the cycle after
+  // it chose the lane, with a page (alloc_grant) or with none left
+  // (alloc_empty). The held word waits meanwhile.
+  assign handle        = held_valid && !link_busy;
   assign discard_word  = handle && discard;
   assign abort_now     = handle && !discard && held_abort;
   assign data_word     = handle && !discard && !held_abort;
@@ -302,44 +238,34 @@ module store_write_port
   end
 
   // ------------------------------------------------------------------
-  // Page table update and page return
+  // Page table update, close and return
   // ------------------------------------------------------------------
   // A finished frame's pages pass to the reorderer with its finish, so
-  // the table is cleared then. Pages of an aborted or dropped frame are
-  // returned one a cycle once its links are written. return_grant is
-  // registered and answers the page offered in the previous cycle.
-  assign return_read    = returning && !link_busy && return_any;
-  assign return_request = return_shown;
-  assign return_page    = service_page;
-
+  // the table is cleared then. An aborted or dropped frame's table is
+  // cleared in the cycle of the invalidation, and its pages are freed
+  // by the allocator, which holds every page it granted open for its
+  // lane. A registered pulse after the end of a frame closes those pages
+  // (finished) or returns them all (aborted or dropped). Only the held
+  // word asks for a page, so a frame never ends with a request still to
+  // be answered and no late grant can miss the return.
   always_comb begin
     table_valid_next = table_valid;
-    if (finish_valid && finish_taken_seen) begin
+    if (invalidate || (finish_valid && finish_taken_seen)) begin
       table_valid_next = '0;
     end else if (allocated) begin
       table_valid_next[held_page] = 1'b1;
-    end else if (return_grant) begin
-      table_valid_next[return_prior_index] = 1'b0;
     end
   end
 
-  assign returning_next = invalidate || (returning && |table_valid_next);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_valid        <= '0;
-      returning          <= 1'b0;
-      return_shown       <= 1'b0;
-      return_shown_index <= '0;
-      return_prior       <= 1'b0;
-      return_prior_index <= '0;
+      table_valid  <= '0;
+      return_frame <= 1'b0;
+      close_frame  <= 1'b0;
     end else begin
-      table_valid        <= table_valid_next;
-      returning          <= returning_next;
-      return_shown       <= return_read;
-      return_shown_index <= read_index;
-      return_prior       <= return_shown;
-      return_prior_index <= return_shown_index;
+      table_valid  <= table_valid_next;
+      return_frame <= invalidate;
+      close_frame  <= finish_now;
     end
   end
 
@@ -415,10 +341,8 @@ module store_write_port
   logic held_before;
 
   assign page_request_next = held_valid && !held_abort && !discard && !alloc_grant && !alloc_empty
-                             && !link_prev_next && !link_next_next && !returning_next
-                             && !table_valid_next[held_page];
-  assign request_now       = held_valid && !link_busy && !returning && !discard && !held_abort
-                             && !table_valid[held_page];
+                             && !link_prev_next && !link_next_next && !table_valid_next[held_page];
+  assign request_now       = held_valid && !link_busy && !discard && !held_abort && !table_valid[held_page];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -433,15 +357,12 @@ module store_write_port
   // ------------------------------------------------------------------
   // Read index
   // ------------------------------------------------------------------
-  // A word is handled only while no link or return is pending, and
-  // reads the table only if its page is mapped. read_index therefore
-  // takes the second neighbour while the first link waits, the next
-  // return pick from an invalidation to the end of the returns, the
-  // neighbour of a held word that is not mapped, and otherwise the next
-  // held word's page. The neighbour is taken from the table as it is,
-  // which does not change from the cycle before the allocator's choice.
-  // A word held when the returns end belongs to the dropped frame and
-  // is discarded, so the extra return cycle needs no read.
+  // A word is handled only while no link is pending, and reads the
+  // table only if its page is mapped. read_index therefore takes the
+  // second neighbour while the first link waits, the neighbour of a held
+  // word that is not mapped, and otherwise the next held word's page.
+  // The neighbour is taken from the table as it is, which does not
+  // change from the cycle before the allocator's choice.
   logic [FRAME_PAGE_BITS-1:0] stay_index;
   logic [FRAME_PAGE_BITS-1:0] read_index_next;
 
@@ -455,8 +376,6 @@ module store_write_port
     end
     if (link_prev_next) begin
       read_index_next = allocated ? held_page + 1'b1 : link_next_index;
-    end else if (returning || invalidate) begin
-      read_index_next = return_pick;
     end else if (held_stays) begin
       read_index_next = stay_index;
     end else if (second_valid) begin
@@ -484,7 +403,6 @@ module store_write_port
   // is held until finish_taken, which crosses the die from a reorderer
   // register and is registered here on arrival. The report therefore
   // falls two cycles after finish_taken, which the reorderer allows for.
-  logic finish_now;
   logic finish_wait;
   logic finish_wait_next;
   logic finish_valid_next;
@@ -613,8 +531,7 @@ module store_write_port
     end
   end
 
-  assign ready_other  = !second_valid_next && !(held_valid_next && held_terminal_next) && !finish_wait_next && !finish_valid_next && !invalidate
-                        && !(returning && |table_valid_next);
+  assign ready_other  = !second_valid_next && !(held_valid_next && held_terminal_next) && !finish_wait_next && !finish_valid_next && !invalidate;
   assign ready_kept   = ready_other && count_kept + COUNT_BITS'(held_valid_next) < COUNT_BITS'(QUEUE_DEPTH);
   assign ready_popped = ready_other && count_popped + COUNT_BITS'(held_valid_next) < COUNT_BITS'(QUEUE_DEPTH);
 
@@ -756,7 +673,10 @@ module store_write_port
   assert property (@(posedge clk) !checking || !(alloc_grant && alloc_empty))
     else $error("page granted and refused in one cycle");
 
-  assert property (@(posedge clk) !checking || !(returning_next && (allocated || (finish_valid && finish_taken_seen))))
-    else $error("page table filled or cleared before a return cycle");
+  assert property (@(posedge clk) !checking || !(invalidate && page_request && !drop))
+    else $error("frame ended with a page request outstanding");
+
+  assert property (@(posedge clk) !checking || !((return_frame || close_frame) && (alloc_grant || alloc_empty)))
+    else $error("page answer in the cycle of a close or return");
 
 endmodule
