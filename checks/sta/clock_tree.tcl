@@ -26,6 +26,9 @@ set limits {
                clk_dp  0.7   5.1
                pclk    0.5   4.6
 }
+# clk_dp_out against the mean arrival, the sign-off's bar for registers
+# on port paths
+set forward_tolerance 0.3
 set source_ports {wideband clk_w narrowband clk_n}
 if {![dict exists $source_ports $mode]} {
   puts "$verdict_label FAIL $label: no clock tree limits for mode $mode"
@@ -67,6 +70,7 @@ if {$::env(STA_CLOCKS) ne "propagated"} {
 }
 
 set figures {}
+set pin_latencies [dict create]
 set clock_file [open $out_dir/clock_pins.rpt w]
 if {[catch {
   # arrivals are found only once timing is updated
@@ -95,6 +99,7 @@ if {[catch {
       continue
     }
     set latencies [lsort -real -index 0 $latencies]
+    dict set pin_latencies $clock $latencies
     lassign [lindex $latencies 0] earliest earliest_pin
     lassign [lindex $latencies end] latest latest_pin
     set skew [expr {$latest - $earliest}]
@@ -114,6 +119,78 @@ if {[catch {
     }
     if {$latest > $insertion_limit} {
       lappend misses [format "%s insertion %.3f ns over %.1f" $clock $latest $insertion_limit]
+    }
+  }
+
+  # ------------------------------------------------------------------
+  # Forwarded clock
+  # ------------------------------------------------------------------
+  # clk_dp_out must leave at the mean arrival at the port registers of
+  # the symbol inputs and the decoder port. The mean over the top's own
+  # registers, from which the SDC's port budgets count (lanes and banks
+  # are macros there), is reported beside it. Both use the same late
+  # rising arrivals as the insertion above. The port's own arrival is
+  # that of the generated clock that the SDC puts on it, whose source
+  # latency runs through the tree.
+  if {[dict exists $pin_latencies clk_dp]} {
+    set forward [pin_latency [sta::get_port_pin_error port [get_ports clk_dp_out]] clk_dp_out]
+    if {$forward eq ""} {
+      lappend misses "clk_dp_out has no propagated arrival"
+    } else {
+      set forward [sta::time_sta_ui $forward]
+      set top_values {}
+      foreach entry [dict get $pin_latencies clk_dp] {
+        lassign $entry latency name
+        if {![string match u_lane* $name] && [file tail $name] ne "A_CLK"} {
+          lappend top_values $latency
+        }
+      }
+
+      # Port registers: endpoints of the input ports' paths (clock gates
+      # among them) and startpoints of the outputs' paths
+      set port_instances {}
+      foreach path_end [find_timing_paths -from [concat [get_ports sym*] [get_ports dec_ready]] -path_delay max \
+                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend port_instances [[$path_end pin] instance]
+      }
+      foreach path_end [find_timing_paths -to [get_ports dec_*] -path_delay max \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend port_instances [[[[$path_end path] start_path] pin] instance]
+      }
+      set port_values {}
+      set unclocked {}
+      foreach instance [lsort -unique $port_instances] {
+        set latency ""
+        set pins [$instance pin_iterator]
+        while {[$pins has_next]} {
+          set pin [$pins next]
+          if {[file tail [get_full_name $pin]] eq "CLK"} {
+            set latency [pin_latency $pin clk_dp]
+          }
+        }
+        $pins finish
+        if {$latency eq ""} {
+          lappend unclocked [get_full_name $instance]
+        } else {
+          lappend port_values [sta::time_sta_ui $latency]
+        }
+      }
+      if {[llength $unclocked]} {
+        lappend misses "[llength $unclocked] port registers without an arrival of clk_dp at CLK, [lindex $unclocked 0] first"
+      }
+      if {![llength $port_values] || ![llength $top_values]} {
+        lappend misses "no port registers or top registers of clk_dp found for clk_dp_out"
+      } else {
+        set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
+        set top_mean [expr {[tcl::mathop::+ {*}$top_values] / [llength $top_values]}]
+        lappend figures [format "clk_dp_out %.3f ns, %+.3f ns from the mean of %d port registers (%.3f), %+.3f ns from the mean of %d top registers (%.3f), tolerance %.1f" \
+                           $forward [expr {$forward - $port_mean}] [llength $port_values] $port_mean \
+                           [expr {$forward - $top_mean}] [llength $top_values] $top_mean $forward_tolerance]
+        if {abs($forward - $port_mean) > $forward_tolerance} {
+          lappend misses [format "clk_dp_out %.3f ns is %+.3f ns from the mean of the port registers (%.3f), over %.1f" \
+                            $forward [expr {$forward - $port_mean}] $port_mean $forward_tolerance]
+        }
+      }
     }
   }
 } message]} {

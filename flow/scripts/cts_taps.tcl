@@ -280,6 +280,88 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
+# Forwarded clock
+# ------------------------------------------------------------------
+# clk_dp_out must leave at the mean arrival at the port registers of the
+# symbol inputs and the decoder port, but its chain from the root passes
+# none of the taps' delay cells, subtrees and gates. Delay cells go ahead
+# of its port buffer, one a round, until it is within the tap tolerance of
+# that mean at the slow corner. A lane input stands for its port register
+# at the lane's clock pin plus the lane's insertion.
+proc ::clock_pin_arrival {instance name} {
+  set arrival ""
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[file tail [get_full_name $pin]] eq $name} {
+      set arrival [get_property $pin arrival_max_rise]
+    }
+  }
+  $pins finish
+  return $arrival
+}
+
+# The path search needs a full timing update first: without one it ran
+# for over 20 minutes on the tree's database.
+proc ::port_register_mean {lane_insertion} {
+  sta::worst_slack_cmd max
+  set registers [dict create]
+  foreach path_end [find_timing_paths -from [concat [get_ports sym*] [get_ports dec_ready]] -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set registers [get_full_name [$path_end pin]] [[$path_end pin] instance]
+  }
+  foreach path_end [find_timing_paths -to [get_ports dec_*] -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [[[$path_end path] start_path] pin]
+    dict set registers [get_full_name $start] [$start instance]
+  }
+  set values {}
+  dict for {name instance} $registers {
+    if {[get_property $instance ref_name] eq "deint_lane"} {
+      set arrival [clock_pin_arrival $instance clk]
+      if {[string is double -strict $arrival]} {
+        lappend values [expr {$arrival + $lane_insertion}]
+      }
+    } else {
+      set arrival [clock_pin_arrival $instance CLK]
+      if {[string is double -strict $arrival]} {
+        lappend values $arrival
+      }
+    }
+  }
+  if {![llength $values]} {
+    utl::error FLW 1033 "no port registers with a clock arrival"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set forward_buffer [tap_driver [[$block findBTerm clk_dp_out] getNet]]
+if {$forward_buffer eq "NULL" || ![string match sg13g2_buf_* [[$forward_buffer getMaster] getName]]} {
+  utl::error FLW 1030 "clk_dp_out has no port buffer"
+}
+set forward_target [port_register_mean $lane_insertion]
+set forward_cells 0
+for {set round 1} {$round <= 12} {incr round} {
+  set forward_arrival [get_property [get_pins [$forward_buffer getName]/X] arrival_max_rise]
+  utl::info FLW 1031 [format "clk_dp_out round %d: %.2f ns against the port registers' mean of %.2f ns" \
+    $round $forward_arrival $forward_target]
+  set cell [tap_cell [expr {$forward_target - $forward_arrival}] $delay_cells -0.05]
+  if {$forward_target - $forward_arrival < $tap_tolerance || $cell eq ""} {
+    break
+  }
+  set input [get_pins [$forward_buffer getName]/A]
+  lassign [lmap value [$forward_buffer getLocation] {ord::dbu_to_microns $value}] x y
+  incr serial
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins [list $input] \
+    -location [list $x $y] -buffer_name forwarddelay_${serial}_ -net_name forwarddelay_${serial}_net
+  incr forward_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 1032 [format "clk_dp_out: %d delay cells, %.2f ns against the port registers' mean of %.2f ns" \
+  $forward_cells [get_property [get_pins [$forward_buffer getName]/X] arrival_max_rise] [port_register_mean $lane_insertion]]
+
+# ------------------------------------------------------------------
 # pclk
 # ------------------------------------------------------------------
 # The builder balances each of apb_regs' gates on its own, so pclk's

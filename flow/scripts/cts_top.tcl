@@ -230,7 +230,7 @@ proc ::tap_region {x y} {
   return row${quad}_k$best
 }
 
-# The forwarded clock's output buffer at the east edge hung on the root
+# The forwarded clock's output buffer at the north edge hung on the root
 # net, whose 0.22 pF cost the switch's last stage 0.35 ns (run 32). It
 # gets a chain of its own from the root buffer, like a tap.
 set port_buffers {}
