@@ -207,19 +207,31 @@ module page_alloc
   // a page granted in the cycle that a request acts is left out of it,
   // and a port sends neither request in the cycle of a page answer, so
   // no page of the lane's next frame can be caught.
+  //
+  // Closes wait while returns act, so one lane select a page tells both
+  // whether the page ends and, in a return cycle, that it is freed. A
+  // lane's next grant comes at least eight cycles after its close, and
+  // four returns can delay a close by four cycles at most.
   logic [PAGES-1:0][1:0] page_lane;
   logic [PAGES-1:0]      page_open;
   logic [PAGES-1:0]      page_ending;
   logic [PAGES-1:0]      page_returned;
   logic [1:0]            answer_lane;
 
+  logic [PAGES-1:0]      page_hit;
+  logic [LANES-1:0]      ending_lanes;
+  logic                  return_cycle;
+
   // The round-robin pointer sits one lane past the last lane chosen
-  assign answer_lane = alloc_pointer - 1'b1;
+  assign answer_lane  = alloc_pointer - 1'b1;
+  assign return_cycle = return_pending != '0;
+  assign ending_lanes = return_cycle ? return_pending : close_pending;
 
   always_comb begin
     for (int page = 0; page < PAGES; page++) begin
-      page_returned[page] = page_open[page] && return_pending[page_lane[page]];
-      page_ending[page]   = page_open[page] && (return_pending[page_lane[page]] || close_pending[page_lane[page]]);
+      page_hit[page]      = answer_grant != '0 && answer_page == PAGE_BITS'(page);
+      page_ending[page]   = page_open[page] && ending_lanes[page_lane[page]];
+      page_returned[page] = page_ending[page] && return_cycle;
     end
   end
 
@@ -230,23 +242,21 @@ module page_alloc
       page_open      <= '0;
     end else begin
       return_pending <= return_frame;
-      close_pending  <= close_frame;
+      close_pending  <= close_frame | (return_cycle ? close_pending : '0);
       for (int page = 0; page < PAGES; page++) begin
-        if (answer_grant != '0 && answer_page == PAGE_BITS'(page)) begin
-          page_open[page] <= 1'b1;
-        end else if (page_ending[page]) begin
-          page_open[page] <= 1'b0;
+        if (page_hit[page] || page_ending[page]) begin
+          page_open[page] <= page_hit[page];
         end
       end
     end
   end
 
-  // A closed page's lane is free to change, so it follows the last
-  // grant's lane until the page itself is granted and needs no decode
-  // of answer_page.
+  // A page's lane and open bit load under one enable, so that synthesis
+  // gives each page a clock gate in place of three load selects. A
+  // closed page's lane is free.
   always_ff @(posedge clk) begin
     for (int page = 0; page < PAGES; page++) begin
-      if (!page_open[page]) begin
+      if (page_hit[page] || page_ending[page]) begin
         page_lane[page] <= answer_lane;
       end
     end

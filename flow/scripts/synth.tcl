@@ -31,12 +31,17 @@ opt -purge
 # ------------------------------------------------------------------
 # Clock gating
 # ------------------------------------------------------------------
-# Every set of at least four registers that share a clock and an enable
-# loads through a kit clock gate instead of an enable mux per bit. The
-# gate's scan enable SCE is tied low here and joined to test_mode at the
-# floorplan, where the netlist is flat, so that every gate is open in
-# test. The lane clock gates of the RTL already drive their own SCE.
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
+# Every set of at least SYNTH_GATE_MIN_REGISTERS registers (four unless
+# the level sets it) that share a clock and an enable loads through a
+# kit clock gate instead of an enable mux per bit. The gate's scan enable
+# SCE is tied low here and joined to test_mode at the floorplan, where
+# the netlist is flat, so that every gate is open in test. The lane clock
+# gates of the RTL already drive their own SCE.
+set gate_min_registers 4
+if {[env_var_exists_and_non_empty SYNTH_GATE_MIN_REGISTERS]} {
+  set gate_min_registers $::env(SYNTH_GATE_MIN_REGISTERS)
+}
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $gate_min_registers
 opt_clean
 
 # ------------------------------------------------------------------
