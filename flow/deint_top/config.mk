@@ -63,7 +63,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 # Groups of three registers get a clock gate. Each of the page
 # allocator's 160 pages loads its lane and open bit together, and a gate
 # a page in place of three load selects keeps the top within the size
-# check (38,198 cells against 39,000, and 38,997 with groups of four).
+# check (38,242 cells against 39,000).
 export SYNTH_GATE_MIN_REGISTERS = 3
 
 # ------------------------------------------------------------------
