@@ -96,12 +96,13 @@ $(LANE_BUILD)/results/deint_lane.lef: $(LANE_BUILD)/stamps/abstract.sha
 # ------------------------------------------------------------------
 # Lane back end
 # ------------------------------------------------------------------
-.PHONY: lane-cts lane-route lane-final lane-gds lane-views
+.PHONY: lane-cts lane-route lane-patch lane-final lane-gds lane-views
 
 LANE_SPEF := $(addprefix $(LANE_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
 
 lane-cts:   $(LANE_BUILD)/results/4_cts.odb
 lane-route: $(LANE_BUILD)/results/5_route.odb
+lane-patch: $(LANE_BUILD)/results/5_patch.odb
 lane-final: $(LANE_BUILD)/results/6_final.odb
 lane-gds:   $(LANE_BUILD)/results/6_final.gds
 lane-views: $(LANE_BUILD)/stamps/views.done
@@ -124,14 +125,32 @@ $(LANE_BUILD)/stamps/route.sha: $(LANE_BUILD)/results/4_cts.odb flow-force
 $(LANE_BUILD)/results/5_route.odb: $(LANE_BUILD)/stamps/route.sha
 	$(call stage,deint_lane,route.tcl,5_route)
 
-$(LANE_BUILD)/stamps/final.sha: $(LANE_BUILD)/results/5_route.odb flow-force
+# Timing repair on the routed lane's extracted parasitics, with only the
+# changed nets routed again (flow/scripts/eco_timing_patch.tcl, as the
+# top's first patch), then its antennas. The route stage's repair ended
+# at -0.461 ns on the global route's estimate in run 99, and the
+# extracted lane missed setup by 0.056 ns at a sg13g2_o21ai_1 driving
+# 0.088 pF into the demapper's stage1_a registers.
+$(LANE_BUILD)/stamps/patch.sha: $(LANE_BUILD)/results/5_route.odb flow-force
 	$(call checksum,$@,$(LANE_BUILD)/results/5_route.odb flow/deint_lane/config.mk \
+	  flow/deint_lane/wideband.sdc flow/scripts/eco_extract.tcl flow/scripts/eco_timing_patch.tcl \
+	  flow/scripts/corner_rc.tcl flow/scripts/fastroute.tcl flow/scripts/eco_route.tcl)
+
+$(LANE_BUILD)/results/5_patch.odb: $(LANE_BUILD)/stamps/patch.sha
+	$(call stage,deint_lane,eco_extract.tcl,5_patch_extract) ECO_SOURCE=5_route
+	$(call stage,deint_lane,eco_timing_patch.tcl,5_patch_route) ECO_SOURCE=5_route ECO_TARGET=5_patch \
+	  ECO_SETUP_MARGIN=0.1 ECO_ROUTE_END_ITERATION=24
+	$(call stage,deint_lane,eco_route.tcl,5_patch) ECO_SOURCE=5_patch_route ECO_TARGET=5_patch \
+	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
+
+$(LANE_BUILD)/stamps/final.sha: $(LANE_BUILD)/results/5_patch.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/5_patch.odb flow/deint_lane/config.mk \
 	  flow/deint_lane/wideband.sdc flow/scripts/finish.tcl)
 
 # The final database is written ahead of extraction, so a stage that
 # fails after it must not leave it behind as up to date.
 $(LANE_BUILD)/results/6_final.odb: $(LANE_BUILD)/stamps/final.sha
-	$(call stage,deint_lane,finish.tcl,6_final) || { rm -f $@; exit 1; }
+	$(call stage,deint_lane,finish.tcl,6_final) FINAL_SOURCE=5_patch || { rm -f $@; exit 1; }
 
 # ORFS's KLayout merge of the final DEF with the kit's cell layouts
 $(LANE_BUILD)/stamps/gds.sha: $(LANE_BUILD)/results/6_final.odb flow-force
