@@ -138,8 +138,11 @@ controls, so every lane flop shifts in shift mode.
 
 The front ends and the decoder interface have no clock of their own with the phase of clk_dp, so
 clk_dp is forwarded on the port clk_dp_out. Its insertion is balanced to the mean arrival of clk_dp
-at the port registers of the symbol inputs and the decoder port. The port budgets of section 11.5
-count from that arrival.
+at the port registers of the symbol inputs and the decoder port. The tree stage puts delay cells
+ahead of its port buffer until it is within 0.08 ns of that mean at the slow corner, and it must
+stay within 0.3 ns of it at both corners in both modes, the sign-off's bar for registers on port
+paths. The constraints count the port budgets of section 11.5 from the mean arrival at the top's
+own registers, and the registers on port paths lie within the same bar of it.
 
 3 Resets
 ========
@@ -783,11 +786,10 @@ their contents during a stall and add no room.
 After a stall the FIFO drains at only 0.1 entries a cycle (one read against 0.9 written), so a second
 stall within about 290 cycles adds to the first. The worst-contention run (four 16APSK lanes at 0.9
 symbols a cycle with their pages in one quad) reports the highest fill and must show no overflow.
-LANE_FIFO_DEPTH was 32 at first synthesis, where the lane came to 20,185 logic cells (ORFS
-synthesis, buffers and ties excluded). Once clock gating was in synthesis the lane came to 15,286
-cells at depth 30, 15,878 at depth 38 and 16,391 at depth 39, where the FIFO's pointers widen. The
-depth is therefore 38, the depth nearest 16,000 cells, which is eight entries above the least that
-covers the stall.
+LANE_FIFO_DEPTH was 32 at first synthesis, where the lane came to 20,185 logic cells (ORFS synthesis,
+buffers and ties excluded). Once clock gating was in synthesis the lane came to 15,286 cells at depth
+30, 15,878 at depth 38 and 16,391 at depth 39. The depth is therefore 38, the depth nearest 16,000
+cells, which is eight entries above the least that covers the stall.
 
 10 Store capacity
 =================
@@ -954,8 +956,8 @@ A single clk_dp tree is rooted at the clock switch in the middle of the spine an
 Its skew must be at most 0.7 ns in both modes and its insertion at most 5.1 ns from either clock port
 through the switch. For pclk the limits are 0.5 ns and 4.6 ns. The lanes' own trees are part of each
 lane's insertion, and the top balances its other sinks to them. clk_dp_out leaves the tree balanced to
-the mean arrival at the port registers. The port budgets, counted from that arrival, are given in the
-following table.
+the mean arrival at the port registers (section 2.5). The port budgets are given in the following
+table.
 
 =========================  =========  ==========  ===========
 Interface                  Wideband   Narrowband  Shift
