@@ -12,6 +12,8 @@ bluegrass-deint design review
 
 The plan was read against the requirements alone, and each fault below was shown with a concrete
 failing case. R1 to R9 come from the first reading, S1 to S6 from a second reading of the fixed plan.
+T1 to T5 come from a reading of the changed return of an aborted or dropped frame's pages in one
+request (specification, sections 6.3, 6.5 and 9.4), against the requirements and the plan alone.
 The specification carries every fix. The findings are listed in the following table with the test
 or run that covers each. Test names are runs of the testbench, and results are kept with the runs.
 
@@ -130,8 +132,10 @@ or run that covers each. Test names are runs of the testbench, and results are k
        reference once clk_dp has passed the switch and its tree.
      - high
      - clk_dp is forwarded on clk_dp_out, balanced to the mean arrival at the port registers, and the
-       port budgets count from that arrival.
-     - port budgets and port-register skew of the sign-off run in every mode (run 95)
+       port budgets count from the mean arrival at the top's registers, which the registers on port
+       paths lie within 0.3 ns of.
+     - port budgets and port-register skew of the sign-off run in every mode (run 95), the own clock
+       check of clk_dp_out against the port registers' mean (runs 100 and 102, on estimated parasitics)
    * - S5
      - A dropped frame's queued word could overwrite another frame's data. Its pages were returned
        while the word still waited in the queue, a page was given to a new frame, and the word was
@@ -169,3 +173,45 @@ or run that covers each. Test names are runs of the testbench, and results are k
      - A supported sym_sof that finds two frames awaiting their terminal aborts the frame open at the
        port and is skipped.
      - errors (four sym_sof three cycles apart), model store_messages
+   * - T1
+     - A queue stall of lane 3 of the full 32 cycles, followed at once by a page crossing in which
+       four bonded 16APSK lanes ask for a page together (round robin) and then write two links each
+       (lower lane first), holds lane 3's words for about 46 cycles at 29 symbols in 32, which would
+       need about 41 FIFO entries against 38.
+     - high
+     - None. The chain was driven in simulation, four lanes in step at SKEW 0 with lane 3 losing every
+       tie. It held lane 3's wr_ready low for 17 cycles, which the lane's write queue absorbed. In
+       3,778 runs at 29 symbols in 32 cycles (about 289 million cycles) the highest FIFO fill was 28
+       of 38 and no symbol was lost. That is the worst case found, not a bound.
+     - probe runs outside the testbench, not repeatable in CI
+   * - T2
+     - In a store already past the page demand of section 10, a lane refused a page drops its frame,
+       and requests of other lanes refused in the next two cycles, before that frame's return reaches
+       the allocator, drop their frames too.
+     - low
+     - None. The store is sized so that no frame is dropped within the section 10 demand, and a
+       refusal needs a store past it. Which further frames are dropped is not stated in the
+       interface document.
+     - capacity (frames dropped in a full store, DROP_COUNT checked)
+   * - T3
+     - The plan did not state how the terminal of a dropped frame is taken, since wr_ready stays low
+       after a taken terminal until the reorderer has the finish or removal.
+     - low
+     - None yet. The removal is reported at the drop. The interface document gives no row for the
+       terminal of a dropped frame.
+     - capacity (frames dropped in a full store, the run passes)
+   * - T4
+     - The model's port waited for its return to act, so the model could not fail for a close or
+       return that meets the lane's next request, and the assertion that a return frees only open
+       pages of its lane holds by construction.
+     - low
+     - A model in which the port can ask before its return acts also passed (443 s, not kept, since it
+       runs past the five-minute budget), and the model fails with the close removed. The RTL asserts
+       that no page reaches a lane whose close or return acts.
+     - model store_messages, assertions in page_alloc
+   * - T5
+     - The specification gave the FIFO's pointers widening at depth 39 as the reason for the cell step
+       from depth 38 to 39. Both depths use 6-bit pointers.
+     - low
+     - The claim is removed. The depth rule is unchanged.
+     - none

@@ -45,7 +45,8 @@ they refer to, and need no helper.
 2 Physical
 ==========
 
-The block is 5,475.36 um by 2,252.88 um and is placed R0. Its signal pins lie on the edges that
+The block of run 98 is 5,475.36 um by 2,252.88 um, and that of the mended RTL 5,477.76 um by
+2,252.88 um, since its lane is 2.4 um wider. It is placed R0. Its signal pins lie on the edges that
 the specification gives (section 11.4), on Metal2 on the north edge and on Metal3 on the west and
 east edges. The abstract obstructs Metal1 to TopMetal2 over the whole block, so the chip routes no
 signal across it.
@@ -59,13 +60,22 @@ chip's grid has to hold its own drop to the straps outside that budget.
 3 Clocks
 ========
 
-clk_w, clk_n, pclk and scan_clk are asynchronous to one another and must be declared so at the
-chip level. clk_dp is made inside the block by the clock switch, and clk_dp_out forwards it to the
-front ends and decoders, balanced to the mean arrival at the port registers. The insertion delays
-in the following table, from each clock port to the register clock pins of run 98, the database
-that make builds and hands off, are for balancing the chip's own trees against the block. Its
-clk_dp insertion at the slow corner is over the specification's 5.1 ns (signoff/pending), where
-run 95 had 5.064 ns from clk_w.
+clk_w, clk_n, pclk and scan_clk are asynchronous to one another and must be declared so at the chip
+level. clk_dp is made inside the block by the clock switch, and clk_dp_out forwards it to the front
+ends and decoders, balanced to the mean arrival at the port registers of the symbol inputs and the
+decoder port (specification, section 2.5). Its arrival has not yet been measured on a routed layout.
+On the tree of run 102 (estimated parasitics) the project's clock check reads it 0.557 ns ahead of
+the port registers' mean at the slow corner (4.908 ns against 5.464 ns from clk_w) and 0.513 ns
+ahead at the fast corner (2.368 ns against 2.881 ns), over the 0.3 ns that it must meet
+(signoff/pending). Those delay cells were placed by the tree stage, whose session read the registers
+about 0.7 ns early. The route stage now places them, and on run 102's tree it read clk_dp_out at
+5.65 ns against a mean of 5.59 ns on the placement's estimate. Run 98 had no delay ahead of
+clk_dp_out's port buffer, and its arrival there was not measured.
+
+The insertion delays in the following table, from each clock port to the register clock pins of run
+98, are for balancing the chip's own trees against the block. Run 98 is the last routed database, of
+the RTL before commit c345396, and its clk_dp insertion at the slow corner is over the
+specification's 5.1 ns (signoff/pending), where run 95 had 5.064 ns from clk_w.
 
 ==========================  ==============  ==============  ==========
 Path                        Slow, latest    Fast, latest    Skew, slow

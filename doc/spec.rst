@@ -136,13 +136,14 @@ controls, so every lane flop shifts in shift mode.
 2.5 Forwarded clock
 -------------------
 
-The front ends and the decoder interface have no clock of their own with the phase of clk_dp, so
-clk_dp is forwarded on the port clk_dp_out. Its insertion is balanced to the mean arrival of clk_dp
-at the port registers of the symbol inputs and the decoder port. The tree stage puts delay cells
-ahead of its port buffer until it is within 0.08 ns of that mean at the slow corner, and it must
-stay within 0.3 ns of it at both corners in both modes, the sign-off's bar for registers on port
-paths. The constraints count the port budgets of section 11.5 from the mean arrival at the top's
-own registers, and the registers on port paths lie within the same bar of it.
+The front ends and the decoder interface have no clock of their own with the phase of clk_dp, so clk_dp
+is forwarded on the port clk_dp_out. Its insertion is balanced to the mean arrival of clk_dp at the
+port registers of the symbol inputs and the decoder port. The route stage puts delay cells ahead of its
+port buffer, on the written tree, until it is within 0.08 ns of that mean at the slow corner on the
+placement's estimate, and it must stay within 0.3 ns of it at both corners in both modes, the
+sign-off's bar for registers on port paths. The constraints count the port budgets of section 11.5 from
+the mean arrival at the top's own registers, and the registers on port paths lie within the same bar of
+it.
 
 3 Resets
 ========
@@ -784,12 +785,12 @@ one entry can hold an ABORT marker, so the depth must be at least 30. The stages
 their contents during a stall and add no room.
 
 After a stall the FIFO drains at only 0.1 entries a cycle (one read against 0.9 written), so a second
-stall within about 290 cycles adds to the first. The worst-contention run (four 16APSK lanes at 0.9
-symbols a cycle with their pages in one quad) reports the highest fill and must show no overflow.
-LANE_FIFO_DEPTH was 32 at first synthesis, where the lane came to 20,185 logic cells (ORFS synthesis,
-buffers and ties excluded). Once clock gating was in synthesis the lane came to 15,286 cells at depth
-30, 15,878 at depth 38 and 16,391 at depth 39. The depth is therefore 38, the depth nearest 16,000
-cells, which is eight entries above the least that covers the stall.
+stall within about 290 cycles adds to the first. The workload run and the errors run's four lanes cut
+together at 29 symbols in 32 cycles must show no overflow. The testbench does not report the FIFO's
+fill. LANE_FIFO_DEPTH was 32 at first synthesis, where the lane came to 20,185 logic cells (ORFS
+synthesis, buffers and ties excluded). Once clock gating was in synthesis the lane came to 15,286 cells
+at depth 30, 15,878 at depth 38 and 16,391 at depth 39. The depth is therefore 38, the depth nearest
+16,000 cells, which is eight entries above the least that covers the stall.
 
 10 Store capacity
 =================
@@ -888,7 +889,7 @@ The lane is a rectangle of about 2:1, wider than high, with its data flowing wes
 area is its synthesized cell area times 1.09, the growth from synthesis to the routed lane through the
 clock tree and timing repair, divided by the utilization of 62%. Its height is the square root of half
 that area, rounded to whole rows of 3.78 um, and its width follows. The lane's synthesized cells of
-about 318,700 um2 give a core of 1,058.88 um by 529.20 um and a die of 1,068.48 um by 544.32 um.
+about 321,700 um2 give a core of 1,061.28 um by 532.98 um and a die of 1,070.88 um by 548.10 um.
 The lane's clock, reset and symbol inputs are on its
 west edge, and its write port, frame events, configuration and scan pins on its east edge.
 
@@ -912,14 +913,14 @@ about 78,000 with an 800 um spine. The main sizes are derived in the following t
 =====================================================  ===================================  ===========
 Size                                                   Derivation                           um
 =====================================================  ===================================  ===========
-lane outline                                           routed lane at 62%, 2:1              1,068.48 x 544.32
-core height                                            4 x 544.32 + 3 x 22.68               2,245.32
+lane outline                                           routed lane at 62%, 2:1              1,070.88 x 548.10
+core height                                            4 x 548.10 + 3 x 17.64               2,245.32
 SRAM field width                                       4 x 784.48 + 3 x 40                  3,257.92
 SRAM field rows                                        5 x 336.46                           1,682.30
 row channel height                                     (2,245.32 - 1,682.30) / 5            112.60
-core width                                             19.20 + 1,068.48 + 799.68            5,465.76
+core width                                             19.20 + 1,070.88 + 799.68            5,468.16
                                                        + 3,257.92 + 320.48
-die width                                              core and 4.80 um each side           5,475.36
+die width                                              core and 4.80 um each side           5,477.76
 die height                                             core and 3.78 um each side           2,252.88
 =====================================================  ===================================  ===========
 

@@ -117,6 +117,11 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 96   deint_top        e246bc0     patch ECO, stop     +0.029    0          -0.038    297         2      make top-gds rebuild, 6 threads  top_rebuild.rst
 97   deint_top        e246bc0     route stage, stop   -0.525    -3.2       n/a       257         949    page allocator west of selects   top_select_zones.rst
 98   deint_top        e246bc0     GDS, sign-off run   +0.032    0          +0.052    n/a         0      make top-gds, 12 threads         top_rebuild.rst
+99   deint_lane       c345396     GDS, sign-off run   +0.098    0          +0.051    0           0      357,112 um2, 63.1% of the core   mend_layout.rst
+100  deint_top        bec8f76     clock tree          -0.00     -0.00      +0.04     n/a         n/a    72%, trial of clk_dp_out delay   mend_layout.rst
+101  deint_top        078b958     synthesis, size     n/a       n/a        n/a       n/a         n/a    39,524 cells, over 39,000        mend_layout.rst
+102  deint_top        7a7e05f     route stage, stop   -1.20     -1.23      +0.01     834         n/a    38,242 cells, tree stage delay   mend_layout.rst
+103  deint_top        7a7e05f     route stage, stop   -3.94     -635.2     -0.32     793         n/a    route stage delay of clk_dp_out  mend_layout.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -257,3 +262,16 @@ patch on, with commit 644607b's stages to the sixth pass and commit 8c15cf7's se
 and GDS. Its slack is the finish stage's on extracted parasitics (setup at the slow corner, hold
 at the fast corner, +0.113 ns at the slow one), its DRC count the router's markers after the
 seventh pass, and its sign-off run is that of commit 8c15cf7.
+
+Run 99 is the lane rebuilt from synthesis on commit c345396 at six threads in the build folder of
+a fresh machine, with commit 7877fa3's patch stage after its route. Its slack is the finish stage's
+on extracted parasitics (setup at the slow corner, hold at the fast corner) and its DRC count the
+sign-off run's. Run 100 is a trial of the top's tree on the RTL of commit bec8f76 at eight threads,
+with a first version of clk_dp_out's delay in the tree stage, not committed as it stood. Its slack is
+the tree stage's after its repair. Run 101 is make top-gds on commit 8f81cf6, stopped in its
+placement once the size check had failed on its synthesis. Run 102 is make top-gds on commit
+7877fa3 at twelve threads from the top's synthesis, with its slack the tree stage's after its repair
+and its overflow the route stage's global route; it was stopped in that stage's repair. Run 103 is
+make top-gds on commit 05096af at twelve threads in run 102's build folder, from the tree stage on,
+with its slack that of the route stage's repair (setup at the seventieth round, hold on the global
+route before repair) and its overflow that stage's global route. It was stopped in that repair.

@@ -1,0 +1,182 @@
+.. ------------------------------------------------------------------
+.. mend_layout.rst
+.. Both levels laid out again on the mended RTL
+.. ------------------------------------------------------------------
+
+====================================================
+Runs 99 to 102: the layout of the mended RTL
+====================================================
+
+The RTL changed after run 98 in five commits, each with the testbench check that failed before it:
+the TIMEOUT comparison in the lane's frame control (c345396), FRAME_COUNT at the decoder port
+(bfc2a8b), the reorderer's group-order assertion (bec8f76, assertion logic only), the return of an
+aborted or dropped frame's pages in one request (078b958) and the page allocator's area (7a7e05f).
+The tree stage also gained the balancing of clk_dp_out (commit 8f81cf6). Both levels are therefore
+laid out again from synthesis in the build folder of a fresh machine, the lane at six threads and
+the top at twelve.
+
+1 Run 99: the lane
+==================
+
+make lane-gds lane-views on commit c345396 rebuilt the lane from synthesis to GDS and views in 40
+minutes. Its route stage's repair ended short on the global route's estimate, and the finish read
+one setup miss on extracted parasitics:
+
+::
+
+  5_route, repair_timing after the global route   WNS -0.461 ns at u_demapper/stage1_a[3][11]
+  6_final, slow corner                            setup -0.056 ns, 1 of 8,298 endpoints
+
+  u_pilot_drop/out_i[7]$_DFFE_PP_/Q to u_demapper/stage1_a[3][11]$_DFFE_PP_/D
+     1    0.088    1.335    1.119   11.062 ^ u_demapper/_13271_/Y (sg13g2_o21ai_1)
+                                    -0.056   slack (VIOLATED)
+
+Its sign-off run passed lock, design, size, structure, antenna, grid, LVS, placement, crossings,
+routing, equivalence, parasitics, corners, clocks, SDC, coverage, RTL and gatesim, and failed slack
+(the miss above) and electrical (four pins over the slow corner's slew limit, worst
+u_demapper/_10520_/A at 2.56 ns against 2.507 ns). It was stopped before its DRC, mutant and power
+checks. Run 26's lane had met setup with +0.236 ns on the RTL before commit c345396, whose only lane
+change is the TIMEOUT comparison. The failing path does not pass that comparison.
+
+The lane now runs the top's patch stage on its route's extraction (commit 7877fa3). By hand at
+three threads on run 99's route it repaired to +0.054 ns setup and +0.051 ns fast hold on its
+estimate, buffered one driver over its slew limit and routed the changed nets to 0 markers. make
+lane-gds lane-views at six threads then ran the stage as committed. On extracted parasitics the
+finish read setup +0.098 ns at the slow corner and hold +0.051 ns at the fast corner, with no antenna
+violation. The sign-off run on commit 7877fa3 then passed every check but the record of run 26's
+figures:
+
+::
+
+  fail excepted_endpoints: 10744, recorded as 10740 (within 0.02)
+  fail wire_length_um: 1.0028e+06, recorded as 8.4241e+05 (within 1.68e+04)
+
+A second run with --record renewed the lane's rows of runs/signoff.csv:
+
+::
+
+  figures: ... cell_area_um2=3.5711e+05 wire_length_um=1.0028e+06 power_mw=15.111 period_ns=10
+           setup_slack_ns=0.098434 hold_slack_ns=0.050772
+  SIGNOFF PASS deint_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The lane's synthesized area gives a die of 1,070.88 um by 548.10 um (run 26: 1,068.48 um by 544.32
+um), so the top's die is 5,477.76 um wide, 2.4 um more than run 98's. The lane's wire is 19% longer
+than run 26's, which was not traced. The own lane utilization check passes at 63.13%.
+
+2 Run 100: a trial tree for clk_dp_out
+======================================
+
+The top was synthesized, placed and given its tree (make top-cts at eight threads) on the RTL of
+commit bec8f76 with the page return still one page a cycle, in a checkout of its own, to try the
+balancing of clk_dp_out. Before it, clk_dp_out's chain from the root had no delay of its own. A
+first version of the step balanced it against the mean arrival over all of the top's registers
+at the slow corner:
+
+::
+
+  clk_dp_out round 1: 2.09 ns against the mean of 4.24 ns
+  clk_dp_out round 5: 4.18 ns against the mean of 4.24 ns        (4 delay cells)
+
+The own clock check then read the tree's database flat, with the lane's routed netlist and an
+estimated SPEF of the top, and failed as it should:
+
+::
+
+  CLOCKS MISS wideband slow: clk_dp_out 4.326 ns is -1.106 ns from the mean of the port registers (5.432), over 0.3
+  mean of 9,255 top registers 5.075 ns, of 258 port registers 5.432 ns
+  CLOCKS MISS wideband fast: clk_dp_out 2.127 ns is -0.745 ns from the mean of the port registers (2.873), over 0.3
+
+The port registers of the symbol inputs lie in the lanes, behind the lanes' own trees, and their
+mean was 0.36 ns later than the top's. The committed step balances against the port registers, a
+lane input counting as the lane's clock pin plus its insertion of 1.93 ns. On the same tree it
+added three cells, from 4.43 ns to 5.54 ns against a mean of 5.55 ns. Without a full timing update
+before it, its path search ran for over 20 minutes, so the step updates timing first.
+
+3 Run 101: the size check
+=========================
+
+make top-gds on commit 8f81cf6 synthesized the top with the one-request page return, and the size
+check failed:
+
+::
+
+  fail cells: 39524 cells (at most 39000), buffers and ties aside; 26000 planned
+
+The page allocator had grown from 6,294 to 10,297 cells. Synthesized alone (Yosys with the kit's
+typical view, not the flow's script), it came to 3,783 cells before the change and 6,289 after it,
+and a version without the lane selects came to 4,081, so most of the growth was the 2:1 load
+select of each of the 320 lane bits and the two 4:1 lane selects a page. Two rewrites were
+synthesized in the flow:
+
+::
+
+  version                                                        size check
+  one lane select a page, closes held while returns act         38,997 cells
+  the same, lane and open bit under one enable, gates of three   38,198 cells
+
+Commit 7a7e05f takes the second, with SYNTH_GATE_MIN_REGISTERS = 3 for the top (the lane keeps
+groups of four, and its netlist is unchanged). The flow's synthesis of that commit gives 38,242
+cells and 619 clock gates, against 454. Run 101 was stopped in its placement.
+
+4 Runs 102 and 103: the top
+===========================
+
+Run 102 is make top-gds on commit 7877fa3 at twelve threads, from the top's synthesis, after the
+lane's patch stage. The placement's repair inserted 10,368 buffers in 2,461 nets (run 100: 9,877).
+The tree stage gave 41 tap groups their delay (latest 4.80 to 4.97 ns in its own session), gave 593
+clock gates 726 delay cells (run 100: 432 gates and 516 cells) and gave clk_dp_out five delay cells,
+from 2.19 ns to 4.79 ns against a port-register mean of 4.87 ns. Its repair ended at -1.205 ns on one
+path of the link table's read:
+
+::
+
+  Startpoint: link_read_page[2]$_DFF_PN0_       clock network delay 4.885 ns
+  Endpoint:   reader_link_next[0]$_DFF_PN0_     clock network delay 3.754 ns
+  page_alloc's 160:1 select, 15 stages          -1.205   slack (VIOLATED)
+
+The own clock check on the tree's database, with an estimated SPEF of the top and the lane's routed
+netlist, read clk_dp_out 0.557 ns ahead of the port registers' mean at the slow corner:
+
+::
+
+  CLOCKS FAIL wideband slow: clk_dp skew 1.039 ns (max 0.7), insertion 5.723 ns from clk_w (max 5.1),
+    ... clk_dp_out 4.908 ns, -0.557 ns from the mean of 258 port registers (5.464), -0.216 ns from the
+    mean of 9687 top registers (5.123), tolerance 0.3
+  CLOCKS FAIL wideband fast: ... clk_dp_out 2.368 ns, -0.513 ns from the mean of 258 port registers (2.881)
+
+A session on the written tree, set up as the route stage sets up its own, read the same port
+registers' mean as 5.59 ns (5.64 ns on the database before the tree stage's repair), against the
+4.87 ns of the tree stage's session. The lanes' port registers average 5.29 ns and the decoder port's
+5.57 ns in the flat check. The route stage's global route then left 834 overflow (Metal3 221,
+Metal4 330, Metal5 206) and its repair began at -10.72 ns, TNS -1,396.77 ns. Run 102 was stopped in
+that repair, and the step moved to the route stage (commit 05096af).
+
+Run 103 is make top-gds on commit 05096af in the same build folder. The tree stage gave the same
+figures without clk_dp_out's cells, and the route stage's step took clk_dp_out from 2.41 ns to
+5.52 ns against a mean of 5.59 ns with five delay cells. Its global route left 793 overflow, and
+the repair on the global route's parasitics began at -11.79 ns (TNS -1,400.77 ns). Its electrical
+repair took 1,156 s, and its timing repair found 1,143 violating endpoints and was at -3.943 ns
+(TNS -635.2 ns) after 70 rounds, on the link table's read path:
+
+::
+
+  [INFO RSZ-0094] Found 1143 endpoints with setup violations.
+        10* | ... |   -6.470 |     -111.6 |     -645.6 |   1143 | reader_link_next\[0\]$_DFF_PN0_/D
+        70* | ... |   -3.943 |     -104.7 |     -635.2 |   1143 | reader_link_next\[0\]$_DFF_PN0_/D
+
+The route stage's congestion report holds 1,097 overflow in 776 regions. 355 of the regions, with 594
+of the overflow, hold page allocator nets, and most of the overflow lies in the spine between x 1,500
+and 2,250 um and y 1,250 and 1,500 um, where the page allocator and the write ports are placed. A
+further 252 lie in regions of no capacity over the north edge of lane 0 near x 1,000 um, y 2,200 um,
+on scan_in nets. Run 103 was stopped in the repair, since the detailed route would start from about
+-4 ns and 793 overflow. GRT_ANALYSIS
+
+5 Not run
+=========
+
+The top's route stage on the mended RTL has not finished, so none of its later stages (the timing
+ECO, the patch and clock passes, the finish), its sign-off run, make handoff and the own flat,
+clock, scan, reset and switch checks on a routed top have run. clk_dp_out has been measured only on
+estimated parasitics. The page allocator's window was not read in the congestion map of run 102 or
+103. make model ran on the model of commit 078b958 and not again after commit 7a7e05f, which changes
+no message of the model.

@@ -10,40 +10,56 @@ carriers in the order of their start-of-frame time stamps.
 
 ![routed top, run 98](runs/pictures/deint_top_final.png)
 
-The design is not signed off, although the sign-off command now passes at both levels. The lane
-partition is routed to GDS at 64.7% utilization and its sign-off run gives SIGNOFF PASS (run 26,
-again in run 43 on commit 0596f5c, in run 45 rebuilt from an empty build folder on commit 91229fe,
-and in run 73's build on the RTL of commit e246bc0, whose lane differs only in its assertions). The
-top is routed to GDS by make from the committed stages in run 98 (runs/top_rebuild.rst), and its
-sign-off run gives SIGNOFF PASS with 31 checks passing, DRC with the kit's deck, LVS, slack in every
-mode, clocks and electrical among them, as run 95's did (runs/top_clock_eco.rst). After run 73's
-route, a timing ECO stage routes the whole top again on extracted parasitics (run 82), patch stages
-repair on each route's own extraction and route only the nets that they change (run 85), and clock
-passes then size the tree buffers ahead of slow clock pins, split the reorderer's long leaf nets and
-make the delay cells ahead of late groups faster, before further repairs (runs 88 to 98). What keeps
-the design from being signed off:
+The design is not signed off. Run 98, pictured, was routed and signed off at both levels (SIGNOFF
+PASS) on the RTL before commit c345396. Five faults found after it are mended in the RTL, each with
+the testbench check that failed before its mend: a TIMEOUT written below the running count never
+aborted the open frame (c345396), FRAME_COUNT counted a frame before its last beat was taken
+(bfc2a8b), the reorderer's group-order assertion fired on legal STAMP, SKEW and GROUP writes
+(bec8f76), and whole frames were lost to FIFO overflows after several lanes aborted at once, because
+an aborted or dropped frame's pages went back one a cycle while its port held the next frame
+(078b958, whose area commit 7a7e05f brings back within the size check). The tree stage now also
+balances clk_dp_out to the port registers' mean arrival, which nothing balanced or measured before
+(commit 05096af, in the route stage). Both levels are therefore laid out again
+(runs/mend_layout.rst):
 
-- The project's own clock check fails on run 98: clk_dp's insertion is 5.142 ns from clk_w and
-  5.116 ns from clk_n at the slow corner, over the specification's 5.1 ns, at eight registers of
-  the reorderer's fourth stamp record. Run 95 met it with 5.064 ns.
-- The project's own switch check fails on the routed netlist: clk_dp's shortest phase is 4.909 ns
-  at the farthest lane sink, under the specification's 5.0 ns (the design review's R4 residual).
-- Run 98 was made in a copy of run 73's build folder, which make kept up to the route stage, at six
-  threads up to the timing ECO (run 96) and at twelve from the first patch on. `make signoff` from a
-  clean checkout at one thread count has not been run, and because the detailed router's result
-  depends on the thread count, it would not give run 98's database exactly.
+- The lane (run 99) was rebuilt from synthesis, and a timing patch stage on its route's extraction
+  now closes it (setup +0.098 ns, hold +0.051 ns). Its sign-off run passed every check but the record
+  of run 26's figures (wire length 1,003 mm against 842 mm). A second run, with --record, renewed
+  runs/signoff.csv and gave SIGNOFF PASS deint_lane with 27 checks passing, DRC, LVS, slack,
+  electrical, gatesim, coverage and mutants among them.
+- The top (run 102, make top-gds on commit 7877fa3 at twelve threads) was placed, given its tree and
+  stopped in its route stage, whose global route left 834 overflow and whose repair started from
+  -10.72 ns, when the balancing of clk_dp_out moved from the tree stage to the route stage. Run 103
+  (commit 05096af) took the same placement through a new tree into its route stage, whose global
+  route left 793 overflow, most of it over the page allocator in the spine, and whose repair was at
+  -3.94 ns with 1,143 violating endpoints, on the link table's read path, when it was stopped.
+
+What keeps the design from being signed off:
+
+- The top on the mended RTL is not routed, so it has no sign-off run. The top's figures in the
+  table below are run 98's, of the RTL before commit c345396, unless a row names run 102.
+- clk_dp_out is not yet measured on a routed layout. On run 102's tree it was 0.557 ns ahead of the
+  port registers' mean at the slow corner (0.513 ns at the fast), over the 0.3 ns that it must meet,
+  although the tree stage had read it within 0.08 ns in its own session. That session read the
+  registers about 0.7 ns earlier than a session on the written tree, which may also be why the tree
+  stage has never met the insertion limit on its own. The route stage now balances clk_dp_out.
+- A probe outside the testbench found queued words waiting up to 39 cycles in 61 of 3,598 runs at 29
+  symbols in 32 cycles, against the store's 32-cycle bound (specification, section 6.3), which the
+  store asserts. No bench run reaches it, and no FIFO overflowed (highest fill 28 of 38).
+- The project's own switch check fails on run 98's routed netlist: clk_dp's shortest phase is
+  4.909 ns at the farthest lane sink, under the specification's 5.0 ns (the design review's R4
+  residual), and its own clock check fails on clk_dp insertion (5.142 ns against 5.1 ns).
+- `make signoff` from a clean checkout has not been run to its end.
 
 The full list is in signoff/pending.
 
 Targets against results
 -----------------------
 
-The bench figures, the coverage and the mutants of both levels come from the continuous-integration
-runs on commits 32f81df (the RTL freeze), 84a3e48, 8f541b9 (the bench's switch-order check),
-f49b55b and 4a26b4f, which gave the same figures but for the top's mutants, where the switch-order check
-catches one more from commit 8f541b9 on.
-The flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst
-and their records.
+The bench figures come from the sign-off command's bench on commit 7a7e05f (this README's last RTL
+commit), and coverage and mutants from the continuous-integration run named under Running it. The
+flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and
+their records.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -51,26 +67,26 @@ and their records.
 | release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
-| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 98 (run 95 the same), own switch check |
-| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 98 (run 95 the same), own checks |
-| lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 | run 7 |
-| top's own cells (synthesized, logic) | 39,000 for the size check | 36,320, size check passes (41,872 on the RTL of run 48) | size check on commit 32f81df |
-| lane utilization | 62% +-3 | 64.7% routed (own check passes) | run 26 |
-| lane setup and hold, extracted | at least 0 | +0.236 ns slow, +0.027 ns fast | run 26 |
-| lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 26 |
-| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 to 28 checks pass | run 43 on commit 0596f5c, run 45 rebuilt on commit 91229fe, run 73's build on commit e9adc78 |
-| lane clock port skew, slow | at most 0.3 ns | 0.110 ns | run 26 |
-| lane power, workload | as the limits give | 15.09 mW | run 26 |
-| top setup and hold slack, extracted | at least 0 | setup +0.032 ns at the slow corner in wideband (A_DIN[31] of bank q4_k3, from write port 2), +0.724 ns in narrowband; hold +0.113 ns slow and +0.052 ns fast, own flat check and sign-off run; run 95 +0.001 ns, +0.119 and +0.049 ns | run 98 |
-| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.668 ns and 5.142 ns from clk_w (5.116 ns from clk_n), over 5.1 ns, open; pclk 0.231 ns and 4.290 ns; own clock check at the slow corner (run 95: 0.588 and 5.064 ns); no clock pin over the sign-off check's 150 ps at the typical corner; sign-off port skew passes in every mode | run 98 |
-| top global-route overflow | 0 | 297 after ten rounds in the timing ECO's route (264 in run 73's route stage), left to the detailed router; open | run 82 |
-| top detailed route | no markers | 0 router markers after the seventh pass and no antenna violation; sign-off routing and LVS pass | run 98 |
-| testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench |
-| testbench on the netlists from four starts | all pass | lane: all pass (gatesim); top: 20 of 20 | run 16; run 98 |
-| coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | signoff mutants, commit 8f541b9 |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | signoff mutants, commit 84a3e48 |
-| top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 31 checks: DRC with the kit's deck, routing, LVS, antenna, grid, IR drop, slack in every mode, clocks, electrical, gatesim, crossings, power (113.75 mW) and the record against run 95's figures among them | run 98 (run 95: 30 checks) |
+| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 98, own switch check |
+| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 98, own checks |
+| lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 (17,245 cells with buffers in run 99's synthesis) | run 7, run 99 |
+| top's own cells (synthesized, logic) | 39,000 for the size check | 38,242, size check passes (39,524 before commit 7a7e05f) | run 102 |
+| lane utilization | 62% +-3 | 63.1% routed (own check passes) | run 99 |
+| lane setup and hold, extracted | at least 0 | +0.098 ns slow, +0.051 ns fast | run 99 |
+| lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 99 |
+| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with runs/signoff.csv renewed by its --record | run 99 on commit 7877fa3 |
+| lane power, workload | as the limits give | 15.11 mW | run 99 |
+| top setup and hold slack, extracted | at least 0 | run 98: setup +0.032 ns (slow, wideband), +0.724 ns in narrowband; hold +0.113 ns slow and +0.052 ns fast; run 102 not routed | run 98 |
+| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | run 98: clk_dp 0.668 ns and 5.142 ns from clk_w, open; pclk 0.231 ns and 4.290 ns | run 98 |
+| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | -0.557 ns slow, -0.513 ns fast on run 102's tree (estimated parasitics, tree stage's cells), open; +0.06 ns on the route stage's estimate after its step; not measured on a routed layout | run 102, own clock check |
+| top global-route overflow | 0 | 834 after the route stage's global route, left to the detailed router; open | run 102 |
+| top detailed route | no markers | run 98: 0 router markers after the seventh pass; run 102 not routed | run 98 |
+| testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench, commit 7a7e05f |
+| testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
+| coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors listed below | signoff mutants, commit a5effbb |
+| mutants, lane | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20, survivors listed below | run 99's sign-off run |
+| top sign-off run | SIGNOFF PASS | run 98: SIGNOFF PASS, 31 checks, on the RTL before commit c345396; none yet on the mended RTL | run 98 |
 
 What is closed and what is open
 -------------------------------
@@ -80,53 +96,59 @@ reports (runs 42 and 49) and the size check. A later change to rtl/ needs a reas
 review or a failing test, named in its commit message, and CI measures coverage from then on. Two
 such changes followed the top's gate-level runs from random starts in run 69's sign-off run: the
 lanes' assertions are disabled in reset (commit 28b2dc6) and the lanes' clock gates are open while
-clk_dp's reset is asserted (commit e246bc0).
+clk_dp's reset is asserted (commit e246bc0). Five more mend the faults named above, each after a
+testbench check that failed on the RTL before it (commits c345396, bfc2a8b, bec8f76 and 078b958),
+and commit 7a7e05f brings the page allocator back within the size check (39,524 cells against
+39,000 after commit 078b958). The changed return of an aborted or dropped frame's pages was read
+against the requirements and the plan alone, and its findings are T1 to T5 of the design review.
 
 Closed: the specification, interface and review documents; the Python reference model and its
-known-answer cases; the Murphi models of the page and release protocol (make model); the RTL of
-every unit; the self-checking testbench, whose ten runs pass at both levels and on both levels'
-netlists from random and all-ones starts (the top's in run 82); the top's clock-domain crossings
-(run 82); the SDC of the three modes at both levels; clock gating in
-synthesis; the lane from synthesis to GDS at its utilization, with its views, signed off by
-`signoff run` with SIGNOFF PASS (run 26, after the leaf delays of flow/scripts/cts_balance.tcl
-closed its port skew from 0.311 to 0.110 ns). The top's run 98, made by `make top-gds` from the
-committed stages, gives SIGNOFF PASS in its sign-off run: it meets setup and hold at both corners
-in every mode, the clock-pin slew limits and the slew and capacitance limits, and passes routing,
-LVS, antenna, grid, IR drop, gatesim from four starts and the own scan, reset and flat timing
-checks. Run 95, a chain of the same passes invoked by hand, also met the own clock check. `make
-handoff` writes the top's Liberty views, LEF and each mode's constraints from its final database
-and gathers the GDS, netlists and SPEF of both levels (build/handoff).
+known-answer cases; the Murphi models of the page and release protocol (make model, which passes
+on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
+ten runs pass at both levels on the RTL of commit 7a7e05f; the SDC of the three modes at both
+levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
+RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99). Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
+it met setup and hold at both corners in every mode, the clock-pin slew limits and the slew and
+capacitance limits, and passed routing, LVS, antenna, grid, IR drop, gatesim from four starts and
+the own scan, reset and flat timing checks. `make handoff` writes the top's Liberty views, LEF and
+each mode's constraints from its final database and gathers the GDS, netlists and SPEF of both
+levels (build/handoff).
 
 Open, with the misses of the checks listed in signoff/pending:
 
-- Rebuild: run 98 is `make top-gds` in a copy of run 73's build folder, whose stages up to the route
-  make kept because their inputs are unchanged, at six threads up to the timing ECO (run 96) and at
-  twelve from the first patch on. The first patch's route differed from run 96's at six threads, so
-  the detailed router's result depends on the thread count. The fourth pass ended at -0.082 ns after
-  its route, and commit 8c15cf7 adds a seventh pass, a repair with a 0.2 ns setup margin, which
-  closed it (runs/top_rebuild.rst). `make signoff` from a clean checkout at one thread count has not
-  been run.
-- Placement: the page allocator's window in the spine (about x 1,700 to 2,000 um, y 800 to 1,050 um)
-  has its cells at 0.98 to 1.01 of the row area. A cell sized or added there is legalized tens of
-  microns away and its nets routed long (runs 87, 93), and hold buffers put there stalled the router
-  (run 90). A placement trial that kept the page allocator's band west of the write selects (run 97,
-  not committed) halved the density of their zones, but the route stage's repair ended 0.525 ns
-  short on the page allocator's own paths and the router cleared its markers more slowly
-  (runs/top_select_zones.rst). No placement fix has been found yet. Run 95's fix of net51509 is a
-  stronger driver (a sg13g2_buf_4), and the net keeps its 3.5 mm route for a span of 900 um, with
-  2.15 ns of slew against 2.507 ns at the slow corner.
-- Top timing has little margin: setup +0.032 ns at A_DIN[31] of bank q4_k3 in run 98 (run 95: +0.001
+- Layout of the mended RTL: the lane is routed and its sign-off run passes all but the record check
+  (run 99). The top is placed and given its tree, and its route stage has not finished (runs 102 and
+  103). Its global route on run 102 left 834 overflow, against 264 in run 73's route stage, and its
+  repair started from -10.72 ns. The page allocator now has 160 more clock gates, the tree stage
+  gave the top's 593 gates 726 delay cells (516 for 432 gates on the RTL before commit 078b958), and
+  the allocator's area grew by 35%. Whether the page allocator's window in the spine (about x 1,700
+  to 2,000 um, y 800 to 1,050 um), whose cells stood at 0.98 to 1.01 of the row area in run 73,
+  causes the overflow was not read. The patch and clock passes that closed run 98 stay in the flow
+  and have not yet run on the mended RTL. `make signoff` from a clean checkout has not been run to
+  its end.
+- The store's 32-cycle write bound does not hold (found by a probe, not yet fixed): at 29 symbols in
+  32 cycles, four 16APSK lanes with SKEW up to 400 left queued words waiting up to 39 cycles in 61 of
+  3,598 runs, and the store's assertion fired. The FIFO depth rule rests on that bound, although no
+  run overflowed (highest fill 28 of 38). The specification's sections 6.3 and 9.4 and the
+  interface document still give 32 cycles.
+- Findings T2 and T3 of the design review are open (low): further frames can be dropped in a store
+  past its page demand while a dropped frame's pages are on their way back, and the interface
+  document has no row for the terminal of a dropped frame.
+- Top timing had little margin in run 98: setup +0.032 ns at A_DIN[31] of bank q4_k3 (run 95: +0.001
   ns at the page allocator's clock gate enable, _9360_/GATE). In every pass the repair reached +0.1
   ns or more on its estimate and the route took part of it back. In runs 88 and 92 the third patch's
   route also took fast hold about 0.12 ns below the repair's estimate, and a fourth patch was
   needed; why was not traced.
-- Top clock tree: the limits are met only after the clock passes on the routed database, and in run
-  98 not even then (clk_dp insertion 5.142 ns against 5.1 ns, at eight pins of
+- Top clock tree: in run 98 the limits were met only after the clock passes on the routed database,
+  and then not for insertion (clk_dp insertion 5.142 ns against 5.1 ns, at eight pins of
   u_reorderer/record_stamp[3], where run 95 had 5.064 ns). A further delay pass on run 98's final
   database, tried without committing, changed nothing ahead of those pins. The tree stage itself
   still balances on Metal4 estimates while the trunk runs partly on Metal3, and the reorderer's
   gated registers lie along 1.6 mm of the east strip, which the tree stage's leaf buffers and dummy
-  loads do not follow. Both are tree and placement fixes, not yet made.
+  loads do not follow. Both are tree and placement fixes, not yet made. On run 102's tree a session
+  on the written database read the registers about 0.7 ns later than the tree stage's own session,
+  which balances against its own figures (own clock check on estimated parasitics: clk_dp skew
+  1.039 ns and insertion 5.723 ns from clk_w at the slow corner). The cause was not traced.
 - The switch on the routed netlist (runs 95 and 98): 38.3 ns from pready, but clk_dp's shortest
   phase is 4.985 ns at the switch output and 4.909 ns at the farthest lane sink at the slow corner,
   under the specification's 5.0 ns, as the design review expected for a source of exactly 50% duty.
@@ -137,26 +159,33 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration runs on commits 84a3e48 (lane) and 8f541b9 (top):
-  at the lane 1 of 30 and 3 of 20, at the top 2 of 30 and 1 of 20. Taken as equivalent by reasoning,
-  not proved: the lane demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read
-  only with port_valid), the demapper's advance stuck at 1 for stage2_short and out_short (drawn
-  with stage1_sign_i on commit 93427c3) and the pilot drop's flag at lane_pilot_drop.sv:52 (the
-  stage in front holds its output during a stall, so a stage that loads again takes the same value).
-  Not caught, and out of reach of a test written from the specification: lane_write_queue.sv:59 on
-  lane 3 loads a word one cycle later when it comes while wr_ready is low and the output register is
-  empty. An oldest frame's tail words never meet that case, because its pages and links are all in
-  place by then and it wins every bank, so release_cycles cannot show it. Elsewhere the column
-  queues absorb the cycle, and with the mutation applied by hand all ten runs pass with the same
-  output at every port. clock_mux.sv:15 inverts scan_clk only at the clk_w reset synchronizer, whose
-  output the test-mode bypass replaces by rst_n, and not at the switch's own flops. It shows only
-  when test_mode falls after rst_n was released in test mode, as a shift of clk_dp's first pulse by
-  one clk_w period. Whether the original or the mutant starts first depends on the levels at which
-  scan_clk and clk_w were stopped, and the specification gives no outcome for that sequence. On
-  commit 93427c3 store_write_port.sv:572 (push stuck at 0 in current_kept) also survived: it left an
-  aborted frame's queued words to be written into its returned pages, and a probe saw 4 of 38 aborts
-  and drops do so without any word reaching another frame. That statement was rewritten on commit
-  32f81df, and the write port's 13 mutants of that draw were all caught.
+- Surviving mutants. The top's draw on commit a5effbb (the RTL of commit 7a7e05f) left 2 of 30 and 3
+  of 20, and the lane's in run 99's sign-off run 4 of 30 (2 more proved equivalent) and 4 of 20 (1
+  more proved equivalent). New in these draws, and not yet given a check:
+  page_alloc.sv:232 ('answer_grant != 0' stuck at 1 in page_hit, which would keep the last granted
+  page open after its frame is closed), lane_descrambler.sv:106 (out_valid stuck at 0 in one branch),
+  lane_frame_ctrl.sv:244 (symbol_lost stuck at 0 in frm_overflow: the errors run lost its only FIFO
+  overflow with the mend of commit 078b958, so no run overflows a FIFO now), lane_write_queue.sv:127
+  (bit 0 of a queued word's frame tag inverted) and lane_demapper.sv:333 (advance stuck at 1 for
+  stage2_valid). Taken as equivalent by reasoning, not proved: the lane demapper's 'v1 >= v3' stuck
+  at 0, u_frame_ctrl.port_sof without reset (read only with port_valid), the demapper's advance stuck
+  at 1 for stage1_sign_i, stage2_short and out_short, and the pilot drop's flag at
+  lane_pilot_drop.sv:52 (the stage in front holds its output during a stall, so a stage that loads
+  again takes the same value). Not caught, and out of reach of a test written from the
+  specification: lane_write_queue.sv:59 on lane 3 loads a word one cycle later when it comes while
+  wr_ready is low and the output register is empty. An oldest frame's tail words never meet that
+  case, because its pages and links are all in place by then and it wins every bank, so
+  release_cycles cannot show it. Elsewhere the column queues absorb the cycle, and with the mutation
+  applied by hand all ten runs pass with the same output at every port. clock_mux.sv:15 inverts
+  scan_clk only at the clk_w reset synchronizer, whose output the test-mode bypass replaces by rst_n,
+  and not at the switch's own flops. It shows only when test_mode falls after rst_n was released in
+  test mode, as a shift of clk_dp's first pulse by one clk_w period. Whether the original or the
+  mutant starts first depends on the levels at which scan_clk and clk_w were stopped, and the
+  specification gives no outcome for that sequence.
+- `make lint` stops on one Verilator warning (SYNCASYNCNET on the lane's rst_n, which an assertion
+  of lane_frame_ctrl.sv uses in its disable), which it also gave before the mends. CI does not run
+  it. The bench's ten runs took 42 to 52 s together through the sign-off command on a loaded machine,
+  over the 40 s that keeps gatesim and mutants quick.
 - The clock switch's enable of clk_w without waiting for the clk_n gate to close (clk_switch.sv:62,
   '!active_n' stuck at 1) survived the bench on commit 32f81df, since the switch run looked only for
   short phases. Commit 222a1d5 adds a break-before-make check that makes the switch run fail on it,
