@@ -169,7 +169,25 @@ of the overflow, hold page allocator nets, and most of the overflow lies in the 
 and 2,250 um and y 1,250 and 1,500 um, where the page allocator and the write ports are placed. A
 further 252 lie in regions of no capacity over the north edge of lane 0 near x 1,000 um, y 2,200 um,
 on scan_in nets. Run 103 was stopped in the repair, since the detailed route would start from about
--4 ns and 793 overflow. GRT_ANALYSIS
+-4 ns and 793 overflow.
+
+A separate session repeated run 103's global route on its tree (the same route_top.tcl, ten rip-up
+rounds, congestion allowed) and read the timing before any repair. 1,883 endpoints missed setup:
+368 in the reorderer, 223 in the decoder port, 140 in the write ports, 138 in the page allocator,
+about 1,000 at the banks' pins and 37 at the link table's read registers. The worst is the link
+table's read, where single-drive cells in the page allocator drive long wires:
+
+::
+
+  u_page_alloc/fanout47890/X (sg13g2_buf_1)     0.383 pF   2.410 ns slew
+  u_page_alloc/_09228_/Y (sg13g2_nand3_1)       0.333 pF   4.506 ns slew   4.145 ns
+  reader_link_next[0]$_DFF_PN0_/D                          -11.786   slack (VIOLATED)
+
+The page allocator's area grew by 35% with the one-request return, and its 160 pages' lane, open
+bit and clock gate are driven from a few registers, which is the likely cause of the congestion over
+it. That was not traced. The next step is to read its placement and congestion map, and either give the allocator's
+band room for its wiring or take the page state's wide nets out of the window, before the route
+stage runs again.
 
 5 Not run
 =========
