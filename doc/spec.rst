@@ -1004,8 +1004,9 @@ switch      MODE to narrowband and back with lanes drained, FIGURE switch_ns, FI
 resets      each reset alone and together, at its minimum length, in mid-traffic, in each cycle of a
             crossing, an access in the first cycle after each reset
 errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a frame, TIMEOUT abort
-            it, also at TIMEOUT 700), TIMEOUT lowered during a gap, overflow, four lanes cut together
-            at 29 symbols in 32 cycles, disable after a frame's last symbol, a sym_sof around
+            it, also at TIMEOUT 700), TIMEOUT lowered during a gap, an overflow of lane 3 above the
+            input limit while it loses every bank tie, four lanes cut together at 29 symbols in 32
+            cycles, disable after a frame's last symbol, a sym_sof around
             the cycle the disable arrives, aborts just before the end of normal frames with a stalled
             QPSK frame behind them, a frame cut after its first words right behind an earlier
             abort, dummy and unsupported frames

@@ -96,6 +96,7 @@ package deint_ref_pkg;
     bit overflow_ok  = 0;
     bit skippable    = 0;
     bit times_out    = 0;
+    bit overflows    = 0;
     bit dropped      = 0;
     bit vanished     = 0;
     bit delivered    = 0;

@@ -168,6 +168,7 @@ module deint_top_tb;
   int           expect_skip  [4];
   int           expect_frame [4];
   int           expect_vanish[4];
+  int           expect_overflow[4];
   int           expect_either[4];
   logic [11:0]  expect_irq;
   int           dropped_log  [4][$];
@@ -458,7 +459,7 @@ module deint_top_tb;
     if (!cfg_enable[lane])
       return;
     frame.registered = 1;
-    frame.expect_release = frame.send_count == frame.shape.symbols && !frame.times_out;
+    frame.expect_release = frame.send_count == frame.shape.symbols && !frame.times_out && !frame.overflows;
     if (verbose)
       $display("note: cycle %0d lane %0d starts frame %0d (%s), stamp %0d, group %0d%s", cycle, lane, frame.id,
                deint_ref::pls_name(frame.pls), frame.stamp, frame.group, frame.expect_release ? "" : ", cut short");
@@ -468,6 +469,10 @@ module deint_top_tb;
         expect_either[lane]++;
       else
         expect_irq[4 + lane] = 1;
+    end
+    if (frame.overflows) begin
+      expect_overflow[lane]++;
+      expect_irq[lane] = 1;
     end
     lane_frames[lane].push_back(frame);
   endfunction
@@ -989,6 +994,7 @@ module deint_top_tb;
       expect_skip[lane] = 0;
       expect_frame[lane] = 0;
       expect_vanish[lane] = 0;
+      expect_overflow[lane] = 0;
       expect_either[lane] = 0;
       group_last[lane] = null;
     end
@@ -1256,14 +1262,17 @@ module deint_top_tb;
     logic [11:0] irq;
     log_drops();
     for (int lane = 0; lane < 4; lane++) begin
+      // an overflowed frame loses one symbol, and the rest of it is discarded
       if (expect_vanish[lane] == 0) begin
-        reg_expect(lane_reg(lane, OFF_OVERFLOW), 0, $sformatf("%s: lane %0d OVERFLOW_COUNT", where, lane));
+        reg_expect(lane_reg(lane, OFF_OVERFLOW), 32'(expect_overflow[lane]),
+                   $sformatf("%s: lane %0d OVERFLOW_COUNT", where, lane));
       end else begin
         reg_read(lane_reg(lane, OFF_OVERFLOW), data);
-        $display("note: lane %0d lost %0d frames and %0d symbols to overflow", lane, expect_vanish[lane], data);
-        if (data < expect_vanish[lane])
+        $display("note: lane %0d lost %0d frames and %0d symbols to overflow", lane,
+                 expect_vanish[lane] + expect_overflow[lane], data);
+        if (data < expect_vanish[lane] + expect_overflow[lane])
           fail($sformatf("%s: lane %0d OVERFLOW_COUNT %0d with %0d frames lost", where, lane, data,
-                         expect_vanish[lane]));
+                         expect_vanish[lane] + expect_overflow[lane]));
       end
       if (expect_either[lane] == 0) begin
         reg_expect(lane_reg(lane, OFF_ABORT), 32'(expect_abort[lane] + expect_vanish[lane]),
@@ -1312,6 +1321,7 @@ module deint_top_tb;
       expect_skip[lane] = 0;
       expect_frame[lane] = 0;
       expect_vanish[lane] = 0;
+      expect_overflow[lane] = 0;
       expect_either[lane] = 0;
       dropped_log[lane].delete();
     end
@@ -2330,18 +2340,7 @@ module deint_top_tb;
     wait_quiet();
     check_counters("errors, full store");
 
-    // above 0.9 symbols a cycle the FIFO may overflow: every frame is whole or counted as aborted
-    forget_order();
-    start = cycle + 20;
-    for (int lane = 0; lane < 4; lane++) begin
-      queue_until(lane, start);
-      for (int k = 0; k < 2; k++) begin
-        frame = queue_frame(lane, pls_of(18 + k, 0, 0), 1000);
-        frame.overflow_ok = 1;
-      end
-    end
-    wait_quiet();
-    check_counters("errors, four lanes at one symbol a cycle");
+    overflow_above_limit();
 
     // A gap of TIMEOUT - 1 cycles without sym_valid keeps the frame, a gap of TIMEOUT cycles aborts it.
     // At TIMEOUT 2 the one-cycle gaps of the 0.9 rate must pass.
@@ -2391,6 +2390,35 @@ module deint_top_tb;
 
     late_aborts();
     disable_behind_start();
+  endtask
+
+  // Four 16APSK normal frames start in one cycle, lane 3's at one symbol a cycle and the others at
+  // 0.95, all above the input limit. Lane 3 loses every bank tie on equal stamps. Each stall puts its
+  // pipeline further behind, where the slower lanes come back into step with it, so the stalls repeat
+  // and its FIFO overflows. That frame must lose one symbol, count as aborted and never leave. Lanes
+  // 0 to 2 may overflow as well. The frames behind them are within the limit and must be whole.
+  task automatic overflow_above_limit();
+    int        start;
+    frame_item frame;
+
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane);
+    clear_counters("errors, above the limit start");
+    forget_order();
+    ready_per_mille = 1000;
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      frame = queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), lane == 3 ? 1000 : 950);
+      if (lane == 3)
+        frame.overflows = 1;
+      else
+        frame.overflow_ok = 1;
+      queue_idle(lane, 100);
+      void'(queue_random(lane, 4, 1));
+    end
+    wait_quiet();
+    check_counters("errors, lane 3 above the limit");
   endtask
 
   // Four 16APSK normal frames are cut together by an early sym_sof after 12,000 to 16,100 symbols, so
