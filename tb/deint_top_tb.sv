@@ -2204,6 +2204,41 @@ module deint_top_tb;
     if (drops == 0)
       fail("no frame was dropped with the group beyond the store limit");
     check_counters("capacity, beyond the limit at equal rates");
+    held_pages_after_cuts();
+  endtask
+
+  // A finished frame keeps every page it was granted until the reader frees it, also when the next
+  // frame of its lane is cut and returns its pages. From rst_n the allocator grants pages from page 0
+  // up, so with lane 1 holding page 0 in an open frame, lane 0's 16APSK short frames take pages 1 to 8,
+  // 9 to 16 and so on to 57 to 64, and each is granted its highest page last. With dec_ready low, each
+  // of the first seven is followed by a start cut before its first word. A return that also freed the
+  // page granted last would let the next frame overwrite the finished frame's last words there.
+  task automatic held_pages_after_cuts();
+    pulse_rst_n(100.0);
+    wait_clk_dp(2000.0);
+    lane_setup(0, 1, 0, random_seed(), random_scale(), 0);
+    lane_setup(1, 1, 1, random_seed(), random_scale(), 0, 0);
+    ready_per_mille = 0;
+
+    // lane 1 open on page 0
+    void'(queue_frame(1, pls_of(random_modcod(2, 1), 1, 0), 900, 20));
+    wait_lane(1);
+    wait_cycles(100);
+
+    // finished frames, each but the last followed by a cut start
+    for (int k = 0; k < 8; k++) begin
+      void'(queue_frame(0, pls_of(random_modcod(4, 1), 1, 0)));
+      if (k < 7) begin
+        void'(queue_frame(0, pls_of(random_modcod(2, 1), 1, 0), 900, 3));
+        queue_idle(0, 100);
+      end
+    end
+    wait_lane(0);
+    wait_cycles(200);
+    lane_ctrl(1, 0, 1);
+    ready_per_mille = 1000;
+    wait_quiet();
+    check_counters("capacity, pages held behind cut starts");
   endtask
 
   // ------------------------------------------------------------------
