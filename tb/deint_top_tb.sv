@@ -2425,6 +2425,7 @@ module deint_top_tb;
 
     late_aborts();
     disable_behind_start();
+    youngest_lane_at_full_rate();
   endtask
 
   // Four 16APSK normal frames start in one cycle, lane 3's at one symbol a cycle and the others at
@@ -2495,6 +2496,31 @@ module deint_top_tb;
     for (int lane = 0; lane < 4; lane++)
       burst_length[lane] = 0;
     check_counters("errors, aborts in bursts");
+  endtask
+
+  // Four 16APSK normal frames at one symbol a cycle, above the input limit, with lane 0 starting one
+  // cycle after the others. From rst_n the lanes are granted their pages in turn from page 0, so the
+  // same column of every lane writes the same bank of one quad at nearly the same time. Lane 0's frame
+  // is the youngest at every bank, and its write port holds wr_ready low long enough at some page
+  // crossings that the lane's pipeline stalls. The held stages must keep their symbols, so every frame
+  // is whole or, after an overflow, counted as aborted.
+  task automatic youngest_lane_at_full_rate();
+    int        start;
+    frame_item frame;
+
+    pulse_rst_n(100.0);
+    wait_clk_dp(2000.0);
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane, 0);
+    ready_per_mille = 1000;
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, lane == 0 ? start + 1 : start);
+      frame = queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), 1000);
+      frame.overflow_ok = 1;
+    end
+    wait_quiet();
+    check_counters("errors, youngest lane at one symbol a cycle");
   endtask
 
   // A short frame of lane 0 stops for 2,500 cycles under TIMEOUT 3000, and TIMEOUT is written about
