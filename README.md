@@ -56,8 +56,8 @@ The full list is in signoff/pending.
 Targets against results
 -----------------------
 
-The bench figures come from the sign-off command's bench on commit 7a7e05f (this README's last RTL
-commit), and coverage and mutants from the continuous-integration run named under Running it. The
+The bench figures come from the sign-off command's bench on commit 539ea87 (the RTL of commit
+7a7e05f), coverage and mutants from the runs named in the table. The
 flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and
 their records.
 
@@ -81,7 +81,7 @@ their records.
 | clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | -0.557 ns slow, -0.513 ns fast on run 102's tree (estimated parasitics, tree stage's cells), open; +0.06 ns on the route stage's estimate after its step; not measured on a routed layout | run 102, own clock check |
 | top global-route overflow | 0 | 834 after the route stage's global route, left to the detailed router; open | run 102 |
 | top detailed route | no markers | run 98: 0 router markers after the seventh pass; run 102 not routed | run 98 |
-| testbench on RTL, ten runs | all pass | all pass at both levels | signoff bench, commit 7a7e05f |
+| testbench on RTL, ten runs | all pass | all pass (47 s in all) | signoff bench, commit 539ea87 |
 | testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors listed below | signoff mutants, commit a5effbb |
@@ -161,13 +161,14 @@ Open, with the misses of the checks listed in signoff/pending:
   cycle.
 - Surviving mutants. The top's draw on commit a5effbb (the RTL of commit 7a7e05f) left 2 of 30 and 3
   of 20, and the lane's in run 99's sign-off run 4 of 30 (2 more proved equivalent) and 4 of 20 (1
-  more proved equivalent). New in these draws, and not yet given a check:
-  page_alloc.sv:232 ('answer_grant != 0' stuck at 1 in page_hit, which would keep the last granted
-  page open after its frame is closed), lane_descrambler.sv:106 (out_valid stuck at 0 in one branch),
-  lane_frame_ctrl.sv:244 (symbol_lost stuck at 0 in frm_overflow: the errors run lost its only FIFO
-  overflow with the mend of commit 078b958, so no run overflows a FIFO now), lane_write_queue.sv:127
-  (bit 0 of a queued word's frame tag inverted) and lane_demapper.sv:333 (advance stuck at 1 for
-  stage2_valid). Taken as equivalent by reasoning, not proved: the lane demapper's 'v1 >= v3' stuck
+  more proved equivalent). Three of them, new in these draws, got checks that fail on the mutation
+  applied by hand (commits 40e6362, ebf232c and 539ea87): lane_frame_ctrl.sv:244 (symbol_lost stuck at
+  0 in frm_overflow, since no run overflowed a FIFO), page_alloc.sv:232 ('answer_grant != 0' stuck at
+  1 in page_hit, which keeps the last granted page open after its frame is closed) and
+  lane_descrambler.sv:106 (out_valid stuck at 0 in its hold branch, since no run stalled a lane's
+  pipeline). The mutant check has not been run again on them. Not yet given a check:
+  lane_write_queue.sv:127 (bit 0 of a queued word's frame tag inverted) and lane_demapper.sv:333
+  (advance stuck at 1 for stage2_valid). Taken as equivalent by reasoning, not proved: the lane demapper's 'v1 >= v3' stuck
   at 0, u_frame_ctrl.port_sof without reset (read only with port_valid), the demapper's advance stuck
   at 1 for stage1_sign_i, stage2_short and out_short, and the pilot drop's flag at
   lane_pilot_drop.sv:52 (the stage in front holds its output during a stall, so a stage that loads
