@@ -84,8 +84,8 @@ their records.
 | testbench on RTL, ten runs | all pass | all pass (47 s in all) | signoff bench, commit 539ea87 |
 | testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors listed below | signoff mutants, commit a5effbb |
-| mutants, lane | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20, survivors listed below | run 99's sign-off run |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 7fe2393 |
+| mutants, lane | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, survivors listed below | continuous integration, commit 7fe2393 |
 | top sign-off run | SIGNOFF PASS | run 98: SIGNOFF PASS, 31 checks, on the RTL before commit c345396; none yet on the mended RTL | run 98 |
 
 What is closed and what is open
@@ -159,18 +159,18 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants. The top's draw on commit a5effbb (the RTL of commit 7a7e05f) left 2 of 30 and 3
-  of 20, and the lane's in run 99's sign-off run 4 of 30 (2 more proved equivalent) and 4 of 20 (1
-  more proved equivalent). Three of them, new in these draws, got checks that fail on the mutation
-  applied by hand (commits 40e6362, ebf232c and 539ea87): lane_frame_ctrl.sv:244 (symbol_lost stuck at
-  0 in frm_overflow, since no run overflowed a FIFO), page_alloc.sv:232 ('answer_grant != 0' stuck at
-  1 in page_hit, which keeps the last granted page open after its frame is closed) and
-  lane_descrambler.sv:106 (out_valid stuck at 0 in its hold branch, since no run stalled a lane's
-  pipeline). The mutant check has not been run again on them. Not yet given a check:
+- Surviving mutants, in the continuous-integration run on commit 7fe2393: at the top 2 of 30 and 1
+  of 20, at the lane 3 of 30 (2 more proved equivalent) and 3 of 20 (1 more proved equivalent). In
+  the draws before it (the top's on commit a5effbb, the lane's in run 99's sign-off run) three more
+  survived, which the checks of commits 40e6362, ebf232c and 539ea87 now catch:
+  lane_frame_ctrl.sv:244 (symbol_lost stuck at 0 in frm_overflow, since no run overflowed a FIFO),
+  page_alloc.sv:232 ('answer_grant != 0' stuck at 1 in page_hit, which keeps the last granted page
+  open after its frame is closed) and lane_descrambler.sv:106 (out_valid stuck at 0 in its hold
+  branch, since no run stalled a lane's pipeline). Not yet given a check, and new in these draws:
   lane_write_queue.sv:127 (bit 0 of a queued word's frame tag inverted) and lane_demapper.sv:333
-  (advance stuck at 1 for stage2_valid). Taken as equivalent by reasoning, not proved: the lane demapper's 'v1 >= v3' stuck
-  at 0, u_frame_ctrl.port_sof without reset (read only with port_valid), the demapper's advance stuck
-  at 1 for stage1_sign_i, stage2_short and out_short, and the pilot drop's flag at
+  (advance stuck at 1 for stage2_valid). Taken as equivalent by reasoning, not proved: the lane
+  demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with port_valid),
+  the demapper's advance stuck at 1 for stage2_short and out_short, and the pilot drop's flag at
   lane_pilot_drop.sv:52 (the stage in front holds its output during a stall, so a stage that loads
   again takes the same value). Not caught, and out of reach of a test written from the
   specification: lane_write_queue.sv:59 on lane 3 loads a word one cycle later when it comes while
@@ -178,11 +178,11 @@ Open, with the misses of the checks listed in signoff/pending:
   case, because its pages and links are all in place by then and it wins every bank, so
   release_cycles cannot show it. Elsewhere the column queues absorb the cycle, and with the mutation
   applied by hand all ten runs pass with the same output at every port. clock_mux.sv:15 inverts
-  scan_clk only at the clk_w reset synchronizer, whose output the test-mode bypass replaces by rst_n,
-  and not at the switch's own flops. It shows only when test_mode falls after rst_n was released in
-  test mode, as a shift of clk_dp's first pulse by one clk_w period. Whether the original or the
-  mutant starts first depends on the levels at which scan_clk and clk_w were stopped, and the
-  specification gives no outcome for that sequence.
+  scan_clk only at the clk_w reset synchronizer, whose output the test-mode bypass replaces by
+  rst_n, and not at the switch's own flops. It shows only when test_mode falls after rst_n was
+  released in test mode, as a shift of clk_dp's first pulse by one clk_w period. Whether the
+  original or the mutant starts first depends on the levels at which scan_clk and clk_w were
+  stopped, and the specification gives no outcome for that sequence.
 - `make lint` stops on one Verilator warning (SYNCASYNCNET on the lane's rst_n, which an assertion
   of lane_frame_ctrl.sv uses in its disable), which it also gave before the mends. CI does not run
   it. The bench's ten runs took 42 to 52 s together through the sign-off command on a loaded machine,
@@ -201,9 +201,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 8c15cf7,
-in a fresh clone with an empty HOME. The commits after it change only this README, the documents,
-the run records and signoff/pending.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 7fe2393,
+in a fresh clone with an empty HOME, in about 21 minutes. The commits after it change only this
+README.
 
 | Command | What it does |
 |---|---|
@@ -213,7 +213,7 @@ the run records and signoff/pending.
 | `make cases` | regenerates tests/cases from the model |
 | `make model` | the Murphi models, about five minutes |
 | `make lane-place`, `make top-place` | the flow of each level through global placement |
-| `make lane-gds lane-views` | the lane from the clock tree to GDS and its timing views |
+| `make lane-gds lane-views` | the lane from the clock tree through its route, a timing patch on its extraction and the finish to GDS, and its timing views |
 | `make top-gds` | the top from the clock tree through routing, the antenna, timing ECO and patch stages and the finish to GDS |
 | `make top-timing` | the timing ECO: repair on the routed top's extracted parasitics, a new route and its antennas |
 | `make top-patch` | a second timing repair on the timing ECO's route, with only the changed nets routed again |
