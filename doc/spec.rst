@@ -1005,8 +1005,9 @@ resets      each reset alone and together, at its minimum length, in mid-traffic
             crossing, an access in the first cycle after each reset
 errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a frame, TIMEOUT abort
             it, also at TIMEOUT 700), TIMEOUT lowered during a gap, an overflow of lane 3 above the
-            input limit while it loses every bank tie, four lanes cut together at 29 symbols in 32
-            cycles, disable after a frame's last symbol, a sym_sof around
+            input limit while it loses every bank tie, the same contention within the limit stalling
+            lane 3's pipeline, four lanes cut together at 29 symbols in 32 cycles, disable after a
+            frame's last symbol, a sym_sof around
             the cycle the disable arrives, aborts just before the end of normal frames with a stalled
             QPSK frame behind them, a frame cut after its first words right behind an earlier
             abort, dummy and unsupported frames

@@ -2376,6 +2376,7 @@ module deint_top_tb;
     check_counters("errors, full store");
 
     overflow_above_limit();
+    stalls_within_limit();
 
     // A gap of TIMEOUT - 1 cycles without sym_valid keeps the frame, a gap of TIMEOUT cycles aborts it.
     // At TIMEOUT 2 the one-cycle gaps of the 0.9 rate must pass.
@@ -2455,6 +2456,26 @@ module deint_top_tb;
     end
     wait_quiet();
     check_counters("errors, lane 3 above the limit");
+  endtask
+
+  // The same contention within the input limit, with lane 3 at 0.9 and lanes 0 to 2 at 0.895. Lane
+  // 3's write port stalls again and again, and its pipeline holds with gaps of its input rate between
+  // the stages. Every frame must be whole.
+  task automatic stalls_within_limit();
+    int start;
+
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane);
+    clear_counters("errors, within the limit start");
+    forget_order();
+    ready_per_mille = 1000;
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      void'(queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), lane == 3 ? 900 : 895));
+    end
+    wait_quiet();
+    check_counters("errors, lane 3 stalled within the limit");
   endtask
 
   // Four 16APSK normal frames are cut together by an early sym_sof after 12,000 to 16,100 symbols, so
