@@ -999,7 +999,8 @@ order       release order in bonded groups, equal stamps, frames finishing out o
             STAMP, SKEW and GROUP writes around open frames
 wrap        STAMP preset before the wrap, long dec_ready stall
 capacity    the store limits of section 10, the dropped frame, invalidation of queued words, a
-            full store of twenty finished short frames and a later frame of the same lane
+            frame cut after its first word leaving no page behind, a full store of twenty finished
+            short frames and a later frame of the same lane
 switch      MODE to narrowband and back with lanes drained, FIGURE switch_ns, FIGURE min_phase_ns
 resets      each reset alone and together, at its minimum length, in mid-traffic, in each cycle of a
             crossing, an access in the first cycle after each reset

@@ -2064,6 +2064,23 @@ module deint_top_tb;
   // ------------------------------------------------------------------
   // capacity: worst store load, skewed group at and beyond the limit
   // ------------------------------------------------------------------
+  // Right behind a whole frame, a QPSK short frame on lane 0 is cut by TIMEOUT after 8 to 15 symbols,
+  // once its first word is complete and before its second. The abort must leave nothing of the frame
+  // in the store, so lane 0 stays idle with no page while the full store below takes twenty frames.
+  task automatic cut_after_first_word();
+    frame_item frame;
+
+    lane_setup(0, 1, 0, random_seed(), random_scale(), 0, 100);
+    clear_counters("capacity, cut after the first word start");
+    ready_per_mille = 1000;
+    queue_until(0, cycle + 20);
+    void'(queue_frame(0, pls_of(random_modcod(4, 1), 1, 0)));
+    frame = queue_frame(0, pls_of(random_modcod(2, 1), 1, 0), 900, random.range(8, 15));
+    frame.times_out = 1;
+    wait_quiet();
+    check_counters("capacity, cut after the first word");
+  endtask
+
   // Lanes 2 and 3 finish ten 16APSK short frames each (160 pages) behind an older frame of their
   // group, which waits after its first symbol on lane 0 and on lane 1. The store then holds twenty
   // finished frames. Lane 0's frame asks for a page and is dropped, so lane 2's frames leave and free
@@ -2122,6 +2139,7 @@ module deint_top_tb;
     logic [31:0] data;
     frame_item   frame;
 
+    cut_after_first_word();
     full_store();
 
     // four lanes ending 16APSK normal frames in one cycle, then new frames at once
