@@ -84,8 +84,8 @@ their records.
 | testbench on RTL, ten runs | all pass | all pass (47 s in all) | signoff bench, commit 539ea87 |
 | testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 7fe2393 |
-| mutants, lane | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, survivors listed below | continuous integration, commit 7fe2393 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 04a4277 |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit 04a4277 |
 | top sign-off run | SIGNOFF PASS | run 98: SIGNOFF PASS, 31 checks, on the RTL before commit c345396; none yet on the mended RTL | run 98 |
 
 What is closed and what is open
@@ -159,23 +159,22 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration run on commit 7fe2393: at the top 2 of 30 and 1
-  of 20, at the lane 3 of 30 (2 more proved equivalent) and 3 of 20 (1 more proved equivalent). In
-  the draws before it (the top's on commit a5effbb, the lane's in run 99's sign-off run) three more
-  survived, which the checks of commits 40e6362, ebf232c and 539ea87 now catch:
-  lane_frame_ctrl.sv:244 (symbol_lost stuck at 0 in frm_overflow, since no run overflowed a FIFO),
-  page_alloc.sv:232 ('answer_grant != 0' stuck at 1 in page_hit, which keeps the last granted page
-  open after its frame is closed) and lane_descrambler.sv:106 (out_valid stuck at 0 in its hold
-  branch, since no run stalled a lane's pipeline). Not yet given a check, and new in these draws:
-  lane_write_queue.sv:127 (bit 0 of a queued word's frame tag inverted) and lane_demapper.sv:333
-  (advance stuck at 1 for stage2_valid). Taken as equivalent by reasoning, not proved: the lane
-  demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with port_valid),
-  the demapper's advance stuck at 1 for stage2_short and out_short, and the pilot drop's flag at
-  lane_pilot_drop.sv:52 (the stage in front holds its output during a stall, so a stage that loads
-  again takes the same value). Not caught, and out of reach of a test written from the
-  specification: lane_write_queue.sv:59 on lane 3 loads a word one cycle later when it comes while
-  wr_ready is low and the output register is empty. An oldest frame's tail words never meet that
-  case, because its pages and links are all in place by then and it wins every bank, so
+- Surviving mutants, in the continuous-integration run on commit 04a4277: at the top 2 of 30 and 1
+  of 20, at the lane 1 of 30 (2 more proved equivalent) and 3 of 20 (1 more proved equivalent). In
+  the draws after the mends five more survived, which the checks of commits 40e6362, ebf232c,
+  539ea87, 321b5d6 and 04a4277 now catch: lane_frame_ctrl.sv:244 (symbol_lost stuck at 0 in
+  frm_overflow, since no run overflowed a FIFO), page_alloc.sv:232 ('answer_grant != 0' stuck at 1
+  in page_hit, which keeps the last granted page open after its frame is closed),
+  lane_descrambler.sv:106 (out_valid stuck at 0 in its hold branch, since no run stalled a lane's
+  pipeline), lane_demapper.sv:333 (advance stuck at 1 for stage2_valid) and lane_write_queue.sv:127
+  (bit 0 of a queued word's frame tag inverted). Taken as equivalent by reasoning, not proved: the
+  lane demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
+  port_valid), the demapper's advance stuck at 1 for stage2_short and out_short, and the pilot
+  drop's flag at lane_pilot_drop.sv:52 (the stage in front holds its output during a stall, so a
+  stage that loads again takes the same value). Not caught, and out of reach of a test written from
+  the specification: lane_write_queue.sv:59 on lane 3 loads a word one cycle later when it comes
+  while wr_ready is low and the output register is empty. An oldest frame's tail words never meet
+  that case, because its pages and links are all in place by then and it wins every bank, so
   release_cycles cannot show it. Elsewhere the column queues absorb the cycle, and with the mutation
   applied by hand all ten runs pass with the same output at every port. clock_mux.sv:15 inverts
   scan_clk only at the clk_w reset synchronizer, whose output the test-mode bypass replaces by
@@ -201,8 +200,8 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 7fe2393,
-in a fresh clone with an empty HOME, in about 21 minutes. The commits after it change only this
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 04a4277,
+in a fresh clone with an empty HOME, in about 20 minutes. The commit after it changes only this
 README.
 
 | Command | What it does |
