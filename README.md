@@ -43,6 +43,9 @@ What keeps the design from being signed off:
   although the tree stage had read it within 0.08 ns in its own session. That session read the
   registers about 0.7 ns earlier than a session on the written tree, which may also be why the tree
   stage has never met the insertion limit on its own. The route stage now balances clk_dp_out.
+- A probe found lane 3's FIFO overflowing at input within the interface's limit of 29 symbols in 32
+  cycles (four lanes, lanes 0 to 2 at 0.885 symbols a cycle and lane 3 at 0.9), so frames can still be
+  lost without an input fault. It is not fixed.
 - A probe outside the testbench found queued words waiting up to 39 cycles in 61 of 3,598 runs at 29
   symbols in 32 cycles, against the store's 32-cycle bound (specification, section 6.3), which the
   store asserts. No bench run reaches it, and no FIFO overflowed (highest fill 28 of 38).
@@ -131,6 +134,11 @@ Open, with the misses of the checks listed in signoff/pending:
   3,598 runs, and the store's assertion fired. The FIFO depth rule rests on that bound, although no
   run overflowed (highest fill 28 of 38). The specification's sections 6.3 and 9.4 and the
   interface document still give 32 cycles.
+- A FIFO overflow within the input limit (data loss, found by a probe, not yet fixed): four unbonded
+  16APSK lanes starting together, lanes 0 to 2 at 0.885 symbols a cycle and lane 3 at 0.9, each at
+  most 29 symbols in any 32 cycles, overflow lane 3's FIFO and abort its frame, because lane 3 loses
+  every bank tie and the slower lanes keep coming back into step with it. At 0.890 the store's
+  32-cycle assertion fires instead. The bench does not hold this case, since it fails on the RTL.
 - Findings T2 and T3 of the design review are open (low): further frames can be dropped in a store
   past its page demand while a dropped frame's pages are on their way back, and the interface
   document has no row for the terminal of a dropped frame.
@@ -201,8 +209,8 @@ the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
 The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 04a4277,
-in a fresh clone with an empty HOME, in about 20 minutes. The commit after it changes only this
-README.
+in a fresh clone with an empty HOME, in about 20 minutes. The commits after it change only this
+README and signoff/pending.
 
 | Command | What it does |
 |---|---|
