@@ -45,6 +45,7 @@
       "rtl/read_merge.sv",
       "rtl/read_merge_row.sv",
       "rtl/reorderer.sv",
+      "rtl/link_table.sv",
       "rtl/store_reader.sv",
       "rtl/dec_port.sv",
       "rtl/deint_top.sv",

@@ -45,8 +45,9 @@ they refer to, and need no helper.
 2 Physical
 ==========
 
-The block of run 98 is 5,475.36 um by 2,252.88 um, and that of the mended RTL 5,477.76 um by
-2,252.88 um, since its lane is 2.4 um wider. It is placed R0. Its signal pins lie on the edges that
+The block of run 98 is 5,475.36 um by 2,252.88 um, and that of the current RTL 5,557.92 um by
+2,252.88 um, since its lane is 2.4 um wider and its east strip, which now holds the link table, is
+80 um wider. It is placed R0. Its signal pins lie on the edges that
 the specification gives (section 11.4), on Metal2 on the north edge and on Metal3 on the west and
 east edges. The abstract obstructs Metal1 to TopMetal2 over the whole block, so the chip routes no
 signal across it.

@@ -49,12 +49,13 @@ clock_gate         4      lane clock gates                                      
 stamp_unit         1      24-bit stamp counter                                   spine
 store_write_port   4      word intake, page table, links, queue, drop, abort     spine, beside each lane
 bank_arbiter       1      write grant of every bank by frame age                 spine
-page_alloc         1      free map, page allocation, link table                  spine
+page_alloc         1      free map, page allocation, link choice                 spine
 bank_write_select  10     4:1 write select shared by banks k and k + 2          spine, east edge
 bank_if            20     address steering, read capture, beat select            channel below its bank
 sram_1024x64       20     wrapper of the SRAM macro                              SRAM field
 reorderer          1      frame stamps, passing, release queue                   east strip
 store_reader       1      beat reads, link following, page frees                 east strip
+link_table         1      next page of every page                                east strip
 read_merge         1      OR merge of the selected words                         channels and east strip
 dec_port           1      beat buffer, output register and beat hold             east edge
 =================  =====  ====================================================  ==========================
@@ -513,8 +514,8 @@ macro in the cycle of its grant. Ten selects serve the twenty banks.
 6.5 Page allocator
 ------------------
 
-page_alloc keeps a 160-bit free map, the lane and open bit of every page and the 160-entry link
-table. It makes one allocation a cycle from a registered queue of two offered pages and chooses
+page_alloc keeps a 160-bit free map and the lane and open bit of every page, and chooses the link
+writes into the 160-entry link table. It makes one allocation a cycle from a registered queue of two offered pages and chooses
 among the requesting lanes in round robin, so a waiting lane is chosen within four offers while
 pages are free. The order between lanes is otherwise free. The answer is registered and reaches the
 port in the cycle after the choice, either a page (alloc_grant with alloc_page) or a refusal
@@ -529,9 +530,10 @@ free map never waits for the lanes' requests. A group that the second step has j
 chosen once more by the first, which costs one cycle without a new offer, so the allocator offers
 160 pages in 179 cycles from an empty store.
 
-Link writes are granted in the same way. The choice is registered, and the link is written in the
-next cycle, together with the grant. The port reports its frame finished two cycles after the last
-link grant at the earliest, so a link is always in the table before the reader can follow it. A
+Link writes are granted in the same way. The choice is registered together with the grant and
+crosses the die through one register of the top to link_table, which lies beside the reader in the
+east strip and writes it in the next cycle. The port reports its frame finished two cycles after the
+last link grant at the earliest, so a link is in the table by the cycle of the report. A
 write port drives the allocator from its own registers and every answer is a register of the
 allocator, so no path runs from a lane or a write port through the allocator into a write port
 within one cycle. The link table takes one write a cycle, with the lower lane first, and a lane is
@@ -658,8 +660,8 @@ store_reader sends the released frames in queue order, two words a beat. Beat b 
 from banks 2 and 3 in an odd cycle (b odd), at address 32 (page mod 32) + (b mod 64) div 2. The
 reader follows the link table every 64 beats and frees each page after its last beat. A normal frame
 has 2,025 beats and a short frame 507, whose last beat has 0 in its upper word. The reader lies in the
-east strip and the link table in the spine, so the reader's page and the link read for it pass a
-register of the top on the way to the table and on the way back. The link is then ready three cycles
+east strip beside the link table, and the reader's page and the link read for it pass a register
+of the top on the way to the table and on the way back. The link is then ready three cycles
 after the page is set and is used at the page's end, at least 64 cycles later.
 
 The reader sends the read address, the bank pair and the quad from registers to every bank, together
@@ -899,8 +901,8 @@ west edge, and its write port, frame events, configuration and scan pins on its 
 The lanes are placed R0 along the west edge in carrier order, lane 0 north, with channels of at
 most 40 um. A 19.2 um strip west of the lanes holds only the symbol port buffers. An 800 um spine
 east of the lanes holds the APB slave at its north end, the clock switch in its middle, and the
-write ports beside their lanes. The SRAM field lies east of the spine, and a 320 um strip on the
-east edge holds the reorderer, the reader, the decoder port and the final read merge. The spine and
+write ports beside their lanes. The SRAM field lies east of the spine, and a 400 um strip on the
+east edge holds the reorderer, the reader, the link table, the decoder port and the final read merge. The spine and
 the east strip are sized from the synthesized area of their units, so that they are about half full
 after placement. The spine is also sized for its vertical wiring. The write ports' data and
 addresses run its height to the ten write selects, the clock tree adds about 4,000 nets, and over
@@ -918,9 +920,9 @@ core height                                            4 x 548.10 + 3 x 17.64   
 SRAM field width                                       4 x 784.48 + 3 x 40                  3,257.92
 SRAM field rows                                        5 x 336.46                           1,682.30
 row channel height                                     (2,245.32 - 1,682.30) / 5            112.60
-core width                                             19.20 + 1,070.88 + 799.68            5,468.16
-                                                       + 3,257.92 + 320.48
-die width                                              core and 4.80 um each side           5,477.76
+core width                                             19.20 + 1,070.88 + 799.68            5,548.32
+                                                       + 3,257.92 + 400.64
+die width                                              core and 4.80 um each side           5,557.92
 die height                                             core and 3.78 um each side           2,252.88
 =====================================================  ===================================  ===========
 

@@ -248,8 +248,8 @@ if {$design eq "deint_lane"} {
 # Top
 # ------------------------------------------------------------------
 if {$design eq "deint_top"} {
-  expect {[near [um [$die dx]] 5475.36 1] && [near [um [$die dy]] 2252.88 1]} \
-    [format "die %.2f x %.2f um, not the specification's 5,475.36 x 2,252.88 um" [um [$die dx]] [um [$die dy]]]
+  expect {[near [um [$die dx]] 5557.92 1] && [near [um [$die dy]] 2252.88 1]} \
+    [format "die %.2f x %.2f um, not the specification's 5,557.92 x 2,252.88 um" [um [$die dx]] [um [$die dy]]]
 
   array unset lane
   array unset bank
@@ -282,7 +282,7 @@ if {$design eq "deint_top"} {
     set spine [um [expr {[$bank(0,0) xMin] - [$lane(0) xMax]}]]
     set strip [um [expr {[$core xMax] - [$bank(0,3) xMax]}]]
     expect {[near $spine 800 2]} [format "spine %.2f um, not 800" $spine]
-    expect {[near $strip 320 2]} [format "east strip %.2f um, not 320" $strip]
+    expect {[near $strip 400 2]} [format "east strip %.2f um, not 400" $strip]
     for {set quad 0} {$quad < 5} {incr quad} {
       for {set column 0} {$column < 4} {incr column} {
         set box $bank($quad,$column)

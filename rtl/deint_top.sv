@@ -521,8 +521,9 @@ module deint_top
   // ------------------------------------------------------------------
   logic                 free_valid;
   logic [PAGE_BITS-1:0] free_page;
-  logic [PAGE_BITS-1:0] link_read_page;
-  logic [PAGE_BITS-1:0] link_read_next;
+  logic                 link_valid;
+  logic [PAGE_BITS-1:0] link_source;
+  logic [PAGE_BITS-1:0] link_target;
 
   page_alloc u_page_alloc (
     .clk            (clk_dp),
@@ -539,8 +540,9 @@ module deint_top
     .close_frame    (close_frame),
     .free_valid     (free_valid),
     .free_page      (free_page),
-    .link_read_page (link_read_page),
-    .link_read_next (link_read_next)
+    .link_valid     (link_valid),
+    .link_source    (link_source),
+    .link_target    (link_target)
   );
 
   // ------------------------------------------------------------------
@@ -1001,23 +1003,50 @@ module deint_top
   // Beats between issue and the decoder, the output register included
   localparam int BEAT_CREDITS = 6;
 
-  // Link read relay. The reader sits in the east strip and the link
-  // table in the spine, so the page and its link are registered on the
-  // way there and back, in flops of the top that the placer can put
-  // beside the table. The reader takes a link only at a page end, at
-  // least 64 cycles after its page was set.
+  // ------------------------------------------------------------------
+  // Link table
+  // ------------------------------------------------------------------
+  // The table lies beside the reader in the east strip, and the
+  // allocator's link choice crosses the die from the spine through one
+  // register. A link thus reaches the table three cycles after the
+  // port's link request, and the port reports its frame finished two
+  // cycles after the grant at the earliest, so a link is in the table
+  // long before the reader reaches the end of its page. The reader's
+  // page and its link are registered on the way to the table and back,
+  // and the reader takes a link only at a page end, at least 64 cycles
+  // after its page was set.
+  logic                 table_write_valid;
+  logic [PAGE_BITS-1:0] table_write_page;
+  logic [PAGE_BITS-1:0] table_write_next;
+  logic [PAGE_BITS-1:0] link_read_page;
+  logic [PAGE_BITS-1:0] link_read_next;
   logic [PAGE_BITS-1:0] reader_link_page;
   logic [PAGE_BITS-1:0] reader_link_next;
 
   always_ff @(posedge clk_dp or negedge rst_n_dp) begin
     if (!rst_n_dp) begin
-      link_read_page   <= '0;
-      reader_link_next <= '0;
+      table_write_valid <= 1'b0;
+      table_write_page  <= '0;
+      table_write_next  <= '0;
+      link_read_page    <= '0;
+      reader_link_next  <= '0;
     end else begin
-      link_read_page   <= reader_link_page;
-      reader_link_next <= link_read_next;
+      table_write_valid <= link_valid;
+      table_write_page  <= link_source;
+      table_write_next  <= link_target;
+      link_read_page    <= reader_link_page;
+      reader_link_next  <= link_read_next;
     end
   end
+
+  link_table u_link_table (
+    .clk         (clk_dp),
+    .write_valid (table_write_valid),
+    .write_page  (table_write_page),
+    .write_next  (table_write_next),
+    .read_page   (link_read_page),
+    .read_next   (link_read_next)
+  );
 
   store_reader #(.CREDITS(BEAT_CREDITS), .LINK_LATENCY(3)) u_store_reader (
     .clk            (clk_dp),

@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // page_alloc.sv
-// Store page free map, allocation and link table
+// Store page free map, allocation and link choice
 // ------------------------------------------------------------------
 
 module page_alloc
@@ -25,8 +25,9 @@ module page_alloc
   input  logic                       free_valid,
   input  logic [PAGE_BITS-1:0]       free_page,
 
-  input  logic [PAGE_BITS-1:0]       link_read_page,
-  output logic [PAGE_BITS-1:0]       link_read_next
+  output logic                       link_valid,
+  output logic [PAGE_BITS-1:0]       link_source,
+  output logic [PAGE_BITS-1:0]       link_target
 );
 
   localparam int GROUP_PAGES = 8;
@@ -304,19 +305,13 @@ module page_alloc
   end
 
   // ------------------------------------------------------------------
-  // Link table, one write a cycle
+  // Link choice, one write a cycle
   // ------------------------------------------------------------------
   // A store_write_port sends the second link of an allocation after the
   // first, so one table write a cycle serves the four lanes. The choice
-  // is registered and written in the next cycle, together with the
-  // grant, so that the ports' link buses drive no row decode of the
-  // table. The port reports its frame finished two cycles after the
-  // grant at the earliest, so the reader never meets a link that is
-  // still in the register.
-  logic [PAGE_BITS-1:0] link_table [PAGES];
-  logic                 link_valid;
-  logic [PAGE_BITS-1:0] link_source;
-  logic [PAGE_BITS-1:0] link_target;
+  // is registered together with the grant and leaves for the link table
+  // beside the reader, so that the ports' link buses drive nothing
+  // across the die.
   logic                 link_chosen_valid;
   logic [PAGE_BITS-1:0] link_chosen_source;
   logic [PAGE_BITS-1:0] link_chosen_target;
@@ -351,16 +346,6 @@ module page_alloc
       link_target <= link_chosen_target;
     end
   end
-
-  always_ff @(posedge clk) begin
-    for (int page = 0; page < PAGES; page++) begin
-      if (link_valid && link_source == PAGE_BITS'(page)) begin
-        link_table[page] <= link_target;
-      end
-    end
-  end
-
-  assign link_read_next = link_table[link_read_page];
 
   // ------------------------------------------------------------------
   // Assertions

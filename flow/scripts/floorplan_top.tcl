@@ -79,7 +79,7 @@ set edge_y        $row_height
 set port_strip    19.20
 set spine_width   800.0
 set sram_gap      40.0
-set east_width    320.0
+set east_width    400.0
 set lane_channel_max 40.0
 set lane_channel_min [expr {3 * $row_height}]
 
@@ -201,8 +201,10 @@ $strip setSoft
 # ------------------------------------------------------------------
 # Each lane's symbols enter on the west beside it, the decoder port
 # leaves on the east, and APB, clocks, resets and test ports come from
-# the north. Clocks and APB lie right above the spine, since a wire from
-# a pin above the bank field would have to run west over the macros.
+# the north. Clocks, test ports and APB lie right above the spine, since
+# a wire from a pin above the bank field would have to run west over the
+# macros. Over a lane the top has no free layer but Metal5, and test pins
+# placed there left about 280 of the global route's overflow (run 103).
 set east {}
 set clocks {}
 set apb {}
@@ -231,10 +233,10 @@ for {set index 0} {$index < 4} {incr index} {
 }
 set_io_pin_constraint -pin_names [lsort -dictionary $east] -group -order -region right:*
 set_io_pin_constraint -pin_names $clocks -region top:[expr {$lanes_x1 + 20}]-[expr {$lanes_x1 + 100}]
-set_io_pin_constraint -pin_names [lsort -dictionary $apb] -group -order \
-  -region top:[expr {$lanes_x1 + 110}]-[expr {$field_x - 20}]
 set_io_pin_constraint -pin_names [lsort -dictionary $test] -group -order \
-  -region top:[expr {$lanes_x1 - 500}]-$lanes_x1
+  -region top:[expr {$lanes_x1 + 110}]-[expr {$lanes_x1 + 300}]
+set_io_pin_constraint -pin_names [lsort -dictionary $apb] -group -order \
+  -region top:[expr {$lanes_x1 + 310}]-[expr {$field_x - 20}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2
 
 # ------------------------------------------------------------------

@@ -178,11 +178,14 @@ for {set quad 0} {$quad < 5} {incr quad} {
 # ------------------------------------------------------------------
 # The final merge takes one word from each row, so it lies in a band
 # along the strip's west side, where the rows' words arrive. The
-# reorderer, reader and decoder port fill the rest of the strip.
+# reorderer, reader, link table and decoder port fill the rest of the
+# strip. The link table is read only by the reader, and in the spine its
+# 160:1 read select and row decodes lay over the write ports' buses
+# (run 103: 594 of the route's 1,097 overflow over the page allocator).
 set merge_x1 [expr {$field_x1 + [um 70.0]}]
 hold_in read_merge {^u_read_merge/} \
   [list [expr {$field_x1 + $halo}] [expr {[$core yMin] + $halo}] $merge_x1 [expr {[$core yMax] - $halo}]]
-hold_in east {^(u_reorderer|u_store_reader|u_dec_port)[./]} \
+hold_in east {^(u_reorderer|u_store_reader|u_link_table|u_dec_port)[./]} \
   [list [expr {$merge_x1 + $halo}] [expr {[$core yMin] + $halo}] \
         [expr {[$core xMax] - $halo}] [expr {[$core yMax] - $halo}]]
 
