@@ -48,7 +48,7 @@ sync_2ff           many   two-flop synchronizers of single bits                 
 clock_gate         4      lane clock gates                                       spine, beside each lane
 stamp_unit         1      24-bit stamp counter                                   spine
 store_write_port   4      word intake, page table, links, queue, drop, abort     spine, beside each lane
-bank_arbiter       1      write grant of every bank by frame age                 spine
+bank_arbiter       1      write grant of every bank by queue fill and age        spine
 page_alloc         1      free map, page allocation, link choice                 spine
 bank_write_select  10     4:1 write select shared by banks k and k + 2          spine, east edge
 bank_if            20     address steering, read capture, beat select            channel below its bank
@@ -502,9 +502,12 @@ dropped or aborted frame can reach a page given to another frame.
 6.4 Bank arbiter
 ----------------
 
-In each bank's write cycles the bank_arbiter grants the bank to one requesting lane, the one whose
-head word belongs to the oldest frame in (stamp, lane) order (section 7.1), as ranked from the stamps
-of two cycles before. The stamps cross the die from the reorderer, so their order is found in two
+In each bank's write cycles the bank_arbiter grants the bank to one requesting lane. A lane whose
+write queue is full goes before a lane whose queue has room, and otherwise the lane whose head word
+belongs to the oldest frame in (stamp, lane) order (section 7.1) wins. The rank is taken from the
+stamps of two cycles before and the queue counts of one cycle before. A full queue means that its
+lane's pipeline is stalled, so the lane that waits longest at the banks is served first and no lane
+falls behind lanes that run in step with it. The stamps cross the die from the reorderer, so their order is found in two
 registered steps. Banks k and k + 2 of a quad are never written in the same cycle, so they share one
 4:1 write select (bank_write_select), placed at the spine's east edge in the channel below their
 row. The grant is combinational from the queue-head registers to that select,
@@ -725,8 +728,9 @@ of a supported frame ends on the first word of a page, so every tail word finds 
 is queued in the cycle after it is taken. The page request of section 6.3 therefore does not enter the
 budget. A frame is finished once its last word is queued, so the write parity of the tail words does
 not enter the budget while the queue has room. This matters for 16APSK normal frames, whose tail
-words (1,012, 2,024, 3,037 and 4,049) all lie in banks 0 and 1. The arbiter favours the oldest
-frame, so the queue of the frame being timed drains first. The testbench measures the figure over
+words (1,012, 2,024, 3,037 and 4,049) all lie in banks 0 and 1. Among queues with room the arbiter
+favours the oldest frame, so the queue of the frame being timed drains first, and only a full queue
+of another lane goes before it. The testbench measures the figure over
 both parities and every arbiter state (FIGURE release_cycles).
 
 9.2 Bank grant path
@@ -780,8 +784,9 @@ new page (two cycles a link), from an accepted terminal until two cycles after f
 the cycle after an abort or a drop. The pages of an aborted or dropped frame are returned by one
 request that does not hold the port, however many lanes return pages together (section 6.5). An
 abort therefore holds wr_ready low for two cycles (the held wr_abort and the cycle after it) and a
-drop for one, which the queue bound below covers. Because every queued word is written within 32
-cycles, the queue frees a place within 32 cycles of filling, so a stall lasts at most 32 cycles. In
+drop for one, which the queue bound below covers. A full queue wins its bank against every queue
+with room, and every queued word is written within 32 cycles, so the queue frees a place within 32
+cycles of filling and a stall lasts at most 32 cycles. In
 that time at most 29 symbols arrive (0.9 a cycle, the input limit of the interface document), and
 one entry can hold an ABORT marker, so the depth must be at least 30. The stages after the FIFO hold
 their contents during a stall and add no room.

@@ -13,6 +13,7 @@ module bank_arbiter
   input  logic [LANES*STAMP_BITS-1:0] frame_stamp,
   output logic [BANKS/2*LANES-1:0]    pair_grant,
   output logic [LANES-1:0]            head_accept,
+  input  logic [LANES-1:0]            queue_full,
 
   output logic                        odd_cycle
 );
@@ -39,9 +40,13 @@ module bank_arbiter
   // ------------------------------------------------------------------
   // Lane rank
   // ------------------------------------------------------------------
-  // above[j][i] means lane j wins a bank against lane i. It is the
-  // stamp order of the lanes' current write frames, ties to the lower
-  // lane, and is registered so that the grant sees flops only. The
+  // above[j][i] means lane j wins a bank against lane i. A full write
+  // queue wins against a queue with room, since its lane's pipeline is
+  // stalled, and otherwise the stamp order of the lanes' current write
+  // frames decides, ties to the lower lane. By stamps alone a lane
+  // behind others running in step would wait at every bank and its
+  // FIFO would fill. The rank is registered so that the grant sees
+  // flops only, and a full queue counts from the previous cycle. The
   // stamps arrive late from across the die, so the sign of their 24-bit
   // difference is found in two registered steps. The first compares
   // the stamps' lower 23 bits in three slices, the second joins the
@@ -118,7 +123,10 @@ module bank_arbiter
       end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        above[lane] <= above_next[lane];
+        for (int other = 0; other < LANES; other++) begin
+          above[lane][other] <= (queue_full[lane] && !queue_full[other])
+                                || (queue_full[lane] == queue_full[other] && above_next[lane][other]);
+        end
       end
     end
   end

@@ -471,6 +471,7 @@ module deint_top
   logic [LANES*BANK_ADDR_BITS-1:0] head_addr;
   logic [LANES*WORD_BITS-1:0]      head_data;
   logic [LANES-1:0]                head_accept;
+  logic [LANES-1:0]                queue_full;
   logic [BANKS/2*LANES-1:0]        pair_grant;
   logic                            odd_cycle;
 
@@ -509,6 +510,7 @@ module deint_top
       .head_addr      (head_addr[lane*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
       .head_data      (head_data[lane*WORD_BITS +: WORD_BITS]),
       .head_accept    (head_accept[lane]),
+      .queue_full     (queue_full[lane]),
       .read_valid     (read_valid),
       .read_quad      (read_quad),
       .read_pair      (read_pair),
@@ -555,6 +557,7 @@ module deint_top
     .frame_stamp (frame_stamp),
     .pair_grant  (pair_grant),
     .head_accept (head_accept),
+    .queue_full  (queue_full),
     .odd_cycle   (odd_cycle)
   );
 

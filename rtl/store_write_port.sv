@@ -42,6 +42,7 @@ module store_write_port
 
   // bank request
   output logic [BANKS-1:0]           head_target,
+  output logic                       queue_full,
   output logic [BANK_ADDR_BITS-1:0]  head_addr,
   output logic [WORD_BITS-1:0]       head_data,
   input  logic                       head_accept,
@@ -571,6 +572,7 @@ module store_write_port
   end
 
   assign head_target = target;
+  assign queue_full  = queue_count == COUNT_BITS'(QUEUE_DEPTH);
   assign head_addr   = slot_addr[queue_read];
   assign head_data   = slot_data[queue_read];
 
