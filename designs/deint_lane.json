@@ -64,6 +64,7 @@
       "+test=wrap",
       "+test=capacity",
       "+test=errors",
+      "+test=rates",
       "+test=switch",
       "+test=resets",
       "+test=apb",

@@ -174,8 +174,10 @@ module deint_top_tb;
   int           dropped_log  [4][$];
 
   // stimulus and scoreboard
-  int           burst_length[4];
+  logic [31:0]  burst_mask  [4];
   int           burst_slot  [4];
+  logic [31:0]  input_window[4];
+  int           input_peak  [4];
   lane_step     schedule    [4][$];
   frame_item    lane_frames [4][$];
   frame_item    group_last  [4];
@@ -527,10 +529,10 @@ module deint_top_tb;
 
         STEP_FRAME: begin
           frame = step.frame;
-          if (burst_length[lane] != 0) begin
-            // a burst of burst_length symbols opens every 32 cycles, and it runs on across frames
+          if (burst_mask[lane] != 0) begin
+            // a symbol goes out in each slot of the 32-cycle mask that is set, and the slots run on across frames
             burst_slot[lane] = (burst_slot[lane] + 1) % 32;
-            if (burst_slot[lane] == 0 || burst_slot[lane] > burst_length[lane])
+            if (!burst_mask[lane][burst_slot[lane]])
               return;
             if (frame.sent == 0)
               register_frame(lane, frame);
@@ -599,6 +601,24 @@ module deint_top_tb;
             && other.last_cycle < frame.last_cycle)
           fail($sformatf("latency set-up: frame %0d ended while frame %0d waited", frame.id, other.id));
       end
+  endfunction
+
+  // Most symbols taken in any 32 consecutive cycles, for the runs that must stay within the input limit
+  function automatic void note_input(int lane);
+    input_window[lane] = {input_window[lane][30:0], sym_valid[lane]};
+    if ($countones(input_window[lane]) > input_peak[lane])
+      input_peak[lane] = $countones(input_window[lane]);
+  endfunction
+
+  function automatic void check_input_limit(string where);
+    $display("note: %s, most symbols in 32 cycles on lanes 0 to 3: %0d %0d %0d %0d", where, input_peak[0],
+             input_peak[1], input_peak[2], input_peak[3]);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (input_peak[lane] > 29)
+        fail($sformatf("%s set-up: lane %0d sent %0d symbols in 32 cycles, over the input limit of 29", where, lane,
+                       input_peak[lane]));
+      input_peak[lane] = 0;
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -832,8 +852,10 @@ module deint_top_tb;
 
   always @(negedge clk_dp_out) begin
     if (bench_active && rst_n) begin
-      for (int lane = 0; lane < 4; lane++)
+      for (int lane = 0; lane < 4; lane++) begin
         drive_lane(lane);
+        note_input(lane);
+      end
       watch_output();
     end
   end
@@ -1352,6 +1374,9 @@ module deint_top_tb;
       dropped_log[lane].delete();
       sym_valid[lane] = 0;
       sym_sof[lane] = 0;
+      burst_mask[lane] = '0;
+      input_window[lane] = '0;
+      input_peak[lane] = 0;
     end
     in_frame = 0;
     out_frame = null;
@@ -2518,7 +2543,7 @@ module deint_top_tb;
     start = cycle + 20;
     cut = start + count / 29 * 32 + count % 29;
     for (int lane = 0; lane < 4; lane++) begin
-      burst_length[lane] = 29;
+      burst_mask[lane] = 32'h3FFF_FFFE;
       burst_slot[lane] = 0;
       queue_until(lane, start);
       void'(queue_frame(lane, first, 900, count));
@@ -2533,7 +2558,7 @@ module deint_top_tb;
                                                            lane, count));
     wait_quiet();
     for (int lane = 0; lane < 4; lane++)
-      burst_length[lane] = 0;
+      burst_mask[lane] = '0;
     check_counters("errors, aborts in bursts");
   endtask
 
@@ -2744,6 +2769,50 @@ module deint_top_tb;
       frame.times_out = k == 1;
     end
   endfunction
+
+  // ------------------------------------------------------------------
+  // rates: unbonded lanes at 0.885 and 0.9 symbols a cycle
+  // ------------------------------------------------------------------
+  // Four lanes start 16APSK normal frames of one PLS code in the same cycle from an empty store, lane 3
+  // at 0.9 symbols a cycle and the others at 0.885, each followed by a second frame. All are within the
+  // input limit, so no symbol may be lost and every frame must leave whole.
+  task automatic test_rates();
+    int         start;
+    int         modcod;
+    logic [7:0] first;
+    logic [7:0] second;
+    frame_item  heads[4];
+
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane, 0);
+    clear_counters("rates start");
+    ready_per_mille = 1000;
+    modcod = random_modcod(4, 0);
+    first = pls_of(modcod, 0, 0);
+    second = pls_of(modcod == 23 ? 18 : modcod + 1, 0, 0);
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      heads[lane] = queue_frame(lane, first, lane == 3 ? 900 : 885);
+      void'(queue_frame(lane, second, lane == 3 ? 900 : 885));
+    end
+
+    // Read the counters once the first frames are in, so that a lost symbol is reported ahead of the
+    // release order that it upsets.
+    for (int lane = 0; lane < 4; lane++)
+      while (heads[lane].last_cycle < 0)
+        wait_cycles(1);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(lane_reg(lane, OFF_OVERFLOW), 0, $sformatf("rates: lane %0d OVERFLOW_COUNT after the first frames",
+                                                           lane));
+      reg_expect(lane_reg(lane, OFF_ABORT), 0, $sformatf("rates: lane %0d ABORT_COUNT after the first frames", lane));
+    end
+
+    wait_programs();
+    check_input_limit("rates");
+    wait_quiet();
+    check_counters("rates");
+  endtask
 
   // ------------------------------------------------------------------
   // switch: wideband to narrowband and back with lanes drained
@@ -3408,6 +3477,7 @@ module deint_top_tb;
       "wrap":     test_wrap();
       "capacity": test_capacity();
       "errors":   test_errors();
+      "rates":    test_rates();
       "switch":   test_switch();
       "resets":   test_resets();
       "apb":      test_apb();

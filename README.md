@@ -45,7 +45,8 @@ What keeps the design from being signed off:
   stage has never met the insertion limit on its own. The route stage now balances clk_dp_out.
 - A probe found lane 3's FIFO overflowing at input within the interface's limit of 29 symbols in 32
   cycles (four lanes, lanes 0 to 2 at 0.885 symbols a cycle and lane 3 at 0.9), so frames can still be
-  lost without an input fault. It is not fixed.
+  lost without an input fault. It is not fixed, and the bench's rates run, which holds the case,
+  fails on the RTL.
 - A probe outside the testbench found queued words waiting up to 39 cycles in 61 of 3,598 runs at 29
   symbols in 32 cycles, against the store's 32-cycle bound (specification, section 6.3), which the
   store asserts. No bench run reaches it, and no FIFO overflowed (highest fill 28 of 38).
@@ -84,7 +85,7 @@ their records.
 | clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | -0.557 ns slow, -0.513 ns fast on run 102's tree (estimated parasitics, tree stage's cells), open; +0.06 ns on the route stage's estimate after its step; not measured on a routed layout | run 102, own clock check |
 | top global-route overflow | 0 | 834 after the route stage's global route, left to the detailed router; open | run 102 |
 | top detailed route | no markers | run 98: 0 router markers after the seventh pass; run 102 not routed | run 98 |
-| testbench on RTL, ten runs | all pass | all pass (47 s in all) | signoff bench, commit 539ea87 |
+| testbench on RTL, eleven runs | all pass | the ten runs before rates pass (47 s in all, commit 539ea87); rates fails | signoff bench |
 | testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 04a4277 |
@@ -108,7 +109,7 @@ against the requirements and the plan alone, and its findings are T1 to T5 of th
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model, which passes
 on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
-ten runs pass at both levels on the RTL of commit 7a7e05f; the SDC of the three modes at both
+runs other than rates pass at both levels on the RTL of commit 7a7e05f; the SDC of the three modes at both
 levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
 RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99). Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
 it met setup and hold at both corners in every mode, the clock-pin slew limits and the slew and
@@ -138,7 +139,8 @@ Open, with the misses of the checks listed in signoff/pending:
   16APSK lanes starting together, lanes 0 to 2 at 0.885 symbols a cycle and lane 3 at 0.9, each at
   most 29 symbols in any 32 cycles, overflow lane 3's FIFO and abort its frame, because lane 3 loses
   every bank tie and the slower lanes keep coming back into step with it. At 0.890 the store's
-  32-cycle assertion fires instead. The bench does not hold this case, since it fails on the RTL.
+  32-cycle assertion fires instead. The bench's rates run holds this case and fails on the RTL:
+  lane 3's OVERFLOW_COUNT and ABORT_COUNT read 1, and its first frame never leaves.
 - Findings T2 and T3 of the design review are open (low): further frames can be dropped in a store
   past its page demand while a dropped frame's pages are on their way back, and the interface
   document has no row for the terminal of a dropped frame.
