@@ -85,6 +85,7 @@
       "+test=capacity",
       "+test=errors",
       "+test=rates",
+      "+test=bursts",
       "+test=switch",
       "+test=resets",
       "+test=apb",

@@ -786,12 +786,12 @@ their contents during a stall and add no room.
 
 After a stall the FIFO drains at only 0.1 entries a cycle (one read against 0.9 written), so a
 second stall within about 290 cycles adds to the first. The workload run, the errors run's four
-lanes cut together at 29 symbols in 32 cycles and the rates run must show no overflow. The testbench
-does not report the FIFO's fill. LANE_FIFO_DEPTH was 32 at first synthesis, where the lane came to
-20,185 logic cells (ORFS synthesis, buffers and ties excluded). Once clock gating was in synthesis
-the lane came to 15,286 cells at depth 30, 15,878 at depth 38 and 16,391 at depth 39. The depth is
-therefore 38, the depth nearest 16,000 cells, which is eight entries above the least that covers the
-stall.
+lanes cut together at 29 symbols in 32 cycles and the rates and bursts runs must show no overflow.
+The testbench does not report the FIFO's fill. LANE_FIFO_DEPTH was 32 at first synthesis, where the
+lane came to 20,185 logic cells (ORFS synthesis, buffers and ties excluded). Once clock gating was
+in synthesis the lane came to 15,286 cells at depth 30, 15,878 at depth 38 and 16,391 at depth 39.
+The depth is therefore 38, the depth nearest 16,000 cells, which is eight entries above the least
+that covers the stall.
 
 10 Store capacity
 =================
@@ -1016,6 +1016,9 @@ errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a 
 rates       four unbonded lanes starting 16APSK normal frames of one PLS code in one cycle, lanes 0
             to 2 at 0.885 and lane 3 at 0.9 symbols a cycle, two frames a lane, every frame whole
             with no overflow and no abort, the input limit checked on the stimulus
+bursts      four bonded lanes at 29 symbols in every 32 cycles (slot mask FFBFF7FE), lane 3 starting
+            412 cycles after the others, the store's assertion that every queued word is written
+            within 32 cycles (section 6.3), every frame whole with no overflow
 apb         register map, reset values, pslverr, W1C and counter clears, accesses that meet
             (interface, section 5), FRAME_COUNT while a frame waits with dec_ready low
 kat         known-answer vectors of descrambler, demapper and deinterleaver from the model, and

@@ -2815,6 +2815,45 @@ module deint_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // bursts: bonded lanes at 29 symbols in every 32 cycles, lane 3 late
+  // ------------------------------------------------------------------
+  // Four bonded lanes send two 16APSK normal frames each through the 32-slot mask FFBFF7FE, which
+  // leaves slots 0, 11 and 22 empty. Lane 3 starts 412 cycles after the others, so it holds the
+  // youngest frame of the group. Every queued word must be written within 32 cycles, which the store
+  // asserts, and every frame must leave whole with no overflow.
+  task automatic test_bursts();
+    int start;
+
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, 0, 0);
+    clear_counters("bursts start");
+    ready_per_mille = 1000;
+
+    // The wait of a queued word depends cycle by cycle on when the lanes meet at the banks. Keep the
+    // slot phases, lane 3's offset and the odd start cycle, counted from power-on, as they are.
+    start = cycle + 20;
+    if (start % 2 == 0)
+      start++;
+    for (int lane = 0; lane < 4; lane++) begin
+      burst_mask[lane] = 32'hFFBF_F7FE;
+      burst_slot[lane] = lane == 3 ? 10 : 30;
+      queue_until(lane, lane == 3 ? start + 412 : start);
+      repeat (2)
+        void'(queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0)));
+    end
+
+    wait_programs();
+    check_input_limit("bursts");
+    for (int lane = 0; lane < 4; lane++) begin
+      burst_mask[lane] = '0;
+      reg_expect(lane_reg(lane, OFF_OVERFLOW), 0, $sformatf("bursts: lane %0d OVERFLOW_COUNT after the last symbol",
+                                                           lane));
+    end
+    wait_quiet();
+    check_counters("bursts");
+  endtask
+
+  // ------------------------------------------------------------------
   // switch: wideband to narrowband and back with lanes drained
   // ------------------------------------------------------------------
   task automatic send_short_frames(string where);
@@ -3478,6 +3517,7 @@ module deint_top_tb;
       "capacity": test_capacity();
       "errors":   test_errors();
       "rates":    test_rates();
+      "bursts":   test_bursts();
       "switch":   test_switch();
       "resets":   test_resets();
       "apb":      test_apb();

@@ -49,7 +49,8 @@ What keeps the design from being signed off:
   fails on the RTL.
 - A probe outside the testbench found queued words waiting up to 39 cycles in 61 of 3,598 runs at 29
   symbols in 32 cycles, against the store's 32-cycle bound (specification, section 6.3), which the
-  store asserts. No bench run reaches it, and no FIFO overflowed (highest fill 28 of 38).
+  store asserts. No FIFO overflowed (highest fill 28 of 38). The bench's bursts run holds one such
+  case and fails on the RTL, where the assertion fires on lane 3.
 - The project's own switch check fails on run 98's routed netlist: clk_dp's shortest phase is
   4.909 ns at the farthest lane sink, under the specification's 5.0 ns (the design review's R4
   residual), and its own clock check fails on clk_dp insertion (5.142 ns against 5.1 ns).
@@ -85,7 +86,7 @@ their records.
 | clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | -0.557 ns slow, -0.513 ns fast on run 102's tree (estimated parasitics, tree stage's cells), open; +0.06 ns on the route stage's estimate after its step; not measured on a routed layout | run 102, own clock check |
 | top global-route overflow | 0 | 834 after the route stage's global route, left to the detailed router; open | run 102 |
 | top detailed route | no markers | run 98: 0 router markers after the seventh pass; run 102 not routed | run 98 |
-| testbench on RTL, eleven runs | all pass | the ten runs before rates pass (47 s in all, commit 539ea87); rates fails | signoff bench |
+| testbench on RTL, twelve runs | all pass | the ten runs before rates and bursts pass (47 s in all, commit 539ea87); rates and bursts fail | signoff bench |
 | testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 04a4277 |
@@ -109,7 +110,7 @@ against the requirements and the plan alone, and its findings are T1 to T5 of th
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model, which passes
 on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
-runs other than rates pass at both levels on the RTL of commit 7a7e05f; the SDC of the three modes at both
+runs other than rates and bursts pass at both levels on the RTL of commit 7a7e05f; the SDC of the three modes at both
 levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
 RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99). Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
 it met setup and hold at both corners in every mode, the clock-pin slew limits and the slew and
@@ -134,7 +135,7 @@ Open, with the misses of the checks listed in signoff/pending:
   32 cycles, four 16APSK lanes with SKEW up to 400 left queued words waiting up to 39 cycles in 61 of
   3,598 runs, and the store's assertion fired. The FIFO depth rule rests on that bound, although no
   run overflowed (highest fill 28 of 38). The specification's sections 6.3 and 9.4 and the
-  interface document still give 32 cycles.
+  interface document still give 32 cycles. The bench's bursts run holds one such case.
 - A FIFO overflow within the input limit (data loss, found by a probe, not yet fixed): four unbonded
   16APSK lanes starting together, lanes 0 to 2 at 0.885 symbols a cycle and lane 3 at 0.9, each at
   most 29 symbols in any 32 cycles, overflow lane 3's FIFO and abort its frame, because lane 3 loses
@@ -195,7 +196,9 @@ Open, with the misses of the checks listed in signoff/pending:
 - `make lint` stops on one Verilator warning (SYNCASYNCNET on the lane's rst_n, which an assertion
   of lane_frame_ctrl.sv uses in its disable), which it also gave before the mends. CI does not run
   it. The bench's ten runs took 42 to 52 s together through the sign-off command on a loaded machine,
-  over the 40 s that keeps gatesim and mutants quick.
+  over the 40 s that keeps gatesim and mutants quick. With rates and bursts the twelve runs took
+  39.6 s of simulation (36.2 s for the ten before them on the same machine), where rates and bursts
+  stop early on their failures.
 - The clock switch's enable of clk_w without waiting for the clk_n gate to close (clk_switch.sv:62,
   '!active_n' stuck at 1) survived the bench on commit 32f81df, since the switch run looked only for
   short phases. Commit 222a1d5 adds a break-before-make check that makes the switch run fail on it,
