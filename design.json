@@ -85,6 +85,8 @@
       "+test=wrap",
       "+test=capacity",
       "+test=errors",
+      "+test=rates",
+      "+test=bursts",
       "+test=switch",
       "+test=resets",
       "+test=apb",
