@@ -224,10 +224,13 @@ table, or the table states that the order is free.
 =================================================  ========================================================
 Requests                                           Outcome
 =================================================  ========================================================
-two lanes request one bank in one cycle            The lane whose head word belongs to the older frame by
-                                                   (stamp, lane), with the stamps of two cycles before, is
-                                                   granted. The other waits for the bank's next write cycle. Every
-                                                   queued word is written within 32 cycles.
+two lanes request one bank in one cycle            A lane whose four-word write queue was full in the cycle
+                                                   before is granted ahead of a lane whose queue had room.
+                                                   Otherwise the lane whose head word belongs to the older
+                                                   frame by (stamp, lane), with the stamps of two cycles
+                                                   before, is granted. The other waits for the bank's next
+                                                   write cycle. Every queued word is written within 32
+                                                   cycles.
 a read and a write of one bank                     They never meet. Banks 0 and 1 are read in even and
                                                    written in odd cycles, banks 2 and 3 the reverse.
 a read of a word that is still queued              It never happens (specification, section 8). The
