@@ -379,6 +379,11 @@ has words 0 to 4,049. A short frame has words 0 to 1,012, and word 1,012 holds p
 a column boundary can fall inside a word. The lane then holds the word's head fragment until the
 column tail completes it. Every word is written exactly once and whole, in any order.
 
+Each column completes one word every 16 rows, in the row in which its code position reaches the end
+of a word. The lane's write queue keeps two words a column and passes one word a cycle to the write
+port, the lowest column first. The pipeline before the write queue stalls once any column holds two
+words.
+
 5 Lane
 ======
 
@@ -503,11 +508,12 @@ dropped or aborted frame can reach a page given to another frame.
 ----------------
 
 In each bank's write cycles the bank_arbiter grants the bank to one requesting lane. A lane whose
-write queue is full goes before a lane whose queue has room, and otherwise the lane whose head word
-belongs to the oldest frame in (stamp, lane) order (section 7.1) wins. The rank is taken from the
-stamps of two cycles before and the queue counts of one cycle before. A full queue means that its
-lane's pipeline is stalled, so the lane that waits longest at the banks is served first and no lane
-falls behind lanes that run in step with it. The stamps cross the die from the reorderer, so their order is found in two
+write queue is full goes before a lane whose queue has room, and otherwise the lane whose frame is
+the oldest in (stamp, lane) order (section 7.1) wins. A lane's stamp is that of the frame its write
+port works on, so the words of a finished frame that are still queued rank with the lane's next
+frame. The rank is taken from the stamps of two cycles before and the queue counts of one cycle
+before. A full queue holds its lane's wr_ready low, so a lane that has lost the banks to others is
+served before they are, and a lane in step behind others is not held back at every bank. The stamps cross the die from the reorderer, so their order is found in two
 registered steps. Banks k and k + 2 of a quad are never written in the same cycle, so they share one
 4:1 write select (bank_write_select), placed at the spine's east edge in the channel below their
 row. The grant is combinational from the queue-head registers to that select,
@@ -1014,7 +1020,7 @@ resets      each reset alone and together, at its minimum length, in mid-traffic
             crossing, an access in the first cycle after each reset
 errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a frame, TIMEOUT abort
             it, also at TIMEOUT 700), TIMEOUT lowered during a gap, an overflow of lane 3 above the
-            input limit while it loses every bank tie, the same contention within the limit stalling
+            input limit under bank contention, the same contention within the limit stalling
             lane 3's pipeline, four lanes cut together at 29 symbols in 32 cycles, disable after a
             frame's last symbol, a sym_sof around
             the cycle the disable arrives, aborts just before the end of normal frames with a stalled
