@@ -14,6 +14,10 @@ The plan was read against the requirements alone, and each fault below was shown
 failing case. R1 to R9 come from the first reading, S1 to S6 from a second reading of the fixed plan.
 T1 to T5 come from a reading of the changed return of an aborted or dropped frame's pages in one
 request (specification, sections 6.3, 6.5 and 9.4), against the requirements and the plan alone.
+U1 to U8 come from a reading of the bank arbiter's full-queue rank and of the link table's place
+beside the reader (sections 6.4, 6.5, 8, 9.1 and 9.4), also against the requirements and the plan
+alone. The reading worked its cases through a cycle model of its own, written from the plan, and
+the cases that the model failed were then simulated on the RTL.
 The specification carries every fix. The findings are listed in the following table with the test
 or run that covers each. Test names are runs of the testbench, and results are kept with the runs.
 
@@ -215,3 +219,67 @@ or run that covers each. Test names are runs of the testbench, and results are k
      - low
      - The claim is removed. The depth rule is unchanged.
      - none
+   * - U1
+     - In the reading's model, four unbonded 16APSK lanes with lanes 0 to 2 at 0.885 symbols a cycle
+       and lane 3 at 0.9 still overflowed lane 3's FIFO under the full-queue rank, because a lane
+       whose pipeline runs also fills its queue whenever it loses a slot. Lanes 0 to 2 at 0.87, 0.89
+       and 0.895 overflowed as well.
+     - high
+     - Not shown on the RTL, whose lane write queue holds two words a column ahead of the port, which
+       the model left out. On the RTL every one of these cases kept every FIFO at one entry. The
+       sentence that called a full queue a stalled pipeline is corrected. Keeping lanes in step out of
+       one quad by the page choice, which the reading proposed, is not made.
+     - rates, bursts; probe runs outside the testbench (runs/bank_contention.rst)
+   * - U2
+     - The FIFO depth rule covers one stall. A lane at 29 symbols in 32 cycles (0.906 a cycle, not 0.9)
+       gains in every stalled cycle and drains 0.094 entries in every other, so stalls in more than
+       about 9% of its cycles fill any FIFO, and the plan bounds neither their number nor their
+       spacing.
+     - high
+     - None yet. The share of stalled cycles is not bounded in the plan. In 623 probe runs at 29
+       symbols in 32 cycles on the RTL the highest fill was one entry, which is the worst case found,
+       not a bound.
+     - rates, bursts; probe runs outside the testbench
+   * - U3
+     - An oldest frame whose last words wait behind a full queue of another lane at their banks is
+       finished late. In the model four 16APSK normal lanes at 0.9, lane 0 one cycle ahead, gave a
+       release latency of 28 cycles against 24.
+     - high
+     - Not shown on the RTL. Four 16APSK normal lanes at 0.9 and at 29 symbols in 32 cycles, lane 0
+       one to eight cycles ahead, and the same with short frames, gave 23 and 24 cycles. The release
+       run does not hold this case, and the 24-cycle budget has no margin for it.
+     - release; probe runs outside the testbench
+   * - U4
+     - The 32-cycle bound on a queued word is asserted but not derived. In the model a lane at 0.895
+       whose frames start later waited 45 cycles, and a QPSK lane at 0.5 beside three 16APSK lanes
+       at 0.9 waited 50 cycles.
+     - medium
+     - Not shown on the RTL, where both cases ran without the store's assertion firing and with every
+       FIFO at one entry. The bound is still not derived.
+     - bursts (the store's assertion); probe runs outside the testbench
+   * - U5
+     - The interface document's row for two lanes requesting one bank gave the grant by frame age
+       alone, and the errors run's entry still said that lane 3 loses every bank tie.
+     - medium
+     - Both state the full-queue rank.
+     - none
+   * - U6
+     - The plan did not state when the lane passes its words to the write port, and every bound on
+       the banks depends on it.
+     - medium
+     - Section 4.6 states the order (two places a column, lowest column first, one word a cycle).
+     - kat, workload
+   * - U7
+     - The stamp that ranks a finished frame's words still in the queue was not defined.
+     - low
+     - Section 6.4 states it. The lane's rank is that of the frame its port works on, so those words
+       rank with the lane's next frame.
+     - release
+   * - U8
+     - The link table's text left the cycle in which a link can be read unclear, granted links both
+       in round robin and lower lane first, and left the margin to the finish report at zero.
+     - low
+     - Section 6.5 gives the cycles (chosen in n, readable from n + 3, report from n + 3) and the
+       lower-lane-first choice. The margin stays at zero, since the reader reads a link no earlier
+       than 64 cycles after it reaches its page.
+     - capacity, workload

@@ -539,14 +539,14 @@ free map never waits for the lanes' requests. A group that the second step has j
 chosen once more by the first, which costs one cycle without a new offer, so the allocator offers
 160 pages in 179 cycles from an empty store.
 
-Link writes are granted in the same way. The choice is registered together with the grant and
-crosses the die through one register of the top to link_table, which lies beside the reader in the
-east strip and writes it in the next cycle. The port reports its frame finished two cycles after the
-last link grant at the earliest, so a link is in the table by the cycle of the report. A
-write port drives the allocator from its own registers and every answer is a register of the
-allocator, so no path runs from a lane or a write port through the allocator into a write port
-within one cycle. The link table takes one write a cycle, with the lower lane first, and a lane is
-left out of the choice in the cycle its link grant arrives.
+Link writes are chosen one a cycle, the lower lane first, and a lane is left out of the choice in
+the cycle its link grant arrives. The choice is registered together with the grant and crosses the
+die through one register of the top to link_table, which lies beside the reader in the east strip.
+A link chosen in cycle n is thus written at the end of cycle n + 2 and can be read from cycle n + 3.
+The port reports its frame finished two cycles after the last link grant (cycle n + 1) at the
+earliest, so a link is in the table by the cycle of the report. A write port drives the allocator
+from its own registers and every answer is a register of the allocator, so no path runs from a lane
+or a write port through the allocator into a write port within one cycle.
 
 A granted page records its lane and is open from the cycle after the answer. A write port's
 close_frame clears the open bits of its lane's pages, and its return_frame frees every open page of
