@@ -236,7 +236,7 @@ or run that covers each. Test names are runs of the testbench, and results are k
        about 9% of its cycles fill any FIFO, and the plan bounds neither their number nor their
        spacing.
      - high
-     - None yet. The share of stalled cycles is not bounded in the plan. In 623 probe runs at 29
+     - None yet. The share of stalled cycles is not bounded in the plan. In 773 probe runs at 29
        symbols in 32 cycles on the RTL the highest fill was one entry, which is the worst case found,
        not a bound.
      - rates, bursts; probe runs outside the testbench

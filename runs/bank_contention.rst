@@ -61,13 +61,14 @@ every lane that still has room, so the release figure stays at 24.
 
 The 61 probe configurations in which the 32-cycle assertion had fired (of 3,598 runs of four 16APSK
 lanes at 29 symbols in 32 cycles, SKEW up to 400, lanes up to 412 cycles apart) were run again on
-commit f875a81's arbiter. Then 562 new random runs of the same probe were made: 150 with mixed groups,
-patterns, pilots and offsets, 150 with the lanes in step, and 262 with a late youngest lane.
+commit f875a81's arbiter. Then 712 new random runs of the same probe were made: 150 with mixed groups,
+patterns, pilots and offsets, 150 with the lanes in step, 262 with a late youngest lane and 150 that
+line up a long queue stall with a page crossing of four lanes (56 million cycles in all).
 
 =======================================  ===============  ===============
 Figure                                   commit 7a7e05f   commit f875a81
 =======================================  ===============  ===============
-runs with the 32-cycle assertion fired   61 of 3,598      0 of 623
+runs with the 32-cycle assertion fired   61 of 3,598      0 of 773
 longest wait of a queued word (cycles)   39               28
 highest FIFO fill (of 38)                28               1
 overflows                                0                0
