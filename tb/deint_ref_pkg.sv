@@ -80,9 +80,12 @@ package deint_ref_pkg;
     int rate;
     int pause_at     = -1;
     int pause_cycles = 0;
+    int gap_period   = 0;
+    int gap_phase    = 0;
     int sent         = 0;
     int paused       = 0;
     int accumulator  = 0;
+    bit gapped       = 0;
 
     // bookkeeping
     int group;

@@ -546,6 +546,10 @@ module deint_top_tb;
             if (frame.paused == frame.pause_cycles)
               frame.accumulator = 1000 - frame.rate;
             return;
+          end else if (frame.gap_period != 0 && frame.sent % frame.gap_period == frame.gap_phase && !frame.gapped) begin
+            // one empty cycle ahead of the symbol
+            frame.gapped = 1;
+            return;
           end else begin
             frame.accumulator += frame.rate;
             if (frame.accumulator < 1000)
@@ -554,6 +558,7 @@ module deint_top_tb;
             drive_symbol(lane, frame.sym_i[frame.sent], frame.sym_q[frame.sent], frame.pls, 0);
           end
           frame.sent++;
+          frame.gapped = 0;
           if (frame.sent >= frame.send_count) begin
             frame.last_cycle = cycle;
             if (frame.measure)
@@ -2420,6 +2425,7 @@ module deint_top_tb;
 
     overflow_above_limit();
     stalls_within_limit();
+    stalls_with_gaps();
 
     // A gap of TIMEOUT - 1 cycles without sym_valid keeps the frame, a gap of TIMEOUT cycles aborts it.
     // At TIMEOUT 2 the one-cycle gaps of the 0.9 rate must pass.
@@ -2501,9 +2507,8 @@ module deint_top_tb;
     check_counters("errors, lane 3 above the limit");
   endtask
 
-  // The same contention within the input limit, with lane 3 at 0.9 and lanes 0 to 2 at 0.895. Lane
-  // 3's write port stalls again and again, and its pipeline holds with gaps of its input rate between
-  // the stages. Every frame must be whole.
+  // The same contention within the input limit, with lane 3 at 0.9 and lanes 0 to 2 at 0.895. Every
+  // frame must be whole.
   task automatic stalls_within_limit();
     int start;
 
@@ -2518,7 +2523,33 @@ module deint_top_tb;
       void'(queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), lane == 3 ? 900 : 895));
     end
     wait_quiet();
-    check_counters("errors, lane 3 stalled within the limit");
+    check_counters("errors, lane 3 under contention within the limit");
+  endtask
+
+  // Four 16APSK normal frames start in one cycle, each with one empty cycle before every symbol 9 mod
+  // 16. That is 16 symbols in 17 cycles, above the input limit. Lane 3 loses every bank tie, and its
+  // pipeline stalls right after the rows that complete the words of columns 1 and 3 (7 mod 16), while
+  // the empty cycle lies between the demapper's stages. An overflow is allowed, but every frame that
+  // leaves must be bit-exact.
+  task automatic stalls_with_gaps();
+    int        start;
+    frame_item frame;
+
+    for (int lane = 0; lane < 4; lane++)
+      lane_setup_random(lane, lane);
+    clear_counters("errors, gapped stalls start");
+    forget_order();
+    ready_per_mille = 1000;
+    start = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_until(lane, start);
+      frame = queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), 1000);
+      frame.gap_period = 16;
+      frame.gap_phase = 9;
+      frame.overflow_ok = 1;
+    end
+    wait_quiet();
+    check_counters("errors, lane 3 stalled with a gap between its stages");
   endtask
 
   // Four 16APSK normal frames are cut together by an early sym_sof after 12,000 to 16,100 symbols, so
@@ -3503,7 +3534,7 @@ module deint_top_tb;
     case (test_name)
       "workload": watchdog_us = 2500.0;
       "capacity": watchdog_us = 4000.0;
-      "errors":   watchdog_us = 5500.0;
+      "errors":   watchdog_us = 6000.0;
       "order":    watchdog_us = 2500.0;
       default:    watchdog_us = 1500.0;
     endcase
