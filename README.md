@@ -11,46 +11,43 @@ carriers in the order of their start-of-frame time stamps.
 ![routed top, run 98](runs/pictures/deint_top_final.png)
 
 The design is not signed off. Run 98, pictured, was routed and signed off at both levels (SIGNOFF
-PASS) on the RTL before commit c345396. Five faults found after it are mended in the RTL, each with
-the testbench check that failed before its mend: a TIMEOUT written below the running count never
-aborted the open frame (c345396), FRAME_COUNT counted a frame before its last beat was taken
-(bfc2a8b), the reorderer's group-order assertion fired on legal STAMP, SKEW and GROUP writes
-(bec8f76), and whole frames were lost to FIFO overflows after several lanes aborted at once, because
-an aborted or dropped frame's pages went back one a cycle while its port held the next frame
-(078b958, whose area commit 7a7e05f brings back within the size check). The tree stage now also
-balances clk_dp_out to the port registers' mean arrival, which nothing balanced or measured before
-(commit 05096af, in the route stage). Both levels are therefore laid out again
-(runs/mend_layout.rst):
+PASS) on the RTL before commit c345396. Six faults found after it are mended, those in the RTL each
+with the testbench check that failed before its mend:
 
-- The lane (run 99) was rebuilt from synthesis, and a timing patch stage on its route's extraction
-  now closes it (setup +0.098 ns, hold +0.051 ns). Its sign-off run passed every check but the record
-  of run 26's figures (wire length 1,003 mm against 842 mm). A second run, with --record, renewed
-  runs/signoff.csv and gave SIGNOFF PASS deint_lane with 27 checks passing, DRC, LVS, slack,
-  electrical, gatesim, coverage and mutants among them.
-- The top (run 102, make top-gds on commit 7877fa3 at twelve threads) was placed, given its tree and
-  stopped in its route stage, whose global route left 834 overflow and whose repair started from
-  -10.72 ns, when the balancing of clk_dp_out moved from the tree stage to the route stage. Run 103
-  (commit 05096af) took the same placement through a new tree into its route stage, whose global
-  route left 793 overflow, most of it over the page allocator in the spine, and whose repair was at
-  -3.94 ns with 1,143 violating endpoints, on the link table's read path, when it was stopped.
+- a TIMEOUT written below the running count never aborted the open frame (c345396);
+- FRAME_COUNT counted a frame before its last beat was taken (bfc2a8b);
+- the reorderer's group-order assertion fired on legal STAMP, SKEW and GROUP writes (bec8f76);
+- whole frames were lost to FIFO overflows after several lanes aborted at once, because an aborted
+  or dropped frame's pages went back one a cycle while its port held the next frame (078b958, whose
+  area commit 7a7e05f brings back within the size check);
+- within the input limit, lane 3's FIFO overflowed and queued words waited up to 39 cycles against
+  the store's 32-cycle bound, because the bank arbiter served the oldest frame first and a lane
+  behind others running in step lost every bank (f875a81: a full write queue now goes first; the
+  bench's rates and bursts runs hold the two cases, runs/bank_contention.rst);
+- clk_dp_out was neither balanced to the port registers' mean arrival nor measured (05096af, in the
+  route stage, and the own clock check of commit 8f81cf6).
+
+The link table also moved from the page allocator in the spine to the east strip beside the reader
+(commit d28807c), since in run 103 its read select and row decodes lay over the write ports' buses
+and gave most of the route's overflow. The lane (run 99) is rebuilt and signed off on the mended
+RTL. The top (run 104, make top-gds on commit f875a81 at twelve threads) is placed, given its tree
+and routed globally with 167 overflow (run 103: 793), and its route stage's repair met setup on the
+global route's estimate (+0.002 ns) with hold at -0.285 ns on one scan path. Its detailed route and
+the ECO stages after it had not finished when this README was written (runs/mend_layout.rst).
 
 What keeps the design from being signed off:
 
-- The top on the mended RTL is not routed, so it has no sign-off run. The top's figures in the
-  table below are run 98's, of the RTL before commit c345396, unless a row names run 102.
-- clk_dp_out is not yet measured on a routed layout. On run 102's tree it was 0.557 ns ahead of the
-  port registers' mean at the slow corner (0.513 ns at the fast), over the 0.3 ns that it must meet,
-  although the tree stage had read it within 0.08 ns in its own session. That session read the
-  registers about 0.7 ns earlier than a session on the written tree, which may also be why the tree
-  stage has never met the insertion limit on its own. The route stage now balances clk_dp_out.
-- A probe found lane 3's FIFO overflowing at input within the interface's limit of 29 symbols in 32
-  cycles (four lanes, lanes 0 to 2 at 0.885 symbols a cycle and lane 3 at 0.9), so frames can still be
-  lost without an input fault. It is not fixed, and the bench's rates run, which holds the case,
-  fails on the RTL.
-- A probe outside the testbench found queued words waiting up to 39 cycles in 61 of 3,598 runs at 29
-  symbols in 32 cycles, against the store's 32-cycle bound (specification, section 6.3), which the
-  store asserts. No FIFO overflowed (highest fill 28 of 38). The bench's bursts run holds one such
-  case and fails on the RTL, where the assertion fires on lane 3.
+- The top on the mended RTL has no finished layout and no sign-off run. The top's figures in the
+  table below are run 98's, of the RTL before commit c345396, unless a row names run 104.
+- clk_dp_out is not yet measured on a routed layout. On run 104's global route the route stage's
+  step set it at 5.31 ns against the port registers' mean of 5.29 ns, within the 0.3 ns that it must
+  meet, on estimated parasitics.
+- The bounds behind the FIFO depth are held by simulation, not derived. The design review's U2 to
+  U4 show that the plan bounds neither the share of stalled cycles nor the 32-cycle wait of a queued
+  word under the full-queue rank. On the RTL, 773 probe runs at 29 symbols in 32 cycles gave a
+  highest FIFO fill of one entry and a longest wait of 28 cycles. Above the input limit the store's
+  32-cycle assertion can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, in a scratch
+  run), although the specification gives the bound without that condition.
 - The project's own switch check fails on run 98's routed netlist: clk_dp's shortest phase is
   4.909 ns at the farthest lane sink, under the specification's 5.0 ns (the design review's R4
   residual), and its own clock check fails on clk_dp insertion (5.142 ns against 5.1 ns).
@@ -61,8 +58,8 @@ The full list is in signoff/pending.
 Targets against results
 -----------------------
 
-The bench figures come from the sign-off command's bench on commit 539ea87 (the RTL of commit
-7a7e05f), coverage and mutants from the runs named in the table. The
+The bench figures come from the sign-off command's bench on commit 9ff6441 (the RTL of commit
+f875a81), coverage and mutants from the runs named in the table. The
 flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and
 their records.
 
@@ -75,7 +72,7 @@ their records.
 | switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 98, own switch check |
 | scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 98, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 (17,245 cells with buffers in run 99's synthesis) | run 7, run 99 |
-| top's own cells (synthesized, logic) | 39,000 for the size check | 38,242, size check passes (39,524 before commit 7a7e05f) | run 102 |
+| top's own cells (synthesized, logic) | 39,000 for the size check | 38,434, size check passes (39,524 before commit 7a7e05f) | run 104 |
 | lane utilization | 62% +-3 | 63.1% routed (own check passes) | run 99 |
 | lane setup and hold, extracted | at least 0 | +0.098 ns slow, +0.051 ns fast | run 99 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 99 |
@@ -83,10 +80,10 @@ their records.
 | lane power, workload | as the limits give | 15.11 mW | run 99 |
 | top setup and hold slack, extracted | at least 0 | run 98: setup +0.032 ns (slow, wideband), +0.724 ns in narrowband; hold +0.113 ns slow and +0.052 ns fast; run 102 not routed | run 98 |
 | top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | run 98: clk_dp 0.668 ns and 5.142 ns from clk_w, open; pclk 0.231 ns and 4.290 ns | run 98 |
-| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | -0.557 ns slow, -0.513 ns fast on run 102's tree (estimated parasitics, tree stage's cells), open; +0.06 ns on the route stage's estimate after its step; not measured on a routed layout | run 102, own clock check |
-| top global-route overflow | 0 | 834 after the route stage's global route, left to the detailed router; open | run 102 |
+| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | +0.02 ns on run 104's route stage estimate after its step (5.31 against 5.29 ns, slow); -0.557 ns slow, -0.513 ns fast on run 102's tree before the step moved to the route stage; not measured on a routed layout, open | run 104, run 102 own clock check |
+| top global-route overflow | 0 | 167 after the route stage's global route (run 103: 793), left to the detailed router; open | run 104 |
 | top detailed route | no markers | run 98: 0 router markers after the seventh pass; run 102 not routed | run 98 |
-| testbench on RTL, twelve runs | all pass | the ten runs before rates and bursts pass (47 s in all, commit 539ea87); rates and bursts fail | signoff bench |
+| testbench on RTL, twelve runs | all pass | all pass (46 to 70 s of simulation on a loaded machine); rates and bursts failed on the RTL before commit f875a81 | signoff bench, commit 9ff6441 |
 | testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 04a4277 |
@@ -104,13 +101,16 @@ lanes' assertions are disabled in reset (commit 28b2dc6) and the lanes' clock ga
 clk_dp's reset is asserted (commit e246bc0). Five more mend the faults named above, each after a
 testbench check that failed on the RTL before it (commits c345396, bfc2a8b, bec8f76 and 078b958),
 and commit 7a7e05f brings the page allocator back within the size check (39,524 cells against
-39,000 after commit 078b958). The changed return of an aborted or dropped frame's pages was read
+39,000 after commit 078b958). Commit f875a81 ranks a full write queue first at the banks, after the
+bench's rates and bursts runs failed on the RTL, and commit d28807c moves the link table beside the
+reader after run 103's route. The changed return of an aborted or dropped frame's pages was read
 against the requirements and the plan alone, and its findings are T1 to T5 of the design review.
+The full-queue rank and the link table's new place were read the same way (U1 to U8).
 
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model, which passes
 on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
-runs other than rates and bursts pass at both levels on the RTL of commit 7a7e05f; the SDC of the three modes at both
+twelve runs pass at both levels on the RTL of commit f875a81; the SDC of the three modes at both
 levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
 RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99). Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
 it met setup and hold at both corners in every mode, the clock-pin slew limits and the slew and
@@ -121,27 +121,20 @@ levels (build/handoff).
 
 Open, with the misses of the checks listed in signoff/pending:
 
-- Layout of the mended RTL: the lane is routed and its sign-off run passes all but the record check
-  (run 99). The top is placed and given its tree, and its route stage has not finished (runs 102 and
-  103). Its global route on run 102 left 834 overflow, against 264 in run 73's route stage, and its
-  repair started from -10.72 ns. The page allocator now has 160 more clock gates, the tree stage
-  gave the top's 593 gates 726 delay cells (516 for 432 gates on the RTL before commit 078b958), and
-  the allocator's area grew by 35%. Whether the page allocator's window in the spine (about x 1,700
-  to 2,000 um, y 800 to 1,050 um), whose cells stood at 0.98 to 1.01 of the row area in run 73,
-  causes the overflow was not read. The patch and clock passes that closed run 98 stay in the flow
-  and have not yet run on the mended RTL. `make signoff` from a clean checkout has not been run to
-  its end.
-- The store's 32-cycle write bound does not hold (found by a probe, not yet fixed): at 29 symbols in
-  32 cycles, four 16APSK lanes with SKEW up to 400 left queued words waiting up to 39 cycles in 61 of
-  3,598 runs, and the store's assertion fired. The FIFO depth rule rests on that bound, although no
-  run overflowed (highest fill 28 of 38). The specification's sections 6.3 and 9.4 and the
-  interface document still give 32 cycles. The bench's bursts run holds one such case.
-- A FIFO overflow within the input limit (data loss, found by a probe, not yet fixed): four unbonded
-  16APSK lanes starting together, lanes 0 to 2 at 0.885 symbols a cycle and lane 3 at 0.9, each at
-  most 29 symbols in any 32 cycles, overflow lane 3's FIFO and abort its frame, because lane 3 loses
-  every bank tie and the slower lanes keep coming back into step with it. At 0.890 the store's
-  32-cycle assertion fires instead. The bench's rates run holds this case and fails on the RTL:
-  lane 3's OVERFLOW_COUNT and ABORT_COUNT read 1, and its first frame never leaves.
+- Layout of the mended RTL: the lane is routed and signed off (run 99). The top of commit f875a81
+  (run 104) has its placement, tree and global route, with 167 overflow against 793 in run 103, now
+  that the link table lies in the east strip and the test pins over the spine. The route stage's
+  repair met setup on the global route's estimate and left hold at -0.285 ns at one scan input of
+  the decoder port's beat buffer, which the ECO stages repair. The detailed route and the ECO, patch
+  and clock passes after it had not finished when this README was written. `make signoff` from a
+  clean checkout has not been run to its end.
+- The FIFO depth rests on bounds that are held by simulation, not derived (design review U2 to U4):
+  the share of a lane's stalled cycles and the 32-cycle wait of a queued word under the full-queue
+  rank. 773 probe runs at 29 symbols in 32 cycles on the RTL of commit f875a81 gave a highest fill of
+  one entry and a longest wait of 28 cycles (runs/bank_contention.rst), and the reading's own model
+  cases did not fail on the RTL. Above the input limit the store's assertion of the 32-cycle bound
+  can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, seen in a scratch run), while the
+  specification states the bound without that condition.
 - Findings T2 and T3 of the design review are open (low): further frames can be dropped in a store
   past its page demand while a dropped frame's pages are on their way back, and the interface
   document has no row for the terminal of a dropped frame.
@@ -178,7 +171,10 @@ Open, with the misses of the checks listed in signoff/pending:
   in page_hit, which keeps the last granted page open after its frame is closed),
   lane_descrambler.sv:106 (out_valid stuck at 0 in its hold branch, since no run stalled a lane's
   pipeline), lane_demapper.sv:333 (advance stuck at 1 for stage2_valid) and lane_write_queue.sv:127
-  (bit 0 of a queued word's frame tag inverted). Taken as equivalent by reasoning, not proved: the
+  (bit 0 of a queued word's frame tag inverted). lane_demapper.sv:333 survived again in a mutant run
+  of the lane on commit 197094c, since under the full-queue rank the check of commit 321b5d6 no
+  longer stalls lane 3's pipeline. The check of commit fee6ec8 stalls it above the input limit and
+  fails on that mutation applied by hand. Taken as equivalent by reasoning, not proved: the
   lane demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
   port_valid), the demapper's advance stuck at 1 for stage2_short and out_short, and the pilot
   drop's flag at lane_pilot_drop.sv:52 (the stage in front holds its output during a stall, so a
