@@ -189,7 +189,40 @@ it. That was not traced. The next step is to read its placement and congestion m
 band room for its wiring or take the page state's wide nets out of the window, before the route
 stage runs again.
 
-5 Not run
+5 Run 104: the link table beside the reader
+===========================================
+
+Run 103's congestion report put 594 of its 1,097 overflow over the page allocator, whose band of
+213,491 um2 (11,344 cells at 30%) lay across the spine between lanes 1 and 2, where the write ports'
+buses turn east. About 6,000 of its cells were the link table, its row decodes and its 160:1 read
+select, whose only reader is the store reader in the east strip. A further 252 overflow lay in
+regions of no capacity over lane 0's north edge, on the scan_in pins placed there. Commit d28807c
+therefore moves the link table into a module of its own, held in the east strip with the reorderer,
+the reader and the decoder port, widens that strip from 320 to 400 um, and places the test pins over
+the spine between the clock and APB pins. Commit f875a81 adds the full-queue rank of the bank
+arbiter (runs/bank_contention.rst).
+
+Run 104 is make top-gds on commit f875a81 at twelve threads, in a copy of run 99's build folder, so
+the lane's stages were kept. Synthesis gave 38,434 cells to the size check (at most 39,000), and the
+page allocator's band shrank to 4,054 cells in 788 x 328 um. The tree stage's repair ended at
+-0.455 ns on the link table's read, now inside the east strip, and the route stage's step put
+clk_dp_out at 5.31 ns against a port-register mean of 5.29 ns. The route stage's global route and
+repair gave:
+
+::
+
+  Metal4   159 overflow   (161 of 167 vertical, most around the row channel of quad 1)
+  Total    167 overflow   (run 103: 793)
+  Global route before repair   worst slack max -5.67   worst slack min -0.63
+  repair_timing, round 2       final WNS +0.002 ns, 0 violating endpoints
+  Global route after repair    worst slack max -0.93   worst slack min -0.29   tns max -2.17
+
+The worst miss before repair ran from a write port's queue pointer through single-drive cells at
+up to 2.46 ns of slew, and after the electrical and timing repairs the worst was -0.93 ns. The hold repair stopped at -0.285 ns at u_dec_port/entry[0][663]/SCD, a scan input of
+the decoder port's beat buffer. The detailed route's first round left 56,820 markers (run 67, the
+first 800 um spine: about 78,000).
+
+6 Not run
 =========
 
 The top's route stage on the mended RTL has not finished, so none of its later stages (the timing

@@ -122,6 +122,7 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 101  deint_top        078b958     synthesis, size     n/a       n/a        n/a       n/a         n/a    39,524 cells, over 39,000        mend_layout.rst
 102  deint_top        7a7e05f     route stage, stop   -1.20     -1.23      +0.01     834         n/a    38,242 cells, tree stage delay   mend_layout.rst
 103  deint_top        7a7e05f     route stage, stop   -3.94     -635.2     -0.32     793         n/a    route stage delay of clk_dp_out  mend_layout.rst
+104  deint_top        f875a81     detailed route      -0.93     -2.17      -0.29     167         n/a    link table east, 400 um strip    mend_layout.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -274,4 +275,6 @@ placement once the size check had failed on its synthesis. Run 102 is make top-g
 and its overflow the route stage's global route; it was stopped in that stage's repair. Run 103 is
 make top-gds on commit 05096af at twelve threads in run 102's build folder, from the tree stage on,
 with its slack that of the route stage's repair (setup at the seventieth round, hold on the global
-route before repair) and its overflow that stage's global route. It was stopped in that repair.
+route before repair) and its overflow that stage's global route. It was stopped in that repair. Run 104 is
+make top-gds on commit f875a81 at twelve threads in a copy of run 99's build folder, with its slack
+that of the route stage's global route after its repair and its overflow that stage's global route.
