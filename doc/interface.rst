@@ -229,8 +229,8 @@ two lanes request one bank in one cycle            A lane whose four-word write 
                                                    Otherwise the lane whose head word belongs to the older
                                                    frame by (stamp, lane), with the stamps of two cycles
                                                    before, is granted. The other waits for the bank's next
-                                                   write cycle. Every queued word is written within 32
-                                                   cycles.
+                                                   write cycle. Within the input limit every queued
+                                                   word is written within 32 cycles.
 a read and a write of one bank                     They never meet. Banks 0 and 1 are read in even and
                                                    written in odd cycles, banks 2 and 3 the reverse.
 a read of a word that is still queued              It never happens (specification, section 8). The

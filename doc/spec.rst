@@ -479,7 +479,10 @@ the page table in the cycle of the allocation, and each link holds the port for 
 request and the registered grant), during which the frame's words wait. Links and the close and
 return requests leave the port from registers, so the lane's wr_index never reaches the allocator in
 the same cycle. A frame becomes finished when its last word is queued, before that word is written.
-Every queued word is written within 32 cycles, which the store asserts.
+Within the input limit of the interface document (section 3.1) every queued word is written within
+32 cycles, which the store asserts. The bound is held by simulation, not derived. Above the limit it
+can be exceeded and the assertion can fire, for example with lanes 0 to 2 at one symbol a cycle and
+lane 3 at 0.9, so the testbench's runs above the limit avoid such traffic.
 
 The port reports a finished frame to the reorderer once its links are written and holds the report
 until the reorderer answers with finish_taken. The reports of finished and removed frames cross the die
