@@ -121,3 +121,8 @@ lane-picture: $(FLOW_BUILD)/deint_lane/reports/6_final.png
 top-picture: $(FLOW_BUILD)/deint_top/reports/6_final.png
 	mkdir -p runs/pictures
 	convert $< -resize 640x -colors 64 -strip runs/pictures/deint_top_final.png
+
+.PHONY: top-route-picture
+top-route-picture: $(FLOW_BUILD)/deint_top/reports/5_route.png
+	mkdir -p runs/pictures
+	convert $< -resize 640x -colors 64 -strip runs/pictures/deint_top_route.png

@@ -491,6 +491,10 @@ $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
 $(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl
 	$(call stage,deint_top,picture.tcl,6_picture)
 
+# Picture of the route stage's database, before the ECO stages
+$(TOP_BUILD)/reports/5_route.png: $(TOP_BUILD)/results/5_route.odb flow/scripts/picture.tcl
+	$(call stage,deint_top,picture.tcl,5_picture) PICTURE_SOURCE=5_route
+
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/results/6_final.odb $(LANE_BUILD)/results/6_final.gds flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/6_final.def $(LANE_BUILD)/results/6_final.gds)
 
