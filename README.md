@@ -163,8 +163,8 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration run on commit e3887f9: at the top 1 of 30 (1 more
-  proved equivalent, 1 set aside by the tool's rule) and 1 of 20, at the lane 2 of 30 (2 more proved
+- Surviving mutants, in the continuous-integration run on commit e3887f9: at the top 2 of 30 (1 more
+  proved equivalent) and 1 of 20, at the lane 2 of 30 (2 more proved
   equivalent) and 3 of 20 (1 more proved equivalent). In
   the draws after the mends five more survived, which the checks of commits 40e6362, ebf232c,
   539ea87, 321b5d6 and 04a4277 now catch: lane_frame_ctrl.sv:244 (symbol_lost stuck at 0 in
