@@ -234,7 +234,7 @@ target (flow/scripts/picture.tcl, make top-route-picture), which CI does not run
 | `make handoff` | the hand-off views in build/handoff: both levels' GDS, netlists and SPEF, the top's Liberty per corner, LEF and each mode's constraints |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make lane-check`, `make top-check` | floorplan and scan targets of a placed level |
-| `make pictures`, `make lane-picture`, `make top-picture` | the layout pictures in runs/pictures |
+| `make pictures`, `make lane-picture`, `make top-picture`, `make top-route-picture` | the layout pictures in runs/pictures (the last of the route stage's database) |
 | `signoff run signoff/deint_top.toml --only design,bench` | the testbench through the sign-off command |
 
 Repository
