@@ -1023,13 +1023,14 @@ resets      each reset alone and together, at its minimum length, in mid-traffic
             crossing, an access in the first cycle after each reset
 errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a frame, TIMEOUT abort
             it, also at TIMEOUT 700), TIMEOUT lowered during a gap, an overflow of lane 3 above the
-            input limit under bank contention, the same contention within the limit, lane 3's
-            pipeline stalled above the limit (16 symbols in 17 cycles) with an empty input cycle
-            between the demapper's stages and every frame that leaves bit-exact, four lanes cut
-            together at 29 symbols in 32 cycles, disable after a frame's last symbol, a sym_sof
-            around the cycle the disable arrives, aborts just before the end of normal frames with
-            a stalled QPSK frame behind them, a frame cut after its first words right behind an
-            earlier abort, dummy and unsupported frames
+            input limit under bank contention, the same contention within the limit, lane 0's
+            pipeline stalled above the limit (16 symbols in 17 cycles, lanes 1 to 3 at SKEW 1)
+            with an empty input cycle in the demapper's first stage behind a symbol in its second
+            and every frame that leaves bit-exact, four lanes cut together at 29 symbols in 32
+            cycles, disable after a frame's last symbol, a sym_sof around the cycle the disable
+            arrives, aborts just before the end of normal frames with a stalled QPSK frame behind
+            them, a frame cut after its first words right behind an earlier abort, dummy and
+            unsupported frames
 rates       four unbonded lanes starting 16APSK normal frames of one PLS code in one cycle, lanes 0
             to 2 at 0.885 and lane 3 at 0.9 symbols a cycle, two frames a lane, every frame whole
             with no overflow and no abort, the input limit checked on the stimulus

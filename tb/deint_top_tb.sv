@@ -2526,17 +2526,18 @@ module deint_top_tb;
     check_counters("errors, lane 3 under contention within the limit");
   endtask
 
-  // Four 16APSK normal frames start in one cycle, each with one empty cycle before every symbol 9 mod
-  // 16. That is 16 symbols in 17 cycles, above the input limit. Lane 3 loses every bank tie, and its
-  // pipeline stalls right after the rows that complete the words of columns 1 and 3 (7 mod 16), while
-  // the empty cycle lies between the demapper's stages. An overflow is allowed, but every frame that
-  // leaves must be bit-exact.
+  // Four 16APSK normal frames start in one cycle, each with one empty cycle before every symbol 10
+  // mod 16. That is 16 symbols in 17 cycles, above the input limit. Lanes 1 to 3 run at SKEW 1, so
+  // lane 0's frame is the youngest at every bank and lane 0 loses every tie. Its pipeline stalls
+  // right after the rows that complete the words of columns 1 and 3 (7 mod 16), with the empty cycle
+  // in the demapper's first stage and a symbol in its second. An overflow is allowed, but every frame
+  // that leaves must be bit-exact.
   task automatic stalls_with_gaps();
     int        start;
     frame_item frame;
 
     for (int lane = 0; lane < 4; lane++)
-      lane_setup_random(lane, lane);
+      lane_setup_random(lane, lane, lane == 0 ? 0 : 1);
     clear_counters("errors, gapped stalls start");
     forget_order();
     ready_per_mille = 1000;
@@ -2545,11 +2546,11 @@ module deint_top_tb;
       queue_until(lane, start);
       frame = queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), 1000);
       frame.gap_period = 16;
-      frame.gap_phase = 9;
+      frame.gap_phase = 10;
       frame.overflow_ok = 1;
     end
     wait_quiet();
-    check_counters("errors, lane 3 stalled with a gap between its stages");
+    check_counters("errors, lane 0 stalled with a gap between its stages");
   endtask
 
   // Four 16APSK normal frames are cut together by an early sym_sof after 12,000 to 16,100 symbols, so
