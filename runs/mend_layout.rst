@@ -219,8 +219,16 @@ repair gave:
 
 The worst miss before repair ran from a write port's queue pointer through single-drive cells at
 up to 2.46 ns of slew, and after the electrical and timing repairs the worst was -0.93 ns. The hold repair stopped at -0.285 ns at u_dec_port/entry[0][663]/SCD, a scan input of
-the decoder port's beat buffer. The detailed route's first round left 56,820 markers (run 67, the
-first 800 um spine: about 78,000).
+the decoder port's beat buffer. The detailed route ran at about 12 minutes a round and was stopped in
+its ninth round, so that the session could end between runs. No database of the stage was written.
+
+::
+
+  round      0       1       2       3      4      5      6      7      8      9 (at 90%)
+  markers    56,820  21,558  21,304  8,704  6,747  5,293  4,707  4,361  4,175  3,336
+
+Run 73 went from 47,899 markers in its first round to 35 after 24 rounds. Run 104 resumes with make
+top-gds from its tree (4_cts.odb), since the route stage starts from its global route.
 
 6 Not run
 =========

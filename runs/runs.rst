@@ -278,3 +278,4 @@ with its slack that of the route stage's repair (setup at the seventieth round, 
 route before repair) and its overflow that stage's global route. It was stopped in that repair. Run 104 is
 make top-gds on commit f875a81 at twelve threads in a copy of run 99's build folder, with its slack
 that of the route stage's global route after its repair and its overflow that stage's global route.
+It was stopped in the ninth round of that stage's detailed route, at 3,336 markers.

@@ -32,8 +32,9 @@ The link table also moved from the page allocator in the spine to the east strip
 and gave most of the route's overflow. The lane (run 99) is rebuilt and signed off on the mended
 RTL. The top (run 104, make top-gds on commit f875a81 at twelve threads) is placed, given its tree
 and routed globally with 167 overflow (run 103: 793), and its route stage's repair met setup on the
-global route's estimate (+0.002 ns) with hold at -0.285 ns on one scan path. Its detailed route and
-the ECO stages after it had not finished when this README was written (runs/mend_layout.rst).
+global route's estimate (+0.002 ns) with hold at -0.285 ns on one scan path. Its detailed route was
+stopped in its ninth round at 3,336 markers, so that the session could end between runs, and the
+ECO stages after it have not run (runs/mend_layout.rst).
 
 What keeps the design from being signed off:
 
@@ -125,8 +126,9 @@ Open, with the misses of the checks listed in signoff/pending:
   (run 104) has its placement, tree and global route, with 167 overflow against 793 in run 103, now
   that the link table lies in the east strip and the test pins over the spine. The route stage's
   repair met setup on the global route's estimate and left hold at -0.285 ns at one scan input of
-  the decoder port's beat buffer, which the ECO stages repair. The detailed route and the ECO, patch
-  and clock passes after it had not finished when this README was written. `make signoff` from a
+  the decoder port's beat buffer, which the ECO stages repair. The detailed route was stopped in its
+  ninth round at 3,336 markers (run 73: 35 after 24 rounds), and the ECO, patch and clock passes
+  after it have not run. `make signoff` from a
   clean checkout has not been run to its end.
 - The FIFO depth rests on bounds that are held by simulation, not derived (design review U2 to U4):
   the share of a lane's stalled cycles and the 32-cycle wait of a queued word under the full-queue
@@ -175,8 +177,9 @@ Open, with the misses of the checks listed in signoff/pending:
   (bit 0 of a queued word's frame tag inverted). lane_demapper.sv:333 survives again in the
   continuous-integration run on commit e3887f9, since under the full-queue rank the check of commit
   321b5d6 no longer stalls a lane's pipeline. The check of commit fee6ec8 stalls lane 3's pipeline
-  above the input limit and fails on the mutation applied to every lane by hand, but the mutant check
-  mutates only lane 0, which wins those ties, so the mutant still survives there. Taken as equivalent by reasoning, not proved: the
+  above the input limit, but the mutant check mutates only lane 0, which won those ties, so the
+  mutant survived there. Commit a065862 makes lane 0 the youngest lane in that check, and the errors
+  run fails on the tool's own mutated netlist of lane 0 rebuilt with that testbench. Taken as equivalent by reasoning, not proved: the
   lane demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
   port_valid), the demapper's advance stuck at 1 for stage2_short and out_short, and the pilot
   drop's flag at lane_pilot_drop.sv:52 (the stage in front holds its output during a stall, so a
