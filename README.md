@@ -87,8 +87,8 @@ their records.
 | testbench on RTL, twelve runs | all pass | all pass (46 to 70 s of simulation on a loaded machine); rates and bursts failed on the RTL before commit f875a81 | signoff bench, commit 9ff6441 |
 | testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit e3887f9 |
-| mutants, lane | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, survivors listed below | continuous integration, commit e3887f9 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 46c65f3 |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20, survivors listed below | continuous integration, commit 46c65f3 |
 | top sign-off run | SIGNOFF PASS | run 98: SIGNOFF PASS, 31 checks, on the RTL before commit c345396; none yet on the mended RTL | run 98 |
 
 What is closed and what is open
@@ -165,9 +165,11 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration run on commit e3887f9: at the top 2 of 30 (1 more
-  proved equivalent) and 1 of 20, at the lane 2 of 30 (2 more proved
-  equivalent) and 3 of 20 (1 more proved equivalent). In
+- Surviving mutants, in the continuous-integration run on commit 46c65f3: at the top 2 of 30 (1 more
+  proved equivalent) and 1 of 20, at the lane 1 of 30 (2 more proved equivalent) and 4 of 20 (1 more
+  proved equivalent). The lane's control draw now also leaves lane_demapper.sv:266 (advance stuck at
+  1 in a stage-1 load of the demapper), of the same kind as its lines 343 and 393. It has no new
+  check yet. In
   the draws after the mends five more survived, which the checks of commits 40e6362, ebf232c,
   539ea87, 321b5d6 and 04a4277 now catch: lane_frame_ctrl.sv:244 (symbol_lost stuck at 0 in
   frm_overflow, since no run overflowed a FIFO), page_alloc.sv:232 ('answer_grant != 0' stuck at 1
@@ -178,8 +180,8 @@ Open, with the misses of the checks listed in signoff/pending:
   continuous-integration run on commit e3887f9, since under the full-queue rank the check of commit
   321b5d6 no longer stalls a lane's pipeline. The check of commit fee6ec8 stalls lane 3's pipeline
   above the input limit, but the mutant check mutates only lane 0, which won those ties, so the
-  mutant survived there. Commit a065862 makes lane 0 the youngest lane in that check, and the errors
-  run fails on the tool's own mutated netlist of lane 0 rebuilt with that testbench. Taken as equivalent by reasoning, not proved: the
+  mutant survived there. Commit a065862 makes lane 0 the youngest lane in that check, and the mutant
+  check of commit 46c65f3 catches it. Taken as equivalent by reasoning, not proved: the
   lane demapper's 'v1 >= v3' stuck at 0, u_frame_ctrl.port_sof without reset (read only with
   port_valid), the demapper's advance stuck at 1 for stage2_short and out_short, and the pilot
   drop's flag at lane_pilot_drop.sv:52 (the stage in front holds its output during a stall, so a
@@ -214,10 +216,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit e3887f9,
-in a fresh clone with an empty HOME, in about 24 minutes on a machine also running the top's
-detailed route. The commits after it change this README, the run records and the layout picture
-target (flow/scripts/picture.tcl, make top-route-picture), which CI does not run.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 46c65f3,
+in a fresh clone with an empty HOME, in about 28 minutes. The commits after it change only this
+README, the run records and signoff/pending.
 
 | Command | What it does |
 |---|---|
