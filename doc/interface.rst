@@ -296,13 +296,18 @@ TIMEOUT written while a frame is open              The new limit applies to the 
                                                    cycle it reaches clk_dp.
 SKEW written while frames are open                 The new value applies to the frontier at once and to
                                                    frames that start afterwards. The order in the group
-                                                   between frames stamped before and after is free.
+                                                   between frames stamped before and after is free. A
+                                                   lane's frames leave in their order, so a frame stamped
+                                                   after the write can also leave after a younger frame,
+                                                   behind a frame of its lane stamped before it.
 STAMP written while frames are open                C takes the new value and frames keep their stamps. The
                                                    order in a group between frames stamped before and after
-                                                   the write is free. Every frame is released once while
-                                                   the group's unpassed stamps and frontiers lie within
-                                                   2^23 of each other, and otherwise the outcome is not
-                                                   specified.
+                                                   the write is free. A lane's frames leave in their order,
+                                                   so a frame stamped after the write can also leave after
+                                                   a younger frame, behind a frame of its lane stamped
+                                                   before it. Every frame is released once while the
+                                                   group's unpassed stamps and frontiers lie within 2^23 of
+                                                   each other, and otherwise the outcome is not specified.
 STAMP written in the cycle in which C wraps        The written value wins.
 counter event in the cycle of its clearing write   The event counts after the clear, so the counter
                                                    reads 1.

@@ -615,7 +615,9 @@ one group passed in the same cycle. Each is the oldest not-yet-passed frame of i
 rep_a = E and rep_a' = E'. E passing needs (E, a) before (E', a'), and E' passing needs (E', a')
 before (E, a). The order is strict for keys within 2^23, so both cannot hold.
 
-Within a group, frames also pass in exact key order. Suppose that E passed while an older frame X of
+Within a group, frames also pass in exact key order. This holds while each lane's frames are
+stamped in order. A STAMP write that moves C back, or a raised SKEW, can break that (interface,
+section 5). Suppose that E passed while an older frame X of
 lane b had not. If b = a, E was not its lane's oldest not-yet-passed frame. Otherwise rep_b was X or a
 frame older than X, so E could not pass. A frame that the reorderer has not seen yet on lane b has a
 stamp no older than F_b, so it cannot be older than E either. Equal stamps are decided by the lane
