@@ -585,7 +585,9 @@ module reorderer
   // a new LANE_CTRL value. It marks every frame held as unordered and
   // clears the last passes, and frames recorded in the next few cycles
   // are unordered too, because the write reaches the stamps and the
-  // frontiers in different cycles.
+  // frontiers in different cycles. The pass of an unordered frame clears
+  // its group's last pass, because the later frames of its lane, ordered
+  // or not, could leave only behind it.
   localparam int SETTLE = 6;
 
   logic [LANES*STAMP_BITS-1:0] frontier_before;
@@ -673,7 +675,9 @@ module reorderer
       for (int group = 0; group < GROUPS; group++) begin
         last_valid[group] <= 1'b0;
       end
-    end else if (pass_any && lane_enable[pass_lane] && !entry_unordered[pass_entry]) begin
+    end else if (pass_any && lane_enable[pass_lane] && entry_unordered[pass_entry]) begin
+      last_valid[lane_group[pass_lane*2 +: 2]] <= 1'b0;
+    end else if (pass_any && lane_enable[pass_lane]) begin
       last_valid[lane_group[pass_lane*2 +: 2]] <= 1'b1;
       last_stamp[lane_group[pass_lane*2 +: 2]] <= rep_stamp[pass_lane];
       last_lane[lane_group[pass_lane*2 +: 2]]  <= pass_lane;
