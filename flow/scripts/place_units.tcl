@@ -31,41 +31,71 @@ proc ::unit_cells {pattern} {
   return $cells
 }
 
-# Moves the cells of a unit into the box x0 y0 x1 y1 (dbu) and holds
-# them there. Each axis keeps the placer's order of the cells but spaces
-# them evenly over the box, so that the unit fills its area at its own
-# density. Scaled in linearly, the write ports kept the placer's clusters
-# at three to six times their density, and legalization packed them into
-# full bands (run 41: 60 um bins at 105 to 117% in the spine).
-proc ::spread_axis {cells axis low room} {
+# Spreads the cells of a unit evenly over the box x0 y0 x1 y1 (dbu).
+# The cells are dealt into one slice a row in the placer's y order, each
+# slice taking an equal share of the unit's area, and each slice keeps
+# the placer's x order. Spread on each axis alone, the
+# cells kept the placer's clusters in two dimensions, and legalization
+# packed them into full blocks (run 104: 40 um bins at 105 to 116% in the
+# east strip, where the detailed router's rounds stalled). Scaled in
+# linearly, the write ports kept the placer's clusters at three to six
+# times their density (run 41).
+proc ::spread_box {cells box} {
+  lassign $box x0 y0 x1 y1
+  set row_height [[[lindex $cells 0] getMaster] getHeight]
+  set slices [expr {max(1, min([llength $cells], ($y1 - $y0) / $row_height))}]
+  set slice_height [expr {($y1 - $y0) / double($slices)}]
+
+  # Slices by area, in y order
   set order {}
+  set total 0.0
   foreach inst $cells {
-    lappend order [list [lindex [$inst getLocation] $axis] $inst]
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lappend order [list [lindex [$inst getLocation] 1] $inst $area]
+    set total [expr {$total + $area}]
   }
-  set order [lsort -integer -index 0 $order]
-  set count [llength $order]
-  set places [dict create]
-  set rank 0
-  foreach entry $order {
-    dict set places [lindex $entry 1] [expr {$low + int(($rank + 0.5) * $room / $count)}]
-    incr rank
+  array set members {}
+  set sum 0.0
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry y inst area
+    set slice [expr {min($slices - 1, int(($sum + $area / 2) * $slices / $total))}]
+    lappend members($slice) [list [lindex [$inst getLocation] 0] $inst]
+    set sum [expr {$sum + $area}]
   }
-  return $places
+
+  # Each cell takes a share of the slice in proportion to its width, in
+  # x order
+  set room [expr {$x1 - $x0}]
+  foreach slice [array names members] {
+    set row [lsort -integer -index 0 $members($slice)]
+    set width 0.0
+    foreach entry $row {
+      set width [expr {$width + [[[lindex $entry 1] getMaster] getWidth]}]
+    }
+    set scale [expr {$room / $width}]
+    set y [expr {$y0 + int($slice * $slice_height)}]
+    set x $x0
+    foreach entry $row {
+      set master [[lindex $entry 1] getMaster]
+      set share [expr {[$master getWidth] * $scale}]
+      [lindex $entry 1] setLocation \
+        [expr {max($x0, min(int($x + ($share - [$master getWidth]) / 2), $x1 - [$master getWidth]))}] \
+        [expr {min($y, $y1 - [$master getHeight])}]
+      set x [expr {$x + $share}]
+    }
+  }
 }
 
 proc ::hold_in {name pattern box} {
   lappend ::held_areas $name $pattern $box
   set cells [unit_cells $pattern]
-  lassign $box x0 y0 x1 y1
-  set room_x [expr {$x1 - $x0 - [[[lindex $cells 0] getMaster] getWidth]}]
-  set room_y [expr {$y1 - $y0 - [[[lindex $cells 0] getMaster] getHeight]}]
-  set xs [spread_axis $cells 0 $x0 $room_x]
-  set ys [spread_axis $cells 1 $y0 $room_y]
+  spread_box $cells $box
   foreach inst $cells {
-    $inst setLocation [dict get $xs $inst] [dict get $ys $inst]
     $inst setPlacementStatus FIRM
     lappend ::held_cells $inst
   }
+  lassign $box x0 y0 x1 y1
   utl::info FLW 953 [format "%s: %d cells held in %.0f x %.0f um" $name [llength $cells] \
     [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
 }
@@ -118,6 +148,10 @@ for {set index 0} {$index < 4} {incr index} {
 # register (run 52: 1,022 cells over 1 mm of the spine, -0.96 ns). The
 # register crossing and the stamp unit follow them south, and the page
 # allocator and the bank arbiter lie in the middle, between lanes 1 and 2.
+# The bands end west of the write selects' column. Across it, the bank
+# arbiter, the page allocator and the selects of row 2 added up to 70% of
+# the row channel's mouth with their buffers and diodes, and half of the
+# detailed router's last markers lay there (run 104).
 proc ::band_height {pattern density width} {
   set area 0
   foreach inst [unit_cells $pattern] {
@@ -127,20 +161,22 @@ proc ::band_height {pattern density width} {
   return [expr {int($area / ($density * $width))}]
 }
 
-set spine_width [expr {$spine_x1 - $spine_x0}]
+set select_x0   [expr {$spine_x1 - [um 200.0]}]
+set band_x1     [expr {$select_x0 - $halo}]
+set spine_width [expr {$band_x1 - $spine_x0}]
 set band_y1 [expr {[$core yMax] - $halo}]
 foreach {unit density} {apb_regs 0.30 reg_sync 0.30 stamp_unit 0.30} {
   set band_y0 [expr {$band_y1 - [band_height "^u_$unit/" $density $spine_width]}]
-  hold_in $unit "^u_$unit/" [list $spine_x0 $band_y0 $spine_x1 $band_y1]
+  hold_in $unit "^u_$unit/" [list $spine_x0 $band_y0 $band_x1 $band_y1]
   set band_y1 $band_y0
 }
 
 set middle_y [$lane(1) yMin]
 set height [band_height {^u_page_alloc/} 0.30 $spine_width]
 set band_y0 [expr {$middle_y - $height / 2}]
-hold_in page_alloc {^u_page_alloc/} [list $spine_x0 $band_y0 $spine_x1 [expr {$band_y0 + $height}]]
+hold_in page_alloc {^u_page_alloc/} [list $spine_x0 $band_y0 $band_x1 [expr {$band_y0 + $height}]]
 set height [band_height {^u_bank_arbiter/} 0.30 $spine_width]
-hold_in bank_arbiter {^u_bank_arbiter/} [list $spine_x0 [expr {$band_y0 - $height}] $spine_x1 $band_y0]
+hold_in bank_arbiter {^u_bank_arbiter/} [list $spine_x0 [expr {$band_y0 - $height}] $band_x1 $band_y0]
 
 # ------------------------------------------------------------------
 # Row channels: bank interfaces, write selects and row merges
@@ -167,7 +203,7 @@ for {set quad 0} {$quad < 5} {incr quad} {
   # the 923 nets across the middle of row 1).
   foreach pair {0 1} {
     hold_in write_select_q${quad}_p$pair "^u_write_select_q${quad}_p${pair}/" \
-      [list [expr {$spine_x1 - [um 200.0]}] $channel_y0 $spine_x1 $channel_y1]
+      [list $select_x0 $channel_y0 $spine_x1 $channel_y1]
   }
   hold_in read_merge_row$quad "^g_row\\\\?\\\[$quad\\\\?\\\]\\.u_read_merge_row/" \
     [list $field_x0 $channel_y0 $field_x1 $channel_y1]
@@ -220,15 +256,21 @@ hold_in clock_switch {^(u_clk_switch/|u_test_mux_[wn](/|$)|u_reset_sync_[wn]/)} 
 # unit is therefore put back into its area before the repair: a unit
 # whose cells mostly lie inside keeps its places and only the strays
 # move to the area's edge, and a unit that spread further is scaled
-# back in whole, from the span of its inner 96% of cells.
+# back in whole, from the span of its inner 96% of cells. A held unit
+# with more than 5% of its cells moved is then spread evenly over its
+# area again, in its new order, since the strays piled up along the
+# edge (run 104: 64 of each write select's 160 cells at the channel's
+# mouth and 3,973 of the east strip's 15,317 cells).
 set ::unit_areas {}
 foreach unit {u_page_alloc u_bank_arbiter u_stamp_unit u_apb_regs u_reg_sync
               u_reset_sync_[a-z]+ u_preset_sync_p u_clock_gate_lane[0-3] u_test_mux_[a-z]+} {
   lappend ::unit_areas $unit "^$unit\(/|\$\)" \
     [list $spine_x0 [expr {[$core yMin] + $halo}] $spine_x1 [expr {[$core yMax] - $halo}]]
 }
+set ::held_names {}
 foreach {name pattern box} $::held_areas {
   lappend ::unit_areas $name $pattern $box
+  lappend ::held_names $name
 }
 
 proc ::inner_span {values} {
@@ -272,6 +314,10 @@ proc ::after_last_round {} {
       }
     }
     utl::info FLW 955 [format "%s: %d of %d cells moved into the area" $name $moved [llength $cells]]
+    if {[lsearch -exact $::held_names $name] >= 0 && $moved > 0.05 * [llength $cells]} {
+      spread_box $cells $box
+      utl::info FLW 957 "$name: spread again over its area"
+    }
   }
   split_row_feeds
 }
