@@ -31,15 +31,49 @@ proc ::unit_cells {pattern} {
   return $cells
 }
 
-# Spreads the cells of a unit evenly over the box x0 y0 x1 y1 (dbu).
-# The cells are dealt into one slice a row in the placer's y order, each
-# slice taking an equal share of the unit's area, and each slice keeps
-# the placer's x order. Spread on each axis alone, the
-# cells kept the placer's clusters in two dimensions, and legalization
-# packed them into full blocks (run 104: 40 um bins at 105 to 116% in the
-# east strip, where the detailed router's rounds stalled). Scaled in
-# linearly, the write ports kept the placer's clusters at three to six
-# times their density (run 41).
+# Moves the cells of a unit into the box x0 y0 x1 y1 (dbu) and holds
+# them there. Each axis keeps the placer's order of the cells but spaces
+# them evenly over the box, so that the unit fills its area at its own
+# density. Scaled in linearly, the write ports kept the placer's clusters
+# at three to six times their density, and legalization packed them into
+# full bands (run 41: 60 um bins at 105 to 117% in the spine).
+proc ::spread_axis {cells axis low room} {
+  set order {}
+  foreach inst $cells {
+    lappend order [list [lindex [$inst getLocation] $axis] $inst]
+  }
+  set order [lsort -integer -index 0 $order]
+  set count [llength $order]
+  set places [dict create]
+  set rank 0
+  foreach entry $order {
+    dict set places [lindex $entry 1] [expr {$low + int(($rank + 0.5) * $room / $count)}]
+    incr rank
+  }
+  return $places
+}
+
+proc ::hold_in {name pattern box} {
+  lappend ::held_areas $name $pattern $box
+  set cells [unit_cells $pattern]
+  lassign $box x0 y0 x1 y1
+  set room_x [expr {$x1 - $x0 - [[[lindex $cells 0] getMaster] getWidth]}]
+  set room_y [expr {$y1 - $y0 - [[[lindex $cells 0] getMaster] getHeight]}]
+  set xs [spread_axis $cells 0 $x0 $room_x]
+  set ys [spread_axis $cells 1 $y0 $room_y]
+  foreach inst $cells {
+    $inst setLocation [dict get $xs $inst] [dict get $ys $inst]
+    $inst setPlacementStatus FIRM
+    lappend ::held_cells $inst
+  }
+  utl::info FLW 953 [format "%s: %d cells held in %.0f x %.0f um" $name [llength $cells] \
+    [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+}
+
+# Spreads the cells of a unit evenly over the box x0 y0 x1 y1 (dbu),
+# in two dimensions. The cells are dealt into one slice a row in y
+# order, each slice taking an equal share of the unit's area, and each
+# slice keeps the cells' x order.
 proc ::spread_box {cells box} {
   lassign $box x0 y0 x1 y1
   set row_height [[[lindex $cells 0] getMaster] getHeight]
@@ -85,19 +119,6 @@ proc ::spread_box {cells box} {
       set x [expr {$x + $share}]
     }
   }
-}
-
-proc ::hold_in {name pattern box} {
-  lappend ::held_areas $name $pattern $box
-  set cells [unit_cells $pattern]
-  spread_box $cells $box
-  foreach inst $cells {
-    $inst setPlacementStatus FIRM
-    lappend ::held_cells $inst
-  }
-  lassign $box x0 y0 x1 y1
-  utl::info FLW 953 [format "%s: %d cells held in %.0f x %.0f um" $name [llength $cells] \
-    [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
 }
 
 # ------------------------------------------------------------------
