@@ -89,6 +89,8 @@ package deint_ref_pkg;
 
     // bookkeeping
     int group;
+    int epoch;
+    bit overtaken    = 0;
     int skew;
     int sof_cycle    = -1;
     int last_cycle   = -1;

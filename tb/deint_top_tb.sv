@@ -181,6 +181,7 @@ module deint_top_tb;
   lane_step     schedule    [4][$];
   frame_item    lane_frames [4][$];
   frame_item    group_last  [4];
+  int           order_epoch = 0;
 
   // decoder port
   int           ready_per_mille = 1000;
@@ -452,6 +453,7 @@ module deint_top_tb;
     frame.sof_cycle = cycle;
     frame.skew = cfg_skew[lane];
     frame.group = cfg_group[lane];
+    frame.epoch = order_epoch;
     frame.stamp = longint'(cycle) + stamp_offset - longint'(cfg_skew[lane]);
     if (!frame.computed) begin
       frame.seed = cfg_seed[lane];
@@ -708,15 +710,30 @@ module deint_top_tb;
     return null;
   endfunction
 
-  // Release order within a bonded group
+  function automatic bit behind_other_epoch(frame_item frame);
+    foreach (lane_frames[frame.lane][k]) begin
+      if (lane_frames[frame.lane][k] == frame)
+        return 0;
+      if (pending(lane_frames[frame.lane][k]) && lane_frames[frame.lane][k].epoch != frame.epoch)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Release order within a bonded group. A STAMP or SKEW write that leaves the order free starts a new
+  // order epoch, and frames of two epochs are not compared. A frame held in its lane behind a frame of
+  // another epoch can also be passed by younger frames of its own epoch.
   function automatic void check_order(frame_item frame);
     frame_item other;
     for (int lane = 0; lane < 4; lane++)
       foreach (lane_frames[lane][k]) begin
         other = lane_frames[lane][k];
-        if (other == frame || !pending(other) || other.group != frame.group || !ahead(other, frame))
+        if (other == frame || !pending(other) || other.group != frame.group || other.epoch != frame.epoch
+            || !ahead(other, frame))
           continue;
-        if (may_miss(other)) begin
+        if (behind_other_epoch(other)) begin
+          other.overtaken = 1;
+        end else if (may_miss(other)) begin
           give_up(other);
         end else begin
           fail($sformatf("order: frame %0d (lane %0d stamp %0d) left before frame %0d (lane %0d stamp %0d) of group %0d",
@@ -724,7 +741,7 @@ module deint_top_tb;
         end
       end
     other = group_last[frame.group];
-    if (other != null && !ahead(other, frame))
+    if (other != null && other.epoch == frame.epoch && !frame.overtaken && !ahead(other, frame))
       fail($sformatf("order: frame %0d (lane %0d stamp %0d) left after the newer frame %0d (lane %0d stamp %0d)",
                      frame.id, frame.lane, frame.stamp, other.id, other.lane, other.stamp));
     group_last[frame.group] = frame;
@@ -1937,6 +1954,8 @@ module deint_top_tb;
     wait_quiet();
     check_counters("order");
     order_after_writes();
+    lane_behind_write(0);
+    lane_behind_write(1);
   endtask
 
   task automatic skew_write(int lane, int skew);
@@ -2009,6 +2028,72 @@ module deint_top_tb;
     forget_order();
     wait_quiet();
     check_counters("order, GROUP written");
+  endtask
+
+  function automatic int stamp_of(frame_item frame);
+    return int'(((frame.stamp % STAMP_WRAP) + STAMP_WRAP) % STAMP_WRAP);
+  endfunction
+
+  // Key order of the specification, section 7.1, on the counter's stamps
+  function automatic bit key_before(frame_item first, frame_item second);
+    int difference;
+    difference = (stamp_of(first) - stamp_of(second) + STAMP_WRAP) % STAMP_WRAP;
+    return difference >= STAMP_WRAP / 2 || (difference == 0 && first.lane < second.lane);
+  endfunction
+
+  // Lane 1's short frame A1 waits behind lane 3's open normal frame B1 while STAMP is set 40,000 cycles
+  // back, or lane 1's SKEW is raised by 40,000. Lane 1's A2 and lane 3's B2 start after the write. A2 is
+  // older than B2, and A1 is younger than B1 and B2, so A1 and then A2 leave after B2.
+  task automatic lane_behind_write(bit by_skew);
+    string       where;
+    int          start;
+    logic [31:0] data;
+    frame_item   first_a;
+    frame_item   second_a;
+    frame_item   first_b;
+    frame_item   second_b;
+
+    where = by_skew ? "order, SKEW raised behind an open frame" : "order, STAMP set back behind an open frame";
+    lane_ctrl(0, 0, 0);
+    lane_ctrl(2, 0, 0);
+    lane_setup_random(1, 0, 0);
+    lane_setup_random(3, 0, by_skew ? 30000 : 0);
+    clear_counters(where);
+    ready_per_mille = 1000;
+    forget_order();
+    wait_cycles(20);
+    start = cycle + 20;
+    queue_until(3, start);
+    first_b = queue_frame(3, pls_of(18, 0, 0));
+    second_b = queue_frame(3, pls_of(random_modcod(4, 1), 1, 0));
+    queue_until(1, start + 200);
+    first_a = queue_frame(1, pls_of(random_modcod(4, 1), 1, 0));
+
+    wait_until_cycle(start + 5400);
+    if (first_a.last_cycle < 0 || first_a.first_beat_cycle >= 0 || in_frame)
+      fail($sformatf("%s set-up: lane 1's first frame did not wait finished behind lane 3's", where));
+    if (by_skew) begin
+      skew_write(1, 40000);
+    end else begin
+      reg_read(REG_STAMP, data);
+      stamp_preset(int'((longint'(data[23:0]) - 40000 + STAMP_WRAP) % STAMP_WRAP));
+    end
+    order_epoch++;
+    queue_until(1, cycle + 60);
+    second_a = queue_frame(1, pls_of(random_modcod(4, 1), 1, 0));
+    if (!by_skew)
+      stamp_check($sformatf("%s, STAMP after the write", where));
+    wait_programs();
+
+    $display("note: %s, stamps: A1 0x%06h, A2 0x%06h, B1 0x%06h, B2 0x%06h", where, stamp_of(first_a),
+             stamp_of(second_a), stamp_of(first_b), stamp_of(second_b));
+    if (!key_before(second_a, second_b) || !key_before(second_b, first_a) || !key_before(first_b, first_a))
+      fail($sformatf("%s set-up: A2 is not older than B2, or A1 not younger than B1 and B2", where));
+    wait_quiet();
+    $display("note: %s, first beats: B1 %0d, B2 %0d, A1 %0d, A2 %0d", where, first_b.first_beat_cycle - start,
+             second_b.first_beat_cycle - start, first_a.first_beat_cycle - start, second_a.first_beat_cycle - start);
+    check_input_limit(where);
+    check_counters(where);
   endtask
 
   // ------------------------------------------------------------------
@@ -3536,7 +3621,7 @@ module deint_top_tb;
       "workload": watchdog_us = 2500.0;
       "capacity": watchdog_us = 4000.0;
       "errors":   watchdog_us = 6000.0;
-      "order":    watchdog_us = 2500.0;
+      "order":    watchdog_us = 3500.0;
       default:    watchdog_us = 1500.0;
     endcase
     $display("note: test %s, seed %0d, clk_w %0.3f ns", test_name, run_seed, clk_w_period);
