@@ -239,10 +239,13 @@ for {set quad 0} {$quad < 5} {incr quad} {
 # strip. The link table is read only by the reader, and in the spine its
 # 160:1 read select and row decodes lay over the write ports' buses
 # (run 103: 594 of the route's 1,097 overflow over the page allocator).
+# The top's registers between the reader and the table are held with
+# them. Left free, the scan chain kept them in the bank field's channels,
+# 3 mm west of both ends (run 106: -6.05 ns on the link read at placement).
 set merge_x1 [expr {$field_x1 + [um 70.0]}]
 hold_in read_merge {^u_read_merge/} \
   [list [expr {$field_x1 + $halo}] [expr {[$core yMin] + $halo}] $merge_x1 [expr {[$core yMax] - $halo}]]
-hold_in east {^(u_reorderer|u_store_reader|u_link_table|u_dec_port)[./]} \
+hold_in east {^(u_reorderer|u_store_reader|u_link_table|u_dec_port)[./]|^(link_read_page|reader_link_next)\\?\[} \
   [list [expr {$merge_x1 + $halo}] [expr {[$core yMin] + $halo}] \
         [expr {[$core xMax] - $halo}] [expr {[$core yMax] - $halo}]]
 
