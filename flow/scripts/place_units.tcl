@@ -284,7 +284,14 @@ hold_in clock_switch {^(u_clk_switch/|u_test_mux_[wn](/|$)|u_reset_sync_[wn]/)} 
 # with more than 5% of its cells moved is then spread evenly over its
 # area again, in its new order, since the strays piled up along the
 # edge (run 104: 64 of each write select's 160 cells at the channel's
-# mouth and 3,973 of the east strip's 15,317 cells).
+# mouth).
+#
+# The east strip's units fill 54% of it, and the last round packs the
+# link table, the decoder port and the reorderer into 40 um bins of up
+# to 121% (run 107), where the detailed router's markers gathered in run
+# 104. Each of its cells is moved halfway to an even spread, which took
+# the largest bin to 95% for 0.8 ns of the placement's estimate. An even
+# spread cost 2.1 ns, most of it in the reorderer.
 set ::unit_areas {}
 foreach unit {u_page_alloc u_bank_arbiter u_stamp_unit u_apb_regs u_reg_sync
               u_reset_sync_[a-z]+ u_preset_sync_p u_clock_gate_lane[0-3] u_test_mux_[a-z]+} {
@@ -338,7 +345,15 @@ proc ::after_last_round {} {
       }
     }
     utl::info FLW 955 [format "%s: %d of %d cells moved into the area" $name $moved [llength $cells]]
-    if {[lsearch -exact $::held_names $name] >= 0 && $moved > 0.05 * [llength $cells]} {
+    if {$name eq "east"} {
+      set placed [lmap inst $cells {$inst getLocation}]
+      spread_box $cells $box
+      foreach inst $cells location $placed {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {($x + [lindex $location 0]) / 2}] [expr {($y + [lindex $location 1]) / 2}]
+      }
+      utl::info FLW 957 "$name: moved halfway to an even spread"
+    } elseif {[lsearch -exact $::held_names $name] >= 0 && $moved > 0.05 * [llength $cells]} {
       spread_box $cells $box
       utl::info FLW 957 "$name: spread again over its area"
     }
