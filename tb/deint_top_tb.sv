@@ -2560,7 +2560,7 @@ module deint_top_tb;
 
     late_aborts();
     disable_behind_start();
-    youngest_lane_at_full_rate();
+    youngest_lane_over_limit();
   endtask
 
   // Four 16APSK normal frames start in one cycle, lane 3's at one symbol a cycle and the others at
@@ -2679,13 +2679,18 @@ module deint_top_tb;
     check_counters("errors, aborts in bursts");
   endtask
 
-  // Four 16APSK normal frames at one symbol a cycle, above the input limit, with lane 0 starting one
-  // cycle after the others. From rst_n the lanes are granted their pages in turn from page 0, so the
-  // same column of every lane writes the same bank of one quad at nearly the same time. Lane 0's frame
-  // is the youngest at every bank, and its write port holds wr_ready low long enough at some page
-  // crossings that the lane's pipeline stalls. The held stages must keep their symbols, so every frame
-  // is whole or, after an overflow, counted as aborted.
-  task automatic youngest_lane_at_full_rate();
+  // Four 16APSK normal frames at 30 symbols in every 32 cycles (slot mask 7FFFFFFE), one over the input
+  // limit, with lane 0 starting one cycle after the others. From rst_n the lanes are granted their
+  // pages in turn from page 0, so the same column of every lane writes the same bank of one quad at
+  // nearly the same time. Lane 0's frame is the youngest at every bank, and its write port holds
+  // wr_ready low long enough at many page crossings that the lane's pipeline stalls with every
+  // demapper stage holding a symbol and the next symbol waiting in front of it. The held stages must
+  // keep their symbols, so every frame is whole or, after an overflow, counted as aborted.
+  //
+  // At 29 symbols in 32 cycles the youngest lane's wr_ready stays low too briefly to stall its
+  // pipeline, and at one symbol a cycle it stalls once in the frame, so the lanes send one symbol over
+  // the limit.
+  task automatic youngest_lane_over_limit();
     int        start;
     frame_item frame;
 
@@ -2696,12 +2701,16 @@ module deint_top_tb;
     ready_per_mille = 1000;
     start = cycle + 20;
     for (int lane = 0; lane < 4; lane++) begin
+      burst_mask[lane] = 32'h7FFF_FFFE;
+      burst_slot[lane] = 0;
       queue_until(lane, lane == 0 ? start + 1 : start);
-      frame = queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0), 1000);
+      frame = queue_frame(lane, pls_of(random_modcod(4, 0), 0, 0));
       frame.overflow_ok = 1;
     end
     wait_quiet();
-    check_counters("errors, youngest lane at one symbol a cycle");
+    for (int lane = 0; lane < 4; lane++)
+      burst_mask[lane] = '0;
+    check_counters("errors, youngest lane at 30 symbols in 32 cycles");
   endtask
 
   // A short frame of lane 0 stops for 2,500 cycles under TIMEOUT 3000, and TIMEOUT is written about
