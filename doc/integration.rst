@@ -64,14 +64,12 @@ chip's grid has to hold its own drop to the straps outside that budget.
 clk_w, clk_n, pclk and scan_clk are asynchronous to one another and must be declared so at the chip
 level. clk_dp is made inside the block by the clock switch, and clk_dp_out forwards it to the front
 ends and decoders, balanced to the mean arrival at the port registers of the symbol inputs and the
-decoder port (specification, section 2.5). Its arrival has not yet been measured on a routed layout.
-On the tree of run 102 (estimated parasitics) the project's clock check reads it 0.557 ns ahead of
-the port registers' mean at the slow corner (4.908 ns against 5.464 ns from clk_w) and 0.513 ns
-ahead at the fast corner (2.368 ns against 2.881 ns), over the 0.3 ns that it must meet
-(signoff/pending). Those delay cells were placed by the tree stage, whose session read the registers
-about 0.7 ns early. The route stage now places them, and on run 102's tree it read clk_dp_out at
-5.65 ns against a mean of 5.59 ns on the placement's estimate. Run 98 had no delay ahead of
-clk_dp_out's port buffer, and its arrival there was not measured.
+decoder port (specification, section 2.5). On the routed database of run 108's route stage, before
+its ECO passes, the project's clock check reads clk_dp_out 0.242 ns after the mean of the 258 port
+registers at the slow corner (4.969 ns against 4.727 ns from clk_w) and 0.066 ns after it at the
+fast corner (2.105 ns against 2.039 ns), in both modes, within the 0.3 ns that it must meet. The
+chip should count the port budgets from clk_dp_out with that offset until the figure of the final
+layout replaces it (signoff/pending).
 
 The insertion delays in the following table, from each clock port to the register clock pins of run
 98, are for balancing the chip's own trees against the block. Run 98 is the last routed database, of

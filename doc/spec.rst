@@ -1015,7 +1015,8 @@ workload    sustained four-lane traffic within the store limits, words bit-exact
             overflow, FIGURE frame_cycles, activity for power
 release     latency over both parities and every arbiter state, FIGURE release_cycles
 order       release order in bonded groups, equal stamps, frames finishing out of order, SKEW 50,000,
-            STAMP, SKEW and GROUP writes around open frames
+            STAMP, SKEW and GROUP writes around open frames, a lane's frame stamped after a STAMP
+            or SKEW write behind its frame stamped before it
 wrap        STAMP preset before the wrap, long dec_ready stall
 capacity    the store limits of section 10, the dropped frame, invalidation of queued words, a
             frame cut after its first word leaving no page behind, a full store of twenty finished
@@ -1028,7 +1029,8 @@ errors      early sym_sof, the TIMEOUT boundary (TIMEOUT - 1 idle cycles keep a 
             input limit under bank contention, the same contention within the limit, lane 0's
             pipeline stalled above the limit (16 symbols in 17 cycles, lanes 1 to 3 at SKEW 1)
             with an empty input cycle in the demapper's first stage behind a symbol in its second
-            and every frame that leaves bit-exact, four lanes cut together at 29 symbols in 32
+            and every frame that leaves bit-exact, the youngest lane at 30 symbols in 32 cycles
+            stalled with every demapper stage full, four lanes cut together at 29 symbols in 32
             cycles, disable after a frame's last symbol, a sym_sof around the cycle the disable
             arrives, aborts just before the end of normal frames with a stalled QPSK frame behind
             them, a frame cut after its first words right behind an earlier abort, dummy and

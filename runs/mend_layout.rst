@@ -227,15 +227,75 @@ its ninth round, so that the session could end between runs. No database of the 
   round      0       1       2       3      4      5      6      7      8      9 (at 90%)
   markers    56,820  21,558  21,304  8,704  6,747  5,293  4,707  4,361  4,175  3,336
 
-Run 73 went from 47,899 markers in its first round to 35 after 24 rounds. Run 104 resumes with make
-top-gds from its tree (4_cts.odb), since the route stage starts from its global route.
+Run 73 went from 47,899 markers in its first round to 35 after 24 rounds. Run 104 was not resumed,
+since its placement was the cause of the slow rounds (section 6).
 
-6 Not run
+6 Run 108: the route stage
+==========================
+
+Run 104's detailed route stalled on two places where cells filled their area, the mouth of row 2's
+channel in the spine and the east strip. Commits 5eb94ec to 419107b change the placement step, and
+runs 105 to 108 judged each change at the placement (runs/top_placement_spread.rst). The spine's
+bands now end west of the write selects' column, a held unit whose cells leave their area in the
+last round is spread again in two dimensions, the link registers between the store reader and the
+link table are held in the east strip, and the east strip's cells move halfway to an even spread.
+
+Run 108 is make top-gds on commit 419107b at twelve threads, in the build folder of runs 105 to 107,
+whose synthesis ran on the RTL of commit 2cde1af (the RTL of commit 419107b). Its placement read
+-2.76 ns (TNS -740.69 ns) and its tree stage's repair ended at -0.01 ns (run 104: -0.455 ns). The
+route stage gave:
+
+::
+
+  clk_dp_out step          6 delay cells, 5.33 ns against a port-register mean of 5.30 ns
+  Global route             80 overflow (Metal4 73), run 104: 167
+  Before repair            worst slack max -1.34   worst slack min -0.11   tns max -334.28
+  After repair             worst slack max  0.00   worst slack min +0.05   tns max 0.00
+
+  round      0       1       2       3      4      5      6      ...  15   16   17   18  19  20 to 23
+  markers    45,436  11,511  10,435  1,998  1,248  1,054  1,010       122  113  172  122 87  43, 21, 21, 21
+  minutes    4.4     3.8     3.9     4.3    2.2    1.3    1.9         3.0  2.5  3.1  2.9 0.3 0.8 to 3.9
+
+The stage took 1 hour 30 minutes from the end of the tree stage, of which the detailed route took
+59 minutes (run 104: 12 to 40 minutes a round, 3,837 markers after ten rounds). In
+round 5's report 883 of the 1,054 markers were Metal5 shorts, most along the top edge of row 1's
+banks (y 1,795 to 1,799 um).
+
+The project's own clock check (make sta-clocks-MODE-CORNER) ran on the stage's database, with the
+stage's netlist, an extraction by flow/scripts/eco_extract.tcl scaled to the corners, and the lane
+of run 99. It passes in both modes at both corners:
+
+::
+
+  CLOCKS PASS wideband slow: clk_dp skew 0.542 ns (max 0.7), insertion 4.806 ns from clk_w (max 5.1),
+    ... clk_dp_out 4.969 ns, +0.242 ns from the mean of 258 port registers (4.727), tolerance 0.3
+  CLOCKS PASS wideband fast: clk_dp skew 0.399 ns, insertion 2.180 ns, clk_dp_out 2.105 ns,
+    +0.066 ns from the mean of 258 port registers (2.039)
+  CLOCKS PASS narrowband slow: ... insertion 4.876 ns from clk_n, clk_dp_out 5.038 ns, +0.242 ns
+  CLOCKS PASS narrowband fast: ... insertion 2.207 ns from clk_n, clk_dp_out 2.132 ns, +0.066 ns
+
+These are figures of the route stage, before the ECO passes, which size clock buffers and add hold
+buffers and can move the registers' arrivals. The own flat timing check (make sta-flat-wideband-slow and
+-fast) on the same views reads:
+
+::
+
+  FLAT FAIL wideband slow: setup WNS -0.775 ns TNS -31.043 ns, hold WNS 0.085 ns TNS 0.000 ns
+    u_page_alloc/search_group[16]$_DFF_PN0_/D                      -0.775 (VIOLATED)
+    u_bank_q3_k3/u_sram/u_macro/A_DIN[54]                          -0.626 (VIOLATED)
+  FLAT FAIL wideband fast: hold WNS -0.055 ns TNS -0.102 ns
+    u_bank_q3_k3/captured[63]$_DFF_P_/SCD                          -0.055 (VIOLATED)
+
+The repair's estimate on the global route had met both. The timing ECO after the route stage
+repairs on such an extraction (run 98 began it at -0.752 ns). Its ECO stage (5_eco) repaired every antenna, 553 nets on the routed database, in three rounds (49 and 4 left after the first two, 0 after the third), and kept 46 router markers, which the timing ECO's new global and detailed route replaces.
+
+7 Not run
 =========
 
-The top's route stage on the mended RTL has not finished, so none of its later stages (the timing
-ECO, the patch and clock passes, the finish), its sign-off run, make handoff and the own flat,
-clock, scan, reset and switch checks on a routed top have run. clk_dp_out has been measured only on
-estimated parasitics. The page allocator's window was not read in the congestion map of run 102 or
-103. make model ran on the model of commit 078b958 and not again after commit 7a7e05f, which changes
-no message of the model.
+Run 108 was stopped for the end of the working session in its timing ECO, after its ECO stage had
+written 5_eco.odb. make top-gds in its build folder starts again at the timing ECO. None of the
+later passes, the finish, the sign-off run, make handoff and the own scan, reset and switch checks
+on a final layout of the mended RTL have run, and the own clock and flat timing checks ran only on
+the route stage's database. The page allocator's window was not read in the congestion map of run
+102 or 103. make model ran on the model of commit 078b958 and not again after commit 7a7e05f, which
+changes no message of the model.

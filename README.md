@@ -11,12 +11,14 @@ carriers in the order of their start-of-frame time stamps.
 ![routed top, run 98](runs/pictures/deint_top_final.png)
 
 The design is not signed off. Run 98, pictured, was routed and signed off at both levels (SIGNOFF
-PASS) on the RTL before commit c345396. Six faults found after it are mended, those in the RTL each
+PASS) on the RTL before commit c345396. Seven faults found after it are mended, those in the RTL each
 with the testbench check that failed before its mend:
 
 - a TIMEOUT written below the running count never aborted the open frame (c345396);
 - FRAME_COUNT counted a frame before its last beat was taken (bfc2a8b);
-- the reorderer's group-order assertion fired on legal STAMP, SKEW and GROUP writes (bec8f76);
+- the reorderer's group-order assertion fired on legal STAMP, SKEW and GROUP writes (bec8f76), and
+  still fired behind a frame stamped before such a write (49f2585, with the order run's cases of
+  commit 56a283c);
 - whole frames were lost to FIFO overflows after several lanes aborted at once, because an aborted
   or dropped frame's pages went back one a cycle while its port held the next frame (078b958, whose
   area commit 7a7e05f brings back within the size check);
@@ -28,30 +30,33 @@ with the testbench check that failed before its mend:
   route stage, and the own clock check of commit 8f81cf6).
 
 The link table also moved from the page allocator in the spine to the east strip beside the reader
-(commit d28807c), since in run 103 its read select and row decodes lay over the write ports' buses
-and gave most of the route's overflow. The lane (run 99) is rebuilt and signed off on the mended
-RTL. The top (run 104, make top-gds on commit f875a81 at twelve threads) is placed, given its tree
-and routed globally with 167 overflow (run 103: 793), and its route stage's repair met setup on the
-global route's estimate (+0.002 ns) with hold at -0.285 ns on one scan path. Its detailed route was
-stopped in its ninth round at 3,336 markers, so that the session could end between runs, and the
-ECO stages after it have not run (runs/mend_layout.rst).
+(commit d28807c), and the top's placement step now spreads crowded units in two dimensions and keeps
+the spine's bands out of the write selects' column (commits 5eb94ec to 419107b,
+runs/top_placement_spread.rst), since run 104's detailed route stalled where cells filled their
+area. The lane (run 99) is rebuilt and signed off on the mended RTL. The top of commit 419107b
+(run 108, make top-gds at twelve threads) is placed, given its tree and routed: its route stage
+met setup and hold on its repair's estimate, left 80 global-route overflow (run 104: 167) and 21
+router markers after 24 rounds in 59 minutes. Its ECO stage then repaired every antenna (553 nets) and kept 46 router markers for the timing ECO's new route; the timing ECO and the passes after it had not finished when this README was written (runs/mend_layout.rst).
+
+![route stage of the top, run 108](runs/pictures/deint_top_route.png)
 
 What keeps the design from being signed off:
 
-- The top on the mended RTL has no finished layout and no sign-off run. The top's figures in the
-  table below are run 98's, of the RTL before commit c345396, unless a row names run 104.
-- clk_dp_out is not yet measured on a routed layout. On run 104's global route the route stage's
-  step set it at 5.31 ns against the port registers' mean of 5.29 ns, within the 0.3 ns that it must
-  meet, on estimated parasitics.
+- The top on the mended RTL has no GDS and no sign-off run. The top's figures in the table below are
+  run 98's, of the RTL before commit c345396, unless a row names run 108.
+- clk_dp_out and the clock tree are measured only on run 108's route stage, before the ECO passes:
+  the own clock check passes in both modes at both corners there, with clk_dp_out 0.242 ns (slow)
+  and 0.066 ns (fast) after the port registers' mean against a tolerance of 0.3 ns and clk_dp
+  insertion 4.806 ns against 5.1 ns.
 - The bounds behind the FIFO depth are held by simulation, not derived. The design review's U2 to
   U4 show that the plan bounds neither the share of stalled cycles nor the 32-cycle wait of a queued
   word under the full-queue rank. On the RTL, 773 probe runs at 29 symbols in 32 cycles gave a
   highest FIFO fill of one entry and a longest wait of 28 cycles. Above the input limit the store's
   32-cycle assertion can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, in a scratch
-  run), although the specification gives the bound without that condition.
+  run), and the specification gives the bound only within the limit.
 - The project's own switch check fails on run 98's routed netlist: clk_dp's shortest phase is
   4.909 ns at the farthest lane sink, under the specification's 5.0 ns (the design review's R4
-  residual), and its own clock check fails on clk_dp insertion (5.142 ns against 5.1 ns).
+  residual), and its own clock check fails there on clk_dp insertion (5.142 ns against 5.1 ns).
 - `make signoff` from a clean checkout has not been run to its end.
 
 The full list is in signoff/pending.
@@ -59,8 +64,8 @@ The full list is in signoff/pending.
 Targets against results
 -----------------------
 
-The bench figures come from the sign-off command's bench on commit 9ff6441 (the RTL of commit
-f875a81), coverage and mutants from the runs named in the table. The
+The bench figures come from the sign-off command's bench in the continuous-integration run on
+commit e98b9ce, coverage and mutants from the runs named in the table. The
 flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and
 their records.
 
@@ -73,22 +78,22 @@ their records.
 | switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 98, own switch check |
 | scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 98, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 (17,245 cells with buffers in run 99's synthesis) | run 7, run 99 |
-| top's own cells (synthesized, logic) | 39,000 for the size check | 38,434, size check passes (39,524 before commit 7a7e05f) | run 104 |
+| top's own cells (synthesized, logic) | 39,000 for the size check | 38,434, size check passes (39,524 before commit 7a7e05f); run 105's synthesis of the current RTL has 5 cells fewer in Yosys's statistics (40,749 against 40,754 with buffers), not yet counted by the size check | run 104, run 105 |
 | lane utilization | 62% +-3 | 63.1% routed (own check passes) | run 99 |
 | lane setup and hold, extracted | at least 0 | +0.098 ns slow, +0.051 ns fast | run 99 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 99 |
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with runs/signoff.csv renewed by its --record | run 99 on commit 7877fa3 |
 | lane power, workload | as the limits give | 15.11 mW | run 99 |
-| top setup and hold slack, extracted | at least 0 | run 98: setup +0.032 ns (slow, wideband), +0.724 ns in narrowband; hold +0.113 ns slow and +0.052 ns fast; run 102 not routed | run 98 |
-| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | run 98: clk_dp 0.668 ns and 5.142 ns from clk_w, open; pclk 0.231 ns and 4.290 ns | run 98 |
-| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | +0.02 ns on run 104's route stage estimate after its step (5.31 against 5.29 ns, slow); -0.557 ns slow, -0.513 ns fast on run 102's tree before the step moved to the route stage; not measured on a routed layout, open | run 104, run 102 own clock check |
-| top global-route overflow | 0 | 167 after the route stage's global route (run 103: 793), left to the detailed router; open | run 104 |
-| top detailed route | no markers | run 98: 0 router markers after the seventh pass; run 102 not routed | run 98 |
-| testbench on RTL, twelve runs | all pass | all pass (46 to 70 s of simulation on a loaded machine); rates and bursts failed on the RTL before commit f875a81 | signoff bench, commit 9ff6441 |
+| top setup and hold slack, extracted | at least 0 | run 98: setup +0.032 ns (slow, wideband), +0.724 ns in narrowband; hold +0.113 ns slow and +0.052 ns fast; run 108 met both only on its route stage's estimate (0.00 ns and +0.05 ns), not yet extracted | run 98, run 108 |
+| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | run 108's route stage: clk_dp 0.542 ns and 4.806 ns from clk_w, pclk 0.123 ns and 4.169 ns (own clock check passes); run 98: clk_dp 0.668 ns and 5.142 ns, open | run 108, run 98 |
+| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | run 108's route stage: +0.242 ns slow, +0.066 ns fast in both modes (own clock check passes); not yet measured on a final layout, open | run 108, own clock check |
+| top global-route overflow | 0 | 80 after the route stage's global route (run 104: 167), left to the detailed router | run 108 |
+| top detailed route | no markers | run 108's route stage: 21 router markers after 24 rounds, for its ECO stage; run 98: 0 after the seventh pass | run 108, run 98 |
+| testbench on RTL, twelve runs | all pass | all pass (56 s of simulation beside a layout run); the order run's STAMP and SKEW cases failed on the RTL before commit 49f2585 | continuous integration, commit e98b9ce |
 | testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 46c65f3 |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20, survivors listed below | continuous integration, commit 46c65f3 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit e98b9ce |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit e98b9ce |
 | top sign-off run | SIGNOFF PASS | run 98: SIGNOFF PASS, 31 checks, on the RTL before commit c345396; none yet on the mended RTL | run 98 |
 
 What is closed and what is open
@@ -104,14 +109,15 @@ testbench check that failed on the RTL before it (commits c345396, bfc2a8b, bec8
 and commit 7a7e05f brings the page allocator back within the size check (39,524 cells against
 39,000 after commit 078b958). Commit f875a81 ranks a full write queue first at the banks, after the
 bench's rates and bursts runs failed on the RTL, and commit d28807c moves the link table beside the
-reader after run 103's route. The changed return of an aborted or dropped frame's pages was read
+reader after run 103's route. Commit 49f2585 changes only the reorderer's group-order assertion,
+which synthesis removes, after the order run's cases of commit 56a283c failed on it. The changed return of an aborted or dropped frame's pages was read
 against the requirements and the plan alone, and its findings are T1 to T5 of the design review.
 The full-queue rank and the link table's new place were read the same way (U1 to U8).
 
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model, which passes
 on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
-twelve runs pass at both levels on the RTL of commit f875a81; the SDC of the three modes at both
+twelve runs pass at both levels on commit e98b9ce; the SDC of the three modes at both
 levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
 RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99). Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
 it met setup and hold at both corners in every mode, the clock-pin slew limits and the slew and
@@ -122,21 +128,22 @@ levels (build/handoff).
 
 Open, with the misses of the checks listed in signoff/pending:
 
-- Layout of the mended RTL: the lane is routed and signed off (run 99). The top of commit f875a81
-  (run 104) has its placement, tree and global route, with 167 overflow against 793 in run 103, now
-  that the link table lies in the east strip and the test pins over the spine. The route stage's
-  repair met setup on the global route's estimate and left hold at -0.285 ns at one scan input of
-  the decoder port's beat buffer, which the ECO stages repair. The detailed route was stopped in its
-  ninth round at 3,336 markers (run 73: 35 after 24 rounds), and the ECO, patch and clock passes
-  after it have not run. `make signoff` from a
-  clean checkout has not been run to its end.
+- Layout of the mended RTL: the lane is routed and signed off (run 99). The top of commit 419107b
+  (run 108) is routed through its route stage, with 80 global-route overflow, setup and hold met on
+  the repair's estimate and 21 router markers. Its route-stage database passes the own clock check
+  in every mode and corner. Its ECO stage repaired every antenna and kept 46 router markers; the timing ECO, the patch and clock passes, the finish, the sign-off run and the own checks on a final layout have not run. `make signoff` from a clean checkout has not been run to
+  its end.
+- The top's placement leaves full 40 um bins in the spine: the APB registers' band under their pins
+  (105%) and the mouth of row 2's channel (103%). The east strip's cells are moved only halfway to an
+  even spread, which cost about 1.8 ns of the placement's estimate and left 18 bins over 90%
+  (runs/top_placement_spread.rst). Widening the strip was not tried.
 - The FIFO depth rests on bounds that are held by simulation, not derived (design review U2 to U4):
   the share of a lane's stalled cycles and the 32-cycle wait of a queued word under the full-queue
   rank. 773 probe runs at 29 symbols in 32 cycles on the RTL of commit f875a81 gave a highest fill of
   one entry and a longest wait of 28 cycles (runs/bank_contention.rst), and the reading's own model
   cases did not fail on the RTL. Above the input limit the store's assertion of the 32-cycle bound
-  can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, seen in a scratch run), while the
-  specification states the bound without that condition.
+  can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, seen in a scratch run), and the
+  specification states the bound only within the limit.
 - Findings T2 and T3 of the design review are open (low): further frames can be dropped in a store
   past its page demand while a dropped frame's pages are on their way back, and the interface
   document has no row for the terminal of a dropped frame.
@@ -165,11 +172,13 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration run on commit 46c65f3: at the top 2 of 30 (1 more
-  proved equivalent) and 1 of 20, at the lane 1 of 30 (2 more proved equivalent) and 4 of 20 (1 more
-  proved equivalent). The lane's control draw now also leaves lane_demapper.sv:266 (advance stuck at
-  1 in a stage-1 load of the demapper), of the same kind as its lines 343 and 393. It has no new
-  check yet. In
+- Surviving mutants, in the continuous-integration run on commit e98b9ce: at the top 2 of 30 (1 more
+  proved equivalent) and 1 of 20, at the lane 1 of 30 (2 more proved equivalent) and 3 of 20 (1 more
+  proved equivalent). lane_demapper.sv:266 (advance stuck at 1 in the load of stage1_sign_i)
+  survived the run on commit 46c65f3. The errors run's check of commit f853dab loads the youngest
+  lane at 30 symbols in 32 cycles, one over the input limit, so that its pipeline stalls with every
+  demapper stage full, and catches it. Within the limit no probe stalled lane 0's pipeline (40
+  random 29-of-32 slot masks, in a scratch copy of the bench). In
   the draws after the mends five more survived, which the checks of commits 40e6362, ebf232c,
   539ea87, 321b5d6 and 04a4277 now catch: lane_frame_ctrl.sv:244 (symbol_lost stuck at 0 in
   frm_overflow, since no run overflowed a FIFO), page_alloc.sv:232 ('answer_grant != 0' stuck at 1
@@ -198,10 +207,10 @@ Open, with the misses of the checks listed in signoff/pending:
   stopped, and the specification gives no outcome for that sequence.
 - `make lint` stops on one Verilator warning (SYNCASYNCNET on the lane's rst_n, which an assertion
   of lane_frame_ctrl.sv uses in its disable), which it also gave before the mends. CI does not run
-  it. The bench's ten runs took 42 to 52 s together through the sign-off command on a loaded machine,
-  over the 40 s that keeps gatesim and mutants quick. With rates and bursts the twelve runs took
-  39.6 s of simulation (36.2 s for the ten before them on the same machine), where rates and bursts
-  stop early on their failures.
+  it. The bench's twelve runs took 56 s (top) and 68 s (lane) through the sign-off command in the
+  continuous-integration run on commit e98b9ce, beside a layout run, over the 40 s that keeps
+  gatesim and mutants quick. The order run's STAMP and SKEW cases of commit 56a283c added about
+  0.76 ms of simulated time, most of it a frame waiting for its group's frontier.
 - The clock switch's enable of clk_w without waiting for the clk_n gate to close (clk_switch.sv:62,
   '!active_n' stuck at 1) survived the bench on commit 32f81df, since the switch run looked only for
   short phases. Commit 222a1d5 adds a break-before-make check that makes the switch run fail on it,
@@ -216,9 +225,10 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 46c65f3,
-in a fresh clone with an empty HOME, in about 28 minutes. The commits after it change only this
-README, the run records and signoff/pending.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit e98b9ce,
+in a fresh clone with an empty HOME, in about 29 minutes beside a layout run. The commits after it
+change only this README, the run records, the integration notes, the layout picture and
+signoff/pending.
 
 | Command | What it does |
 |---|---|
