@@ -287,13 +287,27 @@ buffers and can move the registers' arrivals. The own flat timing check (make st
     u_bank_q3_k3/captured[63]$_DFF_P_/SCD                          -0.055 (VIOLATED)
 
 The repair's estimate on the global route had met both. The timing ECO after the route stage
-repairs on such an extraction (run 98 began it at -0.752 ns). Its ECO stage (5_eco) repaired every antenna, 553 nets on the routed database, in three rounds (49 and 4 left after the first two, 0 after the third), and kept 46 router markers, which the timing ECO's new global and detailed route replaces.
+repairs on such an extraction (run 98 began it at -0.752 ns). Its ECO stage (5_eco) repaired every antenna, 553 nets on the routed database, in three rounds (49 and 4 left after the first two, 0 after the third), and kept 46 router markers, which the timing ECO's new global and detailed route replaces. The timing
+ECO and the first patch then gave, in the form of runs/top_rebuild.rst (slack on the pass's own
+extraction of the previous database, then on its repair's estimate):
+
+::
+
+  pass             setup / fast hold, before   setup / fast hold, after   markers
+  timing ECO       -0.662 / -0.049             +0.050 / +0.050            22 after 24 rounds,
+                                                                          33 after the antenna session
+  first patch      -0.730 / -0.033             +0.093 / +0.050            route not finished
+
+  run 98:  timing ECO -0.752 / -0.094 before, first patch +0.029 / -0.038 after its repair
+
+The timing ECO's route took 46 minutes, and its antenna session repaired 559 nets to 0. The first
+patch changed 710 nets, and the run was stopped in their route.
 
 7 Not run
 =========
 
-Run 108 was stopped for the end of the working session in its timing ECO, after its ECO stage had
-written 5_eco.odb. make top-gds in its build folder starts again at the timing ECO. None of the
+Run 108 was stopped for the end of the working session in the first patch's route, after the timing
+ECO had written 5_timing.odb. make top-gds in its build folder starts again at the first patch. None of the
 later passes, the finish, the sign-off run, make handoff and the own scan, reset and switch checks
 on a final layout of the mended RTL have run, and the own clock and flat timing checks ran only on
 the route stage's database. The page allocator's window was not read in the congestion map of run

@@ -36,7 +36,10 @@ runs/top_placement_spread.rst), since run 104's detailed route stalled where cel
 area. The lane (run 99) is rebuilt and signed off on the mended RTL. The top of commit 419107b
 (run 108, make top-gds at twelve threads) is placed, given its tree and routed: its route stage
 met setup and hold on its repair's estimate, left 80 global-route overflow (run 104: 167) and 21
-router markers after 24 rounds in 59 minutes. Its ECO stage then repaired every antenna (553 nets) and kept 46 router markers for the timing ECO's new route; the timing ECO and the passes after it had not finished when this README was written (runs/mend_layout.rst).
+router markers after 24 rounds in 59 minutes. Its ECO stage repaired every antenna, and the timing ECO
+(extracted setup -0.662 ns and fast hold -0.049 ns before its repair, +0.050 ns each on its
+estimate) routed the top again to 22 markers. The run was stopped in the first patch's route at the
+end of a working session, and make top-gds starts again there (runs/mend_layout.rst).
 
 ![route stage of the top, run 108](runs/pictures/deint_top_route.png)
 
@@ -84,7 +87,7 @@ their records.
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 99 |
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with runs/signoff.csv renewed by its --record | run 99 on commit 7877fa3 |
 | lane power, workload | as the limits give | 15.11 mW | run 99 |
-| top setup and hold slack, extracted | at least 0 | run 98: setup +0.032 ns (slow, wideband), +0.724 ns in narrowband; hold +0.113 ns slow and +0.052 ns fast; run 108 met both only on its route stage's estimate (0.00 ns and +0.05 ns), not yet extracted | run 98, run 108 |
+| top setup and hold slack, extracted | at least 0 | run 98: setup +0.032 ns (slow, wideband), +0.724 ns in narrowband; hold +0.113 ns slow and +0.052 ns fast; run 108: setup -0.730 ns (slow) and hold -0.033 ns (fast) on its timing ECO's database with its own extraction, ahead of the first patch, which was stopped | run 98, run 108 |
 | top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | run 108's route stage: clk_dp 0.542 ns and 4.806 ns from clk_w, pclk 0.123 ns and 4.169 ns (own clock check passes); run 98: clk_dp 0.668 ns and 5.142 ns, open | run 108, run 98 |
 | clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | run 108's route stage: +0.242 ns slow, +0.066 ns fast in both modes (own clock check passes); not yet measured on a final layout, open | run 108, own clock check |
 | top global-route overflow | 0 | 80 after the route stage's global route (run 104: 167), left to the detailed router | run 108 |
@@ -131,7 +134,8 @@ Open, with the misses of the checks listed in signoff/pending:
 - Layout of the mended RTL: the lane is routed and signed off (run 99). The top of commit 419107b
   (run 108) is routed through its route stage, with 80 global-route overflow, setup and hold met on
   the repair's estimate and 21 router markers. Its route-stage database passes the own clock check
-  in every mode and corner. Its ECO stage repaired every antenna and kept 46 router markers; the timing ECO, the patch and clock passes, the finish, the sign-off run and the own checks on a final layout have not run. `make signoff` from a clean checkout has not been run to
+  in every mode and corner. Its timing ECO is done, and the run was stopped in the first patch's route. The patch and clock
+  passes, the finish, the sign-off run and the own checks on a final layout have not run. `make signoff` from a clean checkout has not been run to
   its end.
 - The top's placement leaves full 40 um bins in the spine: the APB registers' band under their pins
   (105%) and the mouth of row 2's channel (103%). The east strip's cells are moved only halfway to an
