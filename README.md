@@ -231,8 +231,8 @@ folder outside the checkout if the outputs should survive a clean clone.
 
 The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit e98b9ce,
 in a fresh clone with an empty HOME, in about 29 minutes beside a layout run. The commits after it
-change only this README, the run records, the integration notes, the layout picture and
-signoff/pending.
+change only this README, the run records, the integration notes, the specification's table of
+testbench runs, the layout picture and signoff/pending.
 
 | Command | What it does |
 |---|---|
