@@ -225,7 +225,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5 top-patch6 top-patch7 top-patch8
+.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5 top-patch6 top-patch7
 .PHONY: top-final top-gds handoff
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
@@ -246,7 +246,6 @@ top-patch4: $(TOP_BUILD)/results/5_patch4.odb
 top-patch5: $(TOP_BUILD)/results/5_patch5.odb
 top-patch6: $(TOP_BUILD)/results/5_patch6.odb
 top-patch7: $(TOP_BUILD)/results/5_patch7.odb
-top-patch8: $(TOP_BUILD)/results/5_patch8.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
 
@@ -481,26 +480,12 @@ $(TOP_BUILD)/results/5_patch7.odb: $(TOP_BUILD)/stamps/patch7.sha
 	$(call stage,deint_top,eco_route.tcl,5_patch7) ECO_SOURCE=5_patch7_route ECO_TARGET=5_patch7 \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
-# Eighth pass: the seventh pass again, with a 0.4 ns margin. Run 108's
-# seventh pass repaired u_page_alloc/used[0] to +0.132 ns on the global
-# route of its changed nets, and its detailed route left -0.096 ns there.
-$(TOP_BUILD)/stamps/patch8.sha: $(TOP_BUILD)/results/5_patch7.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_patch7.odb $(PATCH_INPUTS) flow/scripts/eco_route.tcl)
-
-$(TOP_BUILD)/results/5_patch8.odb: $(TOP_BUILD)/stamps/patch8.sha
-	$(call stage,deint_top,eco_extract.tcl,5_patch8_extract) ECO_SOURCE=5_patch7
-	$(call stage,deint_top,eco_timing_patch.tcl,5_patch8_route) FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl \
-	  ECO_SOURCE=5_patch7 ECO_TARGET=5_patch8 ECO_SETUP_MARGIN=0.4 ECO_CAP_MARGIN=4 \
-	  ECO_ROUTE_END_ITERATION=24
-	$(call stage,deint_top,eco_route.tcl,5_patch8) ECO_SOURCE=5_patch8_route ECO_TARGET=5_patch8 \
-	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
-
-$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch8.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_patch8.odb flow/deint_top/config.mk \
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch7.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch7.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch8 || { rm -f $@; exit 1; }
+	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch7 || { rm -f $@; exit 1; }
 
 # Picture of the routed top for runs/
 $(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl
