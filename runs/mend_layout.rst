@@ -303,13 +303,126 @@ extraction of the previous database, then on its repair's estimate):
 The timing ECO's route took 46 minutes, and its antenna session repaired 559 nets to 0. The first
 patch changed 710 nets, and the run was stopped in their route.
 
-7 Not run
-=========
+7 Run 108: the ECO passes and the finish
+========================================
 
-Run 108 was stopped for the end of the working session in the first patch's route, after the timing
-ECO had written 5_timing.odb. make top-gds in its build folder starts again at the first patch. None of the
-later passes, the finish, the sign-off run, make handoff and the own scan, reset and switch checks
-on a final layout of the mended RTL have run, and the own clock and flat timing checks ran only on
-the route stage's database. The page allocator's window was not read in the congestion map of run
-102 or 103. make model ran on the model of commit 078b958 and not again after commit 7a7e05f, which
-changes no message of the model.
+make top-gds started again in run 108's build folder at the first patch, at twelve threads, and ran
+every pass once to the GDS in 3 hours 22 minutes (run 98: 4 hours 16 minutes). Each pass's slack is
+read on its own extraction of the previous database and then on its repair's estimate:
+
+::
+
+  pass           setup / fast hold, before    setup / fast hold, after    markers after the pass
+  first patch    -0.730 / -0.033              +0.093 / +0.050             30, 16 antenna nets repaired
+  reroute        -0.255 / +0.047              no repair                   16
+  second patch   -0.255 / +0.047              +0.106 / +0.051             15, 4 antenna nets repaired
+  clock          -0.218 / +0.051              -0.218 / -0.000             13
+  late           -0.218 / +0.042              -0.094 / -0.008             2
+  late2          -0.121 / -0.015              no change                   4
+  third patch    -0.121 / -0.015              -0.028 / +0.050             0
+  fourth patch   -0.092 / +0.050              -0.024 / +0.050             0, 6 antenna nets repaired
+  fifth, sixth   -0.100 / +0.051              nothing changed             0
+  seventh patch  -0.100 / +0.051              +0.132 / +0.051             0, 1 antenna net repaired
+  finish         -0.096 / +0.051 (slow hold +0.214)                       0
+
+From the second patch on, every repair reached its target on its estimate and the route took it
+back. The seventh pass repaired u_page_alloc/used[0] to +0.132 ns with a 0.2 ns margin, and the
+finish's extraction read -0.096 ns on the same endpoint (TNS -0.148 ns, two endpoints). The path
+runs 8.9 ns through the page allocator's search from search_group[9], and its capture clock arrives
+1.04 ns before its launch clock at the slow corner (3.589 against 4.631 ns with the derates, 0.682 ns
+of which the reconvergence pessimism gives back). The clock pass sized 5 of the 35 drivers of slow
+clock pins, and 30 had no larger buffer.
+
+8 Run 108: the project's own checks on the final layout
+=======================================================
+
+The sign-off run and the own checks read a copy of the finish's database, netlist, SPEF and GDS,
+taken before run 110 rewrote the build folder. The own checks (make check-flat check-clocks
+check-lane-util check-scan check-reset4 check-switch) gave:
+
+::
+
+  FLAT FAIL wideband slow: setup WNS -0.096 ns TNS -0.148 ns, hold WNS 0.162 ns
+  FLAT PASS narrowband slow: setup WNS 1.615 ns, hold WNS 0.162 ns
+  FLAT PASS wideband fast / narrowband fast: hold WNS 0.048 ns
+  FLAT FAIL shift slow: hold WNS -0.183 ns TNS -0.366 ns
+  FLAT FAIL shift fast: hold WNS -0.080 ns TNS -0.159 ns
+  CLOCKS FAIL wideband slow: clk_dp skew 0.607 ns, insertion 4.965 ns from clk_w, pclk skew 0.108 ns,
+    insertion 4.236 ns, clk_dp_out 5.076 ns, +0.349 ns from the mean of 258 port registers (4.727)
+  CLOCKS FAIL narrowband slow: insertion 4.909 ns from clk_n, clk_dp_out 5.020 ns, +0.349 ns (4.671)
+  CLOCKS PASS wideband fast: clk_dp skew 0.397 ns, insertion 2.286 ns, clk_dp_out +0.108 ns (2.098)
+  CLOCKS PASS narrowband fast: insertion 2.259 ns, clk_dp_out +0.108 ns (2.071)
+  SCAN PASS deint_top: 24 chains of 671 to 1259 flops, 1459 shift cycles, 20806 of 20806 flops
+  RESET4 PASS deint_top: every output known; RESET4 PASS deint_lane
+  SWITCH FAIL: switch_ns 38.3 from pready, shortest phase 4.965 / 4.996 / 4.998 ns at the switch
+    output and 4.886 / 4.918 / 4.982 ns at the farthest lane sink (slow / typ / fast)
+
+The clk_dp insertion that run 98 missed (5.142 ns) is now within 5.1 ns. Three misses are new:
+
+- The shift-mode miss is one path at two endpoints, the removal check of presetn at
+  u_preset_sync_p's first stage. The port is timed against the mean arrival of scan_clk (3.813 ns),
+  and scan_clk reaches that flop through pclk's test mux and pclk's root delay chain at 4.328 ns, so
+  presetn released at the mean arrival comes 0.18 ns too early at the slow corner. No ECO pass times
+  shift mode, so none repaired it. Run 94's flat check passed shift mode (hold +0.119 ns).
+- clk_dp_out left 0.107 ns later than on the route stage's database (5.076 against 4.969 ns) through
+  the same chain of cells (six delay cells and the port buffer output11884), while the port
+  registers' mean stayed at 4.727 ns. The port buffer is a sg13g2_buf_1, and the extracted
+  capacitance of its net to the pin grew from 47.3 fF to 61.9 fF. Which pass routed that net again
+  was not traced.
+- The page allocator's setup miss above.
+
+The sign-off run, `signoff run signoff/deint_top.toml -j 6` on commit 76b756a, took 4,247 s:
+
+::
+
+  PASS  lvs, routing, antenna, drc, grid, ir, clocks, gatesim (24 of 24), mutants, coverage
+  FAIL  electrical   capacitance, every mode, slow: u_write_select_q3_p0/g_bit[34].u_mux/X
+                     307.5 fF (at most 300)
+  FAIL  slack        setup/wideband/slow: -0.096112 ns, search_group[9] to used[0], 2 of 22599
+                     removal/shift/slow: -0.17787 ns, presetn to u_preset_sync_p/first_stage,
+                     typ -0.05534 ns, fast -0.024938 ns
+  FAIL  record       synth_cells 40725, recorded as 38615; timed_endpoints 66038, recorded as 62901
+  SIGNOFF FAIL deint_top (not signed off): 28 passed; failed: slack, electrical, record
+
+Power was 113.48 mW. The record check compares with run 98's figures in runs/signoff.csv, which only a
+passing run's --record renews.
+
+9 Run 109: the lane's sign-off run on the current bench
+=======================================================
+
+The lane's RTL and layout are run 99's, and the bench has changed since its sign-off run (the order
+and errors runs of commits 56a283c and f853dab). `signoff run signoff/deint_lane.toml -j 3` on
+commit 76b756a, with run 99's lane, took 2,478 s:
+
+::
+
+  PASS  bench        15 of 15 items passed     note: the runs took 48 s in all
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed       survivors lane_demapper.sv:54, 343, 393,
+                                               lane_frame_ctrl.sv:50
+  SIGNOFF PASS deint_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+10 Run 110: an eighth patch pass
+================================
+
+Commit 6dc5ab1 added an eighth pass, the seventh again with a 0.4 ns setup margin, and make top-gds
+ran it in run 108's build folder at eight threads. Its repair inserted 26 buffers and sized 51
+cells, and reached +0.145 ns on the global route of its changed nets. The finish read -0.235 ns at
+A_DIN[23] of bank q2_k3:
+
+::
+
+  fanout54040/X (sg13g2_buf_1)       fanout 11   0.379 pF   slew 2.388 ns   delay 1.682 ns
+  u_write_select_q2_p1/g_bit[23].u_mux/X (sg13g2_mux4_1)                   delay 1.263 ns
+
+The repair's estimate of a new buffer's net was far from its route, so a larger margin made the
+result worse. Commit 4311ce5 reverts the pass, and the finish reads the seventh pass again. The
+build folder now holds run 110's finish, and make top-gds there runs the finish of run 108 again.
+
+11 Not run
+==========
+
+make handoff did not run on run 108, because its database is a copy outside a build folder whose
+stages make would keep. No repair of the three misses of section 8 was tried. The eighth pass's
+path was not traced further than its report. make model ran on the model of commit 078b958 and not
+again after commit 7a7e05f, which changes no message of the model.

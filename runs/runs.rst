@@ -126,7 +126,9 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 105  deint_top        5eb94ec     placement, stop     -6.44     -1,605.18  -0.86     n/a         n/a    every unit spread evenly         top_placement_spread.rst
 106  deint_top        2d70d62     placement, stop     -4.84     -636.05    -0.86     n/a         n/a    strays spread, narrow bands      top_placement_spread.rst
 107  deint_top        d47a45d     placement, stop     -0.93     -31.20     -0.86     n/a         n/a    link registers held east         top_placement_spread.rst
-108  deint_top        419107b     first patch, stop   -0.730    -17.83     -0.033    80          33     spread east, route stage 59 min  mend_layout.rst
+108  deint_top        419107b     GDS, sign-off run   -0.096    -0.148     +0.051    80          0      seven patches, 3 own misses      mend_layout.rst
+109  deint_lane       c345396     sign-off run        +0.098    0          +0.051    0           0      run 99, bench of commit 76b756a  mend_layout.rst
+110  deint_top        419107b     GDS, eighth patch   -0.235    -0.235     +0.051    80          0      0.4 ns margin, reverted          mend_layout.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -286,5 +288,6 @@ It was stopped in the ninth round of that stage's detailed route, at 3,336 marke
 at twelve threads in one build folder, with a copy of run 104's lane stages, on the placement
 changes of their commits, each stopped in the tree stage once its placement had been read. Their
 slack is the placement stage's own report. Run 108 is the same on commit 419107b, with its overflow that of the route
-stage's global route, and its slack and markers those of the timing ECO's database (5_timing.odb)
-on the first patch's extraction. It was stopped in the first patch's route.
+stage's global route. It was stopped in the first patch's route and started again there, and its
+slack is the finish's. Run 109 is the lane's sign-off run on commit 76b756a, with run 99's layout.
+Run 110 is an eighth patch pass in run 108's build folder at eight threads, with the finish's slack.

@@ -8,11 +8,13 @@ into code order. The top stores whole FECFRAMEs in twenty 1024x64 SRAM banks and
 128-bit decoder port at 32 LLRs a cycle, releasing the frames of a bonded group of up to three
 carriers in the order of their start-of-frame time stamps.
 
-![routed top, run 98](runs/pictures/deint_top_final.png)
+![routed top, run 108](runs/pictures/deint_top_final.png)
 
-The design is not signed off. Run 98, pictured, was routed and signed off at both levels (SIGNOFF
-PASS) on the RTL before commit c345396. Seven faults found after it are mended, those in the RTL each
-with the testbench check that failed before its mend:
+The design is not signed off. Run 108, pictured, is the top of the current RTL laid out to GDS, and
+its sign-off run fails on setup by 0.096 ns, on a reset removal in shift mode and on one pin's
+capacitance. The lane is signed off (run 99, and run 109 on the current bench). Run 98, the last
+top signed off, is of the RTL before commit c345396. Seven faults found after it are mended, those
+in the RTL each with the testbench check that failed before its mend:
 
 - a TIMEOUT written below the running count never aborted the open frame (c345396);
 - FRAME_COUNT counted a frame before its last beat was taken (bfc2a8b);
@@ -34,32 +36,38 @@ The link table also moved from the page allocator in the spine to the east strip
 the spine's bands out of the write selects' column (commits 5eb94ec to 419107b,
 runs/top_placement_spread.rst), since run 104's detailed route stalled where cells filled their
 area. The lane (run 99) is rebuilt and signed off on the mended RTL. The top of commit 419107b
-(run 108, make top-gds at twelve threads) is placed, given its tree and routed: its route stage
-met setup and hold on its repair's estimate, left 80 global-route overflow (run 104: 167) and 21
-router markers after 24 rounds in 59 minutes. Its ECO stage repaired every antenna, and the timing ECO
-(extracted setup -0.662 ns and fast hold -0.049 ns before its repair, +0.050 ns each on its
-estimate) routed the top again to 22 markers. The run was stopped in the first patch's route at the
-end of a working session, and make top-gds starts again there (runs/mend_layout.rst).
+(run 108, make top-gds at twelve threads) went from placement to GDS with every ECO pass once. Its
+route stage left 80 global-route overflow (run 104: 167) and 21 router markers, and the passes after
+it ended at 0 markers. The finish read setup -0.096 ns and hold +0.214 ns (slow) and +0.051 ns
+(fast) on its extraction (runs/mend_layout.rst).
 
 ![route stage of the top, run 108](runs/pictures/deint_top_route.png)
 
 What keeps the design from being signed off:
 
-- The top on the mended RTL has no GDS and no sign-off run. The top's figures in the table below are
-  run 98's, of the RTL before commit c345396, unless a row names run 108.
-- clk_dp_out and the clock tree are measured only on run 108's route stage, before the ECO passes:
-  the own clock check passes in both modes at both corners there, with clk_dp_out 0.242 ns (slow)
-  and 0.066 ns (fast) after the port registers' mean against a tolerance of 0.3 ns and clk_dp
-  insertion 4.806 ns against 5.1 ns.
+- Run 108's sign-off run gives SIGNOFF FAIL deint_top, with 28 checks passed (DRC, LVS, routing,
+  antenna, grid, IR drop, clocks and gatesim among them) and three failed. Setup misses by 0.096 ns at the slow
+  corner in wideband, from u_page_alloc/search_group[9] to used[0], whose capture clock is 1.04 ns
+  earlier than its launch clock. Every patch pass repaired such paths on its estimate, and its
+  route took the gain back (an eighth pass with a larger margin, run 110, ended at -0.235 ns and was
+  reverted). In shift mode the removal of presetn at its pclk synchronizer misses by 0.178 ns
+  (slow), since scan_clk reaches that flop through pclk's root delay chain 0.5 ns after the mean
+  arrival against which the port is timed, and no ECO pass times shift mode. One write select's
+  output carries 307.5 fF against 300 fF. The record check fails because runs/signoff.csv still
+  holds run 98's figures, and the mended RTL has 2,110 more synthesized cells and 3,137 more timed
+  endpoints; it is renewed only by a passing run.
+- The own clock check fails on run 108: clk_dp_out leaves 0.349 ns after the port registers' mean at
+  the slow corner, over the 0.3 ns tolerance (0.242 ns on the route stage's database). clk_dp
+  insertion (4.965 ns) and skew (0.607 ns) are within their limits.
 - The bounds behind the FIFO depth are held by simulation, not derived. The design review's U2 to
   U4 show that the plan bounds neither the share of stalled cycles nor the 32-cycle wait of a queued
   word under the full-queue rank. On the RTL, 773 probe runs at 29 symbols in 32 cycles gave a
   highest FIFO fill of one entry and a longest wait of 28 cycles. Above the input limit the store's
   32-cycle assertion can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, in a scratch
   run), and the specification gives the bound only within the limit.
-- The project's own switch check fails on run 98's routed netlist: clk_dp's shortest phase is
-  4.909 ns at the farthest lane sink, under the specification's 5.0 ns (the design review's R4
-  residual), and its own clock check fails there on clk_dp insertion (5.142 ns against 5.1 ns).
+- The project's own switch check fails on run 108's routed netlist: clk_dp's shortest phase is
+  4.886 ns at the farthest lane sink, under the specification's 5.0 ns (the design review's R4
+  residual).
 - `make signoff` from a clean checkout has not been run to its end.
 
 The full list is in signoff/pending.
@@ -68,7 +76,7 @@ Targets against results
 -----------------------
 
 The bench figures come from the sign-off command's bench in the continuous-integration run on
-commit e98b9ce, coverage and mutants from the runs named in the table. The
+commit 4311ce5, coverage and mutants from the runs named in the table. The
 flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and
 their records.
 
@@ -78,26 +86,27 @@ their records.
 | release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
-| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.985 ns at the switch output, 4.909 ns at the farthest lane sink (slow); open | run 98, own switch check |
-| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,357 of 20,357 flops; every output known | run 98, own checks |
+| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.965 ns at the switch output, 4.886 ns at the farthest lane sink (slow); open | run 108, own switch check |
+| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,806 of 20,806 flops; every output known | run 108, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 (17,245 cells with buffers in run 99's synthesis) | run 7, run 99 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 38,434, size check passes (39,524 before commit 7a7e05f); run 105's synthesis of the current RTL has 5 cells fewer in Yosys's statistics (40,749 against 40,754 with buffers), not yet counted by the size check | run 104, run 105 |
 | lane utilization | 62% +-3 | 63.1% routed (own check passes) | run 99 |
 | lane setup and hold, extracted | at least 0 | +0.098 ns slow, +0.051 ns fast | run 99 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 99 |
-| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with runs/signoff.csv renewed by its --record | run 99 on commit 7877fa3 |
+| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the bench of commit 76b756a (run 99: 27 checks, with runs/signoff.csv renewed by its --record) | run 109, run 99 |
 | lane power, workload | as the limits give | 15.11 mW | run 99 |
-| top setup and hold slack, extracted | at least 0 | run 98: setup +0.032 ns (slow, wideband), +0.724 ns in narrowband; hold +0.113 ns slow and +0.052 ns fast; run 108: setup -0.730 ns (slow) and hold -0.033 ns (fast) on its timing ECO's database with its own extraction, ahead of the first patch, which was stopped | run 98, run 108 |
-| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | run 108's route stage: clk_dp 0.542 ns and 4.806 ns from clk_w, pclk 0.123 ns and 4.169 ns (own clock check passes); run 98: clk_dp 0.668 ns and 5.142 ns, open | run 108, run 98 |
-| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | run 108's route stage: +0.242 ns slow, +0.066 ns fast in both modes (own clock check passes); not yet measured on a final layout, open | run 108, own clock check |
+| top power, workload | as the limits give | 113.48 mW, each lane counted at its own 15.11 mW | run 108 |
+| top setup and hold slack, extracted | at least 0 | run 108: setup -0.096 ns (slow, wideband, 2 endpoints), +1.615 ns in narrowband; hold +0.162 ns slow and +0.048 ns fast (own flat check); shift-mode removal of presetn -0.178 ns slow, -0.025 ns fast (sign-off run); open | run 108 |
+| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.607 ns and 4.965 ns from clk_w (4.909 ns from clk_n), pclk 0.108 ns and 4.236 ns | run 108, own clock check |
+| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | +0.349 ns slow, +0.108 ns fast in both modes (route stage: +0.242 ns); open | run 108, own clock check |
 | top global-route overflow | 0 | 80 after the route stage's global route (run 104: 167), left to the detailed router | run 108 |
-| top detailed route | no markers | run 108's route stage: 21 router markers after 24 rounds, for its ECO stage; run 98: 0 after the seventh pass | run 108, run 98 |
-| testbench on RTL, twelve runs | all pass | all pass (56 s of simulation beside a layout run); the order run's STAMP and SKEW cases failed on the RTL before commit 49f2585 | continuous integration, commit e98b9ce |
-| testbench on the netlists from four starts | all pass | lane: 20 of 20 (run 99); top: 20 of 20 (run 98) | run 99, run 98 |
-| coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, commit a5effbb (top) and run 99 (lane) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit e98b9ce |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit e98b9ce |
-| top sign-off run | SIGNOFF PASS | run 98: SIGNOFF PASS, 31 checks, on the RTL before commit c345396; none yet on the mended RTL | run 98 |
+| top detailed route | no markers | 0 after the seventh pass (21 after the route stage) | run 108 |
+| testbench on RTL, twelve runs | all pass | all pass (57 s of simulation in run 108's sign-off run, 48 s in run 109's, both beside other runs); the order run's STAMP and SKEW cases failed on the RTL before commit 49f2585 | run 108, run 109, continuous integration on commit 4311ce5 |
+| testbench on the netlists from four starts | all pass | lane: 24 of 24 (run 109); top: 24 of 24 (run 108) | run 109, run 108 |
+| coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, run 108 (top) and run 109 (lane) |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 4311ce5 |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit 4311ce5 |
+| top sign-off run | SIGNOFF PASS | run 108: SIGNOFF FAIL, 28 passed, failed slack, electrical and record; run 98 (RTL before commit c345396): SIGNOFF PASS, 31 checks | run 108, run 98 |
 
 What is closed and what is open
 -------------------------------
@@ -120,9 +129,11 @@ The full-queue rank and the link table's new place were read the same way (U1 to
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model, which passes
 on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
-twelve runs pass at both levels on commit e98b9ce; the SDC of the three modes at both
+twelve runs pass at both levels on commit 4311ce5; the SDC of the three modes at both
 levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
-RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99). Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
+RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99, and run 109 on the current bench). Run
+108, the top of the current RTL, passes 28 of the sign-off command's checks, DRC, LVS, routing,
+antenna, grid, IR drop, clocks and gatesim among them. Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
 it met setup and hold at both corners in every mode, the clock-pin slew limits and the slew and
 capacitance limits, and passed routing, LVS, antenna, grid, IR drop, gatesim from four starts and
 the own scan, reset and flat timing checks. `make handoff` writes the top's Liberty views, LEF and
@@ -131,12 +142,12 @@ levels (build/handoff).
 
 Open, with the misses of the checks listed in signoff/pending:
 
-- Layout of the mended RTL: the lane is routed and signed off (run 99). The top of commit 419107b
-  (run 108) is routed through its route stage, with 80 global-route overflow, setup and hold met on
-  the repair's estimate and 21 router markers. Its route-stage database passes the own clock check
-  in every mode and corner. Its timing ECO is done, and the run was stopped in the first patch's route. The patch and clock
-  passes, the finish, the sign-off run and the own checks on a final layout have not run. `make signoff` from a clean checkout has not been run to
-  its end.
+- Layout of the mended RTL: the lane is routed and signed off (runs 99 and 109). The top of commit
+  419107b (run 108) is laid out to GDS with 0 router markers, and its sign-off run fails on slack,
+  electrical and record, as listed above. The own checks fail on flat timing (the same setup and
+  removal misses), on clk_dp_out (+0.349 ns) and on the switch's phase, and pass on scan, reset and
+  lane utilization. make handoff has not run on it. An eighth patch pass (run 110) made setup worse
+  and was reverted. `make signoff` from a clean checkout has not been run to its end.
 - The top's placement leaves full 40 um bins in the spine: the APB registers' band under their pins
   (105%) and the mouth of row 2's channel (103%). The east strip's cells are moved only halfway to an
   even spread, which cost about 1.8 ns of the placement's estimate and left 18 bins over 90%
@@ -151,24 +162,20 @@ Open, with the misses of the checks listed in signoff/pending:
 - Findings T2 and T3 of the design review are open (low): further frames can be dropped in a store
   past its page demand while a dropped frame's pages are on their way back, and the interface
   document has no row for the terminal of a dropped frame.
-- Top timing had little margin in run 98: setup +0.032 ns at A_DIN[31] of bank q4_k3 (run 95: +0.001
-  ns at the page allocator's clock gate enable, _9360_/GATE). In every pass the repair reached +0.1
-  ns or more on its estimate and the route took part of it back. In runs 88 and 92 the third patch's
-  route also took fast hold about 0.12 ns below the repair's estimate, and a fourth patch was
-  needed; why was not traced.
-- Top clock tree: in run 98 the limits were met only after the clock passes on the routed database,
-  and then not for insertion (clk_dp insertion 5.142 ns against 5.1 ns, at eight pins of
-  u_reorderer/record_stamp[3], where run 95 had 5.064 ns). A further delay pass on run 98's final
-  database, tried without committing, changed nothing ahead of those pins. The tree stage itself
-  still balances on Metal4 estimates while the trunk runs partly on Metal3, and the reorderer's
-  gated registers lie along 1.6 mm of the east strip, which the tree stage's leaf buffers and dummy
-  loads do not follow. Both are tree and placement fixes, not yet made. On run 102's tree a session
-  on the written database read the registers about 0.7 ns later than the tree stage's own session,
-  which balances against its own figures (own clock check on estimated parasitics: clk_dp skew
-  1.039 ns and insertion 5.723 ns from clk_w at the slow corner). The cause was not traced.
-- The switch on the routed netlist (runs 95 and 98): 38.3 ns from pready, but clk_dp's shortest
-  phase is 4.985 ns at the switch output and 4.909 ns at the farthest lane sink at the slow corner,
-  under the specification's 5.0 ns, as the design review expected for a source of exactly 50% duty.
+- Top timing: in runs 98 and 108 every patch pass reached its target on its estimate and its route
+  took part of it back, by up to 0.23 ns in run 108's seventh pass and 0.38 ns in run 110, where a
+  new sg13g2_buf_1 was left driving 0.379 pF. Why the estimate of a repaired net is so far from its
+  route was not traced. In runs 88 and 92 the third patch's route also took fast hold about 0.12 ns
+  below the repair's estimate.
+- Top clock tree: run 108 meets clk_dp's skew and insertion (0.607 ns and 4.965 ns), but the clock
+  pass found 30 drivers of slow clock pins with no larger buffer, and the tree stage still balances
+  on Metal4 estimates while the trunk runs partly on Metal3. On run 102's tree a session on the
+  written database read the registers about 0.7 ns later than the tree stage's own session; the
+  cause was not traced.
+- The switch on the routed netlist (runs 95, 98 and 108): 38.3 ns from pready, but clk_dp's shortest
+  phase is 4.965 ns at the switch output and 4.886 ns at the farthest lane sink at the slow corner in
+  run 108, under the specification's 5.0 ns, as the design review expected for a source of exactly
+  50% duty.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
   from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
   switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
@@ -176,7 +183,7 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration run on commit e98b9ce: at the top 2 of 30 (1 more
+- Surviving mutants, in the continuous-integration run on commit 4311ce5: at the top 2 of 30 (1 more
   proved equivalent) and 1 of 20, at the lane 1 of 30 (2 more proved equivalent) and 3 of 20 (1 more
   proved equivalent). lane_demapper.sv:266 (advance stuck at 1 in the load of stage1_sign_i)
   survived the run on commit 46c65f3. The errors run's check of commit f853dab loads the youngest
@@ -211,9 +218,8 @@ Open, with the misses of the checks listed in signoff/pending:
   stopped, and the specification gives no outcome for that sequence.
 - `make lint` stops on one Verilator warning (SYNCASYNCNET on the lane's rst_n, which an assertion
   of lane_frame_ctrl.sv uses in its disable), which it also gave before the mends. CI does not run
-  it. The bench's twelve runs took 56 s (top) and 68 s (lane) through the sign-off command in the
-  continuous-integration run on commit e98b9ce, beside a layout run, over the 40 s that keeps
-  gatesim and mutants quick. The order run's STAMP and SKEW cases of commit 56a283c added about
+  it. The bench's twelve runs took 57 s (top, run 108) and 48 s (lane, run 109) through the
+  sign-off command, beside other runs, over the 40 s that keeps gatesim and mutants quick. The order run's STAMP and SKEW cases of commit 56a283c added about
   0.76 ms of simulated time, most of it a frame waiting for its group's frontier.
 - The clock switch's enable of clk_w without waiting for the clk_n gate to close (clk_switch.sv:62,
   '!active_n' stuck at 1) survived the bench on commit 32f81df, since the switch run looked only for
@@ -229,10 +235,10 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit e98b9ce,
-in a fresh clone with an empty HOME, in about 29 minutes beside a layout run. The commits after it
-change only this README, the run records, the integration notes, the specification's table of
-testbench runs, the layout picture and signoff/pending.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 4311ce5,
+in a fresh clone with an empty HOME, in about 15 minutes beside a sign-off run. The commit after it
+changes only this README, the run records, the integration notes, the layout picture and
+signoff/pending.
 
 | Command | What it does |
 |---|---|
