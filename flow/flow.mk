@@ -225,7 +225,7 @@ $(TOP_BUILD)/reports/3_place.png: $(TOP_BUILD)/results/3_place.odb flow/scripts/
 # ------------------------------------------------------------------
 # The top's clock tree, routing and finish use the lane's stage scripts
 # with the top's settings, against the routed lane's views.
-.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5 top-patch6 top-patch7
+.PHONY: top-cts top-route top-eco top-timing-repair top-timing top-patch top-reroute top-patch2 top-clock top-late top-late2 top-patch3 top-patch4 top-patch5 top-patch6 top-patch7 top-modes
 .PHONY: top-final top-gds handoff
 
 TOP_SPEF := $(addprefix $(TOP_BUILD)/results/6_final_,slow.spef typ.spef fast.spef)
@@ -246,6 +246,7 @@ top-patch4: $(TOP_BUILD)/results/5_patch4.odb
 top-patch5: $(TOP_BUILD)/results/5_patch5.odb
 top-patch6: $(TOP_BUILD)/results/5_patch6.odb
 top-patch7: $(TOP_BUILD)/results/5_patch7.odb
+top-modes:  $(TOP_BUILD)/results/5_modes.odb
 top-final: $(TOP_BUILD)/results/6_final.odb
 top-gds:   $(TOP_BUILD)/results/6_final.gds
 
@@ -480,12 +481,36 @@ $(TOP_BUILD)/results/5_patch7.odb: $(TOP_BUILD)/stamps/patch7.sha
 	$(call stage,deint_top,eco_route.tcl,5_patch7) ECO_SOURCE=5_patch7_route ECO_TARGET=5_patch7 \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 
-$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_patch7.odb flow-force
-	$(call checksum,$@,$(TOP_BUILD)/results/5_patch7.odb flow/deint_top/config.mk \
+# Mode pass: one repair session for each sign-off mode on the seventh
+# pass's extraction (flow/scripts/eco_modes.tcl), wideband, narrowband
+# and shift in turn on one database, then the nets that any of them
+# changed are routed and their antennas repaired. The passes before it
+# repair with the flow's constraints, which time wideband alone.
+MODE_INPUTS = $(PATCH_INPUTS) flow/deint_top/functional_case.sdc flow/deint_top/narrowband.sdc \
+  flow/deint_top/shift.sdc flow/scripts/eco_modes.tcl flow/scripts/eco_route.tcl
+MODE_ARGS = FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl ECO_EXTRACTION=5_patch7 \
+  ECO_SETUP_MARGIN=0.1 ECO_SKEW_TARGET=0.15 ECO_CAP_MARGIN=10 ECO_FORWARD_EARLIER=0.349
+
+$(TOP_BUILD)/stamps/modes.sha: $(TOP_BUILD)/results/5_patch7.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_patch7.odb $(MODE_INPUTS))
+
+$(TOP_BUILD)/results/5_modes.odb: $(TOP_BUILD)/stamps/modes.sha
+	$(call stage,deint_top,eco_extract.tcl,5_modes_extract) ECO_SOURCE=5_patch7
+	$(call stage,deint_top,eco_modes.tcl,5_modes_wideband) $(MODE_ARGS) ECO_MODE=wideband \
+	  ECO_SOURCE=5_patch7 ECO_TARGET=5_modes_wideband
+	$(call stage,deint_top,eco_modes.tcl,5_modes_narrowband) $(MODE_ARGS) ECO_MODE=narrowband \
+	  ECO_SOURCE=5_modes_wideband ECO_TARGET=5_modes_narrowband
+	$(call stage,deint_top,eco_modes.tcl,5_modes_route) $(MODE_ARGS) ECO_MODE=shift ECO_ROUTE=1 \
+	  ECO_SOURCE=5_modes_narrowband ECO_TARGET=5_modes ECO_ROUTE_END_ITERATION=24
+	$(call stage,deint_top,eco_route.tcl,5_modes) ECO_SOURCE=5_modes_route ECO_TARGET=5_modes \
+	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
+
+$(TOP_BUILD)/stamps/final.sha: $(TOP_BUILD)/results/5_modes.odb flow-force
+	$(call checksum,$@,$(TOP_BUILD)/results/5_modes.odb flow/deint_top/config.mk \
 	  flow/deint_top/flow.sdc flow/deint_top/wideband.sdc flow/deint_top/test_controls.sdc flow/scripts/finish.tcl)
 
 $(TOP_BUILD)/results/6_final.odb: $(TOP_BUILD)/stamps/final.sha
-	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_patch7 || { rm -f $@; exit 1; }
+	$(call stage,deint_top,finish.tcl,6_final) FINAL_SOURCE=5_modes || { rm -f $@; exit 1; }
 
 # Picture of the routed top for runs/
 $(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/results/6_final.odb flow/scripts/picture.tcl
