@@ -381,7 +381,9 @@ utl::info FLW 1033 "$delayed hold or removal endpoints given a delay cell"
 # of its limit gets the next drive strength of its cell, or a
 # sg13g2_buf_4 beside it where there is none (run 108: a sg13g2_mux4_1
 # of the write select at 307.5 fF against 300 fF). Lane and macro
-# outputs are listed only.
+# outputs are listed only. The margin is small, since a sized cell's
+# nets are routed again and can come back longer (run 111: 24 drivers
+# sized at 10%).
 proc limit_drivers {} {
   set margin [expr {$::env(ECO_CAP_MARGIN) / 100.0}]
   set drivers [dict create]
@@ -455,9 +457,28 @@ report_timing_state "After repair, estimated"
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
-# Legalization places only the new and resized cells (run 83: a full
-# legalization shifted 1,375 cells of the page allocator).
+# Legalization places only the new and resized cells. Every other cell
+# is locked meanwhile, because a cell that the legalizer shifts takes
+# its nets along into the route: in run 111 the write selects' column
+# lost nets that way, and two of them came back from the route at
+# twice their length (net53036 from 0.234 to 0.453 pF, 3.0 ns of slew).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts_before $name]} {
+    continue
+  }
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $insts_before $name] eq $state} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -incremental {*}$placement_args
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 1044 "[llength $locked] cells held in place while the changed ones were legalized"
 
 # Incremental legalization keeps a cell's orientation, and the resizer
 # makes its cells in R0 (run 84: hold buffers upside down in flipped
