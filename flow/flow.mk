@@ -489,7 +489,8 @@ $(TOP_BUILD)/results/5_patch7.odb: $(TOP_BUILD)/stamps/patch7.sha
 MODE_INPUTS = $(PATCH_INPUTS) flow/deint_top/functional_case.sdc flow/deint_top/narrowband.sdc \
   flow/deint_top/shift.sdc flow/scripts/eco_modes.tcl flow/scripts/eco_route.tcl
 MODE_ARGS = FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl ECO_EXTRACTION=5_patch7 \
-  ECO_SETUP_MARGIN=0.1 ECO_SKEW_TARGET=0.15 ECO_CAP_MARGIN=2 ECO_FORWARD_EARLIER=0.349
+  ECO_SETUP_MARGIN=0.1 ECO_SKEW_TARGET=0.15 ECO_CAP_MARGIN=2 ECO_REMOVAL_MARGIN=0.15 \
+  ECO_FORWARD_EARLIER=0.349
 
 $(TOP_BUILD)/stamps/modes.sha: $(TOP_BUILD)/results/5_patch7.odb flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_patch7.odb $(MODE_INPUTS))

@@ -143,13 +143,15 @@ detailed_placement -incremental {*}$placement_args
 # through 0.5 mm of wire, 111 fF, with a 0.70 ns rising slew at the slow
 # corner. Its rise was then 0.10 ns slower than its fall, which took that
 # much from clk_dp's high phase inside every lane (run 108: 4.886 ns at
-# the farthest lane sink, 5.019 ns at the switch output). A buffer beside
-# the gate now drives the wire, in the size that brings the high phase
-# at the lane pin nearest 5.0 ns. The lanes are then clocked about
-# 0.25 ns earlier, which the repairs below see.
+# the farthest lane sink, 5.019 ns at the switch output). Two buffers
+# beside the gate now drive the wire. A single sg13g2_buf_8 gave a
+# 5.000 ns high phase at the lane pin, but clocked the lanes 0.29 ns
+# earlier and took clk_dp's skew to 0.928 ns (run 111), so a slower
+# first stage brings the rising arrival back. Of the pairs tried, the one
+# within 0.05 ns of the old arrival whose high phase is nearest 5.0 ns
+# is kept, or else the one nearest the old arrival.
 if {$mode eq "wideband"} {
   set lane_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == deint_lane" *] -filter "lib_pin_name == clk"]
-  set gated 0
   foreach lane_pin $lane_pins {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $lane_pin] -filter "direction == output"]
     set gate [get_cells -quiet -of_objects $driver]
@@ -159,23 +161,32 @@ if {$mode eq "wideband"} {
     }
     set old_rise [arrival_rise $lane_pin]
     set old_high [expr {[get_property $lane_pin arrival_max_fall] - $old_rise}]
-    incr gated
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $lane_pin] \
+    set final [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $lane_pin] \
       -location [location_of $gate] -buffer_name lane_clock_buffer -net_name lane_clock_net]
+    set first [insert_buffer -buffer_cell sg13g2_buf_2 \
+      -load_pins [get_pins -of_objects $final -filter "direction == input"] \
+      -location [location_of $gate] -buffer_name lane_clock_stage -net_name lane_clock_stage_net]
     set best ""
-    foreach size {16 8 4} {
-      replace_cell $buffer sg13g2_buf_$size
-      set rise [arrival_rise $lane_pin]
-      set high [expr {[get_property $lane_pin arrival_max_fall] - $rise}]
-      utl::info FLW 1023 [format "%s sg13g2_buf_%d: rise %.3f ns (was %.3f), high phase %.3f ns (was %.3f)" \
-        [get_full_name $lane_pin] $size $rise $old_rise $high $old_high]
-      if {$best eq "" || abs($high - 5.0) < abs([lindex $best 2] - 5.0)} {
-        set best [list $size $rise $high]
+    foreach last {sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell $final $last
+      foreach lead {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+        replace_cell $first $lead
+        set rise [arrival_rise $lane_pin]
+        set high [expr {[get_property $lane_pin arrival_max_fall] - $rise}]
+        set shift [expr {abs($rise - $old_rise)}]
+        utl::info FLW 1023 [format "%s %s and %s: rise %.3f ns (was %.3f), high phase %.3f ns (was %.3f)" \
+          [get_full_name $lane_pin] $lead $last $rise $old_rise $high $old_high]
+        set score [expr {$shift <= 0.05 ? abs($high - 5.0) : 1.0 + $shift}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set best [list $score $lead $last $rise $high]
+        }
       }
     }
-    replace_cell $buffer sg13g2_buf_[lindex $best 0]
-    utl::info FLW 1024 [format "%s buffered by %s, sg13g2_buf_%d" [get_full_name $lane_pin] \
-      [get_full_name $buffer] [lindex $best 0]]
+    lassign $best score lead last rise high
+    replace_cell $first $lead
+    replace_cell $final $last
+    utl::info FLW 1024 [format "%s: %s and %s, rise %.3f ns (was %.3f), high phase %.3f ns (was %.3f)" \
+      [get_full_name $lane_pin] $lead $last $rise $old_rise $high $old_high]
   }
 }
 
@@ -332,14 +343,28 @@ report_timing_state "Setup and hold repair"
 # An endpoint that it leaves under the margin gets a delay cell on its
 # own pin, stepped up from sg13g2_dlygate4sd1_1 until the pin meets the
 # margin at both corners, while its setup or recovery keeps
-# ECO_SETUP_MARGIN.
+# ECO_SETUP_MARGIN. A reset pin's margin is ECO_REMOVAL_MARGIN: in shift
+# mode scan_clk reaches the pclk synchronizers through pclk's root delay
+# chain, 0.5 ns after the mean arrival that rst_n and presetn are timed
+# against, and rst_n's removal there lost 0.10 ns to its route after
+# the repair (run 111: -0.050 ns slow).
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set removal_margin $hold_margin
+if {[env_var_exists_and_non_empty ECO_REMOVAL_MARGIN]} {
+  set removal_margin $::env(ECO_REMOVAL_MARGIN)
+}
+proc pin_margin {pin} {
+  return [expr {[get_property $pin lib_pin_name] eq "RESET_B" ? $::removal_margin : $::hold_margin}]
+}
 set delayed 0
 set hold_pins [dict create]
 foreach corner $::env(CORNERS) {
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 \
-                      -endpoint_path_count 1 -scenes $corner] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {max($hold_margin, $removal_margin)}] \
+                      -group_path_count 100 -endpoint_path_count 1 -scenes $corner] {
     set pin [$path_end pin]
+    if {[sta::time_sta_ui [$path_end slack]] >= [pin_margin $pin]} {
+      continue
+    }
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq "" || ![string match sg13g2_* [get_property $cell ref_name]]} {
       utl::warn FLW 1031 "hold endpoint [get_full_name $pin] is not on a kit cell, left alone"
@@ -360,7 +385,7 @@ dict for {name pin} $hold_pins {
       set hold [expr {min($hold, [worst_slack_at -to $pin -path_delay min -scenes $corner])}]
     }
     set setup [worst_slack_at -to $pin -path_delay max -scenes slow]
-    if {$hold >= $hold_margin || $setup < $::env(ECO_SETUP_MARGIN)} {
+    if {$hold >= [pin_margin $pin] || $setup < $::env(ECO_SETUP_MARGIN)} {
       break
     }
   }
