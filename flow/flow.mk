@@ -483,9 +483,10 @@ $(TOP_BUILD)/results/5_patch7.odb: $(TOP_BUILD)/stamps/patch7.sha
 
 # Mode pass: one repair session for each sign-off mode on the seventh
 # pass's extraction (flow/scripts/eco_modes.tcl), wideband, narrowband
-# and shift in turn on one database, then the nets that any of them
-# changed are routed and their antennas repaired. The passes before it
-# repair with the flow's constraints, which time wideband alone.
+# and shift in turn on one database, then wideband and narrowband are
+# checked again without edits, and the nets that any session changed
+# are routed and their antennas repaired. The passes before it repair
+# with the flow's constraints, which time wideband alone.
 MODE_INPUTS = $(PATCH_INPUTS) flow/deint_top/functional_case.sdc flow/deint_top/narrowband.sdc \
   flow/deint_top/shift.sdc flow/scripts/eco_modes.tcl flow/scripts/eco_route.tcl
 MODE_ARGS = FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl ECO_EXTRACTION=5_patch7 \
@@ -501,8 +502,12 @@ $(TOP_BUILD)/results/5_modes.odb: $(TOP_BUILD)/stamps/modes.sha
 	  ECO_SOURCE=5_patch7 ECO_TARGET=5_modes_wideband
 	$(call stage,deint_top,eco_modes.tcl,5_modes_narrowband) $(MODE_ARGS) ECO_MODE=narrowband \
 	  ECO_SOURCE=5_modes_wideband ECO_TARGET=5_modes_narrowband
-	$(call stage,deint_top,eco_modes.tcl,5_modes_route) $(MODE_ARGS) ECO_MODE=shift ECO_ROUTE=1 \
-	  ECO_SOURCE=5_modes_narrowband ECO_TARGET=5_modes ECO_ROUTE_END_ITERATION=24
+	$(call stage,deint_top,eco_modes.tcl,5_modes_shift) $(MODE_ARGS) ECO_MODE=shift \
+	  ECO_SOURCE=5_modes_narrowband ECO_TARGET=5_modes_shift
+	$(call stage,deint_top,eco_modes.tcl,5_modes_check) $(MODE_ARGS) ECO_MODE=wideband ECO_REPAIR=0 \
+	  ECO_SOURCE=5_modes_shift ECO_TARGET=5_modes_check
+	$(call stage,deint_top,eco_modes.tcl,5_modes_route) $(MODE_ARGS) ECO_MODE=narrowband ECO_REPAIR=0 ECO_ROUTE=1 \
+	  ECO_SOURCE=5_modes_check ECO_TARGET=5_modes ECO_ROUTE_END_ITERATION=24
 	$(call stage,deint_top,eco_route.tcl,5_modes) ECO_SOURCE=5_modes_route ECO_TARGET=5_modes \
 	  ECO_ROUNDS=3 ECO_ROUTE_END_ITERATION=10
 

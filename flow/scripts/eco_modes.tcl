@@ -9,13 +9,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # One session times one mode (ECO_MODE), because the port budgets of a
 # mode refer to a register's clock pin, and the SDC helper that sets
 # them refuses a second mode's budgets on the same ports. The sessions
-# run in turn on one database: wideband, narrowband, then shift, whose
-# session also routes the nets that any of them changed (ECO_ROUTE=1).
+# run in turn on one database: a repair of wideband, narrowband and
+# shift, then a check of wideband and narrowband with no edits
+# (ECO_REPAIR=0), so that no mode is left to a session that does not
+# time it. The last session also routes the nets that any of them
+# changed (ECO_ROUTE=1).
 set mode       $::env(ECO_MODE)
 set eco_source $::env(ECO_SOURCE)
 set eco_target $::env(ECO_TARGET)
 set extraction $::env(ECO_EXTRACTION)
 set route      [env_var_equals ECO_ROUTE 1]
+set repair     [expr {![env_var_equals ECO_REPAIR 0]}]
 set results    $::env(RESULTS_DIR)
 set reports    $::env(REPORTS_DIR)
 read_db $results/$eco_source.odb
@@ -53,13 +57,45 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------
-# Every net keeps the extraction of the source route (ECO_EXTRACTION),
-# those that an earlier session changed too, since their wires are only
-# routed again in the last session. New nets are estimated.
+# Every unchanged net keeps the extraction of the source route
+# (ECO_EXTRACTION). New nets and those that an earlier session changed
+# are estimated from their placement, since their wires are only routed
+# again in the last session. An inserted buffer leaves the old name on
+# the driver's short net, which the extraction would otherwise give its
+# old wire: in run 112 the lane clock gates' nets kept 111 fF, so the
+# narrowband and shift sessions saw the lanes 0.3 ns late and added 99
+# hold buffers that the wideband session had not needed.
 proc read_extraction {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_EXTRACTION)_$corner.spef
   }
+}
+
+proc earlier_changes {} {
+  set names {}
+  set source_list $::env(RESULTS_DIR)/$::env(ECO_SOURCE)_changed.nets
+  if {[file exists $source_list]} {
+    set channel [open $source_list r]
+    foreach name [split [string trim [read $channel]] \n] {
+      if {$name ne "" && [$::block findNet $name] ne "NULL"} {
+        lappend names $name
+      }
+    }
+    close $channel
+  }
+  return $names
+}
+
+proc estimate_changed_nets {} {
+  set names [earlier_changes]
+  foreach name $names {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 1049 "changed net $name is not in the timing network"
+    }
+    est::estimate_parasitic_net $net
+  }
+  utl::info FLW 1045 "[llength $names] nets changed by earlier sessions estimated from their placement"
 }
 set mode_files [dict create \
   wideband   {wideband.sdc functional_case.sdc} \
@@ -74,6 +110,7 @@ foreach file [dict get $mode_files $mode] {
   read_sdc $::env(TOP_SDC_DIR)/$file
 }
 read_extraction
+estimate_changed_nets
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_timing_state {title} {
@@ -148,9 +185,10 @@ detailed_placement -incremental {*}$placement_args
 # 5.000 ns high phase at the lane pin, but clocked the lanes 0.29 ns
 # earlier and took clk_dp's skew to 0.928 ns (run 111), so a slower
 # first stage brings the rising arrival back. Of the pairs tried, the one
-# within 0.05 ns of the old arrival whose high phase is nearest 5.0 ns
-# is kept, or else the one nearest the old arrival.
-if {$mode eq "wideband"} {
+# whose rise lies from 0.05 ns before the old arrival to 0.005 ns after
+# it and whose high phase is nearest 5.0 ns is kept, or else the one
+# nearest that window. A later lane would take clk_dp's insertion up.
+if {$repair && $mode eq "wideband"} {
   set lane_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == deint_lane" *] -filter "lib_pin_name == clk"]
   foreach lane_pin $lane_pins {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $lane_pin] -filter "direction == output"]
@@ -173,10 +211,10 @@ if {$mode eq "wideband"} {
         replace_cell $first $lead
         set rise [arrival_rise $lane_pin]
         set high [expr {[get_property $lane_pin arrival_max_fall] - $rise}]
-        set shift [expr {abs($rise - $old_rise)}]
+        set shift [expr {max($old_rise - 0.05 - $rise, $rise - $old_rise - 0.005, 0.0)}]
         utl::info FLW 1023 [format "%s %s and %s: rise %.3f ns (was %.3f), high phase %.3f ns (was %.3f)" \
           [get_full_name $lane_pin] $lead $last $rise $old_rise $high $old_high]
-        set score [expr {$shift <= 0.05 ? abs($high - 5.0) : 1.0 + $shift}]
+        set score [expr {$shift == 0.0 ? abs($high - 5.0) : 1.0 + $shift}]
         if {$best eq "" || $score < [lindex $best 0]} {
           set best [list $score $lead $last $rise $high]
         }
@@ -197,7 +235,7 @@ if {$mode eq "wideband"} {
 # (run 108's clock check, tolerance 0.3 ns), behind a sg13g2_buf_1 port
 # buffer. The buffer takes the size whose arrival lies nearest to
 # ECO_FORWARD_EARLIER ns before its old one.
-if {$mode eq "wideband" && [env_var_exists_and_non_empty ECO_FORWARD_EARLIER]} {
+if {$repair && $mode eq "wideband" && [env_var_exists_and_non_empty ECO_FORWARD_EARLIER]} {
   set port_net [[[ord::get_db_block] findBTerm clk_dp_out] getNet]
   set port_driver [get_pins -quiet -of_objects [get_nets [$port_net getName]] -filter "direction == output"]
   set buffer [get_cells -quiet -of_objects $port_driver]
@@ -233,12 +271,42 @@ report_timing_state "Clock edits"
 # register, whose estimate is close to their route. The cell steps up
 # from sg13g2_buf_2 while the paths that the register launches keep
 # ECO_SKEW_TARGET and its inputs keep the hold margin at both corners.
+#
+# A step is skipped when it shortens the pin's shorter clock phase by
+# more than ECO_PHASE_LOSS ns below 5.0 ns, or clocks the register after
+# the latest register of the top before the pass. The delay cells fall
+# up to 0.08 ns slower than they rise at the leaf's slew, so the
+# sg13g2_dlygate4sd2_1 on used[38] left it a 4.789 ns phase and made it
+# clk_dp's latest sink (run 112).
 set skew_target 0.0
 if {[env_var_exists_and_non_empty ECO_SKEW_TARGET]} {
   set skew_target $::env(ECO_SKEW_TARGET)
 }
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set skew_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set skew_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set phase_loss 0.02
+if {[env_var_exists_and_non_empty ECO_PHASE_LOSS]} {
+  set phase_loss $::env(ECO_PHASE_LOSS)
+}
+set phase_clock [expr {$mode eq "shift" ? "scan_clk" : "clk_dp"}]
+set phase_period [get_property [get_clocks $phase_clock] period]
+
+proc shortest_phase {pin} {
+  set high [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}]
+  return [expr {min($high, $::phase_period - $high)}]
+}
+
+proc latest_register_arrival {} {
+  set latest 0.0
+  set flops [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" *]
+  foreach pin [get_pins -quiet -of_objects $flops -filter "lib_pin_name == CLK"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
 
 proc worst_slack_at {args} {
   set worst 1e30
@@ -258,7 +326,9 @@ proc register_hold_slack {cell} {
 
 set skewed 0
 set skew_left {}
-if {$skew_target > 0} {
+if {$repair && $skew_target > 0} {
+  set latest_arrival [latest_register_arrival]
+  utl::info FLW 1046 [format "latest register clock arrival %.3f ns" $latest_arrival]
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $skew_target -group_path_count 200 \
                       -endpoint_path_count 1 -scenes slow] {
@@ -283,18 +353,27 @@ if {$skew_target > 0} {
     }
     incr skewed
     set old_arrival [arrival_rise $clock_pin]
+    set phase_floor [expr {min(5.0, [shortest_phase $clock_pin]) - $phase_loss}]
     set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins [list $clock_pin] \
       -location [location_of $cell] -buffer_name skew_buffer -net_name skew_net]
     set kept ""
     foreach master $skew_cells {
       replace_cell $buffer $master
+      if {[arrival_rise $clock_pin] > $latest_arrival} {
+        break
+      }
+      if {[shortest_phase $clock_pin] < $phase_floor} {
+        continue
+      }
       set now_setup [worst_slack_at -to $cell -path_delay max -scenes slow]
       set now_launch [worst_slack_at -from $clock_pin -path_delay max -scenes slow]
       set now_hold [register_hold_slack $cell]
       if {$now_launch < $skew_target || $now_hold < $hold_margin} {
         break
       }
-      set kept [list $master $now_setup $now_launch $now_hold]
+      if {$kept eq "" || $now_setup > [lindex $kept 1]} {
+        set kept [list $master $now_setup $now_launch $now_hold]
+      }
       if {$now_setup >= $skew_target} {
         break
       }
@@ -315,8 +394,9 @@ if {$skew_target > 0} {
       continue
     }
     replace_cell $buffer [lindex $kept 0]
-    utl::info FLW 1028 [format "%s: %s on its clock pin, +%.3f ns of clock, setup %.3f to %.3f ns, launch %.3f, hold %.3f" \
-      $name [lindex $kept 0] [expr {[arrival_rise $clock_pin] - $old_arrival}] $slack {*}[lrange $kept 1 end]]
+    utl::info FLW 1028 [format "%s: %s on its clock pin, +%.3f ns of clock, setup %.3f to %.3f ns, launch %.3f, hold %.3f, shorter phase %.3f ns" \
+      $name [lindex $kept 0] [expr {[arrival_rise $clock_pin] - $old_arrival}] $slack {*}[lrange $kept 1 end] \
+      [shortest_phase $clock_pin]]
   }
   utl::info FLW 1029 "$skewed registers clocked later, [llength $skew_left] left to the repair"
   foreach line [lrange $skew_left 0 19] {
@@ -331,12 +411,14 @@ if {$skew_target > 0} {
 # Pin swaps are left out: a swapped net loses its extraction and comes
 # back from the estimate as if unrouted (run 108's seventh pass: +0.22 ns
 # from one resize and seven swaps, none of it left after the route).
-if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -match_cell_footprint -skip_pin_swap -skip_buffer_removal -verbose
+if {$repair} {
+  if {$mode ne "shift"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -match_cell_footprint -skip_pin_swap -skip_buffer_removal -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -skip_buffer_removal -verbose
+  report_timing_state "Setup and hold repair"
 }
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -skip_buffer_removal -verbose
-report_timing_state "Setup and hold repair"
 
 # The repair also takes removal checks, such as presetn's at its pclk
 # synchronizer in shift mode (run 108: -0.183 ns slow, -0.080 ns fast).
@@ -358,7 +440,7 @@ proc pin_margin {pin} {
 }
 set delayed 0
 set hold_pins [dict create]
-foreach corner $::env(CORNERS) {
+foreach corner [expr {$repair ? $::env(CORNERS) : {}}] {
   foreach path_end [find_timing_paths -path_delay min -slack_max [expr {max($hold_margin, $removal_margin)}] \
                       -group_path_count 100 -endpoint_path_count 1 -scenes $corner] {
     set pin [$path_end pin]
@@ -448,7 +530,7 @@ proc stronger_cell {master} {
 set resized 0
 set buffered 0
 set listed {}
-if {$mode eq "wideband"} {
+if {$repair && $mode eq "wideband"} {
   foreach pass {1 2 3} {
     set drivers [limit_drivers]
     if {[dict size $drivers] == 0} {
@@ -478,6 +560,26 @@ if {$mode eq "wideband"} {
   }
 }
 report_timing_state "After repair, estimated"
+
+# Every session, the checking ones above all, stops when its mode misses
+# setup at the slow corner or hold at either corner on its estimate.
+set misses {}
+foreach corner $::env(CORNERS) {
+  set hold [sta::worst_slack -min -corner $corner]
+  if {$hold < 0} {
+    lappend misses [format "hold %.3f ns at the %s corner" $hold $corner]
+  }
+}
+set setup [sta::worst_slack -max -corner slow]
+if {$setup < 0} {
+  lappend misses [format "setup %.3f ns at the slow corner" $setup]
+}
+if {[llength $misses]} {
+  report_checks -path_delay min_max -group_path_count 5 -format end
+  utl::error FLW 1047 "$mode misses [join $misses {, }] after the [expr {$repair ? {repair} : {earlier sessions}}]"
+}
+utl::info FLW 1048 [format "%s met on the estimate: setup %.3f ns slow, hold %.3f ns slow and %.3f ns fast" $mode $setup \
+  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
 # ------------------------------------------------------------------
 # Placement
