@@ -64,30 +64,31 @@ chip's grid has to hold its own drop to the straps outside that budget.
 clk_w, clk_n, pclk and scan_clk are asynchronous to one another and must be declared so at the chip
 level. clk_dp is made inside the block by the clock switch, and clk_dp_out forwards it to the front
 ends and decoders, balanced to the mean arrival at the port registers of the symbol inputs and the
-decoder port (specification, section 2.5). On run 108's final layout the project's clock check
-reads clk_dp_out 0.349 ns after the mean of the 258 port registers at the slow corner (5.076 ns
-against 4.727 ns from clk_w, 5.020 ns against 4.671 ns from clk_n) and 0.108 ns after it at the
-fast corner (2.206 ns against 2.098 ns), in both modes. The slow figure is over the 0.3 ns that it
-must meet (signoff/pending). The chip should count the port budgets from clk_dp_out with these
-offsets. A late clk_dp_out takes the offset from the symbol inputs' setup at the port registers
-(0.349 ns at the slow corner) and from the decoder's hold on every dec_* output (0.108 ns at the
-fast corner).
+decoder port (specification, section 2.5). On run 112's final layout the project's clock check
+reads clk_dp_out 0.128 ns after the mean of the 258 port registers at the slow corner (4.809 ns
+against 4.681 ns from clk_w, 4.753 ns against 4.625 ns from clk_n) and 0.015 ns after it at the
+fast corner (2.121 ns against 2.107 ns), in both modes, within the 0.3 ns that it must meet. The
+chip should count the port budgets from clk_dp_out with these offsets. A late clk_dp_out takes the
+offset from the symbol inputs' setup at the port registers and from the decoder's hold on every
+dec_* output.
 
 The insertion delays in the following table, from each clock port to the register clock pins of run
-108's final layout, are for balancing the chip's own trees against the block.
+112's final layout, are for balancing the chip's own trees against the block. The fast column's
+clk_w and clk_n figures are those of run 108.
 
 ==========================  ==============  ==============  ==========
 Path                        Slow, latest    Fast, latest    Skew, slow
 ==========================  ==============  ==============  ==========
-clk_w to clk_dp sinks       4.965 ns        2.286 ns        0.607 ns
-clk_n to clk_dp sinks       4.909 ns        2.259 ns        0.607 ns
-pclk to pclk sinks          4.236 ns        1.752 ns        0.108 ns
+clk_w to clk_dp sinks       4.993 ns        2.286 ns        0.642 ns
+clk_n to clk_dp sinks       4.937 ns        2.259 ns        0.642 ns
+pclk to pclk sinks          4.236 ns        1.752 ns        0.109 ns
 ==========================  ==============  ==============  ==========
 
 A change of rate mode is a write to MODE with every lane drained. The switch completes within
 200 ns of the write, and clk_dp holds no phase shorter than the source's own. On the routed netlist
-clk_w's 5.0 ns phases come out at the farthest lane sink as short as 4.886 ns at the slow corner
-(run 108), through the duty-cycle distortion of the tree (signoff/pending).
+clk_w's 5.0 ns phases come out at the slow corner as short as 4.965 ns at the switch output,
+4.967 ns at the farthest lane sink and 4.789 ns at one register of the page allocator
+(u_page_alloc/used[38]), whose clock passes a delay cell (run 112, signoff/pending).
 
 4 Timing at the ports
 =====================
@@ -105,5 +106,5 @@ with the minimum lengths of the specification (section 3.1). test_mode must be h
 function.
 
 The block has 24 scan chains (scan_in and scan_out, bits 0 to 15 in the lanes and 16 to 23 in the
-top), whose flops are all clocked by scan_clk when test_mode is 1. In run 108 the chains hold 671
+top), whose flops are all clocked by scan_clk when test_mode is 1. In run 112 the chains hold 671
 to 1,259 flops.

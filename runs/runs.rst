@@ -129,6 +129,8 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 108  deint_top        419107b     GDS, sign-off run   -0.096    -0.148     +0.051    80          0      seven patches, 3 own misses      mend_layout.rst
 109  deint_lane       c345396     sign-off run        +0.098    0          +0.051    0           0      run 99, bench of commit 76b756a  mend_layout.rst
 110  deint_top        419107b     GDS, eighth patch   -0.235    -0.235     +0.051    80          0      0.4 ns margin, reverted          mend_layout.rst
+111  deint_top        419107b     GDS, mode pass      -0.089    -0.089     +0.038    n/a         0      skew 0.928 ns, 3.0 ns slew       mode_pass.rst
+112  deint_top        419107b     GDS, mode pass      +0.098    0          +0.051    n/a         0      72%, every mode met (own check)  mode_pass.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -291,3 +293,6 @@ slack is the placement stage's own report. Run 108 is the same on commit 419107b
 stage's global route. It was stopped in the first patch's route and started again there, and its
 slack is the finish's. Run 109 is the lane's sign-off run on commit 76b756a, with run 99's layout.
 Run 110 is an eighth patch pass in run 108's build folder at eight threads, with the finish's slack.
+Runs 111 and 112 are the mode pass of commits 04a50bd and e6b1e2b on run 108's seventh patch, in
+the same folder at eight threads, with the finish's slack for run 111 and the own flat check's for
+run 112 (the finish read +0.154 ns on the flow's constraints).

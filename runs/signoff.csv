@@ -20,16 +20,16 @@ deint_top,bench_frame_cycles,2025
 deint_top,bench_min_phase_ns,5
 deint_top,bench_release_cycles,24
 deint_top,bench_switch_ns,38.343
-deint_top,cell_area_um2,1.27764e+06
-deint_top,core_area_um2,1.22724e+07
-deint_top,die_area_um2,1.23353e+07
-deint_top,excepted_endpoints,31696
+deint_top,cell_area_um2,1.33259e+06
+deint_top,core_area_um2,1.24578e+07
+deint_top,die_area_um2,1.25213e+07
+deint_top,excepted_endpoints,33063
 deint_top,exceptions,51
-deint_top,hold_slack_ns,0.048633
+deint_top,hold_slack_ns,0.050673
 deint_top,max_delays_ns,48.518
 deint_top,period_ns,10
-deint_top,power_mw,113.776
-deint_top,setup_slack_ns,0.001015
-deint_top,synth_cells,38615
-deint_top,timed_endpoints,62901
-deint_top,wire_length_um,1.3076e+07
+deint_top,power_mw,113.707
+deint_top,setup_slack_ns,0.153999
+deint_top,synth_cells,40725
+deint_top,timed_endpoints,66038
+deint_top,wire_length_um,1.29068e+07

@@ -8,13 +8,18 @@ into code order. The top stores whole FECFRAMEs in twenty 1024x64 SRAM banks and
 128-bit decoder port at 32 LLRs a cycle, releasing the frames of a bonded group of up to three
 carriers in the order of their start-of-frame time stamps.
 
-![routed top, run 108](runs/pictures/deint_top_final.png)
+![routed top, run 112](runs/pictures/deint_top_final.png)
 
-The design is not signed off. Run 108, pictured, is the top of the current RTL laid out to GDS, and
-its sign-off run fails on setup by 0.096 ns, on a reset removal in shift mode and on one pin's
-capacitance. The lane is signed off (run 99, and run 109 on the current bench). Run 98, the last
-top signed off, is of the RTL before commit c345396. Seven faults found after it are mended, those
-in the RTL each with the testbench check that failed before its mend:
+The design is not signed off. Run 112, pictured, is the last finished layout of the top of the
+current RTL: run 108's layout with a mode pass after its seventh patch, which repairs each sign-off
+mode in a session of its own (runs/mode_pass.rst). Its sign-off run passed 28 checks and failed
+slack, electrical and record only on rows of signoff/pending under which nothing failed any more,
+and slack and electrical then passed in a run of their own. No single sign-off run of it has given
+SIGNOFF PASS, and its own switch check fails. The mode pass has changed since (commit 3bd5c73), and
+the top's layout with it, run 113 from a clean checkout, has not finished. The lane is signed off (run 99, and run 109 on the current
+bench). Run 98, the last top signed off before run 112, is of the RTL before commit c345396. Seven
+faults found after it are mended, those in the RTL each with the testbench check that failed
+before its mend:
 
 - a TIMEOUT written below the running count never aborted the open frame (c345396);
 - FRAME_COUNT counted a frame before its last beat was taken (bfc2a8b);
@@ -39,35 +44,29 @@ area. The lane (run 99) is rebuilt and signed off on the mended RTL. The top of 
 (run 108, make top-gds at twelve threads) went from placement to GDS with every ECO pass once. Its
 route stage left 80 global-route overflow (run 104: 167) and 21 router markers, and the passes after
 it ended at 0 markers. The finish read setup -0.096 ns and hold +0.214 ns (slow) and +0.051 ns
-(fast) on its extraction (runs/mend_layout.rst).
+(fast) on its extraction (runs/mend_layout.rst). Run 112 (make top-modes top-gds of commit e6b1e2b
+in run 108's build folder at eight threads) adds the mode pass on the seventh patch's route. The
+own flat check then meets setup (+0.098 ns) and hold (+0.051 ns fast) in all three modes at both
+corners.
 
 ![route stage of the top, run 108](runs/pictures/deint_top_route.png)
 
 What keeps the design from being signed off:
 
-- Run 108's sign-off run gives SIGNOFF FAIL deint_top, with 28 checks passed (DRC, LVS, routing,
-  antenna, grid, IR drop, clocks and gatesim among them) and three failed. Setup misses by 0.096 ns at the slow
-  corner in wideband, from u_page_alloc/search_group[9] to used[0], whose capture clock is 1.04 ns
-  earlier than its launch clock. Every patch pass repaired such paths on its estimate, and its
-  route took the gain back (an eighth pass with a larger margin, run 110, ended at -0.235 ns and was
-  reverted). In shift mode the removal of presetn at its pclk synchronizer misses by 0.178 ns
-  (slow), since scan_clk reaches that flop through pclk's root delay chain 0.5 ns after the mean
-  arrival against which the port is timed, and no ECO pass times shift mode. One write select's
-  output carries 307.5 fF against 300 fF. The record check fails because runs/signoff.csv still
-  holds run 98's figures, and the mended RTL has 2,110 more synthesized cells and 3,137 more timed
-  endpoints; it is renewed only by a passing run.
-- The own clock check fails on run 108: clk_dp_out leaves 0.349 ns after the port registers' mean at
-  the slow corner, over the 0.3 ns tolerance (0.242 ns on the route stage's database). clk_dp
-  insertion (4.965 ns) and skew (0.607 ns) are within their limits.
+- The top has no sign-off run with SIGNOFF PASS since run 98, which is of the RTL before commit
+  c345396. Run 112 met slack and electrical, but not in the same run as its other checks, and the
+  flow of this commit has no finished layout (run 113 is under way).
+- The project's own switch check fails on run 112's routed netlist. clk_dp's shortest phase at the
+  slow corner is 4.965 ns at the switch output, 4.967 ns at the farthest lane sink (4.886 ns in run
+  108, the design review's R4 residual) and 4.789 ns at u_page_alloc/used[38] (4.988 ns at run
+  108's farthest top sink). That register's clock passes a sg13g2_dlygate4sd2_1 that the mode pass
+  added for setup, and the delay cell falls slower than it rises.
 - The bounds behind the FIFO depth are held by simulation, not derived. The design review's U2 to
   U4 show that the plan bounds neither the share of stalled cycles nor the 32-cycle wait of a queued
   word under the full-queue rank. On the RTL, 773 probe runs at 29 symbols in 32 cycles gave a
   highest FIFO fill of one entry and a longest wait of 28 cycles. Above the input limit the store's
   32-cycle assertion can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, in a scratch
   run), and the specification gives the bound only within the limit.
-- The project's own switch check fails on run 108's routed netlist: clk_dp's shortest phase is
-  4.886 ns at the farthest lane sink, under the specification's 5.0 ns (the design review's R4
-  residual).
 - `make signoff` from a clean checkout has not been run to its end.
 
 The full list is in signoff/pending.
@@ -76,7 +75,7 @@ Targets against results
 -----------------------
 
 The bench figures come from the sign-off command's bench in the continuous-integration run on
-commit 4311ce5, coverage and mutants from the runs named in the table. The
+commit e6b1e2b, coverage and mutants from the runs named in the table. The
 flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and
 their records.
 
@@ -86,8 +85,8 @@ their records.
 | release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
-| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.965 ns at the switch output, 4.886 ns at the farthest lane sink (slow); open | run 108, own switch check |
-| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,806 of 20,806 flops; every output known | run 108, own checks |
+| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.965 ns at the switch output, 4.967 ns at the farthest lane sink (run 108: 4.886 ns), 4.789 ns at u_page_alloc/used[38] behind a delay cell (slow); open | run 112, own switch check |
+| scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,806 of 20,806 flops; every output known | run 112, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 (17,245 cells with buffers in run 99's synthesis) | run 7, run 99 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 38,434, size check passes (39,524 before commit 7a7e05f); run 105's synthesis of the current RTL has 5 cells fewer in Yosys's statistics (40,749 against 40,754 with buffers), not yet counted by the size check | run 104, run 105 |
 | lane utilization | 62% +-3 | 63.1% routed (own check passes) | run 99 |
@@ -95,18 +94,18 @@ their records.
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 99 |
 | lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the bench of commit 76b756a (run 99: 27 checks, with runs/signoff.csv renewed by its --record) | run 109, run 99 |
 | lane power, workload | as the limits give | 15.11 mW | run 99 |
-| top power, workload | as the limits give | 113.48 mW, each lane counted at its own 15.11 mW | run 108 |
-| top setup and hold slack, extracted | at least 0 | run 108: setup -0.096 ns (slow, wideband, 2 endpoints), +1.615 ns in narrowband; hold +0.162 ns slow and +0.048 ns fast (own flat check); shift-mode removal of presetn -0.178 ns slow, -0.025 ns fast (sign-off run); open | run 108 |
-| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.607 ns and 4.965 ns from clk_w (4.909 ns from clk_n), pclk 0.108 ns and 4.236 ns | run 108, own clock check |
-| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | +0.349 ns slow, +0.108 ns fast in both modes (route stage: +0.242 ns); open | run 108, own clock check |
+| top power, workload | as the limits give | 113.71 mW, each lane counted at its own 15.11 mW | run 112 |
+| top setup and hold slack, extracted | at least 0 | run 112: setup +0.098 ns (slow, wideband), +1.615 ns in narrowband, +14.110 ns in shift; hold +0.185 ns slow and +0.051 ns fast in every mode (own flat check); run 108: setup -0.096 ns, shift-mode removal of presetn -0.183 ns | run 112, run 108 |
+| top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.642 ns and 4.993 ns from clk_w (4.937 ns from clk_n), pclk 0.109 ns and 4.236 ns (run 108: 0.607 ns and 4.965 ns) | run 112, own clock check |
+| clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | +0.128 ns slow, +0.015 ns fast in both modes (run 108: +0.349 ns slow) | run 112, own clock check |
 | top global-route overflow | 0 | 80 after the route stage's global route (run 104: 167), left to the detailed router | run 108 |
-| top detailed route | no markers | 0 after the seventh pass (21 after the route stage) | run 108 |
-| testbench on RTL, twelve runs | all pass | all pass (57 s of simulation in run 108's sign-off run, 48 s in run 109's, both beside other runs); the order run's STAMP and SKEW cases failed on the RTL before commit 49f2585 | run 108, run 109, continuous integration on commit 4311ce5 |
-| testbench on the netlists from four starts | all pass | lane: 24 of 24 (run 109); top: 24 of 24 (run 108) | run 109, run 108 |
+| top detailed route | no markers | 0 after the mode pass (21 after the route stage) | run 112 |
+| testbench on RTL, twelve runs | all pass | all pass (57 s of simulation in run 108's sign-off run, 48 s in run 109's, both beside other runs); the order run's STAMP and SKEW cases failed on the RTL before commit 49f2585 | run 108, run 109, continuous integration on commit e6b1e2b |
+| testbench on the netlists from four starts | all pass | lane: 24 of 24 (run 109); top: 24 of 24 (run 112) | run 109, run 112 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, run 108 (top) and run 109 (lane) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 4311ce5 |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit 4311ce5 |
-| top sign-off run | SIGNOFF PASS | run 108: SIGNOFF FAIL, 28 passed, failed slack, electrical and record; run 98 (RTL before commit c345396): SIGNOFF PASS, 31 checks | run 108, run 98 |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit e6b1e2b |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit e6b1e2b |
+| top sign-off run | SIGNOFF PASS | run 112: SIGNOFF FAIL, 28 passed, failed slack, electrical and record on rows of signoff/pending with nothing left under them; slack and electrical alone then passed (setup +0.154 ns, hold +0.051 ns); no run with SIGNOFF PASS; run 98 (RTL before commit c345396): SIGNOFF PASS, 31 checks | run 112, run 98 |
 
 What is closed and what is open
 -------------------------------
@@ -129,11 +128,12 @@ The full-queue rank and the link table's new place were read the same way (U1 to
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model, which passes
 on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
-twelve runs pass at both levels on commit 4311ce5; the SDC of the three modes at both
+twelve runs pass at both levels on commit e6b1e2b; the SDC of the three modes at both
 levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
 RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99, and run 109 on the current bench). Run
-108, the top of the current RTL, passes 28 of the sign-off command's checks, DRC, LVS, routing,
-antenna, grid, IR drop, clocks and gatesim among them. Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
+112, the last finished top of the current RTL, passed 28 of the sign-off command's checks, DRC,
+LVS, routing, antenna, grid, IR drop, clocks and gatesim among them, and slack and electrical in a
+run of their own. Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
 it met setup and hold at both corners in every mode, the clock-pin slew limits and the slew and
 capacitance limits, and passed routing, LVS, antenna, grid, IR drop, gatesim from four starts and
 the own scan, reset and flat timing checks. `make handoff` writes the top's Liberty views, LEF and
@@ -143,11 +143,20 @@ levels (build/handoff).
 Open, with the misses of the checks listed in signoff/pending:
 
 - Layout of the mended RTL: the lane is routed and signed off (runs 99 and 109). The top of commit
-  419107b (run 108) is laid out to GDS with 0 router markers, and its sign-off run fails on slack,
-  electrical and record, as listed above. The own checks fail on flat timing (the same setup and
-  removal misses), on clk_dp_out (+0.349 ns) and on the switch's phase, and pass on scan, reset and
-  lane utilization. make handoff has not run on it. An eighth patch pass (run 110) made setup worse
-  and was reverted. `make signoff` from a clean checkout has not been run to its end.
+  419107b with the mode pass (run 112) is laid out to GDS with 0 router markers and 0 antenna
+  violations. Its sign-off runs passed every check of the command, but slack and electrical only
+  in a run of their own, after the rows of run 108's misses were taken out. The own checks pass on
+  flat timing in every mode, clocks, scan, reset and lane utilization, and fail on the switch's
+  phase. Its clk_dp skew and insertion (0.642 ns and 4.993 ns) are within their limits but 0.035
+  and 0.028 ns over run 108's. make handoff has not run on it, and its build folder was not kept.
+  `make signoff` from a clean checkout has not been run to its end.
+- In run 112 the mode pass's narrowband and shift sessions added 99 hold buffers, the worst of
+  their endpoints symbol inputs at the lane pins that the wideband session and run 108 saw met. The
+  cause is inferred, not traced: after the lane clock buffers, the gate's short net kept its name
+  and the seventh pass's extraction of its 111 fF wire, so those sessions saw the lanes about
+  0.3 ns late. The pass of commit 3bd5c73 estimates every net that an earlier session changed, and
+  times wideband and narrowband again after the shift session, but has not been laid out. The
+  passes before the mode pass still repair wideband alone.
 - The top's placement leaves full 40 um bins in the spine: the APB registers' band under their pins
   (105%) and the mouth of row 2's channel (103%). The east strip's cells are moved only halfway to an
   even spread, which cost about 1.8 ns of the placement's estimate and left 18 bins over 90%
@@ -164,18 +173,26 @@ Open, with the misses of the checks listed in signoff/pending:
   document has no row for the terminal of a dropped frame.
 - Top timing: in runs 98 and 108 every patch pass reached its target on its estimate and its route
   took part of it back, by up to 0.23 ns in run 108's seventh pass and 0.38 ns in run 110, where a
-  new sg13g2_buf_1 was left driving 0.379 pF. Why the estimate of a repaired net is so far from its
-  route was not traced. In runs 88 and 92 the third patch's route also took fast hold about 0.12 ns
-  below the repair's estimate.
-- Top clock tree: run 108 meets clk_dp's skew and insertion (0.607 ns and 4.965 ns), but the clock
+  new sg13g2_buf_1 was left driving 0.379 pF. Run 108's seventh pass shows one cause: a net that a
+  repair touches (one resize and seven pin swaps there) loses its extraction and is estimated again,
+  and the worst path's nets are those routed longest, so their estimate comes back short. The mode
+  pass therefore skips pin swaps and mends the page allocator's setup by delaying the capturing
+  registers' clocks. In run 111 the nets of legalized neighbours came back from the route at twice
+  their length (runs/mode_pass.rst). In runs 88 and 92 the third patch's route also took fast hold
+  about 0.12 ns below the repair's estimate.
+- Top clock tree: run 112 meets clk_dp's skew and insertion (0.642 ns and 4.993 ns), but the clock
   pass found 30 drivers of slow clock pins with no larger buffer, and the tree stage still balances
   on Metal4 estimates while the trunk runs partly on Metal3. On run 102's tree a session on the
   written database read the registers about 0.7 ns later than the tree stage's own session; the
   cause was not traced.
-- The switch on the routed netlist (runs 95, 98 and 108): 38.3 ns from pready, but clk_dp's shortest
-  phase is 4.965 ns at the switch output and 4.886 ns at the farthest lane sink at the slow corner in
-  run 108, under the specification's 5.0 ns, as the design review expected for a source of exactly
-  50% duty.
+- The switch on the routed netlist (runs 95, 98, 108 and 112): 38.3 ns from pready, but clk_dp's
+  shortest phase at the slow corner in run 112 is 4.965 ns at the switch output, 4.967 ns at the
+  farthest lane sink and 4.789 ns at u_page_alloc/used[38], under the specification's 5.0 ns. The
+  switch output's residual is the one that the design review expected for a source of exactly 50%
+  duty. The lane sink's came from the lane clock gates' slow rise, which the mode pass's buffers
+  mend (4.886 ns in run 108). The register's is the mode pass's own: the delay cells that it put on
+  six used registers' clock pins fall slower than they rise. The pass of commit 3bd5c73 tries
+  buffers first and keeps each register's phase within 0.02 ns, but has not been laid out.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
   from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
   switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
@@ -183,7 +200,7 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration run on commit 4311ce5: at the top 2 of 30 (1 more
+- Surviving mutants, in the continuous-integration run on commit e6b1e2b: at the top 2 of 30 (1 more
   proved equivalent) and 1 of 20, at the lane 1 of 30 (2 more proved equivalent) and 3 of 20 (1 more
   proved equivalent). lane_demapper.sv:266 (advance stuck at 1 in the load of stage1_sign_i)
   survived the run on commit 46c65f3. The errors run's check of commit f853dab loads the youngest
@@ -235,10 +252,10 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 4311ce5,
-in a fresh clone with an empty HOME, in about 15 minutes beside a sign-off run. The commit after it
-changes only this README, the run records, the integration notes, the layout picture and
-signoff/pending.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit e6b1e2b,
+in a fresh clone with an empty HOME, in about 22 minutes beside a sign-off run. The commit after it
+changes only this README, the run records, the integration notes, the layout picture,
+signoff/pending and runs/signoff.csv.
 
 | Command | What it does |
 |---|---|
@@ -254,7 +271,8 @@ signoff/pending.
 | `make top-patch` | a second timing repair on the timing ECO's route, with only the changed nets routed again |
 | `make top-reroute`, `make top-patch2` | the first patch's long and marker nets routed again alone, then a repair pass on that route |
 | `make top-clock`, `make top-late`, `make top-late2` | the clock passes: tree buffers ahead of slow clock pins sized up, slow leaf nets split at their far loads, the paths of late groups made faster |
-| `make top-patch3` to `make top-patch7` | repairs on the clock passes' route and on its own, the detoured nets over a limit routed again, the drivers still over a limit sized up, then a last repair, which the finish reads |
+| `make top-patch3` to `make top-patch7` | repairs on the clock passes' route and on its own, the detoured nets over a limit routed again, the drivers still over a limit sized up, then a last repair |
+| `make top-modes` | the mode pass: a repair session for each of wideband, narrowband and shift on the seventh patch's extraction, wideband and narrowband timed again, then the changed nets routed and their antennas repaired; the finish reads it |
 | `make handoff` | the hand-off views in build/handoff: both levels' GDS, netlists and SPEF, the top's Liberty per corner, LEF and each mode's constraints |
 | `make signoff` | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make lane-check`, `make top-check` | floorplan and scan targets of a placed level |
