@@ -193,4 +193,4 @@ no database of the seventh patch was at hand:
   its estimate. The last session routes the changed nets.
 
 The build folder of runs 108 to 112 was not kept, so the top is laid out again from a clean
-checkout (run 113).
+checkout (run 114), after the lane (run 113).

@@ -16,7 +16,7 @@ mode in a session of its own (runs/mode_pass.rst). Its sign-off run passed 28 ch
 slack, electrical and record only on rows of signoff/pending under which nothing failed any more,
 and slack and electrical then passed in a run of their own. No single sign-off run of it has given
 SIGNOFF PASS, and its own switch check fails. The mode pass has changed since (commit 3bd5c73), and
-the top's layout with it, run 113 from a clean checkout, has not finished. The lane is signed off (run 99, and run 109 on the current
+the top's layout with it, run 114 from a clean checkout, has not finished. The lane is signed off (run 99, and run 109 on the current
 bench). Run 98, the last top signed off before run 112, is of the RTL before commit c345396. Seven
 faults found after it are mended, those in the RTL each with the testbench check that failed
 before its mend:
@@ -55,7 +55,7 @@ What keeps the design from being signed off:
 
 - The top has no sign-off run with SIGNOFF PASS since run 98, which is of the RTL before commit
   c345396. Run 112 met slack and electrical, but not in the same run as its other checks, and the
-  flow of this commit has no finished layout (run 113 is under way).
+  flow of this commit has no finished layout (run 114 is under way).
 - The project's own switch check fails on run 112's routed netlist. clk_dp's shortest phase at the
   slow corner is 4.965 ns at the switch output, 4.967 ns at the farthest lane sink (4.886 ns in run
   108, the design review's R4 residual) and 4.789 ns at u_page_alloc/used[38] (4.988 ns at run
@@ -75,7 +75,7 @@ Targets against results
 -----------------------
 
 The bench figures come from the sign-off command's bench in the continuous-integration run on
-commit e6b1e2b, coverage and mutants from the runs named in the table. The
+commit 680919a, coverage and mutants from the runs named in the table. The
 flow figures come from the runs named, whose RTL and flow commits are given in runs/runs.rst and
 their records.
 
@@ -100,11 +100,11 @@ their records.
 | clk_dp_out against the port registers' mean | within 0.3 ns at both corners in both modes | +0.128 ns slow, +0.015 ns fast in both modes (run 108: +0.349 ns slow) | run 112, own clock check |
 | top global-route overflow | 0 | 80 after the route stage's global route (run 104: 167), left to the detailed router | run 108 |
 | top detailed route | no markers | 0 after the mode pass (21 after the route stage) | run 112 |
-| testbench on RTL, twelve runs | all pass | all pass (57 s of simulation in run 108's sign-off run, 48 s in run 109's, both beside other runs); the order run's STAMP and SKEW cases failed on the RTL before commit 49f2585 | run 108, run 109, continuous integration on commit e6b1e2b |
+| testbench on RTL, twelve runs | all pass | all pass (57 s of simulation in run 108's sign-off run, 48 s in run 109's, both beside other runs); the order run's STAMP and SKEW cases failed on the RTL before commit 49f2585 | run 108, run 109, continuous integration on commit 680919a |
 | testbench on the netlists from four starts | all pass | lane: 24 of 24 (run 109); top: 24 of 24 (run 112) | run 109, run 112 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, run 108 (top) and run 109 (lane) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit e6b1e2b |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit e6b1e2b |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 680919a |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit 680919a |
 | top sign-off run | SIGNOFF PASS | run 112: SIGNOFF FAIL, 28 passed, failed slack, electrical and record on rows of signoff/pending with nothing left under them; slack and electrical alone then passed (setup +0.154 ns, hold +0.051 ns); no run with SIGNOFF PASS; run 98 (RTL before commit c345396): SIGNOFF PASS, 31 checks | run 112, run 98 |
 
 What is closed and what is open
@@ -128,7 +128,7 @@ The full-queue rank and the link table's new place were read the same way (U1 to
 Closed: the specification, interface and review documents; the Python reference model and its
 known-answer cases; the Murphi models of the page and release protocol (make model, which passes
 on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
-twelve runs pass at both levels on commit e6b1e2b; the SDC of the three modes at both
+twelve runs pass at both levels on commit 680919a; the SDC of the three modes at both
 levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
 RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99, and run 109 on the current bench). Run
 112, the last finished top of the current RTL, passed 28 of the sign-off command's checks, DRC,
@@ -200,7 +200,7 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration run on commit e6b1e2b: at the top 2 of 30 (1 more
+- Surviving mutants, in the continuous-integration run on commit 680919a: at the top 2 of 30 (1 more
   proved equivalent) and 1 of 20, at the lane 1 of 30 (2 more proved equivalent) and 3 of 20 (1 more
   proved equivalent). lane_demapper.sv:266 (advance stuck at 1 in the load of stage1_sign_i)
   survived the run on commit 46c65f3. The errors run's check of commit f853dab loads the youngest
@@ -252,10 +252,9 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit e6b1e2b,
-in a fresh clone with an empty HOME, in about 22 minutes beside a sign-off run. The commit after it
-changes only this README, the run records, the integration notes, the layout picture,
-signoff/pending and runs/signoff.csv.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 680919a,
+in a fresh clone with an empty HOME, in about 18 minutes beside the top's layout run. The commits
+after it change only this README and the run records.
 
 | Command | What it does |
 |---|---|
