@@ -296,10 +296,15 @@ proc shortest_phase {pin} {
   return [expr {min($high, $::phase_period - $high)}]
 }
 
+# Only registers of the mode's main clock count: the clock switch's own
+# synchronizers capture on clk_w's and clk_n's falling edges.
 proc latest_register_arrival {} {
   set latest 0.0
   set flops [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" *]
   foreach pin [get_pins -quiet -of_objects $flops -filter "lib_pin_name == CLK"] {
+    if {$::phase_clock ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival > $latest} {
       set latest $arrival

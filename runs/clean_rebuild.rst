@@ -1,0 +1,100 @@
+.. ------------------------------------------------------------------
+.. clean_rebuild.rst
+.. Both levels rebuilt from a clean checkout
+.. ------------------------------------------------------------------
+
+===============================================
+Runs 113 and 114: a rebuild from a clean checkout
+===============================================
+
+The build folder of runs 108 to 112 was not kept, so both levels are built again from an empty
+build folder, with the make targets that `make signoff` runs: make lane-gds lane-views at six
+threads (run 113), then make top-gds at twelve threads (run 114), on commit 3bd5c73. These are the
+thread counts of runs 99 and 108, since the router's result depends on the count.
+
+1 Run 113: the lane
+===================
+
+The lane went from synthesis to its views in 47 minutes, 29 of them in the route stage. Every
+figure is run 99's:
+
+::
+
+  6_final   slow  setup WNS   0.098 TNS    0.000  hold WNS   0.166 TNS    0.000 ns
+  6_final   fast  setup WNS   2.937 TNS    0.000  hold WNS   0.051 TNS    0.000 ns
+
+`signoff run signoff/deint_lane.toml -j 3` on commit f24b57d took 2,390 s beside the top's run:
+
+::
+
+  PASS  slack        63 of 63 items passed
+  PASS  bench        15 of 15 items passed     note: the runs took 56 s in all
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed       survivors lane_demapper.sv:54, 343, 393
+  PASS  record       19 of 19 items passed
+  figures: ... synth_cells=17245 cell_area_um2=3.5711e+05 wire_length_um=1.0028e+06 power_mw=15.111
+           setup_slack_ns=0.098434 hold_slack_ns=0.050772
+  SIGNOFF PASS deint_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+2 Run 114: the top
+==================
+
+The top's synthesis took 36 s, its placement 20 minutes and its tree stage 7 minutes. Both read
+run 108's figures:
+
+::
+
+  3_place   worst slack max -2.76   tns max -740.69
+  4_cts     worst slack max -0.01   tns max -0.01    worst slack min 0.04
+
+The route stage took 81 minutes. Its global route and repair did not repeat run 108's, although
+the placement and the tree had:
+
+::
+
+  Global route             76 overflow (Metal4 71, Metal5 5), run 108: 80
+  Before repair            worst slack max -1.50   worst slack min -0.21   tns max -323.96
+  After repair             worst slack max  0.00   worst slack min +0.05   tns max 0.00
+  run 108                  -1.34 / -0.11 / -334.28 before, the same after
+  Detailed route           29 markers after 24 rounds (run 108: 21)
+
+Why the global route differs was not traced. Run 114 is therefore a new layout, not a copy of run
+108. The antenna stage then repaired 541 nets and kept 52 router markers and one antenna net, and
+the timing ECO repaired on its extraction as follows (slow setup and fast hold):
+
+::
+
+  timing ECO    before -0.841 / -0.048 ns    after +0.022 / +0.050 ns (estimate)
+  run 108       before -0.662 / -0.049 ns    after +0.050 / +0.050 ns
+
+3 Run 115: a trial of the mode pass on run 114's route stage
+============================================================
+
+The mode pass of commit 3bd5c73 had only been judged on its causes. Its sessions were tried by hand
+at three threads beside run 114, in a scratch folder, on a copy of run 114's route stage database
+(5_route) and its extraction by flow/scripts/eco_extract.tcl. That database is 0.8 ns short in
+wideband, so the trial shows how the sessions work, not the figures of a finished layout. No route
+ran. The sessions gave:
+
+::
+
+  shift, no edits         FLW-1047 shift misses hold -0.256 ns at the slow corner, hold -0.058 ns
+                          at the fast corner after the earlier sessions (the stage stops, as meant)
+  narrowband, repair      109 new, resized or moved cells, 216 changed nets; met on the estimate:
+                          setup 1.539 ns, hold 0.209 ns slow and 0.050 ns fast
+  shift, repair           216 nets of the earlier session estimated; met: hold 0.210 / 0.050 ns
+  narrowband, no edits    230 nets estimated; met: setup 1.539 ns, hold 0.209 / 0.036 ns
+  wideband, repair        lane clock buffers sg13g2_dlygate4sd2_1 and sg13g2_buf_8, lane pins
+                          0.004 to 0.014 ns earlier, high phase 4.904 to 5.009 ns; clk_dp_out
+                          5.028 to 4.794 ns; after the useful skew and repair setup 0.110 ns, hold
+                          0.186 ns slow and 0.030 ns fast
+
+The first wideband session took 10.397 ns as the latest register clock arrival, which is that of
+the clock switch's synchronizers on clk_n's falling edge, so the cap on the useful skew did not
+bind, and four registers took a sg13g2_dlygate4sd3_1 (+0.58 ns). The latest arrival now counts
+only registers of the mode's main clock. Run again on the same input, the session read 4.887 ns,
+clocked 109 registers later (64 sg13g2_buf_1, 37 sg13g2_buf_2 and 8 sg13g2_dlygate4sd1_1) and left
+25 to the repair, with the same end figures. The shortest phase that the estimate gave a skewed
+register was 4.862 ns, at most 0.02 ns under its phase before. The fast hold of 0.030 ns comes from
+the capacitance step after the hold repair, which sized 24 drivers and buffered 20 on this
+database.
