@@ -98,3 +98,7 @@ clocked 109 registers later (64 sg13g2_buf_1, 37 sg13g2_buf_2 and 8 sg13g2_dlyga
 register was 4.862 ns, at most 0.02 ns under its phase before. The fast hold of 0.030 ns comes from
 the capacitance step after the hold repair, which sized 24 drivers and buffered 20 on this
 database.
+
+With the capacitance step moved ahead of the timing repair, a third run of the session on the same
+input sized 25 drivers and buffered 24, and ended at setup 0.110 ns, hold 0.186 ns slow and
+0.050 ns fast.

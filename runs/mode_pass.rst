@@ -193,4 +193,6 @@ no database of the seventh patch was at hand:
   its estimate. The last session routes the changed nets.
 
 The build folder of runs 108 to 112 was not kept, so the top is laid out again from a clean
-checkout (run 114), after the lane (run 113).
+checkout (run 114), after the lane (run 113). A trial of the sessions on run 114's route stage
+(run 115, runs/clean_rebuild.rst) then led to two more changes: the latest arrival counts only the
+registers of the mode's main clock, and the capacitance step comes ahead of the timing repair.

@@ -411,6 +411,88 @@ if {$repair && $skew_target > 0} {
 }
 
 # ------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------
+# A driver whose load at the slow corner is within ECO_CAP_MARGIN percent
+# of its limit gets the next drive strength of its cell, or a
+# sg13g2_buf_4 beside it where there is none (run 108: a sg13g2_mux4_1
+# of the write select at 307.5 fF against 300 fF). Lane and macro
+# outputs are listed only. The margin is small, since a sized cell's
+# nets are routed again and can come back longer (run 111: 24 drivers
+# sized at 10%). The step comes ahead of the timing repair, so that the
+# hold repair sees the sized drivers: after it, it left 0.030 ns of fast
+# hold in run 115.
+proc limit_drivers {} {
+  set margin [expr {$::env(ECO_CAP_MARGIN) / 100.0}]
+  set drivers [dict create]
+  set scene [sta::cmd_scene]
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set load [$net capacitance $scene max]
+    if {[regexp {^sg13g2_\w+_(\d+)$} $master -> size]} {
+      # a kit cell's output limit is 0.3 pF times its drive strength
+      if {$load > 0.3e-12 * $size * (1.0 - $margin)} {
+        dict set drivers [get_full_name $cell] [list $cell [get_full_name $net] $load]
+      }
+    } elseif {$load > 0.3e-12 * (1.0 - $margin)} {
+      dict set drivers [get_full_name $cell] [list $cell [get_full_name $net] $load]
+    }
+  }
+  return $drivers
+}
+
+proc stronger_cell {master} {
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [get_lib_cells -quiet */${base}_$larger] ne ""} {
+      return ${base}_$larger
+    }
+  }
+  return ""
+}
+
+set resized 0
+set buffered 0
+set listed {}
+if {$repair && $mode eq "wideband"} {
+  foreach pass {1 2 3} {
+    set drivers [limit_drivers]
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {name entry} $drivers {
+      lassign $entry cell net load
+      set master [get_property $cell ref_name]
+      if {![string match sg13g2_* $master]} {
+        lappend listed [format "%s (%s) %.1f fF" $name $master [expr {$load * 1e15}]]
+        continue
+      }
+      set larger [stronger_cell $master]
+      if {$larger ne ""} {
+        replace_cell $cell $larger
+        incr resized
+        continue
+      }
+      incr buffered
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [location_of $cell] \
+        -buffer_name eco_load_buffer$buffered -net_name eco_load_net$buffered
+    }
+  }
+  utl::info FLW 1034 "capacitance: $resized drivers sized up, $buffered buffered, [dict size [limit_drivers]] left"
+  foreach line [lsort -unique $listed] {
+    utl::warn FLW 1035 "lane or macro output near its load limit: $line"
+  }
+  report_timing_state "Capacitance"
+}
+
+# ------------------------------------------------------------------
 # Setup and hold repair
 # ------------------------------------------------------------------
 # Pin swaps are left out: a swapped net loses its extraction and comes
@@ -486,84 +568,6 @@ dict for {name pin} $hold_pins {
 }
 utl::info FLW 1033 "$delayed hold or removal endpoints given a delay cell"
 
-# ------------------------------------------------------------------
-# Slew and capacitance
-# ------------------------------------------------------------------
-# A driver whose load at the slow corner is within ECO_CAP_MARGIN percent
-# of its limit gets the next drive strength of its cell, or a
-# sg13g2_buf_4 beside it where there is none (run 108: a sg13g2_mux4_1
-# of the write select at 307.5 fF against 300 fF). Lane and macro
-# outputs are listed only. The margin is small, since a sized cell's
-# nets are routed again and can come back longer (run 111: 24 drivers
-# sized at 10%).
-proc limit_drivers {} {
-  set margin [expr {$::env(ECO_CAP_MARGIN) / 100.0}]
-  set drivers [dict create]
-  set scene [sta::cmd_scene]
-  foreach net [get_nets *] {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    set load [$net capacitance $scene max]
-    if {[regexp {^sg13g2_\w+_(\d+)$} $master -> size]} {
-      # a kit cell's output limit is 0.3 pF times its drive strength
-      if {$load > 0.3e-12 * $size * (1.0 - $margin)} {
-        dict set drivers [get_full_name $cell] [list $cell [get_full_name $net] $load]
-      }
-    } elseif {$load > 0.3e-12 * (1.0 - $margin)} {
-      dict set drivers [get_full_name $cell] [list $cell [get_full_name $net] $load]
-    }
-  }
-  return $drivers
-}
-
-proc stronger_cell {master} {
-  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size]} {
-    return ""
-  }
-  foreach larger {2 4 8 16} {
-    if {$larger > $size && [get_lib_cells -quiet */${base}_$larger] ne ""} {
-      return ${base}_$larger
-    }
-  }
-  return ""
-}
-
-set resized 0
-set buffered 0
-set listed {}
-if {$repair && $mode eq "wideband"} {
-  foreach pass {1 2 3} {
-    set drivers [limit_drivers]
-    if {[dict size $drivers] == 0} {
-      break
-    }
-    dict for {name entry} $drivers {
-      lassign $entry cell net load
-      set master [get_property $cell ref_name]
-      if {![string match sg13g2_* $master]} {
-        lappend listed [format "%s (%s) %.1f fF" $name $master [expr {$load * 1e15}]]
-        continue
-      }
-      set larger [stronger_cell $master]
-      if {$larger ne ""} {
-        replace_cell $cell $larger
-        incr resized
-        continue
-      }
-      incr buffered
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [location_of $cell] \
-        -buffer_name eco_load_buffer$buffered -net_name eco_load_net$buffered
-    }
-  }
-  utl::info FLW 1034 "capacitance: $resized drivers sized up, $buffered buffered, [dict size [limit_drivers]] left"
-  foreach line [lsort -unique $listed] {
-    utl::warn FLW 1035 "lane or macro output near its load limit: $line"
-  }
-}
 report_timing_state "After repair, estimated"
 
 # Every session, the checking ones above all, stops when its mode misses

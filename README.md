@@ -40,7 +40,8 @@ The link table also moved from the page allocator in the spine to the east strip
 (commit d28807c), and the top's placement step now spreads crowded units in two dimensions and keeps
 the spine's bands out of the write selects' column (commits 5eb94ec to 419107b,
 runs/top_placement_spread.rst), since run 104's detailed route stalled where cells filled their
-area. The lane (run 99) is rebuilt and signed off on the mended RTL. The top of commit 419107b
+area. The lane (run 99) is rebuilt and signed off on the mended RTL, and rebuilt again from a
+clean checkout in run 113 with the same figures and SIGNOFF PASS. The top of commit 419107b
 (run 108, make top-gds at twelve threads) went from placement to GDS with every ECO pass once. Its
 route stage left 80 global-route overflow (run 104: 167) and 21 router markers, and the passes after
 it ended at 0 markers. The finish read setup -0.096 ns and hold +0.214 ns (slow) and +0.051 ns
@@ -67,7 +68,10 @@ What keeps the design from being signed off:
   highest FIFO fill of one entry and a longest wait of 28 cycles. Above the input limit the store's
   32-cycle assertion can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, in a scratch
   run), and the specification gives the bound only within the limit.
-- `make signoff` from a clean checkout has not been run to its end.
+- `make signoff` from a clean checkout has not been run to its end. Its steps ran from an empty
+  build folder in runs 113 and 114: the lane to its views in 47 minutes, and the top through
+  STAGE_REACHED before that run was stopped. From run 108's times the top's chain to GDS takes
+  about eight hours at twelve threads.
 
 The full list is in signoff/pending.
 
@@ -92,7 +96,7 @@ their records.
 | lane utilization | 62% +-3 | 63.1% routed (own check passes) | run 99 |
 | lane setup and hold, extracted | at least 0 | +0.098 ns slow, +0.051 ns fast | run 99 |
 | lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 99 |
-| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the bench of commit 76b756a (run 99: 27 checks, with runs/signoff.csv renewed by its --record) | run 109, run 99 |
+| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the layout rebuilt from a clean checkout, with run 99's figures (run 109: the same on run 99's layout; run 99: 27 checks, with runs/signoff.csv renewed by its --record) | run 113, run 109, run 99 |
 | lane power, workload | as the limits give | 15.11 mW | run 99 |
 | top power, workload | as the limits give | 113.71 mW, each lane counted at its own 15.11 mW | run 112 |
 | top setup and hold slack, extracted | at least 0 | run 112: setup +0.098 ns (slow, wideband), +1.615 ns in narrowband, +14.110 ns in shift; hold +0.185 ns slow and +0.051 ns fast in every mode (own flat check); run 108: setup -0.096 ns, shift-mode removal of presetn -0.183 ns | run 112, run 108 |
@@ -130,7 +134,7 @@ known-answer cases; the Murphi models of the page and release protocol (make mod
 on commit 078b958's model in 7 min 21 s); the RTL of every unit; the self-checking testbench, whose
 twelve runs pass at both levels on commit 680919a; the SDC of the three modes at both
 levels; clock gating in synthesis; the lane from synthesis to GDS at its utilization on the mended
-RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99, and run 109 on the current bench). Run
+RTL, with its views, signed off by `signoff run` with SIGNOFF PASS (run 99, run 109 on the current bench, and run 113 from a clean checkout). Run
 112, the last finished top of the current RTL, passed 28 of the sign-off command's checks, DRC,
 LVS, routing, antenna, grid, IR drop, clocks and gatesim among them, and slack and electrical in a
 run of their own. Run 98, the top of the RTL before commit c345396, gave SIGNOFF PASS in its sign-off run:
@@ -155,7 +159,8 @@ Open, with the misses of the checks listed in signoff/pending:
   cause is inferred, not traced: after the lane clock buffers, the gate's short net kept its name
   and the seventh pass's extraction of its 111 fF wire, so those sessions saw the lanes about
   0.3 ns late. The pass of commit 3bd5c73 estimates every net that an earlier session changed, and
-  times wideband and narrowband again after the shift session, but has not been laid out. The
+  times wideband and narrowband again after the shift session. Its sessions were tried on run
+  114's route stage (run 115, runs/clean_rebuild.rst), but it has not been laid out. The
   passes before the mode pass still repair wideband alone.
 - The top's placement leaves full 40 um bins in the spine: the APB registers' band under their pins
   (105%) and the mouth of row 2's channel (103%). The east strip's cells are moved only halfway to an
@@ -192,7 +197,8 @@ Open, with the misses of the checks listed in signoff/pending:
   duty. The lane sink's came from the lane clock gates' slow rise, which the mode pass's buffers
   mend (4.886 ns in run 108). The register's is the mode pass's own: the delay cells that it put on
   six used registers' clock pins fall slower than they rise. The pass of commit 3bd5c73 tries
-  buffers first and keeps each register's phase within 0.02 ns, but has not been laid out.
+  buffers first, keeps each register's phase within 0.02 ns and clocks none after the latest
+  register, but has not been laid out.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
   from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
   switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
