@@ -131,6 +131,9 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 110  deint_top        419107b     GDS, eighth patch   -0.235    -0.235     +0.051    80          0      0.4 ns margin, reverted          mend_layout.rst
 111  deint_top        419107b     GDS, mode pass      -0.089    -0.089     +0.038    n/a         0      skew 0.928 ns, 3.0 ns slew       mode_pass.rst
 112  deint_top        419107b     GDS, mode pass      +0.098    0          +0.051    n/a         0      72%, every mode met (own check)  mode_pass.rst
+113  deint_lane       c345396     GDS, sign-off run   +0.098    0          +0.051    0           0      clean checkout, run 99 again     clean_rebuild.rst
+114  deint_top        419107b     timing ECO, stop    +0.022    n/a        +0.050    76          n/a    clean checkout, session ended    clean_rebuild.rst
+115  deint_top        419107b     mode pass, trial    +0.110    0          +0.050    n/a         n/a    run 114's route stage, no route  clean_rebuild.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -296,3 +299,9 @@ Run 110 is an eighth patch pass in run 108's build folder at eight threads, with
 Runs 111 and 112 are the mode pass of commits 04a50bd and e6b1e2b on run 108's seventh patch, in
 the same folder at eight threads, with the finish's slack for run 111 and the own flat check's for
 run 112 (the finish read +0.154 ns on the flow's constraints).
+Run 113 is make lane-gds lane-views on commit 3bd5c73 at six threads from an empty build folder,
+with its slack the finish's and its DRC count the sign-off run's (commit f24b57d). Run 114 is make
+top-gds on the same commit at twelve threads after it, which ended with its session after the
+timing ECO's route, with its slack the timing ECO's estimate. Run 115 is a trial of the mode
+pass's sessions on a copy of run 114's route stage database, with its slack the wideband
+session's estimate.

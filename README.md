@@ -56,7 +56,7 @@ What keeps the design from being signed off:
 
 - The top has no sign-off run with SIGNOFF PASS since run 98, which is of the RTL before commit
   c345396. Run 112 met slack and electrical, but not in the same run as its other checks, and the
-  flow of this commit has no finished layout (run 114 is under way).
+  flow of this commit has no finished layout.
 - The project's own switch check fails on run 112's routed netlist. clk_dp's shortest phase at the
   slow corner is 4.965 ns at the switch output, 4.967 ns at the farthest lane sink (4.886 ns in run
   108, the design review's R4 residual) and 4.789 ns at u_page_alloc/used[38] (4.988 ns at run
@@ -70,7 +70,7 @@ What keeps the design from being signed off:
   run), and the specification gives the bound only within the limit.
 - `make signoff` from a clean checkout has not been run to its end. Its steps ran from an empty
   build folder in runs 113 and 114: the lane to its views in 47 minutes, and the top through
-  STAGE_REACHED before that run was stopped. From run 108's times the top's chain to GDS takes
+  its timing ECO's route, when that run ended with its session. From run 108's times the top's chain to GDS takes
   about eight hours at twelve threads.
 
 The full list is in signoff/pending.
@@ -258,9 +258,8 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 680919a,
-in a fresh clone with an empty HOME, in about 18 minutes beside the top's layout run. The commits
-after it change only this README and the run records.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 5ace24f,
+in a fresh clone with an empty HOME, in about 17 minutes.
 
 | Command | What it does |
 |---|---|
