@@ -41,6 +41,9 @@ FANOUT_LIMIT = 64
 CLOCK_PINS = {"CLK", "GATE", "GATE_N", "A_CLK", "A_BIST_CLK", "clk"}
 ANNOTATED_PREFIXES = ("u_clk_switch/", "u_apb_regs/", "u_reset_sync_", "u_preset_sync_", "u_test_mux_")
 
+# useful skew cells of the mode pass (flow/scripts/eco_modes.tcl)
+SKEW_PREFIX = "skew_buffer"
+
 
 # ------------------------------------------------------------------
 # Clock networks and paths in the netlist
@@ -201,7 +204,7 @@ def trim_sdf(source, target, annotated, watched):
 
 
 def read_arrivals(path):
-    arrivals = {"root": None, "lane": {}, "sink": {}}
+    arrivals = {"root": None, "lane": {}, "sink": {}, "edges": {}}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -376,10 +379,42 @@ def run_corner(corner, arguments, design):
         ("sink_lane", f"dut.{lane_instance}", pin_key(lane_sink), lane_clock[0] - root_rise + lane_arrival[0]),
     ]
 
+    # Phase at every clock pin of clk_dp from the arrivals: a top
+    # register's high phase is its fall less its rise, and a lane
+    # register's is the lane pin's plus the change inside the lane
+    if "clk_dp" not in top_arrivals["edges"] or "clk_dp" not in lane_arrivals["edges"]:
+        raise CheckError(f"no clk_dp edges in the arrivals at {corner} (logs sta_*.log)")
+    top_period = PERIOD_NS[0]
+    lane_rise, lane_fall = lane_arrivals["edges"]["clk_dp"]
+    sta_phases = []
+    for pin, (rise, fall) in own_sinks.items():
+        high = fall - rise
+        sta_phases.append((min(high, top_period - high), high, pin))
+    for lane, (lane_pin_rise, lane_pin_fall) in top_arrivals["lane"].items():
+        instance = lane.rpartition("/")[0]
+        lane_high = lane_pin_fall - lane_pin_rise
+        for pin, (rise, fall) in lane_arrivals["sink"].items():
+            high = lane_high + (fall - rise) - (lane_fall - lane_rise)
+            sta_phases.append((min(high, top_period - high), high, f"{instance}/{pin}"))
+    sta_phases.sort()
+
+    # The farthest sink of every other lane, and every top register that
+    # the mode pass clocked later through a cell of its own, since a
+    # buffer's rise and fall differ and its phase is not the latest sink's
+    for pin, clock in sorted(top_arrivals["lane"].items()):
+        instance = pin.rpartition("/")[0]
+        if instance != lane_instance:
+            candidates.append((f"lane_{len(candidates)}", f"dut.{instance}", pin_key(lane_sink),
+                               clock[0] - root_rise + lane_arrival[0]))
+    for pin, arrival in sorted(own_sinks.items()):
+        driver = design["top"].driver.get(design["top"].net_of.get(pin_key(pin)))
+        if driver is not None and driver[0].name.startswith(SKEW_PREFIX) and pin != top_sink:
+            candidates.append((f"skew_{len(candidates)}", "dut", pin_key(pin), arrival[0] - root_rise))
+
     # Trimmed SDF
     top_cells = design["top_cells"]
     lane_cells = design["lane_cells"]
-    top_watched = {candidates[0][2], (ROOT, "Y")}
+    top_watched = {key for _, scope, key, _ in candidates if scope == "dut"} | {(ROOT, "Y")}
     lane_watched = {candidates[1][2]}
     top_dropped, top_count, top_wires, top_left = trim_sdf(os.path.join(work, "deint_top.sdf"),
                                                            os.path.join(work, "top_trim.sdf"), top_cells, top_watched)
@@ -392,10 +427,14 @@ def run_corner(corner, arguments, design):
     # The bench holds the clock gates on the way to the watched sinks open,
     # so that each sink sees every pulse of clk_dp. Their delays stay
     # annotated.
-    forced = [("dut", name) for name in gates_on_path(design["top"], candidates[0][2], {design["root_net"]})]
-    forced += [("dut", name) for name in gates_on_path(design["top"], (lane_instance, "clk"), {design["root_net"]})]
-    forced += [(f"dut.{lane_instance}", name)
-               for name in gates_on_path(design["lane"], candidates[1][2], {design["lane_clock_net"]})]
+    forced = []
+    for _, scope, key, _ in candidates:
+        if scope == "dut":
+            forced += [("dut", name) for name in gates_on_path(design["top"], key, {design["root_net"]})]
+            continue
+        instance = scope[len("dut."):]
+        forced += [("dut", name) for name in gates_on_path(design["top"], (instance, "clk"), {design["root_net"]})]
+        forced += [(scope, name) for name in gates_on_path(design["lane"], key, {design["lane_clock_net"]})]
     forced = sorted(set(forced))
 
     # Probes
@@ -446,8 +485,13 @@ def run_corner(corner, arguments, design):
     edges, events = read_edges(edge_file, len(probes))
     index = {label: position for position, (label, _, _) in enumerate(probes)}
     result = {"corner": corner, "problems": [], "sdf": (top_count + lane_count, top_wires + lane_wires,
-                                                         top_left + lane_left), "sdf_warnings": sdf_warnings}
+                                                         top_left + lane_left), "sdf_warnings": sdf_warnings,
+              "sta_phases": sta_phases}
     problems = result["problems"]
+    under = [entry for entry in sta_phases if entry[0] * 1000 < PHASE_LIMIT_PS]
+    if under:
+        problems.append(f"sta: {len(under)} of {len(sta_phases)} clk_dp clock pins have a phase under "
+                        f"{PHASE_LIMIT_PS / 1000:.1f} ns, the shortest {under[0][0]:.3f} ns at {under[0][2]}")
     problems.extend(events["error"])
     problems.extend(f"SDF: {line.strip()}" for line in sdf_errors[:3])
     if len(sdf_errors) > 3:
@@ -479,14 +523,15 @@ def run_corner(corner, arguments, design):
 
     # Phases
     result["phases"] = []
+    sinks = {candidate[0]: candidate for candidate in candidates}
     for label, _, wire in probes:
-        if label not in ("root", "sink_top", "sink_lane"):
+        if label != "root" and label not in sinks:
             continue
         waveform = shifted(edges[index[label]], wire)
         if label == "root":
             name, sta_delay, delay = f"{ROOT}/Y", 0.0, 0.0
         else:
-            _, scope, key, sta_delay = candidates[0 if label == "sink_top" else 1]
+            _, scope, key, sta_delay = sinks[label]
             name = "/".join([scope[len("dut"):].lstrip("."), *key]).lstrip("/")
             delay = insertion(edges[index["root"]], waveform, start, events["write"][0][1], sta_delay)
 
@@ -504,7 +549,7 @@ def run_corner(corner, arguments, design):
             problems.append(f"{label}: no full clock phase in the window")
             continue
         if high < PHASE_LIMIT_PS or low < PHASE_LIMIT_PS:
-            problems.append(f"{label}: shortest phase {min(high, low) / 1000:.3f} ns")
+            problems.append(f"{label}: shortest phase {min(high, low) / 1000:.3f} ns at {name}")
     if result["switch"]:
         worst = max(item[1] for item in result["switch"])
         if worst > SWITCH_LIMIT_NS:
@@ -569,6 +614,11 @@ def check(arguments):
             note = f" (wire {wire[0]:.3f}/{wire[1]:.3f} ns added)" if wire != (0.0, 0.0) else ""
             print(f"{result['corner']:<7}{label:<11}{texts[0]:>8}{texts[1]:>8}{texts[2]:>11}{delay_text:>11}"
                   f"{sta_delay:>8.3f}  {name}{note}")
+    print(f"\nShortest phases at clk_dp clock pins from the sta arrivals (wideband)")
+    print(f"{'corner':<7}{'phase':>8}{'high':>8}  pin")
+    for result in results:
+        for phase, high, pin in result.get("sta_phases", [])[:5]:
+            print(f"{result['corner']:<7}{phase:>8.3f}{high:>8.3f}  {pin}")
     print()
     for result in results:
         cells, wires, left = result["sdf"]
@@ -587,6 +637,8 @@ def check(arguments):
     figures = (f"switch_ns {switch_worst:.1f} from the setup phase, {pready_worst:.1f} from pready"
                if switch_worst is not None else "no switch measured")
     figures += f", shortest phase {phase_worst / 1000:.3f} ns" if phase_worst is not None else ", no phase measured"
+    sta_worst = min((result["sta_phases"][0][0] for result in results if result.get("sta_phases")), default=None)
+    figures += f" (sta: {sta_worst:.3f} ns)" if sta_worst is not None else ", no sta phase"
     figures += f", corners {','.join(corners)}, {time.time() - started:.0f} s"
     failed = [result for result in results if result["problems"]]
     if failed:

@@ -41,5 +41,9 @@ if {$::env(LEVEL) eq "deint_top"} {
 foreach pin [all_registers -clock_pins -clock [get_clocks clk_dp]] {
   arrival $out sink $pin
 }
+
+# Edges of clk_dp's source, from which each sink's high phase is read
+set edges [lmap time [[get_clocks clk_dp] waveform] {sta::time_sta_ui $time}]
+puts $out "edges clk_dp [lindex $edges 0] [lindex $edges 1]"
 close $out
 puts "switch_sdf: wrote $::env(SDF) and $::env(ARRIVALS)"
