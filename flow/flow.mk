@@ -170,6 +170,17 @@ $(LANE_BUILD)/stamps/views.done: $(LANE_BUILD)/stamps/views.sha
 	$(call stage,deint_lane,abstract.tcl,views_slow) CORNERS=slow ABSTRACT_SOURCE=6_final
 	touch $@
 
+# Range of clk_dp's high phase change inside the routed lane, which the
+# top's mode pass reads (flow/scripts/lane_phase.tcl)
+LANE_PHASE := $(LANE_BUILD)/views/deint_lane_phase.txt
+
+$(LANE_BUILD)/stamps/phase.sha: $(LANE_BUILD)/results/6_final.odb flow-force
+	$(call checksum,$@,$(LANE_BUILD)/results/6_final.odb $(LANE_BUILD)/results/6_final_slow.spef \
+	  flow/deint_lane/wideband.sdc flow/scripts/lane_phase.tcl)
+
+$(LANE_PHASE): $(LANE_BUILD)/stamps/phase.sha
+	$(call stage,deint_lane,lane_phase.tcl,views_phase) CORNERS=slow
+
 # Picture of the routed lane for runs/
 $(LANE_BUILD)/reports/6_final.png: $(LANE_BUILD)/results/6_final.odb flow/scripts/picture.tcl
 	$(call stage,deint_lane,picture.tcl,6_picture)
@@ -488,12 +499,12 @@ $(TOP_BUILD)/results/5_patch7.odb: $(TOP_BUILD)/stamps/patch7.sha
 # are routed and their antennas repaired. The passes before it repair
 # with the flow's constraints, which time wideband alone.
 MODE_INPUTS = $(PATCH_INPUTS) flow/deint_top/functional_case.sdc flow/deint_top/narrowband.sdc \
-  flow/deint_top/shift.sdc flow/scripts/eco_modes.tcl flow/scripts/eco_route.tcl
+  flow/deint_top/shift.sdc flow/scripts/eco_modes.tcl flow/scripts/eco_route.tcl $(LANE_PHASE)
 MODE_ARGS = FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute_top.tcl ECO_EXTRACTION=5_patch7 \
   ECO_SETUP_MARGIN=0.1 ECO_SKEW_TARGET=0.15 ECO_CAP_MARGIN=2 ECO_REMOVAL_MARGIN=0.15 \
-  ECO_FORWARD_EARLIER=0.349
+  ECO_FORWARD_EARLIER=0.349 LANE_PHASE_FILE=$(LANE_PHASE)
 
-$(TOP_BUILD)/stamps/modes.sha: $(TOP_BUILD)/results/5_patch7.odb flow-force
+$(TOP_BUILD)/stamps/modes.sha: $(TOP_BUILD)/results/5_patch7.odb $(LANE_PHASE) flow-force
 	$(call checksum,$@,$(TOP_BUILD)/results/5_patch7.odb $(MODE_INPUTS))
 
 $(TOP_BUILD)/results/5_modes.odb: $(TOP_BUILD)/stamps/modes.sha

@@ -66,6 +66,80 @@ proc ::tap_latest {inst} {
   return $latest
 }
 
+# A delay cell falls 0.03 to 0.07 ns slower than it rises, so a chain of
+# them lengthens clk_dp's high phase at the registers behind it (run 116:
+# a 5.188 ns high phase, so a 4.812 ns low one, at bank q1_k0's capture
+# registers behind five cells). A delay cell ahead of a pin whose high
+# phase is already within 0.02 ns of half the period or over it
+# therefore sits between two inverters, where its slow edge lengthens
+# the low phase instead. The inverters add 0.14 ns or more at the slow
+# corner (run 116), and the choice of the cell between them allows for
+# 0.2 ns, since a later round makes up a shortfall but not an overshoot.
+# Where no delay cell fits between them, a buffer takes its place.
+# pclk's cells are left as they are.
+set ::tap_inverter_delay 0.2
+set ::tap_high_limit [expr {[get_property [get_clocks clk_dp] period] / 2.0 - 0.02}]
+set ::tap_inverters 0
+proc ::tap_delay {pin amount cells margin location invert} {
+  set cell [tap_cell $amount $cells $margin]
+  if {$cell eq ""} {
+    return 0
+  }
+  set high [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}]
+  set inverted 0
+  if {$invert && [string match *dlygate* $cell] && $high > $::tap_high_limit} {
+    set dlygates [dict filter $cells key *dlygate*]
+    set paired [tap_cell [expr {$amount - $::tap_inverter_delay}] $dlygates $margin]
+    if {$paired ne ""} {
+      set cell $paired
+      set inverted 1
+    } else {
+      set cell [tap_cell $amount [dict filter $cells key *_buf_*] $margin]
+      if {$cell eq ""} {
+        return 0
+      }
+    }
+  }
+  incr ::serial
+  set delay [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location $location -buffer_name tapdelay_${::serial}_ -net_name tapdelay_${::serial}_net]
+  if {!$inverted} {
+    return 1
+  }
+
+  # The tool's own edit commands make no net at this level of the
+  # hierarchy, so the inverters are made and joined in the database.
+  # Clock nets have no module nets.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_inv_2]
+  set cell_db [sta::sta_to_db_inst $delay]
+  set input [$cell_db findITerm A]
+  set output [$cell_db findITerm X]
+  set input_net [$input getNet]
+  set output_net [$output getNet]
+  incr ::tap_inverters
+  set name tapinv_$::tap_inverters
+  set first [odb::dbInst_create $block $master ${name}_in]
+  set last [odb::dbInst_create $block $master ${name}_out]
+  set first_net [odb::dbNet_create $block ${name}_in_net]
+  set last_net [odb::dbNet_create $block ${name}_out_net]
+  $first_net setSigType CLOCK
+  $last_net setSigType CLOCK
+  $input disconnect
+  [$first findITerm A] connect $input_net
+  [$first findITerm Y] connect $first_net
+  $input connect $first_net
+  $output disconnect
+  $output connect $last_net
+  [$last findITerm A] connect $last_net
+  [$last findITerm Y] connect $output_net
+  foreach inverter [list $first $last] {
+    $inverter setLocation {*}[$cell_db getLocation]
+    $inverter setPlacementStatus PLACED
+  }
+  return 1
+}
+
 # The longest delay cell that fits an amount of delay within a margin
 proc ::tap_cell {amount cells margin} {
   foreach {cell delay} $cells {
@@ -131,7 +205,7 @@ if {$fan_buffers} {
   estimate_parasitics -placement
 }
 
-set serial 0
+set ::serial 0
 set rounds 6
 for {set round 1} {$round <= $rounds} {incr round} {
   array unset latest
@@ -176,17 +250,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   set inserted 0
   foreach name [array names latest] {
-    set cell [tap_cell [expr {$target - $latest($name)}] $delay_cells -0.05]
-    if {$target - $latest($name) < $tap_tolerance || $cell eq ""} {
+    set amount [expr {$target - $latest($name)}]
+    if {$amount < $tap_tolerance} {
       continue
     }
     set tap [$block findInst $name]
-    set input [get_pins $name/A]
     lassign [lmap value [$tap getLocation] {ord::dbu_to_microns $value}] x y
-    incr serial
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins [list $input] \
-      -location [list $x $y] -buffer_name tapdelay_${serial}_ -net_name tapdelay_${serial}_net
-    incr inserted
+    incr inserted [tap_delay [get_pins $name/A] $amount $delay_cells -0.05 [list $x $y] 1]
   }
   utl::info FLW 993 "round $round: $inserted delay cells"
   if {$inserted == 0} {
@@ -229,16 +299,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       continue
     }
     incr early_gates
-    set cell [tap_cell $early $delay_cells 0.05]
-    if {$cell eq ""} {
-      continue
-    }
-    set input [get_pins [$gate getName]/CLK]
     lassign [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] x y
-    incr serial
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins [list $input] \
-      -location [list $x $y] -buffer_name tapdelay_${serial}_ -net_name tapdelay_${serial}_net
-    incr inserted
+    incr inserted [tap_delay [get_pins [$gate getName]/CLK] $early $delay_cells 0.05 [list $x $y] 1]
   }
   utl::info FLW 994 "gate round $round: [llength $gates] gates, $early_gates early, $inserted delay cells"
   if {$inserted == 0} {
@@ -265,6 +327,7 @@ foreach gate $gates {
   }
 }
 utl::info FLW 996 "[llength $late] gates past the target give back a delay cell"
+utl::info FLW 1065 "$::tap_inverters delay cells between inverters"
 if {[llength $late]} {
   set late_cells {}
   foreach name $late {
@@ -275,6 +338,9 @@ if {[llength $late]} {
   }
   remove_buffers {*}$late_cells
   estimate_parasitics -placement
+}
+if {$::tap_inverters} {
+  global_connect
 }
 detailed_placement
 estimate_parasitics -placement
@@ -364,9 +430,9 @@ while {$root_cells < 8} {
     }
   }
   lassign [lmap value [[[sta::sta_to_db_pin [get_pins u_test_mux_pclk/u_mux/X]] getInst] getLocation] {ord::dbu_to_microns $value}] x y
-  incr serial
+  incr ::serial
   insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-    -location [list $x $y] -buffer_name pclkroot_${serial}_ -net_name pclkroot_${serial}_net
+    -location [list $x $y] -buffer_name pclkroot_${::serial}_ -net_name pclkroot_${::serial}_net
   incr root_cells
   detailed_placement
   estimate_parasitics -placement
@@ -402,17 +468,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set inserted 0
   foreach head [array names latest] {
     set early [expr {$target - $latest($head)}]
-    set cell [tap_cell $early $delay_cells 0.05]
-    if {$early < $tap_tolerance || $cell eq ""} {
+    if {$early < $tap_tolerance} {
       continue
     }
     set input_name [expr {[$head findITerm CLK] ne "NULL" ? "CLK" : "A"}]
     set input [get_pins [$head getName]/$input_name]
     lassign [lmap value [$head getLocation] {ord::dbu_to_microns $value}] x y
-    incr serial
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins [list $input] \
-      -location [list $x $y] -buffer_name tapdelay_${serial}_ -net_name tapdelay_${serial}_net
-    incr inserted
+    incr inserted [tap_delay $input $early $delay_cells 0.05 [list $x $y] 0]
   }
   utl::info FLW 999 "pclk round $round: $inserted delay cells"
   if {$inserted == 0} {

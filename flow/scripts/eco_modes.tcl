@@ -186,8 +186,31 @@ detailed_placement -incremental {*}$placement_args
 # earlier and took clk_dp's skew to 0.928 ns (run 111), so a slower
 # first stage brings the rising arrival back. Of the pairs tried, the one
 # whose rise lies from 0.05 ns before the old arrival to 0.005 ns after
-# it and whose high phase is nearest 5.0 ns is kept, or else the one
-# nearest that window. A later lane would take clk_dp's insertion up.
+# it and whose high phase is nearest the lane's target is kept, or else
+# the one nearest that window. A later lane would take clk_dp's
+# insertion up.
+#
+# The lane's own tree changes the high phase between its clock port and
+# its registers by -0.091 to +0.045 ns at the slow corner (run 116,
+# LANE_PHASE_FILE from flow/scripts/lane_phase.tcl), so the target is
+# the high phase at the lane pin that leaves the shortest phase inside
+# the lane longest.
+set lane_high 5.0
+if {[env_var_exists_and_non_empty LANE_PHASE_FILE]} {
+  set channel [open $::env(LANE_PHASE_FILE) r]
+  set lane_changes [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(shortest|longest) (\S+) } $line -> kind value]} {
+      dict set lane_changes $kind $value
+    }
+  }
+  close $channel
+  if {![dict exists $lane_changes shortest] || ![dict exists $lane_changes longest]} {
+    utl::error FLW 1063 "$::env(LANE_PHASE_FILE) gives no range of the lane's high phase change"
+  }
+  set lane_high [expr {5.0 - ([dict get $lane_changes shortest] + [dict get $lane_changes longest]) / 2.0}]
+  utl::info FLW 1064 [format "lane clock pins: high phase target %.3f ns" $lane_high]
+}
 if {$repair && $mode eq "wideband"} {
   set lane_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == deint_lane" *] -filter "lib_pin_name == clk"]
   foreach lane_pin $lane_pins {
@@ -205,16 +228,16 @@ if {$repair && $mode eq "wideband"} {
       -load_pins [get_pins -of_objects $final -filter "direction == input"] \
       -location [location_of $gate] -buffer_name lane_clock_stage -net_name lane_clock_stage_net]
     set best ""
-    foreach last {sg13g2_buf_8 sg13g2_buf_16} {
+    foreach last {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
       replace_cell $final $last
-      foreach lead {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+      foreach lead {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
         replace_cell $first $lead
         set rise [arrival_rise $lane_pin]
         set high [expr {[get_property $lane_pin arrival_max_fall] - $rise}]
         set shift [expr {max($old_rise - 0.05 - $rise, $rise - $old_rise - 0.005, 0.0)}]
         utl::info FLW 1023 [format "%s %s and %s: rise %.3f ns (was %.3f), high phase %.3f ns (was %.3f)" \
           [get_full_name $lane_pin] $lead $last $rise $old_rise $high $old_high]
-        set score [expr {$shift == 0.0 ? abs($high - 5.0) : 1.0 + $shift}]
+        set score [expr {$shift == 0.0 ? abs($high - $lane_high) : 1.0 + $shift}]
         if {$best eq "" || $score < [lindex $best 0]} {
           set best [list $score $lead $last $rise $high]
         }
@@ -272,22 +295,20 @@ report_timing_state "Clock edits"
 # from sg13g2_buf_2 while the paths that the register launches keep
 # ECO_SKEW_TARGET and its inputs keep the hold margin at both corners.
 #
-# A step is skipped when it shortens the pin's shorter clock phase by
-# more than ECO_PHASE_LOSS ns below 5.0 ns, or clocks the register after
-# the latest register of the top before the pass. The delay cells fall
-# up to 0.08 ns slower than they rise at the leaf's slew, so the
+# A step is skipped when it leaves the pin's shorter clock phase under
+# 5.0 ns and shorter than before, or clocks the register after the
+# latest register of the top before the pass. The delay cells fall up to
+# 0.08 ns slower than they rise at the leaf's slew, so the
 # sg13g2_dlygate4sd2_1 on used[38] left it a 4.789 ns phase and made it
-# clk_dp's latest sink (run 112).
+# clk_dp's latest sink (run 112). A 0.02 ns allowance below a phase
+# already under 5.0 ns still took a skewed register to 4.862 ns on the
+# estimate (run 115).
 set skew_target 0.0
 if {[env_var_exists_and_non_empty ECO_SKEW_TARGET]} {
   set skew_target $::env(ECO_SKEW_TARGET)
 }
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set skew_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set phase_loss 0.02
-if {[env_var_exists_and_non_empty ECO_PHASE_LOSS]} {
-  set phase_loss $::env(ECO_PHASE_LOSS)
-}
 set phase_clock [expr {$mode eq "shift" ? "scan_clk" : "clk_dp"}]
 set phase_period [get_property [get_clocks $phase_clock] period]
 
@@ -358,7 +379,7 @@ if {$repair && $skew_target > 0} {
     }
     incr skewed
     set old_arrival [arrival_rise $clock_pin]
-    set phase_floor [expr {min(5.0, [shortest_phase $clock_pin]) - $phase_loss}]
+    set phase_floor [expr {min(5.0, [shortest_phase $clock_pin])}]
     set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins [list $clock_pin] \
       -location [location_of $cell] -buffer_name skew_buffer -net_name skew_net]
     set kept ""
