@@ -61,8 +61,8 @@ or run that covers each. Test names are runs of the testbench, and results are k
        at the slow corner, so the switch output had a low phase under 5.0 ns in every wideband cycle.
      - high
      - The OR is built from inverting stages matched for rise and fall. The phases are measured at the
-       switch output and the farthest sink at each corner, and a residual under 5.0 ns stays listed
-       with its figure, since the limit has no margin.
+       switch output and the register clock pins at each corner, and a residual under 5.0 ns stays
+       listed with its figure, since the limit has no margin.
      - switch, own switch check on the routed netlist with SDF at three corners (run 95: shortest
        phase 4.985 ns at the switch output and 4.909 ns at the farthest lane sink, slow corner, open)
    * - R5

@@ -112,8 +112,11 @@ Each gate passes only whole pulses, and clk_dp stays low between the last pulse 
 and the first of the new, so the switch itself makes no phase of clk_dp shorter than a phase of its
 source. The limit of
 5.0 ns has no margin against clk_w's exact 50% duty cycle. Any duty-cycle distortion from the port
-to the switch output and the farthest sink is therefore measured at each corner, and a residual
-under 5.0 ns is listed with its figure.
+to the switch output and to the register clock pins is therefore measured at each corner, and a
+residual under 5.0 ns is listed with its figure. The clock tree's delay cells fall slower than they
+rise, so the tree puts one between two inverters wherever the high phase ahead of it is already
+long, and each lane's clock pin is driven
+at the high phase that keeps the shortest phase inside the lane longest.
 
 STATUS.mode_active is 1 while the clk_n gate is open. STATUS.switch_busy is 1 unless exactly one
 gate is open and it is the one MODE selects. Both are read through two-flop synchronizers in pclk,

@@ -4,7 +4,7 @@
 .. ------------------------------------------------------------------
 
 ===============================================
-Runs 113 and 114: a rebuild from a clean checkout
+Runs 113 to 119: rebuilds from a clean checkout
 ===============================================
 
 The build folder of runs 108 to 112 was not kept, so both levels are built again from an empty
@@ -102,3 +102,97 @@ database.
 With the capacitance step moved ahead of the timing repair, a third run of the session on the same
 input sized 25 drivers and buffered 24, and ended at setup 0.110 ns, hold 0.186 ns slow and
 0.050 ns fast.
+
+4 Run 116: the lane on a new machine
+====================================
+
+The build folder of runs 113 to 115 was not kept either. make lane-gds lane-views of commit
+d11e306 at six threads, from an empty build folder on a new machine, took 28 minutes and did not
+repeat run 113's layout, although the flow, the thread count and the RTL were the same:
+
+::
+
+  run 116   6_final   slow  setup WNS   0.147  hold WNS   0.186    fast  hold WNS   0.052 ns
+  run 113   6_final   slow  setup WNS   0.098  hold WNS   0.166    fast  hold WNS   0.051 ns
+
+Why the machines differ was not traced. `signoff run signoff/deint_lane.toml -j 3 --record` took
+1,996 s and renewed the lane's rows of runs/signoff.csv:
+
+::
+
+  PASS  slack        63 of 63 items passed
+  PASS  mutants      2 of 2 items passed       survivors lane_demapper.sv:54, 343, 393
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  figures: ... power_mw=15.104 setup_slack_ns=0.14728 hold_slack_ns=0.051593
+  SIGNOFF PASS deint_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The routed lane's tree changes clk_dp's high phase between the lane's clock port and its
+registers by -0.091 to +0.045 ns at the slow corner (flow/scripts/lane_phase.tcl on run 116, 2,685
+clock pins). The shortest high phase lies behind the demapper's clock gates
+(u_demapper/stage1_b[0][8]), the longest at u_frame_ctrl/fifo_i[7].
+
+5 Run 117: the top, and the duty of the tap delay cells
+=======================================================
+
+make top-gds of commit d11e306 at twelve threads, in run 116's build folder, placed the top in 16
+minutes and built its tree in 6, both with figures of their own:
+
+::
+
+  3_place   worst slack max -1.65   tns max -650.93        run 114: -2.76 / -740.69
+  4_cts     worst slack max -0.02   worst slack min +0.04   run 114: -0.01 / +0.04
+  5_route   global route 77 overflow (Metal4 69); before repair -1.26 / -0.21 / -306.46,
+            after repair -0.08 / +0.05
+
+A reading of the tree stage's database with propagated clocks on its placement estimate gave
+every clk_dp register's high phase, which the switch check had never read beyond the latest sink:
+
+::
+
+  top registers     high phase 4.986 to 5.188 ns, so a low phase of 4.812 ns at
+                    u_bank_q1_k0/captured[*] (bank capture registers)
+  lane clock pins   high phase 4.901 to 4.903 ns
+
+The bank's capture registers hang on a tap behind five delay cells of flow/scripts/cts_taps.tcl.
+Each sg13g2_dlygate4sd* falls 0.03 to 0.07 ns slower than it rises, so the high phase grows along
+the chain:
+
+::
+
+  clkbuf_sector51571/X          buf_16            high 4.998 ns
+  tapdelay_24 (dlygate4sd3_1)   input slew 0.608  high 5.056 ns
+  tapdelay_58 (dlygate4sd3_1)                     high 5.089 ns
+  tapdelay_86 (dlygate4sd2_1)                     high 5.128 ns
+  tapdelay_121 (dlygate4sd2_1)                    high 5.164 ns
+  two buf_2, the tap and its subtree              high 5.188 ns at the register
+
+The same script built the trees of runs 98 to 112, so their bank capture registers very likely
+had such phases too. That is inferred, not measured: their switch checks read only the latest top
+sink and the latest lane sink. The run was stopped in its route stage's detailed route, since its
+tree was to be built again.
+
+6 Run 118: trials of the tap delay cells
+========================================
+
+cts_taps.tcl was changed to put some delay cells between two sg13g2_inv_2, where a cell's slow
+fall lengthens the low phase instead, and each version was tried at three threads in a scratch
+folder on run 117's placement:
+
+::
+
+  version                                        highest high phase   taps' latest     inverted
+  before (run 117)                               5.188 ns             4.47 to 4.59 ns  0
+  every second cell, no allowance                5.070 ns             4.64 to 4.81 ns  203
+  every second cell, 0.14 ns allowed             5.093 ns             4.45 to 4.55 ns  28
+  by the pin's phase over 5.0 ns, 0.14 ns        5.117 ns             4.56 to 4.70 ns  34
+  by the pin's phase over 4.98 ns, 0.2 ns,       5.059 ns             4.32 to 4.60 ns  41
+  a buffer where no cell fits (commit 2b446e9)
+
+Without an allowance the inverters' own delay (about 0.14 ns at the slow corner) overshot the
+taps and took their latest arrival up by 0.22 ns, against the 5.1 ns insertion limit. Counting
+cells alone left an unpaired sg13g2_dlygate4sd3_1 behind a 0.6 ns input slew at the head of some
+chains, and the pin's phase on the estimate of each round moved by some hundredths of a ns before
+the tree stage's repair. The version kept gives a shortest phase of 4.941 ns at the top's
+registers on the estimate, the tree stage's slack -0.01 / +0.04 ns, and register arrivals of
+4.448 to 5.352 ns (run 117: 4.488 to 5.358 ns). Its taps end 0.28 ns apart after six rounds
+(run 117: 0.12 ns).
