@@ -302,7 +302,7 @@ proc clock_driver {pin} {
     return ""
   }
   set cell [get_cells -of_objects $driver]
-  if {![regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [get_property $cell ref_name]]} {
+  if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [get_property $cell ref_name]]} {
     return ""
   }
   return $cell
