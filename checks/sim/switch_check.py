@@ -41,7 +41,8 @@ FANOUT_LIMIT = 64
 CLOCK_PINS = {"CLK", "GATE", "GATE_N", "A_CLK", "A_BIST_CLK", "clk"}
 ANNOTATED_PREFIXES = ("u_clk_switch/", "u_apb_regs/", "u_reset_sync_", "u_preset_sync_", "u_test_mux_")
 
-# useful skew cells of the mode pass (flow/scripts/eco_modes.tcl)
+# useful skew cells of the mode pass (flow/scripts/eco_modes.tcl), whose
+# names the tool places under the load's unit (u_dec_port/skew_buffer...)
 SKEW_PREFIX = "skew_buffer"
 
 
@@ -408,7 +409,7 @@ def run_corner(corner, arguments, design):
                                clock[0] - root_rise + lane_arrival[0]))
     for pin, arrival in sorted(own_sinks.items()):
         driver = design["top"].driver.get(design["top"].net_of.get(pin_key(pin)))
-        if driver is not None and driver[0].name.startswith(SKEW_PREFIX) and pin != top_sink:
+        if driver is not None and driver[0].name.rpartition("/")[2].startswith(SKEW_PREFIX) and pin != top_sink:
             candidates.append((f"skew_{len(candidates)}", "dut", pin_key(pin), arrival[0] - root_rise))
 
     # Trimmed SDF
