@@ -88,7 +88,9 @@ A change of rate mode is a write to MODE with every lane drained. The switch com
 200 ns of the write, and clk_dp holds no phase shorter than the source's own. On the routed netlist
 clk_w's 5.0 ns phases come out at the slow corner as short as 4.965 ns at the switch output,
 4.967 ns at the farthest lane sink and 4.789 ns at one register of the page allocator
-(u_page_alloc/used[38]), whose clock passes a delay cell (run 112, signoff/pending).
+(u_page_alloc/used[38]), whose clock passes a delay cell (run 112, signoff/pending). No other
+register's phase was measured on that layout, and the estimates of the current flow give some lane
+registers 4.902 ns (run 120).
 
 4 Timing at the ports
 =====================

@@ -10,14 +10,16 @@ carriers in the order of their start-of-frame time stamps.
 
 ![routed top, run 112](runs/pictures/deint_top_final.png)
 
-The design is not signed off. Run 112, pictured, is the last finished layout of the top of the
-current RTL: run 108's layout with a mode pass after its seventh patch, which repairs each sign-off
-mode in a session of its own (runs/mode_pass.rst). Its sign-off run passed 28 checks and failed
-slack, electrical and record only on rows of signoff/pending under which nothing failed any more,
-and slack and electrical then passed in a run of their own. No single sign-off run of it has given
-SIGNOFF PASS, and its own switch check fails. The mode pass has changed since (commit 3bd5c73), and
-the top's layout with it, run 114 from a clean checkout, has not finished. The lane is signed off (run 99, and run 109 on the current
-bench). Run 98, the last top signed off before run 112, is of the RTL before commit c345396. Seven
+The design is not signed off. Run 112, pictured, is the last finished layout of the top: the flow
+of commit e6b1e2b on run 108's layout, RTL of commit 419107b, with a mode pass after its seventh
+patch that repairs each sign-off mode in a session of its own (runs/mode_pass.rst). Its sign-off
+run passed 28 checks and failed slack, electrical and record only on rows of signoff/pending under
+which nothing failed any more, and slack and electrical then passed in a run of their own. No single
+sign-off run of it has given SIGNOFF PASS, and its own switch check fails. The flow has changed
+since, in the mode pass and in the top's clock tree, whose delay cells now keep clk_dp's duty
+(commit 2b446e9), and no top layout of the current flow has finished (runs/clean_rebuild.rst). The
+lane is signed off on run 116's layout, built from a clean checkout with the current flow. Run 98,
+the last top signed off before run 112, is of the RTL before commit c345396. Seven
 faults found after it are mended, those in the RTL each with the testbench check that failed
 before its mend:
 
@@ -41,7 +43,8 @@ The link table also moved from the page allocator in the spine to the east strip
 the spine's bands out of the write selects' column (commits 5eb94ec to 419107b,
 runs/top_placement_spread.rst), since run 104's detailed route stalled where cells filled their
 area. The lane (run 99) is rebuilt and signed off on the mended RTL, and rebuilt again from a
-clean checkout in run 113 with the same figures and SIGNOFF PASS. The top of commit 419107b
+clean checkout in run 113 with the same figures and on a new machine in run 116 with figures of its
+own (setup +0.147 ns), each with SIGNOFF PASS. The top of commit 419107b
 (run 108, make top-gds at twelve threads) went from placement to GDS with every ECO pass once. Its
 route stage left 80 global-route overflow (run 104: 167) and 21 router markers, and the passes after
 it ended at 0 markers. The finish read setup -0.096 ns and hold +0.214 ns (slow) and +0.051 ns
@@ -60,18 +63,26 @@ What keeps the design from being signed off:
 - The project's own switch check fails on run 112's routed netlist. clk_dp's shortest phase at the
   slow corner is 4.965 ns at the switch output, 4.967 ns at the farthest lane sink (4.886 ns in run
   108, the design review's R4 residual) and 4.789 ns at u_page_alloc/used[38] (4.988 ns at run
-  108's farthest top sink). That register's clock passes a sg13g2_dlygate4sd2_1 that the mode pass
-  added for setup, and the delay cell falls slower than it rises.
+  108's farthest top sink), behind a delay cell that the mode pass added for setup. That check read
+  no other register. The tree stage of run 117, with the tree script of runs 98 to 112, gave the bank
+  capture registers a 4.812 ns low phase on its estimate, since its tap delay cells fall slower than
+  they rise, so run 112 very likely had such phases too (inferred, not measured). The tree of commit
+  2b446e9 puts such cells between inverters (4.941 ns on run 117's placement), and the switch check
+  now reads every clk_dp clock pin from sta as well as the simulated sinks. On run 119's route stage
+  (run 120, a trial of the mode pass on a netlist with placement-estimated parasitics) the shortest
+  phase is 4.902 ns at the slow corner, at u_lane0/u_demapper/stage1_b[0][8]: the lane's own tree
+  shortens the high phase by up to 0.091 ns, and the best lane clock buffers reach 4.988 ns at the
+  lane pins against the 5.023 ns wanted.
 - The bounds behind the FIFO depth are held by simulation, not derived. The design review's U2 to
   U4 show that the plan bounds neither the share of stalled cycles nor the 32-cycle wait of a queued
   word under the full-queue rank. On the RTL, 773 probe runs at 29 symbols in 32 cycles gave a
   highest FIFO fill of one entry and a longest wait of 28 cycles. Above the input limit the store's
   32-cycle assertion can fire (lanes 0 to 2 at one symbol a cycle and lane 3 at 0.9, in a scratch
   run), and the specification gives the bound only within the limit.
-- `make signoff` from a clean checkout has not been run to its end. Its steps ran from an empty
-  build folder in runs 113 and 114: the lane to its views in 47 minutes, and the top through
-  its timing ECO's route, when that run ended with its session. From run 108's times the top's chain to GDS takes
-  about eight hours at twelve threads.
+- `make signoff` from a clean checkout has not been run to its end. The lane takes 28 minutes to its
+  views (run 116) and the top's route stage 81 minutes (run 119), and from run 108's times the top's
+  whole chain to GDS takes about eight hours at twelve threads. No top layout of the current flow has
+  reached the GDS: run 119 was stopped after STAGE119.
 
 The full list is in signoff/pending.
 
@@ -89,15 +100,15 @@ their records.
 | release_cycles, last symbol to first LLR, oldest frame | at most 24 | 24, no margin left | bench run release |
 | switch_ns, MODE write to the new clock (RTL) | at most 200 ns | 38.3 from pready | bench run switch |
 | min_phase_ns, shortest clk_dp phase during a switch (RTL) | at least 5.0 ns | 5.000 | bench run switch |
-| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.965 ns at the switch output, 4.967 ns at the farthest lane sink (run 108: 4.886 ns), 4.789 ns at u_page_alloc/used[38] behind a delay cell (slow); open | run 112, own switch check |
+| switch on the routed netlist, SDF at three corners | 200 ns and 5.0 ns | 38.3 ns from pready; shortest phase 4.965 ns at the switch output, 4.967 ns at the farthest lane sink (run 108: 4.886 ns), 4.789 ns at u_page_alloc/used[38] behind a delay cell (slow), no other register read; open, and 4.902 ns from sta at a lane register on the current flow's route-stage trial (run 120) | run 112, run 120, own switch check |
 | scan shift and four-state reset on the routed top | all chains shift, no unknown control output | 24 chains, 20,806 of 20,806 flops; every output known | run 112, own checks |
 | lane cells (synthesized, logic) | nearest 16,000 by FIFO depth; 48,000 for the size check | 15,878 at depth 38 (17,245 cells with buffers in run 99's synthesis) | run 7, run 99 |
 | top's own cells (synthesized, logic) | 39,000 for the size check | 38,434, size check passes (39,524 before commit 7a7e05f); run 105's synthesis of the current RTL has 5 cells fewer in Yosys's statistics (40,749 against 40,754 with buffers), not yet counted by the size check | run 104, run 105 |
-| lane utilization | 62% +-3 | 63.1% routed (own check passes) | run 99 |
-| lane setup and hold, extracted | at least 0 | +0.098 ns slow, +0.051 ns fast | run 99 |
-| lane routing, antennas, DRC, LVS | clean | 0 router markers, 0 antenna violations, DRC and LVS pass | run 99 |
-| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the layout rebuilt from a clean checkout, with run 99's figures (run 109: the same on run 99's layout; run 99: 27 checks, with runs/signoff.csv renewed by its --record) | run 113, run 109, run 99 |
-| lane power, workload | as the limits give | 15.11 mW | run 99 |
+| lane utilization | 62% +-3 | 63.1% routed (own check passes) | run 116 |
+| lane setup and hold, extracted | at least 0 | +0.147 ns slow, +0.052 ns fast (run 99: +0.098 and +0.051 ns) | run 116 |
+| lane routing, antennas, DRC, LVS | clean | routing, antenna, DRC and LVS checks pass | run 116 |
+| lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with runs/signoff.csv renewed by its --record, on the layout built on a new machine from a clean checkout (run 113: the same on a rebuild with run 99's figures) | run 116, run 113 |
+| lane power, workload | as the limits give | 15.10 mW (run 99: 15.11 mW) | run 116 |
 | top power, workload | as the limits give | 113.71 mW, each lane counted at its own 15.11 mW | run 112 |
 | top setup and hold slack, extracted | at least 0 | run 112: setup +0.098 ns (slow, wideband), +1.615 ns in narrowband, +14.110 ns in shift; hold +0.185 ns slow and +0.051 ns fast in every mode (own flat check); run 108: setup -0.096 ns, shift-mode removal of presetn -0.183 ns | run 112, run 108 |
 | top clock tree, clk_dp and pclk skew and insertion | 0.7 and 5.1 ns; 0.5 and 4.6 ns | clk_dp 0.642 ns and 4.993 ns from clk_w (4.937 ns from clk_n), pclk 0.109 ns and 4.236 ns (run 108: 0.607 ns and 4.965 ns) | run 112, own clock check |
@@ -194,11 +205,13 @@ Open, with the misses of the checks listed in signoff/pending:
   shortest phase at the slow corner in run 112 is 4.965 ns at the switch output, 4.967 ns at the
   farthest lane sink and 4.789 ns at u_page_alloc/used[38], under the specification's 5.0 ns. The
   switch output's residual is the one that the design review expected for a source of exactly 50%
-  duty. The lane sink's came from the lane clock gates' slow rise, which the mode pass's buffers
-  mend (4.886 ns in run 108). The register's is the mode pass's own: the delay cells that it put on
-  six used registers' clock pins fall slower than they rise. The pass of commit 3bd5c73 tries
-  buffers first, keeps each register's phase within 0.02 ns and clocks none after the latest
-  register, but has not been laid out.
+  duty. The register's came from a delay cell of the mode pass's useful skew, which now takes no
+  step that shortens a phase under 5.0 ns (commit 2b446e9; 4.957 to 4.999 ns at the 28 registers
+  that it delays in run 120). Three causes lie in the tree: the tap delay cells (mended in commit
+  2b446e9, see above), the lane clock gates' slow rise (the mode pass's buffers take the lane pins
+  from 4.884 to 4.988 ns in run 120), and the lane's own clock gates, which shorten the high phase by
+  up to 0.091 ns inside the lane. The last two leave 4.902 ns in run 120, and no routed layout of
+  the current flow has been measured.
 - The RTL freeze of commit 32f81df takes release_cycles to 24, exactly the limit. switch_ns moved
   from 32.1 to 38.3 ns with the write port's change of that round. The switch run makes three
   switches to narrowband, and in the run on commit f49b55b they took 38.3, 27.6 and 26.0 ns from
