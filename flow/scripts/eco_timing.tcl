@@ -181,12 +181,40 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
   -match_cell_footprint -verbose
 legalize 5_timing_congestion_design.rpt
 
+# The antenna stage put its diodes on some 550 nets after their global
+# route, whose trees therefore miss those pins, and the resizer stops on
+# such a net when it buffers it (run 119: RSZ-0074 at u_reorderer/_1024_,
+# a route to 6 of its 8 pins). Those nets are not buffered by the setup
+# and hold repair, and their drivers can still be sized. The lane edge
+# diodes came before the global route and are left out.
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [string match lane_diode_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net ne "NULL"} {
+    lappend diode_nets [$net getName]
+  }
+}
+set held_nets {}
+foreach name [lsort -unique $diode_nets] {
+  set net [sta::find_net $name]
+  if {$net eq "NULL" || $net eq ""} {
+    utl::error FLW 1066 "diode net $name is not in the timing network"
+  }
+  lappend held_nets $net
+}
+set_dont_touch $held_nets
+utl::info FLW 1067 "[llength $held_nets] nets with antenna diodes held from buffering"
+
 # Buffer removal stops in the global router on a merged net that it does
 # not hold (GRT-0013), so the repair keeps every buffer.
 global_route -start_incremental
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
 legalize 5_timing_congestion_timing.rpt
+unset_dont_touch $held_nets
 check_placement -verbose
 report_timing_state "After repair, changed nets on the global route"
 
