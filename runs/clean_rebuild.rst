@@ -196,3 +196,89 @@ the tree stage's repair. The version kept gives a shortest phase of 4.941 ns at 
 registers on the estimate, the tree stage's slack -0.01 / +0.04 ns, and register arrivals of
 4.448 to 5.352 ns (run 117: 4.488 to 5.358 ns). Its taps end 0.28 ns apart after six rounds
 (run 117: 0.12 ns).
+
+7 Run 119: the top with the mended tree
+=======================================
+
+make top-gds of commit 2b446e9 at twelve threads started again in run 117's build folder, whose
+placement it kept, since only the tree stage's inputs had changed. The tree stage repeated the
+three-thread trial exactly (41 inverted cells, slack -0.01 / +0.04 ns). The route stage took 81
+minutes:
+
+::
+
+  Global route             72 overflow (Metal4 67, Metal5 2), run 117: 77
+  Before repair            worst slack max -1.48   worst slack min -0.07   tns max -367.64
+  After repair             worst slack max  0.00   worst slack min +0.05   tns max 0.00
+  Detailed route           42 markers after 24 rounds (run 114: 29)
+
+The antenna stage repaired 549 nets and kept 98 router markers and one antenna net (run 114: 52
+and one). The timing ECO then read -0.820 ns of setup at the slow corner and -0.088 ns of hold at
+the fast corner on its extraction (run 114: -0.841 and -0.048 ns), and its setup and hold repair
+stopped two minutes in:
+
+::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_reorderer/_4865_/Y' and
+  net 'u_reorderer/_1024_' at grid (5259600, 1335600): found route to 6 pins, expected 8
+
+The antenna stage's diodes join their nets after the global route, so the global route of such a
+net misses their pins, and the resizer stops when it buffers one. Runs 108 and 114 never buffered
+such a net. Commit cb17a6f holds every net with a diode, other than those at the lanes' edges,
+from buffering in that repair (1,681 nets), while their drivers can still be sized. The stage,
+started again from its extraction, then ended at setup +0.011 ns, hold +0.211 ns slow and
++0.051 ns fast on its estimate (run 114: +0.022 and +0.050 ns), with 366 buffers for slew and
+capacitance, 27 for setup and 15 for hold. The timing ECO's new route of the whole top ended with
+47 markers after 24 rounds at 12:09 (run 108: 22), and the run was stopped there, in the antenna
+session after it (577 nets before repair), to leave time for the records. No patch pass, mode pass,
+finish or GDS of run 119 exists.
+
+Before the stage started again, the lane's patch stage stamp in the build folder was set by hand to
+the current flow/scripts/eco_timing_patch.tcl. Its change of commit f0e4f22 touches only the clock
+passes, which the lane's patch stage does not run, so the lane was not routed again and kept run
+116's layout. A picture of run 119's route stage is in runs/pictures/deint_top_route.png.
+
+8 Run 120: a trial of the mode pass on run 119's route stage
+============================================================
+
+The wideband session of flow/scripts/eco_modes.tcl of commit 2b446e9 ran at three threads in a
+scratch folder on a copy of run 119's route stage database and its extraction, as run 115 did on
+run 114's. That database is 0.8 ns short in wideband, so the trial shows how the session works,
+not the figures of a finished layout. No route ran. The lane clock buffers were chosen as
+follows, at the slow corner on the estimate, with a target of 5.023 ns from the lane's phase range:
+
+::
+
+  lane pin      pair chosen                  rise (old)       high phase (old)   best of 18 pairs
+  u_lane0/clk   dlygate4sd2_1 and buf_8      2.719 (2.729)    4.988 (4.884)      4.988
+  u_lane1/clk   dlygate4sd2_1 and buf_8      2.714 (2.725)    4.987 (4.883)      4.987
+  u_lane2/clk   dlygate4sd2_1 and buf_8      2.705 (2.718)    4.988 (4.883)      4.988
+  u_lane3/clk   dlygate4sd2_1 and buf_8      2.704 (2.709)    4.988 (4.885)      4.988
+
+No pair reaches the target: pairs of buffers give 4.891 to 4.959 ns, and a delay cell ahead adds
+at most 0.03 ns more, at 0.1 to 0.36 ns of rise. The useful skew delayed 28 registers, with
+shorter phases of 4.957 to 4.999 ns on the estimate, and the session ended at setup 0.102 ns,
+hold 0.209 ns slow and 0.050 ns fast.
+
+A netlist of the session's database with placement-estimated parasitics (checks/sim/
+placed_netlist.tcl) and the routed lane of run 116 were then read by make check-switch at the slow
+corner only. Its first reading probed none of the skewed registers, since the tool names a skew
+cell under its load's unit (u_dec_port/skew_buffer54131); commit 8926f30 finds them by the last part
+of the name. The second reading gave:
+
+::
+
+  switch_ns             78.5 ns from the setup phase, 38.5 ns from pready
+  switch output         4.986 ns
+  latest top sink       4.979 ns    u_dec_port/entry[0][609] (a skewed register)
+  latest sink, lanes    4.955 to 4.967 ns
+  skewed registers      4.945 to 4.999 ns (simulation, 28 registers)
+  every clk_dp pin      4.902 ns from sta, at u_lane0/u_demapper/stage1_b[0][8]
+  SWITCH FAIL: 29 problems; ... shortest phase 4.945 ns (sta: 4.902 ns), corners slow, 764 s
+
+The check fails, as it must under 5.0 ns. The shortest phase lies inside the lanes: the best lane
+pin phase of 4.988 ns less the lane tree's 0.091 ns. That is 0.007 ns under the 4.909 ns listed, on
+an estimate, and no routed layout of the current flow has been measured. A scratch session that
+put pairs of inverters in place of the buffers read 4.947 to 5.014 ns at lane 0's pin, but its
+constraints were not the mode pass's (it read the buffers at 5.036 ns), so its figures are not
+comparable, and it was not taken further.

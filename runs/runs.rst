@@ -134,6 +134,11 @@ No.  Level            RTL         Stage reached       WNS (ns)  TNS (ns)   Hold 
 113  deint_lane       c345396     GDS, sign-off run   +0.098    0          +0.051    0           0      clean checkout, run 99 again     clean_rebuild.rst
 114  deint_top        419107b     timing ECO, stop    +0.022    n/a        +0.050    76          n/a    clean checkout, session ended    clean_rebuild.rst
 115  deint_top        419107b     mode pass, trial    +0.110    0          +0.050    n/a         n/a    run 114's route stage, no route  clean_rebuild.rst
+116  deint_lane       c345396     GDS, sign-off run   +0.147    0          +0.052    0           0      new machine, 63.1% of the core   clean_rebuild.rst
+117  deint_top        419107b     route stage, stop   -0.08     -0.10      +0.05     77          n/a    tree phases 4.812 ns, stopped    clean_rebuild.rst
+118  deint_top        419107b     clock tree, trial   -0.01     -0.05      +0.04     n/a         n/a    delay cells between inverters    clean_rebuild.rst
+119  deint_top        419107b     timing ECO, stop    +0.011    0          +0.051    72          n/a    47 markers after the new route   clean_rebuild.rst
+120  deint_top        419107b     mode pass, trial    +0.102    0          +0.050    n/a         n/a    run 119's route stage, 4.902 ns  clean_rebuild.rst
 ===  ===============  ==========  ==================  ========  =========  ========  ==========  =====  ===============================  =======================
 
 Runs 9 to 12, 15 and 17 are before timing repair, which the placement stage does not run. Runs 18
@@ -304,4 +309,11 @@ with its slack the finish's and its DRC count the sign-off run's (commit f24b57d
 top-gds on the same commit at twelve threads after it, which ended with its session after the
 timing ECO's route, with its slack the timing ECO's estimate. Run 115 is a trial of the mode
 pass's sessions on a copy of run 114's route stage database, with its slack the wideband
-session's estimate.
+session's estimate. Run 116 is make lane-gds lane-views on commit d11e306 at six threads on a new
+machine from an empty build folder, and run 117 make top-gds after it at twelve threads, stopped in
+its route stage's detailed route, with the route stage's slack after its repair on the global
+route. Run 118 is a set of trials of the tree stage of commit 2b446e9 on run 117's placement, and
+run 119 make top-gds of that commit in run 117's build folder from the tree stage on, with its
+slack the timing ECO's estimate, stopped after the timing ECO's route.
+Run 120 is a trial of the mode pass's wideband session on a copy of run 119's route stage, with
+its slack the session's estimate.

@@ -53,7 +53,7 @@ in run 108's build folder at eight threads) adds the mode pass on the seventh pa
 own flat check then meets setup (+0.098 ns) and hold (+0.051 ns fast) in all three modes at both
 corners.
 
-![route stage of the top, run 108](runs/pictures/deint_top_route.png)
+![route stage of the top, run 119](runs/pictures/deint_top_route.png)
 
 What keeps the design from being signed off:
 
@@ -82,7 +82,8 @@ What keeps the design from being signed off:
 - `make signoff` from a clean checkout has not been run to its end. The lane takes 28 minutes to its
   views (run 116) and the top's route stage 81 minutes (run 119), and from run 108's times the top's
   whole chain to GDS takes about eight hours at twelve threads. No top layout of the current flow has
-  reached the GDS: run 119 was stopped after STAGE119.
+  reached the GDS: run 119 was stopped after the timing ECO's route (47 router markers, setup
+  +0.011 ns and hold +0.051 ns on the repair's estimate), ahead of the patch and mode passes.
 
 The full list is in signoff/pending.
 
@@ -118,8 +119,8 @@ their records.
 | testbench on RTL, twelve runs | all pass | all pass (57 s of simulation in run 108's sign-off run, 48 s in run 109's, both beside other runs); the order run's STAMP and SKEW cases failed on the RTL before commit 49f2585 | run 108, run 109, continuous integration on commit 680919a |
 | testbench on the netlists from four starts | all pass | lane: 24 of 24 (run 109); top: 24 of 24 (run 112) | run 109, run 112 |
 | coverage, lines and branches | 90% | top 99.6% and 99.5%, lane 99.6% and 99.6% | signoff coverage, run 108 (top) and run 109 (lane) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 680919a |
-| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit 680919a |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | continuous integration, commit 2a2e17c |
+| mutants, lane | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20, survivors listed below | continuous integration, commit 2a2e17c |
 | top sign-off run | SIGNOFF PASS | run 112: SIGNOFF FAIL, 28 passed, failed slack, electrical and record on rows of signoff/pending with nothing left under them; slack and electrical alone then passed (setup +0.154 ns, hold +0.051 ns); no run with SIGNOFF PASS; run 98 (RTL before commit c345396): SIGNOFF PASS, 31 checks | run 112, run 98 |
 
 What is closed and what is open
@@ -219,7 +220,7 @@ Open, with the misses of the checks listed in signoff/pending:
   them, so a shift of a few nanoseconds in when the writes fall can move it by up to one clk_n
   period (18.5 ns). That the write port's change moved the writes is inferred, not traced cycle by
   cycle.
-- Surviving mutants, in the continuous-integration run on commit 680919a: at the top 2 of 30 (1 more
+- Surviving mutants, in the continuous-integration runs on commits 680919a and 2a2e17c: at the top 2 of 30 (1 more
   proved equivalent) and 1 of 20, at the lane 1 of 30 (2 more proved equivalent) and 3 of 20 (1 more
   proved equivalent). lane_demapper.sv:266 (advance stuck at 1 in the load of stage1_sign_i)
   survived the run on commit 46c65f3. The errors run's check of commit f853dab loads the youngest
@@ -271,8 +272,10 @@ Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 the protocol models. Make `build` a link to a
 folder outside the checkout if the outputs should survive a clean clone.
 
-The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 5ace24f,
-in a fresh clone with an empty HOME, in about 17 minutes.
+The continuous-integration checks passed (7 of 7, coverage and mutants included) on commit 2a2e17c,
+in a fresh clone with an empty HOME, in about 16 minutes beside the top's layout run. The commits
+after it change the timing ECO script, which CI does not run, this README, the run records and a
+picture.
 
 | Command | What it does |
 |---|---|
